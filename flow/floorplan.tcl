@@ -51,6 +51,10 @@ initialize_floorplan -site $site \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $tracks_script
 
+# Give each tie load its own tie cell. One tie net fed all 512 register-file mask pins, and its trunk along the pin
+# edges took the tracks that the other pins need to escape.
+repair_tie_fanout
+
 # Record the sizes for the floorplan check
 set record [open $build_dir/floorplan.txt w]
 puts $record "cell_area $cell_area"

@@ -89,7 +89,7 @@ foreach name $rx_names {
 }
 
 # Stand the fence queue back to back with the last register files, pins east
-set x [on_grid [expr {$x + $rx_width}] $core_left $site_width]
+set x [on_grid [expr {$x + $rx_width + $macro_back_gap}] $core_left $site_width]
 set y [on_rows_and_tracks [expr {$split + ($north_height - [llength $fq_names] * $fq_height) / 2}]]
 foreach name $fq_names {
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact

@@ -75,7 +75,7 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# Check and report
+# Check, and save the layout before extraction, which drops the router's patches
 set drc_count 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
@@ -86,6 +86,15 @@ set antenna_count [check_antennas]
 check_supplies
 check_macros
 report_wire_length -summary -detailed_route
+puts "flow: $drc_count routing violations, $antenna_count antenna faults"
+if {$drc_count || $antenna_count} {
+  save_stage 5_3_fill
+} else {
+  save_stage 5_route
+  write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $build_dir/5_route.v
+}
+
+# Report timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_tns
 report_wns
@@ -95,10 +104,6 @@ report_scenes
 report_clock_skew
 report_clock_skew -hold
 report_design_area
-puts "flow: $drc_count routing violations, $antenna_count antenna faults"
 if {$drc_count || $antenna_count} {
-  save_stage 5_3_fill
   error "flow: routing leaves $drc_count violations and $antenna_count antenna faults"
 }
-save_stage 5_route
-write_verilog -remove_cells [list $tap_master] $build_dir/5_route.v

@@ -13,7 +13,11 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_flavors {R L SL}
 set cell_lefs [lmap vt $vt_flavors { format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform_dir $vt }]
 set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram_256x64}
-set macro_lefs [lmap name $macro_masters { format %s/lef/%s.lef $platform_dir $name }]
+# The register file's abstract is rewritten with its supply stripes set back from its pins (scripts/regfile_lef.py)
+set macro_view_dir build/macros
+set macro_lefs [lmap name $macro_masters {
+  expr {$name eq "fakeregfile_128x64" ? "$macro_view_dir/$name.lef" : "$platform_dir/lef/$name.lef"}
+}]
 set macro_libs [lmap name $macro_masters { format %s/lib/NLDM/%s.lib $platform_dir $name }]
 set corner_names {slow fast}
 set corner_tags {slow SS fast FF}
@@ -36,6 +40,8 @@ set tx_master fakeram_256x128
 set fq_master fakeram_256x64
 set macro_halo 2.0
 set macro_channel 10.0
+# Macros standing back to back keep this gap, since their M1 to M3 obstructions must keep the wide-metal spacing
+set macro_back_gap 0.2
 set header_share 0.5
 set min_band_width 14.0
 

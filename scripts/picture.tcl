@@ -9,9 +9,10 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master {fakeregfile_128x64 fakeram_256x128 fakeram_256x64} {
+foreach master {fakeram_256x128 fakeram_256x64} {
   read_lef $platform_dir/lef/$master.lef
 }
+read_lef build/macros/fakeregfile_128x64.lef
 read_def $def_file
 
 # Size the picture at 4.3 pixels a micron or more, below which no cell is drawn
