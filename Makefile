@@ -18,12 +18,33 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/t
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
 FLOORPLAN_CASE = tests/cases/floorplan_pin_edge
 
+# Stages are redone when their inputs' contents change, through stamps that change only with them
+STAMPS = build/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/floorplan.sha: FORCE
+	@scripts/stamp.sh $@ $(wildcard constraints/*) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)
+$(STAMPS)/place.sha: FORCE
+	@scripts/stamp.sh $@ $(PLACE_SCRIPTS) $(FLOW_COMMON)
+$(STAMPS)/cts.sha: FORCE
+	@scripts/stamp.sh $@ $(CTS_SCRIPTS) $(FLOW_COMMON)
+$(STAMPS)/route.sha: FORCE
+	@scripts/stamp.sh $@ $(ROUTE_SCRIPTS) $(FLOW_COMMON)
+$(STAMPS)/final.sha: FORCE
+	@scripts/stamp.sh $@ scripts/merge_gds.py
+
 .PHONY: floorplan place picture check-floorplan check-floorplan-case
 
 # Floorplan, scan flops, macros, taps, power grid and pins
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(wildcard constraints/*) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)
+# Register-file abstract with its supply stripes set back from the pins
+REGFILE_LEF = build/macros/fakeregfile_128x64.lef
+$(REGFILE_LEF): scripts/regfile_lef.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/regfile_lef.py --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --out $@
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(REGFILE_LEF) $(STAMPS)/floorplan.sha
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)
 	$(PNR) -exit flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/2_floorplan.log
@@ -31,14 +52,14 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(wildcard constraints/*) $(FLOOR
 # Placement, scan chains and setup repair
 place: $(FLOW_BUILD)/3_place.odb
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_COMMON)
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/place.sha
 	rm -f $@
 	$(PNR) -exit flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/3_place.log
 
 # Picture of the placed design
 picture: $(PICTURE)
 
-$(PICTURE): $(FLOW_BUILD)/3_place.odb scripts/picture.tcl
+$(PICTURE): $(FLOW_BUILD)/3_place.odb scripts/picture.tcl $(REGFILE_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/3_place.def PICTURE_PNG=$@ \
 		$(OPENROAD) -no_splash -exit scripts/picture.tcl
 
@@ -126,7 +147,7 @@ CTS_SCRIPTS = flow/cts.tcl
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(CTS_SCRIPTS) $(FLOW_COMMON)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(STAMPS)/cts.sha
 	rm -f $@
 	$(PNR) -exit flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/4_cts.log
 
@@ -141,7 +162,7 @@ ROUTE_SCRIPTS = flow/route.tcl
 
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/route.sha
 	rm -f $@
 	$(PNR) -exit flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/5_route.log
 
@@ -149,3 +170,59 @@ report-route: $(FLOW_BUILD)/5_route.odb flow/report.tcl
 	for mode in $(REPORT_MODES); do \
 		REPORT_MODE=$$mode REPORT_STAGE=5_route $(PNR) -exit flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/report_route_$$mode.log | grep -E "^(flow|tns|wns|worst)"; \
 	done
+
+# Final layout for sign-off: the routed DEF and netlist, and the GDS merged with the cells' layouts
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(REGFILE_LEF)
+FINAL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FINAL_NETLIST = $(FLOW_BUILD)/final.v
+.PHONY: final power-sources
+
+final: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/5_route.odb $(STAMPS)/final.sha
+	cp $(FLOW_BUILD)/5_route.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_BUILD)/5_route.v $(FINAL_NETLIST)
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $@
+
+# Bump feed points of the grid, copied from the floorplan stage beside the sign-off configuration
+power-sources: $(FLOW_BUILD)/2_floorplan.odb
+	cp $(FLOW_BUILD)/power_sources.toml signoff/toe_engine.power.toml
+
+# Whole sign-off of the final layout; one at a time, since it takes most of the memory
+SIGNOFF_FULL_JOBS ?= 4
+.PHONY: signoff-full final-checks signoff
+signoff-full: $(FLOW_BUILD)/final.gds
+	cmp $(FLOW_BUILD)/power_sources.toml signoff/toe_engine.power.toml
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_FULL_JOBS)
+
+# The project's own checks on the final netlist and layout
+final-checks: $(FLOW_BUILD)/final.gds
+	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim check-floorplan-final; do \
+		if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "final-checks: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+check-floorplan-final: $(FLOW_BUILD)/final.gds
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def
+
+# Every stage from a clean build folder to GDS, then the sign-off command and the project's own checks
+signoff:
+	rm -rf build/synth build/flow build/stamps build/equiv build/scan_sim build/reset_sim build/bist_sim
+	$(MAKE) final
+	status=0; \
+	$(MAKE) signoff-full || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+# Hand-off views: GDS, abstract, netlist, timing views and parasitics for each corner, constraints for each mode
+HANDOFF_CORNERS = slow fast
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/handoff_$$corner.log | grep -E "^(flow|worst)"; \
+	done
+	ls -l $(FLOW_BUILD)/handoff

@@ -28,8 +28,11 @@ foreach master {fakeregfile_128x64 fakeram_256x128 fakeram_256x64} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
 }
 
-# Drivers and loads, clock ports included
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads, clock ports included. The block's timing views leave the drivers out, because a
+# driving cell on the clock port would add its delay to every arc of the view.
+if {![info exists toe_timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers

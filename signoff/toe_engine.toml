@@ -1,4 +1,4 @@
-include = "signoff/toe_engine.limits.toml"
+include = ["signoff/toe_engine.limits.toml", "signoff/toe_engine.power.toml"]
 design = "design.json"
 
 [files]
@@ -28,6 +28,8 @@ sdc = ["constraints/mbist.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+# The kit's abstract with its supply stripes set back from the signal pins, made by scripts/regfile_lef.py
+lef = "build/macros/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -43,3 +45,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
+
+# Power of the workload, with the bump feeds from the included file
+[power]
+mode = "func"
+# The SRAM views give clock energy alone, so each macro is counted at 2.5 mW more, never less than the specification's
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64 = 2.5
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[64]", "hdr_data[65]", "hdr_data[66]"]
+reason = "reserved bits of every header record, ignored as the interface specification states"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from tck to clk registers"
