@@ -68,7 +68,7 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def
 
 # The same check on a small case, which it must fail for a pin on the wrong edge
-check-floorplan-case:
+check-floorplan-case: $(REGFILE_LEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/good.def --record $(FLOORPLAN_CASE)/floorplan.txt
 	! $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad.def --record $(FLOORPLAN_CASE)/floorplan.txt
 
@@ -201,10 +201,20 @@ signoff-full: $(FLOW_BUILD)/final.gds
 
 # The project's own checks on the final netlist and layout
 final-checks: $(FLOW_BUILD)/final.gds
-	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim check-floorplan-final; do \
+	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim check-floorplan-final damaged-inputs; do \
 		if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "final-checks: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case
+.PHONY: damaged-inputs
+damaged-inputs: $(FLOW_BUILD)/final.gds
+	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_swap --damage swap
+	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_bypass --damage bypass
+	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage
+	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --work build/bist_sim_damaged --damage
+	$(MAKE) --no-print-directory check-floorplan-case
+	@echo "damaged-inputs: every check failed on its damaged input"
 
 check-floorplan-final: $(FLOW_BUILD)/final.gds
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def

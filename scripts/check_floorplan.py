@@ -48,6 +48,7 @@ def read_lef(paths):
             name, body = match.groups()
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+)", body)
+            subclass = re.search(r"CLASS \w+ (\w+)", body)
             pins = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 direction = re.search(r"DIRECTION (\w+)", pin.group(2))
@@ -57,7 +58,8 @@ def read_lef(paths):
                 pins[pin.group(1)] = (direction.group(1) if direction else "INPUT",
                                       use.group(1) if use else "SIGNAL", rects)
             macros[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                            "class": kind.group(1) if kind else "CORE", "pins": pins}
+                            "class": kind.group(1) if kind else "CORE",
+                            "subclass": subclass.group(1) if subclass else "", "pins": pins}
     return macros
 
 
@@ -302,9 +304,11 @@ def main():
         sides[side] += 1
     check.report("pins", problems, ", ".join(f"{count} {side}" for side, count in sorted(sides.items())))
 
-    # Count the SLVT share
+    # Count the SLVT share among logic cells, leaving out macros, taps, fill and decaps
     cells = [item["master"] for item in components.values()
-             if item["master"] in lef and lef[item["master"]]["class"] != "BLOCK"]
+             if item["master"] in lef and lef[item["master"]]["class"] != "BLOCK"
+             and lef[item["master"]]["subclass"] not in ("SPACER", "WELLTAP")
+             and not item["master"].startswith("DECAP")]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     share = slvt / max(len(cells), 1)
     check.report("slvt", [f"{100 * share:.1f}% of cells are SLVT"] if share > SLVT_SHARE else [],
