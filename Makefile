@@ -33,7 +33,7 @@ $(STAMPS)/route.sha: FORCE
 $(STAMPS)/final.sha: FORCE
 	@scripts/stamp.sh $@ scripts/merge_gds.py
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-case
+.PHONY: floorplan place picture route-picture check-floorplan check-floorplan-case
 
 # Floorplan, scan flops, macros, taps, power grid and pins
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -62,6 +62,14 @@ picture: $(PICTURE)
 $(PICTURE): $(FLOW_BUILD)/3_place.odb scripts/picture.tcl $(REGFILE_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/3_place.def PICTURE_PNG=$@ \
 		$(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+# Picture of the routed design, for the README
+ROUTE_PICTURE ?= runs/toe_engine_route.png
+route-picture: $(FLOW_BUILD)/final.gds scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$(ROUTE_PICTURE) \
+		PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8" \
+		$(OPENROAD) -no_splash -exit scripts/picture.tcl
+	convert $(ROUTE_PICTURE) -resize 400x -colors 8 $(ROUTE_PICTURE)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.odb

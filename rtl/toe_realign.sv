@@ -13,7 +13,7 @@ module toe_realign
 );
 
   // Last payload beat of each context, the source of its residue
-  logic [255:0] resid [NUM_CONTEXTS];
+  logic [NUM_CONTEXTS-1:0][255:0] resid;
 
   for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_resid
     logic gated_clk;

@@ -22,9 +22,14 @@ set width [expr {max(600, int(ceil(4.3 * $die_width)))}]
 
 # Draw cell outlines, macros and pins, without the cells' own shapes and the supply mesh
 set options {}
-foreach layer {M1 M2 M3 M8 M9 V0 V1 V2 V3 V7 V8} {
+set hidden {M1 M2 M3 M8 M9 V0 V1 V2 V3 V7 V8}
+if {[info exists ::env(PICTURE_HIDE)]} {
+  set hidden $::env(PICTURE_HIDE)
+}
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+lappend options -display_option {{Instances/Physical/Fill cell} false} -display_option {{Instances/Physical/Welltap} false}
 save_image -width $width {*}$options $image
 puts "picture: wrote $image, $width pixels wide"
