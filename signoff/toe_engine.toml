@@ -64,3 +64,36 @@ reason = "reserved bits of every header record, ignored as the interface specifi
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from tck to clk registers"
+
+# Clock-domain crossings and asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta_q"]
+reason = "core reset, asserted asynchronously by the chip and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.instruction_q", "u_tap.mbist_ctrl_q", "u_tap.state_q", "u_tap.tdo_en_q", "u_tap.tdo_q"]
+reason = "asynchronous TAP reset as IEEE 1149.1 defines it; TMS is high at its release, so the controller stays in Test-Logic-Reset whatever the edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.status_done"]
+reason = "BIST done flag, a level, into the two-stage synchronizer on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.status_fail_map", "u_mbist.status_pass"]
+reason = "pass flag and failing-macro map, held stable while done is 1 and captured only after the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_ctrl_q", "u_tap.start_q"]
+reason = "BIST request, the start bit and the instruction decode, a level into the two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.select_q"]
+reason = "macro select mask, held stable while the request is high and read only after the synchronized request"
