@@ -38,6 +38,7 @@ module toe_seg_input
   input  logic [9:0]   look_counts,
   input  logic         extra,
   input  logic         port_open,
+  input  logic         ready_east,
 
   // Completion requests for dropped and null responses
   output logic         drop_valid,
@@ -275,7 +276,7 @@ module toe_seg_input
     end else begin
       hold <= hold_next;
       resync <= resync_next;
-      pay_tready <= port_open && hold_next == 2'd0 && !resync_next;
+      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && ready_east;
     end
   end
 

@@ -176,6 +176,7 @@ module toe_segmenter
     .look_counts   (look_counts),
     .extra         (extra),
     .port_open     (port_open),
+    .ready_east    (ready_east),
     .drop_valid    (drop_valid),
     .drop_conn     (drop_conn),
     .release_valid (release_valid),
