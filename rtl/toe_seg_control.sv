@@ -38,6 +38,7 @@ module toe_seg_control
   output logic         look_valid,
   output logic [3:0]   look_tid,
   output logic [9:0]   look_counts,
+  output logic [5:0]   look_last,
   output logic         extra,
 
   // Response events
@@ -719,6 +720,15 @@ module toe_seg_control
         n = 4'd4;
       end
       look_counts[2 * (j - 1) +: 2] = 2'(n - 4'd1);
+    end
+  end
+
+  // Flag which of the next six beats ends the response
+  always_comb begin
+    for (int j = 1; j < 7; j++) begin
+      logic [8:0] reach;
+      reach = {3'd0, count_nb} + 9'(32 * (j - 1));
+      look_last[j - 1] = count_left > reach && {1'b0, count_left} <= {1'b0, reach} + 10'd32;
     end
   end
 

@@ -36,6 +36,7 @@ module toe_seg_input
   input  logic         look_valid,
   input  logic [3:0]   look_tid,
   input  logic [9:0]   look_counts,
+  input  logic [5:0]   look_last,
   input  logic         extra,
   input  logic         port_open,
   input  logic         ready_east,
@@ -198,6 +199,12 @@ module toe_seg_input
   assign in_pass = pass || forced_short;
   assign in_pop = in_beat.valid && (drop && !forced_short || load_free && (!wait_start || !pend_valid || start_ready));
 
+  // Let a beat that is not a first beat skip the middle register when it is empty. A first beat never skips it,
+  // because its transmit word comes back only in time for the control stage two cycles on.
+  logic skip;
+
+  assign skip = in_pop && in_pass && !in_beat.first && !load_beat.valid && l2_free;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_valid <= 1'b0;
@@ -218,17 +225,17 @@ module toe_seg_input
 
   // Beats of each context ahead of the control stage, and the count of the next beat
   logic [9:0] look [NUM_CONTEXTS];
+  logic [2:0] ahead [NUM_CONTEXTS];
   logic [1:0] next_count [NUM_CONTEXTS];
 
   // A beat whose counts are still in the count stage stands ahead too, because its update is not in yet
   always_comb begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      logic [2:0] ahead;
-      ahead = 3'(in_beat.valid && in_pass && t == 4'(c))
-            + 3'(load_beat.valid && load_beat.tid == 4'(c))
-            + 3'(head.valid && head.tid == 4'(c))
-            + 3'(look_valid && look_tid == 4'(c));
-      case (ahead)
+      ahead[c] = 3'(in_beat.valid && in_pass && t == 4'(c))
+               + 3'(load_beat.valid && load_beat.tid == 4'(c))
+               + 3'(head.valid && head.tid == 4'(c))
+               + 3'(look_valid && look_tid == 4'(c));
+      case (ahead[c])
         3'd0: next_count[c] = look[c][1:0];
         3'd1: next_count[c] = look[c][3:2];
         3'd2: next_count[c] = look[c][5:4];
@@ -268,6 +275,136 @@ module toe_seg_input
     resync_next = extra || pend_valid || (resync && !front_empty);
   end
 
+  // Hold the port before a last beat with extra output beats. A sink stall in the two edges up to its acceptance
+  // is not discounted, so the beat must take the short path through the input stages (7 edges to its first output
+  // beat, not 8) and find one idle cycle fewer than its extra beats among the 6 edges before it.
+  logic [5:0] last_look [NUM_CONTEXTS];
+  logic       exact [NUM_CONTEXTS];
+  logic       response_open [NUM_CONTEXTS];
+  logic [1:0] stay_need [NUM_CONTEXTS];
+  logic [1:0] move_need [NUM_CONTEXTS];
+  logic [1:0] other_need [NUM_CONTEXTS];
+  logic [1:0] all_need;
+
+  // Find what the next beat of each context needs, and what the beat after it needs if the next is accepted now
+  always_comb begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      logic [1:0] after_count;
+      stay_need[c] = 2'd0;
+      if (response_open[c] && last_look[c][ahead[c]]) begin
+        stay_need[c] = exact[c] ? next_count[c] : 2'd3;
+      end
+      case (ahead[c])
+        3'd0: after_count = look[c][3:2];
+        3'd1: after_count = look[c][5:4];
+        3'd2: after_count = look[c][7:6];
+        3'd3: after_count = look[c][9:8];
+        default: after_count = 2'd3;
+      endcase
+      move_need[c] = 2'd0;
+      if (response_open[c] && last_look[c][ahead[c] + 3'd1]) begin
+        move_need[c] = exact[c] ? after_count : 2'd3;
+      end
+    end
+  end
+
+  // Take the largest need over every context, and over every context but each one
+  always_comb begin
+    logic [1:0] below [NUM_CONTEXTS + 1];
+    logic [1:0] above [NUM_CONTEXTS + 1];
+    below[0] = 2'd0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      below[c + 1] = (stay_need[c] > below[c]) ? stay_need[c] : below[c];
+    end
+    above[NUM_CONTEXTS] = 2'd0;
+    for (int c = NUM_CONTEXTS - 1; c >= 0; c--) begin
+      above[c] = (stay_need[c] > above[c + 1]) ? stay_need[c] : above[c + 1];
+    end
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      other_need[c] = (below[c] > above[c + 1]) ? below[c] : above[c + 1];
+    end
+    all_need = below[NUM_CONTEXTS];
+  end
+
+  // Track the short path. An idle cycle lets the next beat skip the middle input register, a first beat takes the
+  // long path and every beat behind it follows, and work beyond the reservations is assumed to lengthen it.
+  logic       gap_now;
+  logic       shallow;
+  logic       shallow_next;
+
+  always_comb begin
+    gap_now = hold == 2'd0 && !resync;
+    if (extra) begin
+      shallow_next = 1'b0;
+    end else if (accept) begin
+      shallow_next = shallow && !pay_tuser[PU_FIRST];
+    end else begin
+      shallow_next = shallow || gap_now;
+    end
+  end
+
+  // Count the idle cycles on the short path over the last 5 edges. The one that made the path short is not
+  // counted, and work beyond the reservations, a stall or a closed port clears the count.
+  logic [4:0] gaps;
+  logic [2:0] gap_count;
+
+  always_comb begin
+    gap_count = '0;
+    for (int i = 0; i < 5; i++) begin
+      gap_count = gap_count + 3'(gaps[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shallow <= 1'b0;
+    end else begin
+      shallow <= shallow_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || extra || !ready_east || !port_open) begin
+      gaps <= '0;
+    end else begin
+      gaps <= {gaps[3:0], gap_now && !accept && shallow};
+    end
+  end
+
+  // Decide from flops for every outcome at the port, then pick by the beat accepted
+  function automatic logic blocked(input logic [1:0] need, input logic short_path, input logic [2:0] idle);
+    return need != 2'd0 && (!short_path || idle < 3'(need - 2'd1));
+  endfunction
+
+  logic [2:0]              idle_count;
+  logic                    shut_idle;
+  logic                    shut_all;
+  logic [NUM_CONTEXTS-1:0] shut_other;
+  logic [NUM_CONTEXTS-1:0] shut_move;
+  logic [NUM_CONTEXTS-1:0] shut_first;
+  logic                    shut;
+
+  always_comb begin
+    idle_count = gap_count + 3'(gap_now && shallow);
+    shut_idle = blocked(all_need, shallow || gap_now, idle_count);
+    shut_all = blocked(all_need, shallow, gap_count);
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      shut_other[c] = blocked(other_need[c], shallow, gap_count);
+      shut_move[c] = blocked(move_need[c], shallow, gap_count);
+      shut_first[c] = other_need[c] != 2'd0;
+    end
+    // A first beat's next beat is its last when the response is 33 to 64 bytes, and it follows on the long path
+    if (!accept) begin
+      shut = shut_idle;
+    end else if (pay_tid >= 4'(NUM_CONTEXTS)) begin
+      shut = shut_all;
+    end else if (pay_tuser[PU_FIRST]) begin
+      shut = shut_first[pay_tid] || (port_length > 32'd32 && port_length <= 32'd64);
+    end else begin
+      shut = shut_other[pay_tid] || shut_move[pay_tid];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pay_tready <= 1'b0;
@@ -276,7 +413,7 @@ module toe_seg_input
     end else begin
       hold <= hold_next;
       resync <= resync_next;
-      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && ready_east;
+      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !shut && ready_east;
     end
   end
 
@@ -292,14 +429,43 @@ module toe_seg_input
     return counts;
   endfunction
 
+  // First-beat last flags, from the length alone
+  function automatic logic [5:0] start_lasts(input logic [31:0] length);
+    logic [5:0] lasts;
+    lasts = '0;
+    for (int b = 1; b < 6; b++) begin
+      if (length > 32'(32 * b) && length <= 32'(32 * (b + 1))) begin
+        lasts[b] = 1'b1;
+      end
+    end
+    return lasts;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (rst) begin
         look[c] <= '0;
+        last_look[c] <= '0;
+        exact[c] <= 1'b0;
       end else if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST]) begin
         look[c] <= start_counts(port_length);
+        last_look[c] <= start_lasts(port_length);
+        exact[c] <= 1'b0;
       end else if (look_valid && look_tid == 4'(c)) begin
         look[c] <= look_counts;
+        last_look[c] <= look_last;
+        exact[c] <= 1'b1;
+      end
+    end
+  end
+
+  // Track which contexts have a response whose last beat is still to come
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (rst) begin
+        response_open[c] <= 1'b0;
+      end else if (accept && pay_tid == 4'(c)) begin
+        response_open[c] <= !pay_tlast && (pay_tuser[PU_FIRST] || response_open[c]);
       end
     end
   end
@@ -336,7 +502,7 @@ module toe_seg_input
       end
       if (load_free) begin
         load_beat <= '0;
-        if (in_pop && in_pass) begin
+        if (in_pop && in_pass && !skip) begin
           load_beat <= in_beat;
           // A busy tid ends the old response as short, with an empty last beat
           if (forced_short) begin
@@ -348,7 +514,13 @@ module toe_seg_input
         end
       end
       if (l2_free) begin
-        head <= load_move ? load_beat : '0;
+        if (load_move) begin
+          head <= load_beat;
+        end else if (skip) begin
+          head <= in_beat;
+        end else begin
+          head <= '0;
+        end
       end
     end
   end
@@ -358,7 +530,13 @@ module toe_seg_input
     if (rst) begin
       head_select <= '0;
     end else if (l2_free) begin
-      head_select <= load_move ? NUM_CONTEXTS'(1) << load_beat.tid : '0;
+      if (load_move) begin
+        head_select <= NUM_CONTEXTS'(1) << load_beat.tid;
+      end else if (skip) begin
+        head_select <= NUM_CONTEXTS'(1) << t;
+      end else begin
+        head_select <= '0;
+      end
     end
   end
 
@@ -392,7 +570,7 @@ module toe_seg_input
       in_data <= pay_tdata;
       in_user <= pay_tuser;
     end
-    if (load_free && in_pop && in_pass) begin
+    if (load_free && in_pop && in_pass && !skip) begin
       load_data <= in_data;
       load_desc.conn <= head_conn;
       load_desc.stag <= in_user[PU_STAG_HI:PU_STAG_LO];
@@ -402,6 +580,12 @@ module toe_seg_input
     if (load_move) begin
       head_data <= load_data;
       head_desc <= load_desc;
+    end else if (skip) begin
+      head_data <= in_data;
+      head_desc.conn <= head_conn;
+      head_desc.stag <= in_user[PU_STAG_HI:PU_STAG_LO];
+      head_desc.offset <= in_user[PU_OFFSET_HI:PU_OFFSET_LO];
+      head_desc.length <= in_user[PU_LENGTH_HI:PU_LENGTH_LO];
     end
   end
 
@@ -473,7 +657,8 @@ module toe_seg_input
     ev2_conn = conn_q[t < 4'(NUM_CONTEXTS) ? t : 4'd0];
   end
 
-  assign load_tid = load_beat.tid;
+  // Name the tid that becomes the head next, from the middle register or past it
+  assign load_tid = load_beat.valid ? load_beat.tid : t;
   assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid;
 
 endmodule

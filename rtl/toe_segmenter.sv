@@ -130,6 +130,7 @@ module toe_segmenter
   logic         look_valid;
   logic [3:0]   look_tid;
   logic [9:0]   look_counts;
+  logic [5:0]   look_last;
   logic         extra;
   logic         drop_valid;
   logic [9:0]   drop_conn;
@@ -174,6 +175,7 @@ module toe_segmenter
     .look_valid    (look_valid),
     .look_tid      (look_tid),
     .look_counts   (look_counts),
+    .look_last     (look_last),
     .extra         (extra),
     .port_open     (port_open),
     .ready_east    (ready_east),
@@ -240,6 +242,7 @@ module toe_segmenter
     .look_valid      (look_valid),
     .look_tid        (look_tid),
     .look_counts     (look_counts),
+    .look_last       (look_last),
     .extra           (extra),
     .done_valid      (done_valid),
     .done_tid        (done_tid),
