@@ -103,6 +103,12 @@ def main():
     case.response(5, 18, 2259)
     cases.append(case)
 
+    # One context whose last beat adds three output beats, alone
+    case = Case("long_tail", "1,437 bytes 77 past a marker at MSS 1460, one context, a last beat of four output beats")
+    case.connection(132, 0x1000 + 77, 0, 1460)
+    case.response(9, 132, 1437)
+    cases.append(case)
+
     # Residues of 29 to 31 bytes with three other contexts interleaving
     case = Case("residues", "residues of 29 to 31 bytes, four contexts interleaved")
     for tid, (length, past) in enumerate([(1024 + 29, 7), (2048 + 30, 300), (777, 511), (1500 + 31, 0)]):

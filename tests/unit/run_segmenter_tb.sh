@@ -12,7 +12,9 @@ runs="r2_tails:r2_tails: residues:residues: adjacent_tails:adjacent_tails: overl
 gap1:gap1: gap2:gap2: gap3:gap3: small:small: workload:workload:+min_rate=0.995 violations:violations: busy:busy:
 bist:bist: stall_random:workload:+stall=20 stall_residues:residues:+stall=30 stall_burst:adjacent_tails:+stall_burst=9
 late_word:r2_tails:+word_delay=2 late_word_workload:workload:+word_delay=1 reset:one_context:+reset_at=60
-reset_workload:workload:+reset_at=300"
+reset_workload:workload:+reset_at=300 long_tail:long_tail: long_tail_stall1:long_tail:+stall_last=1
+long_tail_stall2:long_tail:+stall_last=2 r2_stall2:r2_tails:+stall_last=2 overlap_stall2:overlap:+stall_last=2
+workload_stall2:workload:+stall_last=2"
 mkdir -p "$build"
 
 passed=0

@@ -284,11 +284,19 @@ module segmenter_tb;
   end
 
 
-  // Sink stalls: random, or a burst of +stall_burst cycles every 64 cycles
+  // Sink stalls: random, a burst of +stall_burst cycles every 64 cycles, or the +stall_last edges up to each
+  // last beat's acceptance as a first pass without stalls recorded it
   int stall_percent;
   int stall_burst;
+  int stall_last;
+  int second_pass;
+  bit stall_edge [int];
   always @(negedge clk) begin
-    if (stall_burst > 0) begin
+    if (second_pass && stall_last > 0) begin
+      seg_tready <= !stall_edge.exists(cycle + 1);
+    end else if (stall_last > 0) begin
+      seg_tready <= 1'b1;
+    end else if (stall_burst > 0) begin
       seg_tready <= (cycle % 64) >= stall_burst;
     end else begin
       seg_tready <= ($urandom_range(99) >= stall_percent);
@@ -314,11 +322,16 @@ module segmenter_tb;
 
   always @(posedge clk) begin
     if (!rst) begin
+      // Count a stall before the beats of this edge, so that a stall at a last beat's acceptance is not discounted
+      if (seg_tvalid && !seg_tready) stall_cycles++;
       if (pay_tvalid && pay_tready) begin
         int t;
         t = in_tid[presenting];
         if (in_last[presenting]) begin
           last_accept_cycle[t] = cycle + 1;
+          if (!second_pass) begin
+            for (int e = 0; e < stall_last; e++) stall_edge[cycle + 1 - e] = 1'b1;
+          end
           stall_at_accept[t] = stall_cycles;
           tail_open[t] = 1'b1;
         end
@@ -337,7 +350,6 @@ module segmenter_tb;
         presenting = -1;
         accepted++;
       end
-      if (seg_tvalid && !seg_tready) stall_cycles++;
       if (!seg_tvalid && (seg_tdata !== '0 || seg_tkeep !== '0 || seg_tlast !== 1'b0 || seg_tid !== '0
                           || seg_tuser !== '0)) begin
         $display("segment outputs not 0 while seg_tvalid is 0 at cycle %0d", cycle);
@@ -363,7 +375,7 @@ module segmenter_tb;
           end
           if (exp_final[i] && tail_open[t]) begin
             int latency;
-            latency = cycle - last_accept_cycle[t] - (stall_cycles - stall_at_accept[t]);
+            latency = cycle + 1 - last_accept_cycle[t] - (stall_cycles - stall_at_accept[t]);
             if (latency > latency_max) latency_max = latency;
             if (latency > 10) begin
               $display("LATENCY tid %0d: %0d cycles", t, latency);
@@ -445,6 +457,8 @@ module segmenter_tb;
     if (!$value$plusargs("word_delay=%d", word_delay)) word_delay = 0;
     if (!$value$plusargs("stall_burst=%d", stall_burst)) stall_burst = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("stall_last=%d", stall_last)) stall_last = 0;
+    second_pass = 0;
     load(case_path);
     $display("case %s: %0d beats in, %0d segment beats expected, stall %0d%%, word delay %0d, reset at %0d",
              case_path, beat_count, exp_count, stall_percent, word_delay, reset_at);
@@ -465,6 +479,19 @@ module segmenter_tb;
     while ((received < exp_count || accepted < beat_count || !idle) && timeout < 200000) begin
       @(posedge clk);
       timeout++;
+    end
+    // Run the case again with the sink stalled at the recorded edges
+    if (stall_last > 0) begin
+      $display("second pass with the sink stalled at %0d edges up to each last beat", stall_last);
+      repeat (20) @(posedge clk);
+      @(negedge clk);
+      second_pass = 1;
+      reset_and_open();
+      timeout = 0;
+      while ((received < exp_count || accepted < beat_count || !idle) && timeout < 200000) begin
+        @(posedge clk);
+        timeout++;
+      end
     end
     repeat (20) @(posedge clk);
     passed = 0;
