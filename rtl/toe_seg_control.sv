@@ -699,6 +699,11 @@ module toe_seg_control
       reach = {3'd0, count_nb} + 9'(32 * j);
       ends = count_left <= reach;
       counts[j] = windows_for(count_state, count_men, count_floor, ends ? count_left[7:0] : reach[7:0], ends);
+      // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
+      // cannot see, so its last beat is left unknown
+      if (ends && !count_pvalid) begin
+        counts[j] = 5'b10000;
+      end
     end
     look_counts = '0;
     for (int j = 1; j < 6; j++) begin
