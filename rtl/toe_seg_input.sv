@@ -177,12 +177,14 @@ module toe_seg_input
     end
   end
 
-  // Start requests leave from the input register, or from the pending register when the pipeline was busy
+  // Start requests leave from the input register, or from the pending register when the pipeline was busy. A
+  // first beat that stays in the input register asks once, so that no second transmit word comes back for it.
   logic       pend_valid;
   logic [9:0] pend_conn;
   logic [3:0] pend_tid;
+  logic       asked;
 
-  assign start_valid = pend_valid || wait_start;
+  assign start_valid = pend_valid || wait_start && !asked;
   assign start_conn = pend_valid ? pend_conn : head_conn;
   assign start_tid = pend_valid ? pend_tid : t;
 
@@ -197,7 +199,8 @@ module toe_seg_input
   assign load_move = load_beat.valid && l2_free;
   assign load_free = !load_beat.valid || load_move;
   assign in_pass = pass || forced_short;
-  assign in_pop = in_beat.valid && (drop && !forced_short || load_free && (!wait_start || !pend_valid || start_ready));
+  assign in_pop = in_beat.valid && (drop && !forced_short
+               || load_free && (!wait_start || asked || !pend_valid || start_ready));
 
   // Let a beat that is not a first beat skip the middle register when it is empty. A first beat never skips it,
   // because its transmit word comes back only in time for the control stage two cycles on.
@@ -215,11 +218,20 @@ module toe_seg_input
         pend_valid <= 1'b0;
       end
       // A first beat whose request was not taken leaves it pending
-      if (in_pop && wait_start && (pend_valid || !start_ready)) begin
+      if (in_pop && wait_start && !asked && (pend_valid || !start_ready)) begin
         pend_valid <= 1'b1;
         pend_conn <= head_conn;
         pend_tid <= t;
       end
+    end
+  end
+
+  // Note a request taken for a first beat that could not move on
+  always_ff @(posedge clk) begin
+    if (rst || accept || in_pop) begin
+      asked <= 1'b0;
+    end else if (wait_start && !pend_valid && start_ready) begin
+      asked <= 1'b1;
     end
   end
 
