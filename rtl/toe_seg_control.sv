@@ -40,6 +40,7 @@ module toe_seg_control
   output logic [9:0]   look_counts,
   output logic [5:0]   look_last,
   output logic         extra,
+  output logic         busy_next,
 
   // Response events
   output logic         done_valid,
@@ -274,6 +275,9 @@ module toe_seg_control
 
   // Let the head beat in when no beat holds the stage, also to wait for its word
   assign head_take = head.valid && !cont && !virtual_beat && !wait_now && !unsure;
+
+  // Flag a beat whose windows go on past the next cycle
+  assign busy_next = cont && cur_rem > 3'd1;
 
   // Read the head's context through its one-hot select
   function automatic ctx_t head_view();

@@ -38,6 +38,7 @@ module toe_seg_input
   input  logic [9:0]   look_counts,
   input  logic [5:0]   look_last,
   input  logic         extra,
+  input  logic         busy_next,
   input  logic         port_open,
   input  logic         ready_east,
 
@@ -188,25 +189,55 @@ module toe_seg_input
   assign start_conn = pend_valid ? pend_conn : head_conn;
   assign start_tid = pend_valid ? pend_tid : t;
 
+  // Look-ahead of each context, found further down
+  logic [5:0] last_look [NUM_CONTEXTS];
+  logic       exact [NUM_CONTEXTS];
+  logic       response_open [NUM_CONTEXTS];
+  logic [1:0] stay_need [NUM_CONTEXTS];
+  logic [1:0] move_need [NUM_CONTEXTS];
+  logic [1:0] other_need [NUM_CONTEXTS];
+  logic [1:0] all_need;
+
   // Move the input register on
   logic l2_free;
+  logic room_next;
+  logic overtake;
+  logic go_ahead;
   logic load_move;
   logic load_free;
   logic in_pop;
   logic in_pass;
-
-  assign l2_free = !head.valid || head_take;
-  assign load_move = load_beat.valid && l2_free;
-  assign load_free = !load_beat.valid || load_move;
-  assign in_pass = pass || forced_short;
-  assign in_pop = in_beat.valid && (drop && !forced_short
-               || load_free && (!wait_start || asked || !pend_valid || start_ready));
-
-  // Let a beat that is not a first beat skip the middle register when it is empty. A first beat never skips it,
-  // because its transmit word comes back only in time for the control stage two cycles on.
   logic skip;
 
-  assign skip = in_pop && in_pass && !in_beat.first && !load_beat.valid && l2_free;
+  assign l2_free = !head.valid || head_take;
+  assign in_pass = pass || forced_short;
+
+  // The control stage takes a new beat next cycle unless the head beat or the beat in progress has windows left
+  assign room_next = !(head.valid && head.reserved != 2'd0) && !busy_next;
+
+  // A last beat, or the beat just before a last beat with extra windows, goes ahead of another context's beat in
+  // the middle register, whose latency has no limit. Neither that beat nor the one before a last beat may have
+  // extra windows, because the port has already held the cycles reserved for them. The urgent flag is set at the
+  // port, from the same terms that the port's hold uses.
+  logic in_urgent;
+  logic from_input;
+  logic head_load;
+
+  assign overtake = in_beat.valid && in_pass && !forced_short && !in_beat.first && in_urgent && load_beat.valid
+                 && load_beat.tid != t && (!load_beat.last || load_beat.forced) && load_beat.reserved == 2'd0;
+  assign go_ahead = overtake && room_next;
+  assign from_input = !load_beat.valid || go_ahead;
+  assign head_load = l2_free && room_next;
+  assign load_move = load_beat.valid && l2_free && room_next && !go_ahead;
+  assign load_free = !load_beat.valid || load_move;
+  assign in_pop = in_beat.valid && (drop && !forced_short
+               || (load_free || go_ahead && l2_free) && (!wait_start || asked || !pend_valid || start_ready));
+
+  // Let a beat that is not a first beat skip the middle register when it is empty and the control stage is free
+  // next cycle, or when it goes ahead. No beat moves into a head register that will not be taken next cycle, so
+  // that a waiting beat stays where a last beat can pass it. A first beat never skips, because its transmit word
+  // comes back only in time for the control stage two cycles on.
+  assign skip = in_pop && in_pass && !in_beat.first && l2_free && (!load_beat.valid && room_next || go_ahead);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,15 +319,8 @@ module toe_seg_input
   end
 
   // Hold the port before a last beat with extra output beats. A sink stall in the two edges up to its acceptance
-  // is not discounted, so the beat must take the short path through the input stages (7 edges to its first output
-  // beat, not 8) and find one idle cycle fewer than its extra beats among the 6 edges before it.
-  logic [5:0] last_look [NUM_CONTEXTS];
-  logic       exact [NUM_CONTEXTS];
-  logic       response_open [NUM_CONTEXTS];
-  logic [1:0] stay_need [NUM_CONTEXTS];
-  logic [1:0] move_need [NUM_CONTEXTS];
-  logic [1:0] other_need [NUM_CONTEXTS];
-  logic [1:0] all_need;
+  // is not discounted, so the beat must reach the control stage the cycle after the input register (7 edges to its
+  // first output beat, not 8) and find one idle cycle fewer than its extra beats among the 6 edges before it.
 
   // Find what the next beat of each context needs, and what the beat after it needs if the next is accepted now
   always_comb begin
@@ -338,25 +362,52 @@ module toe_seg_input
     all_need = below[NUM_CONTEXTS];
   end
 
-  // Track the short path. An idle cycle lets the next beat skip the middle input register, a first beat takes the
-  // long path and every beat behind it follows, and work beyond the reservations is assumed to lengthen it.
+  // Track where the next beat will wait. After a first beat every beat waits a cycle in the middle register,
+  // until an idle cycle drains it, and work beyond the reservations is assumed to fill it. A last beat of another
+  // context goes ahead of the waiting beat unless that beat is a last beat or has extra windows.
   logic       gap_now;
-  logic       shallow;
-  logic       shallow_next;
+  logic       waiting;
+  logic       waiting_next;
+  logic [3:0] wait_tid;
+  logic       wait_fixed;
+  logic       port_ahead;
+  logic       port_before_last;
 
   always_comb begin
     gap_now = hold == 2'd0 && !resync;
+    port_before_last = !pay_tuser[PU_FIRST] && pay_tid < 4'(NUM_CONTEXTS) && move_need[pay_tid] != 2'd0
+                    && port_count == 2'd0;
+    port_ahead = waiting && !pay_tuser[PU_FIRST] && pay_tid != wait_tid && !wait_fixed
+              && (pay_tlast || port_before_last);
     if (extra) begin
-      shallow_next = 1'b0;
+      waiting_next = 1'b1;
     end else if (accept) begin
-      shallow_next = shallow && !pay_tuser[PU_FIRST];
+      waiting_next = waiting || pay_tuser[PU_FIRST];
     end else begin
-      shallow_next = shallow || gap_now;
+      waiting_next = waiting && !gap_now;
     end
   end
 
-  // Count the idle cycles on the short path over the last 5 edges. The one that made the path short is not
-  // counted, and work beyond the reservations, a stall or a closed port clears the count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b1;
+      wait_tid <= '0;
+      wait_fixed <= 1'b1;
+    end else begin
+      waiting <= waiting_next;
+      if (accept && (pay_tuser[PU_FIRST] || waiting && !port_ahead)) begin
+        wait_tid <= pay_tid;
+      end
+      if (extra) begin
+        wait_fixed <= 1'b1;
+      end else if (accept && (pay_tuser[PU_FIRST] || waiting && !port_ahead)) begin
+        wait_fixed <= pay_tlast || port_count != 2'd0;
+      end
+    end
+  end
+
+  // Count the idle cycles over the last 5 edges in which the middle register was empty. Work beyond the
+  // reservations, a stall or a closed port clears the count.
   logic [4:0] gaps;
   logic [2:0] gap_count;
 
@@ -368,52 +419,91 @@ module toe_seg_input
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      shallow <= 1'b0;
-    end else begin
-      shallow <= shallow_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst || extra || !ready_east || !port_open) begin
       gaps <= '0;
     end else begin
-      gaps <= {gaps[3:0], gap_now && !accept && shallow};
+      gaps <= {gaps[3:0], gap_now && !accept && !waiting};
     end
   end
 
   // Decide from flops for every outcome at the port, then pick by the beat accepted
-  function automatic logic blocked(input logic [1:0] need, input logic short_path, input logic [2:0] idle);
-    return need != 2'd0 && (!short_path || idle < 3'(need - 2'd1));
+  function automatic logic short_blocked(input logic [1:0] need, input logic [2:0] idle);
+    return need != 2'd0 && idle < 3'(need - 2'd1);
   endfunction
 
   logic [2:0]              idle_count;
+  logic                    wait_need;
   logic                    shut_idle;
-  logic                    shut_all;
-  logic [NUM_CONTEXTS-1:0] shut_other;
-  logic [NUM_CONTEXTS-1:0] shut_move;
-  logic [NUM_CONTEXTS-1:0] shut_first;
+  logic [NUM_CONTEXTS-1:0] shut_body;
+  logic [NUM_CONTEXTS-1:0] shut_end;
+  logic [NUM_CONTEXTS-1:0] shut_new;
+  logic [NUM_CONTEXTS-1:0] shut_single;
   logic                    shut;
 
+  // Without a beat: a context that cannot pass the waiting beat needs it drained
   always_comb begin
-    idle_count = gap_count + 3'(gap_now && shallow);
-    shut_idle = blocked(all_need, shallow || gap_now, idle_count);
-    shut_all = blocked(all_need, shallow, gap_count);
+    logic still;
+    still = waiting && !gap_now;
+    idle_count = gap_count + 3'(gap_now && !waiting);
+    wait_need = 1'b0;
+    shut_idle = 1'b0;
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      shut_other[c] = blocked(other_need[c], shallow, gap_count);
-      shut_move[c] = blocked(move_need[c], shallow, gap_count);
-      shut_first[c] = other_need[c] != 2'd0;
+      if (wait_tid == 4'(c) && stay_need[c] != 2'd0) begin
+        wait_need = 1'b1;
+      end
+      if (still && (wait_tid == 4'(c) || wait_fixed)) begin
+        shut_idle = shut_idle || stay_need[c] != 2'd0;
+      end else begin
+        shut_idle = shut_idle || short_blocked(stay_need[c], idle_count);
+      end
     end
-    // A first beat's next beat is its last when the response is 33 to 64 bytes, and it follows on the long path
+  end
+
+  // With a beat of context p: p's following beat stays behind it, and other contexts pass it unless it waits in
+  // the middle register as a last beat. A beat that goes ahead leaves the waiting beat in place.
+  always_comb begin
+    for (int p = 0; p < NUM_CONTEXTS; p++) begin
+      logic [1:0] both;
+      logic       plain;
+      logic       passing;
+      logic       queued_body;
+      logic       queued_end;
+      both = (other_need[p] > move_need[p]) ? other_need[p] : move_need[p];
+      plain = short_blocked(both, gap_count);
+      passing = plain || wait_need;
+      queued_body = move_need[p] != 2'd0 || short_blocked(other_need[p], gap_count);
+      queued_end = move_need[p] != 2'd0 || other_need[p] != 2'd0;
+      if (!waiting) begin
+        shut_body[p] = plain;
+      end else if (wait_tid != 4'(p) && !wait_fixed && move_need[p] != 2'd0) begin
+        shut_body[p] = passing;
+      end else begin
+        shut_body[p] = queued_body;
+      end
+      if (!waiting) begin
+        shut_end[p] = plain;
+      end else if (wait_tid != 4'(p) && !wait_fixed) begin
+        shut_end[p] = passing;
+      end else begin
+        shut_end[p] = queued_end;
+      end
+      shut_new[p] = short_blocked(other_need[p], gap_count);
+      shut_single[p] = other_need[p] != 2'd0;
+    end
+  end
+
+  // A beat on a tid that is no context is dropped, but is taken as waiting. A first beat's next beat is its last
+  // when the response is 33 to 64 bytes, and it stays behind the first beat.
+  always_comb begin
     if (!accept) begin
       shut = shut_idle;
     end else if (pay_tid >= 4'(NUM_CONTEXTS)) begin
-      shut = shut_all;
+      shut = (waiting || pay_tuser[PU_FIRST]) ? all_need != 2'd0 : short_blocked(all_need, gap_count);
     end else if (pay_tuser[PU_FIRST]) begin
-      shut = shut_first[pay_tid] || (port_length > 32'd32 && port_length <= 32'd64);
+      shut = pay_tlast ? shut_single[pay_tid] : shut_new[pay_tid];
+      shut = shut || (port_length > 32'd32 && port_length <= 32'd64);
     end else begin
-      shut = shut_other[pay_tid] || shut_move[pay_tid];
+      shut = pay_tlast ? shut_end[pay_tid] : shut_body[pay_tid];
     end
   end
 
@@ -494,6 +584,14 @@ module toe_seg_input
     return count;
   endfunction
 
+  // Check that the port never takes a beat while the input register holds one that cannot move on
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && accept === 1'b1) begin
+      assert (!in_beat.valid || in_pop)
+        else $error("payload beat accepted over a beat held in the input register");
+    end
+  end
+
   // Stage registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -563,6 +661,7 @@ module toe_seg_input
 
   always_ff @(posedge clk) begin
     if (accept) begin
+      in_urgent <= pay_tlast || port_before_last;
       in_null <= pay_tuser[PU_NULL] || pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO] == 32'd0;
       in_select <= 16'd1 << pay_tid;
       in_bad <= pay_tid >= 4'(NUM_CONTEXTS);
@@ -576,28 +675,31 @@ module toe_seg_input
     end
   end
 
-  // Data and descriptor, loaded only with a beat
+  // Data and descriptor. Each register loads whenever its stage may take a beat, and the valid flags above tell
+  // whether it did, so that the wide selects and enables start from flops or from the head's take alone.
   always_ff @(posedge clk) begin
     if (accept) begin
       in_data <= pay_tdata;
       in_user <= pay_tuser;
     end
-    if (load_free && in_pop && in_pass && !skip) begin
+    if (load_free) begin
       load_data <= in_data;
       load_desc.conn <= head_conn;
       load_desc.stag <= in_user[PU_STAG_HI:PU_STAG_LO];
       load_desc.offset <= in_user[PU_OFFSET_HI:PU_OFFSET_LO];
       load_desc.length <= in_user[PU_LENGTH_HI:PU_LENGTH_LO];
     end
-    if (load_move) begin
-      head_data <= load_data;
-      head_desc <= load_desc;
-    end else if (skip) begin
-      head_data <= in_data;
-      head_desc.conn <= head_conn;
-      head_desc.stag <= in_user[PU_STAG_HI:PU_STAG_LO];
-      head_desc.offset <= in_user[PU_OFFSET_HI:PU_OFFSET_LO];
-      head_desc.length <= in_user[PU_LENGTH_HI:PU_LENGTH_LO];
+    if (head_load) begin
+      if (from_input) begin
+        head_data <= in_data;
+        head_desc.conn <= head_conn;
+        head_desc.stag <= in_user[PU_STAG_HI:PU_STAG_LO];
+        head_desc.offset <= in_user[PU_OFFSET_HI:PU_OFFSET_LO];
+        head_desc.length <= in_user[PU_LENGTH_HI:PU_LENGTH_LO];
+      end else begin
+        head_data <= load_data;
+        head_desc <= load_desc;
+      end
     end
   end
 
@@ -670,7 +772,7 @@ module toe_seg_input
   end
 
   // Name the tid that becomes the head next, from the middle register or past it
-  assign load_tid = load_beat.valid ? load_beat.tid : t;
+  assign load_tid = from_input ? t : load_beat.tid;
   assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid;
 
 endmodule

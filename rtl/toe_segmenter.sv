@@ -132,6 +132,7 @@ module toe_segmenter
   logic [9:0]   look_counts;
   logic [5:0]   look_last;
   logic         extra;
+  logic         busy_next;
   logic         drop_valid;
   logic [9:0]   drop_conn;
   logic         release_valid;
@@ -177,6 +178,7 @@ module toe_segmenter
     .look_counts   (look_counts),
     .look_last     (look_last),
     .extra         (extra),
+    .busy_next     (busy_next),
     .port_open     (port_open),
     .ready_east    (ready_east),
     .drop_valid    (drop_valid),
@@ -244,6 +246,7 @@ module toe_segmenter
     .look_counts     (look_counts),
     .look_last       (look_last),
     .extra           (extra),
+    .busy_next       (busy_next),
     .done_valid      (done_valid),
     .done_tid        (done_tid),
     .done_conn       (done_conn),
