@@ -319,6 +319,9 @@ module segmenter_tb;
   int          err_seen;
   int          done_seen [16];
   logic        tail_open [16];
+  logic        measuring [16];
+  longint      stated [16];
+  longint      taken [16];
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -326,14 +329,29 @@ module segmenter_tb;
       if (seg_tvalid && !seg_tready) stall_cycles++;
       if (pay_tvalid && pay_tready) begin
         int t;
+        logic [PAY_TUSER_W-1:0] user;
         t = in_tid[presenting];
-        if (in_last[presenting]) begin
+        user = in_user[presenting];
+        // Measure from the beat that reaches the stated length. A response that ends short of it is padded and
+        // exempt from the limit.
+        if (user[PU_FIRST]) begin
+          stated[t] = longint'(user[PU_LENGTH_HI:PU_LENGTH_LO]);
+          taken[t] = 0;
+          measuring[t] = !user[PU_NULL] && stated[t] != 0;
+        end
+        taken[t] += in_last[presenting] ? longint'($countones(in_keep[presenting])) : 64'd32;
+        if (measuring[t] && taken[t] >= stated[t]) begin
           last_accept_cycle[t] = cycle + 1;
           if (!second_pass) begin
             for (int e = 0; e < stall_last; e++) stall_edge[cycle + 1 - e] = 1'b1;
           end
           stall_at_accept[t] = stall_cycles;
           tail_open[t] = 1'b1;
+          measuring[t] = 1'b0;
+        end else if (measuring[t] && in_last[presenting]) begin
+          $display("tid %0d: short response of %0d bytes against %0d stated, exempt from the CRC latency limit", t,
+                   taken[t], stated[t]);
+          measuring[t] = 1'b0;
         end
         if (!dynamic) begin
           next_beat = presenting + 1;
@@ -420,6 +438,7 @@ module segmenter_tb;
       tid_owed[t] = 0;
       done_seen[t] = 0;
       tail_open[t] = 1'b0;
+      measuring[t] = 1'b0;
     end
     for (int c = 0; c < 1024; c++) tx_word[c] = tx_init[c];
     cycle = 0;
