@@ -114,7 +114,11 @@ Bench runs are named by their plusargs (``+test=NAME``) and described in the tes
      - A sink stall in the cycles just before a last payload beat is accepted delays its CRC beat by the stall, which
        the limit does not discount: one context with a four-beat tail gives 11 for a stall at the acceptance edge and
        13 for a stall of three edges ending there
-     - None within the plan. The ready crossing takes three edges to close ``pay_tready``, and holding the input before
-       every last beat would cost about one beat in 128 and break the rate. Left open, with the counterexample in the
-       run records
-     - ``stalls``, which fails and is listed as open
+     - The east register of ``seg_tready`` closes ``pay_tready`` directly, two edges after a stall begins. A last beat
+       with more than one output beat is held until it reaches the control stage the cycle after the input register,
+       by passing another context's beat that waits there behind a first beat, and one with three or four output
+       beats also until the input has been idle for n - 2 of the 6 cycles before it. Still open: the only beat of a
+       one-beat response with two output beats, accepted while another first beat waits, gives 11 under a stall in
+       the two cycles up to its acceptance
+     - ``stalls`` and ``random``; unit runs ``long_tail_stall1``, ``long_tail_stall2``, ``r2_stall2``,
+       ``overlap_stall2`` and ``workload_stall2``; ``workload`` for the rate

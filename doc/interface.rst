@@ -411,14 +411,38 @@ CRC latency
 ~~~~~~~~~~~
 
 The beat that carries a response's CRC leaves at most 10 cycles after its last payload beat was accepted, not
-counting cycles in which ``seg_tvalid`` is 1 and ``seg_tready`` is 0. This holds for every response, whatever the
-interleaving, because the engine lowers ``pay_tready`` for as many cycles as the beats that it has accepted expand to,
-and lets the tail beats of a finishing context leave back to back. The input reopens after a stall of ``seg_tready``
-only when the segment queue is empty. A short response is exempt from the limit, because its padding can take
-many beats, and the latency of a long response counts from the beat that reaches its stated length.
+counting cycles in which ``seg_tvalid`` is 1 and ``seg_tready`` is 0. A short response is exempt from the limit,
+because its padding can take many beats, and the latency of a long response counts from the beat that reaches its
+stated length. Note that a stall in the cycle of the acceptance and in the cycle before it is counted, because it
+holds back the beats ahead of the last one.
+
+With the sink ready, the first segment beat made from a payload beat leaves 7 cycles after the payload beat was
+accepted, or 8 when the beat waits a cycle inside the engine. A response's first beat always waits, for the
+connection's transmit state, and a beat that follows it without an idle cycle between them may wait as well. The
+other output beats of a payload beat leave back to back after the first, so a last payload beat that makes n output
+beats and does not wait has its CRC beat out 7 + n - 1 cycles after its acceptance. The engine keeps a last beat
+with more than one output beat from waiting, by the holds below, except the only beat of a one-beat response.
+
+Payload back-pressure
+~~~~~~~~~~~~~~~~~~~~~
+
+``pay_tready`` falls for these reasons:
+
+* after an accepted beat, for as many cycles as the beat makes output beats beyond the first,
+* from the second cycle after a cycle in which ``seg_tready`` was 0, until the segment queue is empty again (a beat
+  can still be accepted in the cycle in which ``seg_tready`` falls and in the next one),
+* ahead of a response's last beat that makes n = 3 or 4 output beats, until the input has been idle for n - 2 of the
+  6 cycles before it,
+* for one cycle ahead of a response's last beat that makes 2 or more output beats, when that beat would otherwise
+  wait a cycle inside the engine,
+* during a core reset, the initialization sweep and BIST, as given under Resets and Memory BIST.
+
+The engine cannot tell which tid the DMA will offer next, so these cycles close the port for every tid. The port
+can also stay closed for a few cycles when a beat makes more output beats than the engine counted ahead (the count
+is not exact before a response's first segment is sized), until the beats accepted have left the input stages.
 
 Rate. With ``seg_tready`` held at 1 the segment port carries a beat in at least 99.5% of the cycles while responses
-are available, and ``pay_tready`` is low only for as many cycles as segment overhead adds beats.
+are available.
 
 Meeting on one resource
 -----------------------

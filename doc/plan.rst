@@ -94,7 +94,7 @@ Last payload beat to CRC beat
 
 The limit is 10 cycles from the last payload beat of a response accepted to the segment beat that carries its CRC.
 The last payload beat can expand to four output beats, the rest of an FPDU with its pad and CRC and then a whole short
-FPDU, so the first output beat must leave at cycle 7.
+FPDU, so its first output beat must leave at cycle 7. Here the cycle of a stage is the edge that loads its register.
 
 ======= ============================== ========================================================================
 Cycle   Stage                          Work
@@ -102,30 +102,63 @@ Cycle   Stage                          Work
 0       input register                 the beat is captured and classified, the discard flag and first-beat
                                        checks are applied, a first beat sends its transmit-state start request,
                                        and the beat's output-beat count closes ``pay_tready`` if it expands
-1, 2    two more input registers       the transmit word comes back registered at the end of cycle 2, and the
-                                       context table's row is selected through a registered one-hot decode
-3       control                        the self-feeding stage: residue count, segment bytes left, marker
+1       head register                  the beat reaches the control stage's input, with the context table's
+                                       row select decoded and registered beside it
+2       control                        the self-feeding stage: residue count, segment bytes left, marker
                                        distance and bytes left are updated and written back, with a working
                                        copy forwarded to a beat of the same context in the next cycle
-4       count, realign and insertion   the look-ahead output-beat counts of the context's next five beats are
+3       count, realign and insertion   the look-ahead output-beat counts of the context's next five beats are
                                        computed, and the window is shifted and given its header and markers
                                        into the west register of the field crossing
-5       field crossing                 east register of the crossing, with nothing between the two
-6       CRC and fold                   MPA length and L flag are added, and the window's CRC is folded into the
+4       field crossing                 east register of the crossing, with nothing between the two
+5       CRC and fold                   MPA length and L flag are added, and the window's CRC is folded into the
                                        context's running CRC, which lives on the east side
-7       output register with CRC       the CRC bytes are inserted and the first output beat is valid; the
+6       output register with CRC       the CRC bytes are inserted and the first output beat is valid; the
         insertion                      13-entry segment queue absorbs the round trip of a sink stall
+7       first output beat leaves
 8 to 10 tail beats                     up to three more output beats of the finishing context, back to back
 ======= ============================== ========================================================================
 
-Every context keeps the exact output-beat counts of its next five beats, because every beat but the last is full and
-the descriptor gives the length. The input stage picks the count that applies to the beat it has just accepted,
-from how many beats of the same tid are still ahead of the count stage, and holds ``pay_tready`` low for as many
-cycles as the beat adds. An accepted beat therefore never waits, its first output beat leaves at cycle 7, and a last
-beat's CRC beat leaves by cycle 10 while the sink is ready. A sink stall in the two cycles before a last beat is
-accepted is the exception: the ready crossing closes the input three edges after the stall begins, so the beats
-already accepted are late by the stall, and the limit, which discounts only later stalls, is missed (design review
-finding C7).
+A beat that has to wait spends cycle 1 in a middle input register and reaches the head register at cycle 2, which
+puts every later stage one cycle later. A response's first beat always waits, because its transmit word comes back
+registered at the end of cycle 2, in time for the control stage only then. Every beat that follows it without an
+idle input cycle between them finds the middle register full and would wait too, until an idle cycle drains it.
+A last beat, and the beat just before a last beat with extra output beats, goes ahead of another context's beat in
+the middle register instead, and the beat that it passes, whose latency has no limit, follows after it. It cannot
+pass a beat of its own context, a last beat, or a beat with extra output beats, whose cycles the port has already
+held.
+
+Every context keeps the output-beat counts of its next five beats, counted from the state that its latest beat
+started from. Every beat but the last is full and the descriptor gives the length, so the counts are exact, except
+that a last beat in a segment that is not sized yet is counted as unknown (four beats), because its pad and CRC
+depend on the size. The input stage picks the count of the beat that it has just accepted and holds ``pay_tready``
+low for as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier ones.
+
+The ready crossing closes ``pay_tready`` two edges after ``seg_tready`` falls, so a sink stall in the two cycles up to
+a last beat's acceptance delays the beats ahead of it, and the limit does not discount it. The budget of a last beat
+with n output beats is therefore:
+
+=============================================== ======= ======= ======= =======
+Part                                            n = 1   n = 2   n = 3   n = 4
+=============================================== ======= ======= ======= =======
+acceptance to first output beat                 7       7       7       7
+tail beats                                      0       1       2       3
+sink stall in the two cycles up to acceptance   2       2       2       2
+idle input cycles held ahead of the beat        0       0       -1      -2
+CRC latency                                     9       10      10      10
+=============================================== ======= ======= ======= =======
+
+A last beat with one output beat may wait a cycle (10). The input stage holds ``pay_tready`` low before a last beat
+with more output beats while that beat would wait, and before one with three or four until the input has been idle
+for n - 2 of the 6 cycles ahead of it, because each idle cycle leaves a free slot that takes up one cycle of stall.
+It decides from registers for every tid that the port may offer, tracking which beat waits in the middle register,
+and picks by the accepted beat's tid. In the workload no last beat makes more than two output beats and nearly all
+pass the waiting beat, so these holds cost about three cycles in 4,400.
+
+The only beat of a one-beat response with two output beats is the exception. It must wait for its transmit word,
+and the port cannot be held ahead of a response that has not arrived, so when it is accepted while another first
+beat still waits and the sink stalls in the two cycles up to its acceptance, its CRC beat leaves at 8 + 1 + 2 = 11
+(design review finding C7).
 
 Segment sizing (MSS, markers in the segment, payload size) runs in a short side pipeline from the transmit word, so
 that the control stage only selects sizes that are ready. A segment holds at least 104 payload bytes, which gives the
@@ -527,7 +560,10 @@ all in shift 2,500                 2,500                 7,464
 
 The budgets bind both directions. ``hdr_ready`` and ``pay_tready`` come straight from registers. ``ack_ready`` and
 ``seg_tready`` steer only the output stage at the east edge (the output register's clock gate and the queue
-pointers), and are registered there before they cross the field to close the inputs.
+pointers), and are registered there before they cross the field to close the inputs. The east register of
+``seg_tready`` crosses to the ``pay_tready`` register itself, where it is the last input of a small AND, so the
+crossing wire has the cycle less one gate. A second copy at the west end keeps the input closed after a stall until
+the segment queue is empty.
 
 Each field crossing is a register at each end, so the wire over the field has the whole cycle less uncertainty,
 1,168.7 ps, for clock-to-output, about 100 um of wire with its 5% derate, and setup. On the header path the east
