@@ -38,7 +38,9 @@ module toe_seg_control
   output logic         look_valid,
   output logic [3:0]   look_tid,
   output logic [9:0]   look_counts,
+  output logic [5:0]   look_last,
   output logic         extra,
+  output logic         busy_next,
 
   // Response events
   output logic         done_valid,
@@ -273,6 +275,9 @@ module toe_seg_control
 
   // Let the head beat in when no beat holds the stage, also to wait for its word
   assign head_take = head.valid && !cont && !virtual_beat && !wait_now && !unsure;
+
+  // Flag a beat whose windows go on past the next cycle
+  assign busy_next = cont && cur_rem > 3'd1;
 
   // Read the head's context through its one-hot select
   function automatic ctx_t head_view();
@@ -698,6 +703,11 @@ module toe_seg_control
       reach = {3'd0, count_nb} + 9'(32 * j);
       ends = count_left <= reach;
       counts[j] = windows_for(count_state, count_men, count_floor, ends ? count_left[7:0] : reach[7:0], ends);
+      // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
+      // cannot see, so its last beat is left unknown
+      if (ends && !count_pvalid) begin
+        counts[j] = 5'b10000;
+      end
     end
     look_counts = '0;
     for (int j = 1; j < 6; j++) begin
@@ -719,6 +729,15 @@ module toe_seg_control
         n = 4'd4;
       end
       look_counts[2 * (j - 1) +: 2] = 2'(n - 4'd1);
+    end
+  end
+
+  // Flag which of the next six beats ends the response
+  always_comb begin
+    for (int j = 1; j < 7; j++) begin
+      logic [8:0] reach;
+      reach = {3'd0, count_nb} + 9'(32 * (j - 1));
+      look_last[j - 1] = count_left > reach && {1'b0, count_left} <= {1'b0, reach} + 10'd32;
     end
   end
 

@@ -130,7 +130,9 @@ module toe_segmenter
   logic         look_valid;
   logic [3:0]   look_tid;
   logic [9:0]   look_counts;
+  logic [5:0]   look_last;
   logic         extra;
+  logic         busy_next;
   logic         drop_valid;
   logic [9:0]   drop_conn;
   logic         release_valid;
@@ -174,8 +176,11 @@ module toe_segmenter
     .look_valid    (look_valid),
     .look_tid      (look_tid),
     .look_counts   (look_counts),
+    .look_last     (look_last),
     .extra         (extra),
+    .busy_next     (busy_next),
     .port_open     (port_open),
+    .ready_east    (ready_east),
     .drop_valid    (drop_valid),
     .drop_conn     (drop_conn),
     .release_valid (release_valid),
@@ -239,7 +244,9 @@ module toe_segmenter
     .look_valid      (look_valid),
     .look_tid        (look_tid),
     .look_counts     (look_counts),
+    .look_last       (look_last),
     .extra           (extra),
+    .busy_next       (busy_next),
     .done_valid      (done_valid),
     .done_tid        (done_tid),
     .done_conn       (done_conn),
