@@ -283,7 +283,9 @@ module toe_ack_build
   logic [95:0] out_candidate;
   logic        out_clk;
 
-  assign out_candidate = fifo_empty ? slot_data : fifo_entry[fifo_head_q];
+  // Keep the read inside the FIFO for pointer values it never takes
+  assign out_candidate = fifo_empty ? slot_data
+                                    : fifo_entry[int'(fifo_head_q) < FIFO_DEPTH ? fifo_head_q : '0];
 
   toe_clock_gate u_out_gate (
     .clk      (clk),

@@ -81,9 +81,9 @@ module toe_realign
       if (6'(p) >= win_in.keep) begin
         data[8 * p +: 8] = 8'h00;
       end else if (6'(p) < {4'd0, win_in.pm}) begin
-        data[8 * p +: 8] = prev_marker[8 * (4 - 32'(win_in.pm) + p) +: 8];
+        data[8 * p +: 8] = prev_marker[8 * 2'(4 - 32'(win_in.pm) + p) +: 8];
       end else if (win_in.mk && 5'(p) >= win_in.mpos && 6'(p) < {1'b0, win_in.mpos} + 6'd4) begin
-        data[8 * p +: 8] = new_marker[8 * (p - 32'(win_in.mpos)) +: 8];
+        data[8 * p +: 8] = new_marker[8 * 2'(p - 32'(win_in.mpos)) +: 8];
       end else begin
         index = 6'(p) - {4'd0, win_in.pm};
         if (win_in.mk && 5'(p) >= win_in.mpos) begin

@@ -256,9 +256,12 @@ module toe_seg_control
   logic       beat_first;
   logic       ws_hit;
   logic [3:0] slot_tid;
+  logic [3:0] slot_at;
 
   assign beat_first = cur_wait || head.first;
   assign slot_tid = (cont || virtual_beat) ? cur_tid : head.tid;
+  // Keep every slot read inside the table, so that no tid decides a read past its end
+  assign slot_at = slot_tid < 4'(NUM_CONTEXTS) ? slot_tid : 4'd0;
 
   always_comb begin
     cont = cur_active && !cur_wait && cur_rem != 3'd0;
@@ -363,11 +366,11 @@ module toe_seg_control
     end
     // Take on the sizes of the current segment
     adopted = cur;
-    if (!cur.pvalid && cur.mid && slot_valid[slot_tid < 4'(NUM_CONTEXTS) ? slot_tid : 4'd0]) begin
-      adopted.plen = slot_plen[slot_tid];
-      adopted.pad = slot_pad[slot_tid];
-      adopted.clen = slot_clen[slot_tid];
-      adopted.lastseg = slot_lastseg[slot_tid];
+    if (!cur.pvalid && cur.mid && slot_valid[slot_at]) begin
+      adopted.plen = slot_plen[slot_at];
+      adopted.pad = slot_pad[slot_at];
+      adopted.clen = slot_clen[slot_at];
+      adopted.lastseg = slot_lastseg[slot_at];
       adopted.pvalid = 1'b1;
     end
   end
@@ -424,6 +427,8 @@ module toe_seg_control
     logic [9:0]  dzm;
     logic [13:0] after;
     logic [6:0]  opos;
+    logic [3:0]  ctx_at;
+    ctx_at = cur_ctx_tid < 4'(NUM_CONTEXTS) ? cur_ctx_tid : 4'd0;
     short_beat = 1'b0;
     long_beat = 1'b0;
     opos = 7'd0;
@@ -540,10 +545,10 @@ module toe_seg_control
       nxt.pm = 2'd0;
       nxt.dz = !men_now ? NO_MARKER : (mk ? dz_mark : dz_plain);
       // The slot still holds the sizes of this segment and of a last one that fits after it
-      if (!adopted.lastseg && slot_nfits[cur_ctx_tid]) begin
-        nxt.plen = slot_nplen[cur_ctx_tid];
-        nxt.pad = slot_npad[cur_ctx_tid];
-        nxt.clen = slot_nclen[cur_ctx_tid];
+      if (!adopted.lastseg && slot_nfits[ctx_at]) begin
+        nxt.plen = slot_nplen[ctx_at];
+        nxt.pad = slot_npad[ctx_at];
+        nxt.clen = slot_nclen[ctx_at];
         nxt.lastseg = 1'b1;
         nxt.pvalid = 1'b1;
       end else begin

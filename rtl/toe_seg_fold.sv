@@ -51,6 +51,11 @@ module toe_seg_fold
 
   // Running CRC of each context
   logic [31:0] crc_state [NUM_CONTEXTS];
+  logic [3:0]  tid_at;
+
+  // Keep reads and writes of the running values inside the table
+  assign tid_at = beat_in.tid < 4'(NUM_CONTEXTS) ? beat_in.tid : 4'd0;
+
   logic [31:0] state_in;
   logic [255:0] vector;
   logic [31:0] folded;
@@ -58,7 +63,7 @@ module toe_seg_fold
   always_comb begin
     logic [2:0] shift_words;
     logic [255:0] prefix;
-    state_in = beat_in.first ? 32'hFFFF_FFFF : crc_state[beat_in.tid];
+    state_in = beat_in.first ? 32'hFFFF_FFFF : crc_state[tid_at];
     shift_words = 3'(6'd32 - beat_in.kcov >> 2);
     // Right-align the covered bytes and fold the running value into their first word
     prefix = '0;
@@ -92,12 +97,12 @@ module toe_seg_fold
     if (!beat_in.cen) begin
       r6_crc <= 32'h0;
     end else if (beat_in.kcov == 6'd0) begin
-      r6_crc <= ~crc_state[beat_in.tid];
+      r6_crc <= ~crc_state[tid_at];
     end else begin
       r6_crc <= ~folded;
     end
-    if (beat_in.valid && beat_in.kcov != 6'd0 && !rst) begin
-      crc_state[beat_in.tid] <= folded;
+    if (beat_in.valid && beat_in.kcov != 6'd0 && !rst && beat_in.tid < 4'(NUM_CONTEXTS)) begin
+      crc_state[tid_at] <= folded;
     end
   end
 
@@ -141,6 +146,11 @@ module toe_seg_fold
   logic [$clog2(DEPTH+1)-1:0] count;
   logic [$clog2(DEPTH)-1:0]   rd_ptr;
   logic [$clog2(DEPTH)-1:0]   wr_ptr;
+  logic [$clog2(DEPTH)-1:0]   rd_at;
+
+  // Keep the read inside the queue for pointer values it never takes
+  assign rd_at = int'(rd_ptr) < DEPTH ? rd_ptr : '0;
+
   logic         head_valid;
   logic [255:0] head_data;
   side_t        head_side;
@@ -164,8 +174,8 @@ module toe_seg_fold
   always_comb begin
     next_valid = count != '0 || push;
     if (count != '0) begin
-      next_data = store_data[rd_ptr];
-      next_side = store_side[rd_ptr];
+      next_data = store_data[rd_at];
+      next_side = store_side[rd_at];
     end else if (push) begin
       next_data = data_in;
       next_side = side_in;

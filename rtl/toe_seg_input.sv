@@ -375,7 +375,8 @@ module toe_seg_input
 
   always_comb begin
     gap_now = hold == 2'd0 && !resync;
-    port_before_last = !pay_tuser[PU_FIRST] && pay_tid < 4'(NUM_CONTEXTS) && move_need[pay_tid] != 2'd0
+    port_before_last = !pay_tuser[PU_FIRST] && pay_tid < 4'(NUM_CONTEXTS)
+                    && move_need[pay_tid < 4'(NUM_CONTEXTS) ? pay_tid : 4'd0] != 2'd0
                     && port_count == 2'd0;
     port_ahead = waiting && !pay_tuser[PU_FIRST] && pay_tid != wait_tid && !wait_fixed
               && (pay_tlast || port_before_last);
