@@ -70,25 +70,28 @@ detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $sig
   -top_routing_layer $top_signal_layer -droute_time_limit $route_time_limit -verbose 1
 save_stage 5_2_detail_route
 
+# Repair slew, capacitance, setup and hold on the extracted routes. Detours of the detailed route left a few scan
+# enable and repair-buffer inputs over the library's 320 ps slew limit.
+repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -hold_margin $hold_margin
+report_check_types -max_slew -max_capacitance -violators
+
+# Mend what the repair's routing left, and count the markers that remain
+set drc_count [finish_route]
+save_stage 5_3_repaired
+
 # Fill the rows
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
 # Check, and save the layout before extraction, which drops the router's patches
-set drc_count 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
 set antenna_count [check_antennas]
 check_supplies
 check_macros
 report_wire_length -summary -detailed_route
 puts "flow: $drc_count routing violations, $antenna_count antenna faults"
 if {$drc_count || $antenna_count} {
-  save_stage 5_3_fill
+  save_stage 5_4_fill
 } else {
   save_stage 5_route
   write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $build_dir/5_route.v
