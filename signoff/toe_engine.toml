@@ -90,8 +90,15 @@ reason = "pass flag and failing-macro map, held stable while done is 1 and captu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_ctrl_q", "u_tap.start_q"]
-reason = "BIST request, the start bit and the instruction decode, a level into the two-stage synchronizer on clk"
+from = ["u_tap.start_q"]
+gated_by = ["u_tap.mbist_ctrl_q"]
+reason = "BIST request, a level into the two-stage synchronizer on clk; the instruction decode that enables it changes only at Update-IR or on trst_n, after Capture-IR has cleared the start bit, so the AND never passes two changes at once"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.select_q"]
+modes = ["mbist"]
+reason = "macro select mask, held stable while the request is high; in mbist the synchronized request is held at 1 by case analysis, so its qualifying enable reads as a constant there"
 
 [[crossing]]
 scheme = "qualified"
