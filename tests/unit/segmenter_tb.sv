@@ -285,10 +285,11 @@ module segmenter_tb;
 
 
   // Sink stalls: random, a burst of +stall_burst cycles every 64 cycles, or the +stall_last edges up to each
-  // last beat's acceptance as a first pass without stalls recorded it
+  // last beat's acceptance as a first pass without stalls recorded it (only tid +stall_tid's, where given)
   int stall_percent;
   int stall_burst;
   int stall_last;
+  int stall_tid;
   int second_pass;
   bit stall_edge [int];
   always @(negedge clk) begin
@@ -320,8 +321,21 @@ module segmenter_tb;
   int          done_seen [16];
   logic        tail_open [16];
   logic        measuring [16];
+  logic        in_use [16];
   longint      stated [16];
   longint      taken [16];
+
+  // Print every edge's port activity with +trace, numbered as the stall and latency edges are
+  bit trace;
+  always @(posedge clk) begin
+    if (trace && !rst) begin
+      $display("EDGE %0d pay_tready %0d%s seg_tready %0d%s", cycle + 1, pay_tready,
+               (pay_tvalid && pay_tready) ? $sformatf(" in tid %0d first %0d last %0d", pay_tid,
+                                                      pay_tuser[PU_FIRST], pay_tlast) : "",
+               seg_tready,
+               (seg_tvalid && seg_tready) ? $sformatf(" out tid %0d tlast %0d", seg_tid, seg_tlast) : "");
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -333,16 +347,25 @@ module segmenter_tb;
         t = in_tid[presenting];
         user = in_user[presenting];
         // Measure from the beat that reaches the stated length. A response that ends short of it is padded and
-        // exempt from the limit.
-        if (user[PU_FIRST]) begin
+        // exempt from the limit. A first beat on a tid still in use is dropped, and the response that it cuts is
+        // short.
+        if (user[PU_FIRST] && in_use[t]) begin
+          if (measuring[t]) begin
+            $display("tid %0d: busy tid cuts a response at %0d bytes of %0d, exempt from the CRC latency limit", t,
+                     taken[t], stated[t]);
+          end
+          measuring[t] = 1'b0;
+        end else if (user[PU_FIRST]) begin
           stated[t] = longint'(user[PU_LENGTH_HI:PU_LENGTH_LO]);
           taken[t] = 0;
           measuring[t] = !user[PU_NULL] && stated[t] != 0;
+          in_use[t] = 1'b1;
         end
         taken[t] += in_last[presenting] ? longint'($countones(in_keep[presenting])) : 64'd32;
         if (measuring[t] && taken[t] >= stated[t]) begin
           last_accept_cycle[t] = cycle + 1;
-          if (!second_pass) begin
+          if (trace) $display("LAST tid %0d at edge %0d", t, cycle + 1);
+          if (!second_pass && (stall_tid < 0 || stall_tid == t)) begin
             for (int e = 0; e < stall_last; e++) stall_edge[cycle + 1 - e] = 1'b1;
           end
           stall_at_accept[t] = stall_cycles;
@@ -395,6 +418,7 @@ module segmenter_tb;
             int latency;
             latency = cycle + 1 - last_accept_cycle[t] - (stall_cycles - stall_at_accept[t]);
             if (latency > latency_max) latency_max = latency;
+            if (trace) $display("CRC tid %0d at edge %0d: %0d cycles", t, cycle + 1, latency);
             if (latency > 10) begin
               $display("LATENCY tid %0d: %0d cycles", t, latency);
               latency_fail++;
@@ -417,6 +441,7 @@ module segmenter_tb;
       end
       if (pay_done_valid) begin
         done_seen[pay_done_tid]++;
+        in_use[pay_done_tid] = 1'b0;
         if (tid_owed[pay_done_tid] > 0) tid_owed[pay_done_tid]--;
       end
     end
@@ -439,6 +464,7 @@ module segmenter_tb;
       done_seen[t] = 0;
       tail_open[t] = 1'b0;
       measuring[t] = 1'b0;
+      in_use[t] = 1'b0;
     end
     for (int c = 0; c < 1024; c++) tx_word[c] = tx_init[c];
     cycle = 0;
@@ -477,6 +503,8 @@ module segmenter_tb;
     if (!$value$plusargs("stall_burst=%d", stall_burst)) stall_burst = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("stall_last=%d", stall_last)) stall_last = 0;
+    if (!$value$plusargs("stall_tid=%d", stall_tid)) stall_tid = -1;
+    trace = $test$plusargs("trace");
     second_pass = 0;
     load(case_path);
     $display("case %s: %0d beats in, %0d segment beats expected, stall %0d%%, word delay %0d, reset at %0d",
