@@ -322,6 +322,10 @@ module segmenter_tb;
   logic        tail_open [16];
   logic        measuring [16];
   logic        in_use [16];
+  int          rate_tid;
+  int          held_start;
+  int          held_end;
+  int          out_edges [$];
   longint      stated [16];
   longint      taken [16];
 
@@ -333,7 +337,8 @@ module segmenter_tb;
                (pay_tvalid && pay_tready) ? $sformatf(" in tid %0d first %0d last %0d", pay_tid,
                                                       pay_tuser[PU_FIRST], pay_tlast) : "",
                seg_tready,
-               (seg_tvalid && seg_tready) ? $sformatf(" out tid %0d tlast %0d", seg_tid, seg_tlast) : "");
+               (seg_tvalid && seg_tready) ? $sformatf(" out tid %0d tlast %0d", seg_tid, seg_tlast)
+                                          : (seg_tvalid ? " stalled" : ""));
     end
   end
 
@@ -388,6 +393,9 @@ module segmenter_tb;
             tid_ready_at[t] = cycle + 1 + ((i >= 0) ? in_gap[i] : 0);
           end
         end
+        if (t == rate_tid) begin
+          if (in_last[presenting]) held_end = cycle + 1; else held_start = cycle + 1;
+        end
         presenting = -1;
         accepted++;
       end
@@ -427,6 +435,7 @@ module segmenter_tb;
           end
           exp_next[t]++;
         end
+        out_edges.push_back(cycle + 1);
         if (received == 0) first_seg_cycle = cycle;
         last_seg_cycle = cycle;
         received++;
@@ -473,6 +482,9 @@ module segmenter_tb;
     rr = 0;
     mismatches = 0;
     received = 0;
+    out_edges.delete();
+    held_start = 0;
+    held_end = 0;
     stall_cycles = 0;
     latency_max = 0;
     latency_fail = 0;
@@ -505,6 +517,7 @@ module segmenter_tb;
     if (!$value$plusargs("stall_last=%d", stall_last)) stall_last = 0;
     if (!$value$plusargs("stall_tid=%d", stall_tid)) stall_tid = -1;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("rate_tid=%d", rate_tid)) rate_tid = -1;
     second_pass = 0;
     load(case_path);
     $display("case %s: %0d beats in, %0d segment beats expected, stall %0d%%, word delay %0d, reset at %0d",
@@ -581,6 +594,16 @@ module segmenter_tb;
     $display("FIGURE crc_latency_max %0d", latency_max);
     if (received > 1) begin
       $display("FIGURE segment_rate %0.4f", real'(received) / real'(last_seg_cycle - first_seg_cycle + 1));
+    end
+    // Rate while tid +rate_tid's last beat is held back by the source, from the output slots of the beats
+    // accepted after its penultimate beat up to the slots of the last beat
+    if (rate_tid >= 0 && held_end > held_start) begin
+      int count;
+      count = 0;
+      foreach (out_edges[i]) begin
+        if (out_edges[i] > held_start + 7 && out_edges[i] <= held_end + 7) count++;
+      end
+      $display("FIGURE segment_rate_held %0.4f", real'(count) / real'(held_end - held_start));
     end
     $display("segmenter: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $error("segmenter case %s failed", case_path);
