@@ -7,7 +7,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repo/build/unit/segmenter}
 cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 file_list=$repo/tests/unit/segmenter_tb.f
-# Each run is name:case:options
+# Each run is name:case:options, the options separated by commas
 runs="r2_tails:r2_tails: residues:residues: adjacent_tails:adjacent_tails: overlap:overlap: one_context:one_context:
 gap1:gap1: gap2:gap2: gap3:gap3: small:small: workload:workload:+min_rate=0.995 violations:violations: busy:busy:
 bist:bist: stall_random:workload:+stall=20 stall_residues:residues:+stall=30 stall_burst:adjacent_tails:+stall_burst=9
@@ -15,11 +15,13 @@ late_word:r2_tails:+word_delay=2 late_word_workload:workload:+word_delay=1 reset
 reset_workload:workload:+reset_at=300 long_tail:long_tail: long_tail_stall1:long_tail:+stall_last=1
 long_tail_stall2:long_tail:+stall_last=2 r2_stall2:r2_tails:+stall_last=2 overlap_stall2:overlap:+stall_last=2
 workload_stall2:workload:+stall_last=2"
+
 mkdir -p "$build"
 
 passed=0
 failed=0
 misses=""
+. "$repo/tests/unit/known_misses.sh"
 
 run_one() {
     simulator=$1
@@ -28,13 +30,9 @@ run_one() {
     shift 3
     echo "run $simulator $name"
     if "$@" >"$log" 2>&1 && grep -q "segmenter: [0-9]* passed, 0 failed" "$log"; then
-        passed=$((passed + 1))
-        grep "^FIGURE" "$log" | sed "s/^/  /"
+        judge_run segmenter "$simulator" "$name" 0 "$log"
     else
-        failed=$((failed + 1))
-        misses="$misses $simulator:$name"
-        echo "  failed, see $log"
-        grep -E "Error|MISMATCH|LATENCY|expected" "$log" | head -5 | sed "s/^/  /"
+        judge_run segmenter "$simulator" "$name" 1 "$log"
     fi
 }
 
@@ -57,7 +55,7 @@ for run in $runs; do
     name=${run%%:*}
     rest=${run#*:}
     case_name=${rest%%:*}
-    options=${rest#*:}
+    options=$(echo "${rest#*:}" | tr ',' ' ')
     run_one verilator "$name" "$build/verilator_$name.log" "$build/verilator/segmenter_tb" \
         "+case=tests/cases/segmenter_$case_name.txt" $options
 done
@@ -73,14 +71,11 @@ else
         name=${run%%:*}
         rest=${run#*:}
         case_name=${rest%%:*}
-        options=${rest#*:}
+        options=$(echo "${rest#*:}" | tr ',' ' ')
         run_one four-state "$name" "$build/four_state_$name.log" sh -c \
             "$FOUR_STATE_SIM -F '$file_list' '$cell_model' --top segmenter_tb +case=tests/cases/segmenter_$case_name.txt $options"
     done
 fi
 
-if [ -n "$misses" ]; then
-    echo "misses:$misses"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+check_listed segmenter "$(for run in $runs; do printf '%s ' "${run%%:*}"; done)"
+close_runs
