@@ -16,6 +16,50 @@ OUT = pathlib.Path(__file__).resolve().parent
 ERR_BIST_DROP = 7
 
 
+def output_beats(word, beats):
+    """Output beats that each payload beat of one response completes, and the transmit word after it.
+
+    An output beat is complete when the last payload byte that it holds has arrived, or, for a beat of pad, CRC and
+    markers alone, when the segment's last payload byte has.
+    """
+    engine = model.Engine()
+    connection = model.field(beats[0].user, 9, 0)
+    engine.transmit[connection].load(word)
+    for beat in beats:
+        engine.payload(beat)
+    counts = [0] * len(beats)
+    header = 2 + model.ULPDU_HEADER_BYTES
+    base = 0
+    for _, _, segment in engine.framed:
+        marker_bytes = set()
+        for start in segment.markers:
+            marker_bytes.update(range(start, start + model.MARKER_BYTES))
+        # Tag each wire byte with its payload index, or as framing ahead of or behind the payload
+        roles = []
+        position = 0
+        for index in range(len(segment.wire)):
+            if index in marker_bytes:
+                roles.append(None)
+                continue
+            if header <= position < header + segment.payload:
+                roles.append(base + position - header)
+            else:
+                roles.append("before" if position < header else "after")
+            position += 1
+        for start in range(0, len(roles), model.BEAT_BYTES):
+            chunk = roles[start:start + model.BEAT_BYTES]
+            payload = [role for role in chunk if isinstance(role, int)]
+            if payload:
+                needed = max(payload)
+            elif start > 0:
+                needed = base + segment.payload - 1
+            else:
+                needed = base
+            counts[needed // model.BEAT_BYTES] += 1
+        base += segment.payload
+    return counts, engine.transmit[connection].word()
+
+
 class Case:
     def __init__(self, name, title, mode="dynamic"):
         self.name = name
@@ -23,6 +67,7 @@ class Case:
         self.mode = mode
         self.engine = model.Engine()
         self.connections = {}
+        self.state = {}
         self.beats = []
         self.extra_errors = []
         self.extra_done = []
@@ -31,6 +76,7 @@ class Case:
     def connection(self, conn, sequence, origin, mss, markers=True, crc=True):
         word = model.transmit_word(sequence, origin, mss, markers, crc)
         self.connections[conn] = word
+        self.state[conn] = word
         self.engine.transmit[conn].load(word)
 
     def response(self, tid, conn, length, gap=0, stag=None, offset=None, payload=None):
@@ -45,6 +91,13 @@ class Case:
 
     def raw(self, beat, wait=0):
         self.beats.append((beat, wait))
+
+    def cut(self, tid, conn, length):
+        """Beats of a new response, placed later by raw(), with their output-beat counts."""
+        payload = bytes(self.rng.getrandbits(8) for _ in range(length))
+        beats = model.response_beats(tid, conn, self.rng.getrandbits(32), self.rng.getrandbits(64), length, payload)
+        counts, self.state[conn] = output_beats(self.state[conn], beats)
+        return beats, counts
 
     def bist(self, beats, connection):
         """Ask for BIST entry ahead of these beats, a new response that is dropped with code 7 and returned."""
@@ -230,8 +283,74 @@ def main():
         case.raw(beat)
     cases.append(case)
 
+    cases += port_hold_cases()
     for case in cases:
         case.write()
+
+
+def check(counts, index, wanted, what):
+    if counts[index] != wanted:
+        raise SystemExit(f"{what} makes {counts[index]} output beats, not {wanted}")
+
+
+def port_hold_cases():
+    """Cases for the port's holds ahead of last beats, the output slots that they count on, and the segment rate."""
+    cases = []
+
+    # A beat with two output beats in a running chain, then another context's last beat of two
+    case = Case("held_slot_chain", "a chain, a beat that closes a segment with two output beats, then another "
+                "context's last beat of two", mode="ordered")
+    case.connection(140, 0x2000 + 40, 0, 1460)
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(142, 0x4000, 0, 1460)
+    tail, counts = case.cut(1, 140, 600)
+    check(counts, -1, 2, "the last beat of tid 1")
+    split, counts = case.cut(2, 141, 3000)
+    x = counts.index(2)
+    chain, _ = case.cut(3, 142, 200)
+    for beat in tail[:-1] + split[:x] + chain[:3] + [split[x], tail[-1]] + split[x + 1:] + chain[3:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # Two beats with two output beats each, then a last beat of four, with no idle cycle but the holds
+    case = Case("held_slots_idle", "two beats of two output beats, each followed by its hold, then a last beat of "
+                "four", mode="ordered")
+    case.connection(132, 0x1000 + 77, 0, 1460)
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    tail, counts = case.cut(1, 132, 1437)
+    check(counts, -1, 4, "the last beat of tid 1")
+    first, counts = case.cut(2, 141, 3000)
+    x = counts.index(2)
+    second, counts = case.cut(3, 143, 3000)
+    y = counts.index(2)
+    for beat in tail[:-1] + first[:x] + second[:y - 3]:
+        case.raw(beat)
+    case.raw(second[y - 3], 8)
+    for beat in second[y - 2:y] + [first[x], second[y], tail[-1]] + first[x + 1:] + second[y + 1:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # A last beat of four after a running chain with source gaps three cycles and one cycle ahead of it
+    case = Case("gaps_in_chain", "a running chain with gaps three cycles and one cycle before a last beat of four",
+                mode="ordered")
+    case.connection(132, 0x1000 + 77, 0, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    tail, counts = case.cut(1, 132, 1437)
+    check(counts, -1, 4, "the last beat of tid 1")
+    chain, _ = case.cut(3, 143, 600)
+    for beat in tail[:-1]:
+        case.raw(beat)
+    case.raw(chain[0], 6)
+    for beat in chain[1:15]:
+        case.raw(beat)
+    case.raw(chain[15], 1)
+    case.raw(tail[-1], 1)
+    for beat in chain[16:]:
+        case.raw(beat)
+    cases.append(case)
+
+    return cases
 
 
 if __name__ == "__main__":

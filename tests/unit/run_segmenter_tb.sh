@@ -16,6 +16,11 @@ reset_workload:workload:+reset_at=300 long_tail:long_tail: long_tail_stall1:long
 long_tail_stall2:long_tail:+stall_last=2 r2_stall2:r2_tails:+stall_last=2 overlap_stall2:overlap:+stall_last=2
 workload_stall2:workload:+stall_last=2"
 
+# Holds of the payload port ahead of last beats, and the segment rate around them
+runs="$runs held_slot_chain_stall2:held_slot_chain:+stall_last=2,+stall_tid=1
+held_slots_idle_stall2:held_slots_idle:+stall_last=2,+stall_tid=1
+gaps_in_chain_stall2:gaps_in_chain:+stall_last=2,+stall_tid=1"
+
 mkdir -p "$build"
 
 passed=0
