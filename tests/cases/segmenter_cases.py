@@ -350,6 +350,17 @@ def port_hold_cases():
         case.raw(beat)
     cases.append(case)
 
+    # The throughput workload with one response at a time
+    case = Case("serial", "4 KB responses on four contexts one at a time, MSS 1460, markers and CRC on",
+                mode="ordered")
+    for tid in range(4):
+        case.connection(100 + tid, 0x1000_0000 * tid + 97 * tid, 0x40 * tid, 1460)
+    for _ in range(6):
+        for tid in range(4):
+            for beat in case.cut(tid, 100 + tid, 4096)[0]:
+                case.raw(beat)
+    cases.append(case)
+
     return cases
 
 

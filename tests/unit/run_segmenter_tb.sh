@@ -19,7 +19,8 @@ workload_stall2:workload:+stall_last=2"
 # Holds of the payload port ahead of last beats, and the segment rate around them
 runs="$runs held_slot_chain_stall2:held_slot_chain:+stall_last=2,+stall_tid=1
 held_slots_idle_stall2:held_slots_idle:+stall_last=2,+stall_tid=1
-gaps_in_chain_stall2:gaps_in_chain:+stall_last=2,+stall_tid=1"
+gaps_in_chain_stall2:gaps_in_chain:+stall_last=2,+stall_tid=1
+serial:serial:+min_rate=0.995"
 
 mkdir -p "$build"
 
