@@ -361,6 +361,35 @@ def port_hold_cases():
                 case.raw(beat)
     cases.append(case)
 
+    # A 60-byte response in a running chain, its last beat right behind its first
+    case = Case("short_two_beat", "a 60-byte response in a running chain", mode="ordered")
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    case.connection(144, 0x6000 + 3, 0x0, 1460)
+    background, _ = case.cut(5, 141, 1200)
+    chain, _ = case.cut(3, 143, 600)
+    short, counts = case.cut(4, 144, 60)
+    check(counts, -1, 2, "the last beat of tid 4")
+    for beat in background[:30] + chain[:3] + short + chain[3:] + background[30:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # A fourth beat that ends a segment at MSS 128 before its response's counts are in, then another last beat
+    case = Case("early_split", "MSS 128, the fourth beat of a 200-byte response ends a segment, another context's "
+                "last beat of two two beats later", mode="ordered")
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(140, 0x2000 + 40, 0, 1460)
+    case.connection(145, 0x7000 + 100, 0x0, 128)
+    background, _ = case.cut(5, 141, 1200)
+    tail, counts = case.cut(1, 140, 600)
+    check(counts, -1, 2, "the last beat of tid 1")
+    small, counts = case.cut(4, 145, 200)
+    check(counts, 3, 2, "the fourth beat of tid 4")
+    for beat in background[:20] + tail[:-1] + background[20:30] + small[:5] + [tail[-1]] + small[5:] \
+            + background[30:]:
+        case.raw(beat)
+    cases.append(case)
+
     return cases
 
 
