@@ -390,6 +390,19 @@ def port_hold_cases():
         case.raw(beat)
     cases.append(case)
 
+    # A one-beat response with two output beats while a beat of another context waits in the middle register
+    case = Case("one_beat_chain", "a 24-byte response while a chain's body beat waits", mode="ordered")
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    case.connection(146, 0xA000 + 1, 0x0, 1460)
+    background, _ = case.cut(5, 141, 1500)
+    chain, _ = case.cut(3, 143, 600)
+    single, counts = case.cut(6, 146, 24)
+    check(counts, 0, 2, "the only beat of tid 6")
+    for beat in background[:20] + chain[:5] + single + chain[5:] + background[20:]:
+        case.raw(beat)
+    cases.append(case)
+
     return cases
 
 
