@@ -403,6 +403,29 @@ def port_hold_cases():
         case.raw(beat)
     cases.append(case)
 
+    # Padding of a cut 4 KB response ahead of another context's last beat, by a busy tid and by an early pay_tlast
+    case = Case("padding", "a busy tid and an early pay_tlast cut 4 KB responses after 10 beats, another "
+                "context's last beat follows each", mode="ordered")
+    case.connection(110, 0x7000, 0x10, 1460)
+    case.connection(111, 0x7400, 0x10, 1460)
+    case.connection(112, 0x7800, 0x10, 1460)
+    case.connection(113, 0x7C00, 0x10, 1460)
+    case.connection(114, 0x8000 + 33, 0x10, 1460)
+    cut, _ = case.cut(2, 110, 4096)
+    tail, _ = case.cut(5, 112, 600)
+    busy, _ = case.cut(2, 111, 24)
+    for beat in tail[:-1] + cut[:10] + busy:
+        case.raw(beat)
+    case.raw(tail[-1], 2)
+    early, _ = case.cut(7, 113, 4096)
+    other, _ = case.cut(8, 114, 600)
+    early = early[:9] + [model.PayloadBeat(7, early[9].data[:20] + bytes(12), (1 << 20) - 1, True, 0)]
+    case.raw(other[0], 300)
+    for beat in other[1:-1] + early:
+        case.raw(beat)
+    case.raw(other[-1], 2)
+    cases.append(case)
+
     return cases
 
 

@@ -24,7 +24,7 @@ judge_run() {
         listed_count=$((listed_count + 1))
         listed_failed="$listed_failed $2:$3"
         echo "  failed as listed (finding $(echo "$listing" | awk '{print $3}')), see $5"
-        grep -E "^FIGURE|LATENCY|rate below|overflow|REPORT|ERROR" "$5" | head -6 | sed "s/^/  /"
+        grep -E "^FIGURE|^received|LATENCY|rate below|overflow|ERROR" "$5" | head -8 | sed "s/^/  /"
     else
         failed=$((failed + 1))
         misses="$misses $2:$3"

@@ -23,7 +23,9 @@ gaps_in_chain_stall2:gaps_in_chain:+stall_last=2,+stall_tid=1
 serial:serial:+min_rate=0.995
 short_two_beat_stall2:short_two_beat:+stall_last=2,+stall_tid=4
 early_split_stall2:early_split:+stall_last=2,+stall_tid=1
-one_beat_chain_stall2:one_beat_chain:+stall_last=2,+stall_tid=6"
+one_beat_chain_stall2:one_beat_chain:+stall_last=2,+stall_tid=6
+padding:padding:
+padding_stall_burst:padding:+stall_burst=9"
 
 mkdir -p "$build"
 
