@@ -426,6 +426,39 @@ def port_hold_cases():
     case.raw(other[-1], 2)
     cases.append(case)
 
+    # A pending last beat at MSS 128 held back while three other contexts stream for 60 beats
+    for name, length, title in (("held_last_unknown", 117, "a 117-byte response whose last beat is counted "
+                                 "unknown"), ("held_last_three", 440, "a 440-byte response whose last beat makes "
+                                 "three output beats")):
+        case = Case(name, f"MSS 128, {title}, held back while three contexts at MSS 1460 stream for 60 beats",
+                    mode="ordered")
+        case.connection(150, 0x8000, 0, 128)
+        for index in range(3):
+            case.connection(151 + index, 0x9000 + 1007 * index, 0x30 * index, 1460)
+        tail, counts = case.cut(1, 150, length)
+        check(counts, -1, 3, "the last beat of tid 1")
+        streams = [case.cut(2 + index, 151 + index, 3000)[0] for index in range(3)]
+        # Interleave the longer response with the others, so that its last segment is sized when it is counted
+        order = []
+        if length > 200:
+            for beat in tail[:-1]:
+                order.append(beat)
+                for stream in streams:
+                    order.append(stream.pop(0))
+        else:
+            order += tail[:-1]
+        for _ in range(20):
+            for stream in streams:
+                order.append(stream.pop(0))
+        order.append(tail[-1])
+        while any(streams):
+            for stream in streams:
+                if stream:
+                    order.append(stream.pop(0))
+        for beat in order:
+            case.raw(beat)
+        cases.append(case)
+
     return cases
 
 

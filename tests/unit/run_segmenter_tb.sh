@@ -25,7 +25,9 @@ short_two_beat_stall2:short_two_beat:+stall_last=2,+stall_tid=4
 early_split_stall2:early_split:+stall_last=2,+stall_tid=1
 one_beat_chain_stall2:one_beat_chain:+stall_last=2,+stall_tid=6
 padding:padding:
-padding_stall_burst:padding:+stall_burst=9"
+padding_stall_burst:padding:+stall_burst=9
+held_last_unknown:held_last_unknown:+min_rate=0.995,+rate_tid=1
+held_last_three:held_last_three:+min_rate=0.995,+rate_tid=1"
 
 mkdir -p "$build"
 
