@@ -361,6 +361,21 @@ def port_hold_cases():
                 case.raw(beat)
     cases.append(case)
 
+    # The same with every last beat making one output beat
+    case = Case("serial_single_tail", "responses of about 4 KB on four contexts one at a time, each last beat of "
+                "one output beat", mode="ordered")
+    for tid in range(4):
+        case.connection(100 + tid, 0x1000_0000 * tid + 97 * tid, 0x40 * tid, 1460)
+    for _ in range(6):
+        for tid in range(4):
+            word = case.state[100 + tid]
+            length = next(length for length in range(4096, 4200)
+                          if output_beats(word, model.response_beats(tid, 100 + tid, 0, 0, length,
+                                                                     bytes(length)))[0][-1] == 1)
+            for beat in case.cut(tid, 100 + tid, length)[0]:
+                case.raw(beat)
+    cases.append(case)
+
     # A 60-byte response in a running chain, its last beat right behind its first
     case = Case("short_two_beat", "a 60-byte response in a running chain", mode="ordered")
     case.connection(141, 0x3000 + 5, 0x10, 1460)
