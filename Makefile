@@ -107,6 +107,7 @@ unit:
 	tests/unit/run_mbist_tb.sh
 	tests/unit/run_hdr_tb.sh
 	tests/unit/run_segmenter_tb.sh
+	tests/unit/run_engine_tb.sh
 	tests/unit/run_tx_order_tb.sh
 
 # Lock, design description and testbench, judged by the sign-off command

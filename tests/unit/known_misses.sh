@@ -24,12 +24,12 @@ judge_run() {
         listed_count=$((listed_count + 1))
         listed_failed="$listed_failed $2:$3"
         echo "  failed as listed (finding $(echo "$listing" | awk '{print $3}')), see $5"
-        grep -E "^FIGURE|^received|LATENCY|rate below|overflow|ERROR" "$5" | head -8 | sed "s/^/  /"
+        grep -E "^FIGURE|^received|LATENCY|rate below|overflow|ERROR|CHECK" "$5" | head -8 | sed "s/^/  /"
     else
         failed=$((failed + 1))
         misses="$misses $2:$3"
         echo "  failed, see $5"
-        grep -E "Error|ERROR|MISMATCH|LATENCY|expected|rate below" "$5" | head -5 | sed "s/^/  /"
+        grep -E "Error|ERROR|CHECK|MISMATCH|LATENCY|expected|rate below" "$5" | head -5 | sed "s/^/  /"
     fi
 }
 
