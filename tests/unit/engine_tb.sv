@@ -267,6 +267,79 @@ module engine_tb;
     check(last_pay_cycle > done_cycle, "the sources did not finish");
   endtask
 
+  // The core reset falls while the DMA offers a response's last beat and the parser a header. The interface
+  // keeps both inputs closed while rst_n is asserted.
+  int pay_ready_edges = 0;
+  int hdr_ready_edges = 0;
+  int beats_in_reset = 0;
+  int records_in_reset = 0;
+  bit watching = 1'b0;
+  int cut_tid = -1;
+  int cut_beats = 0;
+
+  // Count the segment beats of a response whose last beat was taken in the reset
+  always @(posedge clk) begin
+    if (cut_tid >= 0 && seg_tvalid && seg_tready && seg_tid == 4'(cut_tid)) cut_beats++;
+  end
+
+  always @(posedge clk) begin
+    if (watching && !rst_n) begin
+      if (pay_tready) pay_ready_edges++;
+      if (hdr_ready) hdr_ready_edges++;
+      if (pay_tvalid && pay_tready) begin
+        beats_in_reset++;
+        cut_tid = pay_tid;
+        $display("engine: payload beat of tid %0d (last %0d) taken at an edge with rst_n 0", pay_tid, pay_tlast);
+      end
+      if (hdr_valid && hdr_ready) records_in_reset++;
+    end
+  end
+
+  task automatic run_reset_ready();
+    logic [9:0] conn;
+    conn = 10'd9;
+    $display("engine: core reset while a last payload beat and a header are offered");
+    set_up(conn, 32'h0003_0000, 32'h300);
+    wait_idle();
+    repeat (60) @(posedge clk);
+    response(4, 0, conn, 200, 0, 6);
+    wait_sources();
+    repeat (12) @(posedge clk);
+
+    // Offer the last beat and a header, and assert rst_n a little after the next falling edge
+    @(negedge clk);
+    response(4, 0, conn, 200, 6);
+    header(receive_record(conn, 32'h300, 16'd10, 1'b0));
+    watching = 1'b1;
+    #0.2 rst_n = 1'b0;
+
+    // The DMA and the parser see the reset some cycles later and withdraw what is left
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    sources_on = 1'b0;
+    beats.delete();
+    records.delete();
+    pay_tvalid = 1'b0;
+    hdr_valid = 1'b0;
+    repeat (5) @(posedge clk);
+    watching = 1'b0;
+    sources_on = 1'b1;
+    #0.4 rst_n = 1'b1;
+    while (!(hdr_ready && pay_tready) && cycle < 100000) @(posedge clk);
+    repeat (2) @(posedge clk);
+    wait_idle();
+
+    $display("FIGURE pay_tready_edges_in_reset %0d", pay_ready_edges);
+    $display("FIGURE hdr_ready_edges_in_reset %0d", hdr_ready_edges);
+    $display("FIGURE beats_taken_in_reset %0d", beats_in_reset);
+    $display("FIGURE records_taken_in_reset %0d", records_in_reset);
+    if (cut_tid >= 0) begin
+      $display("engine: %0d segment beats of tid %0d left after its last beat was taken", cut_beats, cut_tid);
+    end
+    check(pay_ready_edges == 0, $sformatf("pay_tready 1 at %0d edges with rst_n asserted", pay_ready_edges));
+    check(hdr_ready_edges == 0, $sformatf("hdr_ready 1 at %0d edges with rst_n asserted", hdr_ready_edges));
+  endtask
+
   // Watchdog
   initial begin
     #400000;
@@ -287,6 +360,7 @@ module engine_tb;
     end
     case (test)
       "late_word": run_late_word();
+      "reset_ready": run_reset_ready();
       default: check(1'b0, $sformatf("no test named %s", test));
     endcase
     sb.report_pending();
