@@ -441,6 +441,17 @@ def port_hold_cases():
     case.raw(other[-1], 2)
     cases.append(case)
 
+    # Three contexts at MSS 128 interleaved beat by beat, with no last beat held back
+    case = Case("mss128_contexts", "three 3,000-byte responses at MSS 128 interleaved beat by beat", mode="ordered")
+    for index in range(3):
+        case.connection(151 + index, 0x9000 + 1007 * index, 0x30 * index, 128)
+    streams = [case.cut(2 + index, 151 + index, 3000)[0] for index in range(3)]
+    while any(streams):
+        for stream in streams:
+            if stream:
+                case.raw(stream.pop(0))
+    cases.append(case)
+
     # A pending last beat at MSS 128 held back while three other contexts stream for 60 beats
     for name, length, title in (("held_last_unknown", 117, "a 117-byte response whose last beat is counted "
                                  "unknown"), ("held_last_three", 440, "a 440-byte response whose last beat makes "
