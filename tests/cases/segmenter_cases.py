@@ -16,6 +16,50 @@ OUT = pathlib.Path(__file__).resolve().parent
 ERR_BIST_DROP = 7
 
 
+def output_beats(word, beats):
+    """Output beats that each payload beat of one response completes, and the transmit word after it.
+
+    An output beat is complete when the last payload byte that it holds has arrived, or, for a beat of pad, CRC and
+    markers alone, when the segment's last payload byte has.
+    """
+    engine = model.Engine()
+    connection = model.field(beats[0].user, 9, 0)
+    engine.transmit[connection].load(word)
+    for beat in beats:
+        engine.payload(beat)
+    counts = [0] * len(beats)
+    header = 2 + model.ULPDU_HEADER_BYTES
+    base = 0
+    for _, _, segment in engine.framed:
+        marker_bytes = set()
+        for start in segment.markers:
+            marker_bytes.update(range(start, start + model.MARKER_BYTES))
+        # Tag each wire byte with its payload index, or as framing ahead of or behind the payload
+        roles = []
+        position = 0
+        for index in range(len(segment.wire)):
+            if index in marker_bytes:
+                roles.append(None)
+                continue
+            if header <= position < header + segment.payload:
+                roles.append(base + position - header)
+            else:
+                roles.append("before" if position < header else "after")
+            position += 1
+        for start in range(0, len(roles), model.BEAT_BYTES):
+            chunk = roles[start:start + model.BEAT_BYTES]
+            payload = [role for role in chunk if isinstance(role, int)]
+            if payload:
+                needed = max(payload)
+            elif start > 0:
+                needed = base + segment.payload - 1
+            else:
+                needed = base
+            counts[needed // model.BEAT_BYTES] += 1
+        base += segment.payload
+    return counts, engine.transmit[connection].word()
+
+
 class Case:
     def __init__(self, name, title, mode="dynamic"):
         self.name = name
@@ -23,6 +67,7 @@ class Case:
         self.mode = mode
         self.engine = model.Engine()
         self.connections = {}
+        self.state = {}
         self.beats = []
         self.extra_errors = []
         self.extra_done = []
@@ -31,6 +76,7 @@ class Case:
     def connection(self, conn, sequence, origin, mss, markers=True, crc=True):
         word = model.transmit_word(sequence, origin, mss, markers, crc)
         self.connections[conn] = word
+        self.state[conn] = word
         self.engine.transmit[conn].load(word)
 
     def response(self, tid, conn, length, gap=0, stag=None, offset=None, payload=None):
@@ -45,6 +91,13 @@ class Case:
 
     def raw(self, beat, wait=0):
         self.beats.append((beat, wait))
+
+    def cut(self, tid, conn, length):
+        """Beats of a new response, placed later by raw(), with their output-beat counts."""
+        payload = bytes(self.rng.getrandbits(8) for _ in range(length))
+        beats = model.response_beats(tid, conn, self.rng.getrandbits(32), self.rng.getrandbits(64), length, payload)
+        counts, self.state[conn] = output_beats(self.state[conn], beats)
+        return beats, counts
 
     def bist(self, beats, connection):
         """Ask for BIST entry ahead of these beats, a new response that is dropped with code 7 and returned."""
@@ -230,8 +283,209 @@ def main():
         case.raw(beat)
     cases.append(case)
 
+    cases += port_hold_cases()
     for case in cases:
         case.write()
+
+
+def check(counts, index, wanted, what):
+    if counts[index] != wanted:
+        raise SystemExit(f"{what} makes {counts[index]} output beats, not {wanted}")
+
+
+def port_hold_cases():
+    """Cases for the port's holds ahead of last beats, the output slots that they count on, and the segment rate."""
+    cases = []
+
+    # A beat with two output beats in a running chain, then another context's last beat of two
+    case = Case("held_slot_chain", "a chain, a beat that closes a segment with two output beats, then another "
+                "context's last beat of two", mode="ordered")
+    case.connection(140, 0x2000 + 40, 0, 1460)
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(142, 0x4000, 0, 1460)
+    tail, counts = case.cut(1, 140, 600)
+    check(counts, -1, 2, "the last beat of tid 1")
+    split, counts = case.cut(2, 141, 3000)
+    x = counts.index(2)
+    chain, _ = case.cut(3, 142, 200)
+    for beat in tail[:-1] + split[:x] + chain[:3] + [split[x], tail[-1]] + split[x + 1:] + chain[3:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # Two beats with two output beats each, then a last beat of four, with no idle cycle but the holds
+    case = Case("held_slots_idle", "two beats of two output beats, each followed by its hold, then a last beat of "
+                "four", mode="ordered")
+    case.connection(132, 0x1000 + 77, 0, 1460)
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    tail, counts = case.cut(1, 132, 1437)
+    check(counts, -1, 4, "the last beat of tid 1")
+    first, counts = case.cut(2, 141, 3000)
+    x = counts.index(2)
+    second, counts = case.cut(3, 143, 3000)
+    y = counts.index(2)
+    for beat in tail[:-1] + first[:x] + second[:y - 3]:
+        case.raw(beat)
+    case.raw(second[y - 3], 8)
+    for beat in second[y - 2:y] + [first[x], second[y], tail[-1]] + first[x + 1:] + second[y + 1:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # A last beat of four after a running chain with source gaps three cycles and one cycle ahead of it
+    case = Case("gaps_in_chain", "a running chain with gaps three cycles and one cycle before a last beat of four",
+                mode="ordered")
+    case.connection(132, 0x1000 + 77, 0, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    tail, counts = case.cut(1, 132, 1437)
+    check(counts, -1, 4, "the last beat of tid 1")
+    chain, _ = case.cut(3, 143, 600)
+    for beat in tail[:-1]:
+        case.raw(beat)
+    case.raw(chain[0], 6)
+    for beat in chain[1:15]:
+        case.raw(beat)
+    case.raw(chain[15], 1)
+    case.raw(tail[-1], 1)
+    for beat in chain[16:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # The throughput workload with one response at a time
+    case = Case("serial", "4 KB responses on four contexts one at a time, MSS 1460, markers and CRC on",
+                mode="ordered")
+    for tid in range(4):
+        case.connection(100 + tid, 0x1000_0000 * tid + 97 * tid, 0x40 * tid, 1460)
+    for _ in range(6):
+        for tid in range(4):
+            for beat in case.cut(tid, 100 + tid, 4096)[0]:
+                case.raw(beat)
+    cases.append(case)
+
+    # The same with every last beat making one output beat
+    case = Case("serial_single_tail", "responses of about 4 KB on four contexts one at a time, each last beat of "
+                "one output beat", mode="ordered")
+    for tid in range(4):
+        case.connection(100 + tid, 0x1000_0000 * tid + 97 * tid, 0x40 * tid, 1460)
+    for _ in range(6):
+        for tid in range(4):
+            word = case.state[100 + tid]
+            length = next(length for length in range(4096, 4200)
+                          if output_beats(word, model.response_beats(tid, 100 + tid, 0, 0, length,
+                                                                     bytes(length)))[0][-1] == 1)
+            for beat in case.cut(tid, 100 + tid, length)[0]:
+                case.raw(beat)
+    cases.append(case)
+
+    # A 60-byte response in a running chain, its last beat right behind its first
+    case = Case("short_two_beat", "a 60-byte response in a running chain", mode="ordered")
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    case.connection(144, 0x6000 + 3, 0x0, 1460)
+    background, _ = case.cut(5, 141, 1200)
+    chain, _ = case.cut(3, 143, 600)
+    short, counts = case.cut(4, 144, 60)
+    check(counts, -1, 2, "the last beat of tid 4")
+    for beat in background[:30] + chain[:3] + short + chain[3:] + background[30:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # A fourth beat that ends a segment at MSS 128 before its response's counts are in, then another last beat
+    case = Case("early_split", "MSS 128, the fourth beat of a 200-byte response ends a segment, another context's "
+                "last beat of two two beats later", mode="ordered")
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(140, 0x2000 + 40, 0, 1460)
+    case.connection(145, 0x7000 + 100, 0x0, 128)
+    background, _ = case.cut(5, 141, 1200)
+    tail, counts = case.cut(1, 140, 600)
+    check(counts, -1, 2, "the last beat of tid 1")
+    small, counts = case.cut(4, 145, 200)
+    check(counts, 3, 2, "the fourth beat of tid 4")
+    for beat in background[:20] + tail[:-1] + background[20:30] + small[:5] + [tail[-1]] + small[5:] \
+            + background[30:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # A one-beat response with two output beats while a beat of another context waits in the middle register
+    case = Case("one_beat_chain", "a 24-byte response while a chain's body beat waits", mode="ordered")
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    case.connection(143, 0x5000 + 9, 0x20, 1460)
+    case.connection(146, 0xA000 + 1, 0x0, 1460)
+    background, _ = case.cut(5, 141, 1500)
+    chain, _ = case.cut(3, 143, 600)
+    single, counts = case.cut(6, 146, 24)
+    check(counts, 0, 2, "the only beat of tid 6")
+    for beat in background[:20] + chain[:5] + single + chain[5:] + background[20:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # Padding of a cut 4 KB response ahead of another context's last beat, by a busy tid and by an early pay_tlast
+    case = Case("padding", "a busy tid and an early pay_tlast cut 4 KB responses after 10 beats, another "
+                "context's last beat follows each", mode="ordered")
+    case.connection(110, 0x7000, 0x10, 1460)
+    case.connection(111, 0x7400, 0x10, 1460)
+    case.connection(112, 0x7800, 0x10, 1460)
+    case.connection(113, 0x7C00, 0x10, 1460)
+    case.connection(114, 0x8000 + 33, 0x10, 1460)
+    cut, _ = case.cut(2, 110, 4096)
+    tail, _ = case.cut(5, 112, 600)
+    busy, _ = case.cut(2, 111, 24)
+    for beat in tail[:-1] + cut[:10] + busy:
+        case.raw(beat)
+    case.raw(tail[-1], 2)
+    early, _ = case.cut(7, 113, 4096)
+    other, _ = case.cut(8, 114, 600)
+    early = early[:9] + [model.PayloadBeat(7, early[9].data[:20] + bytes(12), (1 << 20) - 1, True, 0)]
+    case.raw(other[0], 300)
+    for beat in other[1:-1] + early:
+        case.raw(beat)
+    case.raw(other[-1], 2)
+    cases.append(case)
+
+    # Three contexts at MSS 128 interleaved beat by beat, with no last beat held back
+    case = Case("mss128_contexts", "three 3,000-byte responses at MSS 128 interleaved beat by beat", mode="ordered")
+    for index in range(3):
+        case.connection(151 + index, 0x9000 + 1007 * index, 0x30 * index, 128)
+    streams = [case.cut(2 + index, 151 + index, 3000)[0] for index in range(3)]
+    while any(streams):
+        for stream in streams:
+            if stream:
+                case.raw(stream.pop(0))
+    cases.append(case)
+
+    # A pending last beat at MSS 128 held back while three other contexts stream for 60 beats
+    for name, length, title in (("held_last_unknown", 117, "a 117-byte response whose last beat is counted "
+                                 "unknown"), ("held_last_three", 440, "a 440-byte response whose last beat makes "
+                                 "three output beats")):
+        case = Case(name, f"MSS 128, {title}, held back while three contexts at MSS 1460 stream for 60 beats",
+                    mode="ordered")
+        case.connection(150, 0x8000, 0, 128)
+        for index in range(3):
+            case.connection(151 + index, 0x9000 + 1007 * index, 0x30 * index, 1460)
+        tail, counts = case.cut(1, 150, length)
+        check(counts, -1, 3, "the last beat of tid 1")
+        streams = [case.cut(2 + index, 151 + index, 3000)[0] for index in range(3)]
+        # Interleave the longer response with the others, so that its last segment is sized when it is counted
+        order = []
+        if length > 200:
+            for beat in tail[:-1]:
+                order.append(beat)
+                for stream in streams:
+                    order.append(stream.pop(0))
+        else:
+            order += tail[:-1]
+        for _ in range(20):
+            for stream in streams:
+                order.append(stream.pop(0))
+        order.append(tail[-1])
+        while any(streams):
+            for stream in streams:
+                if stream:
+                    order.append(stream.pop(0))
+        for beat in order:
+            case.raw(beat)
+        cases.append(case)
+
+    return cases
 
 
 if __name__ == "__main__":
