@@ -118,7 +118,83 @@ Bench runs are named by their plusargs (``+test=NAME``) and described in the tes
        with more than one output beat is held until it reaches the control stage the cycle after the input register,
        by passing another context's beat that waits there behind a first beat, and one with three or four output
        beats also until the input has been idle for n - 2 of the 6 cycles before it. Still open: the only beat of a
-       one-beat response with two output beats, accepted while another first beat waits, gives 11 under a stall in
-       the two cycles up to its acceptance
+       one-beat response with two output beats, accepted while another beat waits in the middle input register,
+       gives 11 under a stall in the two cycles up to its acceptance (D5)
      - ``stalls`` and ``random``; unit runs ``long_tail_stall1``, ``long_tail_stall2``, ``r2_stall2``,
        ``overlap_stall2`` and ``workload_stall2``; ``workload`` for the rate
+
+Review of the C7 change
+-----------------------
+
+The fix for C7 changed the segmenter's input (the two-edge ready crossing, the short path past the middle input
+register, passing, and the hold ahead of a last beat), so the changed plan was reviewed again in the same way. Each
+finding became a unit run. Where the run fails, it stays in ``tests/unit/known_misses.txt`` with its figure, and the
+row says so. These rows are open: the fixes below are proposed and not yet in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - A hold cycle after a beat with extra output beats was counted as an idle slot ahead of a last beat, which
+       could give 11 or 12 under a stall in the two cycles up to its acceptance
+     - None needed: the port holds longer than the review assumed, and the three cases give 10
+     - unit runs ``held_slot_chain_stall2``, ``held_slots_idle_stall2``, ``gaps_in_chain_stall2`` (pass)
+   * - D2
+     - high
+     - One response at a time, with no interleave: each last beat follows its own beat in the middle register and is
+       held a cycle, and the next first beat leaves an empty output slot. Segment rate 0.9928
+     - Open. Read the transmit state from the first beat's port cycle, so that first beats never wait
+     - unit run ``serial`` (fails, listed)
+   * - D3
+     - high
+     - Beats 2 to 5 of a new response are accepted before their counts exist
+     - None needed: the port closes for three cycles after a short first beat; the cases give 8 and 10
+     - unit runs ``short_two_beat_stall2``, ``early_split_stall2`` (pass)
+   * - D4
+     - high
+     - A response started on a connection whose released fenced operations still occupy its transmit bank waits for
+       its transmit word: CRC beat 65 cycles after a one-beat response, and the port closed for 60 cycles
+     - Open. Return the context on ``pay_done_valid`` only after the releases that its completion triggers, or
+       reserve the bank for a start's read
+     - unit run ``late_word_fence`` (fails, listed)
+   * - D5
+     - high
+     - A one-beat response with two output beats, accepted while any beat waits in the middle register, gives 11
+       under a stall in the two cycles up to its acceptance
+     - Open, with D2
+     - unit run ``one_beat_chain_stall2`` (fails, listed)
+   * - D6
+     - medium
+     - The padding of a short response is not paced: a last beat of another context waits 128 cycles behind it, and a
+       sink stall during the padding overflows the segment queue (272 of 304 beats arrive)
+     - Open. Close the port for a cut response and pace its padding by the queue's free entries
+     - unit runs ``padding``, ``padding_stall_burst`` (fail, listed)
+   * - D7
+     - medium
+     - A held-back last beat with three or four output beats, or an unknown count, throttles every context: segment
+       rate 0.69 to 0.84 while it is held back
+     - Open. Feed the segment sizes into the look-ahead sooner, so that unknown counts are brief
+     - unit runs ``held_last_unknown``, ``held_last_three`` (fail, listed)
+   * - D8
+     - low
+     - The look-ahead is one count short when beats wait, so a one-beat tail reads as unknown and is held a cycle:
+       segment rate 0.9928
+     - Open, with D2
+     - unit run ``serial_single_tail`` (fails, listed)
+   * - D9
+     - low
+     - ``pay_tready`` stays 1 for up to 4 edges and ``hdr_ready`` for 3 after ``rst_n`` falls, and a last beat and a
+       header taken there are lost
+     - Open. Clear both ready registers from the first synchronizer stage, or state the window in the interface
+     - unit run ``reset_ready`` (fails, listed)
+
+The same work found one more miss with no review finding: three contexts interleaved at MSS 128 give a segment rate
+of 0.9741, because the port reserves three output beats for beats that make one or two (unit run
+``mss128_contexts``, listed).
