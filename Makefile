@@ -110,10 +110,10 @@ unit:
 	tests/unit/run_engine_tb.sh
 	tests/unit/run_tx_order_tb.sh
 
-# Lock, design description and testbench, judged by the sign-off command
+# Lock, design description, testbench, coverage and mutants, judged by the sign-off command
 signoff-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed design
 signoff-early: $(FLOW_BUILD)/3_place.odb
@@ -135,7 +135,7 @@ bist-sim:
 	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --work build/bist_sim
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
-CI_STEPS = model-test signoff-function place report-place equiv-placed signoff-early check-floorplan check-floorplan-case
+CI_STEPS = model-test unit signoff-function place report-place equiv-placed signoff-early check-floorplan check-floorplan-case
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if scripts/ci_step.sh $$step $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
