@@ -8,6 +8,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes $timing_modes
+
+# Time the scan enable in shift mode, where case analysis holds it in every mode, so that repair holds its tree to
+# the library's slew limit, which sign-off reads on every pin in every mode
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+set_mode [lindex $timing_modes 0]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 file mkdir $build_dir/reports

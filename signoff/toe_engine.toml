@@ -92,7 +92,13 @@ reason = "pass flag and failing-macro map, held stable while done is 1 and captu
 scheme = "synchroniser"
 from = ["u_tap.start_q"]
 gated_by = ["u_tap.mbist_ctrl_q"]
-reason = "BIST request, a level into the two-stage synchronizer on clk; the instruction decode that enables it changes only at Update-IR or on trst_n, after Capture-IR has cleared the start bit, so the AND never passes two changes at once"
+reason = "BIST request, a level into the two-stage synchronizer on clk, enabled by the instruction decode listed as static below"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.mbist_ctrl_q"]
+to = ["u_mbist.u_request_sync.meta_q"]
+reason = "instruction decode that enables the BIST request; it changes at Update-IR, after Capture-IR has cleared the start bit, or falls on trst_n, which can only end the request, so the AND never passes two changes at once"
 
 [[crossing]]
 scheme = "other"
