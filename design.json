@@ -73,7 +73,7 @@
    "+test=violations",
    "+test=ordering",
    "+test=window",
-   "+test=bist",
+   "+test=bist +sram_fault=u_rx_bank[7] +fault_macro=7",
    "+test=cases",
    "+test=random +seed=1",
    "+test=random +seed=2",
