@@ -229,7 +229,8 @@ tied to all ones.
 In ``test_mode`` the wrapper's read data comes from a bypass register instead of the macro. The register is loaded
 every cycle from the macro's inputs (write data XORed with a fold of the enables and addresses), so the logic that
 drives the macro stays observable, and no macro output reaches a scan flop. The bypass register's clock gate is
-enabled only by ``test_mode``, so it takes no clock power in functional operation.
+enabled by ``test_mode`` and while the BIST controller owns the macro, so it takes no clock power in functional
+operation.
 
 The kit's models of these masters are not usable (the register file's has the wrong ports, and the 1RW model ORs
 writes), so the testbench uses its own behavioural models in ``tb/macros``. Each returns X for a word never written.
