@@ -9,10 +9,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes $timing_modes
 
-# Time the scan enable in shift mode, where case analysis holds it in every mode, so that repair holds its tree to
-# the library's slew limit, which sign-off reads on every pin in every mode
+# Time the scan and test enables in shift mode, where case analysis holds them in every mode. Nets that only
+# constants reach are untimed, and repair leaves their slew, which sign-off reads on every pin in every mode.
 set_mode shift
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $enable_ports]
 set_mode [lindex $timing_modes 0]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use

@@ -14,4 +14,6 @@ place_02, SLVT in repair   placement       +66.0   0        -2.3     --        -
 place_03                   placement       +84.0   0        +1.0     0.099     --    104,378    25,193      place_03.rst
 cts_01                     clock tree      +32.9   0        +6.6     --        --    105,033    --          cts_01.rst
 route_01                   detailed route  +29.3   0        +5.7     4 edges   2,182 106,974    --          route_01.rst
+route_02                   detailed route  +50.4   0        +6.1     4 edges   0     106,803    25,943      route_02.rst
+signoff_01                 sign-off        +45.3   0        +5.9     --        0     --         16,525      signoff_01.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
