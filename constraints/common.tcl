@@ -30,7 +30,7 @@ foreach master {fakeregfile_128x64 fakeram_256x128 fakeram_256x64} {
 
 # Drivers and loads, clock ports included. The block's timing views leave the drivers out, because a
 # driving cell on the clock port would add its delay to every arc of the view.
-if {![info exists toe_timing_view]} {
+if {![info exists ::toe_timing_view]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]

@@ -14,7 +14,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $handoff_dir/${design}_$corner.spef
-set toe_timing_view 1
+set ::toe_timing_view 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
@@ -27,7 +27,7 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
   write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $handoff_dir/$design.v
   foreach mode $timing_modes {
-    unset toe_timing_view
+    unset -nocomplain ::toe_timing_view
     read_constraints constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc -map_hpins $handoff_dir/${design}_$mode.sdc
