@@ -10,10 +10,10 @@ test are described in the Hedonic-TOE plan. These notes give you what you need t
 Hand-off views
 --------------
 
-The views below are what the block hands over. They are built by the layout flow from a clean checkout and the
-installed tools once the flow reaches routing and GDS. The flow now ends at placement, so today only the netlist
-(placed, with scan chains), the per-mode SDC and the scan chain definitions exist, and the README's table says which
-results they carry.
+The views below are what the block hands over. ``make final`` builds the routed layout and its GDS from a clean
+checkout and the installed tools, and ``make handoff`` then writes the other views into ``build/flow/handoff/``, the
+timing views and parasitics in one session for each corner. The README's table says which results they carry and
+which sign-off run judged them.
 
 ======================= =================================================================================
 View                    Content
