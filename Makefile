@@ -181,7 +181,7 @@ report-route: $(FLOW_BUILD)/5_route.odb flow/report.tcl
 	done
 
 # Final layout for sign-off: the routed DEF and netlist, and the GDS merged with the cells' layouts
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(REGFILE_LEF)

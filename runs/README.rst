@@ -16,4 +16,5 @@ cts_01                     clock tree      +32.9   0        +6.6     --        -
 route_01                   detailed route  +29.3   0        +5.7     4 edges   2,182 106,974    --          route_01.rst
 route_02                   detailed route  +50.4   0        +6.1     4 edges   0     106,803    25,943      route_02.rst
 signoff_01                 sign-off        +45.3   0        +5.9     --        0     --         16,525      signoff_01.rst
+signoff_02, make signoff   sign-off        +36.5   0        +10.9    7 edges   0     112,200    16,967      signoff_02.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
