@@ -419,18 +419,20 @@ The core is sized from the cell and macro area at 54% utilization, 1.5 times as 
    H      = 1.5 W
 
 W is rounded up to the site width (0.054 um) and H to the row height (0.27 um). The floorplan script takes both
-areas from the netlist that it reads, so the figures below are refreshed from each synthesis.
+areas from the netlist that it reads. The values below are those of the netlist at the RTL freeze (``NUM_CONTEXTS``
+8), and the plan's first estimate of 7,700 um2 of cells is given beside them. The bands and edge lengths that
+follow were derived from the first estimate and scale with the die.
 
-==================== ===================================================== ====================
-Item                 Derivation                                            Value
-==================== ===================================================== ====================
-macro area           8 x 8.36 x 33.6 + 4 x 16.72 x 84.0 + 2 x 16.72 x 42.0 9,270 um2
-cell area            current estimate                                      about 7,700 um2
-core area            (7,700 + 9,270) / 0.54                                31,430 um2
-core                 W x H                                                 144.8 x 217.1 um
-die                  core with 2.16 um at the sides and 3.24 um above and  149.1 x 223.6 um
+==================== ===================================================== ==================== ====================
+Item                 Derivation                                            At freeze            First estimate
+==================== ===================================================== ==================== ====================
+macro area           8 x 8.36 x 33.6 + 4 x 16.72 x 84.0 + 2 x 16.72 x 42.0 9,270 um2            9,270 um2
+cell area            synthesized netlist, 90,300 cells                     13,515 um2           about 7,700 um2
+core area            (cells + macros) / 0.54                               42,193 um2           31,430 um2
+core                 W x H                                                 167.7 x 251.6 um     144.8 x 217.1 um
+die                  core with 2.16 um at the sides and 3.24 um above and  172.0 x 258.1 um     149.1 x 223.6 um
                      below
-==================== ===================================================== ====================
+==================== ===================================================== ==================== ====================
 
 SRAM field
 ~~~~~~~~~~
