@@ -12,23 +12,17 @@ extracted wires. Routing, DRC and LVS passed with the register files and RAMs as
 1.83% of static drop on VDD at the workload's 123.3 mW, against the limit of 2.4%. Each failure, its cause and the
 fix that followed:
 
-================ ==================================================================== ==================================
-Check            Report line                                                          Fix
-================ ==================================================================== ==================================
-bench, coverage, ``run test=stalls ... CRC beat 11 cycles after the last payload beat``  design review C7: the segmenter
-mutants, gatesim                                                                      change of ``c7-attempt``, after
-                                                                                      which every bench run passes
-rtl              ``read_slang: these cells are in no Liberty file ...: $mem_v2``      the realigner's residue as a
-                                                                                      packed array; then 523 registers
-                                                                                      differed where a tid or pointer
-                                                                                      passed the end of an array, and
-                                                                                      every such read was kept inside
-crossings        ``226 crossings with no [[crossing]] entry``                         entries for each crossing, the
-                                                                                      BIST request's enable as static
-electrical       ``slew/func/SS: 11 pins over; worst u_tap.select_q[11]$_DFFE_PP_/SE`` repair on extracted routes
-                 ``0.4297 ns (at most 0.32)``                                         before fill (``route.tcl``)
-record           ``runs/signoff.csv has no row for toe_engine``                       ``make signoff`` records it
-================ ==================================================================== ==================================
+* bench, coverage, mutants and gatesim: ``run test=stalls ... CRC beat 11 cycles after the last payload beat``.
+  Fixed by the segmenter change for design review C7, after which every bench run passes.
+* rtl: ``read_slang: these cells are in no Liberty file ...: $mem_v2``. The realigner's residue became a packed
+  array. The check then found 523 registers whose next state differed where a tid or pointer passed the end of an
+  array, and every such read was kept inside its array.
+* crossings: ``226 crossings with no [[crossing]] entry``. Each crossing got an entry, the BIST request's enable as
+  a static one.
+* electrical: ``slew/func/SS: 11 pins over; worst u_tap.select_q[11]$_DFFE_PP_/SE 0.4297 ns (at most 0.32)``.
+  Repair now runs on the extracted routes before fill, with the scan and test enables timed in shift mode
+  (``route.tcl``).
+* record: ``runs/signoff.csv has no row for toe_engine``. ``make signoff`` now records it.
 
 The notes of the run that bound the figures: the SRAMs have typical-only timing views, so every path that touches
 them, and the power and IR figures, are estimates; each SRAM is counted at 2.5 mW on top of its Liberty power; the
