@@ -21,7 +21,8 @@ View                    Content
 GDS                     the merged layout of ``toe_engine``. The 14 SRAMs are abstract masters of the kit
                         with no layout, so they appear as empty cells named after their masters
                         (``fakeregfile_128x64``, ``fakeram_256x128``, ``fakeram_256x64``), for you to replace
-                        with the real memories.
+                        with the real memories. The register file was placed and routed with its M4 supply
+                        stripes starting 100 nm from its pin edge, so its replacement must keep that room.
 LEF                     the abstract view, with the outline, signal pins on M4 and M6 (west and east edges)
                         and on M5 and M7 (south edge), supply pins on the M9 straps, and obstructions
 Liberty                 a timing model at SS (0.63 V, 100 C) and one at FF, each written in a session of its
