@@ -232,6 +232,20 @@ drives the macro stays observable, and no macro output reaches a scan flop. The 
 enabled by ``test_mode`` and while the BIST controller owns the macro, so it takes no clock power in functional
 operation.
 
+Bit i of the bypass register is bit i of the macro's write data XORed with bit (i mod w) of the fold, where w is
+the fold's width:
+
+============== ===== =====================================================================
+Wrapper        w     Fold, most significant bit first
+============== ===== =====================================================================
+register file  16    read enable, read address (7 bits), write enable, write address (7 bits)
+RAM            10    chip enable, write enable, address (8 bits)
+============== ===== =====================================================================
+
+During BIST and the initialization sweep the macro's write data is the test bus's data bit on every bit. After a
+sweep the register therefore holds the sweep's last write, zero to address 255, until ``test_mode`` rises or BIST
+starts. The register files drop that write as out of range, so both of their enables are 0 in it.
+
 The kit's models of these masters are not usable (the register file's has the wrong ports, and the 1RW model ORs
 writes), so the testbench uses its own behavioural models in ``tb/macros``. Each returns X for a word never written.
 
@@ -610,7 +624,7 @@ Run             Covers
                 one connection 1, 2 and 3 cycles apart, configuration of all three targets
 ``bist``        IDCODE under traffic, March C- through the TAP, BIST started during a response,
                 ``trst_n`` in the March with ``tck`` stopped, ``rst_n`` in the March and a header in the
-                first ready cycle
+                first ready cycle, every state macro read through its scan bypass register
 ``resets``      ``rst_n`` and ``trst_n`` alone in traffic, an access in the first cycle after each, a
                 response cut by ``rst_n``
 ``random``      a random mix of records, responses and stalls
