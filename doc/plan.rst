@@ -616,7 +616,8 @@ Run             Covers
                 header every cycle, both sinks ready, and the four figures that sign-off reads
 ``stalls``      random stalls of 1 to 20 cycles on both outputs at the full input rate
 ``contexts``    interleaved contexts, beats of one context 1, 2 and 3 cycles apart, tail beats, residues
-                of 29 to 31 bytes among three other contexts, back-to-back responses on one connection
+                of 29 to 31 bytes among three other contexts, back-to-back responses on one connection,
+                the hold ahead of a last beat of 3 or 4 output beats after idle cycles at each distance
 ``violations``  each payload stream violation, the counters and the completed counts
 ``ordering``    an operation from 8 cycles before to 8 after its connection's last payload beat, fenced
                 and unfenced sends, a terminate after a null response, repeated read requests, a
