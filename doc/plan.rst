@@ -248,7 +248,7 @@ starts. The register files drop that write as out of range, so both of their ena
 
 The kit's models of these masters are not usable (the register file's has the wrong ports, and the 1RW model ORs
 writes), so the testbench uses its own behavioural models in ``tb/macros``. Each returns X for a word never written, and
-fails the run if a word is read before any write has reached it.
+fails the run if a word is read before any write has reached it, except in the scan simulation.
 
 Contexts
 --------
