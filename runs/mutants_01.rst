@@ -29,7 +29,9 @@ The fence-queue survivor keeps the chip enable of bank 1 high whenever the test 
 read during the first core reset, before the sweep has written anything. The SRAM models now fail a run on a read
 of a word that no write has reached, skipping the first 8 clock edges, in which the reset has not yet reached the
 wrappers' registers. The clean design passes every run from zeros, ones and three random starts, and so do the unit
-benches that use the models.
+benches that use the models and the reset and BIST simulations of the final netlist. The scan simulation turns the
+check off (``+sram_reads_unchecked``), because shift loads random enables and addresses into the wrappers, and it
+failed on such reads before it did.
 
 ::
 
@@ -51,7 +53,7 @@ free slots. The survivor that drops one idle cycle from the count keeps the port
 Result
 ------
 
-``signoff run signoff/toe_engine.toml --only lock,design,bench,mutants`` on commit ``6f58169``:
+``signoff run signoff/toe_engine.toml --only lock,design,bench,mutants`` after these changes:
 
 ==== ========================================================= ==================== ==============================
 No.  Change                                                    Before               After
@@ -66,7 +68,8 @@ No.  Change                                                    Before           
 --   control logic                                             19 of 20             19 of 20 (14 needed)
 ==== ========================================================= ==================== ==============================
 
-Every mutant caught before is still caught. Four survivors are left over all modules:
+Every mutant caught before is still caught, and the mutant check passes. The sign-off's netlist simulations
+(gatesim) were not run with the new bench. Four survivors are left over all modules:
 
 * 1, ``end_advance_b_q`` stuck at 1 in the transmit-state pipeline. Every end request has its advance flag equal
   to the inverse of its drop flag, and drop overrides advance, so no input sequence shows it.
