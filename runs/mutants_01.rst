@@ -68,8 +68,9 @@ No.  Change                                                    Before           
 --   control logic                                             19 of 20             19 of 20 (14 needed)
 ==== ========================================================= ==================== ==============================
 
-Every mutant caught before is still caught, and the mutant check passes. The sign-off's netlist simulations
-(gatesim) were not run with the new bench. Four survivors are left over all modules:
+Every mutant caught before is still caught, and the mutant check passes. The 12 bench runs also pass on the final
+netlist of the last sign-off from three random starts and from all ones, built as the sign-off's netlist
+simulation builds it. The synthesized netlist was not simulated. Four survivors are left over all modules:
 
 * 1, ``end_advance_b_q`` stuck at 1 in the transmit-state pipeline. Every end request has its advance flag equal
   to the inverse of its drop flag, and drop overrides advance, so no input sequence shows it.
