@@ -325,8 +325,10 @@ DMA rules
   response that was cut by the reset have no first flag and are dropped.
 
 The engine returns a context on ``pay_done_valid`` and ``pay_done_tid`` once the response's last segment has left
-through the segment port. After a core reset, once the initialization sweep ends, it returns every tid below
-``NUM_CONTEXTS``, one a cycle, before ``pay_tready`` rises.
+through the segment port and the response's completion has been counted in the transmit state, with every release of
+a held operation of the connection that the completion allows. A response that releases held operations is therefore
+returned later than one that does not, by the time those releases take. After a core reset, once the initialization
+sweep ends, it returns every tid below ``NUM_CONTEXTS``, one a cycle, before ``pay_tready`` rises.
 
 Checks on the payload stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,33 +415,33 @@ CRC latency
 The beat that carries a response's CRC leaves at most 10 cycles after its last payload beat was accepted, not
 counting cycles in which ``seg_tvalid`` is 1 and ``seg_tready`` is 0. A short response is exempt from the limit,
 because its padding can take many beats, and the latency of a long response counts from the beat that reaches its
-stated length. Note that a stall in the cycle of the acceptance and in the cycle before it is counted, because it
-holds back the beats ahead of the last one.
+stated length. Note that a stall at the edge of the acceptance is counted, because it holds back the beats ahead of
+the last one.
 
-With the sink ready, the first segment beat made from a payload beat leaves 7 cycles after the payload beat was
-accepted, or 8 when the beat waits a cycle inside the engine. A response's first beat always waits, for the
-connection's transmit state, and a beat that follows it without an idle cycle between them may wait as well. The
-other output beats of a payload beat leave back to back after the first, so a last payload beat that makes n output
-beats and does not wait has its CRC beat out 7 + n - 1 cycles after its acceptance. The engine keeps a last beat
-with more than one output beat from waiting, by the holds below, except the only beat of a one-beat response.
+With the sink ready, the first segment beat made from a payload beat leaves 6 cycles after the payload beat was
+accepted. The other output beats of a payload beat leave back to back after the first, so a last payload beat that
+makes n output beats has its CRC beat out 5 + n cycles after its acceptance, and one cycle later when the sink
+stalls at the edge of the acceptance. A response's first beat does not wait for the connection's transmit state,
+which is read in the cycle in which the beat is offered. When that read cannot be made there (another update holds
+the connection's transmit bank in that cycle), the first beat waits one cycle inside the engine and ``pay_tready`` is
+0 at the next edge.
 
 Payload back-pressure
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``pay_tready`` falls for these reasons:
 
-* after an accepted beat, for as many cycles as the beat makes output beats beyond the first,
-* from the second cycle after a cycle in which ``seg_tready`` was 0, until the segment queue is empty again (a beat
-  can still be accepted in the cycle in which ``seg_tready`` falls and in the next one),
-* ahead of a response's last beat that makes n = 3 or 4 output beats, until the input has been idle for n - 2 of the
-  6 cycles before it,
-* for one cycle ahead of a response's last beat that makes 2 or more output beats, when that beat would otherwise
-  wait a cycle inside the engine,
+* after an accepted beat, for as many cycles as the beat makes output beats beyond the first, or may make when its
+  segment is not sized yet (up to three beyond the first for a last beat, two for any other),
+* at the edge after an edge at which ``seg_tready`` was 0, and from then until the segment queue is empty again (a
+  beat can still be accepted at the edge at which ``seg_tready`` is 0),
+* at the edge after a first beat whose transmit state could not be read in the cycle in which it was offered, and
+  for as long as that read waits,
+* while a response that ended short is padded, from the third edge after its ``pay_tlast`` (or after the first beat
+  that ended it on a busy tid) until the padding is done, paced by the room in the segment queue,
 * during a core reset, the initialization sweep and BIST, as given under Resets and Memory BIST.
 
-The engine cannot tell which tid the DMA will offer next, so these cycles close the port for every tid. The port
-can also stay closed for a few cycles when a beat makes more output beats than the engine counted ahead (the count
-is not exact before a response's first segment is sized), until the beats accepted have left the input stages.
+These cycles close the port for every tid. ``pay_tready`` is never held low ahead of a last beat.
 
 Rate. With ``seg_tready`` held at 1 the segment port carries a beat in at least 99.5% of the cycles while responses
 are available.
@@ -460,8 +462,9 @@ a configuration write to the transmit state of a     the response keeps the valu
 connection with a response in progress               its end sets the send sequence, overwriting a written one
 an ordered operation and its connection's response   the operation leaves exactly once, after the response's end,
 end in the same cycle                                with the send sequence that the end left
-several transmit-state updates in one cycle          all take effect, one a cycle, in the order response start,
-                                                     configuration, response end, ordering, each seeing the
+several transmit-state updates in one cycle          all take effect, one a cycle, in the order configuration,
+                                                     response end, ordering, and the start of a response whose
+                                                     first beat is offered in that cycle, each seeing the
                                                      earlier ones
 a first beat on a busy tid                           see Checks on the payload stream
 a tid used again after ``pay_done_valid``            accepted from the next cycle on as a new response
@@ -478,8 +481,11 @@ connection                                           transmit-state pipeline, at
 Resets
 ------
 
-``rst_n`` alone (core reset) is synchronized into ``clk`` in two stages. While it is asserted and through the
-initialization sweep that follows (256 cycles), ``hdr_ready`` and ``pay_tready`` are 0 and every output valid is 0.
+``rst_n`` alone (core reset) is synchronized into ``clk`` in two stages. ``hdr_ready`` and ``pay_tready`` fall as soon
+as ``rst_n`` is asserted, without waiting for a ``clk`` edge. The fall takes at most 1.2 ns from the ``rst_n`` pin, so
+no transfer is taken at an edge at which ``rst_n`` has been 0 for that long. Both stay 0 while ``rst_n`` is asserted
+and through the initialization sweep that follows (256 cycles). Every output valid is 0 from the third edge of the
+reset on, once the synchronized reset has acted.
 It clears the pipelines, contexts, queues, fence lists and global registers, aborts a running BIST (a new run needs a
 new start), and leaves the TAP as it is. The sweep writes 0 to every word of both state tables, and the engine then
 returns every tid. In the first cycle in which ``hdr_ready`` or ``pay_tready`` is 1, a transfer is accepted and handled

@@ -23,9 +23,10 @@ the south half, so each path crosses the field once and in a straight line.
    |                 |                                 (pins   |  tracker        |
    |                 |                                  east)  |                 |
    +-----------------+-----------------------------------------+-----------------+
-   | pay_*  segmenter|  transmit-state macros                  |  CRC fold and   | seg_*
-   |        input,   |  (4 columns, pins west)                 |  segment queue  |
-   |        contexts |                                         |                 |
+   | pay_*  segmenter|  transmit-state macros                  |  segment queue  | seg_*
+   |        input,   |  (4 columns, pins west)                 |                 |
+   |        contexts,|                                         |                 |
+   |        CRC fold |                                         |                 |
    +-----------------+-----------------------------------------+-----------------+
            south edge: clock, reset, TAP and scan pins, TAP and BIST controller
 
@@ -94,75 +95,101 @@ Last payload beat to CRC beat
 
 The limit is 10 cycles from the last payload beat of a response accepted to the segment beat that carries its CRC.
 The last payload beat can expand to four output beats, the rest of an FPDU with its pad and CRC and then a whole short
-FPDU, so its first output beat must leave at cycle 7. Here the cycle of a stage is the edge that loads its register.
+FPDU, and a sink stall at the edge of its acceptance is not discounted, so its first output beat must leave at cycle 6.
+Here the cycle of a stage is the edge that loads its register, and the port cycle is the cycle that ends at the
+acceptance edge.
 
 ======= ============================== ========================================================================
 Cycle   Stage                          Work
 ======= ============================== ========================================================================
+port    transmit-state read            a first beat offered while ``pay_tready`` is 1 reads its connection's
+cycle                                  transmit word from its bank at the acceptance edge, unless the bank is
+                                       taken (see below)
 0       input register                 the beat is captured and classified, the discard flag and first-beat
-                                       checks are applied, a first beat sends its transmit-state start request,
-                                       and the beat's output-beat count closes ``pay_tready`` if it expands
+                                       checks are applied, the beat's output-beat count closes ``pay_tready``
+                                       if it expands, and the bank returns the word, which is merged with the
+                                       updates in flight
 1       head register                  the beat reaches the control stage's input, with the context table's
-                                       row select decoded and registered beside it
+                                       row select decoded beside it, and a first beat's transmit word is
+                                       registered in the same edge
 2       control                        the self-feeding stage: residue count, segment bytes left, marker
                                        distance and bytes left are updated and written back, with a working
                                        copy forwarded to a beat of the same context in the next cycle
 3       count, realign and insertion   the look-ahead output-beat counts of the context's next five beats are
                                        computed, and the window is shifted and given its header and markers
-                                       into the west register of the field crossing
-4       field crossing                 east register of the crossing, with nothing between the two
-5       CRC and fold                   MPA length and L flag are added, and the window's CRC is folded into the
-                                       context's running CRC, which lives on the east side
-6       output register with CRC       the CRC bytes are inserted and the first output beat is valid; the
-        insertion                      13-entry segment queue absorbs the round trip of a sink stall
-7       first output beat leaves
-8 to 10 tail beats                     up to three more output beats of the finishing context, back to back
+4       CRC and fold                   MPA length and L flag are added, and the window's CRC is folded into the
+                                       context's running CRC, which lives beside this stage on the west side.
+                                       The fold register is the west end of the field crossing.
+5       field crossing, CRC insertion  the beat crosses the field, its CRC bytes are inserted, and it enters the
+        and output register            output register at the east edge, so the first output beat is valid;
+                                       the 13-entry segment queue absorbs the round trip of a sink stall
+6       first output beat leaves
+7 to 9  tail beats                     up to three more output beats of the finishing context, back to back
 ======= ============================== ========================================================================
 
-A beat that has to wait spends cycle 1 in a middle input register and reaches the head register at cycle 2, which
-puts every later stage one cycle later. A response's first beat always waits, because its transmit word comes back
-registered at the end of cycle 2, in time for the control stage only then. Every beat that follows it without an
-idle input cycle between them finds the middle register full and would wait too, until an idle cycle drains it.
-A last beat, and the beat just before a last beat with extra output beats, goes ahead of another context's beat in
-the middle register instead, and the beat that it passes, whose latency has no limit, follows after it. It cannot
-pass a beat of its own context, a last beat, or a beat with extra output beats, whose cycles the port has already
-held.
+Every beat moves from the input register straight to the head register, a first beat too, because its transmit word
+is registered at the same edge. The middle input register takes a beat only when the control stage cannot take it
+next cycle: behind work beyond the port's reservation, which the counts rule out in normal traffic, behind a first
+beat whose word was not read in its port cycle, and behind padding. In each case the port is closed from the next edge on, as described below, so that a beat
+accepted while the control stage is free never waits.
+
+The read in the port cycle is granted from the port's own signals (``pay_tvalid``, the registered ``pay_tready``, the
+first and null flags and the connection) after the bank's other writers, whose requests come from registers, so no
+other writer waits on a port signal. It reads only: the first-beat checks are made in the input register in the next
+cycle and kept with the beat, and the start writes its in-progress flag in the merge stage only for a beat that
+passed them. When the bank is taken by another writer in the port cycle, when an update of the same connection is in
+flight (see Forwarding), or when the bank's write-back store has no free entry for the start, the start is requested
+again from the input register, ahead of the bank's other writers. ``pay_tready`` is then 0 at the next edge, a
+decision that the port cycle makes from the same signals, so the first beat's wait of one cycle at the control stage
+falls into an empty slot and delays no later beat.
 
 Every context keeps the output-beat counts of its next five beats, counted from the state that its latest beat
-started from. Every beat but the last is full and the descriptor gives the length, so the counts are exact, except
-that a last beat in a segment that is not sized yet is counted as unknown (four beats), because its pad and CRC
-depend on the size. The input stage picks the count of the beat that it has just accepted and holds ``pay_tready``
-low for as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier ones.
+started from, and counted again when its segment's sizes come back from the sizing pipeline. Every beat but the last
+is full and the descriptor gives the length, so the counts are exact once the segment is sized. Before that a last
+beat whose segment may end in it is counted at four output beats and any other such beat at three, the most that
+each can make. The input stage picks the count of the beat that it has just accepted and holds ``pay_tready`` low for
+as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier beats. The
+port holds for no other reason in normal traffic, in particular never ahead of a last beat.
 
-The ready crossing closes ``pay_tready`` two edges after ``seg_tready`` falls, so a sink stall in the two cycles up to
-a last beat's acceptance delays the beats ahead of it, and the limit does not discount it. The budget of a last beat
-with n output beats is therefore:
+The ready crossing closes ``pay_tready`` one edge after ``seg_tready`` falls, because ``seg_tready`` enters the
+``pay_tready`` register straight from its pin. Only a sink stall at the acceptance edge itself delays the beats ahead
+of a last beat, and the limit does not discount it. The budget of a last beat with n output beats is therefore:
 
 =============================================== ======= ======= ======= =======
 Part                                            n = 1   n = 2   n = 3   n = 4
 =============================================== ======= ======= ======= =======
-acceptance to first output beat                 7       7       7       7
+acceptance to first output beat                 6       6       6       6
 tail beats                                      0       1       2       3
-sink stall in the two cycles up to acceptance   2       2       2       2
-idle input cycles held ahead of the beat        0       0       -1      -2
-CRC latency                                     9       10      10      10
+sink stall at the acceptance edge               1       1       1       1
+wait for the transmit word of a first beat      0       0       0       0
+CRC latency                                     7       8       9       10
 =============================================== ======= ======= ======= =======
 
-A last beat with one output beat may wait a cycle (10). The input stage holds ``pay_tready`` low before a last beat
-with more output beats while that beat would wait, and before one with three or four until the input has been idle
-for n - 2 of the 6 cycles ahead of it, because each idle cycle leaves a free slot that takes up one cycle of stall.
-It decides from registers for every tid that the port may offer, tracking which beat waits in the middle register,
-and picks by the accepted beat's tid. In the workload no last beat makes more than two output beats and nearly all
-pass the waiting beat, so these holds cost about three cycles in 4,400.
-
-The only beat of a one-beat response with two output beats is the exception. It must wait for its transmit word,
-and the port cannot be held ahead of a response that has not arrived, so when it is accepted while another first
-beat still waits and the sink stalls in the two cycles up to its acceptance, its CRC beat leaves at 8 + 1 + 2 = 11
-(design review finding C7).
+Written out, the CRC beat leaves at 6 + (n - 1) + 1 = n + 6 cycles, so a last beat of four output beats has no
+cycle to spare. A first beat's word costs nothing in a beat that is accepted, because it is read in the port cycle,
+and the only first beat that waits, one whose port read could not be made, has an empty slot behind it. A one-beat
+response makes at most two output beats, so even a first beat that waits gives 6 + 1 + 1 + 1 = 9. A last beat of four
+output beats never waits, because the counts never fall short of the beats made and no other wait follows an open
+port.
 
 Segment sizing (MSS, markers in the segment, payload size) runs in a short side pipeline from the transmit word, so
 that the control stage only selects sizes that are ready. A segment holds at least 104 payload bytes, which gives the
-sizing pipeline the cycles it needs before the first segment can end.
+sizing pipeline the cycles it needs before the first segment can end. The payload size and the last-segment flag are
+ready for the fold stage two cycles after the header window, and the segment length with its markers for the output
+register three cycles after it.
+
+Padding
+~~~~~~~
+
+A response cut short, by an early ``pay_tlast`` or by a first beat on its busy tid, is padded to its length with
+padding beats that the control stage makes itself. The control stage sees the cut two edges after the beat that
+makes it was accepted, and no beat is accepted from the third edge until the padding ends. The beats accepted before the close are ahead of the padding, because a padding beat
+takes the control stage only when no accepted beat is waiting for it, so their budget holds. A padding beat starts
+only when the segment queue has room for it. The queue level is registered at the east edge and copied west, so it is
+two cycles old, and three more output beats can stand in the stages between the control stage and the queue. With
+four for the padding beat itself, a padding beat starts only while the west copy of the level is at most
+13 - 4 - 3 - 2 = 4. A sink stall during the padding therefore never overflows the queue, and the padding runs at the
+sink's pace. The short response itself is exempt from the latency limit.
 
 Forwarding
 ~~~~~~~~~~
@@ -185,11 +212,17 @@ The transmit-state macros have no write mask, and a write replaces all 128 bits.
 configuration, response end, ordering) therefore submits a field update to the read-merge-write pipeline of the
 bank. The pipeline compares each update's connection with the updates in flight and merges into the newest word, so
 no field written by one writer is lost by another's whole-word write. Updates arriving in one cycle take effect one a
-cycle in the order response start, configuration, response end, ordering. Each update uses one read and one write
-cycle of the bank's single port. A response start or end of a connection waits while that connection's head check is
+cycle in the order configuration, response end, ordering, and then a response start read in its port cycle. A start
+requested again from the input register goes ahead of all of them. Each update uses one read and one write cycle of
+the bank's single port. A response start or end of a connection waits while that connection's head check is
 queued or running, or while an earlier end of it is still in the read or merge stage, so that no response overtakes
 the check that would release a held operation. An end for a dropped or null response counts the completion and leaves
 the in-progress flag and the send sequence alone, because the connection's live response still owns them.
+
+A context is returned on ``pay_done_valid`` only after its response's end has left the merge stage and the head check
+and releases that the end triggers have finished. The DMA may start the connection's next response from the cycle
+after the return, and that response's first beat then finds no update of its connection in flight, so its transmit
+word is read in its port cycle. Other contexts go on meanwhile, and the port stays open (design review D4).
 
 The segmenter's per-context state (residue, residue count, FPDU offset, next marker position, bytes left) is updated
 in the control stage that reads it. A working copy of the last context processed is forwarded to a beat of the same
@@ -296,6 +329,13 @@ Resets
 reset ``rst`` is synchronous, because the ASAP7 scan flops have no asynchronous reset. ``trst_n`` resets the TAP
 controller, the instruction register and ``tdo`` asynchronously, as IEEE 1149.1 defines.
 
+The two ready registers, ``hdr_ready`` in header ingest and ``pay_tready`` in the segmenter input, are the exception.
+Each is cleared asynchronously by ``rst_n``, so both inputs close as soon as the reset is asserted instead of two or
+three edges later, when the synchronized reset arrives. The clear is a new reset crossing, timed like ``rst_n``'s path
+into the synchronizer (a maximum delay of 1.2 ns and no hold check). Its release needs no edge relation, because the
+synchronized reset holds both registers' inputs at 0 for two more edges after ``rst_n`` rises, and for the sweep
+after that.
+
 =================== ========================================================== =======================================
 Event               Clears                                                     Leaves as it is
 =================== ========================================================== =======================================
@@ -325,7 +365,9 @@ Scan
 ~~~~
 
 Every flop is a scan flop except the TAP controller, the instruction register with its MBIST_CTRL decode, ``tdo`` and
-``tdo_en`` (all reset by ``trst_n``), and the first stages of the three synchronizers. The flops are swapped for their
+``tdo_en`` (all reset by ``trst_n``), the first stages of the three synchronizers, and the two ready registers, which
+ASAP7 has no scan flop for because they clear asynchronously. ``rst_n`` is held at 1 in shift and capture, and both
+ready registers load from scan flops at every ``clk`` pulse, so they hold no X at capture. The flops are swapped for their
 scan twins after the floorplan and stitched after a first global placement, by scripts in ``flow/``.
 
 The 16 chains are ordered by placement. The ``clk`` scan cells are sorted by x into 16 strips of equal count, and each
@@ -562,15 +604,24 @@ all in shift 2,500                 2,500                 7,464
 ============ ===================== ===================== =============================
 
 The budgets bind both directions. ``hdr_ready`` and ``pay_tready`` come straight from registers. ``ack_ready`` and
-``seg_tready`` steer only the output stage at the east edge (the output register's clock gate and the queue
-pointers), and are registered there before they cross the field to close the inputs. The east register of
-``seg_tready`` crosses to the ``pay_tready`` register itself, where it is the last input of a small AND, so the
-crossing wire has the cycle less one gate. A second copy at the west end keeps the input closed after a stall until
-the segment queue is empty.
+``seg_tready`` steer the output stage at the east edge (the output register's clock gate and the queue pointers).
+``ack_ready`` is registered there before it crosses the field to close the header input. ``seg_tready`` runs from
+its east pin straight to the ``pay_tready`` register at the west edge, where it is the last input of a small AND. Of
+its cycle, 1,204.7 - 660 - 36 = 508.7 ps remain, and after the AND and setup about 470 ps for about 170 um of
+buffered wire. A copy registered at the east edge crosses to the west in one registered hop with the queue level,
+and keeps the input closed after a stall until the segment queue is empty.
 
-Each field crossing is a register at each end, so the wire over the field has the whole cycle less uncertainty,
-1,168.7 ps, for clock-to-output, about 100 um of wire with its 5% derate, and setup. On the header path the east
-register is the ACK builder's output register, whose slot and FIFO multiplexers take a few gate levels of that cycle.
+A first beat's transmit-state read starts at the ``pay_*`` pins. The first and null flags, the connection and
+``pay_tvalid`` reach the transmit-state macros' address and enable pins in the port cycle, with
+1,204.7 - 540 - 36 - 50 = 578.7 ps for the bank's grant, the address multiplexer and the wire from the west edge
+into the field, the macros' setup being 50 ps. The same signals decide whether ``pay_tready`` closes for a start that
+could not be read, which joins the port's hold logic as a late input.
+
+Each field crossing is a register at each end. On the header path the wire has the whole cycle less uncertainty,
+1,168.7 ps, for clock-to-output, about 100 um of wire with its 5% derate, and setup, and the east register is the ACK
+builder's output register, whose slot and FIFO multiplexers take a few gate levels of that cycle. On the payload path
+the west register is the fold register and the east register is the output register of the segment queue, so the
+same cycle holds the wire, the CRC insertion (one 2:1 multiplexer a byte) and the queue's head multiplexer.
 
 The SRAMs' clock-to-output is 218 ps in the typical view, or 240 ps with the 10% derate. In the receive-state read
 stage, 1,204.7 - 36 - 240 = 928.7 ps remain for the bank select, the compare, the window arithmetic and setup. The
@@ -676,4 +727,8 @@ responses in progress   open until every context ends, new first beats are   con
 tids after a core reset every tid is returned, one a cycle, after the sweep  beats of a response cut by the reset must
                         and before ``pay_tready`` rises, and beats without   not start a response with a garbage
                         the first flag on a free tid are dropped             descriptor
+when a context is       after its response's end has left the transmit       the next response of the connection, which
+returned                state's merge stage and the head check and releases  the DMA may start at once, would otherwise
+                        that it triggers have finished                       wait for its transmit word while the
+                                                                             releases hold the bank
 ======================= ==================================================== ===========================================
