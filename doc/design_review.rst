@@ -198,3 +198,75 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
 The same work found one more miss with no review finding: three contexts interleaved at MSS 128 give a segment rate
 of 0.9741, because the port reserves three output beats for beats that make one or two (unit run
 ``mss128_contexts``, listed).
+
+Review of the segmenter input redesign
+--------------------------------------
+
+The redesign that reads the transmit word in a first beat's port cycle, moves the CRC fold west of the field, takes
+``seg_tready`` straight into the ``pay_tready`` register and clears both ready registers from ``rst_n`` was reviewed in
+the same way, from the requirements, the interface and the changed plan. Each row gives the change to the plan or the
+interface, or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A stall two edges before a last beat with four output beats, after a beat that held the port for one edge,
+       reopens the port before the queue level shows the stall: the last beat is accepted behind a backlog of one
+       beat, and with a second stall at its acceptance its CRC beat leaves at 11
+     - The west flop set by the stall keeps the port closed at the first, second and third edges after it, and reads
+       the queue level only once that was sampled after the stall
+     - unit run ``stall_gap_stall2``
+   * - E2
+     - medium
+     - Short responses are counted as unsized, so one-beat and two-beat responses leave the segment port idle in half
+       or more of the cycles
+     - A response of at most 104 bytes is one segment, so its beats are counted from the descriptor at the first
+       beat, with room for one marker. The interface states the cycle that the unused room costs
+     - unit run ``short_responses``
+   * - E3
+     - medium
+     - A transmit-state update of another connection in the same bank in every first beat's port cycle costs a cycle
+       a response: segment rate 0.9925 for 4,096-byte responses
+     - None in the design: keeping the bank free for starts while the port is open would starve the other writers.
+       The interface states the rate without such updates
+     - engine unit run ``start_collision``
+   * - E4
+     - medium
+     - A ``rst_n`` pulse shorter than a cycle clears the ready registers but is never captured by the synchronizer, so
+       the core is not reset, and a release in the registers' recovery window can leave ``pay_tready`` metastable
+     - The interface asks for ``rst_n`` low for at least three cycles of ``clk``
+     - engine unit run ``reset_short`` (three cycles)
+   * - E5
+     - low
+     - The sizing results were timed against an undefined header window, and one reading gives the first segment's
+       MPA length a cycle late
+     - The plan gives the sizing results in the pipeline's own edges (3, 4 and 5 for a first beat)
+     - every segmenter and bench run, which check each segment's MPA length, CRC and length
+   * - E6
+     - low
+     - With the 1.2 ns allowed for ``rst_n`` into the synchronizer, an output valid can still be 1 after the third
+       edge of a reset
+     - The interface gives the fourth edge after the fall of ``rst_n``
+     - none: a zero-delay simulation cannot place the path's delay
+   * - E7
+     - low
+     - The ready's fall takes up to 1.2 ns to reach the pin, and the DMA samples it through its own 540 ps budget, so
+       the DMA can count a beat that the engine did not take
+     - The interface gives the window (1.74 ns on ``pay_*``, 1.8 ns on ``hdr_*``) and states that such a beat is lost
+       with the traffic that the reset cuts
+     - none: the window lies in the pins' analog timing
+   * - E8
+     - low
+     - The port-to-SRAM budget left out the 30 ps lead of the SRAM clocks, and the crossings' wires were given as
+       buffered over the field, which has no rows
+     - The plan subtracts the lead (548.7 ps) and gives the wires' length at the freeze (132 um, 96.9 um of it
+       unbuffered)
+     - timing of the placed design

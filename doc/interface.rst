@@ -432,9 +432,10 @@ Payload back-pressure
 ``pay_tready`` falls for these reasons:
 
 * after an accepted beat, for as many cycles as the beat makes output beats beyond the first, or may make when its
-  segment is not sized yet (up to three beyond the first for a last beat, two for any other),
-* at the edge after an edge at which ``seg_tready`` was 0, and from then until the segment queue is empty again (a
-  beat can still be accepted at the edge at which ``seg_tready`` is 0),
+  segment is not sized yet (up to three beyond the first for a last beat, two for any other). A response of at most
+  104 bytes is counted from its length with room for one marker,
+* at the first, second and third edges after an edge at which ``seg_tready`` was 0, and from then until the segment
+  queue is empty again (a beat can still be accepted at the edge at which ``seg_tready`` is 0),
 * at the edge after a first beat whose transmit state could not be read in the cycle in which it was offered, and
   for as long as that read waits,
 * while a response that ended short is padded, from the third edge after its ``pay_tlast`` (or after the first beat
@@ -444,7 +445,10 @@ Payload back-pressure
 These cycles close the port for every tid. ``pay_tready`` is never held low ahead of a last beat.
 
 Rate. With ``seg_tready`` held at 1 the segment port carries a beat in at least 99.5% of the cycles while responses
-are available.
+are available. Two things cost a cycle each and are not counted in that figure: a transmit-state update of another
+connection in the same transmit bank (``conn[1:0]``) in the cycle in which a first beat is offered, such as a
+configuration write, an ordered operation or another response's end, and a response of at most 104 bytes that holds
+no marker but needs the room for one (for example a one-beat response of 9 to 12 bytes).
 
 Meeting on one resource
 -----------------------
@@ -481,11 +485,14 @@ connection                                           transmit-state pipeline, at
 Resets
 ------
 
-``rst_n`` alone (core reset) is synchronized into ``clk`` in two stages. ``hdr_ready`` and ``pay_tready`` fall as soon
-as ``rst_n`` is asserted, without waiting for a ``clk`` edge. The fall takes at most 1.2 ns from the ``rst_n`` pin, so
-no transfer is taken at an edge at which ``rst_n`` has been 0 for that long. Both stay 0 while ``rst_n`` is asserted
-and through the initialization sweep that follows (256 cycles). Every output valid is 0 from the third edge of the
-reset on, once the synchronized reset has acted.
+``rst_n`` alone (core reset) is synchronized into ``clk`` in two stages, and must be held low for at least three
+cycles of ``clk``. ``hdr_ready`` and ``pay_tready`` fall as soon as ``rst_n`` is asserted, without waiting for a
+``clk`` edge. The fall reaches the pins within 1.2 ns of ``rst_n`` falling, so the engine takes no transfer at an
+edge that comes 1.2 ns or more after the fall. A DMA or parser that sees the ready through its own input budget
+(540 ps on ``pay_*``, 600 ps on ``hdr_*``) may still count a transfer at an edge up to 1.74 ns (1.8 ns) after the
+fall that the engine did not take. Such a beat or record is lost with the rest of the traffic that the reset cuts.
+Both readies stay 0 while ``rst_n`` is asserted and through the initialization sweep that follows (256 cycles). Every
+output valid is 0 after the fourth edge from the fall of ``rst_n``, once the synchronized reset has acted.
 It clears the pipelines, contexts, queues, fence lists and global registers, aborts a running BIST (a new run needs a
 new start), and leaves the TAP as it is. The sweep writes 0 to every word of both state tables, and the engine then
 returns every tid. In the first cycle in which ``hdr_ready`` or ``pay_tready`` is 1, a transfer is accepted and handled

@@ -141,19 +141,28 @@ passed them. When the bank is taken by another writer in the port cycle, when an
 flight (see Forwarding), or when the bank's write-back store has no free entry for the start, the start is requested
 again from the input register, ahead of the bank's other writers. ``pay_tready`` is then 0 at the next edge, a
 decision that the port cycle makes from the same signals, so the first beat's wait of one cycle at the control stage
-falls into an empty slot and delays no later beat.
+falls into an empty slot and delays no later beat. That slot is one idle output cycle. The bank is not kept free for
+starts, because the port is open in nearly every cycle of a stream and the other writers would starve. A response's
+own end and the releases it triggers are over before the DMA may start the connection's next response (see
+Forwarding), so only updates of other connections in the same bank meet a start, and the rate is stated without them.
 
 Every context keeps the output-beat counts of its next five beats, counted from the state that its latest beat
 started from, and counted again when its segment's sizes come back from the sizing pipeline. Every beat but the last
-is full and the descriptor gives the length, so the counts are exact once the segment is sized. Before that a last
-beat whose segment may end in it is counted at four output beats and any other such beat at three, the most that
-each can make. The input stage picks the count of the beat that it has just accepted and holds ``pay_tready`` low for
+is full and the descriptor gives the length, so the counts are exact once the segment is sized. A response of at
+most 104 bytes is one segment whatever the MSS, so the port counts its beats from the descriptor when it accepts the
+first beat, with room for one marker (20 + length + pad + 4 bytes in all). That gives one output beat for a one-beat
+response of up to 8 bytes and two for a longer one. In a longer response, a last beat whose segment is not sized yet
+is counted at four output beats and any other such beat at three, the most that each can make. The input stage picks the count of the beat that it has just accepted and holds ``pay_tready`` low for
 as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier beats. The
 port holds for no other reason in normal traffic, in particular never ahead of a last beat.
 
 The ready crossing closes ``pay_tready`` one edge after ``seg_tready`` falls, because ``seg_tready`` enters the
-``pay_tready`` register straight from its pin. Only a sink stall at the acceptance edge itself delays the beats ahead
-of a last beat, and the limit does not discount it. The budget of a last beat with n output beats is therefore:
+``pay_tready`` register straight from its pin. A west flop loaded from the same pin keeps the port closed after the
+stall until the queue level shows the queue empty. The level comes from the east edge through two registers, so the
+flop reads it only from the third edge after the stall on, once it was sampled after the stall, and the port is
+closed at least at the first, second and third edges after a stall. No beat is therefore accepted with a backlog in
+the queue, and only a sink stall at the acceptance edge itself delays the beats ahead of a last beat. The limit does
+not discount that stall. The budget of a last beat with n output beats is therefore:
 
 =============================================== ======= ======= ======= =======
 Part                                            n = 1   n = 2   n = 3   n = 4
@@ -174,9 +183,11 @@ port.
 
 Segment sizing (MSS, markers in the segment, payload size) runs in a short side pipeline from the transmit word, so
 that the control stage only selects sizes that are ready. A segment holds at least 104 payload bytes, which gives the
-sizing pipeline the cycles it needs before the first segment can end. The payload size and the last-segment flag are
-ready for the fold stage two cycles after the header window, and the segment length with its markers for the output
-register three cycles after it.
+sizing pipeline the cycles it needs before the first segment can end. The header window of a segment is sized from
+the state that the control stage forms, in the cycle of the control edge c (2 for a first beat). The payload size and
+the last-segment flag are registered at c + 1, in time for the MPA length that the fold stage adds at c + 2, and the
+marker count at c + 2, from which the segment length for ``seg_tuser`` is formed in the cycle of the output register's
+edge c + 3. For a first beat these are edges 3, 4 and 5, so neither the header nor the end of a segment waits.
 
 Padding
 ~~~~~~~
@@ -332,9 +343,10 @@ controller, the instruction register and ``tdo`` asynchronously, as IEEE 1149.1 
 The two ready registers, ``hdr_ready`` in header ingest and ``pay_tready`` in the segmenter input, are the exception.
 Each is cleared asynchronously by ``rst_n``, so both inputs close as soon as the reset is asserted instead of two or
 three edges later, when the synchronized reset arrives. The clear is a new reset crossing, timed like ``rst_n``'s path
-into the synchronizer (a maximum delay of 1.2 ns and no hold check). Its release needs no edge relation, because the
-synchronized reset holds both registers' inputs at 0 for two more edges after ``rst_n`` rises, and for the sweep
-after that.
+into the synchronizer (a maximum delay of 1.2 ns and no hold check). The interface asks for ``rst_n`` low for at least
+three cycles of ``clk``, so the synchronizer always captures the reset, and the release then needs no edge relation,
+because the synchronized reset holds both registers' inputs at 0 for two more edges after ``rst_n`` rises, and for the
+sweep after that.
 
 =================== ========================================================== =======================================
 Event               Clears                                                     Leaves as it is
@@ -607,21 +619,24 @@ The budgets bind both directions. ``hdr_ready`` and ``pay_tready`` come straight
 ``seg_tready`` steer the output stage at the east edge (the output register's clock gate and the queue pointers).
 ``ack_ready`` is registered there before it crosses the field to close the header input. ``seg_tready`` runs from
 its east pin straight to the ``pay_tready`` register at the west edge, where it is the last input of a small AND. Of
-its cycle, 1,204.7 - 660 - 36 = 508.7 ps remain, and after the AND and setup about 470 ps for about 170 um of
-buffered wire. A copy registered at the east edge crosses to the west in one registered hop with the queue level,
+its cycle, 1,204.7 - 660 - 36 = 508.7 ps remain, and after the AND and setup about 470 ps for the wire across the
+core (167.7 um at the freeze). The field has no rows, so 96.9 um of that wire is unbuffered. A copy registered at the east edge crosses to the west in one registered hop with the queue level,
 and keeps the input closed after a stall until the segment queue is empty.
 
 A first beat's transmit-state read starts at the ``pay_*`` pins. The first and null flags, the connection and
-``pay_tvalid`` reach the transmit-state macros' address and enable pins in the port cycle, with
-1,204.7 - 540 - 36 - 50 = 578.7 ps for the bank's grant, the address multiplexer and the wire from the west edge
-into the field, the macros' setup being 50 ps. The same signals decide whether ``pay_tready`` closes for a start that
+``pay_tvalid`` reach the transmit-state macros' address and enable pins in the port cycle. The macros' clock leads
+the registers' mean arrival by about 30 ps (clock tree run 01), so 1,204.7 - 540 - 36 - 50 - 30 = 548.7 ps remain for
+the bank's grant, the address multiplexer and the wire from the west edge into the field, the macros' setup being
+50 ps. The same signals decide whether ``pay_tready`` closes for a start that
 could not be read, which joins the port's hold logic as a late input.
 
 Each field crossing is a register at each end. On the header path the wire has the whole cycle less uncertainty,
 1,168.7 ps, for clock-to-output, about 100 um of wire with its 5% derate, and setup, and the east register is the ACK
 builder's output register, whose slot and FIFO multiplexers take a few gate levels of that cycle. On the payload path
 the west register is the fold register and the east register is the output register of the segment queue, so the
-same cycle holds the wire, the CRC insertion (one 2:1 multiplexer a byte) and the queue's head multiplexer.
+same cycle holds the wire, the CRC insertion (one 2:1 multiplexer a byte) and the queue's head multiplexer. At the
+freeze the wire runs about 96.9 + 35.4 = 132 um, unbuffered over the field, which adds tens of picoseconds to a
+buffered route of that length.
 
 The SRAMs' clock-to-output is 218 ps in the typical view, or 240 ps with the 10% derate. In the receive-state read
 stage, 1,204.7 - 36 - 240 = 928.7 ps remain for the bank select, the compare, the window arithmetic and setup. The
