@@ -485,6 +485,31 @@ def port_hold_cases():
             case.raw(beat)
         cases.append(case)
 
+    # A beat of two output beats that holds the port for an edge, then another context's last beat of four
+    case = Case("stall_gap", "a body beat of two output beats, its hold, then another context's last beat of four",
+                mode="ordered")
+    case.connection(132, 0x1000 + 77, 0, 1460)
+    case.connection(141, 0x3000 + 5, 0x10, 1460)
+    tail, counts = case.cut(1, 132, 1437)
+    check(counts, -1, 4, "the last beat of tid 1")
+    body, counts = case.cut(2, 141, 3000)
+    x = counts.index(2)
+    for beat in tail[:-1] + body[:x] + [body[x], tail[-1]] + body[x + 1:]:
+        case.raw(beat)
+    cases.append(case)
+
+    # Short responses back to back on every tid: one beat of up to 8 bytes, one beat of 13 to 32, two beats of 40
+    case = Case("short_responses", "one-beat responses of 1 to 8 and 13 to 32 bytes and two-beat responses of 40 "
+                "bytes, back to back on twelve tids")
+    for tid in range(12):
+        case.connection(160 + tid, 0xB000 + 301 * tid, 0x29 * tid, 1460)
+    lengths = [1 + index % 8 for index in range(48)] + [13 + index % 20 for index in range(48)] + [40] * 48
+    for index, length in enumerate(lengths):
+        tid = index % 12
+        for beat in case.cut(tid, 160 + tid, length)[0]:
+            case.raw(beat)
+    cases.append(case)
+
     return cases
 
 

@@ -340,6 +340,50 @@ module engine_tb;
     check(hdr_ready_edges == 0, $sformatf("hdr_ready 1 at %0d edges with rst_n asserted", hdr_ready_edges));
   endtask
 
+  // A core reset of three cycles, the least that the interface allows, while a last beat and a header are offered.
+  // The readies must stay 0 with rst_n asserted, and the sweep must run, so the reset reached the core.
+  task automatic run_reset_short();
+    logic [9:0] conn;
+    longint     released;
+    conn = 10'd9;
+    $display("engine: core reset of three cycles while a last payload beat and a header are offered");
+    set_up(conn, 32'h0003_0000, 32'h300);
+    wait_idle();
+    repeat (60) @(posedge clk);
+    response(4, 0, conn, 200, 0, 6);
+    wait_sources();
+    repeat (12) @(posedge clk);
+
+    @(negedge clk);
+    response(4, 0, conn, 200, 6);
+    header(receive_record(conn, 32'h300, 16'd10, 1'b0));
+    watching = 1'b1;
+    #0.2 rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    sources_on = 1'b0;
+    beats.delete();
+    records.delete();
+    pay_tvalid = 1'b0;
+    hdr_valid = 1'b0;
+    #0.2 rst_n = 1'b1;
+    watching = 1'b0;
+    released = cycle;
+    while (!hdr_ready && cycle < 100000) @(posedge clk);
+    $display("engine: hdr_ready 1 again %0d cycles after rst_n rose", cycle - released);
+    check(cycle - released >= 256, "the initialization sweep did not run after the short reset");
+    sources_on = 1'b1;
+    while (!(hdr_ready && pay_tready) && cycle < 100000) @(posedge clk);
+    repeat (2) @(posedge clk);
+
+    wait_idle();
+
+    $display("FIGURE pay_tready_edges_in_reset %0d", pay_ready_edges);
+    $display("FIGURE hdr_ready_edges_in_reset %0d", hdr_ready_edges);
+    check(pay_ready_edges == 0, $sformatf("pay_tready 1 at %0d edges with rst_n asserted", pay_ready_edges));
+    check(hdr_ready_edges == 0, $sformatf("hdr_ready 1 at %0d edges with rst_n asserted", hdr_ready_edges));
+  endtask
+
   // Watchdog
   initial begin
     #400000;
@@ -361,6 +405,7 @@ module engine_tb;
     case (test)
       "late_word": run_late_word();
       "reset_ready": run_reset_ready();
+      "reset_short": run_reset_short();
       default: check(1'b0, $sformatf("no test named %s", test));
     endcase
     sb.report_pending();

@@ -285,11 +285,13 @@ module segmenter_tb;
 
 
   // Sink stalls: random, a burst of +stall_burst cycles every 64 cycles, or the +stall_last edges up to each
-  // last beat's acceptance as a first pass without stalls recorded it (only tid +stall_tid's, where given)
+  // last beat's acceptance as a first pass without stalls recorded it (only tid +stall_tid's, where given).
+  // +stall_mask picks the edges instead, bit k standing for the k-th edge before the acceptance.
   int stall_percent;
   int stall_burst;
   int stall_last;
   int stall_tid;
+  int stall_mask;
   int second_pass;
   bit stall_edge [int];
   always @(negedge clk) begin
@@ -371,7 +373,9 @@ module segmenter_tb;
           last_accept_cycle[t] = cycle + 1;
           if (trace) $display("LAST tid %0d at edge %0d", t, cycle + 1);
           if (!second_pass && (stall_tid < 0 || stall_tid == t)) begin
-            for (int e = 0; e < stall_last; e++) stall_edge[cycle + 1 - e] = 1'b1;
+            for (int e = 0; e < 16; e++) begin
+              if (stall_mask[e]) stall_edge[cycle + 1 - e] = 1'b1;
+            end
           end
           stall_at_accept[t] = stall_cycles;
           tail_open[t] = 1'b1;
@@ -516,6 +520,11 @@ module segmenter_tb;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("stall_last=%d", stall_last)) stall_last = 0;
     if (!$value$plusargs("stall_tid=%d", stall_tid)) stall_tid = -1;
+    if ($value$plusargs("stall_mask=%d", stall_mask)) begin
+      stall_last = $clog2(stall_mask + 1);
+    end else begin
+      stall_mask = (1 << stall_last) - 1;
+    end
     trace = $test$plusargs("trace");
     if (!$value$plusargs("rate_tid=%d", rate_tid)) rate_tid = -1;
     second_pass = 0;
