@@ -188,6 +188,7 @@ module toe_engine
   toe_hdr_ingest u_hdr (
     .clk            (clk),
     .rst            (rst),
+    .rst_n          (rst_n),
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
     .hdr_data       (hdr_data),
@@ -253,6 +254,7 @@ module toe_engine
   ) u_seg (
     .clk            (clk),
     .rst            (state_clear),
+    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .pay_tvalid     (pay_tvalid),
     .pay_tready     (pay_tready),

@@ -7,6 +7,7 @@ module toe_hdr_ingest
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
 
   // Header stream
   input  logic         hdr_valid,
@@ -549,8 +550,11 @@ module toe_hdr_ingest
   assign side_committed = side_count_q + {2'd0, rd_side_q} + {2'd0, in_side};
   assign side_room = (side_committed <= 3'(SIDE_DEPTH - 2));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // Close the input as soon as rst_n falls, ahead of the synchronized reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_ready_q <= 1'b0;
+    end else if (rst) begin
       hdr_ready_q <= 1'b0;
     end else begin
       hdr_ready_q <= ports_open & ~bist_quiesce & ack_open & ~side_request & side_room;

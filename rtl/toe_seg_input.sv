@@ -8,6 +8,7 @@ module toe_seg_input
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
 
   // Read payload port
   input  logic         pay_tvalid,
@@ -510,12 +511,21 @@ module toe_seg_input
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pay_tready <= 1'b0;
       hold <= '0;
       resync <= 1'b0;
     end else begin
       hold <= hold_next;
       resync <= resync_next;
+    end
+  end
+
+  // Close the port as soon as rst_n falls, ahead of the synchronized reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pay_tready <= 1'b0;
+    end else if (rst) begin
+      pay_tready <= 1'b0;
+    end else begin
       pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !shut && ready_east;
     end
   end

@@ -8,6 +8,7 @@ module toe_segmenter
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         test_mode,
 
   // Read payload from the DMA
@@ -156,6 +157,7 @@ module toe_segmenter
   ) u_input (
     .clk           (clk),
     .rst           (rst),
+    .rst_n         (rst_n),
     .pay_tvalid    (pay_tvalid),
     .pay_tready    (pay_tready),
     .pay_tdata     (pay_tdata),

@@ -88,6 +88,7 @@ module hdr_tb;
   toe_hdr_ingest u_hdr (
     .clk            (clk),
     .rst            (rst),
+    .rst_n          (!rst),
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
     .hdr_data       (hdr_data),

@@ -53,7 +53,7 @@ module segmenter_tb;
   toe_segmenter #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
   ) dut (
-    .clk (clk), .rst (rst), .test_mode (1'b0),
+    .clk (clk), .rst (rst), .rst_n (!rst), .test_mode (1'b0),
     .pay_tvalid (pay_tvalid), .pay_tready (pay_tready), .pay_tdata (pay_tdata), .pay_tkeep (pay_tkeep),
     .pay_tlast (pay_tlast), .pay_tid (pay_tid), .pay_tuser (pay_tuser),
     .pay_done_valid (pay_done_valid), .pay_done_tid (pay_done_tid),
