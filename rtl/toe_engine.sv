@@ -117,6 +117,8 @@ module toe_engine
   logic        start_rsp_valid;
   logic [3:0]  start_rsp_tid;
   logic [64:0] start_rsp_word;
+  logic [9:0]  settle_conn;
+  logic        settle_busy;
   logic        end_valid;
   logic        end_ready;
   logic [9:0]  end_conn;
@@ -285,6 +287,8 @@ module toe_engine
     .end_snd_nxt    (end_snd_nxt),
     .end_advance    (end_advance),
     .end_drop       (end_drop),
+    .settle_conn    (settle_conn),
+    .settle_busy    (settle_busy),
     .err_valid      (err_valid),
     .err_conn       (err_conn),
     .err_code       (err_code),
@@ -337,6 +341,8 @@ module toe_engine
     .end_snd_nxt    (end_snd_nxt),
     .end_advance    (end_advance),
     .end_drop       (end_drop),
+    .settle_conn    (settle_conn),
+    .settle_busy    (settle_busy),
     .rel_valid      (rel_valid),
     .rel_ready      (rel_ready),
     .rel_data       (rel_data),

@@ -52,6 +52,7 @@ module toe_seg_input
   input  logic [3:0]   release_tid,
   output logic         busy [16],
   output logic         streaming [16],
+  output logic [9:0]   conn_of [NUM_CONTEXTS],
   output logic         new_valid,
   output logic [3:0]   new_tid,
   output logic         new_response,
@@ -764,6 +765,10 @@ module toe_seg_input
   for (genvar c = 0; c < 16; c++) begin : g_view
     assign busy[c] = busy_q[c];
     assign streaming[c] = stream_q[c] || discard_q[c];
+  end
+
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_conn
+    assign conn_of[c] = conn_q[c];
   end
 
   // Events for the unit top

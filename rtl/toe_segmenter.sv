@@ -45,6 +45,8 @@ module toe_segmenter
   output logic [31:0]  end_snd_nxt,
   output logic         end_advance,
   output logic         end_drop,
+  output logic [9:0]   settle_conn,
+  input  logic         settle_busy,
 
   // Error events
   output logic         err_valid,
@@ -140,6 +142,7 @@ module toe_segmenter
   logic [3:0]   release_tid;
   logic         busy [16];
   logic         streaming [16];
+  logic [9:0]   conn_of [NUM_CONTEXTS];
   logic         new_valid;
   logic [3:0]   new_tid;
   logic         new_response;
@@ -189,6 +192,7 @@ module toe_segmenter
     .release_tid   (release_tid),
     .busy          (busy),
     .streaming     (streaming),
+    .conn_of       (conn_of),
     .new_valid     (new_valid),
     .new_tid       (new_tid),
     .new_response  (new_response),
@@ -441,13 +445,66 @@ module toe_segmenter
     end
   end
 
+  // Ask the transmit state, one context a cycle in turn, whether the connection of a finished response still has
+  // its end, or the head check and releases that the end started, in flight. A context is returned only after
+  // that, so that the connection's next response reads its transmit word in its port cycle.
+  logic       finished [NUM_CONTEXTS];
+  logic       settled [NUM_CONTEXTS];
+  logic       query_valid;
+  logic [3:0] query_tid;
+  logic [3:0] query_from;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      finished[c] = busy[c] && !streaming[c] && !resp_wait[c] && !end_wait[c]
+                 && !(new_valid && new_tid == 4'(c)) && !(push_b && end_b.has_tid && end_b.tid == 4'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      query_valid <= 1'b0;
+      query_tid <= '0;
+      query_from <= '0;
+      settle_conn <= '0;
+    end else begin
+      logic       found;
+      logic [3:0] pick;
+      found = 1'b0;
+      pick = '0;
+      for (int n = 0; n < NUM_CONTEXTS; n++) begin
+        int c;
+        c = (int'(query_from) + n) % NUM_CONTEXTS;
+        if (!found && finished[c] && !settled[c]) begin
+          found = 1'b1;
+          pick = 4'(c);
+        end
+      end
+      query_valid <= found;
+      query_tid <= pick;
+      settle_conn <= conn_of[pick < 4'(NUM_CONTEXTS) ? pick : 4'd0];
+      if (found) begin
+        query_from <= (pick == 4'(NUM_CONTEXTS - 1)) ? 4'd0 : pick + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (rst || release_valid && release_tid == 4'(c) || new_valid && new_tid == 4'(c)) begin
+        settled[c] <= 1'b0;
+      end else if (query_valid && query_tid == 4'(c) && !settle_busy && finished[c]) begin
+        settled[c] <= 1'b1;
+      end
+    end
+  end
+
   // Return contexts on pay_done, after reset every tid in turn
   always_comb begin
     release_valid = 1'b0;
     release_tid = '0;
     for (int c = NUM_CONTEXTS - 1; c >= 0; c--) begin
-      can_release[c] = busy[c] && !streaming[c] && !resp_wait[c] && !end_wait[c]
-                    && !(new_valid && new_tid == 4'(c)) && !(push_b && end_b.has_tid && end_b.tid == 4'(c));
+      can_release[c] = finished[c] && settled[c];
       if (can_release[c] && !returning) begin
         release_valid = 1'b1;
         release_tid = 4'(c);

@@ -48,6 +48,8 @@ module toe_tx_order (
   input  logic [31:0]  end_snd_nxt,
   input  logic         end_advance,
   input  logic         end_drop,
+  input  logic [9:0]   settle_conn,
+  output logic         settle_busy,
 
   // Releases and registers
   output logic         rel_valid,
@@ -121,6 +123,8 @@ module toe_tx_order (
     .end_snd_nxt    (end_snd_nxt),
     .end_advance    (end_advance),
     .end_drop       (end_drop),
+    .settle_conn    (settle_conn),
+    .settle_busy    (settle_busy),
     .ord_valid      (ord_valid),
     .ord_ready      (ord_ready),
     .ord_release    (ord_release),

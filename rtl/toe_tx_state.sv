@@ -75,6 +75,10 @@ module toe_tx_state
   input  logic         job_valid,
   input  logic [9:0]   job_conn,
 
+  // Whether a connection still has its end or the head check and releases after it in flight
+  input  logic [9:0]   settle_conn,
+  output logic         settle_busy,
+
   output logic         tx_idle
 );
 
@@ -129,6 +133,8 @@ module toe_tx_state
   assign start_blocked = conn_blocked(start_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
                                       ev_count_q, ev_conns, job_valid, job_conn);
   assign end_blocked = conn_blocked(end_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
+                                    ev_count_q, ev_conns, job_valid, job_conn);
+  assign settle_busy = conn_blocked(settle_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
                                     ev_count_q, ev_conns, job_valid, job_conn);
 
   // Room per bank

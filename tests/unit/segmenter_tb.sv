@@ -62,7 +62,7 @@ module segmenter_tb;
     .start_valid (start_valid), .start_ready (start_ready), .start_conn (start_conn), .start_tid (start_tid),
     .start_rsp_valid (start_rsp_valid), .start_rsp_tid (start_rsp_tid), .start_rsp_word (start_rsp_word),
     .end_valid (end_valid), .end_ready (end_ready), .end_conn (end_conn), .end_snd_nxt (end_snd_nxt),
-    .end_advance (end_advance), .end_drop (end_drop),
+    .end_advance (end_advance), .end_drop (end_drop), .settle_conn (), .settle_busy (1'b0),
     .err_valid (err_valid), .err_conn (err_conn), .err_code (err_code), .err_tid (err_tid),
     .viol_pulse (viol_pulse), .short_pulse (short_pulse),
     .ports_open (ports_open), .bist_quiesce (bist_quiesce), .idle (idle)

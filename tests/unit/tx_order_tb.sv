@@ -55,6 +55,8 @@ module tx_order_tb;
   logic         bist_quiesce = 1'b0;
   logic         order_idle;
   logic         tx_idle;
+  logic [9:0]   settle_conn = '0;
+  logic         settle_busy;
 
   toe_tx_order dut (.*);
 
