@@ -114,6 +114,8 @@ module toe_engine
   logic        start_ready;
   logic [9:0]  start_conn;
   logic [3:0]  start_tid;
+  logic        start_retry;
+  logic        start_confirm;
   logic        start_rsp_valid;
   logic [3:0]  start_rsp_tid;
   logic [64:0] start_rsp_word;
@@ -278,6 +280,8 @@ module toe_engine
     .start_ready    (start_ready),
     .start_conn     (start_conn),
     .start_tid      (start_tid),
+    .start_retry    (start_retry),
+    .start_confirm  (start_confirm),
     .start_rsp_valid(start_rsp_valid),
     .start_rsp_tid  (start_rsp_tid),
     .start_rsp_word (start_rsp_word),
@@ -332,6 +336,8 @@ module toe_engine
     .start_ready    (start_ready),
     .start_conn     (start_conn),
     .start_tid      (start_tid),
+    .start_retry    (start_retry),
+    .start_confirm  (start_confirm),
     .start_rsp_valid(start_rsp_valid),
     .start_rsp_tid  (start_rsp_tid),
     .start_rsp_word (start_rsp_word),

@@ -38,7 +38,6 @@ module toe_seg_control
   output logic         look_valid,
   output logic [3:0]   look_tid,
   output logic [9:0]   look_counts,
-  output logic [5:0]   look_last,
   output logic         extra,
   output logic         busy_next,
 
@@ -737,15 +736,6 @@ module toe_seg_control
     end
   end
 
-  // Flag which of the next six beats ends the response
-  always_comb begin
-    for (int j = 1; j < 7; j++) begin
-      logic [8:0] reach;
-      reach = {3'd0, count_nb} + 9'(32 * (j - 1));
-      look_last[j - 1] = count_left > reach && {1'b0, count_left} <= {1'b0, reach} + 10'd32;
-    end
-  end
-
   assign look_valid = count_valid;
   assign look_tid = count_tid;
 
@@ -1008,9 +998,9 @@ module toe_seg_control
     .req_left  (adopted.left),
     .req_adjust(size_adjust),
     .req_mss   (mss_now),
-    .mid_valid (size_valid),
-    .mid_tid   (size_tid),
-    .mid_seg   (size_seg),
+    .mid_valid (),
+    .mid_tid   (),
+    .mid_seg   (),
     .p_valid   (p_valid),
     .p_tid     (p_tid),
     .p_seg     (p_seg),
@@ -1018,6 +1008,11 @@ module toe_seg_control
     .t_tid     (length_tid),
     .t_seg     (length_seg)
   );
+
+  // The fold stage adds the MPA length from the payload size, registered a cycle after the header window
+  assign size_valid = p_valid;
+  assign size_tid = p_tid;
+  assign size_seg = p_seg;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_CONTEXTS; t++) begin

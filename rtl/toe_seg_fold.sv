@@ -9,7 +9,7 @@ module toe_seg_fold
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  out_t         east,
+  input  out_t         west,
   input  logic         size_valid,
   input  seg_t         size_seg,
   input  logic         length_valid,
@@ -21,8 +21,8 @@ module toe_seg_fold
   output logic         seg_tlast,
   output logic [3:0]   seg_tid,
   output logic [SEG_TUSER_W-1:0] seg_tuser,
-  output logic         ready_east,
   output logic         level_low_east,
+  output logic         room_east,
   output logic         left_valid,
   output logic [3:0]   left_tid
 );
@@ -37,13 +37,13 @@ module toe_seg_fold
     patch[0] = mpa_length[15:8];
     patch[1] = mpa_length[7:0];
     patch[2] = size_seg.lastseg ? 8'h40 : 8'h00;
-    beat_in = east;
-    if (east.first && size_valid) begin
+    beat_in = west;
+    if (west.first && size_valid) begin
       for (int q = 0; q < 3; q++) begin
-        if (east.mk && east.mpos <= 5'(q)) begin
-          beat_in.data[8 * (q + 4) +: 8] = east.data[8 * (q + 4) +: 8] | patch[q];
+        if (west.mk && west.mpos <= 5'(q)) begin
+          beat_in.data[8 * (q + 4) +: 8] = west.data[8 * (q + 4) +: 8] | patch[q];
         end else begin
-          beat_in.data[8 * q +: 8] = east.data[8 * q +: 8] | patch[q];
+          beat_in.data[8 * q +: 8] = west.data[8 * q +: 8] | patch[q];
         end
       end
     end
@@ -297,16 +297,18 @@ module toe_seg_fold
   assign seg_tid = head_side.tid;
   assign seg_tuser = head_side.user;
 
-  // Ready and queue level registered at the east edge
+  // Queue level registered at the east edge: empty, and room for a padding beat. The room leaves space for the
+  // padding beat's own four output beats, three in the stages ahead of the queue and two pushed while the level
+  // crosses west.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_east <= 1'b0;
       level_low_east <= 1'b1;
+      room_east <= 1'b1;
       left_valid <= 1'b0;
       left_tid <= '0;
     end else begin
-      ready_east <= seg_tready;
       level_low_east <= count == '0;
+      room_east <= count <= $clog2(DEPTH+1)'(DEPTH - 9);
       left_valid <= pop && head_side.resp_end;
       left_tid <= head_side.tid;
     end

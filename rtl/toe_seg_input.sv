@@ -27,21 +27,26 @@ module toe_seg_input
   output logic [3:0]   load_tid,
   output logic [NUM_CONTEXTS-1:0] head_select,
 
-  // Start requests
+  // Start requests, from the port or again from the input register, and the port start's checks
   output logic         start_valid,
   input  logic         start_ready,
   output logic [9:0]   start_conn,
   output logic [3:0]   start_tid,
+  output logic         start_retry,
+  output logic         start_confirm,
+  input  logic         start_rsp_valid,
+  input  logic [3:0]   start_rsp_tid,
+  input  logic [13:0]  start_rsp_mss,
 
   // Output-beat counts of the next beats of each context, and work beyond them
   input  logic         look_valid,
   input  logic [3:0]   look_tid,
   input  logic [9:0]   look_counts,
-  input  logic [5:0]   look_last,
   input  logic         extra,
   input  logic         busy_next,
   input  logic         port_open,
-  input  logic         ready_east,
+  input  logic         seg_tready,
+  input  logic         level_low,
 
   // Completion requests for dropped and null responses
   output logic         drop_valid,
@@ -91,6 +96,7 @@ module toe_seg_input
   logic       in_null;
   logic [15:0] in_select;
   logic        in_bad;
+  logic        in_fresh;
 
   // Classify the beat in the input register
   logic [3:0]  t;
@@ -108,16 +114,50 @@ module toe_seg_input
   logic        tid_discard;
   logic        tid_busy;
   logic        tid_stream;
+  logic        tid_quiesce;
+
+  // The checks of a beat are those of its first cycle in the input register, when every earlier beat has left
+  // it. A beat that stays keeps them, so that a first beat's start, read at the port, is confirmed or dropped once.
+  logic kept_discard;
+  logic kept_busy;
+  logic kept_stream;
+  logic kept_clash;
+  logic kept_quiesce;
 
   // Look the tid up through a one-hot copy, which spares the tid register a wide fan-out
   always_comb begin
-    tid_discard = 1'b0;
-    tid_busy = 1'b0;
-    tid_stream = 1'b0;
+    logic now_discard;
+    logic now_busy;
+    logic now_stream;
+    logic now_clash;
+    now_discard = 1'b0;
+    now_busy = 1'b0;
+    now_stream = 1'b0;
     for (int c = 0; c < 16; c++) begin
-      tid_discard = tid_discard || (in_select[c] && discard_q[c]);
-      tid_busy = tid_busy || (in_select[c] && busy_q[c]);
-      tid_stream = tid_stream || (in_select[c] && stream_q[c]);
+      now_discard = now_discard || (in_select[c] && discard_q[c]);
+      now_busy = now_busy || (in_select[c] && busy_q[c]);
+      now_stream = now_stream || (in_select[c] && stream_q[c]);
+    end
+    now_clash = 1'b0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (busy_q[c] && resp_q[c] && match_q[c]) begin
+        now_clash = 1'b1;
+      end
+    end
+    tid_discard = in_fresh ? now_discard : kept_discard;
+    tid_busy = in_fresh ? now_busy : kept_busy;
+    tid_stream = in_fresh ? now_stream : kept_stream;
+    conn_clash = in_fresh ? now_clash : kept_clash;
+    tid_quiesce = in_fresh ? bist_quiesce : kept_quiesce;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_fresh) begin
+      kept_discard <= tid_discard;
+      kept_busy <= tid_busy;
+      kept_stream <= tid_stream;
+      kept_clash <= conn_clash;
+      kept_quiesce <= tid_quiesce;
     end
   end
 
@@ -126,12 +166,6 @@ module toe_seg_input
     head_first = in_beat.first;
     head_null = in_null;
     head_conn = in_user[PU_CONN_HI:PU_CONN_LO];
-    conn_clash = 1'b0;
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      if (busy_q[c] && resp_q[c] && match_q[c]) begin
-        conn_clash = 1'b1;
-      end
-    end
     pass = 1'b0;
     drop = 1'b0;
     wait_start = 1'b0;
@@ -154,7 +188,7 @@ module toe_seg_input
           code = ERR_BUSY_TID;
           end_drop = 1'b1;
           forced_short = tid_stream;
-        end else if (bist_quiesce) begin
+        end else if (tid_quiesce) begin
           drop = 1'b1;
           error = 1'b1;
           code = ERR_BIST_DROP;
@@ -180,36 +214,59 @@ module toe_seg_input
     end
   end
 
-  // Start requests leave from the input register, or from the pending register when the pipeline was busy. A
-  // first beat that stays in the input register asks once, so that no second transmit word comes back for it.
+  // A first beat reads its transmit word in its port cycle. The read is made only for a beat that the checks
+  // that flops can answer at the port let through, and after the bank's other writers. A beat whose read was not
+  // made asks again from the input register, ahead of those writers, or from the pending register when the bank
+  // cannot take it yet.
+  logic       port_start;
+  logic       port_lost;
+  logic       asked;
+  logic       retry;
   logic       pend_valid;
   logic [9:0] pend_conn;
   logic [3:0] pend_tid;
-  logic       asked;
 
-  assign start_valid = pend_valid || wait_start && !asked;
-  assign start_conn = pend_valid ? pend_conn : head_conn;
-  assign start_tid = pend_valid ? pend_tid : t;
+  always_comb begin
+    logic port_busy;
+    logic port_discard;
+    port_busy = 1'b0;
+    port_discard = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      if (pay_tid == 4'(c)) begin
+        port_busy = busy_q[c];
+        port_discard = discard_q[c];
+      end
+    end
+    port_start = pay_tvalid && pay_tready && pay_tuser[PU_FIRST] && !pay_tuser[PU_NULL]
+              && pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO] != 32'd0 && pay_tid < 4'(NUM_CONTEXTS)
+              && !port_busy && !port_discard && !bist_quiesce;
+  end
 
-  // Look-ahead of each context, found further down
-  logic [5:0] last_look [NUM_CONTEXTS];
-  logic       exact [NUM_CONTEXTS];
-  logic       response_open [NUM_CONTEXTS];
-  logic [1:0] stay_need [NUM_CONTEXTS];
-  logic [1:0] move_need [NUM_CONTEXTS];
-  logic [1:0] other_need [NUM_CONTEXTS];
-  logic [1:0] all_need;
+  assign retry = pend_valid || wait_start && !asked;
+  assign port_lost = port_start && !retry && !start_ready;
+  assign start_valid = retry || port_start;
+  assign start_retry = retry;
+  assign start_conn = pend_valid ? pend_conn : (retry ? head_conn : pay_tuser[PU_CONN_HI:PU_CONN_LO]);
+  assign start_tid = pend_valid ? pend_tid : (retry ? t : pay_tid);
+
+  // Confirm a port start once its beat passes the checks, or cancel its in-progress write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_confirm <= 1'b0;
+    end else begin
+      start_confirm <= in_fresh && wait_start;
+    end
+  end
 
   // Move the input register on
   logic l2_free;
   logic room_next;
-  logic overtake;
-  logic go_ahead;
   logic load_move;
   logic load_free;
   logic in_pop;
   logic in_pass;
   logic skip;
+  logic head_load;
 
   assign l2_free = !head.valid || head_take;
   assign in_pass = pass || forced_short;
@@ -217,29 +274,16 @@ module toe_seg_input
   // The control stage takes a new beat next cycle unless the head beat or the beat in progress has windows left
   assign room_next = !(head.valid && head.reserved != 2'd0) && !busy_next;
 
-  // A last beat, or the beat just before a last beat with extra windows, goes ahead of another context's beat in
-  // the middle register, whose latency has no limit. Neither that beat nor the one before a last beat may have
-  // extra windows, because the port has already held the cycles reserved for them. The urgent flag is set at the
-  // port, from the same terms that the port's hold uses.
-  logic in_urgent;
-  logic from_input;
-  logic head_load;
-
-  assign overtake = in_beat.valid && in_pass && !forced_short && !in_beat.first && in_urgent && load_beat.valid
-                 && load_beat.tid != t && (!load_beat.last || load_beat.forced) && load_beat.reserved == 2'd0;
-  assign go_ahead = overtake && room_next;
-  assign from_input = !load_beat.valid || go_ahead;
   assign head_load = l2_free && room_next;
-  assign load_move = load_beat.valid && l2_free && room_next && !go_ahead;
+  assign load_move = load_beat.valid && l2_free && room_next;
   assign load_free = !load_beat.valid || load_move;
   assign in_pop = in_beat.valid && (drop && !forced_short
-               || (load_free || go_ahead && l2_free) && (!wait_start || asked || !pend_valid || start_ready));
+               || load_free && (!wait_start || asked || !pend_valid || start_ready));
 
-  // Let a beat that is not a first beat skip the middle register when it is empty and the control stage is free
-  // next cycle, or when it goes ahead. No beat moves into a head register that will not be taken next cycle, so
-  // that a waiting beat stays where a last beat can pass it. A first beat never skips, because its transmit word
-  // comes back only in time for the control stage two cycles on.
-  assign skip = in_pop && in_pass && !in_beat.first && l2_free && (!load_beat.valid && room_next || go_ahead);
+  // Let a beat skip the middle register when that is empty and the control stage is free next cycle, a first
+  // beat too, whose transmit word is registered at the same edge. No beat moves into a head register that will
+  // not be taken next cycle.
+  assign skip = in_pop && pass && l2_free && !load_beat.valid && room_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,9 +303,13 @@ module toe_seg_input
     end
   end
 
-  // Note a request taken for a first beat that could not move on
+  // Note a read made for the beat, at the port or from the input register
   always_ff @(posedge clk) begin
-    if (rst || accept || in_pop) begin
+    if (rst) begin
+      asked <= 1'b0;
+    end else if (accept) begin
+      asked <= port_start && !retry && start_ready;
+    end else if (in_pop) begin
       asked <= 1'b0;
     end else if (wait_start && !pend_valid && start_ready) begin
       asked <= 1'b1;
@@ -301,8 +349,9 @@ module toe_seg_input
 
   always_comb begin
     port_length = pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO];
+    // A one-beat response makes one output beat up to 8 bytes and two above
     if (pay_tuser[PU_FIRST]) begin
-      port_count = (port_length != 32'd0 && port_length <= 32'd32) ? 2'd1 : 2'd0;
+      port_count = (port_length > 32'd8 && port_length <= 32'd32) ? 2'd1 : 2'd0;
     end else if (pay_tid < 4'(NUM_CONTEXTS)) begin
       port_count = next_count[pay_tid];
     end else begin
@@ -320,193 +369,25 @@ module toe_seg_input
     resync_next = extra || pend_valid || (resync && !front_empty);
   end
 
-  // Hold the port before a last beat with extra output beats. A sink stall in the two edges up to its acceptance
-  // is not discounted, so the beat must reach the control stage the cycle after the input register (7 edges to its
-  // first output beat, not 8) and find one idle cycle fewer than its extra beats among the 6 edges before it.
+  // Keep the port closed after a sink stall until a queue level sampled after the stall shows the queue empty.
+  // The level reaches this side through two registers, so it is read only from the third edge after the stall.
+  logic       stalled;
+  logic       stalled_next;
+  logic [1:0] stall_age;
 
-  // Find what the next beat of each context needs, and what the beat after it needs if the next is accepted now
-  always_comb begin
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      logic [1:0] after_count;
-      stay_need[c] = 2'd0;
-      if (response_open[c] && last_look[c][ahead[c]]) begin
-        stay_need[c] = exact[c] ? next_count[c] : 2'd3;
-      end
-      case (ahead[c])
-        3'd0: after_count = look[c][3:2];
-        3'd1: after_count = look[c][5:4];
-        3'd2: after_count = look[c][7:6];
-        3'd3: after_count = look[c][9:8];
-        default: after_count = 2'd3;
-      endcase
-      move_need[c] = 2'd0;
-      if (response_open[c] && last_look[c][ahead[c] + 3'd1]) begin
-        move_need[c] = exact[c] ? after_count : 2'd3;
-      end
-    end
-  end
-
-  // Take the largest need over every context, and over every context but each one
-  always_comb begin
-    logic [1:0] below [NUM_CONTEXTS + 1];
-    logic [1:0] above [NUM_CONTEXTS + 1];
-    below[0] = 2'd0;
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      below[c + 1] = (stay_need[c] > below[c]) ? stay_need[c] : below[c];
-    end
-    above[NUM_CONTEXTS] = 2'd0;
-    for (int c = NUM_CONTEXTS - 1; c >= 0; c--) begin
-      above[c] = (stay_need[c] > above[c + 1]) ? stay_need[c] : above[c + 1];
-    end
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      other_need[c] = (below[c] > above[c + 1]) ? below[c] : above[c + 1];
-    end
-    all_need = below[NUM_CONTEXTS];
-  end
-
-  // Track where the next beat will wait. After a first beat every beat waits a cycle in the middle register,
-  // until an idle cycle drains it, and work beyond the reservations is assumed to fill it. A last beat of another
-  // context goes ahead of the waiting beat unless that beat is a last beat or has extra windows.
-  logic       gap_now;
-  logic       waiting;
-  logic       waiting_next;
-  logic [3:0] wait_tid;
-  logic       wait_fixed;
-  logic       port_ahead;
-  logic       port_before_last;
-
-  always_comb begin
-    gap_now = hold == 2'd0 && !resync;
-    port_before_last = !pay_tuser[PU_FIRST] && pay_tid < 4'(NUM_CONTEXTS)
-                    && move_need[pay_tid < 4'(NUM_CONTEXTS) ? pay_tid : 4'd0] != 2'd0
-                    && port_count == 2'd0;
-    port_ahead = waiting && !pay_tuser[PU_FIRST] && pay_tid != wait_tid && !wait_fixed
-              && (pay_tlast || port_before_last);
-    if (extra) begin
-      waiting_next = 1'b1;
-    end else if (accept) begin
-      waiting_next = waiting || pay_tuser[PU_FIRST];
-    end else begin
-      waiting_next = waiting && !gap_now;
-    end
-  end
+  assign stalled_next = !seg_tready || stalled && !(stall_age == 2'd2 && level_low);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting <= 1'b1;
-      wait_tid <= '0;
-      wait_fixed <= 1'b1;
+      stalled <= 1'b1;
+      stall_age <= '0;
     end else begin
-      waiting <= waiting_next;
-      if (accept && (pay_tuser[PU_FIRST] || waiting && !port_ahead)) begin
-        wait_tid <= pay_tid;
+      stalled <= stalled_next;
+      if (!seg_tready) begin
+        stall_age <= '0;
+      end else if (stall_age != 2'd2) begin
+        stall_age <= stall_age + 2'd1;
       end
-      if (extra) begin
-        wait_fixed <= 1'b1;
-      end else if (accept && (pay_tuser[PU_FIRST] || waiting && !port_ahead)) begin
-        wait_fixed <= pay_tlast || port_count != 2'd0;
-      end
-    end
-  end
-
-  // Count the idle cycles over the last 5 edges in which the middle register was empty. Work beyond the
-  // reservations, a stall or a closed port clears the count.
-  logic [4:0] gaps;
-  logic [2:0] gap_count;
-
-  always_comb begin
-    gap_count = '0;
-    for (int i = 0; i < 5; i++) begin
-      gap_count = gap_count + 3'(gaps[i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || extra || !ready_east || !port_open) begin
-      gaps <= '0;
-    end else begin
-      gaps <= {gaps[3:0], gap_now && !accept && !waiting};
-    end
-  end
-
-  // Decide from flops for every outcome at the port, then pick by the beat accepted
-  function automatic logic short_blocked(input logic [1:0] need, input logic [2:0] idle);
-    return need != 2'd0 && idle < 3'(need - 2'd1);
-  endfunction
-
-  logic [2:0]              idle_count;
-  logic                    wait_need;
-  logic                    shut_idle;
-  logic [NUM_CONTEXTS-1:0] shut_body;
-  logic [NUM_CONTEXTS-1:0] shut_end;
-  logic [NUM_CONTEXTS-1:0] shut_new;
-  logic [NUM_CONTEXTS-1:0] shut_single;
-  logic                    shut;
-
-  // Without a beat: a context that cannot pass the waiting beat needs it drained
-  always_comb begin
-    logic still;
-    still = waiting && !gap_now;
-    idle_count = gap_count + 3'(gap_now && !waiting);
-    wait_need = 1'b0;
-    shut_idle = 1'b0;
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      if (wait_tid == 4'(c) && stay_need[c] != 2'd0) begin
-        wait_need = 1'b1;
-      end
-      if (still && (wait_tid == 4'(c) || wait_fixed)) begin
-        shut_idle = shut_idle || stay_need[c] != 2'd0;
-      end else begin
-        shut_idle = shut_idle || short_blocked(stay_need[c], idle_count);
-      end
-    end
-  end
-
-  // With a beat of context p: p's following beat stays behind it, and other contexts pass it unless it waits in
-  // the middle register as a last beat. A beat that goes ahead leaves the waiting beat in place.
-  always_comb begin
-    for (int p = 0; p < NUM_CONTEXTS; p++) begin
-      logic [1:0] both;
-      logic       plain;
-      logic       passing;
-      logic       queued_body;
-      logic       queued_end;
-      both = (other_need[p] > move_need[p]) ? other_need[p] : move_need[p];
-      plain = short_blocked(both, gap_count);
-      passing = plain || wait_need;
-      queued_body = move_need[p] != 2'd0 || short_blocked(other_need[p], gap_count);
-      queued_end = move_need[p] != 2'd0 || other_need[p] != 2'd0;
-      if (!waiting) begin
-        shut_body[p] = plain;
-      end else if (wait_tid != 4'(p) && !wait_fixed && move_need[p] != 2'd0) begin
-        shut_body[p] = passing;
-      end else begin
-        shut_body[p] = queued_body;
-      end
-      if (!waiting) begin
-        shut_end[p] = plain;
-      end else if (wait_tid != 4'(p) && !wait_fixed) begin
-        shut_end[p] = passing;
-      end else begin
-        shut_end[p] = queued_end;
-      end
-      shut_new[p] = short_blocked(other_need[p], gap_count);
-      shut_single[p] = other_need[p] != 2'd0;
-    end
-  end
-
-  // A beat on a tid that is no context is dropped, but is taken as waiting. A first beat's next beat is its last
-  // when the response is 33 to 64 bytes, and it stays behind the first beat.
-  always_comb begin
-    if (!accept) begin
-      shut = shut_idle;
-    end else if (pay_tid >= 4'(NUM_CONTEXTS)) begin
-      shut = (waiting || pay_tuser[PU_FIRST]) ? all_need != 2'd0 : short_blocked(all_need, gap_count);
-    end else if (pay_tuser[PU_FIRST]) begin
-      shut = pay_tlast ? shut_single[pay_tid] : shut_new[pay_tid];
-      shut = shut || (port_length > 32'd32 && port_length <= 32'd64);
-    end else begin
-      shut = pay_tlast ? shut_end[pay_tid] : shut_body[pay_tid];
     end
   end
 
@@ -520,70 +401,80 @@ module toe_seg_input
     end
   end
 
-  // Close the port as soon as rst_n falls, ahead of the synchronized reset
+  // Close the port as soon as rst_n falls, ahead of the synchronized reset. A start that the port could not read,
+  // or that asks again from the input register and is not taken, closes the port for the next edge, so that its
+  // first beat's wait at the control stage takes an empty slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pay_tready <= 1'b0;
     end else if (rst) begin
       pay_tready <= 1'b0;
     end else begin
-      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !shut && ready_east;
+      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !port_lost && !(retry && !start_ready)
+                 && !stalled_next;
     end
   end
 
-  // First-beat counts before the transmit word is back: every beat but the last is 1
-  function automatic logic [9:0] start_counts(input logic [31:0] length);
+  // Counts of the beats after a first beat, before the transmit word is back, as output beats less one. In one
+  // segment every beat but the last makes one output beat, and the last makes the rest of 20 + length + pad + 4
+  // bytes, with room for one marker. A response of at most 104 bytes is one segment at any MSS. In a longer one
+  // the fourth and fifth beats may end a segment at the smallest MSS, so they are counted at their most until the
+  // transmit word gives the MSS.
+  function automatic logic [9:0] start_counts(input logic [31:0] length, input logic single);
     logic [9:0] counts;
+    logic [7:0] total;
     counts = '0;
+    total = 8'(32'd20 + length + {30'd0, 2'd0 - length[1:0]} + 32'd4);
     for (int b = 1; b < 5; b++) begin
-      if (length > 32'(32 * b) && length <= 32'(32 * (b + 1))) begin
-        counts[2 * b +: 2] = 2'd1;
+      logic is_last;
+      is_last = length > 32'(32 * b) && length <= 32'(32 * (b + 1));
+      if (single) begin
+        if (is_last) begin
+          counts[2 * b +: 2] = 2'(((total + 8'd31) >> 5) - 8'(b) - 8'd1);
+        end
+      end else if (b >= 3) begin
+        counts[2 * b +: 2] = is_last ? 2'd3 : 2'd2;
       end
     end
     return counts;
   endfunction
 
-  // First-beat last flags, from the length alone
-  function automatic logic [5:0] start_lasts(input logic [31:0] length);
-    logic [5:0] lasts;
-    lasts = '0;
-    for (int b = 1; b < 6; b++) begin
-      if (length > 32'(32 * b) && length <= 32'(32 * (b + 1))) begin
-        lasts[b] = 1'b1;
-      end
-    end
-    return lasts;
-  endfunction
+  // Keep the counts of one segment beside the cautious ones, and the least payload floor at which they hold:
+  // the length itself when the last beat is among the five, else past the fifth beat
+  logic [9:0] look_single [NUM_CONTEXTS];
+  logic [7:0] single_floor [NUM_CONTEXTS];
+  logic       look_start [NUM_CONTEXTS];
+  logic [13:0] rsp_floor;
+
+  assign rsp_floor = payload_floor((start_rsp_mss < 14'd128) ? 14'd128
+                                   : (start_rsp_mss > 14'd9000) ? 14'd9000 : start_rsp_mss);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (rst) begin
         look[c] <= '0;
-        last_look[c] <= '0;
-        exact[c] <= 1'b0;
+        look_start[c] <= 1'b0;
       end else if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST]) begin
-        look[c] <= start_counts(port_length);
-        last_look[c] <= start_lasts(port_length);
-        exact[c] <= 1'b0;
+        look[c] <= start_counts(port_length, port_length <= 32'd104);
+        look_start[c] <= 1'b1;
       end else if (look_valid && look_tid == 4'(c)) begin
         look[c] <= look_counts;
-        last_look[c] <= look_last;
-        exact[c] <= 1'b1;
+        look_start[c] <= 1'b0;
+      end else if (start_rsp_valid && start_rsp_tid == 4'(c) && look_start[c]
+                   && rsp_floor >= {6'd0, single_floor[c]}) begin
+        look[c] <= look_single[c];
       end
     end
   end
 
-  // Track which contexts have a response whose last beat is still to come
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      if (rst) begin
-        response_open[c] <= 1'b0;
-      end else if (accept && pay_tid == 4'(c)) begin
-        response_open[c] <= !pay_tlast && (pay_tuser[PU_FIRST] || response_open[c]);
+      if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST]) begin
+        look_single[c] <= start_counts(port_length, 1'b1);
+        single_floor[c] <= (port_length <= 32'd160) ? port_length[7:0] : 8'd161;
       end
     end
   end
-
   // Bytes of a last beat, from its contiguous keep
   function automatic logic [5:0] keep_count(input logic [31:0] keep);
     logic [5:0] count;
@@ -610,6 +501,7 @@ module toe_seg_input
       in_beat <= '0;
       load_beat <= '0;
       head <= '0;
+      in_fresh <= 1'b0;
     end else begin
       if (accept) begin
         in_beat.valid <= 1'b1;
@@ -644,6 +536,7 @@ module toe_seg_input
           head <= '0;
         end
       end
+      in_fresh <= accept;
     end
   end
 
@@ -673,7 +566,6 @@ module toe_seg_input
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      in_urgent <= pay_tlast || port_before_last;
       in_null <= pay_tuser[PU_NULL] || pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO] == 32'd0;
       in_select <= 16'd1 << pay_tid;
       in_bad <= pay_tid >= 4'(NUM_CONTEXTS);
@@ -702,7 +594,7 @@ module toe_seg_input
       load_desc.length <= in_user[PU_LENGTH_HI:PU_LENGTH_LO];
     end
     if (head_load) begin
-      if (from_input) begin
+      if (!load_beat.valid) begin
         head_data <= in_data;
         head_desc.conn <= head_conn;
         head_desc.stag <= in_user[PU_STAG_HI:PU_STAG_LO];
@@ -788,7 +680,7 @@ module toe_seg_input
   end
 
   // Name the tid that becomes the head next, from the middle register or past it
-  assign load_tid = from_input ? t : load_beat.tid;
+  assign load_tid = load_beat.valid ? load_beat.tid : t;
   assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid;
 
 endmodule

@@ -125,20 +125,16 @@ module toe_seg_setup
   assign mid_tid = s3_tid;
   assign mid_seg = s3_seg;
 
-  // Add the markers to the segment length
-  always_ff @(posedge clk) begin
+  // Add the markers to the segment length, in time for the output register that takes it
+  always_comb begin
     logic [4:0]  markers;
     logic [13:0] next_step;
-    if (rst) begin
-      t_valid <= 1'b0;
-    end else begin
-      next_step = {s3_quot + 5'd1, 9'd0} - {7'd0, s3_quot + 5'd1, 2'd0};
-      markers = s3_quot + ((s3_span >= next_step) ? 5'd1 : 5'd0);
-      t_valid <= s3_valid;
-      t_tid <= s3_tid;
-      t_seg <= s3_seg;
-      t_seg.tlen <= s3_seg.clen + (s3_any ? {7'd0, markers + 5'd1, 2'd0} : 14'd0);
-    end
+    next_step = {s3_quot + 5'd1, 9'd0} - {7'd0, s3_quot + 5'd1, 2'd0};
+    markers = s3_quot + ((s3_span >= next_step) ? 5'd1 : 5'd0);
+    t_valid = s3_valid;
+    t_tid = s3_tid;
+    t_seg = s3_seg;
+    t_seg.tlen = s3_seg.clen + (s3_any ? {7'd0, markers + 5'd1, 2'd0} : 14'd0);
   end
 
 endmodule

@@ -36,6 +36,8 @@ module toe_segmenter
   input  logic         start_ready,
   output logic [9:0]   start_conn,
   output logic [3:0]   start_tid,
+  output logic         start_retry,
+  output logic         start_confirm,
   input  logic         start_rsp_valid,
   input  logic [3:0]   start_rsp_tid,
   input  logic [64:0]  start_rsp_word,
@@ -62,25 +64,25 @@ module toe_segmenter
   output logic         idle
 );
 
-  // Ready and queue level crossing west in one registered hop
-  logic ready_east;
+  // Queue level and returned segments crossing west in one registered hop
   logic level_low_east;
+  logic room_east;
   logic left_east_valid;
   logic [3:0] left_east_tid;
-  logic ready_west;
   logic level_low_west;
+  logic room_west;
   logic left_valid;
   logic [3:0] left_tid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_west <= 1'b0;
       level_low_west <= 1'b1;
+      room_west <= 1'b1;
       left_valid <= 1'b0;
       left_tid <= '0;
     end else begin
-      ready_west <= ready_east;
       level_low_west <= level_low_east;
+      room_west <= room_east;
       left_valid <= left_east_valid;
       left_tid <= left_east_tid;
     end
@@ -90,7 +92,6 @@ module toe_segmenter
   logic        opened;
   logic        returning;
   logic [3:0]  return_tid;
-  logic        stalled_since;
   logic        port_open;
   logic        engine_empty;
 
@@ -99,7 +100,6 @@ module toe_segmenter
       opened <= 1'b0;
       returning <= 1'b0;
       return_tid <= '0;
-      stalled_since <= 1'b0;
     end else begin
       if (ports_open && !opened && !returning) begin
         returning <= 1'b1;
@@ -111,17 +111,10 @@ module toe_segmenter
         end
         return_tid <= return_tid + 4'd1;
       end
-      // Keep the input closed after a stall until the queue has drained
-      if (!ready_west) begin
-        stalled_since <= 1'b1;
-      end else if (level_low_west) begin
-        stalled_since <= 1'b0;
-      end
     end
   end
 
-  assign port_open = opened && (ports_open || bist_quiesce) && !(bist_quiesce && engine_empty)
-                  && ready_west && !stalled_since;
+  assign port_open = opened && (ports_open || bist_quiesce) && !(bist_quiesce && engine_empty);
 
   // Input stages
   front_t       head;
@@ -133,7 +126,6 @@ module toe_segmenter
   logic         look_valid;
   logic [3:0]   look_tid;
   logic [9:0]   look_counts;
-  logic [5:0]   look_last;
   logic         extra;
   logic         busy_next;
   logic         drop_valid;
@@ -178,14 +170,19 @@ module toe_segmenter
     .start_ready   (start_ready),
     .start_conn    (start_conn),
     .start_tid     (start_tid),
+    .start_retry   (start_retry),
+    .start_confirm (start_confirm),
+    .start_rsp_valid (start_rsp_valid),
+    .start_rsp_tid (start_rsp_tid),
+    .start_rsp_mss (start_rsp_word[TS_MSS_HI:TS_MSS_LO]),
     .look_valid    (look_valid),
     .look_tid      (look_tid),
     .look_counts   (look_counts),
-    .look_last     (look_last),
     .extra         (extra),
     .busy_next     (busy_next),
     .port_open     (port_open),
-    .ready_east    (ready_east),
+    .seg_tready    (seg_tready),
+    .level_low     (level_low_west),
     .drop_valid    (drop_valid),
     .drop_conn     (drop_conn),
     .release_valid (release_valid),
@@ -250,7 +247,6 @@ module toe_segmenter
     .look_valid      (look_valid),
     .look_tid        (look_tid),
     .look_counts     (look_counts),
-    .look_last       (look_last),
     .extra           (extra),
     .busy_next       (busy_next),
     .done_valid      (done_valid),
@@ -277,24 +273,13 @@ module toe_segmenter
     .beat_out  (west)
   );
 
-  // East register of the field crossing, with nothing between the two
-  out_t east;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      east.valid <= 1'b0;
-    end else begin
-      east <= west;
-    end
-  end
-
   // CRC fold, insertion and output queue
   toe_seg_fold #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
   ) u_fold (
     .clk            (clk),
     .rst            (rst),
-    .east           (east),
+    .west           (west),
     .size_valid     (size_valid),
     .size_seg       (size_seg),
     .length_valid   (length_valid),
@@ -306,8 +291,8 @@ module toe_segmenter
     .seg_tlast      (seg_tlast),
     .seg_tid        (seg_tid),
     .seg_tuser      (seg_tuser),
-    .ready_east     (ready_east),
     .level_low_east (level_low_east),
+    .room_east      (room_east),
     .left_valid     (left_east_valid),
     .left_tid       (left_east_tid)
   );
@@ -633,7 +618,7 @@ module toe_segmenter
 
   // Idle once no context is in use and nothing is in flight
   always_comb begin
-    engine_empty = input_idle && control_idle && !window.valid && !west.valid && !east.valid
+    engine_empty = input_idle && control_idle && !window.valid && !west.valid
                 && !seg_tvalid && !push_a && !push_b && end_count == '0 && !end_valid;
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (busy[c]) begin

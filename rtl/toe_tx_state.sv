@@ -31,6 +31,8 @@ module toe_tx_state
   output logic         start_ready,
   input  logic [9:0]   start_conn,
   input  logic [3:0]   start_tid,
+  input  logic         start_retry,
+  input  logic         start_confirm,
   output logic         start_rsp_valid,
   output logic [3:0]   start_rsp_tid,
   output logic [64:0]  start_rsp_word,
@@ -158,7 +160,9 @@ module toe_tx_state
     end
   end
 
-  // Arbitrate each bank: start, configuration, end, ordering
+  // Arbitrate each bank: a start asked again from the segmenter's input register, configuration, end, ordering,
+  // and last a start read in its first beat's port cycle. The other writers' requests come from registers, so none
+  // of them waits on a port signal.
   logic       event_room;
   logic [BANKS-1:0] grant_start;
   logic [BANKS-1:0] grant_cfg;
@@ -177,14 +181,14 @@ module toe_tx_state
       want_cfg = cfg_tx_valid && cfg_tx_conn[1:0] == 2'(b) && room_other[b];
       want_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room && room_other[b];
       want_ord = ord_valid && ord_conn[1:0] == 2'(b) && room_other[b];
-      grant_start[b] = want_start;
-      grant_cfg[b] = want_cfg && !want_start;
-      grant_end[b] = want_end && !want_start && !want_cfg;
-      grant_ord[b] = want_ord && !want_start && !want_cfg && !want_end;
+      grant_start[b] = want_start && (start_retry || !(want_cfg || want_end || want_ord));
+      grant_cfg[b] = want_cfg && !(want_start && start_retry);
+      grant_end[b] = want_end && !(want_start && start_retry) && !want_cfg;
+      grant_ord[b] = want_ord && !(want_start && start_retry) && !want_cfg && !want_end;
     end
   end
 
-  assign start_ready = !start_blocked && room_start[start_conn[1:0]];
+  assign start_ready = |grant_start;
   assign cfg_tx_ready = |grant_cfg;
   assign end_ready = |grant_end;
   assign ord_ready = |grant_ord;
@@ -192,6 +196,9 @@ module toe_tx_state
   // Port fields in the read and merge stages
   logic [3:0]  start_tid_b_q;
   logic        start_b_valid_q;
+  logic        start_port_b_q;
+  logic        start_port_c_q;
+  logic        start_port_rsp_q;
   logic        cfg_read_b_q;
   logic        cfg_read_c_q;
   logic [56:0] cfg_data_b_q;
@@ -237,6 +244,8 @@ module toe_tx_state
     if (|grant_start) begin
       start_tid_b_q <= start_tid;
     end
+    start_port_b_q <= !start_retry;
+    start_port_c_q <= start_port_b_q;
     if (|grant_cfg) begin
       cfg_read_b_q <= cfg_tx_read;
       cfg_data_b_q <= cfg_tx_data;
@@ -426,7 +435,8 @@ module toe_tx_state
       bank_emptied[b] = 1'b0;
       bank_count[b] = reached ? word_c_q[TS_DONE_HI:TS_DONE_LO] : ord_count_c_q;
 
-      if (kind_c_q[K_START]) begin
+      // A start read in its port cycle writes only once its first beat has passed the checks
+      if (kind_c_q[K_START] && (!start_port_c_q || start_confirm)) begin
         merged[TS_ACTIVE] = 1'b1;
         write = 1'b1;
       end
@@ -543,8 +553,9 @@ module toe_tx_state
     assign bank_merged[b] = merged;
   end
 
-  // Start response from a register, two cycles after the request
+  // Start response from a register, a cycle after the read
   logic [64:0] start_word_d;
+  logic        start_rsp_q;
 
   always_comb begin
     start_word_d = '0;
@@ -557,15 +568,20 @@ module toe_tx_state
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_rsp_valid <= 1'b0;
+      start_rsp_q <= 1'b0;
       start_rsp_tid <= '0;
       start_rsp_word <= '0;
+      start_port_rsp_q <= 1'b0;
     end else begin
-      start_rsp_valid <= start_b_valid_q;
+      start_rsp_q <= start_b_valid_q;
       start_rsp_tid <= start_b_valid_q ? start_tid_b_q : 4'd0;
       start_rsp_word <= start_word_d;
+      start_port_rsp_q <= start_port_b_q;
     end
   end
+
+  // Return no word for a port start whose first beat was dropped
+  assign start_rsp_valid = start_rsp_q && (!start_port_rsp_q || start_confirm);
 
   // Configuration response and ordering result, registered after the merge
   logic [95:0] cfg_rsp_d;

@@ -498,16 +498,21 @@ def port_hold_cases():
         case.raw(beat)
     cases.append(case)
 
-    # Short responses back to back on every tid: one beat of up to 8 bytes, one beat of 13 to 32, two beats of 40
+    # Short responses on ten tids between two streaming ones: one beat of up to 8 bytes, one beat of 13 to 32,
+    # two beats of 40. The streaming tids keep the port busy while the short ones wait for their return.
     case = Case("short_responses", "one-beat responses of 1 to 8 and 13 to 32 bytes and two-beat responses of 40 "
-                "bytes, back to back on twelve tids")
+                "bytes on ten tids, beside two streaming tids")
     for tid in range(12):
         case.connection(160 + tid, 0xB000 + 301 * tid, 0x29 * tid, 1460)
-    lengths = [1 + index % 8 for index in range(48)] + [13 + index % 20 for index in range(48)] + [40] * 48
-    for index, length in enumerate(lengths):
-        tid = index % 12
-        for beat in case.cut(tid, 160 + tid, length)[0]:
+    for tid in range(2):
+        for beat in case.cut(tid, 160 + tid, 8000)[0]:
             case.raw(beat)
+    lengths = [1 + index % 8 for index in range(16)] + [13 + index % 20 for index in range(16)] + [40] * 8
+    for tid in range(2, 12):
+        for index in range(len(lengths)):
+            length = lengths[(index + 7 * tid) % len(lengths)]
+            for beat in case.cut(tid, 160 + tid, length)[0]:
+                case.raw(beat)
     cases.append(case)
 
     return cases

@@ -60,6 +60,7 @@ module segmenter_tb;
     .seg_tvalid (seg_tvalid), .seg_tready (seg_tready), .seg_tdata (seg_tdata), .seg_tkeep (seg_tkeep),
     .seg_tlast (seg_tlast), .seg_tid (seg_tid), .seg_tuser (seg_tuser),
     .start_valid (start_valid), .start_ready (start_ready), .start_conn (start_conn), .start_tid (start_tid),
+    .start_retry (), .start_confirm (),
     .start_rsp_valid (start_rsp_valid), .start_rsp_tid (start_rsp_tid), .start_rsp_word (start_rsp_word),
     .end_valid (end_valid), .end_ready (end_ready), .end_conn (end_conn), .end_snd_nxt (end_snd_nxt),
     .end_advance (end_advance), .end_drop (end_drop), .settle_conn (), .settle_busy (1'b0),

@@ -56,6 +56,8 @@ module tx_order_tb;
   logic         order_idle;
   logic         tx_idle;
   logic [9:0]   settle_conn = '0;
+  logic         start_retry = 1'b1;
+  logic         start_confirm = 1'b1;
   logic         settle_busy;
 
   toe_tx_order dut (.*);
