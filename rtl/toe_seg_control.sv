@@ -41,6 +41,11 @@ module toe_seg_control
   output logic         extra,
   output logic         busy_next,
 
+  // Padding owed by a response cut short, after its short beat
+  output logic         pad_start,
+  output logic [3:0]   pad_tid,
+  output logic [31:0]  pad_left,
+
   // Response events
   output logic         done_valid,
   output logic [3:0]   done_tid,
@@ -113,7 +118,6 @@ module toe_seg_control
   ctx_t         ws;
   logic [3:0]   ws_tid;
   logic         ws_valid;
-  logic         ws_more;
 
   // Clamp an MSS and place the first marker of a response
   function automatic logic [13:0] clamp_mss(input logic [13:0] mss);
@@ -223,7 +227,6 @@ module toe_seg_control
 
   // Work of this cycle: more windows of the beat in progress, a padding beat, or the beat at the head
   logic        cont;
-  logic        virtual_beat;
   logic        wait_now;
   logic        can_take;
   logic        take;
@@ -258,15 +261,14 @@ module toe_seg_control
   logic [3:0] slot_at;
 
   assign beat_first = cur_wait || head.first;
-  assign slot_tid = (cont || virtual_beat) ? cur_tid : head.tid;
+  assign slot_tid = cont ? cur_tid : head.tid;
   // Keep every slot read inside the table, so that no tid decides a read past its end
   assign slot_at = slot_tid < 4'(NUM_CONTEXTS) ? slot_tid : 4'd0;
 
   always_comb begin
     cont = cur_active && !cur_wait && cur_rem != 3'd0;
-    virtual_beat = cur_active && !cur_wait && cur_rem == 3'd0 && ws_valid && ws.padding && ws_more;
     wait_now = cur_active && cur_wait;
-    can_take = !cont && !virtual_beat && (wait_now || head.valid);
+    can_take = !cont && (wait_now || head.valid);
     fresh_word = start_rsp_valid && start_rsp_tid == start_tid_now;
     word_ok = fresh_word || (start_tid_now < 4'(NUM_CONTEXTS) && word_valid[start_tid_now]);
     drop_beat = can_take && !beat_first && !head.forced
@@ -276,7 +278,7 @@ module toe_seg_control
   end
 
   // Let the head beat in when no beat holds the stage, also to wait for its word
-  assign head_take = head.valid && !cont && !virtual_beat && !wait_now && !unsure;
+  assign head_take = head.valid && !cont && !wait_now && !unsure;
 
   // Flag a beat whose windows go on past the next cycle
   assign busy_next = cont && cur_rem > 3'd1;
@@ -294,7 +296,7 @@ module toe_seg_control
   // Transmit-state fields in use
   always_comb begin
     logic [3:0] t;
-    t = (cont || virtual_beat) ? cur_tid : beat.tid;
+    t = cont ? cur_tid : beat.tid;
     if (t >= 4'(NUM_CONTEXTS)) begin
       t = 4'd0;
     end
@@ -350,7 +352,7 @@ module toe_seg_control
 
   // Select the state this window starts from
   always_comb begin
-    if (cont || virtual_beat) begin
+    if (cont) begin
       cur = ws;
       cur_ctx_tid = cur_tid;
     end else if (beat_first) begin
@@ -442,22 +444,20 @@ module toe_seg_control
       w_nb = (adopted.left > 32'd32) ? 6'd32 : adopted.left[5:0];
       w_sidx = 7'd0;
       w_lastbeat = adopted.left <= 32'd32;
-      if (!virtual_beat) begin
-        // Pad a response that ends early, and cut one that runs past its length
-        if (beat.last && !w_lastbeat) begin
-          short_beat = 1'b1;
-        end else if (beat.last && beat.count > w_nb) begin
-          long_beat = 1'b1;
-        end else if (beat.last && beat.count < w_nb) begin
-          short_beat = 1'b1;
-        end else if (!beat.last && w_lastbeat) begin
-          long_beat = 1'b1;
-        end
-        if (short_beat) begin
-          for (int i = 0; i < 32; i++) begin
-            if (6'(i) >= beat.count) begin
-              cur_data[8 * i +: 8] = 8'h00;
-            end
+      // Pad a response that ends early, and cut one that runs past its length
+      if (beat.last && !w_lastbeat) begin
+        short_beat = 1'b1;
+      end else if (beat.last && beat.count > w_nb) begin
+        long_beat = 1'b1;
+      end else if (beat.last && beat.count < w_nb) begin
+        short_beat = 1'b1;
+      end else if (!beat.last && w_lastbeat) begin
+        long_beat = 1'b1;
+      end
+      if (short_beat) begin
+        for (int i = 0; i < 32; i++) begin
+          if (6'(i) >= beat.count) begin
+            cur_data[8 * i +: 8] = 8'h00;
           end
         end
       end
@@ -599,7 +599,7 @@ module toe_seg_control
 
   always_comb begin
     logic [3:0] t;
-    view_tid = virtual_beat ? cur_tid : head.tid;
+    view_tid = head.tid;
     t = view_tid < 4'(NUM_CONTEXTS) ? view_tid : 4'd0;
     copy_sized = adopt(ws, view_tid);
     copy_count = first_windows(copy_sized, word_men[t], word_floor[t]);
@@ -613,7 +613,7 @@ module toe_seg_control
     start_men = fresh_word ? start_rsp_word[TS_MARKER_EN] : word_men[t];
     start_floor = fresh_word ? payload_floor(clamp_mss(start_rsp_word[TS_MSS_HI:TS_MSS_LO])) : word_floor[t];
     start_count = first_windows(start_sized, start_men, start_floor);
-    if (virtual_beat || (!beat_first && ws_hit)) begin
+    if (!beat_first && ws_hit) begin
       beat_count = copy_count;
     end else if (beat_first) begin
       beat_count = start_count;
@@ -622,16 +622,16 @@ module toe_seg_control
     end
     beat_windows = beat_count[3:0];
     // A first beat starts far from any segment end, and a beat that continues the copy or the table has its own check
-    unsure = !cont && !virtual_beat && !beat_first && (ws_hit ? copy_unsure : table_unsure);
+    unsure = !cont && !beat_first && (ws_hit ? copy_unsure : table_unsure);
   end
 
   // Check the parallel counts against the count of the selected state
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && (can_take || virtual_beat)) begin
+    if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && can_take) begin
       assert (beat_count == windows_for(adopted, men_now, floor_now, beat_ends ? adopted.left[7:0] : {2'd0, w_nb},
                                         beat_ends))
         else $error("parallel window count differs from the selected state's");
-      assert (virtual_beat || unsure == beat_count[4])
+      assert (unsure == beat_count[4])
         else $error("unsized check differs from the window count");
     end
   end
@@ -661,7 +661,7 @@ module toe_seg_control
     if (rst) begin
       count_valid <= 1'b0;
     end else begin
-      count_valid <= take && !cont && !virtual_beat;
+      count_valid <= take && !cont;
     end
   end
 
@@ -747,14 +747,14 @@ module toe_seg_control
   logic       waiting;
 
   always_comb begin
-    active_now = cont || virtual_beat || take;
+    active_now = cont || take;
     waiting = can_take && beat_first && !word_ok;
     if (cont) begin
       rem_next = cur_rem - 3'd1;
       res_next = (cur_res != 2'd0) ? cur_res - 2'd1 : 2'd0;
     end else begin
       rem_next = (beat_windows == 4'd0) ? 3'd0 : 3'(beat_windows - 4'd1);
-      res_next = virtual_beat ? 2'd0 : beat.reserved;
+      res_next = beat.reserved;
     end
     beat_done = rem_next == 3'd0;
     extra = waiting || (can_take && unsure) || (active_now && ({1'b0, rem_next} > {2'd0, res_next}))
@@ -785,17 +785,13 @@ module toe_seg_control
       cur_rem <= '0;
       cur_res <= '0;
       ws_valid <= 1'b0;
-      ws_more <= 1'b0;
       ws_tid <= '0;
     end else begin
       if (active_now) begin
         ws <= table_data;
         ws_tid <= cur_ctx_tid;
         ws_valid <= 1'b1;
-        // Track whether bytes are left beside the copy. A beat's first window leaves none exactly when the beat
-        // is the response's last, and later windows keep the count.
-        ws_more <= cont ? ws_more : !w_lastbeat;
-        cur_active <= !beat_done || (nxt.padding && !resp_end);
+        cur_active <= !beat_done;
         cur_wait <= 1'b0;
         cur_wait_desc <= 1'b0;
         cur_tid <= cur_ctx_tid;
@@ -812,7 +808,7 @@ module toe_seg_control
         cur_wait <= 1'b1;
         cur_wait_desc <= 1'b1;
         cur_tid <= head.tid;
-      end else if (cur_active && !cur_wait && !cont && !virtual_beat) begin
+      end else if (cur_active && !cur_wait && !cont) begin
         cur_active <= 1'b0;
       end
       if (drop_beat && !cur_wait) begin
@@ -868,11 +864,9 @@ module toe_seg_control
     end
   end
 
-  // Payload of the beat being windowed, zero for a padding beat
+  // Payload of the beat being windowed
   always_ff @(posedge clk) begin
-    if (virtual_beat) begin
-      beat_data <= '0;
-    end else if (head_take) begin
+    if (head_take) begin
       beat_data <= cur_data;
     end
   end
@@ -884,7 +878,6 @@ module toe_seg_control
     end else begin
       win_out.valid <= active_now;
       win_out.beat_end <= beat_done;
-      win_out.virtual_beat <= virtual_beat;
       win_out.tid <= cur_ctx_tid;
       win_out.shift <= 6'(7'd32 - {1'b0, w_rcnt} + w_sidx - {2'd0, hstart});
       win_out.hstart <= hstart;
@@ -923,13 +916,17 @@ module toe_seg_control
     if (rst) begin
       done_valid <= 1'b0;
       err_valid <= 1'b0;
+      pad_start <= 1'b0;
     end else begin
+      pad_start <= take && !cont && short_beat && !w_lastbeat && !beat.pad;
+      pad_tid <= cur_ctx_tid;
+      pad_left <= table_data.left;
       done_valid <= active_now && resp_end;
       done_tid <= cur_ctx_tid;
       done_conn <= adopted.conn;
       done_base <= seq_now;
       done_wire <= seg_wire;
-      err_valid <= take && !cont && !virtual_beat && !beat.forced && (short_beat || long_beat);
+      err_valid <= take && !cont && !beat.forced && (short_beat || long_beat);
       err_code <= short_beat ? ERR_SHORT : ERR_LONG;
       err_tid <= cur_ctx_tid;
       err_conn <= adopted.conn;

@@ -48,6 +48,13 @@ module toe_seg_input
   input  logic         seg_tready,
   input  logic         level_low,
 
+  // Padding owed by a response cut short, and the room for it
+  input  logic         pad_start,
+  input  logic [3:0]   pad_tid,
+  input  logic [31:0]  pad_left,
+  input  logic         control_idle,
+  input  logic         queue_room,
+
   // Completion requests for dropped and null responses
   output logic         drop_valid,
   output logic [9:0]   drop_conn,
@@ -401,6 +408,32 @@ module toe_seg_input
     end
   end
 
+  // Pad a response cut short with padding beats put into the head register one at a time, each when the control
+  // stage is idle and the segment queue has room for its output beats, while the port stays closed. The beats
+  // accepted before the cut have left the input stages by then.
+  logic        pad_active;
+  logic [3:0]  pad_at;
+  logic [31:0] pad_bytes;
+  logic        pad_inject;
+
+  assign pad_inject = pad_active && !in_beat.valid && !load_beat.valid && !head.valid && control_idle
+                   && queue_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pad_active <= 1'b0;
+      pad_at <= '0;
+      pad_bytes <= '0;
+    end else if (pad_start) begin
+      pad_active <= 1'b1;
+      pad_at <= pad_tid;
+      pad_bytes <= pad_left;
+    end else if (pad_inject) begin
+      pad_active <= pad_bytes > 32'd32;
+      pad_bytes <= pad_bytes - 32'd32;
+    end
+  end
+
   // Close the port as soon as rst_n falls, ahead of the synchronized reset. A start that the port could not read,
   // or that asks again from the input register and is not taken, closes the port for the next edge, so that its
   // first beat's wait at the control stage takes an empty slot.
@@ -411,7 +444,7 @@ module toe_seg_input
       pay_tready <= 1'b0;
     end else begin
       pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !port_lost && !(retry && !start_ready)
-                 && !stalled_next;
+                 && !stalled_next && !pad_start && !pad_active;
     end
   end
 
@@ -509,6 +542,7 @@ module toe_seg_input
         in_beat.last <= pay_tlast;
         in_beat.first <= pay_tuser[PU_FIRST];
         in_beat.forced <= 1'b0;
+        in_beat.pad <= 1'b0;
         in_beat.reserved <= port_count;
         in_beat.count <= pay_tlast ? keep_count(pay_tkeep) : 6'd32;
       end else if (in_pop) begin
@@ -532,6 +566,13 @@ module toe_seg_input
           head <= load_beat;
         end else if (skip) begin
           head <= in_beat;
+        end else if (pad_inject) begin
+          head <= '0;
+          head.valid <= 1'b1;
+          head.tid <= pad_at;
+          head.last <= 1'b1;
+          head.forced <= 1'b1;
+          head.pad <= 1'b1;
         end else begin
           head <= '0;
         end
@@ -549,6 +590,8 @@ module toe_seg_input
         head_select <= NUM_CONTEXTS'(1) << load_beat.tid;
       end else if (skip) begin
         head_select <= NUM_CONTEXTS'(1) << t;
+      end else if (pad_inject) begin
+        head_select <= NUM_CONTEXTS'(1) << pad_at;
       end else begin
         head_select <= '0;
       end
@@ -680,7 +723,7 @@ module toe_seg_input
   end
 
   // Name the tid that becomes the head next, from the middle register or past it
-  assign load_tid = load_beat.valid ? load_beat.tid : t;
-  assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid;
+  assign load_tid = load_beat.valid ? load_beat.tid : (pad_inject ? pad_at : t);
+  assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid && !pad_active;
 
 endmodule

@@ -21,6 +21,7 @@ package toe_seg_pkg;
     logic        last;
     logic        first;
     logic        forced;
+    logic        pad;
     logic [1:0]  reserved;
   } front_t;
 
@@ -72,7 +73,6 @@ package toe_seg_pkg;
   typedef struct packed {
     logic         valid;
     logic         beat_end;
-    logic         virtual_beat;
     logic [3:0]   tid;
     logic [255:0] beat;
     logic [5:0]   shift;

@@ -127,6 +127,10 @@ module toe_segmenter
   logic [3:0]   look_tid;
   logic [9:0]   look_counts;
   logic         extra;
+  logic         pad_start;
+  logic         control_idle;
+  logic [3:0]   pad_tid;
+  logic [31:0]  pad_left;
   logic         busy_next;
   logic         drop_valid;
   logic [9:0]   drop_conn;
@@ -183,6 +187,11 @@ module toe_segmenter
     .port_open     (port_open),
     .seg_tready    (seg_tready),
     .level_low     (level_low_west),
+    .pad_start     (pad_start),
+    .pad_tid       (pad_tid),
+    .pad_left      (pad_left),
+    .control_idle  (control_idle),
+    .queue_room    (room_west),
     .drop_valid    (drop_valid),
     .drop_conn     (drop_conn),
     .release_valid (release_valid),
@@ -220,7 +229,6 @@ module toe_segmenter
   logic [3:0]  cerr_code;
   logic [3:0]  cerr_tid;
   logic [9:0]  cerr_conn;
-  logic        control_idle;
 
   toe_seg_control #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
@@ -248,6 +256,9 @@ module toe_segmenter
     .look_tid        (look_tid),
     .look_counts     (look_counts),
     .extra           (extra),
+    .pad_start       (pad_start),
+    .pad_tid         (pad_tid),
+    .pad_left        (pad_left),
     .busy_next       (busy_next),
     .done_valid      (done_valid),
     .done_tid        (done_tid),
