@@ -114,7 +114,10 @@ module toe_engine
   logic        start_ready;
   logic [9:0]  start_conn;
   logic [3:0]  start_tid;
-  logic        start_retry;
+  logic        retry_valid;
+  logic        retry_ready;
+  logic [9:0]  retry_conn;
+  logic [3:0]  retry_tid;
   logic        start_confirm;
   logic        start_rsp_valid;
   logic [3:0]  start_rsp_tid;
@@ -280,7 +283,10 @@ module toe_engine
     .start_ready    (start_ready),
     .start_conn     (start_conn),
     .start_tid      (start_tid),
-    .start_retry    (start_retry),
+    .retry_valid    (retry_valid),
+    .retry_ready    (retry_ready),
+    .retry_conn     (retry_conn),
+    .retry_tid      (retry_tid),
     .start_confirm  (start_confirm),
     .start_rsp_valid(start_rsp_valid),
     .start_rsp_tid  (start_rsp_tid),
@@ -336,7 +342,10 @@ module toe_engine
     .start_ready    (start_ready),
     .start_conn     (start_conn),
     .start_tid      (start_tid),
-    .start_retry    (start_retry),
+    .retry_valid    (retry_valid),
+    .retry_ready    (retry_ready),
+    .retry_conn     (retry_conn),
+    .retry_tid      (retry_tid),
     .start_confirm  (start_confirm),
     .start_rsp_valid(start_rsp_valid),
     .start_rsp_tid  (start_rsp_tid),

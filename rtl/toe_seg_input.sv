@@ -32,7 +32,10 @@ module toe_seg_input
   input  logic         start_ready,
   output logic [9:0]   start_conn,
   output logic [3:0]   start_tid,
-  output logic         start_retry,
+  output logic         retry_valid,
+  input  logic         retry_ready,
+  output logic [9:0]   retry_conn,
+  output logic [3:0]   retry_tid,
   output logic         start_confirm,
   input  logic         start_rsp_valid,
   input  logic [3:0]   start_rsp_tid,
@@ -250,11 +253,13 @@ module toe_seg_input
   end
 
   assign retry = pend_valid || wait_start && !asked;
-  assign port_lost = port_start && !retry && !start_ready;
-  assign start_valid = retry || port_start;
-  assign start_retry = retry;
-  assign start_conn = pend_valid ? pend_conn : (retry ? head_conn : pay_tuser[PU_CONN_HI:PU_CONN_LO]);
-  assign start_tid = pend_valid ? pend_tid : (retry ? t : pay_tid);
+  assign port_lost = port_start && !start_ready;
+  assign start_valid = port_start && !retry;
+  assign start_conn = pay_tuser[PU_CONN_HI:PU_CONN_LO];
+  assign start_tid = pay_tid;
+  assign retry_valid = retry;
+  assign retry_conn = pend_valid ? pend_conn : head_conn;
+  assign retry_tid = pend_valid ? pend_tid : t;
 
   // Confirm a port start once its beat passes the checks, or cancel its in-progress write
   always_ff @(posedge clk) begin
@@ -285,7 +290,7 @@ module toe_seg_input
   assign load_move = load_beat.valid && l2_free && room_next;
   assign load_free = !load_beat.valid || load_move;
   assign in_pop = in_beat.valid && (drop && !forced_short
-               || load_free && (!wait_start || asked || !pend_valid || start_ready));
+               || load_free && (!wait_start || asked || !pend_valid || retry_ready));
 
   // Let a beat skip the middle register when that is empty and the control stage is free next cycle, a first
   // beat too, whose transmit word is registered at the same edge. No beat moves into a head register that will
@@ -298,11 +303,11 @@ module toe_seg_input
       pend_conn <= '0;
       pend_tid <= '0;
     end else begin
-      if (pend_valid && start_ready) begin
+      if (pend_valid && retry_ready) begin
         pend_valid <= 1'b0;
       end
       // A first beat whose request was not taken leaves it pending
-      if (in_pop && wait_start && !asked && (pend_valid || !start_ready)) begin
+      if (in_pop && wait_start && !asked && (pend_valid || !retry_ready)) begin
         pend_valid <= 1'b1;
         pend_conn <= head_conn;
         pend_tid <= t;
@@ -318,7 +323,7 @@ module toe_seg_input
       asked <= port_start && !retry && start_ready;
     end else if (in_pop) begin
       asked <= 1'b0;
-    end else if (wait_start && !pend_valid && start_ready) begin
+    end else if (wait_start && !pend_valid && retry_ready) begin
       asked <= 1'b1;
     end
   end
@@ -443,7 +448,7 @@ module toe_seg_input
     end else if (rst) begin
       pay_tready <= 1'b0;
     end else begin
-      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !port_lost && !(retry && !start_ready)
+      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !port_lost && !(retry && !retry_ready)
                  && !stalled_next && !pad_start && !pad_active;
     end
   end

@@ -36,7 +36,10 @@ module toe_segmenter
   input  logic         start_ready,
   output logic [9:0]   start_conn,
   output logic [3:0]   start_tid,
-  output logic         start_retry,
+  output logic         retry_valid,
+  input  logic         retry_ready,
+  output logic [9:0]   retry_conn,
+  output logic [3:0]   retry_tid,
   output logic         start_confirm,
   input  logic         start_rsp_valid,
   input  logic [3:0]   start_rsp_tid,
@@ -174,7 +177,10 @@ module toe_segmenter
     .start_ready   (start_ready),
     .start_conn    (start_conn),
     .start_tid     (start_tid),
-    .start_retry   (start_retry),
+    .retry_valid   (retry_valid),
+    .retry_ready   (retry_ready),
+    .retry_conn    (retry_conn),
+    .retry_tid     (retry_tid),
     .start_confirm (start_confirm),
     .start_rsp_valid (start_rsp_valid),
     .start_rsp_tid (start_rsp_tid),
@@ -445,6 +451,7 @@ module toe_segmenter
   // its end, or the head check and releases that the end started, in flight. A context is returned only after
   // that, so that the connection's next response reads its transmit word in its port cycle.
   logic       finished [NUM_CONTEXTS];
+  logic       ended [NUM_CONTEXTS];
   logic       settled [NUM_CONTEXTS];
   logic       query_valid;
   logic [3:0] query_tid;
@@ -452,8 +459,8 @@ module toe_segmenter
 
   always_comb begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      finished[c] = busy[c] && !streaming[c] && !resp_wait[c] && !end_wait[c]
-                 && !(new_valid && new_tid == 4'(c)) && !(push_b && end_b.has_tid && end_b.tid == 4'(c));
+      ended[c] = busy[c] && !streaming[c] && !resp_wait[c] && !end_wait[c];
+      finished[c] = ended[c] && !(new_valid && new_tid == 4'(c)) && !(push_b && end_b.has_tid && end_b.tid == 4'(c));
     end
   end
 
@@ -471,7 +478,7 @@ module toe_segmenter
       for (int n = 0; n < NUM_CONTEXTS; n++) begin
         int c;
         c = (int'(query_from) + n) % NUM_CONTEXTS;
-        if (!found && finished[c] && !settled[c]) begin
+        if (!found && ended[c] && !settled[c]) begin
           found = 1'b1;
           pick = 4'(c);
         end

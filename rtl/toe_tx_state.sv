@@ -31,7 +31,10 @@ module toe_tx_state
   output logic         start_ready,
   input  logic [9:0]   start_conn,
   input  logic [3:0]   start_tid,
-  input  logic         start_retry,
+  input  logic         retry_valid,
+  output logic         retry_ready,
+  input  logic [9:0]   retry_conn,
+  input  logic [3:0]   retry_tid,
   input  logic         start_confirm,
   output logic         start_rsp_valid,
   output logic [3:0]   start_rsp_tid,
@@ -132,6 +135,10 @@ module toe_tx_state
     end
   end
 
+  logic        retry_blocked;
+
+  assign retry_blocked = conn_blocked(retry_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
+                                      ev_count_q, ev_conns, job_valid, job_conn);
   assign start_blocked = conn_blocked(start_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
                                       ev_count_q, ev_conns, job_valid, job_conn);
   assign end_blocked = conn_blocked(end_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
@@ -165,6 +172,7 @@ module toe_tx_state
   // of them waits on a port signal.
   logic       event_room;
   logic [BANKS-1:0] grant_start;
+  logic [BANKS-1:0] grant_retry;
   logic [BANKS-1:0] grant_cfg;
   logic [BANKS-1:0] grant_end;
   logic [BANKS-1:0] grant_ord;
@@ -174,21 +182,25 @@ module toe_tx_state
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic want_start;
+      logic want_retry;
       logic want_cfg;
       logic want_end;
       logic want_ord;
       want_start = start_valid && start_conn[1:0] == 2'(b) && !start_blocked && room_start[b];
+      want_retry = retry_valid && retry_conn[1:0] == 2'(b) && !retry_blocked && room_start[b];
       want_cfg = cfg_tx_valid && cfg_tx_conn[1:0] == 2'(b) && room_other[b];
       want_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room && room_other[b];
       want_ord = ord_valid && ord_conn[1:0] == 2'(b) && room_other[b];
-      grant_start[b] = want_start && (start_retry || !(want_cfg || want_end || want_ord));
-      grant_cfg[b] = want_cfg && !(want_start && start_retry);
-      grant_end[b] = want_end && !(want_start && start_retry) && !want_cfg;
-      grant_ord[b] = want_ord && !(want_start && start_retry) && !want_cfg && !want_end;
+      grant_retry[b] = want_retry;
+      grant_cfg[b] = want_cfg && !want_retry;
+      grant_end[b] = want_end && !want_retry && !want_cfg;
+      grant_ord[b] = want_ord && !want_retry && !want_cfg && !want_end;
+      grant_start[b] = want_start && !retry_valid && !(want_cfg || want_end || want_ord);
     end
   end
 
   assign start_ready = |grant_start;
+  assign retry_ready = |grant_retry;
   assign cfg_tx_ready = |grant_cfg;
   assign end_ready = |grant_end;
   assign ord_ready = |grant_ord;
@@ -234,17 +246,19 @@ module toe_tx_state
       end_b_valid_q <= 1'b0;
       end_c_valid_q <= 1'b0;
     end else begin
-      start_b_valid_q <= |grant_start;
+      start_b_valid_q <= |grant_start || |grant_retry;
       end_b_valid_q <= |grant_end;
       end_c_valid_q <= end_b_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|grant_start) begin
+    if (|grant_retry) begin
+      start_tid_b_q <= retry_tid;
+    end else if (|grant_start) begin
       start_tid_b_q <= start_tid;
     end
-    start_port_b_q <= !start_retry;
+    start_port_b_q <= !(|grant_retry);
     start_port_c_q <= start_port_b_q;
     if (|grant_cfg) begin
       cfg_read_b_q <= cfg_tx_read;
@@ -327,12 +341,14 @@ module toe_tx_state
     logic              write;
 
     // Select the read address
-    assign read = grant_start[b] | grant_cfg[b] | grant_end[b] | grant_ord[b];
+    assign read = grant_start[b] | grant_retry[b] | grant_cfg[b] | grant_end[b] | grant_ord[b];
 
     always_comb begin
       read_addr = ord_conn[9:2];
       if (grant_start[b]) begin
         read_addr = start_conn[9:2];
+      end else if (grant_retry[b]) begin
+        read_addr = retry_conn[9:2];
       end else if (grant_cfg[b]) begin
         read_addr = cfg_tx_conn[9:2];
       end else if (grant_end[b]) begin
@@ -386,7 +402,7 @@ module toe_tx_state
     end
 
     always_ff @(posedge clk) begin
-      kind_b_q <= {grant_ord[b], grant_end[b], grant_cfg[b], grant_start[b]};
+      kind_b_q <= {grant_ord[b], grant_end[b], grant_cfg[b], grant_start[b] | grant_retry[b]};
       addr_b_q <= read_addr;
       kind_c_q <= kind_b_q;
       addr_c_q <= addr_b_q;

@@ -31,6 +31,9 @@ module segmenter_tb;
   logic         start_ready;
   logic [9:0]   start_conn;
   logic [3:0]   start_tid;
+  logic         retry_valid;
+  logic [9:0]   retry_conn;
+  logic [3:0]   retry_tid;
   logic         start_rsp_valid;
   logic [3:0]   start_rsp_tid;
   logic [64:0]  start_rsp_word;
@@ -60,7 +63,8 @@ module segmenter_tb;
     .seg_tvalid (seg_tvalid), .seg_tready (seg_tready), .seg_tdata (seg_tdata), .seg_tkeep (seg_tkeep),
     .seg_tlast (seg_tlast), .seg_tid (seg_tid), .seg_tuser (seg_tuser),
     .start_valid (start_valid), .start_ready (start_ready), .start_conn (start_conn), .start_tid (start_tid),
-    .start_retry (), .start_confirm (),
+    .retry_valid (retry_valid), .retry_ready (1'b1), .retry_conn (retry_conn), .retry_tid (retry_tid),
+    .start_confirm (),
     .start_rsp_valid (start_rsp_valid), .start_rsp_tid (start_rsp_tid), .start_rsp_word (start_rsp_word),
     .end_valid (end_valid), .end_ready (end_ready), .end_conn (end_conn), .end_snd_nxt (end_snd_nxt),
     .end_advance (end_advance), .end_drop (end_drop), .settle_conn (), .settle_busy (1'b0),
@@ -171,8 +175,8 @@ module segmenter_tb;
     $fclose(fd);
   endtask
 
-  // Transmit-state stand-in: the word two cycles after a start is taken, or later by +word_delay, ends applied
-  // at once
+  // Transmit-state stand-in: the word a cycle after a start is taken, from the port or again from the input
+  // register, or later by +word_delay, ends applied at once
   localparam int MAX_DELAY = 8;
   int          word_delay;
   logic        rsp_stage_valid [MAX_DELAY];
@@ -188,9 +192,9 @@ module segmenter_tb;
       start_rsp_tid <= '0;
       start_rsp_word <= '0;
     end else begin
-      rsp_stage_valid[0] <= start_valid && start_ready;
-      rsp_stage_tid[0] <= start_tid;
-      rsp_stage_conn[0] <= start_conn;
+      rsp_stage_valid[0] <= retry_valid || start_valid && start_ready;
+      rsp_stage_tid[0] <= retry_valid ? retry_tid : start_tid;
+      rsp_stage_conn[0] <= retry_valid ? retry_conn : start_conn;
       for (int i = 1; i < MAX_DELAY; i++) begin
         rsp_stage_valid[i] <= rsp_stage_valid[i - 1];
         rsp_stage_tid[i] <= rsp_stage_tid[i - 1];

@@ -56,7 +56,10 @@ module tx_order_tb;
   logic         order_idle;
   logic         tx_idle;
   logic [9:0]   settle_conn = '0;
-  logic         start_retry = 1'b1;
+  logic         retry_valid = 1'b0;
+  logic         retry_ready;
+  logic [9:0]   retry_conn = '0;
+  logic [3:0]   retry_tid = '0;
   logic         start_confirm = 1'b1;
   logic         settle_busy;
 
