@@ -757,7 +757,7 @@ module toe_seg_control
       res_next = beat.reserved;
     end
     beat_done = rem_next == 3'd0;
-    extra = waiting || (can_take && unsure) || (active_now && ({1'b0, rem_next} > {2'd0, res_next}))
+    extra = waiting && !(head.late && !cur_wait) || (can_take && unsure) || (active_now && ({1'b0, rem_next} > {2'd0, res_next}))
          || (active_now && beat_done && nxt.padding && !w_lastbeat);
   end
 

@@ -548,6 +548,7 @@ module toe_seg_input
         in_beat.first <= pay_tuser[PU_FIRST];
         in_beat.forced <= 1'b0;
         in_beat.pad <= 1'b0;
+        in_beat.late <= 1'b0;
         in_beat.reserved <= port_count;
         in_beat.count <= pay_tlast ? keep_count(pay_tkeep) : 6'd32;
       end else if (in_pop) begin
@@ -571,6 +572,9 @@ module toe_seg_input
           head <= load_beat;
         end else if (skip) begin
           head <= in_beat;
+          // A first beat whose read is made now, a cycle late, waits a cycle at the control stage, in the slot
+          // that the port left empty for it
+          head.late <= wait_start && !asked && !pend_valid && retry_ready;
         end else if (pad_inject) begin
           head <= '0;
           head.valid <= 1'b1;

@@ -22,6 +22,7 @@ package toe_seg_pkg;
     logic        first;
     logic        forced;
     logic        pad;
+    logic        late;
     logic [1:0]  reserved;
   } front_t;
 

@@ -340,6 +340,48 @@ module engine_tb;
     check(hdr_ready_edges == 0, $sformatf("hdr_ready 1 at %0d edges with rst_n asserted", hdr_ready_edges));
   endtask
 
+  // Back-to-back 1 KB responses on four connections of transmit bank 0, while unfenced sends of another
+  // connection of that bank arrive through the header stream, so that some first beats meet a send's update of
+  // the bank in the cycle in which they are offered. Each such start must cost the segment port one cycle.
+  int lost_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_seg.u_input.port_lost) lost_reads++;
+  end
+
+  task automatic run_start_collision();
+    longint first_out;
+    longint last_out;
+    int     outputs;
+    int     lost_before;
+    real    rate;
+    $display("engine: 1 KB responses on bank 0 beside unfenced sends of another connection of bank 0");
+    for (int c = 0; c < 5; c++) set_up(10'(4 + 4 * c), 32'(32'h0010_0000 * (c + 1)), 32'h500);
+    wait_idle();
+    lost_before = lost_reads;
+    for (int r = 0; r < 24; r++) response(10 + r, r % 4, 10'(8 + 4 * (r % 4)), 1024);
+    for (int h = 0; h < 120; h++) header(ordered_record(10'd4, OP_SEND, 16'(h), 16'd64), 5);
+    first_out = -1;
+    last_out = -1;
+    outputs = 0;
+    while (beats.size() != 0 || pay_tvalid || seg_tvalid || first_out < 0) begin
+      @(posedge clk);
+      if (seg_tvalid && seg_tready) begin
+        if (first_out < 0) first_out = cycle;
+        last_out = cycle;
+        outputs++;
+      end
+    end
+    wait_idle();
+    rate = real'(outputs) / real'(last_out - first_out + 1);
+    $display("FIGURE segment_rate %0.4f", rate);
+    $display("FIGURE lost_port_reads %0d", lost_reads - lost_before);
+    $display("FIGURE segment_rate_without_lost %0.4f",
+             real'(outputs) / real'(last_out - first_out + 1 - (lost_reads - lost_before)));
+    check(real'(outputs) / real'(last_out - first_out + 1 - (lost_reads - lost_before)) >= 0.995,
+          "segment rate below 0.995 with one cycle granted to each start that met another update");
+  endtask
+
   // A core reset of three cycles, the least that the interface allows, while a last beat and a header are offered.
   // The readies must stay 0 with rst_n asserted, and the sweep must run, so the reset reached the core.
   task automatic run_reset_short();
@@ -406,6 +448,7 @@ module engine_tb;
       "late_word": run_late_word();
       "reset_ready": run_reset_ready();
       "reset_short": run_reset_short();
+      "start_collision": run_start_collision();
       default: check(1'b0, $sformatf("no test named %s", test));
     endcase
     sb.report_pending();

@@ -8,7 +8,7 @@ build=${BUILD_DIR:-$repo/build/unit/engine}
 cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 file_list=$repo/tests/unit/engine_tb.f
 # Each run is name:test:options, the options separated by commas
-runs="late_word_fence:late_word: late_word_settled:late_word:+start_gap=100 reset_ready:reset_ready: reset_short:reset_short:"
+runs="late_word_fence:late_word: late_word_settled:late_word:+start_gap=100 reset_ready:reset_ready: reset_short:reset_short: start_collision:start_collision:"
 mkdir -p "$build"
 
 passed=0
