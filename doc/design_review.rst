@@ -270,3 +270,7 @@ interface, or the reason for none, and the run that covers it.
      - The plan subtracts the lead (548.7 ps) and gives the wires' length at the freeze (132 um, 96.9 um of it
        unbuffered)
      - timing of the placed design
+
+With the redesign in the RTL, the runs of D2 and D4 to D9 pass and have left the list of misses, as have the runs of
+the findings above. ``mss128_contexts`` still fails, at a segment rate of 0.9741: a beat that ends a segment begun in
+a later window of an earlier beat is counted before that segment is sized, at its most.

@@ -438,8 +438,8 @@ Payload back-pressure
   queue is empty again (a beat can still be accepted at the edge at which ``seg_tready`` is 0),
 * at the edge after a first beat whose transmit state could not be read in the cycle in which it was offered, and
   for as long as that read waits,
-* while a response that ended short is padded, from the third edge after its ``pay_tlast`` (or after the first beat
-  that ended it on a busy tid) until the padding is done, paced by the room in the segment queue,
+* while a response that ended short is padded, from the third edge after its ``pay_tlast`` (the fourth after the
+  first beat that ended it on a busy tid) until the padding is done, paced by the room in the segment queue,
 * during a core reset, the initialization sweep and BIST, as given under Resets and Memory BIST.
 
 These cycles close the port for every tid. ``pay_tready`` is never held low ahead of a last beat.

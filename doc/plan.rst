@@ -139,20 +139,28 @@ other writer waits on a port signal. It reads only: the first-beat checks are ma
 cycle and kept with the beat, and the start writes its in-progress flag in the merge stage only for a beat that
 passed them. When the bank is taken by another writer in the port cycle, when an update of the same connection is in
 flight (see Forwarding), or when the bank's write-back store has no free entry for the start, the start is requested
-again from the input register, ahead of the bank's other writers. ``pay_tready`` is then 0 at the next edge, a
+again from the input register, on a request of its own that goes ahead of the bank's other writers. ``pay_tready`` is then 0 at the next edge, a
 decision that the port cycle makes from the same signals, so the first beat's wait of one cycle at the control stage
-falls into an empty slot and delays no later beat. That slot is one idle output cycle. The bank is not kept free for
+falls into an empty slot and delays no later beat. The beat carries a flag that the control stage reads, so this
+planned wait does not close the port again. That slot is one idle output cycle. The bank is not kept free for
 starts, because the port is open in nearly every cycle of a stream and the other writers would starve. A response's
 own end and the releases it triggers are over before the DMA may start the connection's next response (see
 Forwarding), so only updates of other connections in the same bank meet a start, and the rate is stated without them.
 
-Every context keeps the output-beat counts of its next five beats, counted from the state that its latest beat
-started from, and counted again when its segment's sizes come back from the sizing pipeline. Every beat but the last
-is full and the descriptor gives the length, so the counts are exact once the segment is sized. A response of at
-most 104 bytes is one segment whatever the MSS, so the port counts its beats from the descriptor when it accepts the
-first beat, with room for one marker (20 + length + pad + 4 bytes in all). That gives one output beat for a one-beat
-response of up to 8 bytes and two for a longer one. In a longer response, a last beat whose segment is not sized yet
-is counted at four output beats and any other such beat at three, the most that each can make. The input stage picks the count of the beat that it has just accepted and holds ``pay_tready`` low for
+Every context keeps the output-beat counts of its next five beats, counted a cycle after its latest beat's first
+window from the state that the beat started from. Every beat but the last is full and the descriptor gives the
+length, so the counts are exact once the segment is sized. A beat that may end a segment whose size is not known yet
+is counted at its most, four output beats for a last beat and three for any other.
+
+Until the first beat's counts come back, the port counts from the descriptor. A response of at most 104 bytes is one
+segment whatever the MSS, so every beat but the last makes one output beat and the last makes the rest of
+20 + length + pad + 4 bytes, with room for one marker. That gives one output beat for a one-beat response of up to 8
+bytes and two for a longer one. In a longer response the fourth and fifth beats may end a segment at the smallest
+MSS, so they are counted at their most until the transmit word is back, a cycle after the first beat. When the word's
+payload floor shows that the response, or its first five beats, stay in one segment, the counts of one segment are
+taken instead. A segment that begins in a later window of a beat is sized only after that beat's counts are made, so
+a beat that ends it is counted at its most. At the smallest MSS, with contexts interleaved beat by beat, this costs
+about one output cycle in 40 (unit run ``mss128_contexts``). The input stage picks the count of the beat that it has just accepted and holds ``pay_tready`` low for
 as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier beats. The
 port holds for no other reason in normal traffic, in particular never ahead of a last beat.
 
@@ -193,14 +201,17 @@ Padding
 ~~~~~~~
 
 A response cut short, by an early ``pay_tlast`` or by a first beat on its busy tid, is padded to its length with
-padding beats that the control stage makes itself. The control stage sees the cut two edges after the beat that
-makes it was accepted, and no beat is accepted from the third edge until the padding ends. The beats accepted before the close are ahead of the padding, because a padding beat
-takes the control stage only when no accepted beat is waiting for it, so their budget holds. A padding beat starts
-only when the segment queue has room for it. The queue level is registered at the east edge and copied west, so it is
-two cycles old, and three more output beats can stand in the stages between the control stage and the queue. With
-four for the padding beat itself, a padding beat starts only while the west copy of the level is at most
-13 - 4 - 3 - 2 = 4. A sink stall during the padding therefore never overflows the queue, and the padding runs at the
-sink's pace. The short response itself is exempt from the latency limit.
+padding beats of 32 zero bytes. The control stage flags the short beat as work beyond the port's reservation two
+edges after it was accepted, and no beat is accepted from the third edge until the padding ends. The empty last beat
+that a busy tid makes for the old response passes the middle input register, so there the port closes from the
+fourth edge. The input stage
+then puts the padding beats into the head register one at a time, each only when the input stages are empty and the
+control stage is idle, so the beats accepted before the close are ahead of the padding and keep their budget. A
+padding beat also waits for room in the segment queue. The queue level is registered at the east edge and copied
+west, so it is two cycles old, and three more output beats can stand in the stages between the idle control stage and
+the queue. With four for the padding beat itself, a padding beat starts only while the west copy of the level is at
+most 13 - 4 - 3 - 2 = 4, which gives one padding beat every two cycles while the sink is ready. A sink stall during
+the padding therefore never overflows the queue. The short response itself is exempt from the latency limit.
 
 Forwarding
 ~~~~~~~~~~
@@ -231,7 +242,9 @@ the check that would release a held operation. An end for a dropped or null resp
 the in-progress flag and the send sequence alone, because the connection's live response still owns them.
 
 A context is returned on ``pay_done_valid`` only after its response's end has left the merge stage and the head check
-and releases that the end triggers have finished. The DMA may start the connection's next response from the cycle
+and releases that the end triggers have finished. The segmenter asks the transmit state about one finished context a
+cycle, in turn, whether its connection still has an end, a queued head check or a running release job, and returns
+the context once the answer is no. The DMA may start the connection's next response from the cycle
 after the return, and that response's first beat then finds no update of its connection in flight, so its transmit
 word is read in its port cycle. Other contexts go on meanwhile, and the port stays open (design review D4).
 
