@@ -14,9 +14,6 @@ module toe_seg_setup
   output logic        p_valid,
   output logic [3:0]  p_tid,
   output seg_t        p_seg,
-  output logic        mid_valid,
-  output logic [3:0]  mid_tid,
-  output seg_t        mid_seg,
   output logic        t_valid,
   output logic [3:0]  t_tid,
   output seg_t        t_seg
@@ -121,9 +118,6 @@ module toe_seg_setup
     end
   end
 
-  assign mid_valid = s3_valid;
-  assign mid_tid = s3_tid;
-  assign mid_seg = s3_seg;
 
   // Add the markers to the segment length, in time for the output register that takes it
   always_comb begin
