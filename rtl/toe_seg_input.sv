@@ -224,10 +224,10 @@ module toe_seg_input
     end
   end
 
-  // A first beat reads its transmit word in its port cycle. The read is made only for a beat that the checks
-  // that flops can answer at the port let through, and after the bank's other writers. A beat whose read was not
-  // made asks again from the input register, ahead of those writers, or from the pending register when the bank
-  // cannot take it yet.
+  // A first beat reads its transmit word in its port cycle, after the bank's other writers. The read is made for
+  // every first beat, because the transmit state writes nothing and returns no word for one that the checks drop,
+  // and the checks need the input register. A beat whose read was not made asks again from the input register,
+  // ahead of those writers, or from the pending register when the bank cannot take it yet.
   logic       port_start;
   logic       port_lost;
   logic       asked;
@@ -236,22 +236,7 @@ module toe_seg_input
   logic [9:0] pend_conn;
   logic [3:0] pend_tid;
 
-  always_comb begin
-    logic port_busy;
-    logic port_discard;
-    port_busy = 1'b0;
-    port_discard = 1'b0;
-    for (int c = 0; c < 16; c++) begin
-      if (pay_tid == 4'(c)) begin
-        port_busy = busy_q[c];
-        port_discard = discard_q[c];
-      end
-    end
-    port_start = pay_tvalid && pay_tready && pay_tuser[PU_FIRST] && !pay_tuser[PU_NULL]
-              && pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO] != 32'd0 && pay_tid < 4'(NUM_CONTEXTS)
-              && !port_busy && !port_discard && !bist_quiesce;
-  end
-
+  assign port_start = pay_tvalid && pay_tready && pay_tuser[PU_FIRST];
   assign retry = pend_valid || wait_start && !asked;
   assign port_lost = port_start && !start_ready;
   assign start_valid = port_start && !retry;

@@ -64,7 +64,7 @@ module segmenter_tb;
     .seg_tlast (seg_tlast), .seg_tid (seg_tid), .seg_tuser (seg_tuser),
     .start_valid (start_valid), .start_ready (start_ready), .start_conn (start_conn), .start_tid (start_tid),
     .retry_valid (retry_valid), .retry_ready (1'b1), .retry_conn (retry_conn), .retry_tid (retry_tid),
-    .start_confirm (),
+    .start_confirm (start_confirm),
     .start_rsp_valid (start_rsp_valid), .start_rsp_tid (start_rsp_tid), .start_rsp_word (start_rsp_word),
     .end_valid (end_valid), .end_ready (end_ready), .end_conn (end_conn), .end_snd_nxt (end_snd_nxt),
     .end_advance (end_advance), .end_drop (end_drop), .settle_conn (), .settle_busy (1'b0),
@@ -176,10 +176,16 @@ module segmenter_tb;
   endtask
 
   // Transmit-state stand-in: the word a cycle after a start is taken, from the port or again from the input
-  // register, or later by +word_delay, ends applied at once
+  // register, or later by +word_delay, ends applied at once. As in the transmit state, a port start whose first
+  // beat is not confirmed a cycle after it was taken returns no word.
   localparam int MAX_DELAY = 8;
   int          word_delay;
   logic        rsp_stage_valid [MAX_DELAY];
+  logic        rsp_stage_port [MAX_DELAY];
+  logic        rsp_stage_drop [MAX_DELAY];
+  logic        rsp_valid_q;
+  logic        rsp_port_q;
+  logic        start_confirm;
   logic [3:0]  rsp_stage_tid [MAX_DELAY];
   logic [9:0]  rsp_stage_conn [MAX_DELAY];
   int          end_seen;
@@ -188,19 +194,33 @@ module segmenter_tb;
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < MAX_DELAY; i++) rsp_stage_valid[i] <= 1'b0;
-      start_rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      rsp_port_q <= 1'b0;
       start_rsp_tid <= '0;
       start_rsp_word <= '0;
     end else begin
       rsp_stage_valid[0] <= retry_valid || start_valid && start_ready;
       rsp_stage_tid[0] <= retry_valid ? retry_tid : start_tid;
       rsp_stage_conn[0] <= retry_valid ? retry_conn : start_conn;
+      rsp_stage_port[0] <= !retry_valid;
+      rsp_stage_drop[0] <= 1'b0;
       for (int i = 1; i < MAX_DELAY; i++) begin
         rsp_stage_valid[i] <= rsp_stage_valid[i - 1];
         rsp_stage_tid[i] <= rsp_stage_tid[i - 1];
         rsp_stage_conn[i] <= rsp_stage_conn[i - 1];
+        rsp_stage_port[i] <= rsp_stage_port[i - 1];
+        rsp_stage_drop[i] <= rsp_stage_drop[i - 1] || (i == 2 && rsp_stage_port[1] && !start_confirm);
       end
-      start_rsp_valid <= rsp_stage_valid[word_delay];
+      if (word_delay == 0) begin
+        rsp_valid_q <= rsp_stage_valid[0];
+        rsp_port_q <= rsp_stage_port[0];
+      end else if (word_delay == 1) begin
+        rsp_valid_q <= rsp_stage_valid[1] && !(rsp_stage_port[1] && !start_confirm);
+        rsp_port_q <= 1'b0;
+      end else begin
+        rsp_valid_q <= rsp_stage_valid[word_delay] && !rsp_stage_drop[word_delay];
+        rsp_port_q <= 1'b0;
+      end
       start_rsp_tid <= rsp_stage_tid[word_delay];
       start_rsp_word <= tx_word[rsp_stage_conn[word_delay]];
       if (end_valid && end_ready) begin
@@ -215,6 +235,7 @@ module segmenter_tb;
     end
   end
 
+  assign start_rsp_valid = rsp_valid_q && !(rsp_port_q && !start_confirm);
   assign start_ready = 1'b1;
   assign end_ready = 1'b1;
 
