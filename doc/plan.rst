@@ -134,10 +134,10 @@ beat whose word was not read in its port cycle, and behind padding. In each case
 accepted while the control stage is free never waits.
 
 The read in the port cycle is granted from the port's own signals (``pay_tvalid``, the registered ``pay_tready``, the
-first and null flags and the connection) after the bank's other writers, whose requests come from registers, so no
-other writer waits on a port signal. It reads only: the first-beat checks are made in the input register in the next
-cycle and kept with the beat, and the start writes its in-progress flag in the merge stage only for a beat that
-passed them. When the bank is taken by another writer in the port cycle, when an update of the same connection is in
+first flag and the connection) after the bank's other writers, whose requests come from registers, so no other
+writer waits on a port signal. Every first beat offered is read: the first-beat checks are made in the input register
+in the next cycle and kept with the beat, and the start writes its in-progress flag in the merge stage, and returns
+its word, only for a beat that passed them. When the bank is taken by another writer in the port cycle, when an update of the same connection is in
 flight (see Forwarding), or when the bank's write-back store has no free entry for the start, the start is requested
 again from the input register, on a request of its own that goes ahead of the bank's other writers. ``pay_tready`` is then 0 at the next edge, a
 decision that the port cycle makes from the same signals, so the first beat's wait of one cycle at the control stage
@@ -706,7 +706,8 @@ owns a connection's sequence space, that a release carries the current send sequ
 connection leave in order and after their reads, that no fence entry is lost, and that nothing deadlocks. The
 pipeline model (``model/murphi/pipelines.m``) follows the receive-state read-modify-write and one transmit-state bank
 with its write-back store, head-check blocking and the ordering tracker's sequencer cycle by cycle, with only the
-RTL's own stalls and forwards. ``make model`` runs both outside CI in about three minutes. What they found, the
+RTL's own stalls and forwards. It still grants a response start ahead of the other writers, as the RTL did before
+the start's read moved to the port cycle, and has not been brought to the new order. ``make model`` runs both outside CI in about three minutes. What they found, the
 decisions they forced and what they leave out are in the models' README, and each counterexample became a unit or
 bench case.
 
