@@ -37,6 +37,8 @@ module toe_seg_control
   // Scheduling feedback to the input stages
   output logic         look_valid,
   output logic [3:0]   look_tid,
+  output logic         counting_valid,
+  output logic [3:0]   counting_tid,
   output logic [9:0]   look_counts,
   output logic         extra,
   output logic         busy_next,
@@ -87,6 +89,16 @@ module toe_seg_control
   logic [13:0] word_mss [NUM_CONTEXTS];
   logic [13:0] word_floor [NUM_CONTEXTS];
   logic        word_cen [NUM_CONTEXTS];
+
+  // Sizes of a segment from the sizing pipeline, a cycle ahead of its slot, and being formed a cycle before that
+  logic        p_valid;
+  logic [3:0]  p_tid;
+  seg_t        p_seg;
+  logic        setup_valid;
+  logic [3:0]  setup_tid;
+  logic [13:0] setup_plen;
+  logic [13:0] setup_clen;
+  logic        setup_lastseg;
 
   // Sizes of each context's current segment, until the control stage takes them
   logic        slot_valid [NUM_CONTEXTS];
@@ -636,7 +648,7 @@ module toe_seg_control
     end
   end
 
-  // Count the output beats of the next five beats a cycle after a beat's first window, from registered copies
+  // Count the output beats of the next five beats two cycles after a beat's first window, from registered copies
   // of the state that the beat started from, which keeps the count out of the self-feeding stage
   logic        count_valid;
   logic [3:0]  count_tid;
@@ -665,13 +677,19 @@ module toe_seg_control
     end
   end
 
+  // Take the sizes of a segment begun in a window of the context's previous beat from the sizing pipeline, which
+  // gives them in this cycle, a cycle before the slot does, so that the counts of the beats after it are exact
+  logic count_sizes;
+
+  assign count_sizes = !adopted.pvalid && adopted.mid && p_valid && p_tid == cur_ctx_tid;
+
   always_ff @(posedge clk) begin
     count_tid <= cur_ctx_tid;
     count_rcnt <= adopted.rcnt;
-    count_plen <= adopted.plen;
-    count_clen <= adopted.clen;
-    count_lastseg <= adopted.lastseg;
-    count_pvalid <= adopted.pvalid;
+    count_plen <= count_sizes ? p_seg.plen : adopted.plen;
+    count_clen <= count_sizes ? p_seg.clen : adopted.clen;
+    count_lastseg <= count_sizes ? p_seg.lastseg : adopted.lastseg;
+    count_pvalid <= adopted.pvalid || count_sizes;
     count_cpos <= adopted.cpos;
     count_mid <= adopted.mid;
     count_pcnt <= adopted.pcnt;
@@ -684,32 +702,95 @@ module toe_seg_control
     count_first <= beat_count;
   end
 
+  // Hold the copy a cycle more, so that a beat whose first window opened a segment takes that segment's sizes,
+  // which the sizing pipeline forms in this cycle, and one whose segment was opened a cycle earlier takes them
+  // from the pipeline's register
+  logic        sized_valid;
+  logic [3:0]  sized_tid;
+  logic [5:0]  sized_rcnt;
+  logic [13:0] sized_plen;
+  logic [13:0] sized_clen;
+  logic        sized_lastseg;
+  logic        sized_pvalid;
+  logic [13:0] sized_cpos;
+  logic        sized_mid;
+  logic [13:0] sized_pcnt;
+  logic [1:0]  sized_pm;
+  logic [9:0]  sized_dz;
+  logic        sized_men;
+  logic [13:0] sized_floor;
+  logic [5:0]  sized_nb;
+  logic [8:0]  sized_left;
+  logic [4:0]  sized_first;
+  logic        opened_now;
+  logic        opened_before;
+
+  assign opened_now = !count_pvalid && !count_mid && setup_valid && setup_tid == count_tid;
+  assign opened_before = !count_pvalid && count_mid && p_valid && p_tid == count_tid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sized_valid <= 1'b0;
+    end else begin
+      sized_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sized_tid <= count_tid;
+    sized_rcnt <= count_rcnt;
+    if (opened_now) begin
+      sized_plen <= setup_plen;
+      sized_clen <= setup_clen;
+      sized_lastseg <= setup_lastseg;
+    end else if (opened_before) begin
+      sized_plen <= p_seg.plen;
+      sized_clen <= p_seg.clen;
+      sized_lastseg <= p_seg.lastseg;
+    end else begin
+      sized_plen <= count_plen;
+      sized_clen <= count_clen;
+      sized_lastseg <= count_lastseg;
+    end
+    sized_pvalid <= count_pvalid || opened_now || opened_before;
+    sized_cpos <= count_cpos;
+    sized_mid <= count_mid;
+    sized_pcnt <= count_pcnt;
+    sized_pm <= count_pm;
+    sized_dz <= count_dz;
+    sized_men <= count_men;
+    sized_floor <= count_floor;
+    sized_nb <= count_nb;
+    sized_left <= count_left;
+    sized_first <= count_first;
+  end
+
   always_comb begin
     count_state = '0;
-    count_state.rcnt = count_rcnt;
-    count_state.plen = count_plen;
-    count_state.clen = count_clen;
-    count_state.lastseg = count_lastseg;
-    count_state.pvalid = count_pvalid;
-    count_state.cpos = count_cpos;
-    count_state.mid = count_mid;
-    count_state.pcnt = count_pcnt;
-    count_state.pm = count_pm;
-    count_state.dz = count_dz;
+    count_state.rcnt = sized_rcnt;
+    count_state.plen = sized_plen;
+    count_state.clen = sized_clen;
+    count_state.lastseg = sized_lastseg;
+    count_state.pvalid = sized_pvalid;
+    count_state.cpos = sized_cpos;
+    count_state.mid = sized_mid;
+    count_state.pcnt = sized_pcnt;
+    count_state.pm = sized_pm;
+    count_state.dz = sized_dz;
   end
 
   always_comb begin
     logic [4:0] counts [6];
-    counts[0] = count_first;
+    counts[0] = sized_first;
     for (int j = 1; j < 6; j++) begin
       logic [8:0] reach;
       logic       ends;
-      reach = {3'd0, count_nb} + 9'(32 * j);
-      ends = count_left <= reach;
-      counts[j] = windows_for(count_state, count_men, count_floor, ends ? count_left[7:0] : reach[7:0], ends);
+      reach = {3'd0, sized_nb} + 9'(32 * j);
+      ends = sized_left <= reach;
+      counts[j] = windows_for(count_state, sized_men, sized_floor, ends ? sized_left[7:0] : reach[7:0], ends);
       // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
       // cannot see, so its last beat is left unknown
-      if (ends && !count_pvalid) begin
+      if (ends && !sized_pvalid) begin
         counts[j] = 5'b10000;
       end
     end
@@ -719,9 +800,9 @@ module toe_seg_control
       logic [3:0] n;
       logic       ends;
       logic       exists;
-      reach = {3'd0, count_nb} + 9'(32 * (j - 1));
-      exists = count_left > reach;
-      ends = {1'b0, count_left} <= {1'b0, reach} + 10'd32;
+      reach = {3'd0, sized_nb} + 9'(32 * (j - 1));
+      exists = sized_left > reach;
+      ends = {1'b0, sized_left} <= {1'b0, reach} + 10'd32;
       n = counts[j][3:0] - counts[j - 1][3:0];
       if (!exists) begin
         n = 4'd1;
@@ -736,8 +817,10 @@ module toe_seg_control
     end
   end
 
-  assign look_valid = count_valid;
-  assign look_tid = count_tid;
+  assign look_valid = sized_valid;
+  assign look_tid = sized_tid;
+  assign counting_valid = count_valid;
+  assign counting_tid = count_tid;
 
   // Windows of the beat, and work beyond its reservation
   logic       active_now;
@@ -978,9 +1061,6 @@ module toe_seg_control
   logic        size_req;
   logic [9:0]  size_dz;
   logic [7:0]  size_adjust;
-  logic        p_valid;
-  logic [3:0]  p_tid;
-  seg_t        p_seg;
 
   assign size_req = active_now && !adopted.mid;
   assign size_dz = adopted.dz;
@@ -998,6 +1078,11 @@ module toe_seg_control
     .p_valid   (p_valid),
     .p_tid     (p_tid),
     .p_seg     (p_seg),
+    .s1_valid  (setup_valid),
+    .s1_tid    (setup_tid),
+    .next_plen (setup_plen),
+    .next_clen (setup_clen),
+    .next_lastseg (setup_lastseg),
     .t_valid   (length_valid),
     .t_tid     (length_tid),
     .t_seg     (length_seg)

@@ -44,6 +44,8 @@ module toe_seg_input
   // Output-beat counts of the next beats of each context, and work beyond them
   input  logic         look_valid,
   input  logic [3:0]   look_tid,
+  input  logic         counting_valid,
+  input  logic [3:0]   counting_tid,
   input  logic [9:0]   look_counts,
   input  logic         extra,
   input  logic         busy_next,
@@ -318,12 +320,13 @@ module toe_seg_input
   logic [2:0] ahead [NUM_CONTEXTS];
   logic [1:0] next_count [NUM_CONTEXTS];
 
-  // A beat whose counts are still in the count stage stands ahead too, because its update is not in yet
+  // A beat whose counts are still in the two count stages stands ahead too, because its update is not in yet
   always_comb begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       ahead[c] = 3'(in_beat.valid && in_pass && t == 4'(c))
                + 3'(load_beat.valid && load_beat.tid == 4'(c))
                + 3'(head.valid && head.tid == 4'(c))
+               + 3'(counting_valid && counting_tid == 4'(c))
                + 3'(look_valid && look_tid == 4'(c));
       case (ahead[c])
         3'd0: next_count[c] = look[c][1:0];

@@ -128,6 +128,8 @@ module toe_segmenter
   logic [NUM_CONTEXTS-1:0] head_select;
   logic         look_valid;
   logic [3:0]   look_tid;
+  logic         counting_valid;
+  logic [3:0]   counting_tid;
   logic [9:0]   look_counts;
   logic         extra;
   logic         pad_start;
@@ -187,6 +189,8 @@ module toe_segmenter
     .start_rsp_mss (start_rsp_word[TS_MSS_HI:TS_MSS_LO]),
     .look_valid    (look_valid),
     .look_tid      (look_tid),
+    .counting_valid (counting_valid),
+    .counting_tid  (counting_tid),
     .look_counts   (look_counts),
     .extra         (extra),
     .busy_next     (busy_next),
@@ -260,6 +264,8 @@ module toe_segmenter
     .length_seg      (length_seg),
     .look_valid      (look_valid),
     .look_tid        (look_tid),
+    .counting_valid  (counting_valid),
+    .counting_tid    (counting_tid),
     .look_counts     (look_counts),
     .extra           (extra),
     .pad_start       (pad_start),
