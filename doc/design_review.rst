@@ -272,5 +272,5 @@ interface, or the reason for none, and the run that covers it.
      - timing of the placed design
 
 With the redesign in the RTL, the runs of D2 and D4 to D9 pass and have left the list of misses, as have the runs of
-the findings above. ``mss128_contexts`` still fails, at a segment rate of 0.9741: a beat that ends a segment begun in
-a later window of an earlier beat is counted before that segment is sized, at its most.
+the findings above. The miss without a finding, ``mss128_contexts`` (0.9741), passes at 1.0000 since the look-ahead
+count waits a cycle for the sizes of a segment opened by the counted beat.

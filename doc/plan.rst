@@ -115,11 +115,12 @@ cycle                                  transmit word from its bank at the accept
 2       control                        the self-feeding stage: residue count, segment bytes left, marker
                                        distance and bytes left are updated and written back, with a working
                                        copy forwarded to a beat of the same context in the next cycle
-3       count, realign and insertion   the look-ahead output-beat counts of the context's next five beats are
-                                       computed, and the window is shifted and given its header and markers
-4       CRC and fold                   MPA length and L flag are added, and the window's CRC is folded into the
+3       realign and insertion          the window is shifted and given its header and markers, and a copy of
+                                       the state that the beat started from waits for its segment's sizes
+4       CRC, fold and count            MPA length and L flag are added, and the window's CRC is folded into the
                                        context's running CRC, which lives beside this stage on the west side.
-                                       The fold register is the west end of the field crossing.
+                                       The fold register is the west end of the field crossing. The look-ahead
+                                       output-beat counts of the context's next five beats are computed.
 5       field crossing, CRC insertion  the beat crosses the field, its CRC bytes are inserted, and it enters the
         and output register            output register at the east edge, so the first output beat is valid;
                                        the 13-entry segment queue absorbs the round trip of a sink stall
@@ -147,10 +148,13 @@ starts, because the port is open in nearly every cycle of a stream and the other
 own end and the releases it triggers are over before the DMA may start the connection's next response (see
 Forwarding), so only updates of other connections in the same bank meet a start, and the rate is stated without them.
 
-Every context keeps the output-beat counts of its next five beats, counted a cycle after its latest beat's first
+Every context keeps the output-beat counts of its next five beats, counted two cycles after its latest beat's first
 window from the state that the beat started from. Every beat but the last is full and the descriptor gives the
-length, so the counts are exact once the segment is sized. A beat that may end a segment whose size is not known yet
-is counted at its most, four output beats for a last beat and three for any other.
+length, so the counts are exact once the segment is sized. The copy of the state waits a cycle so that a segment
+opened by the beat's first window, or by a window a cycle earlier, takes its sizes from the sizing pipeline in time.
+A segment opened in a later window of the counted beat is sized only after the count, and a beat that may end a
+segment whose size is not known is counted at its most, four output beats for a last beat and three for any other.
+The counts of the next five beats reach as far as a context's beats can come, one a cycle, before the next count.
 
 Until the first beat's counts come back, the port counts from the descriptor. A response of at most 104 bytes is one
 segment whatever the MSS, so every beat but the last makes one output beat and the last makes the rest of
@@ -158,9 +162,7 @@ segment whatever the MSS, so every beat but the last makes one output beat and t
 bytes and two for a longer one. In a longer response the fourth and fifth beats may end a segment at the smallest
 MSS, so they are counted at their most until the transmit word is back, a cycle after the first beat. When the word's
 payload floor shows that the response, or its first five beats, stay in one segment, the counts of one segment are
-taken instead. A segment that begins in a later window of a beat is sized only after that beat's counts are made, so
-a beat that ends it is counted at its most. At the smallest MSS, with contexts interleaved beat by beat, this costs
-about one output cycle in 40 (unit run ``mss128_contexts``). The input stage picks the count of the beat that it has just accepted and holds ``pay_tready`` low for
+taken instead. The input stage picks the count of the beat that it has just accepted and holds ``pay_tready`` low for
 as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier beats. The
 port holds for no other reason in normal traffic, in particular never ahead of a last beat.
 
