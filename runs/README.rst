@@ -17,5 +17,5 @@ route_01                   detailed route  +29.3   0        +5.7     4 edges   2
 route_02                   detailed route  +50.4   0        +6.1     4 edges   0     106,803    25,943      route_02.rst
 signoff_01                 sign-off        +45.3   0        +5.9     --        0     --         16,525      signoff_01.rst
 signoff_02, make signoff   sign-off        +36.5   0        +10.9    7 edges   0     112,200    16,967      signoff_02.rst
-place_04, segmenter input  placement       +47.7   0        +1.1     0.099     --    104,938    25,158      place_04.rst
+place_04, segmenter input  placement       +61.3   0        +1.2     0.100     --    105,520    25,258      place_04.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
