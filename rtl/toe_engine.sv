@@ -114,9 +114,16 @@ module toe_engine
   logic        start_ready;
   logic [9:0]  start_conn;
   logic [3:0]  start_tid;
+  logic        retry_valid;
+  logic        retry_ready;
+  logic [9:0]  retry_conn;
+  logic [3:0]  retry_tid;
+  logic        start_confirm;
   logic        start_rsp_valid;
   logic [3:0]  start_rsp_tid;
   logic [64:0] start_rsp_word;
+  logic [9:0]  settle_conn;
+  logic        settle_busy;
   logic        end_valid;
   logic        end_ready;
   logic [9:0]  end_conn;
@@ -188,6 +195,7 @@ module toe_engine
   toe_hdr_ingest u_hdr (
     .clk            (clk),
     .rst            (rst),
+    .rst_n          (rst_n),
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
     .hdr_data       (hdr_data),
@@ -253,6 +261,7 @@ module toe_engine
   ) u_seg (
     .clk            (clk),
     .rst            (state_clear),
+    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .pay_tvalid     (pay_tvalid),
     .pay_tready     (pay_tready),
@@ -274,6 +283,11 @@ module toe_engine
     .start_ready    (start_ready),
     .start_conn     (start_conn),
     .start_tid      (start_tid),
+    .retry_valid    (retry_valid),
+    .retry_ready    (retry_ready),
+    .retry_conn     (retry_conn),
+    .retry_tid      (retry_tid),
+    .start_confirm  (start_confirm),
     .start_rsp_valid(start_rsp_valid),
     .start_rsp_tid  (start_rsp_tid),
     .start_rsp_word (start_rsp_word),
@@ -283,6 +297,8 @@ module toe_engine
     .end_snd_nxt    (end_snd_nxt),
     .end_advance    (end_advance),
     .end_drop       (end_drop),
+    .settle_conn    (settle_conn),
+    .settle_busy    (settle_busy),
     .err_valid      (err_valid),
     .err_conn       (err_conn),
     .err_code       (err_code),
@@ -326,6 +342,11 @@ module toe_engine
     .start_ready    (start_ready),
     .start_conn     (start_conn),
     .start_tid      (start_tid),
+    .retry_valid    (retry_valid),
+    .retry_ready    (retry_ready),
+    .retry_conn     (retry_conn),
+    .retry_tid      (retry_tid),
+    .start_confirm  (start_confirm),
     .start_rsp_valid(start_rsp_valid),
     .start_rsp_tid  (start_rsp_tid),
     .start_rsp_word (start_rsp_word),
@@ -335,6 +356,8 @@ module toe_engine
     .end_snd_nxt    (end_snd_nxt),
     .end_advance    (end_advance),
     .end_drop       (end_drop),
+    .settle_conn    (settle_conn),
+    .settle_busy    (settle_busy),
     .rel_valid      (rel_valid),
     .rel_ready      (rel_ready),
     .rel_data       (rel_data),

@@ -14,17 +14,17 @@ module toe_seg_setup
   output logic        p_valid,
   output logic [3:0]  p_tid,
   output seg_t        p_seg,
-  output logic        mid_valid,
-  output logic [3:0]  mid_tid,
-  output seg_t        mid_seg,
+  output logic        s1_valid,
+  output logic [3:0]  s1_tid,
+  output logic [13:0] next_plen,
+  output logic [13:0] next_clen,
+  output logic        next_lastseg,
   output logic        t_valid,
   output logic [3:0]  t_tid,
   output seg_t        t_seg
 );
 
   // Count the markers in an MSS window
-  logic        s1_valid;
-  logic [3:0]  s1_tid;
   logic [31:0] s1_left;
   logic [7:0]  s1_adjust;
   logic [31:0] s1_lseg;
@@ -60,24 +60,28 @@ module toe_seg_setup
   logic [31:0] p_rest;
   logic [13:0] p_floor;
 
+  logic [13:0] limit;
+
+  // The sizes also go to the count of the beat that opened the segment, in the cycle before this register
+  always_comb begin
+    limit = (s1_mss - 14'd20 - {7'd0, s1_markers, 2'd0}) & 14'h3FFC;
+    next_lastseg = s1_lseg[31:14] == '0 && s1_lseg[13:0] <= limit;
+    next_plen = next_lastseg ? s1_lseg[13:0] : limit;
+    next_clen = 14'd20 + next_plen + {12'd0, 2'd0 - next_plen[1:0]};
+  end
+
   always_ff @(posedge clk) begin
-    logic [13:0] limit;
-    logic [13:0] plen;
-    logic        fits;
     if (rst) begin
       p_stage_valid <= 1'b0;
     end else begin
-      limit = (s1_mss - 14'd20 - {7'd0, s1_markers, 2'd0}) & 14'h3FFC;
-      fits = s1_lseg[31:14] == '0 && s1_lseg[13:0] <= limit;
-      plen = fits ? s1_lseg[13:0] : limit;
       p_stage_valid <= s1_valid;
       p_stage_tid <= s1_tid;
       p_dz <= s1_dz;
       p_stage <= '0;
-      p_stage.plen <= plen;
-      p_stage.pad <= 2'd0 - plen[1:0];
-      p_stage.clen <= 14'd20 + plen + {12'd0, 2'd0 - plen[1:0]};
-      p_stage.lastseg <= fits;
+      p_stage.plen <= next_plen;
+      p_stage.pad <= 2'd0 - next_plen[1:0];
+      p_stage.clen <= next_clen;
+      p_stage.lastseg <= next_lastseg;
       p_rest <= s1_lseg - {18'd0, limit};
       p_floor <= payload_floor(s1_mss);
     end
@@ -121,24 +125,17 @@ module toe_seg_setup
     end
   end
 
-  assign mid_valid = s3_valid;
-  assign mid_tid = s3_tid;
-  assign mid_seg = s3_seg;
 
-  // Add the markers to the segment length
-  always_ff @(posedge clk) begin
+  // Add the markers to the segment length, in time for the output register that takes it
+  always_comb begin
     logic [4:0]  markers;
     logic [13:0] next_step;
-    if (rst) begin
-      t_valid <= 1'b0;
-    end else begin
-      next_step = {s3_quot + 5'd1, 9'd0} - {7'd0, s3_quot + 5'd1, 2'd0};
-      markers = s3_quot + ((s3_span >= next_step) ? 5'd1 : 5'd0);
-      t_valid <= s3_valid;
-      t_tid <= s3_tid;
-      t_seg <= s3_seg;
-      t_seg.tlen <= s3_seg.clen + (s3_any ? {7'd0, markers + 5'd1, 2'd0} : 14'd0);
-    end
+    next_step = {s3_quot + 5'd1, 9'd0} - {7'd0, s3_quot + 5'd1, 2'd0};
+    markers = s3_quot + ((s3_span >= next_step) ? 5'd1 : 5'd0);
+    t_valid = s3_valid;
+    t_tid = s3_tid;
+    t_seg = s3_seg;
+    t_seg.tlen = s3_seg.clen + (s3_any ? {7'd0, markers + 5'd1, 2'd0} : 14'd0);
   end
 
 endmodule

@@ -31,6 +31,9 @@ module segmenter_tb;
   logic         start_ready;
   logic [9:0]   start_conn;
   logic [3:0]   start_tid;
+  logic         retry_valid;
+  logic [9:0]   retry_conn;
+  logic [3:0]   retry_tid;
   logic         start_rsp_valid;
   logic [3:0]   start_rsp_tid;
   logic [64:0]  start_rsp_word;
@@ -53,16 +56,18 @@ module segmenter_tb;
   toe_segmenter #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
   ) dut (
-    .clk (clk), .rst (rst), .test_mode (1'b0),
+    .clk (clk), .rst (rst), .rst_n (!rst), .test_mode (1'b0),
     .pay_tvalid (pay_tvalid), .pay_tready (pay_tready), .pay_tdata (pay_tdata), .pay_tkeep (pay_tkeep),
     .pay_tlast (pay_tlast), .pay_tid (pay_tid), .pay_tuser (pay_tuser),
     .pay_done_valid (pay_done_valid), .pay_done_tid (pay_done_tid),
     .seg_tvalid (seg_tvalid), .seg_tready (seg_tready), .seg_tdata (seg_tdata), .seg_tkeep (seg_tkeep),
     .seg_tlast (seg_tlast), .seg_tid (seg_tid), .seg_tuser (seg_tuser),
     .start_valid (start_valid), .start_ready (start_ready), .start_conn (start_conn), .start_tid (start_tid),
+    .retry_valid (retry_valid), .retry_ready (1'b1), .retry_conn (retry_conn), .retry_tid (retry_tid),
+    .start_confirm (start_confirm),
     .start_rsp_valid (start_rsp_valid), .start_rsp_tid (start_rsp_tid), .start_rsp_word (start_rsp_word),
     .end_valid (end_valid), .end_ready (end_ready), .end_conn (end_conn), .end_snd_nxt (end_snd_nxt),
-    .end_advance (end_advance), .end_drop (end_drop),
+    .end_advance (end_advance), .end_drop (end_drop), .settle_conn (), .settle_busy (1'b0),
     .err_valid (err_valid), .err_conn (err_conn), .err_code (err_code), .err_tid (err_tid),
     .viol_pulse (viol_pulse), .short_pulse (short_pulse),
     .ports_open (ports_open), .bist_quiesce (bist_quiesce), .idle (idle)
@@ -170,11 +175,17 @@ module segmenter_tb;
     $fclose(fd);
   endtask
 
-  // Transmit-state stand-in: the word two cycles after a start is taken, or later by +word_delay, ends applied
-  // at once
+  // Transmit-state stand-in: the word a cycle after a start is taken, from the port or again from the input
+  // register, or later by +word_delay, ends applied at once. As in the transmit state, a port start whose first
+  // beat is not confirmed a cycle after it was taken returns no word.
   localparam int MAX_DELAY = 8;
   int          word_delay;
   logic        rsp_stage_valid [MAX_DELAY];
+  logic        rsp_stage_port [MAX_DELAY];
+  logic        rsp_stage_drop [MAX_DELAY];
+  logic        rsp_valid_q;
+  logic        rsp_port_q;
+  logic        start_confirm;
   logic [3:0]  rsp_stage_tid [MAX_DELAY];
   logic [9:0]  rsp_stage_conn [MAX_DELAY];
   int          end_seen;
@@ -183,19 +194,33 @@ module segmenter_tb;
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < MAX_DELAY; i++) rsp_stage_valid[i] <= 1'b0;
-      start_rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      rsp_port_q <= 1'b0;
       start_rsp_tid <= '0;
       start_rsp_word <= '0;
     end else begin
-      rsp_stage_valid[0] <= start_valid && start_ready;
-      rsp_stage_tid[0] <= start_tid;
-      rsp_stage_conn[0] <= start_conn;
+      rsp_stage_valid[0] <= retry_valid || start_valid && start_ready;
+      rsp_stage_tid[0] <= retry_valid ? retry_tid : start_tid;
+      rsp_stage_conn[0] <= retry_valid ? retry_conn : start_conn;
+      rsp_stage_port[0] <= !retry_valid;
+      rsp_stage_drop[0] <= 1'b0;
       for (int i = 1; i < MAX_DELAY; i++) begin
         rsp_stage_valid[i] <= rsp_stage_valid[i - 1];
         rsp_stage_tid[i] <= rsp_stage_tid[i - 1];
         rsp_stage_conn[i] <= rsp_stage_conn[i - 1];
+        rsp_stage_port[i] <= rsp_stage_port[i - 1];
+        rsp_stage_drop[i] <= rsp_stage_drop[i - 1] || (i == 2 && rsp_stage_port[1] && !start_confirm);
       end
-      start_rsp_valid <= rsp_stage_valid[word_delay];
+      if (word_delay == 0) begin
+        rsp_valid_q <= rsp_stage_valid[0];
+        rsp_port_q <= rsp_stage_port[0];
+      end else if (word_delay == 1) begin
+        rsp_valid_q <= rsp_stage_valid[1] && !(rsp_stage_port[1] && !start_confirm);
+        rsp_port_q <= 1'b0;
+      end else begin
+        rsp_valid_q <= rsp_stage_valid[word_delay] && !rsp_stage_drop[word_delay];
+        rsp_port_q <= 1'b0;
+      end
       start_rsp_tid <= rsp_stage_tid[word_delay];
       start_rsp_word <= tx_word[rsp_stage_conn[word_delay]];
       if (end_valid && end_ready) begin
@@ -210,6 +235,7 @@ module segmenter_tb;
     end
   end
 
+  assign start_rsp_valid = rsp_valid_q && !(rsp_port_q && !start_confirm);
   assign start_ready = 1'b1;
   assign end_ready = 1'b1;
 
@@ -285,11 +311,13 @@ module segmenter_tb;
 
 
   // Sink stalls: random, a burst of +stall_burst cycles every 64 cycles, or the +stall_last edges up to each
-  // last beat's acceptance as a first pass without stalls recorded it (only tid +stall_tid's, where given)
+  // last beat's acceptance as a first pass without stalls recorded it (only tid +stall_tid's, where given).
+  // +stall_mask picks the edges instead, bit k standing for the k-th edge before the acceptance.
   int stall_percent;
   int stall_burst;
   int stall_last;
   int stall_tid;
+  int stall_mask;
   int second_pass;
   bit stall_edge [int];
   always @(negedge clk) begin
@@ -371,7 +399,9 @@ module segmenter_tb;
           last_accept_cycle[t] = cycle + 1;
           if (trace) $display("LAST tid %0d at edge %0d", t, cycle + 1);
           if (!second_pass && (stall_tid < 0 || stall_tid == t)) begin
-            for (int e = 0; e < stall_last; e++) stall_edge[cycle + 1 - e] = 1'b1;
+            for (int e = 0; e < 16; e++) begin
+              if (stall_mask[e]) stall_edge[cycle + 1 - e] = 1'b1;
+            end
           end
           stall_at_accept[t] = stall_cycles;
           tail_open[t] = 1'b1;
@@ -516,6 +546,11 @@ module segmenter_tb;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("stall_last=%d", stall_last)) stall_last = 0;
     if (!$value$plusargs("stall_tid=%d", stall_tid)) stall_tid = -1;
+    if ($value$plusargs("stall_mask=%d", stall_mask)) begin
+      stall_last = $clog2(stall_mask + 1);
+    end else begin
+      stall_mask = (1 << stall_last) - 1;
+    end
     trace = $test$plusargs("trace");
     if (!$value$plusargs("rate_tid=%d", rate_tid)) rate_tid = -1;
     second_pass = 0;
