@@ -72,9 +72,8 @@
    "+test=contexts",
    "+test=violations",
    "+test=ordering",
-   "+test=window",
    "+test=bist +sram_fault=u_rx_bank[7] +fault_macro=7",
-   "+test=cases",
+   "+test=window,cases",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3"

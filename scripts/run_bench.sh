@@ -33,8 +33,7 @@ if [ -f design.json ]; then
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=resets" "+test=stalls" "+test=contexts" "+test=violations" "+test=ordering"
-        "+test=window" "+test=bist" "+test=cases" "+test=random +seed=1" "+test=random +seed=2"
-        "+test=random +seed=3")
+        "+test=bist" "+test=window,cases" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
 fi
 
 passed=0
