@@ -76,7 +76,8 @@
    "+test=window,cases",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=random +seed=3"
+   "+test=random +seed=3",
+   "+test=serial,reset_offered,fence_start,padding"
   ]
  },
  "spec": "doc/interface.rst",

@@ -151,7 +151,7 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
      - One response at a time, with no interleave: each last beat follows its own beat in the middle register and is
        held a cycle, and the next first beat leaves an empty output slot. Segment rate 0.9928
      - Open. Read the transmit state from the first beat's port cycle, so that first beats never wait
-     - unit run ``serial`` (fails, listed)
+     - unit run ``serial`` (fails, listed); bench ``serial`` (fails)
    * - D3
      - high
      - Beats 2 to 5 of a new response are accepted before their counts exist
@@ -163,7 +163,7 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
        its transmit word: CRC beat 65 cycles after a one-beat response, and the port closed for 60 cycles
      - Open. Return the context on ``pay_done_valid`` only after the releases that its completion triggers, or
        reserve the bank for a start's read
-     - unit run ``late_word_fence`` (fails, listed)
+     - unit run ``late_word_fence`` (fails, listed); bench ``fence_start`` (fails)
    * - D5
      - high
      - A one-beat response with two output beats, accepted while any beat waits in the middle register, gives 11
@@ -175,7 +175,7 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
      - The padding of a short response is not paced: a last beat of another context waits 128 cycles behind it, and a
        sink stall during the padding overflows the segment queue (272 of 304 beats arrive)
      - Open. Close the port for a cut response and pace its padding by the queue's free entries
-     - unit runs ``padding``, ``padding_stall_burst`` (fail, listed)
+     - unit runs ``padding``, ``padding_stall_burst`` (fail, listed); bench ``padding`` (fails)
    * - D7
      - medium
      - A held-back last beat with three or four output beats, or an unknown count, throttles every context: segment
@@ -193,7 +193,7 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
      - ``pay_tready`` stays 1 for up to 4 edges and ``hdr_ready`` for 3 after ``rst_n`` falls, and a last beat and a
        header taken there are lost
      - Open. Clear both ready registers from the first synchronizer stage, or state the window in the interface
-     - unit run ``reset_ready`` (fails, listed)
+     - unit run ``reset_ready`` (fails, listed); bench ``reset_offered`` and ``resets`` (fail)
 
 The same work found one more miss with no review finding: three contexts interleaved at MSS 128 give a segment rate
 of 0.9741, because the port reserves three output beats for beats that make one or two (unit run

@@ -33,7 +33,8 @@ if [ -f design.json ]; then
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=resets" "+test=stalls" "+test=contexts" "+test=violations" "+test=ordering"
-        "+test=bist" "+test=window,cases" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
+        "+test=bist" "+test=window,cases" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
+        "+test=serial,reset_offered,fence_start,padding")
 fi
 
 passed=0
