@@ -37,10 +37,16 @@ module toe_seg_control
   // Scheduling feedback to the input stages
   output logic         look_valid,
   output logic [3:0]   look_tid,
+  output logic         counting_valid,
+  output logic [3:0]   counting_tid,
   output logic [9:0]   look_counts,
-  output logic [5:0]   look_last,
   output logic         extra,
   output logic         busy_next,
+
+  // Padding owed by a response cut short, after its short beat
+  output logic         pad_start,
+  output logic [3:0]   pad_tid,
+  output logic [31:0]  pad_left,
 
   // Response events
   output logic         done_valid,
@@ -84,6 +90,16 @@ module toe_seg_control
   logic [13:0] word_floor [NUM_CONTEXTS];
   logic        word_cen [NUM_CONTEXTS];
 
+  // Sizes of a segment from the sizing pipeline, a cycle ahead of its slot, and being formed a cycle before that
+  logic        p_valid;
+  logic [3:0]  p_tid;
+  seg_t        p_seg;
+  logic        setup_valid;
+  logic [3:0]  setup_tid;
+  logic [13:0] setup_plen;
+  logic [13:0] setup_clen;
+  logic        setup_lastseg;
+
   // Sizes of each context's current segment, until the control stage takes them
   logic        slot_valid [NUM_CONTEXTS];
   logic [13:0] slot_plen [NUM_CONTEXTS];
@@ -114,7 +130,6 @@ module toe_seg_control
   ctx_t         ws;
   logic [3:0]   ws_tid;
   logic         ws_valid;
-  logic         ws_more;
 
   // Clamp an MSS and place the first marker of a response
   function automatic logic [13:0] clamp_mss(input logic [13:0] mss);
@@ -224,7 +239,6 @@ module toe_seg_control
 
   // Work of this cycle: more windows of the beat in progress, a padding beat, or the beat at the head
   logic        cont;
-  logic        virtual_beat;
   logic        wait_now;
   logic        can_take;
   logic        take;
@@ -259,15 +273,14 @@ module toe_seg_control
   logic [3:0] slot_at;
 
   assign beat_first = cur_wait || head.first;
-  assign slot_tid = (cont || virtual_beat) ? cur_tid : head.tid;
+  assign slot_tid = cont ? cur_tid : head.tid;
   // Keep every slot read inside the table, so that no tid decides a read past its end
   assign slot_at = slot_tid < 4'(NUM_CONTEXTS) ? slot_tid : 4'd0;
 
   always_comb begin
     cont = cur_active && !cur_wait && cur_rem != 3'd0;
-    virtual_beat = cur_active && !cur_wait && cur_rem == 3'd0 && ws_valid && ws.padding && ws_more;
     wait_now = cur_active && cur_wait;
-    can_take = !cont && !virtual_beat && (wait_now || head.valid);
+    can_take = !cont && (wait_now || head.valid);
     fresh_word = start_rsp_valid && start_rsp_tid == start_tid_now;
     word_ok = fresh_word || (start_tid_now < 4'(NUM_CONTEXTS) && word_valid[start_tid_now]);
     drop_beat = can_take && !beat_first && !head.forced
@@ -277,7 +290,7 @@ module toe_seg_control
   end
 
   // Let the head beat in when no beat holds the stage, also to wait for its word
-  assign head_take = head.valid && !cont && !virtual_beat && !wait_now && !unsure;
+  assign head_take = head.valid && !cont && !wait_now && !unsure;
 
   // Flag a beat whose windows go on past the next cycle
   assign busy_next = cont && cur_rem > 3'd1;
@@ -295,7 +308,7 @@ module toe_seg_control
   // Transmit-state fields in use
   always_comb begin
     logic [3:0] t;
-    t = (cont || virtual_beat) ? cur_tid : beat.tid;
+    t = cont ? cur_tid : beat.tid;
     if (t >= 4'(NUM_CONTEXTS)) begin
       t = 4'd0;
     end
@@ -351,7 +364,7 @@ module toe_seg_control
 
   // Select the state this window starts from
   always_comb begin
-    if (cont || virtual_beat) begin
+    if (cont) begin
       cur = ws;
       cur_ctx_tid = cur_tid;
     end else if (beat_first) begin
@@ -443,22 +456,20 @@ module toe_seg_control
       w_nb = (adopted.left > 32'd32) ? 6'd32 : adopted.left[5:0];
       w_sidx = 7'd0;
       w_lastbeat = adopted.left <= 32'd32;
-      if (!virtual_beat) begin
-        // Pad a response that ends early, and cut one that runs past its length
-        if (beat.last && !w_lastbeat) begin
-          short_beat = 1'b1;
-        end else if (beat.last && beat.count > w_nb) begin
-          long_beat = 1'b1;
-        end else if (beat.last && beat.count < w_nb) begin
-          short_beat = 1'b1;
-        end else if (!beat.last && w_lastbeat) begin
-          long_beat = 1'b1;
-        end
-        if (short_beat) begin
-          for (int i = 0; i < 32; i++) begin
-            if (6'(i) >= beat.count) begin
-              cur_data[8 * i +: 8] = 8'h00;
-            end
+      // Pad a response that ends early, and cut one that runs past its length
+      if (beat.last && !w_lastbeat) begin
+        short_beat = 1'b1;
+      end else if (beat.last && beat.count > w_nb) begin
+        long_beat = 1'b1;
+      end else if (beat.last && beat.count < w_nb) begin
+        short_beat = 1'b1;
+      end else if (!beat.last && w_lastbeat) begin
+        long_beat = 1'b1;
+      end
+      if (short_beat) begin
+        for (int i = 0; i < 32; i++) begin
+          if (6'(i) >= beat.count) begin
+            cur_data[8 * i +: 8] = 8'h00;
           end
         end
       end
@@ -600,7 +611,7 @@ module toe_seg_control
 
   always_comb begin
     logic [3:0] t;
-    view_tid = virtual_beat ? cur_tid : head.tid;
+    view_tid = head.tid;
     t = view_tid < 4'(NUM_CONTEXTS) ? view_tid : 4'd0;
     copy_sized = adopt(ws, view_tid);
     copy_count = first_windows(copy_sized, word_men[t], word_floor[t]);
@@ -614,7 +625,7 @@ module toe_seg_control
     start_men = fresh_word ? start_rsp_word[TS_MARKER_EN] : word_men[t];
     start_floor = fresh_word ? payload_floor(clamp_mss(start_rsp_word[TS_MSS_HI:TS_MSS_LO])) : word_floor[t];
     start_count = first_windows(start_sized, start_men, start_floor);
-    if (virtual_beat || (!beat_first && ws_hit)) begin
+    if (!beat_first && ws_hit) begin
       beat_count = copy_count;
     end else if (beat_first) begin
       beat_count = start_count;
@@ -623,21 +634,21 @@ module toe_seg_control
     end
     beat_windows = beat_count[3:0];
     // A first beat starts far from any segment end, and a beat that continues the copy or the table has its own check
-    unsure = !cont && !virtual_beat && !beat_first && (ws_hit ? copy_unsure : table_unsure);
+    unsure = !cont && !beat_first && (ws_hit ? copy_unsure : table_unsure);
   end
 
   // Check the parallel counts against the count of the selected state
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && (can_take || virtual_beat)) begin
+    if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && can_take) begin
       assert (beat_count == windows_for(adopted, men_now, floor_now, beat_ends ? adopted.left[7:0] : {2'd0, w_nb},
                                         beat_ends))
         else $error("parallel window count differs from the selected state's");
-      assert (virtual_beat || unsure == beat_count[4])
+      assert (unsure == beat_count[4])
         else $error("unsized check differs from the window count");
     end
   end
 
-  // Count the output beats of the next five beats a cycle after a beat's first window, from registered copies
+  // Count the output beats of the next five beats two cycles after a beat's first window, from registered copies
   // of the state that the beat started from, which keeps the count out of the self-feeding stage
   logic        count_valid;
   logic [3:0]  count_tid;
@@ -662,17 +673,23 @@ module toe_seg_control
     if (rst) begin
       count_valid <= 1'b0;
     end else begin
-      count_valid <= take && !cont && !virtual_beat;
+      count_valid <= take && !cont;
     end
   end
+
+  // Take the sizes of a segment begun in a window of the context's previous beat from the sizing pipeline, which
+  // gives them in this cycle, a cycle before the slot does, so that the counts of the beats after it are exact
+  logic count_sizes;
+
+  assign count_sizes = !adopted.pvalid && adopted.mid && p_valid && p_tid == cur_ctx_tid;
 
   always_ff @(posedge clk) begin
     count_tid <= cur_ctx_tid;
     count_rcnt <= adopted.rcnt;
-    count_plen <= adopted.plen;
-    count_clen <= adopted.clen;
-    count_lastseg <= adopted.lastseg;
-    count_pvalid <= adopted.pvalid;
+    count_plen <= count_sizes ? p_seg.plen : adopted.plen;
+    count_clen <= count_sizes ? p_seg.clen : adopted.clen;
+    count_lastseg <= count_sizes ? p_seg.lastseg : adopted.lastseg;
+    count_pvalid <= adopted.pvalid || count_sizes;
     count_cpos <= adopted.cpos;
     count_mid <= adopted.mid;
     count_pcnt <= adopted.pcnt;
@@ -685,32 +702,95 @@ module toe_seg_control
     count_first <= beat_count;
   end
 
+  // Hold the copy a cycle more, so that a beat whose first window opened a segment takes that segment's sizes,
+  // which the sizing pipeline forms in this cycle, and one whose segment was opened a cycle earlier takes them
+  // from the pipeline's register
+  logic        sized_valid;
+  logic [3:0]  sized_tid;
+  logic [5:0]  sized_rcnt;
+  logic [13:0] sized_plen;
+  logic [13:0] sized_clen;
+  logic        sized_lastseg;
+  logic        sized_pvalid;
+  logic [13:0] sized_cpos;
+  logic        sized_mid;
+  logic [13:0] sized_pcnt;
+  logic [1:0]  sized_pm;
+  logic [9:0]  sized_dz;
+  logic        sized_men;
+  logic [13:0] sized_floor;
+  logic [5:0]  sized_nb;
+  logic [8:0]  sized_left;
+  logic [4:0]  sized_first;
+  logic        opened_now;
+  logic        opened_before;
+
+  assign opened_now = !count_pvalid && !count_mid && setup_valid && setup_tid == count_tid;
+  assign opened_before = !count_pvalid && count_mid && p_valid && p_tid == count_tid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sized_valid <= 1'b0;
+    end else begin
+      sized_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sized_tid <= count_tid;
+    sized_rcnt <= count_rcnt;
+    if (opened_now) begin
+      sized_plen <= setup_plen;
+      sized_clen <= setup_clen;
+      sized_lastseg <= setup_lastseg;
+    end else if (opened_before) begin
+      sized_plen <= p_seg.plen;
+      sized_clen <= p_seg.clen;
+      sized_lastseg <= p_seg.lastseg;
+    end else begin
+      sized_plen <= count_plen;
+      sized_clen <= count_clen;
+      sized_lastseg <= count_lastseg;
+    end
+    sized_pvalid <= count_pvalid || opened_now || opened_before;
+    sized_cpos <= count_cpos;
+    sized_mid <= count_mid;
+    sized_pcnt <= count_pcnt;
+    sized_pm <= count_pm;
+    sized_dz <= count_dz;
+    sized_men <= count_men;
+    sized_floor <= count_floor;
+    sized_nb <= count_nb;
+    sized_left <= count_left;
+    sized_first <= count_first;
+  end
+
   always_comb begin
     count_state = '0;
-    count_state.rcnt = count_rcnt;
-    count_state.plen = count_plen;
-    count_state.clen = count_clen;
-    count_state.lastseg = count_lastseg;
-    count_state.pvalid = count_pvalid;
-    count_state.cpos = count_cpos;
-    count_state.mid = count_mid;
-    count_state.pcnt = count_pcnt;
-    count_state.pm = count_pm;
-    count_state.dz = count_dz;
+    count_state.rcnt = sized_rcnt;
+    count_state.plen = sized_plen;
+    count_state.clen = sized_clen;
+    count_state.lastseg = sized_lastseg;
+    count_state.pvalid = sized_pvalid;
+    count_state.cpos = sized_cpos;
+    count_state.mid = sized_mid;
+    count_state.pcnt = sized_pcnt;
+    count_state.pm = sized_pm;
+    count_state.dz = sized_dz;
   end
 
   always_comb begin
     logic [4:0] counts [6];
-    counts[0] = count_first;
+    counts[0] = sized_first;
     for (int j = 1; j < 6; j++) begin
       logic [8:0] reach;
       logic       ends;
-      reach = {3'd0, count_nb} + 9'(32 * j);
-      ends = count_left <= reach;
-      counts[j] = windows_for(count_state, count_men, count_floor, ends ? count_left[7:0] : reach[7:0], ends);
+      reach = {3'd0, sized_nb} + 9'(32 * j);
+      ends = sized_left <= reach;
+      counts[j] = windows_for(count_state, sized_men, sized_floor, ends ? sized_left[7:0] : reach[7:0], ends);
       // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
       // cannot see, so its last beat is left unknown
-      if (ends && !count_pvalid) begin
+      if (ends && !sized_pvalid) begin
         counts[j] = 5'b10000;
       end
     end
@@ -720,9 +800,9 @@ module toe_seg_control
       logic [3:0] n;
       logic       ends;
       logic       exists;
-      reach = {3'd0, count_nb} + 9'(32 * (j - 1));
-      exists = count_left > reach;
-      ends = {1'b0, count_left} <= {1'b0, reach} + 10'd32;
+      reach = {3'd0, sized_nb} + 9'(32 * (j - 1));
+      exists = sized_left > reach;
+      ends = {1'b0, sized_left} <= {1'b0, reach} + 10'd32;
       n = counts[j][3:0] - counts[j - 1][3:0];
       if (!exists) begin
         n = 4'd1;
@@ -737,17 +817,10 @@ module toe_seg_control
     end
   end
 
-  // Flag which of the next six beats ends the response
-  always_comb begin
-    for (int j = 1; j < 7; j++) begin
-      logic [8:0] reach;
-      reach = {3'd0, count_nb} + 9'(32 * (j - 1));
-      look_last[j - 1] = count_left > reach && {1'b0, count_left} <= {1'b0, reach} + 10'd32;
-    end
-  end
-
-  assign look_valid = count_valid;
-  assign look_tid = count_tid;
+  assign look_valid = sized_valid;
+  assign look_tid = sized_tid;
+  assign counting_valid = count_valid;
+  assign counting_tid = count_tid;
 
   // Windows of the beat, and work beyond its reservation
   logic       active_now;
@@ -757,17 +830,17 @@ module toe_seg_control
   logic       waiting;
 
   always_comb begin
-    active_now = cont || virtual_beat || take;
+    active_now = cont || take;
     waiting = can_take && beat_first && !word_ok;
     if (cont) begin
       rem_next = cur_rem - 3'd1;
       res_next = (cur_res != 2'd0) ? cur_res - 2'd1 : 2'd0;
     end else begin
       rem_next = (beat_windows == 4'd0) ? 3'd0 : 3'(beat_windows - 4'd1);
-      res_next = virtual_beat ? 2'd0 : beat.reserved;
+      res_next = beat.reserved;
     end
     beat_done = rem_next == 3'd0;
-    extra = waiting || (can_take && unsure) || (active_now && ({1'b0, rem_next} > {2'd0, res_next}))
+    extra = waiting && !(head.late && !cur_wait) || (can_take && unsure) || (active_now && ({1'b0, rem_next} > {2'd0, res_next}))
          || (active_now && beat_done && nxt.padding && !w_lastbeat);
   end
 
@@ -795,17 +868,13 @@ module toe_seg_control
       cur_rem <= '0;
       cur_res <= '0;
       ws_valid <= 1'b0;
-      ws_more <= 1'b0;
       ws_tid <= '0;
     end else begin
       if (active_now) begin
         ws <= table_data;
         ws_tid <= cur_ctx_tid;
         ws_valid <= 1'b1;
-        // Track whether bytes are left beside the copy. A beat's first window leaves none exactly when the beat
-        // is the response's last, and later windows keep the count.
-        ws_more <= cont ? ws_more : !w_lastbeat;
-        cur_active <= !beat_done || (nxt.padding && !resp_end);
+        cur_active <= !beat_done;
         cur_wait <= 1'b0;
         cur_wait_desc <= 1'b0;
         cur_tid <= cur_ctx_tid;
@@ -822,7 +891,7 @@ module toe_seg_control
         cur_wait <= 1'b1;
         cur_wait_desc <= 1'b1;
         cur_tid <= head.tid;
-      end else if (cur_active && !cur_wait && !cont && !virtual_beat) begin
+      end else if (cur_active && !cur_wait && !cont) begin
         cur_active <= 1'b0;
       end
       if (drop_beat && !cur_wait) begin
@@ -878,11 +947,9 @@ module toe_seg_control
     end
   end
 
-  // Payload of the beat being windowed, zero for a padding beat
+  // Payload of the beat being windowed
   always_ff @(posedge clk) begin
-    if (virtual_beat) begin
-      beat_data <= '0;
-    end else if (head_take) begin
+    if (head_take) begin
       beat_data <= cur_data;
     end
   end
@@ -894,7 +961,6 @@ module toe_seg_control
     end else begin
       win_out.valid <= active_now;
       win_out.beat_end <= beat_done;
-      win_out.virtual_beat <= virtual_beat;
       win_out.tid <= cur_ctx_tid;
       win_out.shift <= 6'(7'd32 - {1'b0, w_rcnt} + w_sidx - {2'd0, hstart});
       win_out.hstart <= hstart;
@@ -933,13 +999,17 @@ module toe_seg_control
     if (rst) begin
       done_valid <= 1'b0;
       err_valid <= 1'b0;
+      pad_start <= 1'b0;
     end else begin
+      pad_start <= take && !cont && short_beat && !w_lastbeat && !beat.pad;
+      pad_tid <= cur_ctx_tid;
+      pad_left <= table_data.left;
       done_valid <= active_now && resp_end;
       done_tid <= cur_ctx_tid;
       done_conn <= adopted.conn;
       done_base <= seq_now;
       done_wire <= seg_wire;
-      err_valid <= take && !cont && !virtual_beat && !beat.forced && (short_beat || long_beat);
+      err_valid <= take && !cont && !beat.forced && (short_beat || long_beat);
       err_code <= short_beat ? ERR_SHORT : ERR_LONG;
       err_tid <= cur_ctx_tid;
       err_conn <= adopted.conn;
@@ -991,9 +1061,6 @@ module toe_seg_control
   logic        size_req;
   logic [9:0]  size_dz;
   logic [7:0]  size_adjust;
-  logic        p_valid;
-  logic [3:0]  p_tid;
-  seg_t        p_seg;
 
   assign size_req = active_now && !adopted.mid;
   assign size_dz = adopted.dz;
@@ -1008,16 +1075,23 @@ module toe_seg_control
     .req_left  (adopted.left),
     .req_adjust(size_adjust),
     .req_mss   (mss_now),
-    .mid_valid (size_valid),
-    .mid_tid   (size_tid),
-    .mid_seg   (size_seg),
     .p_valid   (p_valid),
     .p_tid     (p_tid),
     .p_seg     (p_seg),
+    .s1_valid  (setup_valid),
+    .s1_tid    (setup_tid),
+    .next_plen (setup_plen),
+    .next_clen (setup_clen),
+    .next_lastseg (setup_lastseg),
     .t_valid   (length_valid),
     .t_tid     (length_tid),
     .t_seg     (length_seg)
   );
+
+  // The fold stage adds the MPA length from the payload size, registered a cycle after the header window
+  assign size_valid = p_valid;
+  assign size_tid = p_tid;
+  assign size_seg = p_seg;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_CONTEXTS; t++) begin

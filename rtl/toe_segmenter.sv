@@ -8,6 +8,7 @@ module toe_segmenter
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         test_mode,
 
   // Read payload from the DMA
@@ -35,6 +36,11 @@ module toe_segmenter
   input  logic         start_ready,
   output logic [9:0]   start_conn,
   output logic [3:0]   start_tid,
+  output logic         retry_valid,
+  input  logic         retry_ready,
+  output logic [9:0]   retry_conn,
+  output logic [3:0]   retry_tid,
+  output logic         start_confirm,
   input  logic         start_rsp_valid,
   input  logic [3:0]   start_rsp_tid,
   input  logic [64:0]  start_rsp_word,
@@ -44,6 +50,8 @@ module toe_segmenter
   output logic [31:0]  end_snd_nxt,
   output logic         end_advance,
   output logic         end_drop,
+  output logic [9:0]   settle_conn,
+  input  logic         settle_busy,
 
   // Error events
   output logic         err_valid,
@@ -59,25 +67,25 @@ module toe_segmenter
   output logic         idle
 );
 
-  // Ready and queue level crossing west in one registered hop
-  logic ready_east;
+  // Queue level and returned segments crossing west in one registered hop
   logic level_low_east;
+  logic room_east;
   logic left_east_valid;
   logic [3:0] left_east_tid;
-  logic ready_west;
   logic level_low_west;
+  logic room_west;
   logic left_valid;
   logic [3:0] left_tid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_west <= 1'b0;
       level_low_west <= 1'b1;
+      room_west <= 1'b1;
       left_valid <= 1'b0;
       left_tid <= '0;
     end else begin
-      ready_west <= ready_east;
       level_low_west <= level_low_east;
+      room_west <= room_east;
       left_valid <= left_east_valid;
       left_tid <= left_east_tid;
     end
@@ -87,7 +95,6 @@ module toe_segmenter
   logic        opened;
   logic        returning;
   logic [3:0]  return_tid;
-  logic        stalled_since;
   logic        port_open;
   logic        engine_empty;
 
@@ -96,7 +103,6 @@ module toe_segmenter
       opened <= 1'b0;
       returning <= 1'b0;
       return_tid <= '0;
-      stalled_since <= 1'b0;
     end else begin
       if (ports_open && !opened && !returning) begin
         returning <= 1'b1;
@@ -108,17 +114,10 @@ module toe_segmenter
         end
         return_tid <= return_tid + 4'd1;
       end
-      // Keep the input closed after a stall until the queue has drained
-      if (!ready_west) begin
-        stalled_since <= 1'b1;
-      end else if (level_low_west) begin
-        stalled_since <= 1'b0;
-      end
     end
   end
 
-  assign port_open = opened && (ports_open || bist_quiesce) && !(bist_quiesce && engine_empty)
-                  && ready_west && !stalled_since;
+  assign port_open = opened && (ports_open || bist_quiesce) && !(bist_quiesce && engine_empty);
 
   // Input stages
   front_t       head;
@@ -129,9 +128,14 @@ module toe_segmenter
   logic [NUM_CONTEXTS-1:0] head_select;
   logic         look_valid;
   logic [3:0]   look_tid;
+  logic         counting_valid;
+  logic [3:0]   counting_tid;
   logic [9:0]   look_counts;
-  logic [5:0]   look_last;
   logic         extra;
+  logic         pad_start;
+  logic         control_idle;
+  logic [3:0]   pad_tid;
+  logic [31:0]  pad_left;
   logic         busy_next;
   logic         drop_valid;
   logic [9:0]   drop_conn;
@@ -139,6 +143,7 @@ module toe_segmenter
   logic [3:0]   release_tid;
   logic         busy [16];
   logic         streaming [16];
+  logic [9:0]   conn_of [NUM_CONTEXTS];
   logic         new_valid;
   logic [3:0]   new_tid;
   logic         new_response;
@@ -156,6 +161,7 @@ module toe_segmenter
   ) u_input (
     .clk           (clk),
     .rst           (rst),
+    .rst_n         (rst_n),
     .pay_tvalid    (pay_tvalid),
     .pay_tready    (pay_tready),
     .pay_tdata     (pay_tdata),
@@ -173,20 +179,36 @@ module toe_segmenter
     .start_ready   (start_ready),
     .start_conn    (start_conn),
     .start_tid     (start_tid),
+    .retry_valid   (retry_valid),
+    .retry_ready   (retry_ready),
+    .retry_conn    (retry_conn),
+    .retry_tid     (retry_tid),
+    .start_confirm (start_confirm),
+    .start_rsp_valid (start_rsp_valid),
+    .start_rsp_tid (start_rsp_tid),
+    .start_rsp_mss (start_rsp_word[TS_MSS_HI:TS_MSS_LO]),
     .look_valid    (look_valid),
     .look_tid      (look_tid),
+    .counting_valid (counting_valid),
+    .counting_tid  (counting_tid),
     .look_counts   (look_counts),
-    .look_last     (look_last),
     .extra         (extra),
     .busy_next     (busy_next),
     .port_open     (port_open),
-    .ready_east    (ready_east),
+    .seg_tready    (seg_tready),
+    .level_low     (level_low_west),
+    .pad_start     (pad_start),
+    .pad_tid       (pad_tid),
+    .pad_left      (pad_left),
+    .control_idle  (control_idle),
+    .queue_room    (room_west),
     .drop_valid    (drop_valid),
     .drop_conn     (drop_conn),
     .release_valid (release_valid),
     .release_tid   (release_tid),
     .busy          (busy),
     .streaming     (streaming),
+    .conn_of       (conn_of),
     .new_valid     (new_valid),
     .new_tid       (new_tid),
     .new_response  (new_response),
@@ -217,7 +239,6 @@ module toe_segmenter
   logic [3:0]  cerr_code;
   logic [3:0]  cerr_tid;
   logic [9:0]  cerr_conn;
-  logic        control_idle;
 
   toe_seg_control #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
@@ -243,9 +264,13 @@ module toe_segmenter
     .length_seg      (length_seg),
     .look_valid      (look_valid),
     .look_tid        (look_tid),
+    .counting_valid  (counting_valid),
+    .counting_tid    (counting_tid),
     .look_counts     (look_counts),
-    .look_last       (look_last),
     .extra           (extra),
+    .pad_start       (pad_start),
+    .pad_tid         (pad_tid),
+    .pad_left        (pad_left),
     .busy_next       (busy_next),
     .done_valid      (done_valid),
     .done_tid        (done_tid),
@@ -271,24 +296,13 @@ module toe_segmenter
     .beat_out  (west)
   );
 
-  // East register of the field crossing, with nothing between the two
-  out_t east;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      east.valid <= 1'b0;
-    end else begin
-      east <= west;
-    end
-  end
-
   // CRC fold, insertion and output queue
   toe_seg_fold #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
   ) u_fold (
     .clk            (clk),
     .rst            (rst),
-    .east           (east),
+    .west           (west),
     .size_valid     (size_valid),
     .size_seg       (size_seg),
     .length_valid   (length_valid),
@@ -300,8 +314,8 @@ module toe_segmenter
     .seg_tlast      (seg_tlast),
     .seg_tid        (seg_tid),
     .seg_tuser      (seg_tuser),
-    .ready_east     (ready_east),
     .level_low_east (level_low_east),
+    .room_east      (room_east),
     .left_valid     (left_east_valid),
     .left_tid       (left_east_tid)
   );
@@ -439,13 +453,67 @@ module toe_segmenter
     end
   end
 
+  // Ask the transmit state, one context a cycle in turn, whether the connection of a finished response still has
+  // its end, or the head check and releases that the end started, in flight. A context is returned only after
+  // that, so that the connection's next response reads its transmit word in its port cycle.
+  logic       finished [NUM_CONTEXTS];
+  logic       ended [NUM_CONTEXTS];
+  logic       settled [NUM_CONTEXTS];
+  logic       query_valid;
+  logic [3:0] query_tid;
+  logic [3:0] query_from;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      ended[c] = busy[c] && !streaming[c] && !resp_wait[c] && !end_wait[c];
+      finished[c] = ended[c] && !(new_valid && new_tid == 4'(c)) && !(push_b && end_b.has_tid && end_b.tid == 4'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      query_valid <= 1'b0;
+      query_tid <= '0;
+      query_from <= '0;
+      settle_conn <= '0;
+    end else begin
+      logic       found;
+      logic [3:0] pick;
+      found = 1'b0;
+      pick = '0;
+      for (int n = 0; n < NUM_CONTEXTS; n++) begin
+        int c;
+        c = (int'(query_from) + n) % NUM_CONTEXTS;
+        if (!found && ended[c] && !settled[c]) begin
+          found = 1'b1;
+          pick = 4'(c);
+        end
+      end
+      query_valid <= found;
+      query_tid <= pick;
+      settle_conn <= conn_of[pick < 4'(NUM_CONTEXTS) ? pick : 4'd0];
+      if (found) begin
+        query_from <= (pick == 4'(NUM_CONTEXTS - 1)) ? 4'd0 : pick + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (rst || release_valid && release_tid == 4'(c) || new_valid && new_tid == 4'(c)) begin
+        settled[c] <= 1'b0;
+      end else if (query_valid && query_tid == 4'(c) && !settle_busy && finished[c]) begin
+        settled[c] <= 1'b1;
+      end
+    end
+  end
+
   // Return contexts on pay_done, after reset every tid in turn
   always_comb begin
     release_valid = 1'b0;
     release_tid = '0;
     for (int c = NUM_CONTEXTS - 1; c >= 0; c--) begin
-      can_release[c] = busy[c] && !streaming[c] && !resp_wait[c] && !end_wait[c]
-                    && !(new_valid && new_tid == 4'(c)) && !(push_b && end_b.has_tid && end_b.tid == 4'(c));
+      can_release[c] = finished[c] && settled[c];
       if (can_release[c] && !returning) begin
         release_valid = 1'b1;
         release_tid = 4'(c);
@@ -574,7 +642,7 @@ module toe_segmenter
 
   // Idle once no context is in use and nothing is in flight
   always_comb begin
-    engine_empty = input_idle && control_idle && !window.valid && !west.valid && !east.valid
+    engine_empty = input_idle && control_idle && !window.valid && !west.valid
                 && !seg_tvalid && !push_a && !push_b && end_count == '0 && !end_valid;
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (busy[c]) begin
