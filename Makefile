@@ -86,6 +86,8 @@ SIGNOFF_CONFIG ?= signoff/toe_engine.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 12
 CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+BIST_PROCEDURE = $(HANDOFF_DIR)/toe_engine_bist_all.svf
 PLACED_NETLIST = $(FLOW_BUILD)/3_place.v
 
 .PHONY: ci model-test model bench unit signoff-function signoff-early equiv-placed scan-sim reset-sim bist-sim
@@ -197,6 +199,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/5_route.odb $(STAMPS)/final.sha
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $@
 
+# TAP description and BIST procedures, as SVF and TCK vectors, named after the final netlist's macros
+$(BIST_PROCEDURE): $(FLOW_BUILD)/final.gds scripts/tap_procedure.py scripts/svf_vectors.py rtl/toe_pkg.sv rtl/toe_tap.sv
+	$(PYTHON) scripts/tap_procedure.py --netlist $(FINAL_NETLIST) --out $(HANDOFF_DIR)
+
 # Bump feed points of the grid, copied from the floorplan stage beside the sign-off configuration
 power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	cp $(FLOW_BUILD)/power_sources.toml signoff/toe_engine.power.toml
@@ -238,11 +244,14 @@ signoff:
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 
-# Hand-off views: GDS, abstract, netlist, timing views and parasitics for each corner, constraints for each mode
+# Hand-off views: GDS, abstract, netlists, timing views and parasitics for each corner, constraints for each mode,
+# scan chains and protocol, TAP description and BIST procedures
 HANDOFF_CORNERS = slow fast
 .PHONY: handoff
-handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl
+handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl $(BIST_PROCEDURE) scripts/scan_views.py
 	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/handoff_$$corner.log | grep -E "^(flow|worst)"; \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff.tcl 2>&1 \
+			| tee $(FLOW_BUILD)/handoff_$$corner.log | grep -E "^(flow|worst)"; \
 	done
-	ls -l $(FLOW_BUILD)/handoff
+	$(PYTHON) scripts/scan_views.py --chains $(HANDOFF_DIR)/toe_engine_scan_chains.txt --out $(HANDOFF_DIR)
+	ls -l $(HANDOFF_DIR)

@@ -5,7 +5,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 set corner $::env(HANDOFF_CORNER)
 set corner_names [list $corner]
-set handoff_dir $build_dir/handoff
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
 file mkdir $handoff_dir
 read_db $build_dir/5_route.odb
 source flow/setup.tcl
@@ -25,14 +25,51 @@ puts "flow: wrote the $corner timing view and parasitics"
 # Write the corner-free views once, with the slow corner
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
-  write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $handoff_dir/$design.v
+  puts "flow: wrote the abstract"
+
+  # Find the masters without signal pins (taps and fillers)
+  set physical_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $physical_masters} continue
+    set signals [llength [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]]
+    if {!$signals} {
+      lappend physical_masters [$master getName]
+    }
+  }
+  puts "flow: physical-only masters [lsort $physical_masters]"
+
+  # Write the netlist with and without them
+  write_verilog -remove_cells $physical_masters $handoff_dir/$design.v
+  write_verilog -include_pwr_gnd $handoff_dir/${design}_physical.v
+  puts "flow: wrote the netlists"
+
+  # Write each mode's constraints with their values resolved, so that they read without the project's scripts
   foreach mode $timing_modes {
     unset -nocomplain ::toe_timing_view
     read_constraints constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -map_hpins $handoff_dir/${design}_$mode.sdc
+    set sdc_file $handoff_dir/${design}_$mode.sdc
+    write_sdc -map_hpins -digits 4 $sdc_file.tmp
+
+    # Replace the writer's header with a title and the units
+    set input [open $sdc_file.tmp]
+    set output [open $sdc_file w]
+    puts $output "# $design constraints, $mode mode, written from the routed block"
+    puts $output "set_units -time ps -capacitance fF"
+    while {[gets $input line] >= 0} {
+      if {[string match "# generated-by*" $line] || [string match "# libraries:*" $line]} continue
+      puts $output $line
+    }
+    close $input
+    close $output
+    file delete $sdc_file.tmp
     puts "flow: wrote the $mode constraints"
   }
+
   file copy -force $build_dir/scan_chains.txt $handoff_dir/${design}_scan_chains.txt
   file copy -force $build_dir/final.gds $handoff_dir/$design.gds
 }
