@@ -133,8 +133,10 @@ scan-sim:
 reset-sim:
 	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --rtl --netlist $(NETLIST) --work build/reset_sim
 
-bist-sim:
-	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --work build/bist_sim
+# BIST replays the hand-off's TAP procedures
+bist-sim: $(BIST_PROCEDURE)
+	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
+		--work build/bist_sim
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit signoff-function place report-place equiv-placed signoff-early check-floorplan check-floorplan-case
@@ -224,11 +226,12 @@ final-checks: $(FLOW_BUILD)/final.gds
 
 # The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case
 .PHONY: damaged-inputs
-damaged-inputs: $(FLOW_BUILD)/final.gds
+damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_swap --damage swap
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_bypass --damage bypass
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage
-	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --work build/bist_sim_damaged --damage
+	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
+		--work build/bist_sim_damaged --damage
 	$(MAKE) --no-print-directory check-floorplan-case
 	@echo "damaged-inputs: every check failed on its damaged input"
 

@@ -1,4 +1,4 @@
-// Memory BIST through the TAP
+// Memory BIST procedure replayed through the TAP
 
 module bist_tb;
 
@@ -61,91 +61,122 @@ module bist_tb;
     cycle <= cycle + 1;
   end
 
-  task automatic fail(input string message);
-    errors++;
-    $display("MISS in cycle %0d: %s", cycle, message);
-  endtask
-
-  `include "tap_tasks.svh"
+  // Print each fall and rise of hdr_ready, which BIST entry closes and the exit reopens
+  always @(hdr_ready) begin
+    if (rst_n === 1'b1) begin
+      $display("FIGURE hdr_ready %b in cycle %0d", hdr_ready, cycle);
+    end
+  end
 
   task automatic clocks(input int count);
     repeat (count) @(posedge clk);
   endtask
 
-  // Wait for hdr_ready to rise or fall, and return the cycles taken
-  task automatic wait_ready(input logic level, input int limit, output int taken);
-    int start;
-    start = cycle;
-    while (hdr_ready !== level && cycle - start < limit) begin
-      @(negedge clk);
-    end
-    taken = cycle - start;
-    if (hdr_ready !== level) begin
-      fail($sformatf("hdr_ready not %b within %0d cycles", level, limit));
-    end
+  // Print the bits that one scan shifted out, the first shifted last
+  task automatic print_scan(input int scan, input int length, input logic [63:0] bits);
+    $display("SCAN %0d length %0d tdo %h", scan, length, bits & ((64'd1 << length) - 1));
   endtask
 
   initial begin
-    logic [3:0]  captured_ir;
-    logic [31:0] captured;
-    logic [31:0] idcode;
-    logic [15:0] status;
-    logic [13:0] select;
-    logic [13:0] expected_map;
-    int          wait_tck;
-    int          taken;
-    int          request_cycle;
-    select = '0;
-    expected_map = '0;
-    wait_tck = 120;
-    void'($value$plusargs("select=%h", select));
-    void'($value$plusargs("expect_map=%h", expected_map));
-    void'($value$plusargs("wait_tck=%d", wait_tck));
-    $display("bist: select %h, expected map %h, wait %0d tck cycles", select, expected_map, wait_tck);
+    string       path;
+    string       line;
+    int          file;
+    int          fields;
+    int          row;
+    int          vector_cycle;
+    int          trst_value;
+    int          tms_value;
+    int          tdi_value;
+    int          expected;
+    int          mask;
+    int          scan;
+    int          bit_index;
+    int          last_scan;
+    int          last_length;
+    logic [63:0] shifted;
+    logic        sampled;
 
-    // Reset both domains from the unknown start
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $fatal(1, "give +vectors=FILE");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    $display("bist: replaying %s", path);
+
+    // Reset both domains from the unknown start and wait for the sweep
     #0.1;
     rst_n = 1'b0;
     trst_n = 1'b0;
     clocks(RESET_CYCLES);
     trst_n = 1'b1;
     rst_n = 1'b1;
-    wait_ready(1'b1, OPEN_LIMIT, taken);
-    $display("FIGURE reset_to_ready %0d", taken);
-    tap_idle(1);
-    tap_read_idcode(idcode);
-    if (idcode !== toe_pkg::IDCODE) begin
-      fail($sformatf("IDCODE read %h", idcode));
+    while (hdr_ready !== 1'b1 && cycle < RESET_CYCLES + OPEN_LIMIT) begin
+      @(negedge clk);
     end
+    if (hdr_ready !== 1'b1) begin
+      errors++;
+      $display("MISS hdr_ready not 1 within %0d cycles of the reset", OPEN_LIMIT);
+    end
+    $display("FIGURE reset_to_ready %0d", cycle - RESET_CYCLES);
 
-    // Start March C- and stay in Run-Test/Idle
-    tap_shift_ir(toe_pkg::IR_MBIST_CTRL, captured_ir);
-    request_cycle = cycle;
-    fork
-      tap_shift_dr(15, {17'd0, select, 1'b1}, captured);
-      wait_ready(1'b0, 2000, taken);
-    join
-    $display("FIGURE start_to_closed %0d", cycle - request_cycle);
-    fork
-      tap_idle(wait_tck);
-      begin
-        wait_ready(1'b1, 100_000, taken);
-        $display("FIGURE closed_to_reopened %0d", taken);
+    // One TCK cycle a row, tdo strobed just before the rising edge
+    row = 0;
+    last_scan = 0;
+    last_length = 0;
+    shifted = '0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
       end
-    join
-
-    // Read the status: done, pass and the failing-macro map
-    tap_shift_ir(toe_pkg::IR_MBIST_STATUS, captured_ir);
-    tap_shift_dr(16, 32'd0, captured);
-    status = captured[15:0];
-    $display("BIST status %h: done %b pass %b map %h", status, status[0], status[1], status[15:2]);
-    if (status !== {expected_map, expected_map == '0, 1'b1}) begin
-      fail($sformatf("status %h, expected done 1, pass %b, map %h", status, expected_map == '0, expected_map));
+      fields = $sscanf(line, "%d %d %d %d %d %d %d %d", vector_cycle, trst_value, tms_value, tdi_value, expected,
+                       mask, scan, bit_index);
+      if (fields != 8) begin
+        if (fields > 0) begin
+          errors++;
+          $display("MISS row %0d not read: %s", row, line);
+        end
+        continue;
+      end
+      if (scan != last_scan && last_scan != 0) begin
+        print_scan(last_scan, last_length, shifted);
+        shifted = '0;
+      end
+      trst_n = trst_value[0];
+      tms = tms_value[0];
+      tdi = tdi_value[0];
+      #(TCK_HALF);
+      sampled = tdo;
+      if (scan != 0 && bit_index < 64) begin
+        shifted[bit_index] = sampled;
+        last_length = bit_index + 1;
+      end
+      if (mask != 0 && sampled !== expected[0]) begin
+        errors++;
+        $display("MISS vector %0d scan %0d bit %0d: tdo %b, expected %0d", vector_cycle, scan, bit_index, sampled,
+                 expected);
+      end
+      last_scan = scan;
+      tck = 1'b1;
+      #(TCK_HALF);
+      tck = 1'b0;
+      row++;
     end
+    if (last_scan != 0) begin
+      print_scan(last_scan, last_length, shifted);
+    end
+    $fclose(file);
+    if (row == 0) begin
+      $fatal(1, "no vectors in %s", path);
+    end
+    $display("bist: %0d vectors replayed", row);
 
     if (errors != 0) begin
       $display("BIST FAIL %0d misses", errors);
-      $fatal(1, "BIST check failed");
+      $fatal(1, "BIST procedure failed");
     end
     $display("BIST PASS");
     $finish;
@@ -153,7 +184,7 @@ module bist_tb;
 
   // Stop a hung run
   initial begin
-    #(100_000);
+    #(200_000);
     $display("BIST FAIL time-out");
     $fatal(1, "time-out");
   end
