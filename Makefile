@@ -258,3 +258,26 @@ handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl $(BIST_PROCEDURE) scripts/scan
 	done
 	$(PYTHON) scripts/scan_views.py --chains $(HANDOFF_DIR)/toe_engine_scan_chains.txt --out $(HANDOFF_DIR)
 	ls -l $(HANDOFF_DIR)
+
+# Read-back of the hand-off views with the tools that an integration team uses
+STA ?= sta
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --platform $(PLATFORM_DIR) --openroad $(OPENROAD) --sta $(STA)
+VIEW_DAMAGES = lef sdc spef liberty scan tap
+.PHONY: check-views check-views-damaged handoff-checks
+check-views:
+	$(CHECK_VIEWS) --views $(HANDOFF_DIR) --work build/check_views
+
+# The same check on copies with one view damaged, each of which must fail in the section that reads it
+check-views-damaged:
+	for damage in $(VIEW_DAMAGES); do \
+		$(PYTHON) scripts/damage_views.py --views $(HANDOFF_DIR) --out build/check_views_$$damage/views --damage $$damage; \
+		if $(CHECK_VIEWS) --views build/check_views_$$damage/views --work build/check_views_$$damage/work \
+			--only $$damage --corners slow; then \
+			echo "check-views-damaged: the damaged $$damage view passed"; exit 1; \
+		fi; \
+	done
+	@echo "check-views-damaged: every damaged view failed"
+
+handoff-checks: handoff
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views-damaged

@@ -81,9 +81,9 @@ def write_protocol(chains, design, path):
         "",
         "## Timing",
         "",
-        f"Shift runs at {1000 / SHIFT_PERIOD_NS:.0f} MHz. In each {SHIFT_PERIOD_NS:g} ns cycle the scan inputs change at"
-        " 1 ns,",
-        "the scan outputs are strobed at 4 ns, and clk and tck rise together at 5 ns and fall at 10 ns.",
+        f"Shift runs at {1000 / SHIFT_PERIOD_NS:.0f} MHz. In each {SHIFT_PERIOD_NS:g} ns cycle the scan inputs",
+        "change at 1 ns, the scan outputs are strobed at 4 ns, and clk and tck rise together at 5 ns and fall",
+        "at 10 ns.",
         f"Capture is one clk pulse at speed ({CAPTURE_PERIOD_NS} ns period, high for half of it) with scan_en at 0",
         "and tck held at 0. scan_en changes 1 ns after the last shift edge and returns to 1 1 ns after the",
         "capture edge.",
