@@ -35,6 +35,11 @@ SOUTH_LAYERS = {"M5", "M7"}
 SUPPLY_LAYER = "M9"
 OBSTRUCTED = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8")
 
+# Two instances as the integration notes place them, on the grid where rows and M4 to M7 tracks repeat
+PLACE_STEP_X = 1.728
+PLACE_STEP_Y = 8.64
+SECOND_INSTANCE_Y = 35 * PLACE_STEP_Y
+
 # Case analysis of each mode on test_mode and scan_en
 MODE_CASES = {"func": {"test_mode": "0", "scan_en": "0"}, "capture": {"test_mode": "1", "scan_en": "0"},
               "mbist": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"}}
@@ -168,15 +173,16 @@ class Checker:
         tech = self.platform / "lef" / "asap7_tech_1x_201209.lef"
         width, height = lef_size(self.files["lef"])
         dbu = 1000
-        second_y = round(round(300.0 / 0.27) * 0.27, 3)
+        origin_x, origin_y = 6 * PLACE_STEP_X, PLACE_STEP_Y
+        second_y = origin_y + SECOND_INSTANCE_Y
         chip = self.work / "chip.def"
         chip.write_text("\n".join([
             "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN toe_chip ;",
             f"UNITS DISTANCE MICRONS {dbu} ;",
-            f"DIEAREA ( 0 0 ) ( {round((width + 20) * dbu)} {round((second_y + height + 20) * dbu)} ) ;",
+            f"DIEAREA ( 0 0 ) ( {round((origin_x + width + 20) * dbu)} {round((second_y + height + 20) * dbu)} ) ;",
             "COMPONENTS 2 ;",
-            f"  - u_port0 {DESIGN} + FIXED ( {10 * dbu} {10 * dbu} ) N ;",
-            f"  - u_port1 {DESIGN} + FIXED ( {10 * dbu} {round((10 + second_y) * dbu)} ) N ;",
+            f"  - u_port0 {DESIGN} + FIXED ( {round(origin_x * dbu)} {round(origin_y * dbu)} ) N ;",
+            f"  - u_port1 {DESIGN} + FIXED ( {round(origin_x * dbu)} {round(second_y * dbu)} ) N ;",
             "END COMPONENTS", "END DESIGN", ""]))
         report = self.work / "lef_read.txt"
         lines, known, seconds = tool_run(
@@ -205,6 +211,13 @@ class Checker:
             raise Failure(f"the router reads the outline as {size}, the LEF gives {width} x {height} BLOCK")
 
         # Signal pins against the netlist's ports
+        tracks = {}
+        for layer, x_offset, x_pitch, y_offset, y_pitch in re.findall(
+                r"^make_tracks (M\d) -x_offset ([\d.]+) -x_pitch ([\d.]+) -y_offset ([\d.]+) -y_pitch ([\d.]+)",
+                (self.platform / "openRoad" / "make_tracks.tcl").read_text(), re.M):
+            tracks[layer] = {"x": (float(x_offset), float(x_pitch)), "y": (float(y_offset), float(y_pitch))}
+        if not {"M4", "M5", "M6", "M7"} <= set(tracks):
+            raise Failure("the kit's track definitions for M4 to M7 were not found")
         misses = []
         bits = self.port_bits()
         signal = {name: shapes for name, shapes in pins.items() if shapes[0][1] not in ("POWER", "GROUND")}
@@ -236,6 +249,17 @@ class Checker:
                 if north != base.startswith(NORTH_HALF):
                     misses.append(f"pin {name} is in the wrong half of the {edge} edge")
 
+            # The pin's centre lies on a track of the chip at both instances
+            if layer in tracks:
+                axis = "y" if edge != "south" else "x"
+                offset, pitch = tracks[layer][axis]
+                centre = (y0 + y1) / 2 if axis == "y" else (x0 + x1) / 2
+                for base_point in ((origin_y, second_y) if axis == "y" else (origin_x,)):
+                    steps = (base_point + centre - offset) / pitch
+                    if abs(steps - round(steps)) * pitch > 0.0005:
+                        misses.append(f"pin {name} on {layer} is off the chip's {axis} tracks")
+                        break
+
         # Supply straps as pins, and obstructions over every routing layer below them
         straps = {}
         for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
@@ -265,7 +289,8 @@ class Checker:
         if misses:
             raise Failure(f"{len(misses)} misses in the abstract: {'; '.join(misses[:6])}")
         self.lef_pins = pins
-        self.note(f"router: {len(signal)} signal pins match the netlist's ports, on their edges and layers; "
+        self.note(f"router: {len(signal)} signal pins match the netlist's ports, on their edges, layers and the "
+                  f"chip's tracks at both instances; "
                   f"VDD straps at x {', '.join(f'{x:.3f}' for x in straps['VDD'])}; "
                   f"VSS straps at x {', '.join(f'{x:.3f}' for x in straps['VSS'])}; obstructions on "
                   f"{', '.join(sorted(obstructions))}; two instances read ({seconds:.0f} s, {known} known messages)")
