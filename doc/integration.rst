@@ -2,53 +2,70 @@ Hedonic-TOE integration notes
 =============================
 
 ``toe_engine`` is the acknowledgment and credit engine of one port of the NIC, so the chip carries two of them. Each
-is one hard block on ASAP7 with its own clock, resets, TAP and scan chains. Headers and read payload enter on its west
-edge, ACK descriptors and segments leave on its east edge, and the clock, reset and test pins are on its south edge.
-Its behaviour at the ports and registers is specified in the Hedonic-TOE interface, and its floorplan, clocking and
-test are described in the Hedonic-TOE plan. These notes give you what you need to place it, feed it and test it.
+is one hard block on ASAP7, 172.044 x 258.120 um, with its own clock, resets, TAP and scan chains. Headers and read
+payload enter on its west edge, ACK descriptors and segments leave on its east edge, and the clock, reset and test
+pins are on its south edge. Its behaviour at the ports and registers is specified in the Hedonic-TOE interface, and
+its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
+it, feed it, time it and test it.
+
+The figures in these notes come from the routed layout of the sign-off run ``runs/signoff_02.rst`` and from the
+views that ``make handoff`` wrote from it (``runs/handoff_01.rst``). The release will renew them.
 
 Hand-off views
 --------------
 
-The views below are what the block hands over. ``make final`` builds the routed layout and its GDS from a clean
-checkout and the installed tools, and ``make handoff`` then writes the other views into ``build/flow/handoff/``, the
-timing views and parasitics in one session for each corner. The README's table says which results they carry and
-which sign-off run judged them.
+``make handoff`` writes every view from the routed database into ``build/flow/handoff/``, and builds the layout
+first if the build folder has none. Each timing view and each SPEF is written in a session that loads its corner
+alone, because with both corners loaded the fast view would take the slow clock-to-output delays and hide hold
+misses at the chip. ``make check-views`` then reads the views back, as described in the README.
 
-======================= =================================================================================
-View                    Content
-======================= =================================================================================
-GDS                     the merged layout of ``toe_engine``. The 14 SRAMs are abstract masters of the kit
-                        with no layout, so they appear as empty cells named after their masters
-                        (``fakeregfile_128x64``, ``fakeram_256x128``, ``fakeram_256x64``), for you to replace
-                        with the real memories. The register file was placed and routed with its M4 supply
-                        stripes starting 100 nm from its pin edge, so its replacement must keep that room.
-LEF                     the abstract view, with the outline, signal pins on M4 and M6 (west and east edges)
-                        and on M5 and M7 (south edge), supply pins on the M9 straps, and obstructions
-Liberty                 a timing model at SS (0.63 V, 100 C) and one at FF, each written in a session of its
-                        own from constraints without the driving-cell lines, with the clock latency to the
-                        port registers in its arcs
-netlist                 the routed, flat Verilog netlist with scan flops, stitched chains and lockup latches
-SPEF                    the extracted parasitics of the routed block
-SDC                     one constraint set for each mode (func, shift, capture, mbist)
-scan chain definitions  each chain's scan input, scan output and length, and its cells in shift order with
-                        their clock and edge, and the lockup latches
-BIST and TAP procedure  the Hedonic-TOE plan, section Memory BIST
-======================= =================================================================================
+=================================== ==========================================================================
+File                                Content
+=================================== ==========================================================================
+``toe_engine.gds``                  the layout, merged with the cells' layouts. The 14 SRAMs are empty cells
+                                    named after their masters, for you to replace with the real memories.
+``toe_engine.lef``                  the abstract: outline, signal pins on their edges and layers, the M9 supply
+                                    straps as VDD and VSS pins, and obstructions over M1 to M9
+``toe_engine_slow.lib``,            timing models at SS (0.63 V, 100 C) and FF, each with the clock insertion
+``toe_engine_fast.lib``             delay in its arcs
+``toe_engine_slow.spef``,           extracted parasitics of the routed block at each corner. ASAP7 has one set
+``toe_engine_fast.spef``            of extraction rules, so the two are nearly the same.
+``toe_engine.v``                    the flat netlist without taps and fillers, for timing and simulation
+``toe_engine_physical.v``           the flat netlist with taps, fillers and supply connections, for LVS and
+                                    power
+``toe_engine_func.sdc`` and         one constraint set for each mode (func, capture, mbist, shift), with every
+``_capture``, ``_mbist``,           value resolved, so that each reads on its own
+``_shift``
+``toe_engine_scan.def``             the scan chains as a DEF SCANCHAINS section
+``toe_engine_scan_chains.txt``      the same chains as a table, with each cell's clock and edge
+``toe_engine_scan_protocol.txt``    the scan test protocol: signal values, shift and capture timing, sequence,
+                                    chain lengths, inversions and lockup latches
+``toe_engine_tap.txt``              the TAP: instruction register, opcodes, data registers and their bit maps,
+                                    and the failing-macro bit of each macro instance
+``toe_engine_bist_all.svf``         the BIST procedure for all 14 macros as SVF, and ``.vec``, the same
+                                    procedure as a table of TCK vectors
+``toe_engine_bist_macro_NN.svf``    the same procedure for macro NN alone, with its ``.vec`` table
+=================================== ==========================================================================
 
-The constraint files count the port budgets from the mean clock arrival at the block's registers, through the
-procedure ``at_mean_arrival`` that the sign-off installation provides in its ``sdc.tcl``. You need that file to read
-them as they are. For chip timing, use the Liberty views, or read the netlist and its SPEF flat into the chip's timing
-run.
-
-Ports and budgets
+Placing the block
 -----------------
 
-Every port of an interface starts with its prefix, and the pins of an interface stay in one half of their edge. The
-delays below are your side of each budget, counted from the mean arrival of ``clk`` at the block's registers. An input
-delay is the latest time after the clock edge at which your logic delivers the input to the pin, and an output delay
-is the time that your logic needs after the pin before the next edge. The block assumes each input driven by
-``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF, and minimum delays of 0.
+Place both instances unmirrored (R0), one above the other, with the second origin 302.40 um above the first. Both
+west edges then face the DMA and both east edges the MAC side, and the 44.28 um between the blocks carries the second
+block's clock, reset and test pins. Nothing is placed or routed over the block. Its abstract obstructs M1 to M9 over
+the whole outline, and its north edge has no pins.
+
+Each origin must stand on a point where the block's rows and its M4 to M7 tracks continue yours, which with the
+kit's track pitches (0.048 and 0.064 um) and rows (0.054 x 0.27 um) means x at a multiple of 1.728 um and y at a
+multiple of 8.64 um. The 302.40 um between the origins is 35 such steps.
+
+Keeping both instances in the same orientation keeps their M9 straps at the same x offsets, so one bump grid serves
+both. Put the first origin on that grid as near as you can to 12.5 um left of and below a VDD bump, so that the bumps
+meet the straps as the IR analysis assumes. The second instance then meets the bump grid 2.4 um higher than the
+first, because 302.40 um is 2.4 um more than six bump pitches. Both offsets leave each bump column's strap under
+its 16 um pad, but the IR analysis was run with the bumps exactly in place.
+
+The signal pins sit on the edges, each interface in one half of its edge:
 
 ========================= ========== ============== ===== ======== ============== ===============
 Interface                 Ports      Edge           Pins  Layers   Input, ps      Output, ps
@@ -61,14 +78,45 @@ segments                  ``seg_*``  east, south    354   M4, M6   660          
 clocks, resets, TAP, test other      south          42    M5, M7   25% of period  25% of period
 ========================= ========== ============== ===== ======== ============== ===============
 
-The test pins take a quarter of their own clock's period (``tms``, ``tdi``, ``tdo`` and ``tdo_en`` of ``tck``, the
-others of ``clk``). In scan shift every port takes a quarter of the 10 ns period. The budgets apply in func, capture
-and mbist. ``hdr_ready`` and ``pay_tready`` come straight from registers, and ``ack_ready`` and ``seg_tready`` are used
-by the block's output stage within their input budget, so each interface can be timed as a whole.
-
 The west edge carries 570 pins and the east edge 452. Expect one pin about every 0.25 um along the payload half of
 the west edge and every 0.31 um along the segment half of the east edge, on two layers, so route the buses straight
 into the edge. ``clk`` sits within 2 um of the middle of the south edge.
+
+Ports, budgets, drivers and loads
+---------------------------------
+
+The delays in the table above are your side of each budget, counted from the mean arrival of ``clk`` at the block's
+registers. An input delay is the latest time after the clock edge at which your logic delivers the input to the pin,
+and an output delay is the time that your logic needs after the pin before the next edge. Minimum delays are 0. The
+test pins take a quarter of their own clock's period (``tms``, ``tdi``, ``tdo`` and ``tdo_en`` of ``tck``, the others
+of ``clk``). In scan shift every port takes a quarter of the 10 ns period. The budgets apply in func, capture and
+mbist. ``hdr_ready`` and ``pay_tready`` come straight from registers, and ``ack_ready`` and ``seg_tready`` are used by
+the block's output stage within their input budget, so each interface can be timed as a whole.
+
+The block was closed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF. Your drivers
+must be as strong, and your loads no larger, for the budgets to hold.
+
+=================================== ============================================================================
+Item                                Value in the timing views
+=================================== ============================================================================
+input pin capacitance               0.01 to 7.7 fF, ``clk`` 3.4 fF at SS
+input slew limit                    310 to 320 ps
+largest output load                 92 fF, for the output buffer's own limit, not the budget
+clock insertion delay               about 367 ps on ``clk``, inside every arc
+=================================== ============================================================================
+
+The constraint files carry the port budgets against a register clock pin (``-reference_pin``) near the mean clock
+arrival, and read on their own with the netlist, in any timer. For chip timing, use the Liberty views, or read the
+netlist with its SPEF flat into the chip's timing run. The Liberty views carry no derate and no clock uncertainty.
+Apply the chip's own, at least the block's 5% on cells and nets, 10% on the SRAMs, and 36 ps of setup and 8 ps of
+hold uncertainty. Against the flat netlist with its SPEF, the views read the slack of each port lower by up to 54 ps
+at SS and 28 ps at FF, and never higher by more than 0.1 ps, so they are safe and somewhat pessimistic. The largest
+gaps are on the TAP inputs and on some payload inputs.
+
+Note that in capture and shift OpenSTA gives no clock through a clock gate whose test enable is held at 1. The
+registers behind the block's gates, and the ports whose budget names such a register as its reference, are then
+untimed in OpenSTA (about 7,150 endpoints in each of the two modes). The sign-off command times these modes with the
+gates open. If your timer behaves as OpenSTA does, time capture and shift from the sign-off's results.
 
 Clocks
 ------
@@ -82,9 +130,9 @@ Clock        Functional and BIST                                    Scan
 ============ ====================================================== ================================================
 
 The block's timing assumes 36 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and your clock's
-jitter must stay within them. The block builds its own tree
-from ``clk``, the SRAM clock pins included, and its Liberty views carry the insertion delay. In shift you must pulse
-``tck`` with ``clk``'s waveform, because chains pass from ``tck`` flops to ``clk`` flops.
+jitter must stay within them. The block builds its own tree from ``clk``, the SRAM clock pins included, with about
+367 ps of insertion delay and 47 ps of skew at its registers. In shift you must pulse ``tck`` with ``clk``'s waveform,
+because one chain passes from ``tck`` flops to ``clk`` flops.
 
 Resets and start-up
 -------------------
@@ -92,6 +140,15 @@ Resets and start-up
 ``rst_n`` (core) and ``trst_n`` (TAP) are low active and asynchronous, and either may be used alone. ``rst_n`` is
 sampled by ``clk`` in a two-stage synchronizer and the core reset inside is synchronous, so ``clk`` must run while
 ``rst_n`` is low. ``trst_n`` acts at once, with ``tck`` running or not.
+
+=================== ========================================================== =======================================
+Reset alone         Clears                                                     Leaves as it is
+=================== ========================================================== =======================================
+``rst_n``           pipelines, contexts, queues, fence lists, global           the TAP, and the state tables until the
+                    registers, the BIST status and a running BIST              sweep rewrites them
+``trst_n``          TAP controller, instruction register (to IDCODE) and the   traffic, when BIST is not running
+                    BIST request, so a running BIST ends
+=================== ========================================================== =======================================
 
 #. Power up with ``rst_n`` and ``trst_n`` low and ``clk`` running, with ``test_mode`` and ``scan_en`` at 0.
 #. Hold ``rst_n`` low for at least four ``clk`` cycles.
@@ -104,7 +161,8 @@ sampled by ``clk`` in a two-stage synchronizer and the core reset inside is sync
 A transfer offered in the first cycle in which a ready is 1 is taken like any other. A core reset alone in traffic
 discards everything in flight and returns every tid again. Payload beats of a response cut by the reset carry no
 first flag and are dropped and reported as errors (code 6), so your DMA should abandon a response in progress when it
-resets the engine. A TAP reset alone leaves traffic as it is, unless BIST is running, which it ends.
+resets the engine. After a BIST run, or after ``trst_n`` ends one, the block reruns the sweep and returns every tid
+as a core reset does.
 
 DMA and transmit-side rules
 ---------------------------
@@ -126,25 +184,43 @@ beat). After a stall the block keeps its input closed until its output queue has
 Power
 -----
 
-The block has one supply rail pair, VDD and VSS, with its pins on the M9 straps. The IR analysis assumes this feed:
+The block has one supply rail pair, VDD and VSS at 0.7 V, with its pins on the M9 straps. Each strap is 1.6 um wide
+and runs from y = 3.231 to 254.889 um.
+
+====== ============================================================ ================================================
+Rail   Strap centres, x in um from the block's origin               Bumps over the block
+====== ============================================================ ================================================
+VDD    12.500, 58.124, 62.500, 76.484, 112.500, 162.500             20, columns at 12.5, 62.5, 112.5 and 162.5 um
+VSS    37.500, 43.764, 80.484, 87.500, 137.500                      15, columns at 37.5, 87.5 and 137.5 um
+====== ============================================================ ================================================
+
+The straps at 12.5 um plus multiples of 50 um carry the bump columns. The others stand over the register-file
+columns, which draw the most. The IR analysis assumes this feed:
 
 * a bump for each rail on a 50 um grid, VDD from (12.5, 12.5) um of the block's origin and VSS offset by half a
-  pitch (25 um) in both directions, which puts 15 VDD bumps and 12 VSS bumps over the block at its present size,
-* each bump feeding the M9 straps of its rail that cross under its pad, taken as 16 um across.
+  pitch (25 um) in both directions,
+* each bump feeding the M9 straps of its rail that cross under its pad, taken as 16 um across, as ideal sources.
 
-If your bump grid or pad size differs, the block's IR result does not hold. At the workload (back-to-back 4 KB read
-responses with an ACK every cycle) the block is estimated at about 50 mW, of which 35 mW are the SRAMs counted at
-2.5 mW each, and about 71 mA per rail at 0.7 V. The estimate is replaced by the measured power once the final
-netlist has run the workload.
+If your bump pitch or pad size differs, the block's IR result does not hold.
 
-The IR limit is 3% of the supply per rail at 1.25 times the workload power, which is 2.4% at the workload power. The
-block's analysis takes its bumps as ideal sources, so the drop from the package to the bumps is yours, and the two
-drops add at the block's cells. The limit is therefore split between the chip and the block. Set the chip's share so
-that both together stay within the chip's own limit. If the block's share has to shrink below 3%, the block's IR
-analysis must be run again against the smaller limit.
+============================================ ==================== ===============================================
+Figure                                       Value                Source
+============================================ ==================== ===============================================
+power on the workload                        89.9 mW              sign-off power rerun, ``runs/signoff_02.rst``
+current per rail at the workload             128 mA               89.9 mW at 0.7 V
+current per rail at 1.25 x the workload      161 mA               the IR limit's reference load
+static drop at the workload                  1.23% VDD, 1.13% VSS ``runs/signoff_02.rst``
+static drop at 1.25 x the workload           1.54% VDD, 1.41% VSS drop scales with current
+share of the 3% IR budget                    51% VDD, 47% VSS     the rest is yours, from package to bumps
+============================================ ==================== ===============================================
 
-Test access
------------
+The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at 2.5 mW,
+because the SRAM views are typical only, so power and drop are estimates. The block's drop and yours add at the
+block's cells, so keep the package-to-bump drop within 1.46% of VDD and 1.59% of VSS at 1.25 times the workload. If
+the block's share has to shrink, its IR analysis must be run again against the smaller limit.
+
+Test
+----
 
 ======= ============== ============ ============ ============ ==========================
 Mode    ``test_mode``  ``scan_en``  ``trst_n``   ``clk``      ``tck``
@@ -155,23 +231,80 @@ shift   1              1            0            100 MHz      pulsed with ``clk`
 capture 1              0            0            830.08 MHz   held
 ======= ============== ============ ============ ============ ==========================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001. IDCODE (0x10E70001) is the
-instruction after a TAP reset, and every code not listed selects BYPASS. ``tdo`` changes on the falling edge of
-``tck`` and is 0 outside Shift-IR and Shift-DR, where ``tdo_en`` is 1, so you can chain the block's TAP with others
-or drive a common ``tdo`` line from ``tdo_en``. The instructions and registers are in the Hedonic-TOE interface, section
-TAP, and the BIST procedure is in the Hedonic-TOE plan, section Memory BIST. A BIST run takes about 3.1 us of
-``clk`` and closes the block's inputs while it runs.
+Scan
+~~~~
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced to within one cell. Each cell's scan
-input takes the previous cell's inverted output, so the data inverts at every stage. Use the chain definition file for
-the order, lengths and inversions. No unknown reaches a scan output after capture, because every SRAM's read data
-comes from a bypass register while ``test_mode`` is 1. Once the shift simulation passes on the final netlist, your
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 9 hold 1,414 cells and chains 10 to 15
+hold 1,413. Chain 9 starts with the 52 ``tck`` cells of the TAP and passes to its ``clk`` cells through one lockup
+latch, which adds no shift cycle. Each cell's scan input takes the previous cell's inverted output, so the data
+inverts at every stage, and the chains of odd length invert from input to output. The scan DEF, the chain table and
+the protocol file give the order, lengths, inversions and timing, and ``make check-views`` confirms them against the
+netlist's connections.
+
+A pattern loads in 1,414 shift cycles at 100 MHz, with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and
+``rst_n`` at 1. The scan inputs change 1 ns into each cycle, the outputs are strobed at 4 ns, and ``clk`` and ``tck``
+rise together at 5 ns. Capture is one ``clk`` pulse at speed with ``scan_en`` at 0 and ``tck`` held at 0.
+
+No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while
+``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from a
+known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_02.rst``), so your
 pattern generator needs no X masking for this block.
 
-What is not signed off yet
---------------------------
+BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~
 
-The README's table of targets against measured results carries the current state of the block, and
-``signoff/pending`` lists every open item with its figure. Until the README states that the block is signed off, the
-hand-off views come from the best routed database, and every figure in these notes that is marked as an estimate
-stays one. Check both before you take a view into the chip.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001. IDCODE (0x10E70001) is the
+instruction after a TAP reset, and every code not listed selects BYPASS. ``tdo`` changes on the falling edge of
+``tck`` and is 0 outside Shift-IR and Shift-DR, where ``tdo_en`` is 1.
+
+============ ====== ======= ===========================================================================
+Instruction  Code   Length  Data register
+============ ====== ======= ===========================================================================
+IDCODE       0x1    32      0x10E70001
+MBIST_CTRL   0x8    15      0 start, 14:1 macro select (bit k+1 for macro k, all 0 for all 14)
+MBIST_STATUS 0x9    16      0 done, 1 pass, 15:2 failing-macro map (bit k+2 for macro k), read only
+BYPASS       0xF    1       also every code not listed
+============ ====== ======= ===========================================================================
+
+``toe_engine_tap.txt`` names the instance of each macro with its select and fail bits. Macros 0 to 7 are the receive
+state banks, 8 to 11 the transmit state banks, and 12 and 13 the fence queue banks.
+
+The SVF procedures reset the TAP, check IDCODE, load MBIST_CTRL, write the start bit with the select, wait 120
+``tck`` cycles in Run-Test/Idle and read MBIST_STATUS, expecting done and pass with an empty map. Before you start
+one, the block must be out of core reset with ``clk`` running and ``hdr_ready`` at 1. A run takes 2,568 ``clk``
+cycles once the engine is idle, about 3.1 us, and closes the block's inputs while it runs. On a faulty memory the
+status read misses its expected value in the pass bit and in the map bit of each failing macro. ``make bist-sim``
+replays these procedures on the final netlist, from the vector tables, with a stuck data bit in one macro's model.
+
+In a chip JTAG chain the block's TAP is one device with a 4-bit instruction register. Either give it a ``tms``,
+``tdi`` and ``tdo`` of its own from your chip TAP, or chain it with the others. In a chain, pad the SVF with HIR, TIR,
+HDR and TDR for the devices before and after it, keep the other devices in BYPASS, and use ``tdo_en`` where the block
+drives a shared ``tdo`` line. ``trst_n`` must reach the block, since holding it low keeps BIST off in mission mode.
+
+SRAMs
+-----
+
+The 14 SRAMs are the kit's abstract masters (``fakeregfile_128x64`` for the receive state, ``fakeram_256x128`` for
+the transmit state, ``fakeram_256x64`` for the fence queue). Their Liberty views are typical only, so every path
+into or out of an SRAM was timed with a 10% derate on the macro, and power counts each SRAM at 2.5 mW. These paths,
+the power and the IR drop are estimates until the real memories' views at SS and FF replace them.
+
+The real memories must keep each abstract's outline, pin positions and layers. The register file was placed and
+routed with its M4 supply stripes starting 100 nm from its pin edge instead of the kit's 48 nm, because the kit's
+abstract left 78 of its pins within a stripe's end-of-line keep-out. The register file that replaces it must leave
+its pins that room too.
+
+What is not signed off
+----------------------
+
+The block is not signed off. The README's table of targets against measured results gives its state, and
+``signoff/pending`` lists every open item with its figure. These are open now:
+
+* the mutant score of the testbench and the cell count, which do not change the views,
+* design review findings D2 and D4 to D9 of the segmenter's input, each a case outside the top-level bench,
+* the SRAM paths, the power and the IR drop, which rest on typical-only SRAM views,
+* the hand-off views themselves, which the sign-off command does not judge. ``make check-views`` reads them back,
+  and the README says what that check covers.
+
+Until the README states that the block is signed off, the hand-off views come from the best routed database, and
+every figure here that is marked as an estimate stays one. Check both before you take a view into the chip.
