@@ -86,6 +86,8 @@ SIGNOFF_CONFIG ?= signoff/toe_engine.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 12
 CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+BIST_PROCEDURE = $(HANDOFF_DIR)/toe_engine_bist_all.svf
 PLACED_NETLIST = $(FLOW_BUILD)/3_place.v
 
 .PHONY: ci model-test model bench unit signoff-function signoff-early equiv-placed scan-sim reset-sim bist-sim
@@ -131,8 +133,10 @@ scan-sim:
 reset-sim:
 	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --rtl --netlist $(NETLIST) --work build/reset_sim
 
-bist-sim:
-	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --work build/bist_sim
+# BIST replays the hand-off's TAP procedures
+bist-sim: $(BIST_PROCEDURE)
+	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
+		--work build/bist_sim
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit signoff-function place report-place equiv-placed signoff-early check-floorplan check-floorplan-case
@@ -197,6 +201,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/5_route.odb $(STAMPS)/final.sha
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $@
 
+# TAP description and BIST procedures, as SVF and TCK vectors, named after the final netlist's macros
+$(BIST_PROCEDURE): $(FLOW_BUILD)/final.gds scripts/tap_procedure.py scripts/svf_vectors.py rtl/toe_pkg.sv rtl/toe_tap.sv
+	$(PYTHON) scripts/tap_procedure.py --netlist $(FINAL_NETLIST) --out $(HANDOFF_DIR)
+
 # Bump feed points of the grid, copied from the floorplan stage beside the sign-off configuration
 power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	cp $(FLOW_BUILD)/power_sources.toml signoff/toe_engine.power.toml
@@ -218,11 +226,12 @@ final-checks: $(FLOW_BUILD)/final.gds
 
 # The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case
 .PHONY: damaged-inputs
-damaged-inputs: $(FLOW_BUILD)/final.gds
+damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_swap --damage swap
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_bypass --damage bypass
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage
-	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --work build/bist_sim_damaged --damage
+	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
+		--work build/bist_sim_damaged --damage
 	$(MAKE) --no-print-directory check-floorplan-case
 	@echo "damaged-inputs: every check failed on its damaged input"
 
@@ -238,11 +247,37 @@ signoff:
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 
-# Hand-off views: GDS, abstract, netlist, timing views and parasitics for each corner, constraints for each mode
+# Hand-off views: GDS, abstract, netlists, timing views and parasitics for each corner, constraints for each mode,
+# scan chains and protocol, TAP description and BIST procedures
 HANDOFF_CORNERS = slow fast
 .PHONY: handoff
-handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl
+handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl $(BIST_PROCEDURE) scripts/scan_views.py
 	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/handoff_$$corner.log | grep -E "^(flow|worst)"; \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit flow/handoff.tcl 2>&1 \
+			| tee $(FLOW_BUILD)/handoff_$$corner.log | grep -E "^(flow|worst)"; \
 	done
-	ls -l $(FLOW_BUILD)/handoff
+	$(PYTHON) scripts/scan_views.py --chains $(HANDOFF_DIR)/toe_engine_scan_chains.txt --out $(HANDOFF_DIR)
+	ls -l $(HANDOFF_DIR)
+
+# Read-back of the hand-off views with the tools that an integration team uses
+STA ?= sta
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --platform $(PLATFORM_DIR) --openroad $(OPENROAD) --sta $(STA)
+VIEW_DAMAGES = lef sdc spef liberty scan tap
+.PHONY: check-views check-views-damaged handoff-checks
+check-views:
+	$(CHECK_VIEWS) --views $(HANDOFF_DIR) --work build/check_views
+
+# The same check on copies with one view damaged, each of which must fail in the section that reads it
+check-views-damaged:
+	for damage in $(VIEW_DAMAGES); do \
+		$(PYTHON) scripts/damage_views.py --views $(HANDOFF_DIR) --out build/check_views_$$damage/views --damage $$damage; \
+		if $(CHECK_VIEWS) --views build/check_views_$$damage/views --work build/check_views_$$damage/work \
+			--only $$damage --corners slow; then \
+			echo "check-views-damaged: the damaged $$damage view passed"; exit 1; \
+		fi; \
+	done
+	@echo "check-views-damaged: every damaged view failed"
+
+handoff-checks: handoff
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views-damaged
