@@ -128,8 +128,8 @@ Review of the C7 change
 
 The fix for C7 changed the segmenter's input (the two-edge ready crossing, the short path past the middle input
 register, passing, and the hold ahead of a last beat), so the changed plan was reviewed again in the same way. Each
-finding became a unit run. Where the run fails, it stays in ``tests/unit/known_misses.txt`` with its figure, and the
-row says so. These rows are open: the fixes below are proposed and not yet in the RTL.
+finding became a unit run. The fixes of D2 and D4 to D9 came with the redesign of the segmenter's input reviewed in
+the next section, and every run below now passes.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +150,8 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
      - high
      - One response at a time, with no interleave: each last beat follows its own beat in the middle register and is
        held a cycle, and the next first beat leaves an empty output slot. Segment rate 0.9928
-     - Open. Read the transmit state from the first beat's port cycle, so that first beats never wait
-     - unit run ``serial`` (fails, listed); bench ``serial`` (fails)
+     - The transmit word is read in the first beat's port cycle, so that first beats never wait (rate 1.0000)
+     - unit run ``serial``; bench ``serial``
    * - D3
      - high
      - Beats 2 to 5 of a new response are accepted before their counts exist
@@ -161,43 +161,45 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
      - high
      - A response started on a connection whose released fenced operations still occupy its transmit bank waits for
        its transmit word: CRC beat 65 cycles after a one-beat response, and the port closed for 60 cycles
-     - Open. Return the context on ``pay_done_valid`` only after the releases that its completion triggers, or
-       reserve the bank for a start's read
-     - unit run ``late_word_fence`` (fails, listed); bench ``fence_start`` (fails)
+     - The context is returned on ``pay_done_valid`` only after the end, head check and releases of its connection
+       have left the transmit state (CRC latency 7)
+     - unit run ``late_word_fence``; bench ``fence_start``
    * - D5
      - high
      - A one-beat response with two output beats, accepted while any beat waits in the middle register, gives 11
        under a stall in the two cycles up to its acceptance
-     - Open, with D2
-     - unit run ``one_beat_chain_stall2`` (fails, listed)
+     - With D2: no first beat waits, and the ready crossing takes one edge (CRC latency 7)
+     - unit run ``one_beat_chain_stall2``
    * - D6
      - medium
      - The padding of a short response is not paced: a last beat of another context waits 128 cycles behind it, and a
        sink stall during the padding overflows the segment queue (272 of 304 beats arrive)
-     - Open. Close the port for a cut response and pace its padding by the queue's free entries
-     - unit runs ``padding``, ``padding_stall_burst`` (fail, listed); bench ``padding`` (fails)
+     - The port closes for a cut response, and its padding beats start only while the segment queue has room
+       (every beat arrives, other contexts' CRC latency 7)
+     - unit runs ``padding``, ``padding_stall_burst``; bench ``padding``
    * - D7
      - medium
      - A held-back last beat with three or four output beats, or an unknown count, throttles every context: segment
        rate 0.69 to 0.84 while it is held back
-     - Open. Feed the segment sizes into the look-ahead sooner, so that unknown counts are brief
-     - unit runs ``held_last_unknown``, ``held_last_three`` (fail, listed)
+     - The port no longer holds ahead of last beats, and the counts are taken again when a segment's sizes arrive
+       (rate 1.0000 while the beat is held back)
+     - unit runs ``held_last_unknown``, ``held_last_three``
    * - D8
      - low
      - The look-ahead is one count short when beats wait, so a one-beat tail reads as unknown and is held a cycle:
        segment rate 0.9928
-     - Open, with D2
-     - unit run ``serial_single_tail`` (fails, listed)
+     - With D2 and D7: no beat waits and no hold precedes a last beat (rate 1.0000)
+     - unit run ``serial_single_tail``
    * - D9
      - low
      - ``pay_tready`` stays 1 for up to 4 edges and ``hdr_ready`` for 3 after ``rst_n`` falls, and a last beat and a
        header taken there are lost
-     - Open. Clear both ready registers from the first synchronizer stage, or state the window in the interface
-     - unit run ``reset_ready`` (fails, listed); bench ``reset_offered`` and ``resets`` (fail)
+     - Both ready registers are cleared asynchronously by ``rst_n`` (no transfer taken in reset)
+     - unit run ``reset_ready``; bench ``reset_offered`` and ``resets``
 
-The same work found one more miss with no review finding: three contexts interleaved at MSS 128 give a segment rate
-of 0.9741, because the port reserves three output beats for beats that make one or two (unit run
-``mss128_contexts``, listed).
+The same work found one more miss with no review finding: three contexts interleaved at MSS 128 gave a segment rate
+of 0.9741, because the port reserved three output beats for beats that make one or two (unit run
+``mss128_contexts``, fixed with the redesign below).
 
 Review of the segmenter input redesign
 --------------------------------------
