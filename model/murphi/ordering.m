@@ -365,8 +365,9 @@ ruleset t: tid_t do
     ctx[t].state := C_WAIT_DONE;
   end;
 
+  -- The context is returned once the end's head check and the releases that it allows are over
   rule "pay_done"
-    ctx[t].state = C_WAIT_DONE
+    ctx[t].state = C_WAIT_DONE & !conn_blocked(ctx[t].conn)
   ==>
   begin
     if !ctx[t].early then
@@ -536,4 +537,12 @@ invariant "no lost wakeup"
     ->
     (job.state != J_IDLE & job.conn = c
      | exists i: 0..EVENT_DEPTH-1 do i < event_len & events[i].conn = c endexists)
+  end;
+
+-- Within the DMA's rules the next response of a connection meets no head check of the previous one
+invariant "a start waits for no head check"
+  early_used
+  |
+  forall t: tid_t do
+    ctx[t].state = C_WAIT_START -> !conn_blocked(ctx[t].conn)
   end;

@@ -50,7 +50,9 @@ type
     source: source_t;
     conn: conn_t;
     config: 0..1;
+    confirm: boolean;
     advance: boolean;
+    drop: boolean;
     seq: seq_t;
     release: boolean;
     kind: kind_t;
@@ -107,7 +109,7 @@ type
 
   sequencer_t: enum {Q_IDLE, Q_CHECK, Q_READ, Q_DATA, Q_RELEASE, Q_WAIT};
 
-  response_state_t: enum {R_IDLE, R_START_ASKED, R_ACTIVE, R_END_ASKED};
+  response_state_t: enum {R_IDLE, R_START_ASKED, R_ACTIVE, R_NULL, R_END_ASKED, R_RETURN};
 
 var
   -- receive side
@@ -132,9 +134,9 @@ var
   event_len: 0..EVENT_DEPTH;
   result: result_t;
 
-  -- requests offered to the bank, held until taken
-  start_req: request_t;
-  start_valid: boolean;
+  -- requests offered to the bank from registers, held until taken
+  retry_req: request_t;
+  retry_valid: boolean;
   config_req: request_t;
   config_valid: boolean;
   end_req: request_t;
@@ -233,16 +235,20 @@ begin
   res.valid := false;
   switch r.source
     case S_START:
-      w.active := true;
-      write := true;
+      if r.confirm then
+        w.active := true;
+        write := true;
+      end;
     case S_CONFIG:
       w.config := r.config;
       write := true;
     case S_END:
       w.done := (base.done + 1) % COUNT_MOD;
-      w.active := false;
-      if r.advance then
-        w.snd := r.seq;
+      if !r.drop then
+        w.active := false;
+        if r.advance then
+          w.snd := r.seq;
+        end;
       end;
       write := true;
       event := w.held & !w.active;
@@ -308,15 +314,19 @@ begin
   assert base = golden[c] "request merges into a stale transmit-state word";
   switch r.source
     case S_START:
-      assert !end_pending[c] "response start overtakes the end of the previous response";
-      assert !busy[c] "two responses own one connection's sequence space";
-      assert base.snd = next_seq[c] "response starts at a stale send sequence";
-      busy[c] := true;
+      if r.confirm then
+        assert !end_pending[c] "response start overtakes the end of the previous response";
+        assert !busy[c] "two responses own one connection's sequence space";
+        assert base.snd = next_seq[c] "response starts at a stale send sequence";
+        busy[c] := true;
+      end;
     case S_END:
       end_pending[c] := false;
-      busy[c] := false;
-      if r.advance then
-        next_seq[c] := r.seq;
+      if !r.drop then
+        busy[c] := false;
+        if r.advance then
+          next_seq[c] := r.seq;
+        end;
       end;
     case S_ORDER:
       if res.release then
@@ -397,8 +407,8 @@ begin
   event_len := 0;
   undefine result;
   result.valid := false;
-  undefine start_req;
-  start_valid := false;
+  undefine retry_req;
+  retry_valid := false;
   undefine config_req;
   config_valid := false;
   undefine end_req;
@@ -527,9 +537,8 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     & (header = 0 -> header_conn = 0)
     & (segment = 0 -> segment_conn = 0)
     & (header >= 2 -> (queue_len < QUEUE_DEPTH & ops_left > 0))
-    & (segment = 1 -> (response[segment_conn] = R_IDLE & !start_valid & responses_left > 0))
-    & (segment = 2 -> (response[segment_conn] = R_ACTIVE & !end_valid))
-    & (segment = 3 -> (response[segment_conn] = R_IDLE & !end_valid & responses_left > 0))
+    & ((segment = 1 | segment = 3) -> (response[segment_conn] = R_IDLE & !retry_valid & responses_left > 0))
+    & (segment = 2 -> ((response[segment_conn] = R_ACTIVE | response[segment_conn] = R_NULL) & !end_valid))
     & (configure > 0 -> (!config_valid & configs_left > 0))
   ==>
   var pending: 0..STORE_DEPTH+2;
@@ -540,6 +549,15 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
   var ord: request_t;
   var grant: source_t;
   var granted: boolean;
+  var port_valid: boolean;
+  var port: request_t;
+  var from_retry: boolean;
+  var want_retry: boolean;
+  var want_config: boolean;
+  var want_end: boolean;
+  var want_ord: boolean;
+  var want_port: boolean;
+  var returning: array[conn_t] of boolean;
   var read_conn: conn_t;
   var read_word: word_t;
   var merged: word_t;
@@ -589,20 +607,44 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
       end;
     end;
 
-    -- Grant: start, configuration, end, ordering, each within the room of the write-back store
+    -- Return every context whose end and the head check and releases after it are over
+    for c: conn_t do
+      returning[c] := response[c] = R_RETURN & !conn_blocked(c);
+    end;
+
+    -- First beat offered at the port this cycle, read speculatively; a null beat is dropped at the checks
+    port_valid := segment = 1 | segment = 3;
+    undefine port;
+    if port_valid then
+      assert !conn_blocked(segment_conn) "first beat after the return meets its connection's end or head check";
+      port.source := S_START;
+      port.conn := segment_conn;
+      port.confirm := segment = 1;
+    end;
+
+    -- Grant: start asked again, configuration, end, ordering, then the port start
     pending := store_used() + (stage_b.valid ? 1 : 0) + (stage_c.valid ? 1 : 0);
     room_start := pending <= STORE_DEPTH - 1;
     room_other := pending <= STORE_DEPTH - 2;
     event_room := event_len + (end_b ? 1 : 0) + (end_c ? 1 : 0) < EVENT_DEPTH;
+    want_retry := retry_valid & room_start & !conn_blocked(retry_req.conn);
+    want_config := config_valid & room_other;
+    want_end := end_valid & room_other & event_room & !conn_blocked(end_req.conn);
+    want_ord := ord_valid & room_other;
+    want_port := port_valid & room_start & !conn_blocked(segment_conn);
     granted := true;
-    if start_valid & room_start & !conn_blocked(start_req.conn) then
+    from_retry := false;
+    if want_retry then
       grant := S_START;
-    elsif config_valid & room_other then
+      from_retry := true;
+    elsif want_config then
       grant := S_CONFIG;
-    elsif end_valid & room_other & event_room & !conn_blocked(end_req.conn) then
+    elsif want_end then
       grant := S_END;
-    elsif ord_valid & room_other then
+    elsif want_ord then
       grant := S_ORDER;
+    elsif want_port & !retry_valid then
+      grant := S_START;
     else
       granted := false;
     end;
@@ -629,7 +671,7 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
       if stage_c.valid & stage_c.request.conn = stage_b.request.conn then
         word_d := merged;
       end;
-      if stage_b.request.source = S_START then
+      if stage_b.request.source = S_START & stage_b.request.confirm then
         response[stage_b.request.conn] := R_ACTIVE;
         response_start[stage_b.request.conn] := word_d.snd;
       end;
@@ -872,9 +914,13 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     if granted then
       switch grant
         case S_START:
-          stage_b.request := start_req;
-          start_valid := false;
-          clear_request(start_req);
+          if from_retry then
+            stage_b.request := retry_req;
+            retry_valid := false;
+            clear_request(retry_req);
+          else
+            stage_b.request := port;
+          end;
         case S_CONFIG:
           stage_b.request := config_req;
           config_valid := false;
@@ -884,7 +930,7 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
           end_b_conn := end_req.conn;
           end_valid := false;
           clear_request(end_req);
-          response[stage_b.request.conn] := R_IDLE;
+          response[stage_b.request.conn] := R_RETURN;
           undefine response_start[stage_b.request.conn];
         case S_ORDER:
           stage_b.request := ord;
@@ -905,22 +951,30 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
         queue[queue_len].count := rr_count[header_conn];
         queue_len := queue_len + 1;
     end;
+    for c: conn_t do
+      if returning[c] then
+        response[c] := R_IDLE;
+      end;
+    end;
     switch segment
       case 1:
+        -- A start that the port cycle could not read is asked again from the input register
         responses_left := responses_left - 1;
         response[segment_conn] := R_START_ASKED;
-        start_valid := true;
-        start_req.source := S_START;
-        start_req.conn := segment_conn;
-      case 2, 3:
-        if segment = 3 then
-          responses_left := responses_left - 1;
+        if !(granted & grant = S_START & !from_retry) then
+          retry_valid := true;
+          retry_req := port;
         end;
+      case 3:
+        responses_left := responses_left - 1;
+        response[segment_conn] := R_NULL;
+      case 2:
         end_valid := true;
         end_req.source := S_END;
         end_req.conn := segment_conn;
-        end_req.advance := segment = 2;
-        if segment = 2 then
+        end_req.drop := response[segment_conn] = R_NULL;
+        end_req.advance := response[segment_conn] = R_ACTIVE;
+        if response[segment_conn] = R_ACTIVE then
           end_req.seq := (response_start[segment_conn] + 1) % SEQ_MOD;
         end;
         end_pending[segment_conn] := true;
@@ -941,7 +995,7 @@ end;
 function quiet(): boolean;
 begin
   return !stage_b.valid & !stage_c.valid & !result.valid & sequencer = Q_IDLE & event_len = 0
-    & !start_valid & !config_valid & !end_valid & queue_len = 0;
+    & !retry_valid & !config_valid & !end_valid & queue_len = 0;
 end;
 
 function in_list(e: entry_t): boolean;
@@ -971,4 +1025,11 @@ invariant "a quiet engine has every entry free, reserved or in one list"
   |
   forall e: entry_t do
     (free_map[e] ? 1 : 0) + (is_spare(e) ? 1 : 0) + (in_list(e) ? 1 : 0) = 1
+  end;
+
+invariant "ACTIVE is set exactly while a response owns the sequence space"
+  PART != 2
+  |
+  forall c: conn_t do
+    golden[c].active = busy[c]
   end;
