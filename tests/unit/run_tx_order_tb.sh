@@ -7,7 +7,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repo/build/unit/tx_order}
 cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 file_list=$repo/tests/unit/tx_order_tb.f
-tests="r1_sweep cfg_mid_response writers start_after_end drop_busy null_terminate sends start_latency fence_full model_cases"
+tests="r1_sweep cfg_mid_response writers start_after_end drop_busy null_terminate sends start_latency fence_full model_cases settle"
 seeds=${SEEDS:-"1 2"}
 mkdir -p "$build"
 

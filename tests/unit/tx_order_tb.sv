@@ -810,6 +810,93 @@ module tx_order_tb;
     check_drained("model_cases");
   endtask
 
+
+  // Returns from the settle query: the connection's next response starts in the cycle after the query finds no end,
+  // head check or release of it in flight, and its start is read at once with the released operations' sequence
+  task automatic test_settle();
+    int    fd;
+    int    code;
+    int    cases;
+    string line;
+    string response;
+    int    conn;
+    int    held;
+    fd = $fopen("tests/cases/tx_order_settle.txt", "r");
+    if (fd == 0) begin
+      fail("cannot open tests/cases/tx_order_settle.txt");
+      return;
+    end
+    cases = 0;
+    while (!$feof(fd)) begin
+      int busy_cycles;
+      int stalls_before;
+      logic [31:0] base;
+      code = $fgets(line, fd);
+      if (code == 0 || line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%d %s %d", conn, response, held) != 3 || !(response == "full" || response == "null")) begin
+        fail($sformatf("unparsed settle case: %s", line));
+        continue;
+      end
+      cases++;
+      base = 32'h4400_0000 + 32'(conn << 12);
+      do_cfg(conn, 1'b0, config_word(base, 1460));
+      settle_conn = 10'(conn);
+
+      // Build the response and the operations held behind it
+      if (response == "full") begin
+        do_start(conn, 4'd3);
+        for (int n = 0; n < held; n++) begin
+          send_op(conn, OP_SEND, 16'h5100 + 16'(n), 16'd40 + 16'(n), ref_tx[conn].done);
+        end
+      end else begin
+        for (int n = 0; n < held; n++) begin
+          send_op(conn, n == 0 ? OP_TERMINATE : OP_SEND, 16'h5200 + 16'(n), 16'd28, ref_tx[conn].done + 8'd1);
+        end
+      end
+      wait_idle(200);
+      if (ref_held[conn].size() != held) begin
+        fail($sformatf("settle conn %0d: %0d operations held, expected %0d", conn, ref_held[conn].size(), held));
+      end
+
+      // End the response and follow the query until the connection settles
+      if (response == "full") begin
+        do_end(conn, base + 32'd2000, 1'b1, 1'b0);
+      end else begin
+        do_end(conn, 32'd0, 1'b0, 1'b1);
+      end
+      #1;
+      busy_cycles = 0;
+      while (settle_busy && busy_cycles < 100) begin
+        busy_cycles++;
+        @(negedge clk);
+        #1;
+      end
+      if (busy_cycles < 2) begin
+        fail($sformatf("settle conn %0d: settled %0d cycles after the end was taken, before its merge", conn,
+                       busy_cycles));
+      end
+
+      // Start the next response in the cycle after the return: read in its port cycle, with no stall
+      stalls_before = start_stalls;
+      do_start(conn, 4'd4);
+      if (start_stalls != stalls_before) begin
+        fail($sformatf("settle conn %0d: the next start waited %0d cycles", conn, start_stalls - stalls_before));
+      end
+      do_end(conn, base + 32'd9000, 1'b1, 1'b0);
+      wait_idle(200);
+      $display("settle conn %0d, %s response, %0d held: busy for %0d cycles after the end, next start taken at once",
+               conn, response, held, busy_cycles);
+    end
+    $fclose(fd);
+    if (cases == 0) begin
+      fail("no settle cases read");
+    end
+    settle_conn = '0;
+    check_drained("settle");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "all";
@@ -829,6 +916,7 @@ module tx_order_tb;
     if (test_name == "start_latency" || test_name == "all") test_start_latency();
     if (test_name == "fence_full" || test_name == "all") test_fence_full();
     if (test_name == "model_cases" || test_name == "all") test_model_cases();
+    if (test_name == "settle" || test_name == "all") test_settle();
 
     wait_idle(1000);
     if (cfg_expected.size() != 0) begin
