@@ -1033,3 +1033,10 @@ invariant "ACTIVE is set exactly while a response owns the sequence space"
   forall c: conn_t do
     golden[c].active = busy[c]
   end;
+
+invariant "a quiet engine owes no start"
+  PART != 2 | !quiet()
+  |
+  forall c: conn_t do
+    response[c] != R_START_ASKED
+  end;
