@@ -248,7 +248,9 @@ and releases that the end triggers have finished. The segmenter asks the transmi
 cycle, in turn, whether its connection still has an end, a queued head check or a running release job, and returns
 the context once the answer is no. The DMA may start the connection's next response from the cycle
 after the return, and that response's first beat then finds no update of its connection in flight, so its transmit
-word is read in its port cycle. Other contexts go on meanwhile, and the port stays open (design review D4).
+word is read in its port cycle. Both Murphi models check this. Returned at the end's grant instead, a null
+response's context let the next first beat meet the end in the merge stage, and a response with a held send let it
+meet the queued head check. Other contexts go on meanwhile, and the port stays open (design review D4).
 
 The segmenter's per-context state (residue, residue count, FPDU offset, next marker position, bytes left) is updated
 in the control stage that reads it. A working copy of the last context processed is forwarded to a beat of the same
@@ -708,10 +710,12 @@ owns a connection's sequence space, that a release carries the current send sequ
 connection leave in order and after their reads, that no fence entry is lost, and that nothing deadlocks. The
 pipeline model (``model/murphi/pipelines.m``) follows the receive-state read-modify-write and one transmit-state bank
 with its write-back store, head-check blocking and the ordering tracker's sequencer cycle by cycle, with only the
-RTL's own stalls and forwards. It still grants a response start ahead of the other writers, as the RTL did before
-the start's read moved to the port cycle, and has not been brought to the new order. ``make model`` runs both outside CI in about three minutes. What they found, the
-decisions they forced and what they leave out are in the models' README, and each counterexample became a unit or
-bench case.
+RTL's own stalls and forwards. Its bank grants in the order of Forwarding, with the port-cycle read of a first beat
+last, a start asked again first and the in-progress write only for a beat that passed its checks. Both models return
+a context only once its connection is settled, and both check that a first beat within the DMA rules then finds no
+end, head check or release of its connection in flight. ``make model`` runs both outside CI in about two minutes.
+What they found, the decisions they forced and what they leave out are in the models' README, and each
+counterexample became a unit or bench case.
 
 The project's own scripts cover what the sign-off command does not measure:
 
