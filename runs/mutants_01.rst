@@ -1,5 +1,5 @@
-Mutant check on the frozen RTL
-==============================
+Mutant check
+============
 
 The sign-off's mutant check was the last check of the function group still open. On the frozen RTL it caught 22
 of the 30 mutants drawn over all modules, against 26 needed, and 19 of 20 in control logic. Eight survivors were
@@ -87,3 +87,41 @@ simulation builds it. The synthesized netlist was not simulated. Four survivors 
 The control-logic survivor is 99 (``port_before_last`` stuck at 1), as before. Note that a workload run at MSS 536,
 tried while choosing the cases and not part of the bench, gives a segment rate of 0.9934 against 0.995, below the
 specification's rate and not covered by the listed misses.
+
+Redesigned segmenter input
+--------------------------
+
+The segmenter's input was then redesigned, and the interface now states that ``pay_tready`` is never held ahead of
+a last beat. The hold check of ``+test=contexts`` was rewritten for the new rules. It follows ``pay_tready`` through
+responses whose output beats per payload beat the bench works out from the segment layout (markers off): single
+responses at MSS 1444 with one idle cycle at each distance ahead of the last beat, and a 1,440-byte response at
+MSS 532 with a 60-byte or 100-byte response of another context starting inside it. While every open response has
+exact counts, the port must be closed for each beat's extra output beats and open at every other edge, and after
+the last beat of a long response it must reopen by the fourth edge. The bypass reads find the transmit-state edge at
+4, as before.
+
+The redesign moved the draw. On the merged RTL (main at ``b346f7c``), ``signoff run ... --only
+lock,design,bench,mutants``:
+
+==== =========================================================== ================== ==============================
+No.  Change                                                      Before             After
+==== =========================================================== ================== ==============================
+11   ``toe_sram_tx.sv:84`` bypass bit 41 of transmit bank 1      survived           caught, ``test=bist``
+16   ``toe_clock_gate.sv:10`` bypass gate of receive bank 7      survived           caught, ``test=bist``
+     held open
+17   ``toe_sram_fq.sv:60`` chip enable of fence-queue bank 1     survived           caught, ``test=violations``
+     held high under the test bus
+105  ``toe_seg_input.sv:243`` ``port_lost`` stuck at 0           survived           survived (see below)
+--   all modules                                                 24 of 30           27 of 30 (26 needed)
+--   control logic                                               18 of 20           18 of 20 (14 needed)
+==== =========================================================== ================== ==============================
+
+Every mutant caught before is still caught. Left over all modules are 1 and 7 (the former 1 and 8, reasons above)
+and 9, ``stream_q`` inverted in ``tid_stream``, which changed no port in any run, so it is probably one of the tids
+at or above ``NUM_CONTEXTS`` that no response uses. Left in control logic are 101 and 105. 101 writes the start
+counts of a new response into every other context's look-ahead, which shows at the ports in the runs with
+interleaved contexts at MSS 128 but within every limit. 105 keeps the port open after a first beat whose
+transmit-state read was lost. One build of the mutant bench caught it in ``+test=contexts`` (the port open one edge
+after a last beat) and the sign-off's latest build did not, with the same sources, so the outcome depends on the
+order of evaluation. A deterministic case needs a first beat whose read is lost in its port cycle, which the bench
+does not yet make.
