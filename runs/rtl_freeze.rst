@@ -1,8 +1,44 @@
 RTL freeze
 ==========
 
-The RTL is frozen as it stands at commit ``bf31a36``, the last commit that changed ``rtl/``. From here an RTL change
-needs a reason from a report, a review finding or a failing test, named in its commit message.
+Second freeze
+-------------
+
+The RTL is frozen again at commit ``495d295``, after the redesign of the segmenter's input (the plan's "Last payload
+beat to CRC beat", design review findings E1 to E8). Each RTL commit of the redesign named its failing run:
+``reset_ready`` and ``reset_short`` for the asynchronous clear of both ready registers, ``late_word_fence`` for the
+context's return after its connection's releases, ``serial``, ``serial_single_tail``, ``one_beat_chain_stall2``,
+``held_last_unknown``, ``held_last_three`` and ``short_responses`` for the transmit word read in the port cycle with
+the fold moved west and the one-edge ready crossing, ``padding`` and ``padding_stall_burst`` for paced padding, a
+placed timing run for the retried start's own request, ``start_collision`` for the planned wait after a lost port
+read, and ``mss128_contexts`` for the two-cycle look-ahead count.
+
+At this freeze the top-level bench passes all 12 runs, among them the new run of four cases that reach the redesign
+through the ports (one 4 KB response at a time, ``rst_n`` asserted with both sources offering, a response behind
+released fenced sends, padding under sink stall bursts). The unit benches pass and ``tests/unit/known_misses.txt``
+lists no run. The Murphi models of the ordering protocol and the state pipelines were brought to the new grant order
+and context return and pass (``model/murphi/README.rst``). The mutant check catches 27 of 30 mutants
+(``mutants_01.rst``).
+
+======================= ========= ======== ======== ========
+Workload figure         Limit     MSS 1460 MSS 536  MSS 128
+======================= ========= ======== ======== ========
+Header rate             0.999     1.0000   1.0000   1.0000
+Segment rate            0.995     0.9983   0.9986   0.9966
+ACK latency, cycles     7         5        5        5
+CRC latency, cycles     10        7        8        8
+======================= ========= ======== ======== ========
+
+The bench's workload run uses MSS 1460. The other two columns come from the same run with the MSS changed in a local
+copy of the testbench, which is not committed, as a probe of the segment rate at small segments.
+
+The outline stays as the first freeze fixed it, and the layout settings now give it as numbers.
+
+First freeze
+------------
+
+The RTL was frozen as it stands at commit ``bf31a36``, the last commit that changed ``rtl/``. From there an RTL change
+needed a reason from a report, a review finding or a failing test, named in its commit message.
 
 The reports called for these last changes before the freeze:
 
