@@ -35,20 +35,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from utilization and aspect
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
-lassign $core_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Place the fixed outline
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 puts [format "flow: %d cells of %.1f um2, %d macros of %.1f um2" $cell_count $cell_area $macro_count $macro_area]
-puts [format "flow: core %.3f x %.3f um at %.1f%%, die %.3f x %.3f um" $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] $die_width $die_height]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "flow: core %.3f x %.3f um, netlist at %.1f%%, die %.3f x %.3f um" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] [lindex $die_area 2] [lindex $die_area 3]]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $tracks_script
 
 # Give each tie load its own tie cell. One tie net fed all 512 register-file mask pins, and its trunk along the pin
