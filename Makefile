@@ -151,7 +151,7 @@ report-place: $(FLOW_BUILD)/3_place.odb flow/report.tcl
 	done
 
 # Clock trees, SRAM clocks on the register tree, and setup and hold repair
-CTS_SCRIPTS = flow/cts.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/scan_order.tcl
 .PHONY: cts report-cts
 
 cts: $(FLOW_BUILD)/4_cts.odb

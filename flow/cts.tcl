@@ -170,6 +170,13 @@ detailed_placement
 estimate_parasitics -placement
 save_stage 4_2_sram_clocks
 
+# Order each chain along the clock tree, so that shift paths join leaves that share most of their clock path
+source flow/scan_order.tcl
+reorder_scan_chains $build_dir/3_scan_chains.txt $build_dir/scan_chains.txt
+global_connect
+estimate_parasitics -placement
+save_stage 4_3_scan_order
+
 # Time the ports from the mean arrival of the built tree, in every mode
 read_modes $timing_modes
 estimate_parasitics -placement

@@ -129,7 +129,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Stitch SI to the previous QN, with a lockup latch where the clock changes
 set lockups 0
-set record [open $build_dir/scan_chains.txt w]
+set record [open $build_dir/3_scan_chains.txt w]
 puts $record "# Scan chains of $design, shifted with scan_en at 1"
 puts $record "# Every cell feeds QN to the next SI, so each stage inverts. A lockup latch adds no shift cycle, and"
 puts $record "# neither does a falling-edge cell followed by a rising-edge cell of its clock."
@@ -198,4 +198,6 @@ puts [format "flow: %d chains of %s cells, longest %.2f%% over the mean, %d lock
 if {$longest > $mean * (1 + $scan_balance)} {
   error "flow: the longest chain is over [expr {100 * $scan_balance}]% above the mean"
 }
-puts "flow: wrote $build_dir/scan_chains.txt"
+# The clock tree stage orders the chains again and writes scan_chains.txt from this copy
+file copy -force $build_dir/3_scan_chains.txt $build_dir/scan_chains.txt
+puts "flow: wrote $build_dir/3_scan_chains.txt and scan_chains.txt"
