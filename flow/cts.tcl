@@ -191,7 +191,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 set before_hold [llength [$block getInsts]]
 estimate_parasitics -placement
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 detailed_placement
 improve_placement

@@ -48,7 +48,9 @@ report_scenes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
