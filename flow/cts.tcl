@@ -93,6 +93,38 @@ proc tree_nets {root} {
   return $found
 }
 
+# Find the registers that launch into a macro's inputs, back through logic
+proc launching_registers {macro} {
+  set queue {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set seen {}
+  set registers {}
+  while {[llength $queue] && [dict size $seen] < 20000} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+        lappend registers $inst
+      } elseif {![$master isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend queue [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
 # Hang each SRAM's clock pins on one buffer beside them. The pins load 25 fF each, so no leaf net takes them
 # directly. The buffer is fed from the branch of the register tree that ends nearest the pins, one level higher
 # at a time, until the SRAM clock comes ahead of the registers' mean arrival by the lead.
@@ -162,7 +194,12 @@ foreach {macro pins} $sram_clocks {
   }
   set tap [lindex [lsort -real -index 1 [lmap {name time} $arrivals { list $name [expr {abs($time - $sram_target)}] }]] 0 0]
   [$buffer findITerm A] connect [$block findNet $tap]
-  puts "flow: $macro clock on $tap, [lindex [dict get $tree $tap] 0] levels down, [format %.1f [dict get $arrivals $tap]] ps"
+  set launching [launching_registers $inst]
+  set launch_arrival [expr {[tcl::mathop::+ {*}[lmap register $launching {
+    get_property [get_pins [string map {[ \\[ ] \\]} "[$register getName]/CLK"]] arrival_max_rise
+  }]] / max(1, [llength $launching])}]
+  puts [format "flow: %s clock on %s, %d levels down, %.1f ps, %d launching registers at %.1f ps" $macro $tap \
+    [lindex [dict get $tree $tap] 0] [dict get $arrivals $tap] [llength $launching] $launch_arrival]
   incr sram_index
 }
 global_connect
@@ -177,6 +214,32 @@ global_connect
 estimate_parasitics -placement
 save_stage 4_3_scan_order
 
+# Report the worst setup and hold slack into and out of the SRAMs, which bound their clock lead
+proc report_sram_bounds {} {
+  set inputs {}
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      if {[get_property $pin is_clock]} continue
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $pin
+      } else {
+        lappend inputs $pin
+      }
+    }
+  }
+  set worst {}
+  foreach {name pins property} [list "setup into" $inputs slack_max "setup out of" $outputs slack_max \
+                                  "hold into" $inputs slack_min "hold out of" $outputs slack_min] {
+    set slacks [lsearch -all -inline -not -regexp [lmap pin $pins { get_property $pin $property }] {^(|INF|-?inf)$}]
+    lappend worst [format "%s the macros %.1f ps" $name [tcl::mathfunc::min {*}$slacks]]
+  }
+  puts "flow: SRAM pins at a clock lead of $::sram_clock_lead ps: [join $worst {, }]"
+}
+
 # Time the ports from the mean arrival of the built tree, in every mode
 read_modes $timing_modes
 estimate_parasitics -placement
@@ -185,6 +248,7 @@ report_scenes
 report_clock_skew
 report_clock_skew -hold
 report_clock_latency
+report_sram_bounds
 
 # Repair setup and hold in every mode at both corners
 repair_timing -setup -setup_margin $setup_margin
@@ -212,6 +276,7 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_scenes
+report_sram_bounds
 report_design_area
 set placed 0
 foreach inst [$block getInsts] {
