@@ -30,6 +30,8 @@ $(STAMPS)/cts.sha: FORCE
 	@scripts/stamp.sh $@ $(CTS_SCRIPTS) $(FLOW_COMMON)
 $(STAMPS)/route.sha: FORCE
 	@scripts/stamp.sh $@ $(ROUTE_SCRIPTS) $(FLOW_COMMON)
+$(STAMPS)/eco.sha: FORCE
+	@scripts/stamp.sh $@ $(ECO_SCRIPTS) $(FLOW_COMMON)
 $(STAMPS)/final.sha: FORCE
 	@scripts/stamp.sh $@ scripts/merge_gds.py
 
@@ -180,7 +182,17 @@ report-route: $(FLOW_BUILD)/5_route.odb flow/report.tcl
 		REPORT_MODE=$$mode REPORT_STAGE=5_route $(PNR) -exit flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/report_route_$$mode.log | grep -E "^(flow|tns|wns|worst)"; \
 	done
 
-# Final layout for sign-off: the routed DEF and netlist, and the GDS merged with the cells' layouts
+# ECO on the routed layout for what repair left on extracted wires; with nothing to fix it passes the layout on
+ECO_SCRIPTS = flow/eco.tcl
+.PHONY: eco
+
+eco: $(FLOW_BUILD)/6_eco.odb
+
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.sha
+	rm -f $@
+	$(PNR) -exit flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/6_eco.log
+
+# Final layout for sign-off: the DEF and netlist of the ECO stage, and the GDS merged with the cells' layouts
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -191,9 +203,9 @@ FINAL_NETLIST = $(FLOW_BUILD)/final.v
 
 final: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/5_route.odb $(STAMPS)/final.sha
-	cp $(FLOW_BUILD)/5_route.def $(FLOW_BUILD)/final.def
-	cp $(FLOW_BUILD)/5_route.v $(FINAL_NETLIST)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/final.sha
+	cp $(FLOW_BUILD)/6_eco.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_BUILD)/6_eco.v $(FINAL_NETLIST)
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $@
 

@@ -7,7 +7,7 @@ set corner $::env(HANDOFF_CORNER)
 set corner_names [list $corner]
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
-read_db $build_dir/5_route.odb
+read_db $build_dir/6_eco.odb
 source flow/setup.tcl
 
 # Extract the wires and time the functional mode with its tree
