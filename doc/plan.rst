@@ -5,8 +5,8 @@ Hedonic-TOE (``toe_engine``) is the acknowledgment and credit engine of one port
 parsed TCP receive headers and host credits into ACK descriptors, one per header, with the cumulative acknowledgment
 and the scaled receive window. It cuts RDMA read responses from host memory into MPA-framed segments with markers, pad
 and CRC32c, as the Marker PDU Aligned Framing for TCP Specification (RFC 5044) frames them. It holds fenced sends and terminates until every earlier read response of their
-connection has left. The block is implemented flat on ASAP7 at 830.08 MHz, with about 48,000 standard cells and 14
-SRAM macros. What you see at the ports and registers is specified in the Hedonic-TOE interface. This plan describes
+connection has left. The block is implemented flat on ASAP7 at 830.08 MHz, with about 103,000 placed standard cells
+(48,000 were planned) and 14 SRAM macros. What you see at the ports and registers is specified in the Hedonic-TOE interface. This plan describes
 how the block is built to meet it.
 
 Data flows from west to east. The header stream and the read payload arrive on the west edge from the parser and the
@@ -257,9 +257,35 @@ the segmenter is about two thirds of the engine.
 
 ``NUM_CONTEXTS`` is the area lever. It sets how many read responses may be in progress at once and never the
 per-cycle rate. It is planned at 12 and may be set from 8 to 16. The first synthesis counted 93,604 cells at 12 and
-87,033 at 8, so the parameter is 8, the value nearest 48,000 placed cells. The planned size is not reached (see the
-run record on synthesis and the context count). The count is checked again after the first clock tree and hold
-repair, which add cells that synthesis does not see.
+87,033 at 8, so the parameter is 8, the value nearest 48,000 placed cells.
+
+Size
+~~~~
+
+The plan's 48,000 placed cells are not reached. At ``NUM_CONTEXTS`` 8 synthesis gives 90,300 cells, and the layout
+places about 103,000 after scan, the clock tree, repair and 1,360 hold cells (run record on hold cells and buffers).
+The table gives the count of each unit. Registers, macros and clock gates keep their hierarchical names, and every
+other cell counts to the unit of the nearest of them that it feeds (``scripts/count_buffers.py --units``).
+
+=================== ============= ============ =========================================================
+Unit                Synthesized   Placed       Content
+=================== ============= ============ =========================================================
+``u_seg``           58,905        65,067       segmenter: input stage, contexts, realigner, CRC, queue
+``u_txo``           20,769        22,790       transmit state, ordering tracker, fence queue
+``u_hdr``           6,396         8,531        header ingest and receive state
+``u_ack``           3,074         3,377        ACK builder and FIFO
+``u_mbist``         403           465          memory BIST controller
+``u_cfg``           391           436          configuration registers
+``u_tap``           237           280          TAP controller
+``u_reset_sync``    4             9            reset synchronizer
+ports, clock tree   121           2,027        port buffers and clock buffers
+total               90,300        102,982
+=================== ============= ============ =========================================================
+
+The segmenter is two thirds of the block. Each context costs about 1,170 cells, so even the least context count
+leaves the segmenter near 59,000 cells, more than the whole plan. A fifth of the synthesized cells (19,268) are
+inverters and buffers. Of these, 13,473 invert a register's output, because the scan flops of the kit (and the plain
+flops that have scan twins) give QN only, and every register keeps its polarity for the equivalence proofs.
 
 Clocks
 ------
@@ -333,8 +359,14 @@ chain runs up the west half of its strip and down the east half. The ``tck`` sca
 strip holds their centre, ahead of its ``clk`` cells, and a lockup latch stands at the junction (``DLLx1``,
 transparent low, on the launching clock). Falling-edge cells lead their clock's part of a chain. Chains differ by at
 most one cell, so the longest is well within 2% of the mean, and the stitching stops with an error otherwise. Each
-cell's scan input takes the previous cell's ``QN``, so the data inverts at every stage. The chain file written by the
-stitching lists every chain in order with this note.
+cell's scan input takes the previous cell's ``QN``, so the data inverts at every stage.
+
+Once the clock tree stands, each chain is ordered again within its own cells, so that shift paths meet hold with few
+hold cells. The first and last cells and the lockup latch keep their places. Within each run of one clock and edge,
+the cells of one leaf net stay together, and the leaves follow the clock tree depth first, the subtree with the
+latest arrival first at each branch. A shift path then joins two leaves that share most of their clock path, which
+leaves little derate between them, and is rarely captured later than it is launched. The chain file lists every
+chain in its final order.
 
 Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and ``tck`` pulsed with ``clk``.
 Capture is at speed with ``scan_en`` at 0, ``test_mode`` at 1 and ``tck`` held.
@@ -410,7 +442,8 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core is sized from the cell and macro area at 54% utilization, 1.5 times as tall as it is wide:
+The outline is fixed at the size that the netlist of the RTL freeze gave, and the die area is held as a goal of the
+specification. It was derived from the cell and macro area at 54% utilization, 1.5 times as tall as it is wide:
 
 ::
 
@@ -418,19 +451,22 @@ The core is sized from the cell and macro area at 54% utilization, 1.5 times as 
    W      = sqrt(A_core / 1.5)
    H      = 1.5 W
 
-W is rounded up to the site width (0.054 um) and H to the row height (0.27 um). The floorplan script takes both
-areas from the netlist that it reads. The values below are those of the netlist at the RTL freeze (``NUM_CONTEXTS``
-8), and the plan's first estimate of 7,700 um2 of cells is given beside them. The bands and edge lengths that
-follow were derived from the first estimate and scale with the die.
+W was rounded up to the site width (0.054 um) and H to the row height (0.27 um). The layout settings now give the
+die and core as numbers, so a changed netlist keeps the outline. The floorplan check measures utilization from the
+cells actually placed (standard cells without taps, fill and decaps, plus the macros, over the core) and passes from
+the 54% start up to 64%, the growth that scan flops, the clock tree and repair take. The scan flops alone raise the
+start from 54.0% to 58.0%, and the final layout of the frozen RTL reads 60.4%. The plan's first estimate of 7,700 um2
+of cells is given beside the freeze. The bands and edge lengths that follow were derived from the first estimate and
+scale with the die.
 
 ==================== ===================================================== ==================== ====================
-Item                 Derivation                                            At freeze            First estimate
+Item                 Derivation                                            At freeze (fixed)    First estimate
 ==================== ===================================================== ==================== ====================
 macro area           8 x 8.36 x 33.6 + 4 x 16.72 x 84.0 + 2 x 16.72 x 42.0 9,270 um2            9,270 um2
 cell area            synthesized netlist, 90,300 cells                     13,515 um2           about 7,700 um2
 core area            (cells + macros) / 0.54                               42,193 um2           31,430 um2
-core                 W x H                                                 167.7 x 251.6 um     144.8 x 217.1 um
-die                  core with 2.16 um at the sides and 3.24 um above and  172.0 x 258.1 um     149.1 x 223.6 um
+core                 W x H                                                 167.724 x 251.640 um 144.8 x 217.1 um
+die                  core with 2.16 um at the sides and 3.24 um above and  172.044 x 258.120 um 149.1 x 223.6 um
                      below
 ==================== ===================================================== ==================== ====================
 

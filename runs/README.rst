@@ -17,4 +17,6 @@ route_01                   detailed route  +29.3   0        +5.7     4 edges   2
 route_02                   detailed route  +50.4   0        +6.1     4 edges   0     106,803    25,943      route_02.rst
 signoff_01                 sign-off        +45.3   0        +5.9     --        0     --         16,525      signoff_01.rst
 signoff_02, make signoff   sign-off        +36.5   0        +10.9    7 edges   0     112,200    16,967      signoff_02.rst
+hold cells, chains by tree slack and elec. +43.0   0        +11.4    3 edges   0     102,982    16,212      hold_buffers.rst
+eco_01                     ECO stage       +29.9   0        +12.0    --        0     102,982    --          eco_01.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
