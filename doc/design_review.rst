@@ -128,8 +128,8 @@ Review of the C7 change
 
 The fix for C7 changed the segmenter's input (the two-edge ready crossing, the short path past the middle input
 register, passing, and the hold ahead of a last beat), so the changed plan was reviewed again in the same way. Each
-finding became a unit run. Where the run fails, it stays in ``tests/unit/known_misses.txt`` with its figure, and the
-row says so. These rows are open: the fixes below are proposed and not yet in the RTL.
+finding became a unit run. The fixes of D2 and D4 to D9 came with the redesign of the segmenter's input reviewed in
+the next section, and every run below now passes.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +150,8 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
      - high
      - One response at a time, with no interleave: each last beat follows its own beat in the middle register and is
        held a cycle, and the next first beat leaves an empty output slot. Segment rate 0.9928
-     - Open. Read the transmit state from the first beat's port cycle, so that first beats never wait
-     - unit run ``serial`` (fails, listed)
+     - The transmit word is read in the first beat's port cycle, so that first beats never wait (rate 1.0000)
+     - unit run ``serial``; bench ``serial``
    * - D3
      - high
      - Beats 2 to 5 of a new response are accepted before their counts exist
@@ -161,40 +161,118 @@ row says so. These rows are open: the fixes below are proposed and not yet in th
      - high
      - A response started on a connection whose released fenced operations still occupy its transmit bank waits for
        its transmit word: CRC beat 65 cycles after a one-beat response, and the port closed for 60 cycles
-     - Open. Return the context on ``pay_done_valid`` only after the releases that its completion triggers, or
-       reserve the bank for a start's read
-     - unit run ``late_word_fence`` (fails, listed)
+     - The context is returned on ``pay_done_valid`` only after the end, head check and releases of its connection
+       have left the transmit state (CRC latency 7)
+     - unit run ``late_word_fence``; bench ``fence_start``
    * - D5
      - high
      - A one-beat response with two output beats, accepted while any beat waits in the middle register, gives 11
        under a stall in the two cycles up to its acceptance
-     - Open, with D2
-     - unit run ``one_beat_chain_stall2`` (fails, listed)
+     - With D2: no first beat waits, and the ready crossing takes one edge (CRC latency 7)
+     - unit run ``one_beat_chain_stall2``
    * - D6
      - medium
      - The padding of a short response is not paced: a last beat of another context waits 128 cycles behind it, and a
        sink stall during the padding overflows the segment queue (272 of 304 beats arrive)
-     - Open. Close the port for a cut response and pace its padding by the queue's free entries
-     - unit runs ``padding``, ``padding_stall_burst`` (fail, listed)
+     - The port closes for a cut response, and its padding beats start only while the segment queue has room
+       (every beat arrives, other contexts' CRC latency 7)
+     - unit runs ``padding``, ``padding_stall_burst``; bench ``padding``
    * - D7
      - medium
      - A held-back last beat with three or four output beats, or an unknown count, throttles every context: segment
        rate 0.69 to 0.84 while it is held back
-     - Open. Feed the segment sizes into the look-ahead sooner, so that unknown counts are brief
-     - unit runs ``held_last_unknown``, ``held_last_three`` (fail, listed)
+     - The port no longer holds ahead of last beats, and the counts are taken again when a segment's sizes arrive
+       (rate 1.0000 while the beat is held back)
+     - unit runs ``held_last_unknown``, ``held_last_three``
    * - D8
      - low
      - The look-ahead is one count short when beats wait, so a one-beat tail reads as unknown and is held a cycle:
        segment rate 0.9928
-     - Open, with D2
-     - unit run ``serial_single_tail`` (fails, listed)
+     - With D2 and D7: no beat waits and no hold precedes a last beat (rate 1.0000)
+     - unit run ``serial_single_tail``
    * - D9
      - low
      - ``pay_tready`` stays 1 for up to 4 edges and ``hdr_ready`` for 3 after ``rst_n`` falls, and a last beat and a
        header taken there are lost
-     - Open. Clear both ready registers from the first synchronizer stage, or state the window in the interface
-     - unit run ``reset_ready`` (fails, listed)
+     - Both ready registers are cleared asynchronously by ``rst_n`` (no transfer taken in reset)
+     - unit run ``reset_ready``; bench ``reset_offered`` and ``resets``
 
-The same work found one more miss with no review finding: three contexts interleaved at MSS 128 give a segment rate
-of 0.9741, because the port reserves three output beats for beats that make one or two (unit run
-``mss128_contexts``, listed).
+The same work found one more miss with no review finding: three contexts interleaved at MSS 128 gave a segment rate
+of 0.9741, because the port reserved three output beats for beats that make one or two (unit run
+``mss128_contexts``, fixed with the redesign below).
+
+Review of the segmenter input redesign
+--------------------------------------
+
+The redesign that reads the transmit word in a first beat's port cycle, moves the CRC fold west of the field, takes
+``seg_tready`` straight into the ``pay_tready`` register and clears both ready registers from ``rst_n`` was reviewed in
+the same way, from the requirements, the interface and the changed plan. Each row gives the change to the plan or the
+interface, or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A stall two edges before a last beat with four output beats, after a beat that held the port for one edge,
+       reopens the port before the queue level shows the stall: the last beat is accepted behind a backlog of one
+       beat, and with a second stall at its acceptance its CRC beat leaves at 11
+     - The west flop set by the stall keeps the port closed at the first, second and third edges after it, and reads
+       the queue level only once that was sampled after the stall
+     - unit run ``stall_gap_stall2``
+   * - E2
+     - medium
+     - Short responses are counted as unsized, so one-beat and two-beat responses leave the segment port idle in half
+       or more of the cycles
+     - A response of at most 104 bytes is one segment, so its beats are counted from the descriptor at the first
+       beat, with room for one marker. The interface states the cycle that the unused room costs
+     - unit run ``short_responses``
+   * - E3
+     - medium
+     - A transmit-state update of another connection in the same bank in every first beat's port cycle costs a cycle
+       a response: segment rate 0.9925 for 4,096-byte responses
+     - None in the design: keeping the bank free for starts while the port is open would starve the other writers.
+       The interface states the rate without such updates
+     - engine unit run ``start_collision``
+   * - E4
+     - medium
+     - A ``rst_n`` pulse shorter than a cycle clears the ready registers but is never captured by the synchronizer, so
+       the core is not reset, and a release in the registers' recovery window can leave ``pay_tready`` metastable
+     - The interface asks for ``rst_n`` low for at least three cycles of ``clk``
+     - engine unit run ``reset_short`` (three cycles)
+   * - E5
+     - low
+     - The sizing results were timed against an undefined header window, and one reading gives the first segment's
+       MPA length a cycle late
+     - The plan gives the sizing results in the pipeline's own edges (3, 4 and 5 for a first beat)
+     - every segmenter and bench run, which check each segment's MPA length, CRC and length
+   * - E6
+     - low
+     - With the 1.2 ns allowed for ``rst_n`` into the synchronizer, an output valid can still be 1 after the third
+       edge of a reset
+     - The interface gives the fourth edge after the fall of ``rst_n``
+     - none: a zero-delay simulation cannot place the path's delay
+   * - E7
+     - low
+     - The ready's fall takes up to 1.2 ns to reach the pin, and the DMA samples it through its own 540 ps budget, so
+       the DMA can count a beat that the engine did not take
+     - The interface gives the window (1.74 ns on ``pay_*``, 1.8 ns on ``hdr_*``) and states that such a beat is lost
+       with the traffic that the reset cuts
+     - none: the window lies in the pins' analog timing
+   * - E8
+     - low
+     - The port-to-SRAM budget left out the 30 ps lead of the SRAM clocks, and the crossings' wires were given as
+       buffered over the field, which has no rows
+     - The plan subtracts the lead (548.7 ps) and gives the wires' length at the freeze (132 um, 96.9 um of it
+       unbuffered)
+     - timing of the placed design
+
+With the redesign in the RTL, the runs of D2 and D4 to D9 pass and have left the list of misses, as have the runs of
+the findings above. The miss without a finding, ``mss128_contexts`` (0.9741), passes at 1.0000 since the look-ahead
+count waits a cycle for the sizes of a segment opened by the counted beat.
