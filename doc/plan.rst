@@ -5,7 +5,7 @@ Hedonic-TOE (``toe_engine``) is the acknowledgment and credit engine of one port
 parsed TCP receive headers and host credits into ACK descriptors, one per header, with the cumulative acknowledgment
 and the scaled receive window. It cuts RDMA read responses from host memory into MPA-framed segments with markers, pad
 and CRC32c, as the Marker PDU Aligned Framing for TCP Specification (RFC 5044) frames them. It holds fenced sends and terminates until every earlier read response of their
-connection has left. The block is implemented flat on ASAP7 at 830.08 MHz, with about 103,000 placed standard cells
+connection has left. The block is implemented flat on ASAP7 at 830.08 MHz, with about 102,000 placed standard cells
 (48,000 were planned) and 14 SRAM macros. What you see at the ports and registers is specified in the Hedonic-TOE interface. This plan describes
 how the block is built to meet it.
 
@@ -323,29 +323,30 @@ per-cycle rate. It is planned at 12 and may be set from 8 to 16. The first synth
 Size
 ~~~~
 
-The plan's 48,000 placed cells are not reached. At ``NUM_CONTEXTS`` 8 synthesis gives 90,300 cells, and the layout
-places about 103,000 after scan, the clock tree, repair and 1,360 hold cells (run record on hold cells and buffers).
-The table gives the count of each unit. Registers, macros and clock gates keep their hierarchical names, and every
-other cell counts to the unit of the nearest of them that it feeds (``scripts/count_buffers.py --units``).
+The plan's 48,000 placed cells are not reached. At ``NUM_CONTEXTS`` 8 synthesis gives 89,619 cells, and the layout
+places about 102,000 after scan, the clock tree, repair and 1,403 hold cells (run record on hold cells and buffers).
+The table gives the count of each unit on the present RTL, with the redesigned segmenter input. Registers, macros and
+clock gates keep their hierarchical names, and every other cell counts to the unit of the nearest of them that it
+feeds (``scripts/count_buffers.py --units``).
 
 =================== ============= ============ =========================================================
 Unit                Synthesized   Placed       Content
 =================== ============= ============ =========================================================
-``u_seg``           58,905        65,067       segmenter: input stage, contexts, realigner, CRC, queue
-``u_txo``           20,769        22,790       transmit state, ordering tracker, fence queue
-``u_hdr``           6,396         8,531        header ingest and receive state
-``u_ack``           3,074         3,377        ACK builder and FIFO
-``u_mbist``         403           465          memory BIST controller
-``u_cfg``           391           436          configuration registers
-``u_tap``           237           280          TAP controller
-``u_reset_sync``    4             9            reset synchronizer
-ports, clock tree   121           2,027        port buffers and clock buffers
-total               90,300        102,982
+``u_seg``           58,256        64,334       segmenter: input stage, contexts, realigner, CRC, queue
+``u_txo``           20,609        23,002       transmit state, ordering tracker, fence queue
+``u_hdr``           6,562         8,474        header ingest and receive state
+``u_ack``           3,052         3,367        ACK builder and FIFO
+``u_cfg``           383           419          configuration registers
+``u_mbist``         382           452          memory BIST controller
+``u_tap``           245           303          TAP controller
+``u_reset_sync``    4             4            reset synchronizer
+ports, clock tree   126           1,752        port buffers and clock buffers
+total               89,619        102,107
 =================== ============= ============ =========================================================
 
 The segmenter is two thirds of the block. Each context costs about 1,170 cells, so even the least context count
-leaves the segmenter near 59,000 cells, more than the whole plan. A fifth of the synthesized cells (19,268) are
-inverters and buffers. Of these, 13,473 invert a register's output, because the scan flops of the kit (and the plain
+leaves the segmenter near 58,000 cells, more than the whole plan. A fifth of the synthesized cells (19,599) are
+inverters and buffers. Of these, 12,729 invert a register's output, because the scan flops of the kit (and the plain
 flops that have scan twins) give QN only, and every register keeps its polarity for the equivalence proofs.
 
 Clocks
@@ -526,7 +527,8 @@ W was rounded up to the site width (0.054 um) and H to the row height (0.27 um).
 die and core as numbers, so a changed netlist keeps the outline. The floorplan check measures utilization from the
 cells actually placed (standard cells without taps, fill and decaps, plus the macros, over the core) and passes from
 the 54% start up to 64%, the growth that scan flops, the clock tree and repair take. The scan flops alone raise the
-start from 54.0% to 58.0%, and the final layout of the frozen RTL reads 60.4%. The plan's first estimate of 7,700 um2
+start from 54.0% to 58.0% on the frozen RTL. The present RTL's netlist fills 53.8% of the core, and its final layout
+reads 60.1%. The plan's first estimate of 7,700 um2
 of cells is given beside the freeze. The bands and edge lengths that follow were derived from the first estimate and
 scale with the die.
 

@@ -23,7 +23,8 @@ buffers. The routing stage's own repair on extracted wires had left nothing, and
    flow: ECO: nothing to fix, the routed layout passes through unchanged
 
 The other six scenes read alike. The stage took under a minute with the extraction, and ``final.def`` and
-``final.v`` are the routing stage's files byte for byte.
+``final.v`` are the routing stage's files byte for byte. On the present RTL, with the redesigned segmenter input, the
+stage again found nothing to fix (setup +22.5 ps, hold +12.0 ps) and passed the layout on.
 
 Repair path
 -----------
