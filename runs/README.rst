@@ -20,4 +20,5 @@ signoff_02, make signoff   sign-off        +36.5   0        +10.9    7 edges   0
 place_04, segmenter input  placement       +61.3   0        +1.2     0.100     --    105,520    25,258      place_04.rst
 hold cells, frozen RTL     slack and elec. +43.0   0        +11.4    3 edges   0     102,982    16,212      hold_buffers.rst
 eco_01                     ECO stage       +29.9   0        +12.0    --        0     102,982    --          eco_01.rst
+hold cells, present RTL    slack and elec. +28.8   0        +12.6    3 edges   0     102,107    --          hold_buffers.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============

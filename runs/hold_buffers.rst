@@ -23,8 +23,8 @@ Class               Tree       Global route Extracted     Total    Inputs with a
 SRAM input pins     6          0            0             6        3
 scan inputs         4,151      2,086        1,819         8,056    5,708
 functional regs     693        98           92            883      419
-ports               675        140          3             818    
-logic               3          8            2             13     
+ports               675        140          3             818
+logic               3          8            2             13
 total               5,528      2,332        1,916         9,776
 =================== ========== ============ ============= ======== ======================
 
@@ -37,7 +37,7 @@ FF) no longer covered it. A path of the frozen layout shows it::
    u_seg.u_realign.resid[622] -> resid[110]/SI, shift, FF, sign-off
      launch clock  193.4 ps (ICG g_resid[2], two levels below it)
      capture clock 229.1 ps (ICG g_resid[0], three levels below it)
-     clock reconvergence pessimism -18.8 ps, slack +10.9 ps after 1 hold cell
+     clock reconvergence pessimism -18.8 ps, slack +10.9 ps, QN wired straight to SI
 
 The repair also stacked its cells. A ``BUFx2`` gives about 14 ps at FF, so 8,056 cells sat on 5,708 scan inputs and
 883 on 419 register inputs.
@@ -95,7 +95,7 @@ Hold cells        Frozen    Delay     Order by   This flow Note
 ================= ========= ========= ========== ========= =============================================
 SRAM input pins   6         4         4          3         one ``HB1xp67`` each
 scan inputs       8,056     3,714     1,686      96        tree only in the delay-cell run
-functional regs   883       378       659        715       two thirds at global route, ``u_seg.u_input``
+functional regs   883       378       659        715       half at global route, ``u_seg.u_input``
 ports             818       275       427        538       registers behind ports, 0 ps input hold
 logic             13        2         9          8
 total             9,776     4,373     2,785      1,360
@@ -137,6 +137,45 @@ the same way, gave +44.6 ps and +8.8 ps. The worst hold paths are shift paths be
 to ``entries[1012]``, ``ws[28]`` to ``ws[58]``), at +11.4 to +13.1 ps, repaired to the flow's 5 ps margin on its own
 extraction.
 
+On the present RTL
+------------------
+
+The same flow ran from synthesis to GDS on the RTL with the redesigned segmenter input (89,619 synthesized cells, the
+netlist at 53.8% of the fixed core). Routing is clean, global route leaves 3 gcell edges over the derated capacity,
+and the ECO stage found nothing to fix (setup +22.5 ps, hold +12.0 ps in the flow's own extraction).
+
+================= ======== ============= ======= ==========================
+Hold cells        Tree     Global route  Total   Frozen RTL, this flow
+================= ======== ============= ======= ==========================
+SRAM input pins   1        0             1       3
+scan inputs       26       86            112     96
+functional regs   417      241           658     715
+ports             277      327           604     538
+logic             3        25            28      8
+total             724      679           1,403   1,360
+placed cells                             102,107 102,982
+================= ======== ============= ======= ==========================
+
+The sign-off command's slack and electrical checks passed on this layout too (87 and 25 items, 19 minutes at
+``-j 3``)::
+
+   figures: period_ns=1.2047 setup_slack_ns=0.028834 hold_slack_ns=0.012634
+
+======== ================= ================= ================= =================
+Mode     Setup at SS       Hold at FF        Setup at FF       Hold at SS
+======== ================= ================= ================= =================
+func     +28.8 ps          +12.6 ps          +263.2 ps         +37.2 ps
+capture  +28.8 ps          +12.6 ps          +263.2 ps         +37.2 ps
+mbist    +28.8 ps          +12.6 ps          +263.2 ps         +37.2 ps
+shift    +2,047.8 ps       +12.6 ps          +2,242.2 ps       +37.2 ps
+======== ================= ================= ================= =================
+
+Hold keeps the first pass's margin. Setup moved from +36.5 to +28.8 ps with the RTL: the worst paths now run from
+the sizing pipeline into the redesigned input stage's look-ahead registers (``u_seg.u_control.sized_clen[1]`` to
+``u_seg.u_input.look[0][7]`` and its neighbours), while the frozen RTL gave +43.0 ps on the same flow. The project's
+floorplan check, the placed netlist's equivalence, the early sign-off checks and the scan simulation of all 16
+chains passed on it.
+
 Synthesis buffers
 -----------------
 
@@ -151,7 +190,9 @@ fanout                           264       buffer in a tree of a net with many l
 total                            19,268
 ================================ ========= ===================================================================
 
-The flops with scan twins (``DFFHQNx1`` to ``x3``, and ``SDFH``) give only ``QN``, and synthesis keeps every
+On the present RTL the same count gives 19,599: 12,729 on register outputs, 4,851 in logic, 1,114 on register
+inputs, 513 at ports and 392 for fanout. The flops with scan twins (``DFFHQNx1`` to ``x3``, and ``SDFH``) give only
+``QN``, and synthesis keeps every
 register's polarity so that the equivalence proofs and the sign-off's register check can follow it. Each register
 read in true polarity then takes an inverter. Only 264 buffers serve fanout, and synthesis leaves timing repair to the
 layout, so none is a repair buffer. These inverters are part of the logic and are left as they are.
