@@ -27,9 +27,10 @@ set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # Floorplan
-set core_utilization 0.54
-set core_aspect 1.5
-set core_margin {2.16 3.24}
+# The outline of the RTL freeze, held as the die area goal. The core keeps 2.16 um at the sides and 3.24 um above and
+# below, and its edges lie on the site and row grid.
+set die_area {0 0 172.044 258.120}
+set core_area {2.16 3.24 169.884 254.880}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -111,9 +112,12 @@ set shift_clock_pair {tck clk}
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_match_tolerance 5
 set clock_match_buffers 12
-# The SRAM clocks come this much ahead of the registers, which spares hold buffers at the SRAM inputs
-set sram_clock_lead 30
+# The SRAM clocks are aimed this much ahead of the registers' mean arrival, which clears hold at the SRAM inputs.
+# The paths into the macros lose the lead and the paths out of them gain it. The tree's levels round it per macro.
+set sram_clock_lead 35
 set hold_margin 5
+# The kit's delay cells, which the platform bars, serve hold repair alone. One takes the place of a stack of buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set timing_modes {func capture mbist shift}
 set hold_buffer_percent 10
 
