@@ -172,7 +172,7 @@ report-cts: $(FLOW_BUILD)/4_cts.odb flow/report.tcl
 	done
 
 # Global route, judged before the detailed route, then fill
-ROUTE_SCRIPTS = flow/route.tcl
+ROUTE_SCRIPTS = flow/route.tcl tools/route_repair.tcl
 .PHONY: route report-route
 
 route: $(FLOW_BUILD)/5_route.odb

@@ -78,13 +78,11 @@ detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $sig
   -top_routing_layer $top_signal_layer -droute_time_limit $route_time_limit -verbose 1
 save_stage 5_2_detail_route
 
-# Repair slew, capacitance, setup and hold on the extracted routes. Detours of the detailed route left a few scan
-# enable and repair-buffer inputs over the library's 320 ps slew limit.
-repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -hold_margin $hold_margin
-report_check_types -max_slew -max_capacitance -violators
-
-# Mend what the repair's routing left, and count the markers that remain
-set drc_count [finish_route]
+# Repair slew, capacitance, setup and hold on the extracted routes, and mend what that routing left. Detours of the
+# detailed route left a few scan enable and repair-buffer inputs over the library's 320 ps slew limit. The router's
+# own commands for this stand in the tools folder.
+source tools/route_repair.tcl
+set drc_count [repair_extracted_routes $platform_dir $hold_margin]
 save_stage 5_3_repaired
 
 # Fill the rows
