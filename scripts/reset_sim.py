@@ -12,10 +12,11 @@ PACKAGE = sim.REPO / "rtl" / "toe_pkg.sv"
 
 
 def damage_reset(netlist, copy):
-    """Feed the hdr_ready register its own output, so it keeps the unknown start through every reset."""
+    """Feed the ack_valid register its own output, so it keeps the unknown start through every reset."""
     text = netlist.read_text()
     cells = sim.instances(text)
-    register = sim.port_driver(text, cells, "hdr_ready")
+    # The ready registers clear asynchronously on rst_n, so their loop would not keep the unknown
+    register = sim.port_driver(text, cells, "ack_valid")
     output = cells[register]["pins"]["QN"][0]
     copy.write_text(sim.rewire(text, cells, register, "D", output))
     sim.say(f"damage: {register} D now takes its own QN ({output})")
