@@ -8,8 +8,8 @@ pins are on its south edge. Its behaviour at the ports and registers is specifie
 its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
 it, feed it, time it and test it.
 
-The figures in these notes come from the routed layout of the sign-off run ``runs/signoff_02.rst`` and from the
-views that ``make handoff`` wrote from it (``runs/handoff_01.rst``). The release will renew them.
+The figures in these notes come from the routed layout of release 1.0, the sign-off run ``runs/signoff_03.rst``,
+and from the views that ``make handoff`` wrote from it (``runs/release_1_0.rst``).
 
 Hand-off views
 --------------
@@ -102,7 +102,7 @@ Item                                Value in the timing views
 input pin capacitance               0.01 to 7.7 fF, ``clk`` 3.4 fF at SS
 input slew limit                    310 to 320 ps
 largest output load                 92 fF, for the output buffer's own limit, not the budget
-clock insertion delay               about 367 ps on ``clk``, inside every arc
+clock insertion delay               about 370 ps on ``clk`` at SS, inside every arc
 =================================== ============================================================================
 
 The constraint files carry the port budgets against a register clock pin (``-reference_pin``) near the mean clock
@@ -206,17 +206,17 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        89.9 mW              sign-off power rerun, ``runs/signoff_02.rst``
-current per rail at the workload             128 mA               89.9 mW at 0.7 V
-current per rail at 1.25 x the workload      161 mA               the IR limit's reference load
-static drop at the workload                  1.23% VDD, 1.13% VSS ``runs/signoff_02.rst``
-static drop at 1.25 x the workload           1.54% VDD, 1.41% VSS drop scales with current
-share of the 3% IR budget                    51% VDD, 47% VSS     the rest is yours, from package to bumps
+power on the workload                        89.1 mW              ``runs/signoff_03.rst``
+current per rail at the workload             127 mA               89.1 mW at 0.7 V
+current per rail at 1.25 x the workload      159 mA               the IR limit's reference load
+static drop at the workload                  1.24% VDD, 1.12% VSS ``runs/signoff_03.rst``
+static drop at 1.25 x the workload           1.55% VDD, 1.40% VSS drop scales with current
+share of the 3% IR budget                    52% VDD, 47% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
 
 The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at 2.5 mW,
 because the SRAM views are typical only, so power and drop are estimates. The block's drop and yours add at the
-block's cells, so keep the package-to-bump drop within 1.46% of VDD and 1.59% of VSS at 1.25 times the workload. If
+block's cells, so keep the package-to-bump drop within 1.45% of VDD and 1.60% of VSS at 1.25 times the workload. If
 the block's share has to shrink, its IR analysis must be run again against the smaller limit.
 
 Test
@@ -247,7 +247,7 @@ rise together at 5 ns. Capture is one ``clk`` pulse at speed with ``scan_en`` at
 
 No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while
 ``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from a
-known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_02.rst``), so your
+known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_03.rst``), so your
 pattern generator needs no X masking for this block.
 
 BIST through the TAP
@@ -294,17 +294,16 @@ routed with its M4 supply stripes starting 100 nm from its pin edge instead of t
 abstract left 78 of its pins within a stripe's end-of-line keep-out. The register file that replaces it must leave
 its pins that room too.
 
-What is not signed off
-----------------------
+What is signed off, and what is not
+-----------------------------------
 
-The block is not signed off. The README's table of targets against measured results gives its state, and
-``signoff/pending`` lists every open item with its figure. These are open now:
+Release 1.0 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/signoff_03.rst``), and the project's
+own checks on its final netlist pass. ``signoff/pending`` lists what stays open, each with its figure:
 
-* the mutant score of the testbench and the cell count, which do not change the views,
-* design review findings D2 and D4 to D9 of the segmenter's input, each a case outside the top-level bench,
-* the SRAM paths, the power and the IR drop, which rest on typical-only SRAM views,
-* the hand-off views themselves, which the sign-off command does not judge. ``make check-views`` reads them back,
-  and the README says what that check covers.
+* the cell count, about twice the specification's 48,000, which does not change the views,
+* the SS Liberty view's ``rst_n`` arc, which reads 105.7 ps below the flat design's and so is pessimistic there
+  (``runs/release_1_0.rst``).
 
-Until the README states that the block is signed off, the hand-off views come from the best routed database, and
-every figure here that is marked as an estimate stays one. Check both before you take a view into the chip.
+The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
+views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads
+them back, and the README says what that check covers.

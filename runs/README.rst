@@ -21,4 +21,5 @@ place_04, segmenter input  placement       +61.3   0        +1.2     0.100     -
 hold cells, frozen RTL     slack and elec. +43.0   0        +11.4    3 edges   0     102,982    16,212      hold_buffers.rst
 eco_01                     ECO stage       +29.9   0        +12.0    --        0     102,982    --          eco_01.rst
 hold cells, present RTL    slack and elec. +28.8   0        +12.6    3 edges   0     102,107    --          hold_buffers.rst
+signoff_03, release 1.0    sign-off        +28.8   0        +12.6    --        0     102,107    16,108      signoff_03.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
