@@ -48,10 +48,14 @@ section on one port::
    FAIL liberty: 1 port checks outside -60 to +2 ps: slow max rst_n: model 1112.25 ps, flat 1217.93 ps
 
 The SS view gives ``rst_n`` 105.7 ps less setup slack than the flat design, beyond the check's 60 ps allowance for a
-pessimistic view. ``rst_n`` now also clears the two ready registers asynchronously, and its paths run under a
-``set_max_delay`` with ``-ignore_clock_latency``, which the view's recovery arcs do not reproduce. That is the likely
-cause, and it was not confirmed. The view is only pessimistic there (no arc reads better than the flat design by more
-than 0.2 ps), so it costs the chip margin on ``rst_n`` and hides no miss. The item stays open in ``signoff/pending``.
+pessimistic view. ``rst_n`` now also clears the two ready registers asynchronously, and the constraints bound its
+paths by ``set_max_delay 1200 -ignore_clock_latency``. A Liberty view cannot hold that exception, so the view carries
+the paths as a setup arc of 92.45 ps against ``clk`` (SS, slowest slew), and its required time is the period less that
+arc, 1,204.70 - 92.45 = 1,112.25 ps, where the flat design keeps the exception and gives 1,217.93 ps. The view is only
+pessimistic there (no arc reads better than the flat design by more than 0.2 ps), so it costs the chip margin on
+``rst_n`` and hides no miss. The chip should bound ``rst_n`` at its own level as the block's constraints do. The item
+stays open in ``signoff/pending``, since the read-back check fails on it.
+
 ``make check-views-damaged`` then damaged one view in each of six copies, and every copy failed, as it must.
 
 BIST procedure replay
