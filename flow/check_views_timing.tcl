@@ -96,9 +96,16 @@ if {$task eq "ports"} {
     if {[llength [get_clocks -quiet $name]]} continue
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
     set slacks {}
+    # Take the worst of the groups, because a port's paths can end in several (rst_n has clk and asynchronous)
     foreach check {max min} {
-      set paths [find_timing_paths $option $port -path_delay $check -group_path_count 1]
-      lappend slacks [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+      set worst none
+      foreach path [find_timing_paths $option $port -path_delay $check -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks [expr {$worst eq "none" ? "none" : [format %.2f $worst]}]
     }
     puts $report "port $name $direction [join $slacks { }]"
   }

@@ -50,10 +50,12 @@ SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_
                 "set_max_delay", "set_false_path", "set_units", "set_max_transition", "set_max_fanout",
                 "set_max_capacitance"}
 
-# The Liberty view against the flat design, both without derates and uncertainty, which the views leave to the
-# chip. The worst slack from each input and to each output may read lower through the view by up to 5% of the clk
-# period, which only costs the chip margin, and higher by no more than interpolation gives, which would hide a miss.
-PORT_PESSIMISM_PS = 60.0
+# The Liberty view against the flat design, both with the block's derates and without clock uncertainty. The view's
+# input checks hold the derate of the paths inside, and the chip's derate reaches its clock-to-output arcs as cell
+# delays, so both sides compare like with like. The worst slack from each input and to each output may read lower
+# through the view by up to 2.5% of the clk period, which only costs the chip margin, and higher by no more than
+# interpolation gives, which would hide a miss.
+PORT_PESSIMISM_PS = 30.0
 PORT_OPTIMISM_PS = 2.0
 
 # Messages that a tool may print, each with the reason that it does not bear on the views
@@ -746,6 +748,14 @@ set_input_delay 0 -clock clk [get_ports -filter "direction == input" {hdr_* pay_
 set_output_delay 0 -clock clk [get_ports -filter "direction == output" {hdr_* pay_* ack_* seg_* scan_out*}]
 set_load 4 [all_outputs]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach master {fakeregfile_128x64 fakeram_256x128 fakeram_256x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
+}
 """
 
 
