@@ -107,11 +107,14 @@ clock insertion delay               about 370 ps on ``clk`` at SS, inside every 
 
 The constraint files carry the port budgets against a register clock pin (``-reference_pin``) near the mean clock
 arrival, and read on their own with the netlist, in any timer. For chip timing, use the Liberty views, or read the
-netlist with its SPEF flat into the chip's timing run. The Liberty views carry no derate and no clock uncertainty.
-Apply the chip's own, at least the block's 5% on cells and nets, 10% on the SRAMs, and 36 ps of setup and 8 ps of
-hold uncertainty. Against the flat netlist with its SPEF, the views read the slack of each port lower by up to 54 ps
-at SS and 28 ps at FF, and never higher by more than 0.1 ps, so they are safe and somewhat pessimistic. The largest
-gaps are on the TAP inputs and on some payload inputs.
+netlist with its SPEF flat into the chip's timing run. The setup and hold arcs of the Liberty views' inputs
+include the block's derate on the paths inside (5% on cells and nets, 10% on the SRAMs), because a chip's derate
+cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
+Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
+and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, the views read the slack of
+each port lower by up to 19 ps at SS and 9 ps at FF, and never higher by more than 0.2 ps, so they are safe and
+slightly pessimistic (read-back of the release views, ``runs/release_1_0.rst``). The largest gaps are in hold on
+some payload inputs.
 
 Note that in capture and shift OpenSTA gives no clock through a clock gate whose test enable is held at 1. The
 registers behind the block's gates, and the ports whose budget names such a register as its reference, are then
@@ -298,11 +301,8 @@ What is signed off, and what is not
 -----------------------------------
 
 Release 1.0 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/signoff_03.rst``), and the project's
-own checks on its final netlist pass. ``signoff/pending`` lists what stays open, each with its figure:
-
-* the cell count, about twice the specification's 48,000, which does not change the views,
-* the SS Liberty view's ``rst_n`` arc, which reads 105.7 ps below the flat design's and so is pessimistic there
-  (``runs/release_1_0.rst``).
+own checks on its final netlist pass. ``signoff/pending`` lists what stays open, with its figure: the cell count,
+about twice the specification's 48,000, which does not change the views.
 
 The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
 views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads

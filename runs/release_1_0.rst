@@ -41,22 +41,33 @@ four ``toe_engine_MODE.sdc``        464 to 466 kB ``func``, ``shift``, ``capture
 Read-back
 ---------
 
-``make check-views`` passed 7 of its 8 sections (files, LEF, GDS, SDC, SPEF, scan, TAP) and failed the Liberty
-section on one port::
+The first ``make check-views`` on these views passed 7 of its 8 sections (files, LEF, GDS, SDC, SPEF, scan, TAP) and
+failed the Liberty section on one port::
 
    Liberty slow: 2110 port checks, view minus flat slack: setup -105.7 (rst_n) to -0.2 ps (tdo)
    FAIL liberty: 1 port checks outside -60 to +2 ps: slow max rst_n: model 1112.25 ps, flat 1217.93 ps
 
-The SS view gives ``rst_n`` 105.7 ps less setup slack than the flat design, beyond the check's 60 ps allowance for a
-pessimistic view. ``rst_n`` now also clears the two ready registers asynchronously, and the constraints bound its
-paths by ``set_max_delay 1200 -ignore_clock_latency``. A Liberty view cannot hold that exception, so the view carries
-the paths as a setup arc of 92.45 ps against ``clk`` (SS, slowest slew), and its required time is the period less that
-arc, 1,204.70 - 92.45 = 1,112.25 ps, where the flat design keeps the exception and gives 1,217.93 ps. The view is only
-pessimistic there (no arc reads better than the flat design by more than 0.2 ps), so it costs the chip margin on
-``rst_n`` and hides no miss. The chip should bound ``rst_n`` at its own level as the block's constraints do. The item
-stays open in ``signoff/pending``, since the read-back check fails on it.
+The miss was the check's own. For each port it took the first path that the timer returned with one path per
+group, not the worst of them, and ``rst_n`` has paths in two groups: the recovery check of the ready registers'
+asynchronous clear (slack 1,217.97 ps) and the setup check of the reset synchronizer's first stage (1,149.48 ps).
+The view's 92.45 ps arc belongs to the second. An earlier version of this record blamed the ``set_max_delay`` on
+``rst_n``, but views written with and without that exception give the same arc, so that explanation was wrong.
 
-``make check-views-damaged`` then damaged one view in each of six copies, and every copy failed, as it must.
+The same study showed that the views are not free of derates, as the integration notes had said. Written without
+the block's derate, the SS view's input setup and hold arcs move by up to 44.5 ps (``pay_tkeep[3]``), while its
+clock-to-output arcs do not change. Clock uncertainty enters only the minimum period of ``clk`` (1,182.19 ps with
+it, 1,146.19 ps without). The check now takes the worst slack over every path group and compares both sides with
+the block's derates and no uncertainty, allowing 30 ps for a pessimistic view and 2 ps for an optimistic one. The
+notes now say what the views carry.
+
+``make check-views`` with the corrected check, on the same views of this build, passed all 8 sections::
+
+   Liberty slow: 2110 port checks, view minus flat slack: setup -10.5 (pay_tid[2]) to +0.1 ps (hdr_data[123]); hold -19.1 (pay_tuser[111]) to +0.2 ps (ack_data[67])
+   Liberty fast: 2110 port checks, view minus flat slack: setup -5.5 (pay_tid[2]) to +0.1 ps (pay_tuser[138]); hold -9.3 (pay_tuser[139]) to +0.1 ps (seg_tdata[71])
+   check_views: PASS, 8 sections in 385 s
+
+``make check-views-damaged`` then damaged one view in each of six copies, and every copy failed, as it must, the
+Liberty copy with ``ack_valid`` 104.2 ps better through the view than flat.
 
 BIST procedure replay
 ---------------------
