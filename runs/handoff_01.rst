@@ -67,6 +67,10 @@ then read up to 75 ps higher than the flat design. Without them on either side t
 the views carry neither, and the integration notes ask for the chip's own. Their pessimism, up to 54 ps at SS, is
 largest on the TAP inputs and on inputs that fan out widely.
 
+That conclusion was wrong for the derate. The views' input arcs do hold the block's derate, and the first
+comparison read high because it applied the derates and the uncertainty to the flat side alone. The check now
+applies the derates on both sides and takes the worst path group of each port (release record, section Read-back).
+
 Each damaged copy failed in its own section:
 
 ======================= ==========================================================================================
