@@ -738,7 +738,8 @@ Run             Covers
 ``stalls``      random stalls of 1 to 20 cycles on both outputs at the full input rate
 ``contexts``    interleaved contexts, beats of one context 1, 2 and 3 cycles apart, tail beats, residues
                 of 29 to 31 bytes among three other contexts, back-to-back responses on one connection,
-                ``pay_tready`` along responses whose beats make known numbers of output beats
+                ``pay_tready`` along responses whose beats make known numbers of output beats, on every
+                context, and after first beats whose transmit-state read waits
 ``violations``  each payload stream violation, the counters and the completed counts
 ``ordering``    an operation from 8 cycles before to 8 after its connection's last payload beat, fenced
                 and unfenced sends, a terminate after a null response, repeated read requests, a
