@@ -125,3 +125,78 @@ transmit-state read was lost. One build of the mutant bench caught it in ``+test
 after a last beat) and the sign-off's latest build did not, with the same sources, so the outcome depends on the
 order of evaluation. A deterministic case needs a first beat whose read is lost in its port cycle, which the bench
 does not yet make.
+
+Last survivors on the redesigned RTL
+------------------------------------
+
+The draw of the redesigned RTL left 9 over all modules and 101 and 105 in control logic without a run that
+catches them. The RTL, the draw and the way the sign-off draws mutants are unchanged. Two survivors now fail the
+``+test=contexts`` run. The third cannot show at the ports.
+
+9 changes nothing at the ports. The change inverts ``stream_q`` of tid 13 alone in the one-hot look-up of
+``tid_stream`` (the mutated netlist ANDs ``in_select[13]`` with the inverted ``stream_q[13]``), so it acts only on
+a beat with tid 13 in the input register. Tid 13 is not below ``NUM_CONTEXTS`` (8), and ``in_select`` and ``in_bad``
+load at the same edge from the same ``pay_tid``, so ``in_bad`` is 1 whenever the change is active. ``kept_stream``
+holds the value of the beat's first cycle for the same beat, and feeds nothing but ``tid_stream``. ``tid_stream`` is
+read in two places. For a first beat it sets ``forced_short`` only in the busy-tid branch, which the bad-tid branch
+ahead of it never lets a beat with ``in_bad`` reach. For any other beat it is ANDed with ``!in_bad``. A beat with tid
+13 is therefore dropped with the same code, discard flag and events whatever ``tid_stream`` is, and no tid that a
+response can use (0 to 7) is touched.
+
+101 writes the start counts of every response that starts on another context into the look-ahead of context 7 as
+well, and leaves the start of a response on context 7 uncounted. The
+part of the contexts run that starts a 60-byte or 100-byte response inside a 1,440-byte response at MSS 532 ran on
+tids 0 and 1 alone. It now runs the long response on every context in turn, with the short one on the next
+context, so context 7 is followed both while another response starts inside its own and from its own first beat.
+Both fail on the mutant, as the port must be closed for each beat's extra output beats and open at every other
+edge while every open response has exact counts::
+
+   bench: contexts, long response on tid 6, short one on tid 7
+   ERROR @cycle 15219: pay_tready 1 1 edges after a beat of 2 output beats
+   bench: contexts, long response on tid 7, short one on tid 0
+   ERROR @cycle 16703: pay_tready 1 1 edges after a beat of 2 output beats
+
+105 keeps the port open at the edge after a first beat whose transmit-state read was lost in its port cycle. The
+Hedonic-TOE interface (CRC latency, Payload back-pressure) states that such a beat waits one cycle inside the engine
+and that ``pay_tready`` is then 0 at the next edge, and that with the sink ready the first output beat made from a
+payload beat leaves 6 cycles after it. The plan (Last payload beat to CRC beat) says that the port read is granted
+after the bank's other writers, so a first beat loses it when another update holds its bank in that cycle. The
+contexts run now ends with 144 responses of 33 to 104 bytes on eight connections of transmit bank 1, whose ends
+update the bank, while 60 transmit-state writes to another connection of the bank follow each group of 24. With the
+sink held ready, each first beat is followed to its response's first output beat, which must leave 6 edges after
+it, or 7 when its read waited, and in that case ``pay_tready`` must have been 0 at the edge after the first beat.
+The run fails if no first beat waited. On the clean design 94 of the 144 first beats wait. The mutant fails at each
+of its 103 waits, in the sign-off's build as in the bench's own, so the outcome no longer rests on the order of
+evaluation::
+
+   bench: 144 first beats followed, 103 waited for their transmit-state read
+   ERROR @cycle 17466: pay_tready 1 at the edge after a first beat on tid 2 whose first output beat left 7 edges after it
+   ERROR @cycle 17468: first output beat of tid 3 8 edges after its first beat
+
+``signoff run signoff/toe_engine.toml --only lock,design,bench,mutants`` after these changes, with the same draw:
+
+==== =========================================================== ================== ==============================
+No.  Change                                                      Before             After
+==== =========================================================== ================== ==============================
+9    ``toe_seg_input.sv:151`` ``stream_q[c]`` inverted in        survived           survived, cannot show at the
+     ``tid_stream`` (tid 13)                                                        ports (above)
+101  ``toe_seg_input.sv:483`` ``pay_tid == 4'(c)`` inverted in   survived           caught, ``test=contexts``
+     the look-ahead start (context 7)
+105  ``toe_seg_input.sv:243`` ``port_lost`` stuck at 0           survived           caught, ``test=contexts``
+--   all modules                                                 27 of 30           27 of 30 (26 needed)
+--   control logic                                               18 of 20           20 of 20 (14 needed)
+==== =========================================================== ================== ==============================
+
+Every mutant caught before is still caught, some by another run than before. Left over all modules are 1, 7 and
+9, none of which can show at the ports outside test mode, and none is left in control logic. The clean design
+passes all 12 bench runs and the four-state run. The runs were not repeated on a netlist.
+
+While the wait check was written, a variant of the new part with one response open at a time and no
+transmit-state writes failed on the clean design, and it was not kept. When a first beat's read waits and the next
+beat of its response is taken three edges after it, the look-ahead index of that context reads 0 at that edge
+instead of 1, so the beat takes the count of the entry before its own. A two-beat response whose last beat makes
+two output beats (54 and 64 bytes in the cases seen) then gets no hold after that beat. ``pay_tready`` is 1 at the
+next edge, where the interface requires 0, and the beat taken there leaves a cycle late, a first beat's first
+output beat at 7 edges instead of 6 and the CRC beat of a last beat of four output beats at 10 cycles instead of 9.
+The 10-cycle limit held in every case tried, with and without a sink stall at that beat's acceptance, but the
+interface's exact figures do not. No bench run checks this case, and it needs a change to the RTL.
