@@ -71,6 +71,7 @@ class Case:
         self.beats = []
         self.extra_errors = []
         self.extra_done = []
+        self.outputs = {}
         self.rng = random.Random(name)
 
     def connection(self, conn, sequence, origin, mss, markers=True, crc=True):
@@ -89,7 +90,9 @@ class Case:
             self.beats.append((beat, wait))
         return beats
 
-    def raw(self, beat, wait=0):
+    def raw(self, beat, wait=0, outputs=None):
+        if outputs is not None:
+            self.outputs[len(self.beats)] = outputs
         self.beats.append((beat, wait))
 
     def cut(self, tid, conn, length):
@@ -119,12 +122,14 @@ class Case:
                  f"M {self.mode}"]
         for conn, word in self.connections.items():
             lines.append(f"C {conn} {word:017x}")
-        for beat, wait, *_ in self.beats:
+        for index, (beat, wait, *_) in enumerate(self.beats):
             if beat == "B":
                 lines.append("B")
                 continue
             lines.append(f"P {beat.tid} {wait} {int(beat.last)} {beat.keep:08x} {beat.user:035x} "
                          f"{int.from_bytes(beat.data, 'little'):064x}")
+            if index in self.outputs:
+                lines.append(f"N {self.outputs[index]}")
         # Mark each response's closing beat, which carries the end of its CRC
         closing = []
         for _, _, segment in self.engine.framed:
@@ -513,6 +518,28 @@ def port_hold_cases():
             length = lengths[(index + 7 * tid) % len(lengths)]
             for beat in case.cut(tid, 160 + tid, length)[0]:
                 case.raw(beat)
+    cases.append(case)
+
+    # Two-beat responses whose first beat's port read is refused and whose last beat, taken three edges after
+    # the first, makes two output beats. Each is followed at once by a one-beat response read at the port.
+    # The bench refuses the port reads of tids 0 to 5 in the run that uses this case.
+    case = Case("waited_two_beat", "two-beat responses of 33 to 64 bytes whose first beat's read waits, each "
+                "followed by a one-beat response", mode="ordered")
+    pairs = 0
+    for length in range(33, 65):
+        waited = pairs % 6
+        follower = 6 + pairs % 6
+        conn = 200 + 2 * (length - 33)
+        case.connection(conn, 0xC000 + 37 * length, 0x40, 1460)
+        beats, counts = case.cut(waited, conn, length)
+        if counts[-1] != 2:
+            continue
+        case.connection(conn + 1, 0xD000 + 53 * length, 0x40, 1460)
+        single, single_counts = case.cut(follower, conn + 1, 4 + pairs % 5)
+        case.raw(beats[0], 40, counts[0])
+        case.raw(beats[1], 2, counts[1])
+        case.raw(single[0], 0, single_counts[0])
+        pairs += 1
     cases.append(case)
 
     return cases

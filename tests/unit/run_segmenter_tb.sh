@@ -31,7 +31,8 @@ held_last_three:held_last_three:+min_rate=0.995,+rate_tid=1
 serial_single_tail:serial_single_tail:+min_rate=0.995
 mss128_contexts:mss128_contexts:+min_rate=0.995
 stall_gap_stall2:stall_gap:+stall_mask=5,+stall_tid=1
-short_responses:short_responses:+min_rate=0.995"
+short_responses:short_responses:+min_rate=0.995
+waited_two_beat:waited_two_beat:+refuse_tids=3f,+edge_check"
 
 mkdir -p "$build"
 

@@ -85,6 +85,7 @@ module segmenter_tb;
   logic [31:0]  in_keep [MAX_BEATS];
   logic [PAY_TUSER_W-1:0] in_user [MAX_BEATS];
   logic [255:0] in_data [MAX_BEATS];
+  int           in_outputs [MAX_BEATS];
   int           exp_count;
   logic [3:0]   exp_tid [MAX_BEATS];
   logic         exp_last [MAX_BEATS];
@@ -143,7 +144,12 @@ module segmenter_tb;
           in_keep[beat_count] = k;
           in_user[beat_count] = u;
           in_data[beat_count] = d;
+          in_outputs[beat_count] = 0;
           beat_count++;
+        end
+        "N": begin
+          code = $sscanf(line, "N %d", a);
+          in_outputs[beat_count - 1] = a;
         end
         "S": begin
           logic [63:0] su;
@@ -177,9 +183,11 @@ module segmenter_tb;
 
   // Transmit-state stand-in: the word a cycle after a start is taken, from the port or again from the input
   // register, or later by +word_delay, ends applied at once. As in the transmit state, a port start whose first
-  // beat is not confirmed a cycle after it was taken returns no word.
+  // beat is not confirmed a cycle after it was taken returns no word. +refuse_tids is a mask of tids whose port
+  // reads are refused, as when another update holds the bank, so that their first beats ask again.
   localparam int MAX_DELAY = 8;
   int          word_delay;
+  int          refuse_tids;
   logic        rsp_stage_valid [MAX_DELAY];
   logic        rsp_stage_port [MAX_DELAY];
   logic        rsp_stage_drop [MAX_DELAY];
@@ -236,7 +244,7 @@ module segmenter_tb;
   end
 
   assign start_rsp_valid = rsp_valid_q && !(rsp_port_q && !start_confirm);
-  assign start_ready = 1'b1;
+  assign start_ready = !refuse_tids[start_tid];
   assign end_ready = 1'b1;
 
   // Payload source
@@ -357,6 +365,13 @@ module segmenter_tb;
   longint      stated [16];
   longint      taken [16];
 
+  // With +edge_check and the sink ready, every beat of known output count closes the port for its extra output
+  // beats, and its first output beat leaves 6 edges after it, 7 after a first beat whose read was refused
+  bit          edge_check;
+  int          edge_faults;
+  int          hold_until;
+  int          want_edges [$];
+
   // Print every edge's port activity with +trace, numbered as the stall and latency edges are
   bit trace;
   always @(posedge clk) begin
@@ -374,6 +389,22 @@ module segmenter_tb;
     if (!rst) begin
       // Count a stall before the beats of this edge, so that a stall at a last beat's acceptance is not discounted
       if (seg_tvalid && !seg_tready) stall_cycles++;
+      if (edge_check && pay_tready && cycle + 1 <= hold_until) begin
+        $display("CHECK pay_tready 1 at edge %0d, inside the hold up to edge %0d", cycle + 1, hold_until);
+        edge_faults++;
+      end
+      if (edge_check && pay_tvalid && pay_tready && in_outputs[presenting] > 0) begin
+        int first_out;
+        int closed;
+        logic waited;
+        waited = in_user[presenting][PU_FIRST] && refuse_tids[in_tid[presenting]];
+        first_out = cycle + 1 + 6 + (waited ? 1 : 0);
+        for (int k = 0; k < in_outputs[presenting]; k++) want_edges.push_back(first_out + k);
+        closed = (waited && in_outputs[presenting] < 2) ? 1 : in_outputs[presenting] - 1;
+        if (cycle + 1 + closed > hold_until) hold_until = cycle + 1 + closed;
+        if (trace) $display("BEAT tid %0d at edge %0d: %0d output beats from edge %0d", in_tid[presenting],
+                            cycle + 1, in_outputs[presenting], first_out);
+      end
       if (pay_tvalid && pay_tready) begin
         int t;
         logic [PAY_TUSER_W-1:0] user;
@@ -466,6 +497,19 @@ module segmenter_tb;
           exp_next[t]++;
         end
         out_edges.push_back(cycle + 1);
+        if (edge_check) begin
+          if (want_edges.size() == 0) begin
+            $display("CHECK output beat at edge %0d from no counted payload beat", cycle + 1);
+            edge_faults++;
+          end else begin
+            int want;
+            want = want_edges.pop_front();
+            if (want != cycle + 1) begin
+              $display("CHECK output beat at edge %0d, expected at edge %0d", cycle + 1, want);
+              edge_faults++;
+            end
+          end
+        end
         if (received == 0) first_seg_cycle = cycle;
         last_seg_cycle = cycle;
         received++;
@@ -513,6 +557,9 @@ module segmenter_tb;
     mismatches = 0;
     received = 0;
     out_edges.delete();
+    want_edges.delete();
+    hold_until = 0;
+    edge_faults = 0;
     held_start = 0;
     held_end = 0;
     stall_cycles = 0;
@@ -542,6 +589,8 @@ module segmenter_tb;
     if (!$value$plusargs("case=%s", case_path)) case_path = "tests/cases/segmenter_r2_tails.txt";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("word_delay=%d", word_delay)) word_delay = 0;
+    if (!$value$plusargs("refuse_tids=%h", refuse_tids)) refuse_tids = 0;
+    edge_check = $test$plusargs("edge_check");
     if (!$value$plusargs("stall_burst=%d", stall_burst)) stall_burst = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("stall_last=%d", stall_last)) stall_last = 0;
@@ -610,6 +659,12 @@ module segmenter_tb;
       if (bad == 0) passed++; else failed++;
     end
     if (latency_fail == 0 && reset_faults == 0) passed++; else failed++;
+    if (edge_check) begin
+      if (edge_faults == 0 && want_edges.size() == 0) passed++; else begin
+        $display("CHECK %0d hold and output-edge faults, %0d output beats missing", edge_faults, want_edges.size());
+        failed++;
+      end
+    end
     // BIST entry leaves the port closed and the unit idle once every context is free
     if (bist_beat >= 0) begin
       if (!pay_tready && idle) passed++; else begin
