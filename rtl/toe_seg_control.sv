@@ -40,6 +40,7 @@ module toe_seg_control
   output logic         counting_valid,
   output logic [3:0]   counting_tid,
   output logic [9:0]   look_counts,
+  output logic [NUM_CONTEXTS-1:0] waiting_select,
   output logic         extra,
   output logic         busy_next,
 
@@ -900,6 +901,18 @@ module toe_seg_control
     end
   end
 
+  // Name the context of a first beat that waits for its word, from flops, so that the input stage counts the beat
+  // ahead. It is decoded from the head's tid, which adds no load to the wide table select.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_select <= '0;
+    end else if (active_now) begin
+      waiting_select <= '0;
+    end else if (waiting && !cur_wait) begin
+      waiting_select <= NUM_CONTEXTS'(1) << head.tid;
+    end
+  end
+
   // Register the working-copy hit of the next head beat from compares that settle early, and pick among them by
   // whether the copy was written and the head moved, so that the wide state select starts from flops
   logic written_load;
@@ -936,6 +949,10 @@ module toe_seg_control
         else $error("working-copy hit differs from the tids");
       assert (head_select == NUM_CONTEXTS'(1) << head.tid)
         else $error("table select differs from the head's tid");
+    end
+    if (rst === 1'b0 && cur_wait !== 1'bx) begin
+      assert (waiting_select == (cur_wait ? NUM_CONTEXTS'(1) << cur_tid : '0))
+        else $error("waiting select differs from the waiting beat's tid");
     end
   end
 

@@ -47,6 +47,7 @@ module toe_seg_input
   input  logic         counting_valid,
   input  logic [3:0]   counting_tid,
   input  logic [9:0]   look_counts,
+  input  logic [NUM_CONTEXTS-1:0] waiting_select,
   input  logic         extra,
   input  logic         busy_next,
   input  logic         port_open,
@@ -320,12 +321,15 @@ module toe_seg_input
   logic [2:0] ahead [NUM_CONTEXTS];
   logic [1:0] next_count [NUM_CONTEXTS];
 
-  // A beat whose counts are still in the two count stages stands ahead too, because its update is not in yet
+  // A beat whose counts are still in the two count stages stands ahead too, because its update is not in yet. So
+  // does a first beat that waits at the control stage for a word read a cycle late. It shares the head's term, an OR
+  // of two one-hot flops, because the head holds no beat of its context in the only cycle of the wait in which the
+  // port is open.
   always_comb begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       ahead[c] = 3'(in_beat.valid && in_pass && t == 4'(c))
                + 3'(load_beat.valid && load_beat.tid == 4'(c))
-               + 3'(head.valid && head.tid == 4'(c))
+               + 3'(head_select[c] || waiting_select[c])
                + 3'(counting_valid && counting_tid == 4'(c))
                + 3'(look_valid && look_tid == 4'(c));
       case (ahead[c])
