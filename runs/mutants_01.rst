@@ -200,3 +200,15 @@ next edge, where the interface requires 0, and the beat taken there leaves a cyc
 output beat at 7 edges instead of 6 and the CRC beat of a last beat of four output beats at 10 cycles instead of 9.
 The 10-cycle limit held in every case tried, with and without a sink stall at that beat's acceptance, but the
 interface's exact figures do not. No bench run checks this case, and it needs a change to the RTL.
+
+The case was then made deterministic. The segmenter unit bench refuses the port read of chosen tids, and its run
+``waited_two_beat`` (22 two-beat responses of 45 to 64 bytes, each last beat taken three edges after its first)
+failed in all 22 responses on this RTL::
+
+   CHECK pay_tready 1 at edge 22, inside the hold up to edge 22
+   CHECK output beat at edge 29, expected at edge 28
+
+The contexts run gained a part with one response open at a time, which failed 9 of its 32 responses. The cause was
+a cycle in which the waiting first beat stood at the control stage's wait slot, outside every stage that the
+look-ahead index counts. The input stage now counts it there too, from a one-hot register of the waiting context
+(commit ``4a05001``). Both runs pass since, and the RTL was frozen a third time (``rtl_freeze.rst``).

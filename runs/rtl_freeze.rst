@@ -1,6 +1,21 @@
 RTL freeze
 ==========
 
+Third freeze
+------------
+
+The RTL is frozen again at commit ``4a05001``. A first beat whose transmit-state read waited stood for one cycle in
+the control stage's wait slot, where the look-ahead index did not count it, so a beat of the same response taken
+three edges after it took the count of the beat before its own. A last beat of two output beats then got no hold
+after it, and the beat taken at the next edge left a cycle late (``mutants_01.rst``, last section). The failing runs
+were the segmenter unit run ``waited_two_beat`` and a part of the top-level ``contexts`` run with one response open
+at a time. The fix adds a one-hot register of the waiting context and ORs it into the head's term of the index, so
+the index's sum gets no new input. Placement timing moved from +66.65 to +67.75 ps on the same flow, and synthesis
+gave 89,321 cells against 89,619.
+
+At this freeze the top-level bench passes all 12 runs, the unit benches pass with no listed miss, and ``make
+model`` passes (its models do not hold the look-ahead counts).
+
 Second freeze
 -------------
 
