@@ -8,8 +8,8 @@ pins are on its south edge. Its behaviour at the ports and registers is specifie
 its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
 it, feed it, time it and test it.
 
-The figures in these notes come from the routed layout of release 1.0, the sign-off run ``runs/signoff_03.rst``,
-and from the views that ``make handoff`` wrote from it (``runs/release_1_0.rst``).
+The figures in these notes come from the routed layout of release 1.1, the sign-off run ``runs/signoff_04.rst``,
+and from the views that ``make handoff`` wrote from it (``runs/release_1_1.rst``).
 
 Hand-off views
 --------------
@@ -99,8 +99,8 @@ must be as strong, and your loads no larger, for the budgets to hold.
 =================================== ============================================================================
 Item                                Value in the timing views
 =================================== ============================================================================
-input pin capacitance               0.01 to 7.7 fF, ``clk`` 3.4 fF at SS
-input slew limit                    310 to 320 ps
+input pin capacitance               0.01 to 13.1 fF at SS (``test_mode``), ``clk`` 2.9 fF
+input slew limit                    299 to 320 ps
 largest output load                 92 fF, for the output buffer's own limit, not the budget
 clock insertion delay               about 370 ps on ``clk`` at SS, inside every arc
 =================================== ============================================================================
@@ -112,8 +112,8 @@ include the block's derate on the paths inside (5% on cells and nets, 10% on the
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
 and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, the views read the slack of
-each port lower by up to 19 ps at SS and 9 ps at FF, and never higher by more than 0.2 ps, so they are safe and
-slightly pessimistic (read-back of the release views, ``runs/release_1_0.rst``). The largest gaps are in hold on
+each port lower by up to 18 ps at SS and 9 ps at FF, and never higher by more than 0.2 ps, so they are safe and
+slightly pessimistic (read-back of the release views, ``runs/release_1_1.rst``). The largest gaps are in hold on
 some payload inputs.
 
 Note that in capture and shift OpenSTA gives no clock through a clock gate whose test enable is held at 1. The
@@ -209,17 +209,17 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        89.1 mW              ``runs/signoff_03.rst``
-current per rail at the workload             127 mA               89.1 mW at 0.7 V
+power on the workload                        88.8 mW              ``runs/signoff_04.rst``
+current per rail at the workload             127 mA               88.8 mW at 0.7 V
 current per rail at 1.25 x the workload      159 mA               the IR limit's reference load
-static drop at the workload                  1.24% VDD, 1.12% VSS ``runs/signoff_03.rst``
-static drop at 1.25 x the workload           1.55% VDD, 1.40% VSS drop scales with current
-share of the 3% IR budget                    52% VDD, 47% VSS     the rest is yours, from package to bumps
+static drop at the workload                  1.23% VDD, 1.13% VSS ``runs/signoff_04.rst``
+static drop at 1.25 x the workload           1.54% VDD, 1.41% VSS drop scales with current
+share of the 3% IR budget                    51% VDD, 47% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
 
 The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at 2.5 mW,
 because the SRAM views are typical only, so power and drop are estimates. The block's drop and yours add at the
-block's cells, so keep the package-to-bump drop within 1.45% of VDD and 1.60% of VSS at 1.25 times the workload. If
+block's cells, so keep the package-to-bump drop within 1.46% of VDD and 1.59% of VSS at 1.25 times the workload. If
 the block's share has to shrink, its IR analysis must be run again against the smaller limit.
 
 Test
@@ -250,7 +250,7 @@ rise together at 5 ns. Capture is one ``clk`` pulse at speed with ``scan_en`` at
 
 No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while
 ``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from a
-known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_03.rst``), so your
+known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_04.rst``), so your
 pattern generator needs no X masking for this block.
 
 BIST through the TAP
@@ -300,7 +300,7 @@ its pins that room too.
 What is signed off, and what is not
 -----------------------------------
 
-Release 1.0 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/signoff_03.rst``), and the project's
+Release 1.1 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/signoff_04.rst``), and the project's
 own checks on its final netlist pass. ``signoff/pending`` lists what stays open, with its figure: the cell count,
 about twice the specification's 48,000, which does not change the views.
 
