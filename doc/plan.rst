@@ -340,30 +340,30 @@ per-cycle rate. It is planned at 12 and may be set from 8 to 16. The first synth
 Size
 ~~~~
 
-The plan's 48,000 placed cells are not reached. At ``NUM_CONTEXTS`` 8 synthesis gives 89,619 cells, and the layout
-places about 102,000 after scan, the clock tree, repair and 1,403 hold cells (run record on hold cells and buffers).
-The table gives the count of each unit on the present RTL, with the redesigned segmenter input. Registers, macros and
+The plan's 48,000 placed cells are not reached. At ``NUM_CONTEXTS`` 8 synthesis gives 89,321 cells, and the layout
+places 101,809 after scan, the clock tree, repair and 1,304 hold cells (run records on hold cells and buffers and on
+sign-off 04). The table gives the count of each unit in release 1.1. Registers, macros and
 clock gates keep their hierarchical names, and every other cell counts to the unit of the nearest of them that it
 feeds (``scripts/count_buffers.py --units``).
 
 =================== ============= ============ =========================================================
 Unit                Synthesized   Placed       Content
 =================== ============= ============ =========================================================
-``u_seg``           58,256        64,334       segmenter: input stage, contexts, realigner, CRC, queue
-``u_txo``           20,609        23,002       transmit state, ordering tracker, fence queue
-``u_hdr``           6,562         8,474        header ingest and receive state
-``u_ack``           3,052         3,367        ACK builder and FIFO
-``u_cfg``           383           419          configuration registers
-``u_mbist``         382           452          memory BIST controller
-``u_tap``           245           303          TAP controller
+``u_seg``           57,982        64,332       segmenter: input stage, contexts, realigner, CRC, queue
+``u_txo``           20,576        22,923       transmit state, ordering tracker, fence queue
+``u_hdr``           6,560         8,474        header ingest and receive state
+``u_ack``           3,036         3,295        ACK builder and FIFO
+``u_cfg``           389           420          configuration registers
+``u_mbist``         403           467          memory BIST controller
+``u_tap``           237           271          TAP controller
 ``u_reset_sync``    4             4            reset synchronizer
-ports, clock tree   126           1,752        port buffers and clock buffers
-total               89,619        102,107
+ports, clock tree   134           1,623        port buffers and clock buffers
+total               89,321        101,809
 =================== ============= ============ =========================================================
 
 The segmenter is two thirds of the block. Each context costs about 1,170 cells, so even the least context count
-leaves the segmenter near 58,000 cells, more than the whole plan. A fifth of the synthesized cells (19,599) are
-inverters and buffers. Of these, 12,729 invert a register's output, because the scan flops of the kit (and the plain
+leaves the segmenter near 58,000 cells, more than the whole plan. A fifth of the synthesized cells (19,266) are
+inverters and buffers. Of these, 12,917 invert a register's output, because the scan flops of the kit (and the plain
 flops that have scan twins) give QN only, and every register keeps its polarity for the equivalence proofs.
 
 Clocks
