@@ -464,6 +464,23 @@ def report_design(design, splits, report):
     report += ["Cells by kind in the largest units", ""] + table(["Kind"] + [f"``{unit}``" if unit.startswith("u_")
                                                                             else unit for unit in shown], rows) + [""]
 
+    # structures: each bus with the cells that feed it
+    structures = defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for name, master in design.masters.items():
+        path = owner.get(name)
+        if path is None or master in design.library.macros:
+            continue
+        entry = structures[bus_name(path)]
+        entry[0] += 1
+        entry[1] += area[master]
+        if kinds[name] == "registers":
+            entry[2] += 1
+            entry[3] += area[master]
+    rows = [[f"``{bus}``", f"{value[2]:,}"] + figure(value[0], value[1]) + [f"{value[3]:,.1f}"]
+            for bus, value in sorted(structures.items(), key=lambda item: -item[1][1])[:30]]
+    report += ["Largest structures, each register bus with the cells that feed it", ""]
+    report += table(["Register bus", "Bits", "Cells", "Area um2", "Register um2"], rows) + [""]
+
     # registers with a hold multiplexer, by bus
     held = Counter(bus_name(register) for register in hold_muxes.values())
     width = Counter(bus_name(name) for name, master in design.masters.items() if REGISTER.match(master))
