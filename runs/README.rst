@@ -23,5 +23,6 @@ eco_01                     ECO stage       +29.9   0        +12.0    --        0
 hold cells, present RTL    slack and elec. +28.8   0        +12.6    3 edges   0     102,107    --          hold_buffers.rst
 signoff_03, release 1.0    sign-off        +28.8   0        +12.6    --        0     102,107    16,108      signoff_03.rst
 signoff_04, release 1.1    sign-off        +54.7   0        +11.4    --        0     101,809    16,047      signoff_04.rst
-audit time, release 1.1     port searches   --      --       --       --        --    101,809    --          audit_01.rst
+audit_01, release 1.1      port searches   --      --       --       --        --    101,809    --          audit_01.rst
+area_01, release 1.1       area count      --      --       --       --        --    101,809    16,047      area_01.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
