@@ -26,9 +26,21 @@ foreach lef [setting SYNTH_LEFS] {
 set_dont_use {DFFHQx4* DFFLQx4* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high [list TIEHIx1_ASAP7_75t_$vt_suffix H] -low [list TIELOx1_ASAP7_75t_$vt_suffix L]
 
-# Keep every register of the RTL under its own name and polarity
-set_design_rules -same_polarity
-set_register_policy keep
+# Register polarity
+set polarity [setting SYNTH_POLARITY]
+switch -- $polarity {
+    same { set_design_rules -same_polarity }
+    either {}
+    default { error "synth.tcl: SYNTH_POLARITY is $polarity, not same or either" }
+}
+
+# Keep every register of the RTL. Only the policy free lets a register store its complement, and
+# set_keep_registers still holds the constant and equal ones there.
+set register_policy [setting SYNTH_REGISTER_POLICY]
+if {$register_policy ni {keep free}} {
+    error "synth.tcl: SYNTH_REGISTER_POLICY is $register_policy, not keep or free"
+}
+set_register_policy $register_policy
 set_keep_registers
 
 # Read the RTL
@@ -117,6 +129,18 @@ foreach kind [lsort [dict keys $by_kind]] {
 }
 puts $counts [format "%-12s %8d %12.2f" total $total $area_total]
 close $counts
+
+# Count register bits that hold the complement of the RTL, which a QN pin of the same polarity shows
+set inverted 0
+set record [open $out_dir/registers.tsv]
+foreach line [split [read $record] "\n"] {
+    lassign [split $line "\t"] source fate instance pin pin_polarity
+    if {$pin_polarity in {same inverted} && ($pin eq "QN") == ($pin_polarity eq "same")} {
+        incr inverted
+    }
+}
+close $record
+puts "synth.tcl: polarity $polarity, register policy $register_policy, $inverted register bits hold the complement"
 
 set slvt [expr {[dict exists $by_vt SL] ? [dict get $by_vt SL] : 0}]
 puts [format "synth.tcl: %d cells, %.1f um2, SLVT %.1f%% of cells" $total $area_total [expr {100.0 * $slvt / $total}]]

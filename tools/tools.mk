@@ -16,6 +16,8 @@ DESIGN_JSON ?= design.json
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_VT ?= RVT LVT
+SYNTH_POLARITY ?= same
+SYNTH_REGISTER_POLICY ?= keep
 EQ_DIR ?= build/equiv
 EQ_BUDGET ?= 600
 EQ_RESET_CYCLES ?= 8
@@ -60,7 +62,8 @@ $(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
 $(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/constraints $@
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP="$(TOP)" SYNTH_OUT="$(SYNTH_DIR)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_THREADS="$(THREADS)" \
+	SYNTH_TOP="$(TOP)" SYNTH_OUT="$(SYNTH_DIR)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_THREADS="$(THREADS)" SYNTH_POLARITY="$(SYNTH_POLARITY)" \
+	SYNTH_REGISTER_POLICY="$(SYNTH_REGISTER_POLICY)" \
 	SYNTH_VT_SUFFIX="$(call vt_tag,$(firstword $(SYNTH_VT)))" \
 	SYNTH_LIBS="$(call slow_libs,$(SYNTH_VT))" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
