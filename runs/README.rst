@@ -25,4 +25,5 @@ signoff_03, release 1.0    sign-off        +28.8   0        +12.6    --        0
 signoff_04, release 1.1    sign-off        +54.7   0        +11.4    --        0     101,809    16,047      signoff_04.rst
 audit_01, release 1.1      port searches   --      --       --       --        --    101,809    --          audit_01.rst
 area_01, release 1.1       area count      --      --       --       --        --    101,809    16,047      area_01.rst
+polarity, policy free      placement       +33.6   0        +1.05    0.100     --    105,317    25,284      register_polarity.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
