@@ -387,7 +387,30 @@ one bit per pulse on both sides, and every junction keeps its hold check.
 Clock gates are ``ICGx1`` cells inside ``toe_clock_gate``, with the test enable on ``test_mode``, so every gate is
 open in scan. They sit on each context table row, each ACK FIFO entry, the ACK output register (``ack_ready`` drives
 the gate in place of a hold multiplexer on 96 bits), the release and transmit-state response registers of the ACK
-builder, and each SRAM bypass register.
+builder, each realigner residue, and each SRAM bypass register.
+
+Release 1.2 moves the storage that is written one entry at a time behind clock gates too, because each of its bits
+otherwise holds through a multiplexer on its own output (the area record of release 1.1, candidate 1):
+
+==================================== ============= =====================================================
+Registers                            Gates         Enable of entry i
+==================================== ============= =====================================================
+segment queue, data and side band    13            a push with the write pointer at i
+CRC state of each context            8             a covered beat of context i in the fold stage
+word sequence of each context        8             the transmit-state word load of context i
+transmit write-back store entries    3 a bank      a write that hits entry i, or takes it as the free one
+==================================== ============= =====================================================
+
+Each enable is the write condition of the entry as it stands, so every entry loads on exactly the edges on which it
+loaded before, and holds otherwise. The enables come from registers through a compare and an AND, because a gate's
+clock edge comes earlier than its flops' and leaves the enable less time than a ``D`` pin. In ``test_mode`` the gates
+are open, so in capture these entries load their data input on every edge instead of holding. That input comes from
+registers and bypassed macros only, so it carries no unknown to a scan output. None of these registers has a reset
+or an initialization value, so no gate needs a reset term. The write-back store's enable passes through the store's
+address compares, which pick the entry that a write hits, so it is the deepest of the four.
+
+The realigner's west register (``beat_out``) loads its data fields during reset as well. Only its valid bit has a
+reset value, and nothing reads the data fields while valid is 0, so they need no hold multiplexer.
 
 Signals between the clocks pass through ``toe_sync`` (two stages) as levels. The BIST request crosses from ``tck`` to
 ``clk``, and BIST done crosses back. The macro select, pass flag and failing-macro map are held stable while the
