@@ -71,8 +71,9 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-puts "synth.tcl: synthesizing"
-synthesize -stages $out_dir/stages
+set effort [setting SYNTH_EFFORT]
+puts "synth.tcl: synthesizing at effort $effort"
+synthesize -stages $out_dir/stages -effort $effort
 
 # Write the netlist and reports
 puts "synth.tcl: writing $out_dir"
