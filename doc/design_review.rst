@@ -276,3 +276,49 @@ interface, or the reason for none, and the run that covers it.
 With the redesign in the RTL, the runs of D2 and D4 to D9 pass and have left the list of misses, as have the runs of
 the findings above. The miss without a finding, ``mss128_contexts`` (0.9741), passes at 1.0000 since the look-ahead
 count waits a cycle for the sizes of a segment opened by the counted beat.
+
+Review of the release 1.2 clock gates
+-------------------------------------
+
+The clock gates that release 1.2 puts on storage written one entry at a time (the plan, section Clocks) were
+reviewed before the RTL was written, from the requirements, the interface and the changed plan. The review read no
+RTL and ran no simulation. Each row gives the change to the plan, or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - With a write-back store entry's valid bit behind its gate, an entry written to the macro never frees: three
+       configuration writes fill bank 2's store, and a first beat for a fourth connection in that bank is requested
+       again forever. With the drain in the enable but no reset term, a store word written just before ``rst_n``
+       survives the reset and the sweep.
+     - Only data fields without a reset (address and word) go behind the gates. The valid bits stay on the free
+       clock, so the drain and the reset clear them as before.
+     - ``ordering``, ``resets``; the transmit-state unit bench
+   * - G2
+     - medium
+     - The plan's "word sequence" was undefined. Read as the running sequence, the per-segment advance is lost. Read
+       as a load on every start response, a first beat on a busy tid overwrites the live response's word.
+     - The plan names ``word_seq`` and ``word_cen`` (send sequence of the first byte and CRC enable, loaded from the
+       start response) and gives each gate the entry's release 1.1 write condition, which the busy-tid check already
+       governs
+     - ``workload``, ``contexts``, ``violations``
+   * - G3
+     - low
+     - If the queue's enables read ``seg_tready``, the pin's tight budget would also have to reach 13 gates.
+     - The plan states that every beat reaching the queue is written at the write pointer, so the enables read only
+       the fold stage's valid and the pointer, and ``seg_tready`` moves only the pointers
+     - ``stalls``; clock-gating setup in func at SS
+   * - G4
+     - low
+     - Scan cannot see a stuck enable of a new gate, because ``test_mode`` holds every gate open in capture.
+     - None. Every gate's test enable is on ``test_mode`` by the block's clocking rules, and the specification sets no
+       stuck-at coverage. The plan states the escape.
+     - none: listed as a test escape

@@ -390,24 +390,35 @@ the gate in place of a hold multiplexer on 96 bits), the release and transmit-st
 builder, each realigner residue, and each SRAM bypass register.
 
 Release 1.2 moves the storage that is written one entry at a time behind clock gates too, because each of its bits
-otherwise holds through a multiplexer on its own output (the area record of release 1.1, candidate 1):
+otherwise holds through a multiplexer on its own output (the area record of release 1.1, candidate 1). Only data
+fields without a reset go behind these gates. Valid bits, pointers and counts stay on the free-running clock with
+their resets.
 
-==================================== ============= =====================================================
-Registers                            Gates         Enable of entry i
-==================================== ============= =====================================================
-segment queue, data and side band    13            a push with the write pointer at i
-CRC state of each context            8             a covered beat of context i in the fold stage
-word sequence of each context        8             the transmit-state word load of context i
-transmit write-back store entries    3 a bank      a write that hits entry i, or takes it as the free one
-==================================== ============= =====================================================
+===================================== ================== ===================================================
+Registers behind the gate             Gates              Enable of entry i
+===================================== ================== ===================================================
+segment queue entry, data and side    13                 the fold stage's valid (every beat that reaches the
+band (``store_data``, ``store_side``)                    queue is written) with the write pointer at i
+CRC state of context i                ``NUM_CONTEXTS``   a beat of context i with covered bytes
+(``crc_state``)                                          (``kcov`` not 0) in the fold stage, out of reset
+first-byte send sequence and CRC      ``NUM_CONTEXTS``   the transmit-state start response of context i
+enable of context i (``word_seq``,
+``word_cen``)
+write-back store entry i, address     3 a bank           a write in the merge stage that hits entry i, or
+and word (``cache_addr_q``,                              takes it as the lowest free one
+``cache_word_q``)
+===================================== ================== ===================================================
 
-Each enable is the write condition of the entry as it stands, so every entry loads on exactly the edges on which it
+Each enable is the write condition of the entry in release 1.1, so every entry loads on exactly the edges on which it
 loaded before, and holds otherwise. The enables come from registers through a compare and an AND, because a gate's
-clock edge comes earlier than its flops' and leaves the enable less time than a ``D`` pin. In ``test_mode`` the gates
-are open, so in capture these entries load their data input on every edge instead of holding. That input comes from
-registers and bypassed macros only, so it carries no unknown to a scan output. None of these registers has a reset
-or an initialization value, so no gate needs a reset term. The write-back store's enable passes through the store's
-address compares, which pick the entry that a write hits, so it is the deepest of the four.
+clock edge comes earlier than its flops' and leaves the enable less time than a ``D`` pin. The queue's enables do
+not depend on ``seg_tready``, which moves only the pointers. The write-back store's valid bits stay outside the gates,
+so the drain and the reset still clear them, and its enable passes through the store's address compares, so it is the
+deepest of the four. In ``test_mode`` the gates are open, so in capture these entries load their data input on every
+edge instead of holding. That input comes from registers and bypassed macros only, so it carries no unknown to a scan
+output. None of these registers has a reset or an initialization value, so no gate needs a reset term. Because the
+gates are open in capture, scan patterns do not test the new enables themselves. The specification sets no stuck-at
+coverage, and the bench runs that fill the queue and the stores exercise each entry's enable.
 
 The realigner's west register (``beat_out``) loads its data fields during reset as well. Only its valid bit has a
 reset value, and nothing reads the data fields while valid is 0, so they need no hold multiplexer.
