@@ -35,7 +35,7 @@ $(STAMPS)/eco.sha: FORCE
 $(STAMPS)/final.sha: FORCE
 	@scripts/stamp.sh $@ scripts/merge_gds.py
 
-.PHONY: floorplan place picture route-picture check-floorplan check-floorplan-case
+.PHONY: floorplan place picture route-picture check-floorplan check-floorplan-case outline-case
 
 # Floorplan, scan flops, macros, taps, power grid and pins
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -81,6 +81,15 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 check-floorplan-case: $(REGFILE_LEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/good.def --record $(FLOORPLAN_CASE)/floorplan.txt
 	! $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/bad.def --record $(FLOORPLAN_CASE)/floorplan.txt
+
+# Outline by the plan's rule from the netlist that the floorplan read, and a case too small to hold the field,
+# which it must fail
+.PHONY: derive-outline outline-case
+derive-outline: $(FLOW_BUILD)/2_floorplan.odb
+	$(PYTHON) scripts/derive_outline.py --record $(FLOW_BUILD)/floorplan.txt
+
+outline-case:
+	! $(PYTHON) scripts/derive_outline.py --record tests/cases/outline_too_small.txt
 
 # Sign-off command and the project's own checks
 SIGNOFF ?= signoff
