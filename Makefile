@@ -150,7 +150,7 @@ bist-sim: $(BIST_PROCEDURE)
 		--work build/bist_sim
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
-CI_STEPS = model-test unit signoff-function place report-place equiv-placed signoff-early check-floorplan check-floorplan-case
+CI_STEPS = model-test unit signoff-function place report-place equiv-placed signoff-early check-floorplan check-floorplan-case outline-case
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if scripts/ci_step.sh $$step $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
