@@ -9,6 +9,7 @@ module toe_seg_fold
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  out_t         west,
   input  logic         size_valid,
   input  seg_t         size_seg,
@@ -53,7 +54,7 @@ module toe_seg_fold
   logic [31:0] crc_state [NUM_CONTEXTS];
   logic [3:0]  tid_at;
 
-  // Keep reads and writes of the running values inside the table
+  // Keep reads of the running values inside the table
   assign tid_at = beat_in.tid < 4'(NUM_CONTEXTS) ? beat_in.tid : 4'd0;
 
   logic [31:0] state_in;
@@ -101,8 +102,21 @@ module toe_seg_fold
     end else begin
       r6_crc <= ~folded;
     end
-    if (beat_in.valid && beat_in.kcov != 6'd0 && !rst && beat_in.tid < 4'(NUM_CONTEXTS)) begin
-      crc_state[tid_at] <= folded;
+  end
+
+  // Write each context's running CRC behind its own gate
+  for (genvar t = 0; t < NUM_CONTEXTS; t++) begin : g_crc
+    logic gated_clk;
+
+    toe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (beat_in.valid && beat_in.kcov != 6'd0 && !rst && beat_in.tid == 4'(t)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      crc_state[t] <= folded;
     end
   end
 
@@ -244,13 +258,25 @@ module toe_seg_fold
     end
   end
 
-  // Write every pushed beat at the write pointer, and count it only when it did not go straight to the head
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store_data[wr_ptr] <= data_in;
-      store_side[wr_ptr] <= side_in;
+  // Write every pushed beat at the write pointer, each entry behind its own gate. The enable leaves out the sink's
+  // ready, which moves only the pointers.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_store
+    logic gated_clk;
+
+    toe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && wr_ptr == $clog2(DEPTH)'(i)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      store_data[i] <= data_in;
+      store_side[i] <= side_in;
     end
   end
+
+  // Count a pushed beat only when it did not go straight to the head
 
   always_ff @(posedge clk) begin
     if (rst) begin

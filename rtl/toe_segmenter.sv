@@ -305,6 +305,7 @@ module toe_segmenter
   ) u_fold (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .west           (west),
     .size_valid     (size_valid),
     .size_seg       (size_seg),
