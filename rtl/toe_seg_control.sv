@@ -1065,12 +1065,20 @@ module toe_seg_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < NUM_CONTEXTS; t++) begin
-      if (start_rsp_valid && start_rsp_tid == 4'(t)) begin
-        word_seq[t] <= start_rsp_word[TS_SND_NXT_HI:TS_SND_NXT_LO];
-        word_cen[t] <= start_rsp_word[TS_CRC_EN];
-      end
+  // Load the send sequence and CRC enable of each context behind its own gate
+  for (genvar t = 0; t < NUM_CONTEXTS; t++) begin : g_word
+    logic gated_clk;
+
+    toe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (start_rsp_valid && start_rsp_tid == 4'(t)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word_seq[t] <= start_rsp_word[TS_SND_NXT_HI:TS_SND_NXT_LO];
+      word_cen[t] <= start_rsp_word[TS_CRC_EN];
     end
   end
 
