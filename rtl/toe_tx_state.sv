@@ -517,6 +517,7 @@ module toe_tx_state
     logic                   hold_hit;
     logic [1:0]             hold_index;
     logic [1:0]             free_index;
+    logic [1:0]             write_index;
     logic [CACHE_DEPTH-1:0] cache_valid_d;
 
     always_comb begin
@@ -534,13 +535,15 @@ module toe_tx_state
       end
     end
 
+    assign write_index = hold_hit ? hold_index : free_index;
+
     always_comb begin
       cache_valid_d = cache_valid_q;
       if (drain) begin
         cache_valid_d[drain_index] = 1'b0;
       end
       if (valid_c_q && write) begin
-        cache_valid_d[hold_hit ? hold_index : free_index] = 1'b1;
+        cache_valid_d[write_index] = 1'b1;
       end
     end
 
@@ -552,10 +555,21 @@ module toe_tx_state
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (valid_c_q && write) begin
-        cache_addr_q[hold_hit ? hold_index : free_index] <= addr_c_q;
-        cache_word_q[hold_hit ? hold_index : free_index] <= merged;
+    // Load each entry's address and word behind its own gate. The valid bits stay on the free clock, so the drain
+    // and the reset still clear them.
+    for (genvar j = 0; j < CACHE_DEPTH; j++) begin : g_store
+      logic gated_clk;
+
+      toe_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (valid_c_q && write && write_index == 2'(j)),
+        .test_mode (test_mode),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        cache_addr_q[j] <= addr_c_q;
+        cache_word_q[j] <= merged;
       end
     end
 
