@@ -122,6 +122,7 @@ unit:
 	tests/unit/run_segmenter_tb.sh
 	tests/unit/run_engine_tb.sh
 	tests/unit/run_tx_order_tb.sh
+	tests/unit/run_tx_store_tb.sh
 
 # Lock, design description, testbench, coverage and mutants, judged by the sign-off command
 signoff-function:
