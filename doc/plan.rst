@@ -420,9 +420,6 @@ output. None of these registers has a reset or an initialization value, so no ga
 gates are open in capture, scan patterns do not test the new enables themselves. The specification sets no stuck-at
 coverage, and the bench runs that fill the queue and the stores exercise each entry's enable.
 
-The realigner's west register (``beat_out``) loads its data fields during reset as well. Only its valid bit has a
-reset value, and nothing reads the data fields while valid is 0, so they need no hold multiplexer.
-
 Signals between the clocks pass through ``toe_sync`` (two stages) as levels. The BIST request crosses from ``tck`` to
 ``clk``, and BIST done crosses back. The macro select, pass flag and failing-macro map are held stable while the
 synchronized flag that qualifies them is read. These paths are bounded by ``set_max_delay -ignore_clock_latency`` of
