@@ -571,25 +571,32 @@ specification. It was derived from the cell and macro area at 54% utilization, 1
    W      = sqrt(A_core / 1.5)
    H      = 1.5 W
 
-W was rounded up to the site width (0.054 um) and H to the row height (0.27 um). The layout settings now give the
-die and core as numbers, so a changed netlist keeps the outline. The floorplan check measures utilization from the
-cells actually placed (standard cells without taps, fill and decaps, plus the macros, over the core) and passes from
-the 54% start up to 64%, the growth that scan flops, the clock tree and repair take. The scan flops alone raise the
-start from 54.0% to 58.0% on the frozen RTL. The present RTL's netlist fills 53.8% of the core, and its final layout
-reads 60.1%. The plan's first estimate of 7,700 um2
-of cells is given beside the freeze. The bands and edge lengths that follow were derived from the first estimate and
-scale with the die.
+W is rounded up to the site width (0.054 um) and H to the row height (0.27 um), and ``scripts/derive_outline.py``
+does the sum from the netlist that the floorplan stage reads (``make derive-outline``), checking that the SRAM field,
+both logic bands and every pin region fit. The layout settings give the die and core as numbers, so a changed
+netlist keeps the outline until the RTL is frozen again. Release 1.2's outline comes from the fourth freeze, whose
+clock-gated storage and synthesis at effort ``high`` took the cell area from 13,410 to 12,261 um2. The floorplan
+check measures utilization from the cells actually placed (standard cells without taps, fill and decaps, plus the
+macros, over the core) and passes from the 54% start up to 64%, the growth that scan flops, the clock tree and repair
+take. The plan's first estimate was about 7,700 um2 of cells. The bands and edge lengths that follow were derived
+from that estimate and scale with the die.
 
 ==================== ===================================================== ==================== ====================
-Item                 Derivation                                            At freeze (fixed)    First estimate
+Item                 Derivation                                            Fourth freeze        First freeze
 ==================== ===================================================== ==================== ====================
 macro area           8 x 8.36 x 33.6 + 4 x 16.72 x 84.0 + 2 x 16.72 x 42.0 9,270 um2            9,270 um2
-cell area            synthesized netlist, 90,300 cells                     13,515 um2           about 7,700 um2
-core area            (cells + macros) / 0.54                               42,193 um2           31,430 um2
-core                 W x H                                                 167.724 x 251.640 um 144.8 x 217.1 um
-die                  core with 2.16 um at the sides and 3.24 um above and  172.044 x 258.120 um 149.1 x 223.6 um
+cell area            synthesized netlist                                   12,261 um2 (75,611   13,515 um2 (90,300
+                                                                           cells)               cells)
+core area            (cells + macros) / 0.54                               39,872 um2           42,193 um2
+core                 W x H                                                 163.080 x 244.620 um 167.724 x 251.640 um
+die                  core with 2.16 um at the sides and 3.24 um above and  167.400 x 251.100 um 172.044 x 258.120 um
                      below
+die area             W x H of the die, against the ceiling of 44,410 um2   42,034 um2           44,408 um2
 ==================== ===================================================== ==================== ====================
+
+The field needs 96.9 um of the 163.08 um core, which leaves two logic bands of 33.1 um. Each half of the core
+(122.3 um) holds a register-file column of 104.8 um with its halos, or a transmit-state column of 88.0 um. The
+payload half of the west edge, the tightest pin region, gets one pin per 0.53 um on each layer, or 8.3 tracks.
 
 SRAM field
 ~~~~~~~~~~

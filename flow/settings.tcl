@@ -27,10 +27,10 @@ set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # Floorplan
-# The outline of the RTL freeze, held as the die area goal. The core keeps 2.16 um at the sides and 3.24 um above and
-# below, and its edges lie on the site and row grid.
-set die_area {0 0 172.044 258.120}
-set core_area {2.16 3.24 169.884 254.880}
+# The outline of the fourth RTL freeze, from scripts/derive_outline.py on its netlist (75,611 cells of 12,261.1 um2).
+# The core keeps 2.16 um at the sides and 3.24 um above and below, and its edges lie on the site and row grid.
+set die_area {0 0 167.400 251.100}
+set core_area {2.16 3.24 165.240 247.860}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
