@@ -27,4 +27,5 @@ audit_01, release 1.1      port searches   --      --       --       --        -
 area_01, release 1.1       area count      --      --       --       --        --    101,809    16,047      area_01.rst
 polarity, policy free      placement       +33.6   0        +1.05    0.100     --    105,317    25,284      register_polarity.rst
 synthesis effort high      placement       +68.9   0        +1.18    --        --    98,058     25,114      synthesis_effort.rst
+clock gates on storage     placement       +78.4   0        +1.09    --        --    85,640     --          area_02.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============

@@ -1,6 +1,45 @@
 RTL freeze
 ==========
 
+Fourth freeze
+-------------
+
+The RTL is frozen again at commit ``b163979`` for release 1.2. Since the third freeze it gained clock gates on the
+storage that is written one entry at a time: the 13 segment-queue entries and the running CRC of each context
+(``ed4bf42``), the first-byte send sequence and CRC enable of each context (``ed8f315``), and the three write-back
+store entries of each transmit bank (``b163979``). Each gate's enable is the entry's former write condition, and the
+valid bits stay on the free clock (the plan, section Clocks; design review G1 to G4). Nothing seen at the ports
+changed: the bench's figures are those of the third freeze. The synthesis now runs at effort ``high``
+(``synthesis_effort.rst``).
+
+==================== ============ ============ ================================================================
+Unit                 Third        Fourth       Change
+==================== ============ ============ ================================================================
+``u_seg``            57,982       47,075       queue entries, running CRCs and send sequences behind gates
+``u_txo``            20,576       18,009       write-back store entries behind gates
+``u_hdr``            6,560        6,408        synthesis effort
+``u_ack``            3,036        2,998        synthesis effort
+``u_mbist``          403          381
+``u_cfg``            389          336
+``u_tap``            237          252
+``u_reset_sync``     4            4
+ports, clock tree    134          148
+total                89,321       75,611
+cell area, um2       13,410.4     12,261.1
+clock gates          46           87
+registers            22,555       22,555
+==================== ============ ============ ================================================================
+
+The counts are ``scripts/count_buffers.py --units`` on the synthesized netlists. Inverters on register outputs fell
+from 12,917 to 8,027, because a register behind a gate no longer feeds its own hold multiplexer.
+
+At this freeze the top-level bench passes all 12 runs with the third freeze's figures (header rate 1.0000, segment
+rate 0.9983, ACK latency 5, CRC latency 7), the unit benches pass with no listed miss, among them the new bench of
+the write-back store (``tests/unit/tx_store_tb.sv``), ``make model`` passes, and the equivalence proof of the
+synthesized netlist against the RTL passes. The sign-off's mutant check catches 26 of 30 mutants (26 needed) and 17
+of 20 in control logic (``area_02.rst``). The outline is derived again from this netlist (the plan, section Core
+size).
+
 Third freeze
 ------------
 

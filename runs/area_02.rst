@@ -1,0 +1,43 @@
+Area recovery for release 1.2
+=============================
+
+Release 1.1 placed 101,809 standard cells against the specification's about 48,000. The area record of release 1.1
+(``area_01.rst``) listed where the cells go and the candidates for fewer. This record gives every attempt made for
+release 1.2, kept or not, with its count and area, in the order in which they were made. Synthesis figures are
+standard cells from ``build/synth/cell_counts.txt``, and placement figures are standard cells of ``3_place.def``
+without taps, with func setup slack at SS from ``make report-place``. Every run used 4 threads.
+
+==== ================================== ========== ========== ========== ========== =========== ====================
+#    Attempt                            Synth.     Synth. um2 Placed     Placed um2 Setup, ps   Kept
+==== ================================== ========== ========== ========== ========== =========== ====================
+--   release 1.1 (third freeze)         89,335     13,410.4   100,382    16,183     +67.75      --
+1    registers may store the complement 88,084     13,309.3   100,183    16,203     +33.57      no
+2    synthesis effort ``high``          87,130     13,240.7   98,058     16,033     +68.91      yes
+3    effort ``max``                     86,852     13,228.0   97,358     15,978     +50.36      no
+4    effort ``high``, area goal         86,045     13,197.7   97,619     16,070     +61.71      no
+5    area recovery in setup repair      87,130     13,240.7   98,058     16,033     +69.00      no
+6    clock gates on storage             75,625     12,261.1   85,640     --         +78.44      yes
+7    west register loaded in reset      75,845     12,285.8   --         --         --          no
+==== ================================== ========== ========== ========== ========== =========== ====================
+
+**1. Register polarity** (``register_polarity.rst``). Under the register policy ``keep`` the synthesis never
+stores a complement, and under ``free`` it stored none either. The saving came from logic, and setup at placement
+fell by 34 ps. Where registers were made to store the complement by hand, the sign-off's ``rtl`` and ``equiv``
+checks and the project's equivalence proof failed, because each pairs registers by name and polarity. Not kept.
+
+**2 to 4. Synthesis effort and goal** (``synthesis_effort.rst``). Effort ``high`` is kept. ``max`` gave 55 um2 more
+for 17 ps of setup, and the area goal saved no placed area.
+
+**5. Area recovery in repair.** A pass of ``repair_timing -recover_power 50`` with a 40 ps margin after the setup
+repair at placement changed nothing measurable, because the setup repair already sizes every cell for area where
+paths meet (4,197 cells sized down). Not kept.
+
+**6. Clock gates on storage** (area record 01, candidate 1; the plan, section Clocks; design review G1 to G4). The
+segment queue's 13 entries and each context's running CRC (``ed4bf42``: 8,489 cells and 717.8 um2 at synthesis),
+each context's send sequence and CRC enable (``ed8f315``: 341 cells and 32.5 um2, measured by taking them off the
+final RTL), and the write-back store entries of each transmit bank (``b163979``: 3,190 cells and 256.0 um2) each
+load through their own gate. The multiplexers that held them, their select buffers and the inverters that fed them
+went. Kept, and frozen (``rtl_freeze.rst``, fourth freeze).
+
+**7. West register loaded in reset** (candidate 3). The realigner's west register shrank by 297 cells and 42.1 um2,
+but the segmenter's control grew by 590 cells and 36.3 um2, so the block grew by 220 cells. Not kept.
