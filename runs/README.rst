@@ -28,4 +28,5 @@ area_01, release 1.1       area count      --      --       --       --        -
 polarity, policy free      placement       +33.6   0        +1.05    0.100     --    105,317    25,284      register_polarity.rst
 synthesis effort high      placement       +68.9   0        +1.18    --        --    98,058     25,114      synthesis_effort.rst
 clock gates on storage     placement       +78.4   0        +1.09    --        --    85,640     --          area_02.rst
+mutants_02, fourth freeze  mutant check    --      --       --       --        --    --         --          mutants_02.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
