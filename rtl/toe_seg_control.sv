@@ -84,12 +84,12 @@ module toe_seg_control
 
   // Transmit-state fields of each response
   logic        word_valid [NUM_CONTEXTS];
-  logic [31:0] word_seq [NUM_CONTEXTS];
+  logic [NUM_CONTEXTS-1:0][31:0] word_seq;
   logic [9:0]  word_dz [NUM_CONTEXTS];
   logic        word_men [NUM_CONTEXTS];
   logic [13:0] word_mss [NUM_CONTEXTS];
   logic [13:0] word_floor [NUM_CONTEXTS];
-  logic        word_cen [NUM_CONTEXTS];
+  logic [NUM_CONTEXTS-1:0]       word_cen;
 
   // Sizes of a segment from the sizing pipeline, a cycle ahead of its slot, and being formed a cycle before that
   logic        p_valid;

@@ -51,7 +51,7 @@ module toe_seg_fold
   end
 
   // Running CRC of each context
-  logic [31:0] crc_state [NUM_CONTEXTS];
+  logic [NUM_CONTEXTS-1:0][31:0] crc_state;
   logic [3:0]  tid_at;
 
   // Keep reads of the running values inside the table
@@ -155,8 +155,8 @@ module toe_seg_fold
   end
 
   // Output queue, with the port registers at its head; data and side band are kept apart
-  logic [255:0] store_data [DEPTH];
-  side_t        store_side [DEPTH];
+  logic [DEPTH-1:0][255:0] store_data;
+  side_t [DEPTH-1:0]        store_side;
   logic [$clog2(DEPTH+1)-1:0] count;
   logic [$clog2(DEPTH)-1:0]   rd_ptr;
   logic [$clog2(DEPTH)-1:0]   wr_ptr;

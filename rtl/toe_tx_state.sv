@@ -334,8 +334,8 @@ module toe_tx_state
     logic [WORD_W-1:0] word_c_q;
 
     logic [CACHE_DEPTH-1:0] cache_valid_q;
-    logic [7:0]        cache_addr_q [CACHE_DEPTH];
-    logic [WORD_W-1:0] cache_word_q [CACHE_DEPTH];
+    logic [CACHE_DEPTH-1:0][7:0]        cache_addr_q;
+    logic [CACHE_DEPTH-1:0][WORD_W-1:0] cache_word_q;
 
     logic [WORD_W-1:0] merged;
     logic              write;
