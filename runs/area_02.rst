@@ -37,7 +37,9 @@ segment queue's 13 entries and each context's running CRC (``ed4bf42``: 8,489 ce
 each context's send sequence and CRC enable (``ed8f315``: 341 cells and 32.5 um2, measured by taking them off the
 final RTL), and the write-back store entries of each transmit bank (``b163979``: 3,190 cells and 256.0 um2) each
 load through their own gate. The multiplexers that held them, their select buffers and the inverters that fed them
-went. Kept, and frozen (``rtl_freeze.rst``, fourth freeze).
+went. The gated entries were then held in packed arrays (``40a5732``), because the sign-off's check against the RTL
+could not read them as unpacked ones, and synthesis gave the same 75,625 cells. Kept, and frozen (``rtl_freeze.rst``,
+fourth freeze).
 
 **7. West register loaded in reset** (candidate 3). The realigner's west register shrank by 297 cells and 42.1 um2,
 but the segmenter's control grew by 590 cells and 36.3 um2, so the block grew by 220 cells. Not kept.

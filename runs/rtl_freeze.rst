@@ -4,10 +4,12 @@ RTL freeze
 Fourth freeze
 -------------
 
-The RTL is frozen again at commit ``b163979`` for release 1.2. Since the third freeze it gained clock gates on the
+The RTL is frozen again at commit ``40a5732`` for release 1.2. Since the third freeze it gained clock gates on the
 storage that is written one entry at a time: the 13 segment-queue entries and the running CRC of each context
 (``ed4bf42``), the first-byte send sequence and CRC enable of each context (``ed8f315``), and the three write-back
-store entries of each transmit bank (``b163979``). Each gate's enable is the entry's former write condition, and the
+store entries of each transmit bank (``b163979``). The gated entries are held in packed arrays (``40a5732``), because
+the sign-off's check against the RTL read each unpacked one as a memory with a write clock for each entry, which it
+cannot model, and stopped. Synthesis gives the same netlist size either way. Each gate's enable is the entry's former write condition, and the
 valid bits stay on the free clock (the plan, section Clocks; design review G1 to G4). Nothing seen at the ports
 changed: the bench's figures are those of the third freeze. The synthesis now runs at effort ``high``
 (``synthesis_effort.rst``).
