@@ -43,3 +43,26 @@ fourth freeze).
 
 **7. West register loaded in reset** (candidate 3). The realigner's west register shrank by 297 cells and 42.1 um2,
 but the segmenter's control grew by 590 cells and 36.3 um2, so the block grew by 220 cells. Not kept.
+
+**8. Hold cells at their cause.** Tried in the flow's clock-tree stage, with the registers behind input ports moved
+to clock buffers of their own, earlier than their leaves. See the last section.
+
+Not tried
+---------
+
+The write-back store of each transmit bank keeps three entries (candidate 5). Two would save about 1,200 cells, but
+a full store makes a first beat's start retry, so the rate with other writers in the bank would have to be shown
+again with a new directed test, and the specification's rates are held as released. The copies that the RTL makes
+for timing (candidate 6) stay, because each takes a wide select or a self-feeding stage off a path that set the
+worst slack before.
+
+What limits the count
+---------------------
+
+Three different attempts that were kept (synthesis effort, clock-gated storage, the outline re-derived) leave the
+synthesized netlist at 75,611 cells, and registers are 22,555 of them. At ``NUM_CONTEXTS`` 8 the contexts hold about
+5,700 flops (the context table's 2,176 and the realigner's residues 2,048 among them) and the segment queue 4,251,
+each read or written by a beat-wide path. The registers and the 8,027 inverters that the kit's QN-only flops need on their
+outputs already make 30,582 cells, before the shifters, CRC folds, compares and selects that one cycle uses, the
+port buffers, the clock tree and the hold cells. The specification's 48,000 therefore stays out of reach without
+removing storage that the function needs, and the row in ``signoff/pending`` stays open with release 1.2's figures.
