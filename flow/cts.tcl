@@ -207,12 +207,179 @@ detailed_placement
 estimate_parasitics -placement
 save_stage 4_2_sram_clocks
 
+# Time the input ports from the mean arrival of the built tree
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Sum the hold shortfall against a margin over the data inputs, and count them. Scan inputs are left out, because
+# the chains are ordered again along the tree below.
+proc hold_shortfall {} {
+  set shortfall 0.0
+  set misses 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max $::port_hold_margin] {
+    if {![string match */SI [get_full_name [$path_end pin]]]} {
+      set shortfall [expr {$shortfall + $::port_hold_margin - [sta::time_sta_ui [$path_end slack]]}]
+      incr misses
+    }
+  }
+  return [list $shortfall $misses]
+}
+
+# Find the worst setup slack at the data inputs of some registers
+proc worst_setup {pins} {
+  set slacks [lsearch -all -inline -not -regexp [lmap pin $pins { get_property $pin slack_max }] {^(|INF|-?inf)$}]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : inf}]
+}
+
+# Map each clock's tree, and the earliest aim of its registers behind ports
+set port_trees {}
+set port_limits {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set root [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  dict set port_trees $name [tree_nets $root]
+  dict set port_limits $name [expr {[mean_clock_arrival $name slow] - $port_register_lead}]
+}
+
+# Move registers that miss hold onto buffers of their own, clocked earlier than their leaves. The first pass takes
+# the registers that miss hold from an input port. The ports' least delay of 0 counts from the early arrival of a
+# register near the mean, while the capturing register is timed late, so a register clocked near or after the mean
+# misses by its own lateness and the derates of both clock paths. The second pass takes the registers that then
+# miss hold from the moved ones, so that the lead runs down the input pipeline until its logic covers it.
+set port_index 0
+set port_moved 0
+lassign [hold_shortfall] shortfall misses
+set port_shortfall_before $shortfall
+set port_misses_before $misses
+foreach pass {ports pipeline} {
+  if {$pass eq "ports"} {
+    set sources [all_inputs -no_clocks]
+  } else {
+    set sources [get_pins -of_objects [get_nets port_clock_*] -filter "direction == input"]
+  }
+  set port_groups {}
+  foreach path_end [find_timing_paths -from $sources -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    if {[string match */SI [get_full_name [$path_end pin]]] && $pass ne "ports"} continue
+    set inst [$block findInst [get_full_name [[$path_end pin] instance]]]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![string match port_clock_* $leaf]} {
+      dict set port_groups $leaf [$inst getName] $inst
+    }
+  }
+
+  # Take the registers of one leaf at a time. Their buffer climbs the tree from the leaf's input net, one level at
+  # a time, until the clock at the registers leads the mean by the limit. At each level it is tried in each size of
+  # the tree's buffers, in the middle of the registers and beside the driver of the net that feeds it, and the try
+  # that leaves the least hold shortfall in the block is kept. The shortfall takes in the paths out of the
+  # registers, which lose what the registers gain, and the other branches, because a buffer far from the driver
+  # loads the net with a long stub and delays every branch below it. A try is refused where setup at the registers
+  # falls below the margin and below what it is on the leaf.
+  dict for {leaf members} $port_groups {
+    set clock ""
+    dict for {name tree} $port_trees {
+      if {[dict exists $tree $leaf] && [lindex [dict get $tree $leaf] 2] ne "NULL"} {
+        set clock $name
+        break
+      }
+    }
+    set registers [dict values $members]
+    if {$clock eq ""} {
+      puts "flow: [llength $registers] registers behind ports stay on $leaf, which is no leaf of a register tree"
+      continue
+    }
+    set data_pins [lmap inst $registers { get_pins [string map {[ \\[ ] \\]} [$inst getName]]/D }]
+    set setup_floor [expr {min([worst_setup $data_pins], $setup_margin)}]
+
+    # Join the registers to a buffer of their own
+    lassign [dict get $tree $leaf] depth driver input
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] \
+      port_clock_buffer_$port_index]
+    set net [odb::dbNet_create $block port_clock_$port_index]
+    $net setSigType CLOCK
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      [$inst findITerm CLK] connect $net
+    }
+    set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set loads [get_pins -of_objects [get_nets port_clock_$port_index] -filter "direction == input"]
+
+    # Climb and weigh each level, size and spot
+    set best ""
+    set best_shortfall $shortfall
+    set tap [$input getName]
+    while {[lindex [dict get $tree $tap] 1] ne "NULL"} {
+      set arrival inf
+      foreach spot [list $middle [[lindex [dict get $tree $tap] 1] getLocation]] {
+        foreach master $clock_buffers {
+          $buffer swapMaster [[ord::get_db] findMaster $master]
+          $buffer setLocation {*}$spot
+          [$buffer findITerm A] connect [$block findNet $tap]
+          estimate_parasitics -placement
+          set spot_arrival [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+          set arrival [expr {min($arrival, $spot_arrival)}]
+          lassign [hold_shortfall] spot_shortfall spot_misses
+          if {$spot_shortfall < $best_shortfall && [worst_setup $data_pins] >= $setup_floor} {
+            set best [list $tap $spot $master $spot_arrival $spot_misses]
+            set best_shortfall $spot_shortfall
+          }
+          [$buffer findITerm A] disconnect
+        }
+      }
+      if {$arrival <= [dict get $port_limits $clock]} break
+      set tap [[lindex [dict get $tree $tap] 2] getName]
+    }
+
+    # Keep the best, or put the registers back on their leaf
+    if {$best eq ""} {
+      foreach inst $registers {
+        [$inst findITerm CLK] connect [$block findNet $leaf]
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts [format "flow: %s, %d registers stay on %s, hold shortfall in the block %.0f ps at %d inputs" \
+        $pass [llength $registers] $leaf $shortfall $misses]
+    } else {
+      lassign $best tap spot master arrival tap_misses
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      $buffer setLocation {*}$spot
+      [$buffer findITerm A] connect [$block findNet $tap]
+      estimate_parasitics -placement
+      puts [format "flow: %s, %d registers moved from %s (%d levels down) to %s (%d levels down), %.1f ps,\
+        hold shortfall in the block %.0f ps at %d inputs before and %.0f ps at %d after, setup %.1f ps" $pass \
+        [llength $registers] $leaf $depth $tap [lindex [dict get $tree $tap] 0] $arrival $shortfall $misses \
+        $best_shortfall $tap_misses [worst_setup $data_pins]]
+      set shortfall $best_shortfall
+      set misses $tap_misses
+      incr port_index
+      incr port_moved [llength $registers]
+    }
+  }
+}
+puts [format "flow: %d registers behind ports on %d buffers of their own, hold shortfall in the block %.0f ps at\
+  %d inputs before and %.0f ps at %d after" $port_moved $port_index $port_shortfall_before $port_misses_before \
+  $shortfall $misses]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+save_stage 4_3_port_clocks
+
 # Order each chain along the clock tree, so that shift paths join leaves that share most of their clock path
 source flow/scan_order.tcl
 reorder_scan_chains $build_dir/3_scan_chains.txt $build_dir/scan_chains.txt
 global_connect
 estimate_parasitics -placement
-save_stage 4_3_scan_order
+save_stage 4_4_scan_order
 
 # Report the worst setup and hold slack into and out of the SRAMs, which bound their clock lead
 proc report_sram_bounds {} {
