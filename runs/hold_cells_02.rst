@@ -122,6 +122,7 @@ Not checked
 The routed stage (``make route``) was not run in the time given, so hold cells and slack after global and detailed
 routing are not known, and nor are the sign-off's figures. A try at 25 ps was stopped by the machine's memory while
 three tree stages ran side by side, and was not repeated. The tree stage took about 3.5 min at 4 threads, as
-before, and each tree stage of this size needs up to 15 GB. Hold at SS fell from +36.8 to +21.1 ps, which stays far over the margin, and the moved
-registers' clock slew was not checked against the tree's own. The equivalence check, the scan simulation and the
+before, and each tree stage of this size needs up to 15 GB. Hold at SS fell from +36.8 to +21.1 ps, which stays far over the margin. The worst clock
+slew at the 541 moved registers is 144.2 ps against 159.0 ps over all register clock pins (the timer's largest over
+corners, on estimated wires), so the moves add no worse slew, but neither figure was judged against a limit. The equivalence check, the scan simulation and the
 floorplan check were not rerun on this layout.
