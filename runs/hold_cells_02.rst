@@ -4,7 +4,8 @@ Hold cells 02: registers behind input ports
 Release 1.1 placed 1,304 hold cells, and the run record Hold cells and buffers (section Open) left the port and
 input-register cells unworked. This run finds their cause in the paths and mends it in the clock tree stage. Every
 figure is from ``make synth place cts`` at 4 threads on c17ae6a (synthesis at effort high), counted at the tree stage
-with ``python3 scripts/count_buffers.py --stage tree=build/flow/4_cts.def``. The change is kept.
+with ``python3 scripts/count_buffers.py --stage tree=build/flow/4_cts.def``. On that RTL it halved the tree stage's
+hold cells. On the fourth freeze it cost setup, and it is not in release 1.2 (last section).
 
 Cause
 -----
@@ -126,3 +127,27 @@ before, and each tree stage of this size needs up to 15 GB. Hold at SS fell from
 slew at the 541 moved registers is 144.2 ps against 159.0 ps over all register clock pins (the timer's largest over
 corners, on estimated wires), so the moves add no worse slew, but neither figure was judged against a limit. The equivalence check, the scan simulation and the
 floorplan check were not rerun on this layout.
+
+On the fourth freeze
+--------------------
+
+The same stage (``0fd7120``) was run on the fourth freeze and its outline (``make cts`` on the placement of
+``6368ee0``, 4 threads), against the tree stage of that commit without it:
+
+==================== ============== ==============
+Tree stage           Without        With
+==================== ============== ==============
+hold cells           979            668
+ports                352            195
+functional regs      584            389
+setup at SS, func    +28.3 ps       +0.4 ps
+setup at SS, mbist   +28.9 ps       -5.1 ps
+hold at FF           +9.6 ps        +6.9 ps
+peak memory          --             15.4 GB
+==================== ============== ==============
+
+It takes 311 hold cells off the tree stage, but setup after the tree stage's repair falls by 28 ps in func and
+34 ps in mbist, below the 24 ps that no mode may go under, and the release's routed margin would not hold. The port
+registers now share the tree with 41 more clock gates, and the moves that clear their hold take the lead from the
+paths out of them. The stage was not carried through routing on this RTL, and it is reverted for release 1.2 by the
+commit after this record. Release 1.2's hold cells are counted by cause in its sign-off record.
