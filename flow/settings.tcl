@@ -115,13 +115,6 @@ set clock_match_buffers 12
 # The SRAM clocks are aimed this much ahead of the registers' mean arrival, which clears hold at the SRAM inputs.
 # The paths into the macros lose the lead and the paths out of them gain it. The tree's levels round it per macro.
 set sram_clock_lead 35
-# Registers that miss hold from an input port climb the tree until they lead the registers' mean arrival by this
-# much at the slow corner. The header input registers miss by up to 45 ps at the fast corner, which is about this
-# lead, because the ports' least delay of 0 counts from the mean and the derates widen it on both clock paths.
-set port_register_lead 40
-# Those moves are weighed against a wider hold margin, because setup repair later takes the scan wires off the
-# registers' outputs and so speeds the paths out of them
-set port_hold_margin 15
 set hold_margin 5
 # The kit's delay cells, which the platform bars, serve hold repair alone. One takes the place of a stack of buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
