@@ -44,8 +44,12 @@ fourth freeze).
 **7. West register loaded in reset** (candidate 3). The realigner's west register shrank by 297 cells and 42.1 um2,
 but the segmenter's control grew by 590 cells and 36.3 um2, so the block grew by 220 cells. Not kept.
 
-**8. Hold cells at their cause.** Tried in the flow's clock-tree stage, with the registers behind input ports moved
-to clock buffers of their own, earlier than their leaves. See the last section.
+**8. Hold cells at their cause** (``hold_cells_02.rst``). Most hold cells sit on paths from input ports, whose least
+delay of 0 counts from a register near the mean clock arrival while the west-edge registers are clocked after it. A
+stage of the clock-tree step that moves those registers to earlier clock buffers of their own, chosen by the hold
+shortfall left in the block, halved the tree stage's hold cells on the third freeze (677 to 345) with setup kept. On
+the fourth freeze it took 979 to 668, but setup after the tree stage fell from +28.3 to +0.4 ps in func and to
+-5.1 ps in mbist. Not kept for release 1.2.
 
 Not tried
 ---------
