@@ -18,6 +18,7 @@ without taps, with func setup slack at SS from ``make report-place``. Every run 
 5    area recovery in setup repair      87,130     13,240.7   98,058     16,033     +69.00      no
 6    clock gates on storage             75,625     12,261.1   85,640     --         +78.44      yes
 7    west register loaded in reset      75,845     12,285.8   --         --         --          no
+8    port registers clocked earlier     75,625     12,261.1   --         --         +0.4 (tree) no
 ==== ================================== ========== ========== ========== ========== =========== ====================
 
 **1. Register polarity** (``register_polarity.rst``). Under the register policy ``keep`` the synthesis never
