@@ -64,7 +64,7 @@ worst slack before.
 What limits the count
 ---------------------
 
-Three different attempts that were kept (synthesis effort, clock-gated storage, the outline re-derived) leave the
+Eight attempts, of which two were kept (synthesis at effort ``high`` and clock-gated storage), leave the
 synthesized netlist at 75,611 cells, and registers are 22,555 of them. At ``NUM_CONTEXTS`` 8 the contexts hold about
 5,700 flops (the context table's 2,176 and the realigner's residues 2,048 among them) and the segment queue 4,251,
 each read or written by a beat-wide path. The registers and the 8,027 inverters that the kit's QN-only flops need on their
