@@ -194,12 +194,27 @@ foreach {macro pins} $sram_clocks {
   }
   set tap [lindex [lsort -real -index 1 [lmap {name time} $arrivals { list $name [expr {abs($time - $sram_target)}] }]] 0 0]
   [$buffer findITerm A] connect [$block findNet $tap]
+
+  # Where the tree's levels step past the aim, delay the SRAM clock back towards it, one buffer at a time
+  estimate_parasitics -placement
+  set delays 0
+  while 1 {
+    set arrival [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets sram_clock_$sram_index] \
+      -filter "direction == input"] { get_property $pin arrival_max_rise }]]
+    if {$arrival >= $sram_target - $sram_clock_tolerance || $delays == $clock_match_buffers} break
+    set feed [get_nets -of_objects [get_pins sram_clock_buffer_$sram_index/A]]
+    insert_buffer -buffer_cell $clock_delay_buffer -net $feed -load_pins [get_pins sram_clock_buffer_$sram_index/A] \
+      -buffer_name sram_clock_delay_${sram_index}_$delays -net_name sram_clock_delay_${sram_index}_$delays
+    estimate_parasitics -placement
+    incr delays
+  }
+  dict set arrivals $tap $arrival
   set launching [launching_registers $inst]
   set launch_arrival [expr {[tcl::mathop::+ {*}[lmap register $launching {
     get_property [get_pins [string map {[ \\[ ] \\]} "[$register getName]/CLK"]] arrival_max_rise
   }]] / max(1, [llength $launching])}]
-  puts [format "flow: %s clock on %s, %d levels down, %.1f ps, %d launching registers at %.1f ps" $macro $tap \
-    [lindex [dict get $tree $tap] 0] [dict get $arrivals $tap] [llength $launching] $launch_arrival]
+  puts [format "flow: %s clock on %s, %d levels down, %d delay buffers, %.1f ps, %d launching registers at %.1f ps" \
+    $macro $tap [lindex [dict get $tree $tap] 0] $delays [dict get $arrivals $tap] [llength $launching] $launch_arrival]
   incr sram_index
 }
 global_connect

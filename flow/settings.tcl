@@ -115,6 +115,8 @@ set clock_match_buffers 12
 # The SRAM clocks are aimed this much ahead of the registers' mean arrival, which clears hold at the SRAM inputs.
 # The paths into the macros lose the lead and the paths out of them gain it. The tree's levels round it per macro.
 set sram_clock_lead 35
+# A level that lands further ahead of the aim than this is delayed back towards it by clock delay buffers
+set sram_clock_tolerance 15
 set hold_margin 5
 # The kit's delay cells, which the platform bars, serve hold repair alone. One takes the place of a stack of buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
