@@ -500,12 +500,12 @@ class Checker:
 
         misses = []
         with concurrent.futures.ThreadPoolExecutor(max_workers=self.jobs) as pool:
-            for mode, problems, known, seconds, gated, bounded in pool.map(one, MODES):
+            for mode, problems, known, seconds, unclocked, bounded in pool.map(one, MODES):
                 misses += [f"{mode}: {problem}" for problem in problems]
                 if not problems:
                     self.note(f"sta: {mode} constraints read alone against the netlist, clocks and case analysis "
                               f"as the mode wants; check_setup lists {bounded} ports and endpoints that a bounded "
-                              f"path covers, and {gated} endpoints that static timing leaves unclocked behind "
+                              f"path covers, and {unclocked} endpoints that static timing leaves unclocked behind "
                               f"clock gates whose test enable is 1 ({seconds:.0f} s, {known} known messages)")
         if misses:
             raise Failure(f"{len(misses)} misses in the constraints: {'; '.join(misses[:6])}")
