@@ -38,8 +38,8 @@ from 12,917 to 8,027, because a register behind a gate no longer feeds its own h
 At this freeze the top-level bench passes all 12 runs with the third freeze's figures (header rate 1.0000, segment
 rate 0.9983, ACK latency 5, CRC latency 7), the unit benches pass with no listed miss, among them the new bench of
 the write-back store (``tests/unit/tx_store_tb.sv``), ``make model`` passes, and the equivalence proof of the
-synthesized netlist against the RTL passes. The sign-off's mutant check catches 26 of 30 mutants (26 needed) and 17
-of 20 in control logic (``area_02.rst``). The outline is derived again from this netlist (the plan, section Core
+synthesized netlist against the RTL passes. The sign-off's mutant check catches 26 of 30 mutants (26 needed) and 20
+of 20 in control logic (``mutants_02.rst``). The outline is derived again from this netlist (the plan, section Core
 size).
 
 Third freeze
