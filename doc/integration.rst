@@ -2,14 +2,14 @@ Hedonic-TOE integration notes
 =============================
 
 ``toe_engine`` is the acknowledgment and credit engine of one port of the NIC, so the chip carries two of them. Each
-is one hard block on ASAP7, 172.044 x 258.120 um, with its own clock, resets, TAP and scan chains. Headers and read
+is one hard block on ASAP7, 167.400 x 251.100 um, with its own clock, resets, TAP and scan chains. Headers and read
 payload enter on its west edge, ACK descriptors and segments leave on its east edge, and the clock, reset and test
 pins are on its south edge. Its behaviour at the ports and registers is specified in the Hedonic-TOE interface, and
 its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
 it, feed it, time it and test it.
 
-The figures in these notes come from the routed layout of release 1.1, the sign-off run ``runs/signoff_04.rst``,
-and from the views that ``make handoff`` wrote from it (``runs/release_1_1.rst``).
+The figures in these notes come from the routed layout of release 1.2 (commit ``47962a6``), the sign-off run
+``runs/signoff_05.rst``, and from the views that ``make handoff`` wrote from it (``runs/release_1_2.rst``).
 
 Hand-off views
 --------------
@@ -51,7 +51,7 @@ Placing the block
 -----------------
 
 Place both instances unmirrored (R0), one above the other, with the second origin 302.40 um above the first. Both
-west edges then face the DMA and both east edges the MAC side, and the 44.28 um between the blocks carries the second
+west edges then face the DMA and both east edges the MAC side, and the 51.30 um between the blocks carries the second
 block's clock, reset and test pins. Nothing is placed or routed over the block. Its abstract obstructs M1 to M9 over
 the whole outline, and its north edge has no pins.
 
@@ -99,10 +99,10 @@ must be as strong, and your loads no larger, for the budgets to hold.
 =================================== ============================================================================
 Item                                Value in the timing views
 =================================== ============================================================================
-input pin capacitance               0.01 to 13.1 fF at SS (``test_mode``), ``clk`` 2.9 fF
-input slew limit                    299 to 320 ps
+input pin capacitance               0.01 to 21.7 fF at SS (``scan_en``), ``clk`` 2.7 fF
+input slew limit                    274 to 320 ps
 largest output load                 92 fF, for the output buffer's own limit, not the budget
-clock insertion delay               about 370 ps on ``clk`` at SS, inside every arc
+clock insertion delay               about 350 ps on ``clk`` at SS, inside every arc
 =================================== ============================================================================
 
 The constraint files carry the port budgets against a register clock pin (``-reference_pin``) near the mean clock
@@ -112,13 +112,13 @@ include the block's derate on the paths inside (5% on cells and nets, 10% on the
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
 and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, the views read the slack of
-each port lower by up to 18 ps at SS and 9 ps at FF, and never higher by more than 0.2 ps, so they are safe and
-slightly pessimistic (read-back of the release views, ``runs/release_1_1.rst``). The largest gaps are in hold on
+each port lower by up to 18.6 ps at SS and 9.4 ps at FF, and never higher by more than 0.2 ps, so they are safe and
+slightly pessimistic (read-back of the release views, ``runs/release_1_2.rst``). The largest gaps are in hold on
 some payload inputs.
 
 Note that in capture and shift OpenSTA gives no clock through a clock gate whose test enable is held at 1. The
 registers behind the block's gates, and the ports whose budget names such a register as its reference, are then
-untimed in OpenSTA (about 7,150 endpoints in each of the two modes). The sign-off command times these modes with the
+untimed in OpenSTA (about 12,900 endpoints in each of the two modes). The sign-off command times these modes with the
 gates open. If your timer behaves as OpenSTA does, time capture and shift from the sign-off's results.
 
 Clocks
@@ -134,7 +134,7 @@ Clock        Functional and BIST                                    Scan
 
 The block's timing assumes 36 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and your clock's
 jitter must stay within them. The block builds its own tree from ``clk``, the SRAM clock pins included, with about
-367 ps of insertion delay and 47 ps of skew at its registers. In shift you must pulse ``tck`` with ``clk``'s waveform,
+352 ps of insertion delay and 46 ps of skew at its registers. In shift you must pulse ``tck`` with ``clk``'s waveform,
 because one chain passes from ``tck`` flops to ``clk`` flops.
 
 Resets and start-up
@@ -188,13 +188,13 @@ Power
 -----
 
 The block has one supply rail pair, VDD and VSS at 0.7 V, with its pins on the M9 straps. Each strap is 1.6 um wide
-and runs from y = 3.231 to 254.889 um.
+and runs from y = 3.231 to 247.869 um.
 
 ====== ============================================================ ================================================
 Rail   Strap centres, x in um from the block's origin               Bumps over the block
 ====== ============================================================ ================================================
-VDD    12.500, 58.124, 62.500, 76.484, 112.500, 162.500             20, columns at 12.5, 62.5, 112.5 and 162.5 um
-VSS    37.500, 43.764, 80.484, 87.500, 137.500                      15, columns at 37.5, 87.5 and 137.5 um
+VDD    12.500, 55.802, 62.500, 74.162, 112.500, 162.500             20, columns at 12.5, 62.5, 112.5 and 162.5 um
+VSS    37.500, 41.442, 78.162, 87.500, 137.500                      15, columns at 37.5, 87.5 and 137.5 um
 ====== ============================================================ ================================================
 
 The straps at 12.5 um plus multiples of 50 um carry the bump columns. The others stand over the register-file
@@ -209,17 +209,17 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        88.8 mW              ``runs/signoff_04.rst``
-current per rail at the workload             127 mA               88.8 mW at 0.7 V
-current per rail at 1.25 x the workload      159 mA               the IR limit's reference load
-static drop at the workload                  1.23% VDD, 1.13% VSS ``runs/signoff_04.rst``
-static drop at 1.25 x the workload           1.54% VDD, 1.41% VSS drop scales with current
-share of the 3% IR budget                    51% VDD, 47% VSS     the rest is yours, from package to bumps
+power on the workload                        81.8 mW              ``runs/signoff_05.rst``
+current per rail at the workload             117 mA               81.8 mW at 0.7 V
+current per rail at 1.25 x the workload      146 mA               the IR limit's reference load
+static drop at the workload                  1.19% VDD, 1.32% VSS ``runs/signoff_05.rst``
+static drop at 1.25 x the workload           1.48% VDD, 1.65% VSS drop scales with current
+share of the 3% IR budget                    49% VDD, 55% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
 
 The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at 2.5 mW,
 because the SRAM views are typical only, so power and drop are estimates. The block's drop and yours add at the
-block's cells, so keep the package-to-bump drop within 1.46% of VDD and 1.59% of VSS at 1.25 times the workload. If
+block's cells, so keep the package-to-bump drop within 1.52% of VDD and 1.35% of VSS at 1.25 times the workload. If
 the block's share has to shrink, its IR analysis must be run again against the smaller limit.
 
 Test
@@ -250,7 +250,7 @@ rise together at 5 ns. Capture is one ``clk`` pulse at speed with ``scan_en`` at
 
 No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while
 ``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from a
-known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_04.rst``), so your
+known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_05.rst``), so your
 pattern generator needs no X masking for this block.
 
 BIST through the TAP
@@ -300,9 +300,9 @@ its pins that room too.
 What is signed off, and what is not
 -----------------------------------
 
-Release 1.1 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/signoff_04.rst``), and the project's
+Release 1.2 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/signoff_05.rst``), and the project's
 own checks on its final netlist pass. ``signoff/pending`` lists what stays open, with its figure: the cell count,
-about twice the specification's 48,000, which does not change the views.
+90,044 placed against the specification's 48,000, which does not change the views.
 
 The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
 views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads

@@ -340,31 +340,35 @@ per-cycle rate. It is planned at 12 and may be set from 8 to 16. The first synth
 Size
 ~~~~
 
-The plan's 48,000 placed cells are not reached. At ``NUM_CONTEXTS`` 8 synthesis gives 89,321 cells, and the layout
-places 101,809 after scan, the clock tree, repair and 1,304 hold cells (run records on hold cells and buffers and on
-sign-off 04). The table gives the count of each unit in release 1.1. Registers, macros and
-clock gates keep their hierarchical names, and every other cell counts to the unit of the nearest of them that it
-feeds (``scripts/count_buffers.py --units``).
+The plan's 48,000 placed cells are not reached. At ``NUM_CONTEXTS`` 8 release 1.2's synthesis gives 75,611 cells,
+and the layout places 90,044 after scan, the clock tree, repair and 1,923 hold cells (run records on the area of
+release 1.1 and its recovery, and sign-off 05). The table gives the count of each unit in release 1.1 and release
+1.2. Registers, macros and clock gates keep their hierarchical names, and every other cell counts to the unit of the
+nearest of them that it feeds (``scripts/count_buffers.py --units``).
 
-=================== ============= ============ =========================================================
-Unit                Synthesized   Placed       Content
-=================== ============= ============ =========================================================
-``u_seg``           57,982        64,332       segmenter: input stage, contexts, realigner, CRC, queue
-``u_txo``           20,576        22,923       transmit state, ordering tracker, fence queue
-``u_hdr``           6,560         8,474        header ingest and receive state
-``u_ack``           3,036         3,295        ACK builder and FIFO
-``u_cfg``           389           420          configuration registers
-``u_mbist``         403           467          memory BIST controller
-``u_tap``           237           271          TAP controller
-``u_reset_sync``    4             4            reset synchronizer
-ports, clock tree   134           1,623        port buffers and clock buffers
-total               89,321        101,809
-=================== ============= ============ =========================================================
+=================== ============= ============= ============= ============= ============================================
+Unit                Synthesized   Placed        Synthesized   Placed        Content
+                    1.1           1.1           1.2           1.2
+=================== ============= ============= ============= ============= ============================================
+``u_seg``           57,982        64,332        47,075        54,501        segmenter: input stage, contexts,
+                                                                            realigner, CRC, queue
+``u_txo``           20,576        22,923        18,009        20,503        transmit state, ordering tracker, fence
+                                                                            queue
+``u_hdr``           6,560         8,474         6,408         8,368         header ingest and receive state
+``u_ack``           3,036         3,295         2,998         3,400         ACK builder and FIFO
+``u_cfg``           389           420           336           365           configuration registers
+``u_mbist``         403           467           381           502           memory BIST controller
+``u_tap``           237           271           252           265           TAP controller
+``u_reset_sync``    4             4             4             4             reset synchronizer
+ports, clock tree   134           1,623         148           2,136         port buffers and clock buffers
+total               89,321        101,809       75,611        90,044
+=================== ============= ============= ============= ============= ============================================
 
-The segmenter is two thirds of the block. Each context costs about 1,170 cells, so even the least context count
-leaves the segmenter near 58,000 cells, more than the whole plan. A fifth of the synthesized cells (19,266) are
-inverters and buffers. Of these, 12,917 invert a register's output, because the scan flops of the kit (and the plain
-flops that have scan twins) give QN only, and every register keeps its polarity for the equivalence proofs.
+The segmenter is still three fifths of the block. Release 1.2 puts the storage that is written one entry at a time
+behind clock gates (section Clocks), which removes the multiplexer that held each of its bits, and synthesizes at
+effort ``high``. The registers stay at 22,555, and with the 8,027 inverters that the kit's QN-only flops need on
+their outputs they make 30,582 of the synthesized cells, which is why the plan's figure stays out of reach without
+removing storage that the function needs (run record on the area recovery, section What limits the count).
 
 Clocks
 ------
