@@ -29,6 +29,8 @@ polarity, policy free      placement       +33.6   0        +1.05    0.100     -
 synthesis effort high      placement       +68.9   0        +1.18    --        --    98,058     25,114      synthesis_effort.rst
 clock gates on storage     placement       +78.4   0        +1.09    --        --    85,640     --          area_02.rst
 mutants_02, fourth freeze  mutant check    --      --       --       --        --    --         --          mutants_02.rst
+signoff_05, first run      sign-off        +22.6   0        +9.6     --        0     90,002     15,078      signoff_05.rst
+signoff_05, release 1.2    sign-off        +54.1   0        +11.5    --        0     90,044     15,065      signoff_05.rst
 hold cells 02, third frz.  clock tree      +25.7   0        +6.5     --        --    99,530     --          hold_cells_02.rst
 hold cells 02, fourth frz. clock tree      +0.4    --       +6.9     --        --    --         --          hold_cells_02.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
