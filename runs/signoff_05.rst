@@ -82,7 +82,7 @@ total               759        1,164        1,923     1,304
 
 The paths from input ports, whose least delay of 0 counts from a register near the mean clock arrival, draw most of
 them, as ``hold_cells_02.rst`` found. That record's fix at the cause was not kept, because on this RTL it took 28 ps
-of setup. Power fell with the multiplexers that no longer switch on every edge.
+of setup. Power on the workload fell from 88.8 to 81.8 mW; the gated entries take no clock while they hold.
 
 The project's own checks on the final netlist and layout then passed (``make final-checks``)::
 
