@@ -322,3 +322,87 @@ RTL and ran no simulation. Each row gives the change to the plan, or the reason 
      - None. Every gate's test enable is on ``test_mode`` by the block's clocking rules, and the specification sets no
        stuck-at coverage. The plan states the escape.
      - none: listed as a test escape
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan's sections on spare cells and on the metal-only change of release 1.3.1 were read against the requirements
+and the interface specification by a reviewer who had only those and the plan, before any patch or ECO script was
+written. Rows S1 to S5 are the findings of the architecture's own reading, and E1 to E5 those of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A spare flop with a tied clock is an unclocked register, which the flow's constraint check at placement and
+       after the tree fails on. Kept by ``dont_touch`` it stops the tree builder, and used later it adds a tree sink
+       that is outside the chains.
+     - The groups hold no flop. The change needs none, and a later change that needs a register uses base layers.
+     - the flow's constraint check at placement and after the tree; the floorplan check's chain balance (16 chains
+       of 1,408 to 1,409 cells)
+   * - S2
+     - medium
+     - The header ingest's unit bench draws random scales and shifts by the raw value, the model keeps the old rules,
+       and IDCODE keeps version 1, so the two releases look alike through JTAG.
+     - The patch in ``eco/`` covers the unit benches, the model and its tests, the scoreboard, and IDCODE
+       0x20E70001, and the SVF procedures are made again from the patched package.
+     - the patched unit benches; the new directed bench on the patched RTL and on the final netlist; the BIST replay
+       on the final netlist
+   * - S3
+     - high
+     - The patch's routes on M2 to M7 make the router move neighbours and clock trunks, and a frozen table that names
+       no layers compares cells, not wires.
+     - Only the changed nets are routed, every other net keeps its wires, and the frozen table holds every layer that
+       the change does not use. The touched layers come from a shape comparison of the two layouts.
+     - the ECO's wire comparison; the ECO sign-off's frozen check with its held layers
+   * - S4
+     - medium
+     - A cap on the configuration data register also changes bits 11:8 of a transmit-state write, and a cap on the
+       bank's write data comes after the forward taps.
+     - The cap is on the compute stage's leg that carries a written receive word.
+     - the new directed bench (scale 15, headers 1, 2 and 3 cycles later, read-back within three cycles, a
+       transmit-state write with bits 11:8 at 0xF)
+   * - S5
+     - high
+     - No released base is committed, so the ECO would be compared only with its own rebuild.
+     - Release 1.3 commits the checksum of its final DEF, and the ECO stage compares the rebuilt one with it before it
+       patches.
+     - the ECO stage's own comparison (seen to fail on a wrong checksum); the ECO sign-off's ``rebuilt`` check
+   * - E1
+     - high
+     - A repair that swaps one base cell in place adds, removes and moves no cell, and a touched-layer list taken only
+       from the comparison would then free a base layer.
+     - The frozen table holds the base layers and placement, and the ECO's goals allow no resized cell either. The
+       held metal layers are written into the table, not taken from each run.
+     - the ECO sign-off's frozen check, seen to fail on a copy with one base cell resized
+   * - E2
+     - medium
+     - The interface specification says that a receive-state write replaces the word, so a model written from it
+       expects a scale of 15 to read back as 15.
+     - The patched specification states that a scale above 14 is stored as 14, that every later record and read
+       sees 14, and that the field holds 0 to 14, and gives the new ID and IDCODE values.
+     - the patched model's tests; the new directed bench
+   * - E3
+     - medium
+     - A cap on the bank's write data passes equivalence with a wrong RTL and no existing run writes scale 15 before
+       headers of the same connection.
+     - New directed tests of the cases named in S4, plus a SCRATCH write of 0x0000_0F00 and a write of scale 7.
+     - the new directed bench, seen to fail on release 1.3's RTL
+   * - E4
+     - low
+     - With XOR inputs tied low, a group's tie-low net has 18 loads against the plan's 16.
+     - XOR and XNOR inputs are tied high, giving 16 and 16, and a freed base input goes to the tie net of the group
+       whose spare the change used.
+     - the spare report, which fails on a tie net over 16 loads
+   * - E5
+     - low
+     - After the change the spare report would fail on the used spares, and two cells of one kind had one name.
+     - Spares are named after their cell, and the report reads the change's list of used spares.
+     - the spare report on the ECO's layout

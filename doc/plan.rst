@@ -707,6 +707,153 @@ straps therefore run through every bump column, and the register-file columns, w
 M9. The drop at the workload power, with the worst node in the register-file columns, is left to the IR run and its
 record in ``runs/``.
 
+Spare cells
+-----------
+
+Release 1.2 has no spare cells, so any change after tape-out would need new base masks. From release 1.3 the base
+layers carry groups of spare gates, so that a later change of a few gates can be made through the metal and via
+layers alone. Spare cells change nothing at the ports, and the RTL, the testbench, the outline, the pins and the
+power straps stay release 1.2's.
+
+Each group holds the common functions in one or two drives, all in LVT, the faster of the two logic flavors, because a
+metal-only change cannot swap a threshold flavor later:
+
+================================ ============================================ =======
+Kind                             Cells                                        Inputs
+================================ ============================================ =======
+inverter                         ``INVx1``, ``INVx2``                         low
+buffer                           ``BUFx2``, ``BUFx4``                         low
+two- and three-input NAND        ``NAND2x1``, ``NAND3x1``                     high
+two- and three-input NOR         ``NOR2x1``, ``NOR3x1``                       low
+AND-OR-invert                    ``AOI21x1``, ``AOI22x1``                     high
+OR-AND-invert                    ``OAI21x1``, ``OAI22x1``                     low
+exclusive OR and NOR             ``XOR2x1``, ``XNOR2x1``                      high
+tie cells                        ``TIEHIx1``, ``TIELOx1``                     --
+================================ ============================================ =======
+
+Every input of a spare gate is tied to its own group's tie-high or tie-low cell, which keeps each tie net at 16 loads
+or fewer, and every output is left open. A change that uses a spare moves its inputs from the tie nets to the nets
+that it needs, and a base input freed by the change is tied to the nearest group's tie cell.
+
+Number and spread
+~~~~~~~~~~~~~~~~~
+
+A group is 16 cells. The groups stand on a lattice of 21.6 x 24.3 um over the core, at the logic cell nearest the
+centroid of each lattice cell that holds at least 200 logic cells, so no group falls in the SRAM field or in the
+channels. No logic cell is then more than about 25 um (Manhattan) from the nearest spare of any kind, a few gate
+delays of wire at this clock. Further groups are placed where a late change is likeliest, at the centroids of the
+registers of these units, split into equal parts along the unit's longer extent:
+
+=============================== ================================================ ======
+Unit                            Registers                                        Groups
+=============================== ================================================ ======
+header ingest                   ``u_hdr``                                        8
+ACK builder                     ``u_ack``                                        6
+ordering tracker                ``u_txo.u_order``                                6
+configuration decoder           ``u_cfg``                                        3
+TAP and BIST controller         ``u_tap``, ``u_mbist``                           3
+=============================== ================================================ ======
+
+The 64 lattice groups and 26 unit groups give 1,440 cells, about 1.6% of the placed cells. The figure follows
+from the change that a group must serve. A fix of one field of a pipeline register takes three to six gates for each
+bit, and a change of a control condition a few gates more, so a group covers one such change near it, and the dense
+units get two to four groups within reach of each register. More than 2% would add placement density and leakage
+that no planned change uses.
+
+The groups go in at the end of the placement stage, after global placement, repair and legalization
+(``flow/spares.tcl``). Every placed cell is held while the legalizer puts each group into the free sites next to its
+point, so the function's placement is exactly what it was without spares. Spare cells are named
+``spare_<group>_<cell>`` after their cell (``spare_g07_nand3x1``), and the tie nets ``spare_<group>_hi`` and
+``spare_<group>_lo``. Every spare cell and tie net is marked ``dont_touch``, so repair, buffering, resizing,
+hold repair and the tree builder leave them as they are. They are never in the synthesized netlist, so synthesis and
+its equivalence proof do not see them.
+
+The group holds no spare flip-flop. The planned changes are combinational, and a spare flop would have to be an
+ordinary scan flop with its data input tied low, on the clock tree and in a chain, so that the constraint check does
+not find an unclocked register and a later use adds no tree sink. That costs tree and hold cells for a register that
+no planned change needs. A change that needs a new register therefore needs base layers.
+
+The stage writes a table of spares by kind and by region (west and east band, north and south half) and, for each
+kind, the farthest that any logic cell lies from the nearest unused spare of that kind (``make spare-report``). The
+report fails if a group misses a kind or a tie cell, if a spare input is on any net but its group's tie nets, if a
+spare output is connected, if a tie net has more than 16 loads, or if a kind is farther than 40 um from some logic
+cell. After a change it reads the change's list of used spares, which must carry exactly the listed connections,
+while every other spare stays tied. It is seen to fail on a layout with one kind taken out.
+
+Cell figures give the placed cells with and without spares. The pending cell row counts every placed cell, spares
+included, and states how many are spares. The synthesized cell count, which the size check reads, does not include
+them.
+
+Metal-only change (release 1.3.1)
+---------------------------------
+
+Release 1.3.1 changes two fields that software and the connection's peer see, through the metal and via layers of
+release 1.3 only.
+
+Window scale
+~~~~~~~~~~~~
+
+The TCP extensions for high performance (RFC 7323, section 2.3) limit the window-scale shift count to 14 and ask that
+a larger value be used as 14. The receive-state scale field has 4 bits, and release 1.3 shifts the window right by 15
+for a scale of 15. From release 1.3.1 a scale above 14 acts as 14 in every advertised window.
+
+The cap is applied where a configuration write of a receive-state word enters the compute stage of the header ingest,
+on the leg of the result select that takes the written word (``new_word = rd_data_q`` when ``rd_rx_write_q``). A
+written scale of 15 is stored as 14:
+
+::
+
+   scale[0] = data[8] & ~(data[9] & data[10] & data[11])
+
+The other three bits pass unchanged. Every later copy of the word, the result register, the write-back register, the
+three forward taps, the register-file bank and the configuration read-back, then carries 14, so a header of the same
+connection in the next cycle sees 14 as well. Two other points would be wrong. A cap on the configuration data
+register would also change bits 11:8 of a transmit-state write (a send sequence of 0x0000_0F00 would be stored as
+0x0000_0E00), and a cap on the bank's write data comes after the forward taps, so headers one to three cycles after
+the write would still see 15. A cap at the shift in the ACK builder would put two gates on the header-to-ACK path.
+
+Version
+~~~~~~~
+
+The ID register's version field (bits 15:8) becomes 0x02, so that it reads 0x70E1_0208 at 8 contexts, and the TAP's
+IDCODE version field (bits 31:28) becomes 0x2, giving 0x20E7_0001. Software and the tester can then tell the changed
+engine from release 1.3. Nothing else seen at the ports changes, and no register is added, so the scan chains and the
+clock tree stay as they are.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The RTL, specification, reference model and test changes are a patch in ``eco/`` that make applies to a copy of the
+source tree. The frozen tree's RTL and scripts stay release 1.3's, so make rebuilds the base database from them, and
+its final DEF must match the checksum that release 1.3 committed before the change is applied.
+
+The patched RTL is synthesized, and the fan-in cones of the changed registers are compared with the base netlist.
+The changes are expected in three places: bit 8 of the header ingest's result word (a NAND3, a NAND2 and an inverter
+for the cap), bits 8 and 9 of the configuration read register (the ID term moves from one bit to the other), and the
+capture values of IDCODE bits 28 and 29 in the TAP's data shift register. The patch file in ``eco/`` lists each
+disconnect and connect onto named spares near the nets that it touches, with the reason for the spare chosen. The
+ECO script applies it on the rebuilt base, ties freed inputs to spare tie cells, routes only the changed nets while
+every other net keeps its wires, and leaves fill and every base cell where it is. No cell is added, removed, resized
+or moved.
+
+The header ingest's compute stage ends at the result register, from the configuration data register ``rd_data_q``
+one cycle earlier. The cap adds three gates and the wire to the spare group on that leg, which is not the stage's
+critical path (the macro read data and the window adder are). The ID and IDCODE changes sit on the read register of
+the configuration unit and on the TAP clock.
+
+Checks
+~~~~~~
+
+The change has its own sign-off configuration with the same locked limits, a frozen table and its own goals. The
+frozen table takes the rebuilt base as its start and keeps the base layers, placement, clock tree, pins, pin order,
+outline and ports, and the wires of every metal and via layer that the change does not use, the grid's M8 and M9
+among them. The layers that the change touched are taken from a shape comparison of the two layouts. Its goals
+allow no added, removed or moved cell. Its equivalence checks compare the final netlist with the patched RTL and with
+that RTL's synthesis. The bench, coverage and mutants run on the patched copy, and the scan, reset and BIST
+simulations and the new directed tests run on the changed netlist. If the change cannot be made from the spares
+within every mode's margin, the record gives the missing spare or the failing path, and the change is made with the
+fewest base-layer edits, with no base cell moved.
+
 Timing
 ------
 
