@@ -15,7 +15,7 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
 	flow/power_sources.tcl flow/pins.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/spares.tcl
 FLOORPLAN_CASE = tests/cases/floorplan_pin_edge
 
 # Stages are redone when their inputs' contents change, through stamps that change only with them
@@ -57,6 +57,20 @@ place: $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/place.sha
 	rm -f $@
 	$(PNR) -exit flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/3_place.log
+
+# Spare cells by kind and region, with the farthest that any cell lies from each kind, and the same report on a
+# layout with one kind taken out, which must fail
+.PHONY: spare-report spare-report-final spare-report-damaged
+spare-report: $(FLOW_BUILD)/3_place.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	$(PYTHON) scripts/spare_report.py --def $(FLOW_BUILD)/3_place.def --out $(FLOW_BUILD)/reports/spares_place.txt
+
+spare-report-final: $(FLOW_BUILD)/final.gds
+	mkdir -p $(FLOW_BUILD)/reports
+	$(PYTHON) scripts/spare_report.py --def $(FLOW_BUILD)/final.def --out $(FLOW_BUILD)/reports/spares_final.txt
+
+spare-report-damaged: $(FLOW_BUILD)/3_place.odb
+	! $(PYTHON) scripts/spare_report.py --def $(FLOW_BUILD)/3_place.def --damage drop-kind
 
 # Picture of the placed design
 picture: $(PICTURE)
@@ -151,7 +165,8 @@ bist-sim: $(BIST_PROCEDURE)
 		--work build/bist_sim
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
-CI_STEPS = model-test unit signoff-function place report-place equiv-placed signoff-early check-floorplan check-floorplan-case outline-case
+CI_STEPS = model-test unit signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
+	check-floorplan check-floorplan-case outline-case
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if scripts/ci_step.sh $$step $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -241,7 +256,7 @@ signoff-full: $(FLOW_BUILD)/final.gds
 
 # The project's own checks on the final netlist and layout
 final-checks: $(FLOW_BUILD)/final.gds
-	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim check-floorplan-final damaged-inputs; do \
+	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim check-floorplan-final spare-report-final damaged-inputs; do \
 		if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "final-checks: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -39,7 +39,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
+
+# Put the spare groups into the free sites, with the function's placement held as it is
+source flow/spares.tcl
 check_placement -verbose
+save_stage 3_5_spares
 
 # Check and report
 global_connect

@@ -101,6 +101,16 @@ set setup_margin 0.0
 set enable_ports {scan_en test_mode}
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Spare cells
+# One group of LVT gates with its own tie cells on a lattice over the logic, and more groups at the registers of the
+# units that a late change is likeliest to touch. Inputs listed under tie_high go to the group's tie-high cell.
+set spare_masters {INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AOI21x1 AOI22x1 OAI21x1 OAI22x1 XOR2x1 XNOR2x1}
+set spare_flavor L
+set spare_tie_high {NAND2x1 NAND3x1 AOI21x1 AOI22x1 XOR2x1 XNOR2x1}
+set spare_pitch {21.6 24.3}
+set spare_min_cells 200
+set spare_units {u_hdr 8 u_ack 6 u_txo.u_order 6 u_cfg 3 {u_tap u_mbist} 3}
+
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is well under the platform's default for clocks
 set clock_wire_layer M5
