@@ -33,4 +33,6 @@ signoff_05, first run      sign-off        +22.6   0        +9.6     --        0
 signoff_05, release 1.2    sign-off        +54.1   0        +11.5    --        0     90,044     15,065      signoff_05.rst
 hold cells 02, third frz.  clock tree      +25.7   0        +6.5     --        --    99,530     --          hold_cells_02.rst
 hold cells 02, fourth frz. clock tree      +0.4    --       +6.9     --        --    --         --          hold_cells_02.rst
+signoff_06, release 1.3    sign-off        +33.7   0        +12.0    --        0     91,037     15,192      signoff_06.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
+

@@ -11,16 +11,16 @@ toe_engine,bench_padding_segment_beats,912
 toe_engine,bench_reset_transfers,0
 toe_engine,bench_segment_rate,0.9983
 toe_engine,bench_serial_segment_rate,1
-toe_engine,cell_area_um2,15064.7
+toe_engine,cell_area_um2,15192.4
 toe_engine,core_area_um2,39892.6
 toe_engine,die_area_um2,42034.1
 toe_engine,excepted_endpoints,282
 toe_engine,exceptions,17
-toe_engine,hold_slack_ns,0.011487
+toe_engine,hold_slack_ns,0.012031
 toe_engine,max_delays_ns,1.2
 toe_engine,period_ns,1.2047
-toe_engine,power_mw,81.7976
-toe_engine,setup_slack_ns,0.054085
+toe_engine,power_mw,81.2699
+toe_engine,setup_slack_ns,0.033673
 toe_engine,synth_cells,75611
 toe_engine,timed_endpoints,187559
-toe_engine,wire_length_um,918695
+toe_engine,wire_length_um,923107
