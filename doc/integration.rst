@@ -297,6 +297,25 @@ routed with its M4 supply stripes starting 100 nm from its pin edge instead of t
 abstract left 78 of its pins within a stripe's end-of-line keep-out. The register file that replaces it must leave
 its pins that room too.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 90 groups of spare cells in its base layers, so that a later change of a few
+gates can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``,
+``BUFx4``, ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``,
+``XOR2x1``, ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. The spares' inputs are tied to the group's tie cells
+and their outputs are open. 64 groups stand on a lattice over both logic bands and 26 more at the registers of the
+header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the TAP and BIST
+controller (3). No logic cell is more than about 25 um (Manhattan) from the nearest spare of any kind. The cells are
+named ``spare_gNN_CELL`` (``spare_g09_nor3x1``) and the tie nets ``spare_gNN_hi`` and ``spare_gNN_lo``. They are in
+the netlists and the GDS, and count in the placed cells. ``make spare-report`` gives the table of spares by kind and
+region with those distances.
+
+A change on the spares is a netlist patch applied to the released layout, as ``eco/README.rst`` describes: ``make
+eco-layout`` checks the rebuilt base against the checksum that the release committed, applies the patch and routes
+only the changed nets, and ``make signoff`` then signs the change off with its own configuration, whose frozen table
+holds the base layers and every metal layer that the change did not use.
+
 What is signed off, and what is not
 -----------------------------------
 

@@ -827,14 +827,18 @@ The RTL, specification, reference model and test changes are a patch in ``eco/``
 source tree. The frozen tree's RTL and scripts stay release 1.3's, so make rebuilds the base database from them, and
 its final DEF must match the checksum that release 1.3 committed before the change is applied.
 
-The patched RTL is synthesized, and the fan-in cones of the changed registers are compared with the base netlist.
-The changes are expected in three places: bit 8 of the header ingest's result word (a NAND3, a NAND2 and an inverter
-for the cap), bits 8 and 9 of the configuration read register (the ID term moves from one bit to the other), and the
-capture values of IDCODE bits 28 and 29 in the TAP's data shift register. The patch file in ``eco/`` lists each
+The patched RTL is synthesized, and the next state of every register is compared with the base netlist's. Five
+registers differ: bit 8 of the header ingest's result word, bits 8 and 9 of the configuration read register (the ID
+term moves from one bit to the other), and bits 28 and 29 of the TAP's data shift register (the IDCODE capture term
+moves likewise). The patch uses seven spares. The cap is NOR2(qn8, NOR3(qn9, qn10, qn11)) on the QN outputs of the
+configuration data register, in place of bit 8 on the written leg. The ID term is cut from bit 8 by an AOI21 and added
+to bit 9 by an AOI21 and an inverter, and the IDCODE term is tied off at bit 28 and added to bit 29 by a NOR2 and an
+inverter. The patch file in ``eco/`` lists each
 disconnect and connect onto named spares near the nets that it touches, with the reason for the spare chosen. The
-ECO script applies it on the rebuilt base, ties freed inputs to spare tie cells, routes only the changed nets while
-every other net keeps its wires, and leaves fill and every base cell where it is. No cell is added, removed, resized
-or moved.
+ECO script applies it on the rebuilt base, ties freed inputs to spare tie cells, routes only the changed nets on M2 to
+M4 while every other net keeps its wires, and leaves fill and every base cell where it is. No cell is added, removed,
+resized or moved. A base cell that the change leaves without loads keeps its inputs and has its output left open, as
+a spare's, so that the nets into it keep their pins.
 
 The header ingest's compute stage ends at the result register, from the configuration data register ``rd_data_q``
 one cycle earlier. The cap adds three gates and the wire to the spare group on that leg, which is not the stage's

@@ -63,13 +63,35 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--max-distance", type=float, default=40.0)
     parser.add_argument("--max-tie-loads", type=int, default=16)
-    parser.add_argument("--damage", choices=["drop-kind"], help="take the XNOR spares out, which must fail")
+    parser.add_argument("--used", help="spares that a change uses, one a line")
+    parser.add_argument("--patch", help="the change's netlist patch, which gives the used spares' connections")
+    parser.add_argument("--damage", choices=["drop-kind", "extra-use"],
+                        help="take the XNOR spares out, or wire one more spare than the change lists; either must fail")
     args = parser.parse_args()
 
     print("spare report: reading", args.def_file, flush=True)
     components, connections, die = read_def(args.def_file)
     if args.damage == "drop-kind":
         components = {name: value for name, value in components.items() if not name.endswith("_xnor2x1")}
+
+    # Read the spares that a change uses, and the nets that its patch gives their pins
+    used = set()
+    planned = defaultdict(dict)
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+    if args.patch:
+        with open(args.patch) as handle:
+            for line in handle:
+                words = line.split("#")[0].split()
+                if len(words) == 4 and words[0] == "connect" and SPARE_NAME.match(words[1]):
+                    planned[words[1]][words[2]] = words[3]
+    if args.damage == "extra-use":
+        spare = sorted(name for name in components if SPARE_NAME.match(name) and name not in used
+                       and not name.endswith(("tiehix1", "tielox1")))[0]
+        pins = connections[spare]
+        connections[spare] = [(pin, "eco_damage" if pin not in OUTPUT_PINS | {"VDD", "VSS"} else net)
+                              for pin, net in pins]
 
     # Sort the cells into spares by group and kind, and logic
     groups = defaultdict(dict)
@@ -91,6 +113,14 @@ def main():
             faults.append(f"group {group} misses {' '.join(missing)}")
         for kind in members:
             name = f"spare_{group}_{kind}"
+            if name in used or name in planned:
+                pins = dict(connections.get(name, []))
+                if name not in used or name not in planned:
+                    faults.append(f"{name} is used by the patch or the layout, but not by both")
+                for pin, net in planned.get(name, {}).items():
+                    if pins.get(pin) != net:
+                        faults.append(f"{name}/{pin} is on {pins.get(pin)}, not on the patch's {net}")
+                continue
             for pin, net in connections.get(name, []):
                 if pin in OUTPUT_PINS:
                     if kind == "tiehix1" and net == f"spare_{group}_hi":
@@ -135,8 +165,10 @@ def main():
 
     # Find the farthest logic cell from the nearest spare of each kind
     points = numpy.array(logic) if logic else numpy.zeros((0, 2))
+    lines.insert(2, f"{len(used)} spares used by a change: {' '.join(sorted(used)) or 'none'}")
     for kind in KINDS:
-        spots = [(x, y) for members in groups.values() for name, (master, x, y) in members.items() if name == kind]
+        spots = [(x, y) for group, members in groups.items() for name, (master, x, y) in members.items()
+                 if name == kind and f"spare_{group}_{name}" not in used]
         masters = sorted({members[kind][0] for members in groups.values() if kind in members})
         if not spots:
             faults.append(f"no {kind} spare")
@@ -154,7 +186,7 @@ def main():
         lines.append(f"{kind:<10} {','.join(masters) or '-':<24} " + " ".join(f"{count:>10}" for count in counts)
                      + f" {sum(counts):>6} {farthest:>13.1f}")
     lines.append("")
-    lines.append("distances are Manhattan, between cell origins")
+    lines.append("distances are Manhattan, between cell origins, to the nearest unused spare")
     for fault in faults[:40]:
         lines.append("fault: " + fault)
     if len(faults) > 40:
