@@ -78,8 +78,14 @@ registers stand there. Each tie net has 16 loads. The report fails on a layout w
 Hand-off views
 --------------
 
-``make handoff-checks`` on the same build writes the views with the spares in them and reads them back. Its result
-is given below once the run has ended.
+``make handoff-checks`` ran on the same build in 19 minutes. It wrote the views with the spares in them (the
+netlists name all 1,440 spare cells and their tie nets, and the GDS and LEF come from the same final DEF), then read
+them back::
+
+   check_views: PASS, 8 sections in 516 s
+   check-views-damaged: every damaged view failed
+
+Each of the six damaged copies (LEF, SDC, SPEF, Liberty, scan, TAP) failed in the section that reads it.
 
 What was not run: the sign-off's antenna check (the kit has no antenna rules) and the frozen table. Every figure that
 touches an SRAM rests on the SRAMs' typical-only views and is an estimate.
