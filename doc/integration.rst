@@ -8,8 +8,12 @@ pins are on its south edge. Its behaviour at the ports and registers is specifie
 its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
 it, feed it, time it and test it.
 
-The figures in these notes come from the routed layout of release 1.2 (commit ``47962a6``), the sign-off run
-``runs/signoff_05.rst``, and from the views that ``make handoff`` wrote from it (``runs/release_1_2.rst``).
+The timing, power and view figures in these notes come from the routed layout of release 1.2 (commit ``47962a6``),
+the sign-off run ``runs/signoff_05.rst``, and from the views that ``make handoff`` wrote from it
+(``runs/release_1_2.rst``). Releases 1.3 and 1.3.1 keep its outline, pins, straps and function placement; their
+sign-off runs give 81.3 mW instead of 81.8 mW, the same static drop, and setup at +33.7 and +33.1 ps instead of
++54.1 ps (``runs/signoff_06.rst``, ``runs/release_1_3_1.rst``). The spare cells and the version fields below are
+theirs.
 
 Hand-off views
 --------------
@@ -256,9 +260,9 @@ pattern generator needs no X masking for this block.
 BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001. IDCODE (0x10E70001) is the
-instruction after a TAP reset, and every code not listed selects BYPASS. ``tdo`` changes on the falling edge of
-``tck`` and is 0 outside Shift-IR and Shift-DR, where ``tdo_en`` is 1.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001. IDCODE (0x20E70001 from release
+1.3.1, 0x10E70001 before) is the instruction after a TAP reset, and every code not listed selects BYPASS. ``tdo``
+changes on the falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR, where ``tdo_en`` is 1.
 
 ============ ====== ======= ===========================================================================
 Instruction  Code   Length  Data register
@@ -315,6 +319,20 @@ A change on the spares is a netlist patch applied to the released layout, as ``e
 eco-layout`` checks the rebuilt base against the checksum that the release committed, applies the patch and routes
 only the changed nets, and ``make signoff`` then signs the change off with its own configuration, whose frozen table
 holds the base layers and every metal layer that the change did not use.
+
+Releases and version fields
+---------------------------
+
+Software reads the engine's version from the ID register (address 0x000, bits 15:8), and a tester from the TAP's
+IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only.
+
+========= =========== ============== =========== ====================================================
+Release   Commit      ID register    IDCODE      Change
+========= =========== ============== =========== ====================================================
+1.2       ``47962a6`` 0x70E1_0108    0x10E70001  the release before spare cells
+1.3       ``831af94`` 0x70E1_0108    0x10E70001  spare cells in the base layers, nothing else changed
+1.3.1     ``d260b09`` 0x70E1_0208    0x20E70001  a window scale above 14 is stored as 14, version 2
+========= =========== ============== =========== ====================================================
 
 What is signed off, and what is not
 -----------------------------------

@@ -851,7 +851,9 @@ Checks
 The change has its own sign-off configuration with the same locked limits, a frozen table and its own goals. The
 frozen table takes the rebuilt base as its start and keeps the base layers, placement, clock tree, pins, pin order,
 outline and ports, and the wires of every metal and via layer that the change does not use, the grid's M8 and M9
-among them. The layers that the change touched are taken from a shape comparison of the two layouts. Its goals
+among them. The change routes its nets on M2 to M4, and its vias land on M1, so the table holds V5 to M9, written into
+the configuration rather than taken from each run. The layers that the change touched are reported from a shape
+comparison of the two layouts, net by net. Its goals
 allow no added, removed or moved cell. Its equivalence checks compare the final netlist with the patched RTL and with
 that RTL's synthesis. The bench, coverage and mutants run on the patched copy, and the scan, reset and BIST
 simulations and the new directed tests run on the changed netlist. If the change cannot be made from the spares
