@@ -407,6 +407,30 @@ eco-checksum-case: $(FLOW_BUILD)/final.gds
 		$(PNR) -exit flow/eco_metal.tcl > $(ECO_DIR)/checksum_case/7_metal.log 2>&1
 	grep "not the released" $(ECO_DIR)/checksum_case/7_metal.log
 
+# The change's final layout against release 1.3.1's: the DEF from a build of d260b09, and the GDS as the merge writes it
+# without timestamps from that DEF. Give RELEASED_GDS, a GDS of that build, to XOR the layouts as well.
+ECO_RELEASED_SUM = eco/release_1_3_1_final.sha256
+RELEASED_GDS ?=
+.PHONY: eco-layout-compare eco-layout-compare-case
+eco-layout-compare: $(ECO_DIR)/final.gds
+	cd $(ECO_DIR) && sha256sum --strict -c $(abspath $(ECO_RELEASED_SUM))
+	$(if $(RELEASED_GDS),$(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_DIR)/final.gds $(RELEASED_GDS))
+
+# The same comparison must fail on a copy with one spare moved one site
+ECO_LAYOUT_CASE = $(ECO_DIR)/layout_case
+eco-layout-compare-case: $(ECO_DIR)/final.gds
+	rm -rf $(ECO_LAYOUT_CASE)
+	mkdir -p $(ECO_LAYOUT_CASE)
+	cp $(ECO_DIR)/final.def $(ECO_LAYOUT_CASE)/final.def
+	$(PYTHON) scripts/damage_layout.py --def $(ECO_LAYOUT_CASE)/final.def --damage move-spare
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_LAYOUT_CASE)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $(ECO_LAYOUT_CASE)/final.gds
+	! (cd $(ECO_LAYOUT_CASE) && sha256sum --strict -c $(abspath $(ECO_RELEASED_SUM))) > $(ECO_LAYOUT_CASE)/compare.txt
+	cat $(ECO_LAYOUT_CASE)/compare.txt
+	test "$$(grep -c ': FAILED$$' $(ECO_LAYOUT_CASE)/compare.txt)" -eq 2
+	$(if $(RELEASED_GDS),! $(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_LAYOUT_CASE)/final.gds $(RELEASED_GDS))
+	@echo "eco-layout-compare-case: the changed DEF and GDS both failed the comparison"
+
 # The patched tree's design description and bench, judged by the sign-off command with the change's configuration
 .PHONY: eco-function
 eco-function: $(ECO_SRC)/.patched
@@ -419,7 +443,7 @@ signoff-eco: $(ECO_DIR)/final.gds
 # The project's own checks on the change's netlist, with the patched tree's benches and procedures
 eco-final-checks: $(ECO_DIR)/final.gds
 	@passed=0; failed=0; for step in eco-scan-sim eco-reset-sim eco-bist-sim eco-directed-netlist eco-spare-report \
-		eco-checksum-case eco-damaged-inputs; do \
+		eco-checksum-case eco-damaged-inputs eco-layout-compare eco-layout-compare-case; do \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 			echo "eco-final-checks: $$step failed"; fi; \
 	done; \

@@ -14,6 +14,8 @@ File                           Content
                                benches, and the new directed bench ``tests/eco/scale_cap_tb.sv``
 ``netlist_patch.txt``          the netlist change on release 1.3's spare cells, with the reason for each spare
 ``base_def.sha256``            the checksum of release 1.3's final DEF
+``release_1_3_1_final.sha256`` the checksums of release 1.3.1's final DEF, from a build of its commit (d260b09), and
+                               of the GDS that the merge writes from that DEF without timestamps
 ============================== ====================================================================================
 
 Make targets
@@ -33,7 +35,8 @@ Target                   Work
 ``eco-final``            writes the final DEF, netlist and GDS to ``build/eco``
 ``signoff-eco``          runs the sign-off command with ``signoff/toe_engine_eco.toml``
 ``eco-final-checks``     scan, reset and BIST simulations and the directed bench on the final netlist, the spare
-                         report with the used spares, and the failing cases of these checks
+                         report with the used spares, the final DEF and GDS against release 1.3.1's checksums, and
+                         the failing cases of these checks
 ``eco-handoff``          hand-off views of the change, from the patched tree's scripts
 ``eco-handoff-checks``   the views, read back, and their damaged copies
 ======================== ==========================================================================================

@@ -74,7 +74,10 @@ def main():
     if via_count == 0:
         sys.exit("merge_gds: the top cell has no vias; the LEF vias were not found")
 
-    layout.write(arguments.out)
+    # Write without timestamps, so that two merges of one layout give the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"merge_gds: wrote {arguments.out}")
 
 
