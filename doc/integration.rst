@@ -8,12 +8,12 @@ pins are on its south edge. Its behaviour at the ports and registers is specifie
 its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
 it, feed it, time it and test it.
 
-The timing, power and view figures in these notes come from the routed layout of release 1.2 (commit ``47962a6``),
-the sign-off run ``runs/signoff_05.rst``, and from the views that ``make handoff`` wrote from it
-(``runs/release_1_2.rst``). Releases 1.3 and 1.3.1 keep its outline, pins, straps and function placement; their
-sign-off runs give 81.3 mW instead of 81.8 mW, the same static drop, and setup at +33.7 and +33.1 ps instead of
-+54.1 ps (``runs/signoff_06.rst``, ``runs/release_1_3_1.rst``). The spare cells and the version fields below are
-theirs.
+The timing, power, test and view figures in these notes come from release 1.3.1 (commit ``d260b09``), from its
+sign-off run and from the views that ``make eco-handoff`` wrote from its routed layout (``runs/release_1_3_1.rst``),
+unless a figure names another run. Releases 1.3 and 1.3.1 keep the outline, pins, straps and function placement of
+release 1.2 (commit ``47962a6``). Against release 1.2 (``runs/signoff_05.rst``) their sign-off runs give 81.3 mW
+instead of 81.8 mW, the same static drop, and setup at +33.7 and +33.1 ps instead of +54.1 ps
+(``runs/signoff_06.rst``, ``runs/release_1_3_1.rst``).
 
 Hand-off views
 --------------
@@ -82,8 +82,8 @@ segments                  ``seg_*``  east, south    354   M4, M6   660          
 clocks, resets, TAP, test other      south          42    M5, M7   25% of period  25% of period
 ========================= ========== ============== ===== ======== ============== ===============
 
-The west edge carries 570 pins and the east edge 452. Expect one pin about every 0.25 um along the payload half of
-the west edge and every 0.31 um along the segment half of the east edge, on two layers, so route the buses straight
+The west edge carries 570 pins and the east edge 452. Expect one pin about every 0.24 um along the payload half of
+the west edge and every 0.23 um along the segment half of the east edge, on two layers, so route the buses straight
 into the edge. ``clk`` sits within 2 um of the middle of the south edge.
 
 Ports, budgets, drivers and loads
@@ -103,8 +103,8 @@ must be as strong, and your loads no larger, for the budgets to hold.
 =================================== ============================================================================
 Item                                Value in the timing views
 =================================== ============================================================================
-input pin capacitance               0.01 to 21.7 fF at SS (``scan_en``), ``clk`` 2.7 fF
-input slew limit                    274 to 320 ps
+input pin capacitance               0.01 to 17.2 fF at SS (``scan_en``), ``clk`` 2.7 fF
+input slew limit                    291 to 320 ps
 largest output load                 92 fF, for the output buffer's own limit, not the budget
 clock insertion delay               about 350 ps on ``clk`` at SS, inside every arc
 =================================== ============================================================================
@@ -117,7 +117,7 @@ cannot reach into a view. The clock-to-output arcs carry none and take the chip'
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
 and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, the views read the slack of
 each port lower by up to 18.6 ps at SS and 9.4 ps at FF, and never higher by more than 0.2 ps, so they are safe and
-slightly pessimistic (read-back of the release views, ``runs/release_1_2.rst``). The largest gaps are in hold on
+slightly pessimistic (read-back of release 1.2's views, ``runs/release_1_2.rst``). The largest gaps are in hold on
 some payload inputs.
 
 Note that in capture and shift OpenSTA gives no clock through a clock gate whose test enable is held at 1. The
@@ -138,8 +138,8 @@ Clock        Functional and BIST                                    Scan
 
 The block's timing assumes 36 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and your clock's
 jitter must stay within them. The block builds its own tree from ``clk``, the SRAM clock pins included, with about
-352 ps of insertion delay and 46 ps of skew at its registers. In shift you must pulse ``tck`` with ``clk``'s waveform,
-because one chain passes from ``tck`` flops to ``clk`` flops.
+355 ps of insertion delay and 57 ps of skew at its registers at SS. In shift you must pulse ``tck`` with ``clk``'s
+waveform, because one chain passes from ``tck`` flops to ``clk`` flops.
 
 Resets and start-up
 -------------------
@@ -213,18 +213,19 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        81.8 mW              ``runs/signoff_05.rst``
-current per rail at the workload             117 mA               81.8 mW at 0.7 V
-current per rail at 1.25 x the workload      146 mA               the IR limit's reference load
-static drop at the workload                  1.19% VDD, 1.32% VSS ``runs/signoff_05.rst``
+power on the workload                        81.3 mW              ``runs/release_1_3_1.rst``
+current per rail at the workload             116 mA               81.3 mW at 0.7 V
+current per rail at 1.25 x the workload      145 mA               the IR limit's reference load
+static drop at the workload                  1.19% VDD, 1.32% VSS ``runs/release_1_3_1.rst``
 static drop at 1.25 x the workload           1.48% VDD, 1.65% VSS drop scales with current
 share of the 3% IR budget                    49% VDD, 55% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
 
-The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at 2.5 mW,
-because the SRAM views are typical only, so power and drop are estimates. The block's drop and yours add at the
-block's cells, so keep the package-to-bump drop within 1.52% of VDD and 1.35% of VSS at 1.25 times the workload. If
-the block's share has to shrink, its IR analysis must be run again against the smaller limit.
+The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at no less than
+2.5 mW (51.9 mW for the 14), because the SRAM views are typical only, so power and drop are estimates. The block's
+drop and yours add at the block's cells, so keep the package-to-bump drop within 1.52% of VDD and 1.35% of VSS at
+1.25 times the workload. If the block's share has to shrink, its IR analysis must be run again against the smaller
+limit.
 
 Test
 ----
@@ -241,21 +242,21 @@ capture 1              0            0            830.08 MHz   held
 Scan
 ~~~~
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 9 hold 1,414 cells and chains 10 to 15
-hold 1,413. Chain 9 starts with the 52 ``tck`` cells of the TAP and passes to its ``clk`` cells through one lockup
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 10 hold 1,409 cells and chains 11 to 15
+hold 1,408. Chain 0 starts with the 52 ``tck`` cells of the TAP and passes to its ``clk`` cells through one lockup
 latch, which adds no shift cycle. Each cell's scan input takes the previous cell's inverted output, so the data
 inverts at every stage, and the chains of odd length invert from input to output. The scan DEF, the chain table and
 the protocol file give the order, lengths, inversions and timing, and ``make check-views`` confirms them against the
 netlist's connections.
 
-A pattern loads in 1,414 shift cycles at 100 MHz, with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and
+A pattern loads in 1,409 shift cycles at 100 MHz, with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and
 ``rst_n`` at 1. The scan inputs change 1 ns into each cycle, the outputs are strobed at 4 ns, and ``clk`` and ``tck``
 rise together at 5 ns. Capture is one ``clk`` pulse at speed with ``scan_en`` at 0 and ``tck`` held at 0.
 
 No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while
-``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from a
-known value. The scan simulation of the final netlist shows it from an all-X start (``runs/signoff_05.rst``), so your
-pattern generator needs no X masking for this block.
+``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from
+a known value. The scan simulation of the final netlist shows it from an all-X start (``runs/release_1_3_1.rst``), so
+your pattern generator needs no X masking for this block.
 
 BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +268,7 @@ changes on the falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR, w
 ============ ====== ======= ===========================================================================
 Instruction  Code   Length  Data register
 ============ ====== ======= ===========================================================================
-IDCODE       0x1    32      0x10E70001
+IDCODE       0x1    32      0x20E70001
 MBIST_CTRL   0x8    15      0 start, 14:1 macro select (bit k+1 for macro k, all 0 for all 14)
 MBIST_STATUS 0x9    16      0 done, 1 pass, 15:2 failing-macro map (bit k+2 for macro k), read only
 BYPASS       0xF    1       also every code not listed
@@ -292,9 +293,9 @@ SRAMs
 -----
 
 The 14 SRAMs are the kit's abstract masters (``fakeregfile_128x64`` for the receive state, ``fakeram_256x128`` for
-the transmit state, ``fakeram_256x64`` for the fence queue). Their Liberty views are typical only, so every path
-into or out of an SRAM was timed with a 10% derate on the macro, and power counts each SRAM at 2.5 mW. These paths,
-the power and the IR drop are estimates until the real memories' views at SS and FF replace them.
+the transmit state, ``fakeram_256x64`` for the fence queue). Their Liberty views are typical only, so every path into
+or out of an SRAM was timed with a 10% derate on the macro, and power counts each SRAM at no less than 2.5 mW. These
+paths, the power and the IR drop are estimates until the real memories' views at SS and FF replace them.
 
 The real memories must keep each abstract's outline, pin positions and layers. The register file was placed and
 routed with its M4 supply stripes starting 100 nm from its pin edge instead of the kit's 48 nm, because the kit's
@@ -337,9 +338,9 @@ Release   Commit      ID register    IDCODE      Change
 What is signed off, and what is not
 -----------------------------------
 
-Release 1.2 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/signoff_05.rst``), and the project's
-own checks on its final netlist pass. ``signoff/pending`` lists what stays open, with its figure: the cell count,
-90,044 placed against the specification's 48,000, which does not change the views.
+Release 1.3.1 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/release_1_3_1.rst``), and the
+project's own checks on its final netlist pass. ``signoff/pending`` lists what stays open, with its figure: the cell
+count, 91,037 placed with 1,440 spare cells against the specification's 48,000, which does not change the views.
 
 The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
 views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads
