@@ -406,3 +406,62 @@ written. Rows S1 to S5 are the findings of the architecture's own reading, and E
      - After the change the spare report would fail on the used spares, and two cells of one kind had one name.
      - Spares are named after their cell, and the report reads the change's list of used spares.
      - the spare report on the ECO's layout
+
+Hand-off constraints and the two engines' test chain
+----------------------------------------------------
+
+The plan's section on release 1.3.2 was read against the requirements with the integration notes, the constraints,
+the TAP and BIST specification, the clock gate wrapper, the view read-back and the hand-off scripts. Rows T1 to T5
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - Case values put on the loads of ``test_mode`` one pin at a time must follow the inversions of its buffer tree.
+       One inverted select times the macro leg of its wrapper and not the bypass leg that capture uses, while every
+       register keeps its clock. A free test enable also adds paths from the ``test_mode`` port that no mode timed.
+     - The hand-off capture and shift files give ``test_mode`` no case value and a false path from its port, because
+       it is set before the first shift and held through the test. Both multiplexer legs are then timed, and every
+       gated register keeps its clock. The sign-off's own constraints stay as they are.
+     - the read-back of the hand-off capture and shift files, seen to fail on release 1.3.1's capture file; the
+       scan simulation's assertion on ``test_mode``
+   * - T2
+     - high
+     - The protocol gives one ``clk`` pulse after shift, with ``scan_en`` changing 1 ns after the last shift edge, so
+       a tester either launches from the last shift edge with ``scan_en`` untimed or applies no at-speed launch.
+     - Capture is launch-off-capture. ``scan_en`` falls in a slow cycle, two ``clk`` pulses 1.2047 ns apart launch
+       and capture, and ``scan_en`` rises again in a slow cycle.
+     - the protocol view and the scan simulation with two capture pulses and the X check after the second
+   * - T3
+     - high
+     - BIST status holds until the next start or a core reset. A chain procedure for one engine whose control scan
+       puts the other engine's BYPASS bit at the wrong end loses the start bit and reads the last run's pass.
+     - Each chain procedure scans the control register again and compares its start and select bits for the target
+       engine, and 0 from the other engine's BYPASS bit, before it reads status. The chain simulation resets the core
+       between procedures.
+     - the chain simulation, clean and with a fault in each engine, and its damaged procedure
+   * - T4
+     - medium
+     - Worst slack and an endpoint count match even when one wrapper is timed on the wrong leg, because the worst
+       path is elsewhere.
+     - The read-back compares the modes endpoint by endpoint, checks that both legs of every test-mode multiplexer
+       are timed, and compares each mode's worst setup and hold at SS and FF with the sign-off's within a tolerance
+       measured once and stated with its cause.
+     - the read-back's endpoint comparison, seen to fail on release 1.3.1's capture file and on a copy with
+       ``test_mode`` cased at 0
+   * - T5
+     - medium
+     - The committed checksum was release 1.3's base, not release 1.3.1's final layout, and the GDS was written with
+       timestamps, so two merges of one layout differed.
+     - The checksums of release 1.3.1's final DEF, from a build of its commit, and of its GDS written without
+       timestamps are committed, and the change's final checks compare a rebuild with them.
+     - ``make eco-layout-compare`` in the change's final checks, seen to fail on a copy with one spare moved
+       (``eco-layout-compare-case``); a layout XOR against the build of d260b09

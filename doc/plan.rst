@@ -493,7 +493,11 @@ leaves little derate between them, and is rarely captured later than it is launc
 chain in its final order.
 
 Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and ``tck`` pulsed with ``clk``.
-Capture is at speed with ``scan_en`` at 0, ``test_mode`` at 1 and ``tck`` held.
+Capture is launch-off-capture, with ``test_mode`` at 1 and ``tck`` held. ``scan_en`` falls in a 10 ns cycle with no
+clock pulse, two ``clk`` pulses 1.2047 ns apart launch and capture, and ``scan_en`` rises again in a 10 ns cycle with
+no pulse. The launch pulse is a functional edge, so every path that capture times is launched and captured at speed,
+and ``scan_en`` has a whole slow cycle to settle at its 22,600 or so scan-enable pins each way. ``test_mode`` is set
+before the first shift and held until after the last capture.
 
 The response compactor outside the block is a plain signature register that tolerates no unknown, and memory outputs
 and uninitialized state are the usual sources of unknowns (An Industrial Case Study for X-Canceling MISR, section 1).
@@ -503,7 +507,10 @@ X is therefore bounded at its sources:
 * the flops reset by ``trst_n`` are held by ``trst_n`` at 0,
 * each synchronizer's first stage is clocked in shift from a known value, so it holds no X at capture.
 
-The scan shift simulation checks this from an all-X start, with macro models that return X.
+The scan simulation checks this from an all-X start, with macro models that return X, two capture pulses, and the
+check for X on what the second pulse captures. It also asserts that ``test_mode`` does not change from before the
+first shift to after the last capture, which is the condition behind the false path from ``test_mode`` in the
+hand-off constraints (section Timing).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -860,6 +867,31 @@ simulations and the new directed tests run on the changed netlist. If the change
 within every mode's margin, the record gives the missing spare or the failing path, and the change is made with the
 fewest base-layer edits, with no base cell moved.
 
+Hand-off for the chip (release 1.3.2)
+-------------------------------------
+
+Release 1.3.2 changes views, procedures and their checks only. The layout, both netlists, the GDS, LEF, Liberty and
+SPEF stay release 1.3.1's, and make shows it: release 1.3.1's final DEF, from a build of its commit, and the GDS that
+the merge writes from it without timestamps have their checksums committed, and the final DEF and GDS of a 1.3.2
+build must equal them.
+
+* The capture and shift constraint files of the hand-off give ``test_mode`` no case value and a false path from its
+  port (section Timing), so that a standard timer clocks every register in every mode. The read-back of the views
+  fails on any register or port without a clock, compares the modes endpoint by endpoint, and compares each mode's
+  worst setup and hold at SS and FF with the sign-off's within a stated tolerance.
+* Capture becomes launch-off-capture (section Test), in the protocol view, the integration notes and the scan
+  simulation.
+* The NIC carries two engines, and a chip most often puts both TAPs on one JTAG chain: TDI to engine 0, engine 0's
+  ``tdo`` to engine 1's ``tdi``, engine 1's ``tdo`` to TDO, with ``tck``, ``tms`` and ``trst_n`` shared and each
+  ``tdo`` passed on only while its ``tdo_en`` is 1. The hand-off gains SVF procedures and TCK vector tables for that
+  chain: both IDCODEs in one scan, BIST on all 28 macros at once, and each engine alone with the other in BYPASS.
+  BIST status holds until the next start or core reset, and neither ``trst_n`` nor an instruction scan clears it, so
+  each procedure first scans the control register again and compares its start and select bits for the target
+  engine, and 0 from the other engine's BYPASS bit, before it reads status. A procedure that lost its start bit then
+  fails instead of reading the last run's pass. The procedures run on two instances of the final netlist, each with
+  its own SRAM models, with the core reset between procedures, clean and with a fault planted in one macro of each
+  engine in turn.
+
 Timing
 ------
 
@@ -916,6 +948,15 @@ The only exceptions are the clock-domain crossings and the two asynchronous rese
 ``set_max_delay -ignore_clock_latency`` of 1.2 ns with ``set_false_path -hold``, in func, capture and mbist. In mbist,
 BIST mode is set by case analysis on the synchronized BIST enable register. Each exception has its reason beside it
 in the constraints.
+
+The sign-off times capture and shift with ``test_mode`` held at 1, with its own model of the clock gate, which
+passes the clock while the test enable is 1. OpenSTA passes no clock through the kit's gate once its test enable is
+a constant 1, so the capture and shift files of the hand-off differ from the sign-off's in one point. ``test_mode``
+gets no case value there, and a false path from its port, because it is set before the first shift and held to
+after the last capture. Every gated register then keeps its clock, and both legs of each SRAM wrapper's read-data
+multiplexer are timed (the macro leg closes in func at the same period). ``scan_en`` keeps its case value in each
+mode. Its own settling is timed from its port in the shift timing with the case lifted, at 10 ns, by the read-back
+of the views.
 
 Verification
 ------------
