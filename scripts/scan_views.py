@@ -8,6 +8,13 @@ import sys
 
 SHIFT_PERIOD_NS = 10.0
 CAPTURE_PERIOD_NS = 1.2047
+# Capture cycles as name, period, scan_en and clk, with tck at 0 throughout
+CAPTURE_CYCLES = [
+    ("enable off", SHIFT_PERIOD_NS, "falls at 1 ns", "held at 0"),
+    ("launch", CAPTURE_PERIOD_NS, "0", "high for the first half"),
+    ("capture", CAPTURE_PERIOD_NS, "0", "high for the first half"),
+    ("enable on", SHIFT_PERIOD_NS, "rises at 1 ns", "held at 0"),
+]
 SCAN_PINS = {"SDF": ("SI", "QN"), "DLL": ("D", "Q"), "DHL": ("D", "Q")}
 
 
@@ -76,24 +83,37 @@ def write_protocol(chains, design, path):
         "scan_en     1                0",
         "trst_n      0                0",
         "rst_n       1                1",
-        "clk         pulse, 10 ns     one pulse, 1.2047 ns",
+        f"clk         pulse, {SHIFT_PERIOD_NS:g} ns     two pulses, {CAPTURE_PERIOD_NS} ns apart",
         "tck         pulse with clk   held at 0",
+        "",
+        "test_mode is set to 1 before the first shift and held there until the last capture has been",
+        "unloaded. No timing arc from test_mode is checked in the shift or capture constraints, so it",
+        "must not change while the test runs. trst_n and rst_n are held the same way.",
         "",
         "## Timing",
         "",
-        f"Shift runs at {1000 / SHIFT_PERIOD_NS:.0f} MHz. In each {SHIFT_PERIOD_NS:g} ns cycle the scan inputs",
-        "change at 1 ns, the scan outputs are strobed at 4 ns, and clk and tck rise together at 5 ns and fall",
-        "at 10 ns.",
-        f"Capture is one clk pulse at speed ({CAPTURE_PERIOD_NS} ns period, high for half of it) with scan_en at 0",
-        "and tck held at 0. scan_en changes 1 ns after the last shift edge and returns to 1 1 ns after the",
-        "capture edge.",
+        f"Shift runs at {1000 / SHIFT_PERIOD_NS:.0f} MHz. In each {SHIFT_PERIOD_NS:g} ns cycle the scan inputs change at 1 ns,",
+        "the scan outputs are strobed at 4 ns, and clk and tck rise together at 5 ns and fall at 10 ns.",
+        "",
+        "Capture is launch-off-capture. It takes the four cycles below, between the last shift of a load",
+        "and the first shift of the unload, and the scan inputs hold their values through them. scan_en",
+        f"changes only in a {SHIFT_PERIOD_NS:g} ns cycle without a clock pulse, so it has a whole shift cycle",
+        f"to settle at every scan-enable pin. The launch and capture edges are {CAPTURE_PERIOD_NS} ns apart,",
+        "the pair that the capture constraints time with scan_en at 0.",
+        "",
+        f"{'cycle':<13}{'period':<12}{'scan_en':<17}{'clk':<26}tck",
+    ]
+    for name, period, scan_en, clk in CAPTURE_CYCLES:
+        lines.append(f"{name:<13}{f'{period:g} ns':<12}{scan_en:<17}{clk:<26}0")
+    lines += [
         "",
         "## Sequence",
         "",
-        "1. Hold test_mode at 1, trst_n at 0 and rst_n at 1 for the whole test.",
+        "1. Set test_mode to 1, trst_n to 0 and rst_n to 1, and hold them to the end of the test.",
         f"2. Load: {longest} shift cycles with scan_en at 1, which fills the longest chain.",
-        "3. Capture: scan_en to 0, one clk pulse, scan_en back to 1.",
-        "4. Unload while the next pattern loads: strobe scan_out before each shift edge.",
+        "3. Capture: the enable off, launch, capture and enable on cycles.",
+        "4. Unload while the next pattern loads, strobing scan_out before each shift edge, then go back",
+        "   to step 3 for the next capture.",
         "",
         "## Chains",
         "",
