@@ -153,8 +153,10 @@ equiv-placed: $(FLOW_BUILD)/3_place.odb
 	$(MAKE) equiv-mutant NETLIST=$(PLACED_NETLIST)
 
 # Netlist simulations of scan, resets and BIST
+SCAN_SIM = FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS)
+SCAN_DAMAGES = swap bypass unknown-d one-pulse test-mode
 scan-sim:
-	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim
+	$(SCAN_SIM) --work build/scan_sim
 
 reset-sim:
 	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --rtl --netlist $(NETLIST) --work build/reset_sim
@@ -264,8 +266,7 @@ final-checks: $(FLOW_BUILD)/final.gds
 # The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case
 .PHONY: damaged-inputs
 damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
-	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_swap --damage swap
-	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/scan_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/scan_sim_bypass --damage bypass
+	for damage in $(SCAN_DAMAGES); do $(SCAN_SIM) --work build/scan_sim_$$damage --damage $$damage --must-fail || exit 1; done
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
 		--work build/bist_sim_damaged --damage
