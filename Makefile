@@ -240,9 +240,15 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/final.sha
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $@
 
-# TAP description and BIST procedures, as SVF and TCK vectors, named after the final netlist's macros
-$(BIST_PROCEDURE): $(FLOW_BUILD)/final.gds scripts/tap_procedure.py scripts/svf_vectors.py rtl/toe_pkg.sv rtl/toe_tap.sv
+# TAP description and BIST procedures, as SVF and TCK vectors, named after the final netlist's macros, and the
+# procedures of two engines in one JTAG chain
+$(BIST_PROCEDURE): $(FLOW_BUILD)/final.gds scripts/tap_procedure.py scripts/chain_procedure.py scripts/svf_vectors.py \
+		rtl/toe_pkg.sv rtl/toe_tap.sv
 	$(PYTHON) scripts/tap_procedure.py --netlist $(FINAL_NETLIST) --out $(HANDOFF_DIR)
+	$(PYTHON) scripts/chain_procedure.py --netlist $(FINAL_NETLIST) --out $(HANDOFF_DIR)
+
+.PHONY: chain-procedures
+chain-procedures: $(BIST_PROCEDURE)
 
 # Bump feed points of the grid, copied from the floorplan stage beside the sign-off configuration
 power-sources: $(FLOW_BUILD)/2_floorplan.odb
