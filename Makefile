@@ -166,6 +166,19 @@ bist-sim: $(BIST_PROCEDURE)
 	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
 		--work build/bist_sim
 
+# The chain procedures on two instances of the netlist in one JTAG chain
+.PHONY: chain-sim chain-sim-damaged
+chain-sim: $(BIST_PROCEDURE)
+	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/chain_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
+		--work build/chain_sim
+
+# Copies whose start scan loses the start bit must fail at their start read-back. chain_sim gives exit 1 for exactly
+# that and 2 for a run that went otherwise, so a crash is not taken for the expected failure.
+chain-sim-damaged: $(BIST_PROCEDURE)
+	status=0; FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/chain_sim.py --netlist $(NETLIST) \
+		--procedures $(HANDOFF_DIR) --work build/chain_sim_damaged --damage || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "chain-sim-damaged: exit $$status, not the damaged procedures' failure"; exit 1; fi
+
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
 	check-floorplan check-floorplan-case outline-case eco-bench eco-function
@@ -264,7 +277,8 @@ signoff-full: $(FLOW_BUILD)/final.gds
 
 # The project's own checks on the final netlist and layout
 final-checks: $(FLOW_BUILD)/final.gds
-	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim check-floorplan-final spare-report-final damaged-inputs; do \
+	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim chain-sim check-floorplan-final spare-report-final \
+		damaged-inputs; do \
 		if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "final-checks: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -276,6 +290,7 @@ damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
 		--work build/bist_sim_damaged --damage
+	$(MAKE) --no-print-directory chain-sim-damaged
 	$(MAKE) --no-print-directory check-floorplan-case
 	@echo "damaged-inputs: every check failed on its damaged input"
 
@@ -449,15 +464,16 @@ signoff-eco: $(ECO_DIR)/final.gds
 
 # The project's own checks on the change's netlist, with the patched tree's benches and procedures
 eco-final-checks: $(ECO_DIR)/final.gds
-	@passed=0; failed=0; for step in eco-scan-sim eco-reset-sim eco-bist-sim eco-directed-netlist eco-spare-report \
-		eco-checksum-case eco-damaged-inputs eco-layout-compare eco-layout-compare-case; do \
+	@passed=0; failed=0; for step in eco-scan-sim eco-reset-sim eco-bist-sim eco-chain-sim eco-directed-netlist \
+		eco-spare-report eco-checksum-case eco-damaged-inputs eco-layout-compare eco-layout-compare-case; do \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
 			echo "eco-final-checks: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: eco-scan-sim eco-reset-sim eco-bist-sim eco-directed-netlist eco-spare-report eco-damaged-inputs
-eco-scan-sim eco-reset-sim eco-bist-sim: eco-%: $(ECO_DIR)/final.gds
+.PHONY: eco-scan-sim eco-reset-sim eco-bist-sim eco-chain-sim eco-chain-sim-damaged eco-directed-netlist \
+	eco-spare-report eco-damaged-inputs
+eco-scan-sim eco-reset-sim eco-bist-sim eco-chain-sim eco-chain-sim-damaged: eco-%: $(ECO_DIR)/final.gds
 	$(ECO_IN_SOURCE) $* NETLIST=$(ECO_ABS)/final.v
 
 eco-directed-netlist: $(ECO_DIR)/final.gds
