@@ -13,9 +13,11 @@ import time
 REPO = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(REPO / "tests" / "netlist"))
 sys.path.insert(0, str(REPO / "scripts"))
+import chain_sim  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 import scan_views  # noqa: E402
 import svf_vectors  # noqa: E402
+import tap_procedure  # noqa: E402
 
 DESIGN = "toe_engine"
 MODES = ("func", "capture", "mbist", "shift")
@@ -127,6 +129,9 @@ def view_files(views):
         files[f"sdc_{mode}"] = f"{DESIGN}_{mode}.sdc"
     for number in range(14):
         files[f"bist_{number}"] = f"{DESIGN}_bist_macro_{number:02d}.svf"
+    files["chain"] = f"{DESIGN}_chain.txt"
+    for name in chain_sim.PROCEDURES:
+        files[f"chain_{name}"] = f"{DESIGN}_chain_{name}.svf"
     return {key: views / name for key, name in files.items()}
 
 
@@ -709,7 +714,7 @@ class Checker:
     # The BIST procedures play, their vectors are theirs, and the TAP description names the netlist's macros
     def check_tap(self):
         misses = []
-        procedures = sorted(self.views.glob(f"{DESIGN}_bist_*.svf"))
+        procedures = sorted(self.views.glob(f"{DESIGN}_bist_*.svf")) + sorted(self.views.glob(f"{DESIGN}_chain_*.svf"))
         for svf in procedures:
             try:
                 player = svf_vectors.play(svf)
@@ -728,10 +733,41 @@ class Checker:
         described = dict(re.findall(r"^(\d+)\s+\d+\s+\d+\s+.*?\s(\S+)$", self.files["tap"].read_text(), re.M))
         if {int(number): name for number, name in described.items()} != macros:
             misses.append("the TAP description's macro table differs from the netlist's macros")
+        misses += self.check_chain_starts()
         if misses:
             raise Failure(f"{len(misses)} misses in the TAP views: {'; '.join(misses[:6])}")
         self.note(f"TAP: {len(procedures)} SVF procedures play, each vector table is its SVF's replay, and the "
                   f"description's 14 macros are the netlist's")
+
+    # Every chain procedure fits the chain, and each status read follows a read-back of that engine's start
+    def check_chain_starts(self):
+        misses = []
+        try:
+            facts = tap_procedure.design_facts(REPO / "rtl" / "toe_pkg.sv", REPO / "rtl" / "toe_tap.sv")
+            loaded = [chain_sim.Procedure(self.files[f"chain_{name}"], facts) for name in chain_sim.PROCEDURES]
+        except (tap_procedure.ProcedureError, sim.CheckError, svf_vectors.SvfError, ValueError, IndexError,
+                OSError) as error:
+            return [f"chain procedures: {error}"]
+        for procedure in loaded:
+            misses += chain_sim.unshown_starts(procedure)
+
+        # The same check on a copy of a one-engine procedure without its read-back, which it must flag
+        target = next(procedure for procedure in loaded if procedure.name == "bist_engine1")
+        lines = target.svf.read_text().splitlines()
+        scans = [index for index, line in enumerate(lines) if line.startswith(("SIR ", "SDR "))]
+        readbacks = [scans[number] for number, (fields, scan) in enumerate(zip(target.scans, target.player.scans))
+                     if scan["tdo"] is not None and any(register == "MBIST_CTRL" for register, _, _ in fields.values())]
+        if len(scans) != len(target.scans) or len(readbacks) != 1:
+            return misses + [f"{target.svf.name}: {len(readbacks)} read-backs of the start, expected 1"]
+        copy = self.work / f"{DESIGN}_chain_without_readback.svf"
+        del lines[readbacks[0]]
+        copy.write_text("\n".join(lines) + "\n")
+        if not chain_sim.unshown_starts(chain_sim.Procedure(copy, facts)):
+            misses.append(f"the start read-back check passed {copy.name}, a copy of {target.svf.name} without its "
+                          f"read-back")
+        self.note(f"TAP: {len(loaded)} chain procedures fit the two-engine chain, each status read follows a "
+                  f"read-back of the start, and a copy without its read-back is flagged")
+        return misses
 
 
 COMPARE_SDC = """# Port timing of the block alone, the same for the flat design and its timing view
