@@ -132,9 +132,10 @@ def bist_procedure(chain, design, targets, select=0):
     status_bits = ", ".join(f"engine {engine} in bits {high}:{low}" if low != high else f"engine {engine} in bit {low}"
                             for engine, (low, high) in sorted(chain.layout(read).items()))
 
+    loaded = f"engine {targets[0]}, BYPASS into engine {others[0]}" if others else "both engines"
     lines = prologue(chain, title)
     lines += [
-        "! Load MBIST_CTRL into the target and BYPASS into the other engine",
+        f"! Load MBIST_CTRL into {loaded}",
         scan_line("SIR", chain.join(chain.ir_fields(load))),
         f"! Start March C-, {control_bits}",
         scan_line("SDR", start),
@@ -144,9 +145,10 @@ def bist_procedure(chain, design, targets, select=0):
         scan_line("SDR", readback),
         "! Wait for the run: March C- takes 2,568 clk cycles once the engine is idle",
         f"RUNTEST IDLE {tap_procedure.BIST_WAIT_TCK} TCK ENDSTATE IDLE;",
-        "! Load MBIST_STATUS into the target",
+        f"! Load MBIST_STATUS into {loaded}",
         scan_line("SIR", chain.join(chain.ir_fields(read))),
-        f"! Read the status, {status_bits}. A good engine gives done 1, pass 1 and an empty failing-macro map.",
+        f"! Read the status, {status_bits}.",
+        "! A good engine gives done 1, pass 1 and an empty failing-macro map.",
         scan_line("SDR", status),
     ]
     return "\n".join(lines) + "\n"
