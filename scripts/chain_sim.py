@@ -285,15 +285,15 @@ def main():
                     good, found, status, other = judge(procedure, lines, expected)
                 except sim.CheckError as error:
                     stop(str(error))
-                results.append((name, procedure.name, label(expected), label(found), status, good and passed,
-                                seconds))
+                results.append((name, procedure.name, label(expected), label(found), len(other), status,
+                                good and passed, seconds))
 
-    sim.say(f"{'run':<16} {'procedure':<38} {'expected':<9} {'found':<9} {'status':<15} {'result':<11} "
-            f"{'seconds':>7}")
-    for name, procedure, expected, found, status, good, seconds in results:
-        sim.say(f"{name:<16} {procedure:<38} {expected:<9} {found:<9} {status:<15} "
+    sim.say(f"{'run':<16} {'procedure':<38} {'expected':<9} {'found':<9} {'other':<6} {'status':<15} "
+            f"{'result':<11} {'seconds':>7}")
+    for name, procedure, expected, found, other, status, good, seconds in results:
+        sim.say(f"{name:<16} {procedure:<38} {expected:<9} {found:<9} {other:<6} {status:<15} "
                 f"{'as expected' if good else 'unexpected':<11} {seconds:>7.1f}")
-    misses = [f"{name}/{procedure}" for name, procedure, _, _, _, good, _ in results if not good]
+    misses = [f"{name}/{procedure}" for name, procedure, _, _, _, _, good, _ in results if not good]
     if broken_runs:
         stop(f"chain simulation: {' '.join(broken_runs)} did not replay to the end")
     if args.damage:
