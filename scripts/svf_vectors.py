@@ -26,6 +26,8 @@ NEXT = {
     "IRUPDATE": ("IDLE", "DRSELECT"),
 }
 STABLE = ("RESET", "IDLE", "DRPAUSE", "IRPAUSE")
+# Header bits are shifted ahead of a scan's own bits and trailer bits after them
+PADDING = {"SIR": ("HIR", "TIR"), "SDR": ("HDR", "TDR")}
 
 
 class SvfError(Exception):
@@ -79,7 +81,7 @@ class Player:
         self.state = "RESET"
         self.trst_n = 1
         self.end = {"SIR": "IDLE", "SDR": "IDLE"}
-        self.fields = {"SIR": {}, "SDR": {}}
+        self.fields = {"SIR": {}, "SDR": {}, "HIR": {}, "TIR": {}, "HDR": {}, "TDR": {}}
         self.frequency = None
         self.vectors = []
         self.scans = []
@@ -109,15 +111,23 @@ class Player:
         return fields
 
     def scan(self, kind, words):
-        fields = self.shift_fields(kind, words)
-        length = fields["length"]
+        header, trailer = (self.fields[name] for name in PADDING[kind])
+        parts = [part for part in (header, self.shift_fields(kind, words), trailer) if part.get("length")]
+        length = sum(part["length"] for part in parts)
         if not length:
             return
-        tdi = fields["TDI"]
-        expect = fields.get("TDO")
-        mask = fields.get("MASK", [1] * length) if expect is not None else [0] * length
+        tdi = [bit for part in parts for bit in part["TDI"]]
+        expect = None
+        mask = [0] * length
+        recorded = None
+        if any("TDO" in part for part in parts):
+            expect = [bit for part in parts for bit in part.get("TDO", [0] * part["length"])]
+            mask = [bit for part in parts
+                    for bit in (part.get("MASK", [1] * part["length"]) if "TDO" in part else [0] * part["length"])]
+            if len(parts) > 1 or "MASK" in parts[0]:
+                recorded = mask
         number = len(self.scans) + 1
-        self.scans.append({"kind": kind, "length": length, "tdi": tdi, "tdo": expect, "mask": fields.get("MASK")})
+        self.scans.append({"kind": kind, "length": length, "tdi": tdi, "tdo": expect, "mask": recorded})
         self.go("IRSHIFT" if kind == "SIR" else "DRSHIFT")
         for index in range(length):
             self.step(1 if index == length - 1 else 0, tdi[index], expect[index] if expect else 0, mask[index],
@@ -149,10 +159,8 @@ class Player:
                 self.runtest(arguments)
             elif command in ("SIR", "SDR"):
                 self.scan(command, arguments)
-            elif command in ("HIR", "HDR", "TIR", "TDR"):
-                # Padding for other devices in the chain is left to the chip's own player
-                if int(arguments[0]) != 0:
-                    raise SvfError(f"{command} {arguments[0]}: only length 0 is played")
+            elif command in PADDING["SIR"] + PADDING["SDR"]:
+                self.shift_fields(command, arguments)
             else:
                 raise SvfError(f"statement not supported: {' '.join(words)}")
         return self.vectors
