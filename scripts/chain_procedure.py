@@ -191,6 +191,13 @@ def write_description(path, chain, design, written):
         f"engine 0  {ir:<4} 0    {bypass:<4} 0",
         f"engine 1  0    {ir:<4} 0    {bypass}",
         "",
+        "The data scan padding holds only once an instruction scan has put the other engine into BYPASS. A TAP",
+        f"reset selects IDCODE in both engines, {chain.lengths['IDCODE']} bits each, so a one-engine procedure "
+        "played with this",
+        "padding must load an instruction before its first data scan. The one-engine procedures of the hand-off",
+        f"read IDCODE right after the reset and need an instruction scan that loads IDCODE "
+        f"(0x{chain.codes['IDCODE']:X}) ahead of it.",
+        "",
         "## Scan layouts",
         "",
         "scan                      length  engine 1  engine 0",
