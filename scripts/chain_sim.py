@@ -129,6 +129,38 @@ def damage_start(procedure, work, readback):
     return svf
 
 
+def padded(procedures, work, engine, facts, description=None, name=None):
+    """The one-engine all-macro procedure with the padding that the chain description gives for this engine.
+
+    The padding of a data scan assumes the other engine in BYPASS, but a TAP reset selects IDCODE in both, so an
+    instruction scan that loads IDCODE goes ahead of the procedure's first data scan."""
+    codes, _, _, ir_length = facts
+    description = description or procedures / f"{DESIGN}_chain.txt"
+    rows = re.findall(r"^engine (\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s*$", description.read_text(), re.M)
+    row = [row for row in rows if int(row[0]) == engine]
+    if len(rows) != ENGINES or len(row) != 1:
+        raise sim.CheckError(f"{description.name}: no padding row for engine {engine}")
+    hir, tir, hdr, tdr = map(int, row[0][1:])
+
+    # Other engines take BYPASS, all ones, in their instruction bits and shift 0 through their BYPASS bit
+    lines = [f"HIR {hir} TDI ({tap_hex([1] * hir) if hir else 0});", f"TIR {tir} TDI ({tap_hex([1] * tir) if tir else 0});",
+             f"HDR {hdr} TDI ({tap_hex([0] * hdr) if hdr else 0});", f"TDR {tdr} TDI ({tap_hex([0] * tdr) if tdr else 0});"]
+    source = procedures / f"{DESIGN}_bist_all.svf"
+    text = source.read_text().splitlines()
+    first = next((index for index, line in enumerate(text) if line.startswith("SDR ")), None)
+    if first is None:
+        raise sim.CheckError(f"{source.name}: no data scan")
+    digits = (ir_length + 3) // 4
+    text.insert(first, f"SIR {ir_length} TDI ({codes['IDCODE']:0{digits}X}) TDO ({tap_procedure.CAPTURED_IR:0{digits}X}) "
+                       f"MASK ({(1 << ir_length) - 1:0{digits}X});")
+    svf = work / f"{DESIGN}_chain_{name or f'padded_engine{engine}'}.svf"
+    svf.write_text("\n".join(lines + text) + "\n")
+    svf_vectors.write_table(svf_vectors.play(svf), svf, svf.with_suffix(".vec"))
+    sim.say(f"padding: {source.name} for engine {engine} with HIR {hir}, TIR {tir}, HDR {hdr}, TDR {tdr} from "
+            f"{description.name}")
+    return svf
+
+
 def tap_hex(bits):
     value = sum(bit << index for index, bit in enumerate(bits))
     return f"{value:0{(len(bits) + 3) // 4}X}"
@@ -180,7 +212,7 @@ def judge(procedure, lines, expected):
 
 
 def label(pairs):
-    return ",".join(f"{engine}:{macro}" for engine, macro in sorted(pairs, key=str)) or "-"
+    return ",".join(":".join(map(str, pair)) for pair in sorted(pairs, key=str)) or "-"
 
 
 def main():
@@ -236,14 +268,16 @@ def main():
         for engine, number in faults.items():
             sim.say(f"fault: data bit {args.fault_bit} of engine {engine}'s macro {number}, {macros[number]}")
 
-        # Each run is a playlist of (procedure, what it must name), with a core reset before a procedure where asked
+        # Each run is a playlist of (procedure, what it must name, core reset before it, whether it must miss that)
         runs = []
         if not args.damage:
-            runs.append(("clean", [], [(loaded[name], set(), True) for name in PROCEDURES]))
+            for engine in range(ENGINES):
+                loaded[f"padded_engine{engine}"] = Procedure(padded(procedures, work, engine, facts), facts)
+            runs.append(("clean", [], [(procedure, set(), True, False) for procedure in loaded.values()]))
             for engine, number in faults.items():
-                covering = {"bist_all", f"bist_engine{engine}"}
-                steps = [(loaded[name], {(engine, number)} if name in covering else set(), True)
-                         for name in PROCEDURES]
+                covering = {"bist_all", f"bist_engine{engine}", f"padded_engine{engine}"}
+                steps = [(procedure, {(engine, number)} if name in covering else set(), True, False)
+                         for name, procedure in loaded.items()]
                 runs.append((f"fault_engine{engine}", plusargs[engine], steps))
         else:
             # The faulty engine's run leaves the other engine's pass, which a lost start would read again
@@ -251,10 +285,21 @@ def main():
                 target = loaded[f"bist_engine{damaged}"]
                 without = Procedure(damage_start(target, work, readback=False), facts)
                 with_readback = Procedure(damage_start(target, work, readback=True), facts)
-                steps = [(loaded["bist_all"], {(faulty, faults[faulty])}, True),
-                         (without, set(), False),
-                         (with_readback, {(damaged, "start")}, False)]
+                steps = [(loaded["bist_all"], {(faulty, faults[faulty])}, True, False),
+                         (without, set(), False, False),
+                         (with_readback, {(damaged, "start")}, False, False)]
                 runs.append((f"damaged_engine{damaged}", plusargs[faulty], steps))
+
+            # Engine 0's procedure padded as the description pads engine 1 tests engine 1, so must miss the fault
+            description = (procedures / f"{DESIGN}_chain.txt").read_text()
+            swapped = re.sub(r"^engine ([01])(?=\s+\d+\s+\d+\s+\d+\s+\d+\s*$)",
+                             lambda match: f"engine {1 - int(match.group(1))}", description, flags=re.M)
+            if swapped == description:
+                raise sim.CheckError(f"{DESIGN}_chain.txt: no padding rows to swap")
+            copy = work / f"{DESIGN}_chain_swapped.txt"
+            copy.write_text(swapped)
+            wrong = Procedure(padded(procedures, work, 0, facts, copy, "padded_engine0_swapped"), facts)
+            runs.append(("damaged_padding", plusargs[0], [(wrong, {(0, faults[0])}, True, True)]))
     except (sim.CheckError, svf_vectors.SvfError, tap_procedure.ProcedureError, OSError, ValueError) as error:
         stop(str(error))
 
@@ -262,7 +307,7 @@ def main():
         name, extra, steps = run
         playlist = work / f"{name}.playlist"
         text = []
-        for procedure, _, reset in steps:
+        for procedure, _, reset, _ in steps:
             if reset and text:
                 text.append("reset")
             text.append(f"play {procedure.name} {procedure.svf.with_suffix('.vec')}")
@@ -280,11 +325,14 @@ def main():
                     sim.say(f"  {name}: {line}")
             if not passed or any(line.startswith("MISS core") for line in lines):
                 broken_runs.append(name)
-            for procedure, expected, _ in steps:
+            for procedure, expected, _, must_miss in steps:
                 try:
                     good, found, status, other = judge(procedure, lines, expected)
                 except sim.CheckError as error:
                     stop(str(error))
+                if must_miss:
+                    good = not good
+                    expected = {("not",) + pair for pair in expected}
                 results.append((name, procedure.name, label(expected), label(found), len(other), status,
                                 good and passed, seconds))
 
@@ -300,11 +348,13 @@ def main():
         if misses:
             stop(f"chain simulation of the damaged procedures did not go as planned: {' '.join(misses)}")
         sim.say("FAIL chain simulation: each damaged procedure fails at its start read-back, where the same "
-                "procedure without the read-back reads the old pass")
+                "procedure without the read-back reads the old pass, and the procedure padded at the wrong end "
+                "misses engine 0's fault")
         sys.exit(1)
     if misses:
         sim.fail(f"chain simulation: {' '.join(misses)}")
-    sim.say(f"PASS chain simulation, {len(runs)} runs of {len(PROCEDURES)} chain procedures")
+    sim.say(f"PASS chain simulation, {len(runs)} runs of {len(PROCEDURES)} chain procedures and the one-engine "
+            f"procedure padded for each engine")
 
 
 if __name__ == "__main__":
