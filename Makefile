@@ -172,8 +172,9 @@ chain-sim: $(BIST_PROCEDURE)
 	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/chain_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
 		--work build/chain_sim
 
-# Copies whose start scan loses the start bit must fail at their start read-back. chain_sim gives exit 1 for exactly
-# that and 2 for a run that went otherwise, so a crash is not taken for the expected failure.
+# Copies whose start scan loses the start bit must fail at their start read-back, and the one-engine procedure padded
+# at the wrong end must miss the fault. chain_sim gives exit 1 for exactly that and 2 for a run that went otherwise,
+# so a crash is not taken for the expected failure.
 chain-sim-damaged: $(BIST_PROCEDURE)
 	status=0; FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/chain_sim.py --netlist $(NETLIST) \
 		--procedures $(HANDOFF_DIR) --work build/chain_sim_damaged --damage || status=$$?; \
