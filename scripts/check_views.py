@@ -733,11 +733,34 @@ class Checker:
         described = dict(re.findall(r"^(\d+)\s+\d+\s+\d+\s+.*?\s(\S+)$", self.files["tap"].read_text(), re.M))
         if {int(number): name for number, name in described.items()} != macros:
             misses.append("the TAP description's macro table differs from the netlist's macros")
+        misses += self.check_single_starts(sorted(self.views.glob(f"{DESIGN}_bist_*.svf")))
         misses += self.check_chain_starts()
         if misses:
             raise Failure(f"{len(misses)} misses in the TAP views: {'; '.join(misses[:6])}")
         self.note(f"TAP: {len(procedures)} SVF procedures play, each vector table is its SVF's replay, and the "
                   f"description's 14 macros are the netlist's")
+
+    # Each one-engine procedure reads its start back between the start and the status read
+    def check_single_starts(self, procedures):
+        misses = []
+        try:
+            codes = tap_procedure.design_facts(REPO / "rtl" / "toe_pkg.sv", REPO / "rtl" / "toe_tap.sv")[0]
+        except tap_procedure.ProcedureError as error:
+            return [f"one-engine procedures: {error}"]
+        for svf in procedures:
+            if not started_before_status(svf.read_text(), codes):
+                misses.append(f"{svf.name} reads the status without reading its start back")
+        if not procedures:
+            return ["no one-engine BIST procedures"]
+
+        # The same check on a copy without the read-back, which it must flag
+        text = procedures[0].read_text()
+        copy = re.sub(r"^SDR \d+ TDI \((\w+)\) TDO \(\1\) MASK \(\w+\);\n", "", text, count=1, flags=re.M)
+        if copy == text or started_before_status(copy, codes):
+            misses.append(f"the start read-back check passed a copy of {procedures[0].name} without its read-back")
+        self.note(f"TAP: each of {len(procedures)} one-engine procedures reads its start back before the status, and "
+                  f"a copy without the read-back is flagged")
+        return misses
 
     # Every chain procedure fits the chain, and each status read follows a read-back of that engine's start
     def check_chain_starts(self):
@@ -793,6 +816,34 @@ foreach master {fakeregfile_128x64 fakeram_256x128 fakeram_256x64} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
 }
 """
+
+
+def started_before_status(text, codes):
+    """Whether a one-engine procedure, after each start of MBIST_CTRL, scans the register again and compares the
+    start and select that it wrote, before it loads MBIST_STATUS."""
+    instruction = None
+    started = None
+    shown = False
+    status_reads = 0
+    for line in logical_lines(text):
+        scan = re.match(r"(SIR|SDR) (\d+) TDI \((\w+)\)(?: TDO \((\w+)\) MASK \((\w+)\))?;", line)
+        if not scan:
+            continue
+        kind, _, tdi, tdo, mask = scan.groups()
+        if kind == "SIR":
+            instruction = int(tdi, 16)
+            continue
+        if instruction == codes["MBIST_CTRL"]:
+            value = int(tdi, 16)
+            if tdo is None and value & 1:
+                started, shown = value, False
+            elif tdo is not None and started is not None and int(tdo, 16) == started:
+                shown = int(mask, 16) & started == started and int(mask, 16) & 1 == 1
+        elif instruction == codes["MBIST_STATUS"]:
+            status_reads += 1
+            if not shown:
+                return False
+    return status_reads > 0
 
 
 def lef_size(path):

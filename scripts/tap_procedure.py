@@ -88,13 +88,15 @@ def write_description(path, codes, idcode, lengths, ir_length, macros):
 
 
 def svf_procedure(title, select, codes, idcode, lengths, ir_length, macro_count):
-    """Reset the TAP, check IDCODE, start March C- on the selected macros, wait, and read the status."""
+    """Reset the TAP, check IDCODE, start March C- on the selected macros, read the start back, wait, and read the
+    status."""
     ir_digits = (ir_length + 3) // 4
     ir_mask = (1 << ir_length) - 1
     passing = 0b11
     control = (select << 1) | 1
     all_macros = (1 << macro_count) - 1
     status_mask = (1 << lengths["MBIST_STATUS"]) - 1
+    control_mask = (1 << lengths["MBIST_CTRL"]) - 1
     lines = [
         f"! {title}",
         "! Before this procedure the block must be out of core reset (rst_n high, clk running at 830.08 MHz,",
@@ -114,6 +116,10 @@ def svf_procedure(title, select, codes, idcode, lengths, ir_length, macro_count)
         f"SIR {ir_length} TDI ({codes['MBIST_CTRL']:0{ir_digits}X}) TDO ({CAPTURED_IR:0{ir_digits}X}) "
         f"MASK ({ir_mask:0{ir_digits}X});",
         f"SDR {lengths['MBIST_CTRL']} TDI ({control:04X});",
+        "! Read the control register back: start 1 and the select. The status holds the last run's result until a",
+        "! new start or a core reset, so this scan is what shows that the run started. It shifts in the same",
+        "! value, so the run goes on.",
+        f"SDR {lengths['MBIST_CTRL']} TDI ({control:04X}) TDO ({control:04X}) MASK ({control_mask:04X});",
         "! Wait for the run: March C- takes 2,568 clk cycles once the engine is idle",
         f"RUNTEST IDLE {BIST_WAIT_TCK} TCK ENDSTATE IDLE;",
         "! Read the status: done 1, pass 1 and an empty failing-macro map on a good block",
