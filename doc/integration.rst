@@ -49,6 +49,8 @@ File                                Content
 ``toe_engine_bist_all.svf``         the BIST procedure for all 14 macros as SVF, and ``.vec``, the same
                                     procedure as a table of TCK vectors
 ``toe_engine_bist_macro_NN.svf``    the same procedure for macro NN alone, with its ``.vec`` table
+``toe_engine_chain.txt``            two engines in one JTAG chain: padding and the bit layout of every scan
+``toe_engine_chain_*.svf``          the chain's IDCODE and BIST procedures, each with its ``.vec`` table
 =================================== ==========================================================================
 
 Placing the block
@@ -120,10 +122,22 @@ each port lower by up to 18.6 ps at SS and 9.4 ps at FF, and never higher by mor
 slightly pessimistic (read-back of release 1.2's views, ``runs/release_1_2.rst``). The largest gaps are in hold on
 some payload inputs.
 
-Note that in capture and shift OpenSTA gives no clock through a clock gate whose test enable is held at 1. The
-registers behind the block's gates, and the ports whose budget names such a register as its reference, are then
-untimed in OpenSTA (about 12,900 endpoints in each of the two modes). The sign-off command times these modes with the
-gates open. If your timer behaves as OpenSTA does, time capture and shift from the sign-off's results.
+Constraints for capture and shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the netlist ``test_mode`` drives only the clock gates' test enables and the read-data multiplexer selects of the
+14 SRAM wrappers. The hand-off capture and shift files give it no case value and a false path from its port, because
+it is set before the first shift and held to after the last capture. Both legs of each multiplexer are then timed
+(the macro leg closes in func at the same period), and every register behind a clock gate keeps its clock, in
+OpenSTA too, which passes no clock through the kit's gate once its test enable is a constant 1. ``scan_en`` keeps its
+case value in each mode (0 in capture, 1 in shift). Take capture and shift from these files as you take func and
+mbist. The block's own sign-off times these two modes with ``test_mode`` held at 1 and its own model of the gate, so
+its figures differ slightly from what your timer reads on these files, by at most the tolerance that the
+read-back of the views states.
+
+``scan_en`` is held by case analysis in every mode, so its own paths are timed apart from them: the read-back times
+it from its port with the shift file and the case lifted, at the 10 ns shift period, to every scan-enable pin. That
+covers the slow cycles in which it falls before the launch pulse and rises after the capture pulse.
 
 Clocks
 ------
@@ -236,7 +250,9 @@ Mode    ``test_mode``  ``scan_en``  ``trst_n``   ``clk``      ``tck``
 func    0              0            as you need  830.08 MHz   up to 25 MHz, or stopped
 mbist   0              0            1            830.08 MHz   up to 25 MHz
 shift   1              1            0            100 MHz      pulsed with ``clk``
-capture 1              0            0            830.08 MHz   held
+capture 1              0            0            two pulses   held
+                                                 1.2047 ns
+                                                 apart
 ======= ============== ============ ============ ============ ==========================
 
 Scan
@@ -251,12 +267,34 @@ netlist's connections.
 
 A pattern loads in 1,409 shift cycles at 100 MHz, with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and
 ``rst_n`` at 1. The scan inputs change 1 ns into each cycle, the outputs are strobed at 4 ns, and ``clk`` and ``tck``
-rise together at 5 ns. Capture is one ``clk`` pulse at speed with ``scan_en`` at 0 and ``tck`` held at 0.
+rise together at 5 ns.
+
+Capture is launch-off-capture:
+
+========= ============================ ======================================================================
+Cycle     Length                       What happens
+========= ============================ ======================================================================
+enable    10 ns                        ``scan_en`` falls at 1 ns, no clock pulse
+launch    1.2047 ns                    one ``clk`` pulse, high for the first half
+capture   1.2047 ns                    one ``clk`` pulse, high for the first half
+disable   10 ns                        ``scan_en`` rises at 1 ns, no clock pulse
+========= ============================ ======================================================================
+
+Shifting then resumes, and the response unloads while the next pattern loads. ``tck`` stays at 0 from the last
+shift edge to the next, and ``scan_en`` changes only in a slow cycle without a clock edge. The launch and capture
+edges are the pair that the capture constraints time at 1.2047 ns with ``scan_en`` at 0, and the settling of
+``scan_en`` in each slow cycle is timed by the read-back of the views (section Constraints for capture and shift).
+Set ``test_mode`` to 1 before the first shift and hold it until the last capture has been unloaded, because the
+hand-off constraints check no timing arc from it.
 
 No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while
 ``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from
-a known value. The scan simulation of the final netlist shows it from an all-X start (``runs/release_1_3_1.rst``), so
-your pattern generator needs no X masking for this block.
+a known value. The scan simulation of the final netlist shows it from an all-X start, with the kit's cell models and the SRAM
+outputs held unknown through capture. It applies the capture cycles read from the protocol view and asserts that
+``test_mode`` never changes and that each capture has exactly two pulses 1.2047 ns apart. It checks every chain's
+flush and load, that no cell holds an unknown after the second pulse, and that every unloaded bit is known and equals
+the captured state, so your pattern generator needs no X masking for this block. Captured values are not compared
+with a logic model's responses, and the simulation has no delays.
 
 BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~
@@ -277,17 +315,62 @@ BYPASS       0xF    1       also every code not listed
 ``toe_engine_tap.txt`` names the instance of each macro with its select and fail bits. Macros 0 to 7 are the receive
 state banks, 8 to 11 the transmit state banks, and 12 and 13 the fence queue banks.
 
-The SVF procedures reset the TAP, check IDCODE, load MBIST_CTRL, write the start bit with the select, wait 120
-``tck`` cycles in Run-Test/Idle and read MBIST_STATUS, expecting done and pass with an empty map. Before you start
+The SVF procedures reset the TAP, check IDCODE, load MBIST_CTRL, write the start bit with the select, scan the
+control register again and compare the start and select that come back, wait 120 ``tck`` cycles in Run-Test/Idle
+and read MBIST_STATUS, expecting done and pass with an empty map. The status holds the last run's result until the
+next start or a core reset, and neither ``trst_n`` nor an instruction scan clears it, so the read-back is what shows
+that the run started. A procedure whose start was lost fails there instead of reading an old pass. Before you start
 one, the block must be out of core reset with ``clk`` running and ``hdr_ready`` at 1. A run takes 2,568 ``clk``
 cycles once the engine is idle, about 3.1 us, and closes the block's inputs while it runs. On a faulty memory the
 status read misses its expected value in the pass bit and in the map bit of each failing macro. ``make bist-sim``
 replays these procedures on the final netlist, from the vector tables, with a stuck data bit in one macro's model.
 
-In a chip JTAG chain the block's TAP is one device with a 4-bit instruction register. Either give it a ``tms``,
-``tdi`` and ``tdo`` of its own from your chip TAP, or chain it with the others. In a chain, pad the SVF with HIR, TIR,
-HDR and TDR for the devices before and after it, keep the other devices in BYPASS, and use ``tdo_en`` where the block
-drives a shared ``tdo`` line. ``trst_n`` must reach the block, since holding it low keeps BIST off in mission mode.
+Two engines in one JTAG chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip most often puts both engines on one JTAG chain: your TDI drives engine 0's ``tdi``, engine 0's ``tdo``
+drives engine 1's ``tdi``, and engine 1's ``tdo`` drives your TDO, with ``tck``, ``tms`` and ``trst_n`` shared. Pass
+each ``tdo`` on through a buffer enabled by that engine's ``tdo_en``, which is 1 in Shift-IR and Shift-DR.
+``trst_n`` must reach both blocks, since holding it low keeps BIST off in mission mode. Scans shift least
+significant bit first, so the first bits of every chain scan belong to engine 1, the engine nearest TDO.
+
+An engine in BYPASS adds 4 bits to an instruction scan (it loads 0xF and captures 0001) and 1 bit to a data scan
+(it captures 0). To run a one-engine procedure on the chain, pad it as the table gives. The data padding holds only
+once an instruction scan has put the other engine into BYPASS. A TAP reset selects IDCODE in both engines, 32 bits
+each, so load an instruction before the first data scan.
+
+========= ===== ===== ===== =====
+Target    HIR   TIR   HDR   TDR
+========= ===== ===== ===== =====
+engine 0  4     0     1     0
+engine 1  0     4     0     1
+========= ===== ===== ===== =====
+
+The hand-off also carries procedures written for the chain at its full length, as SVF with their TCK vector tables,
+and ``toe_engine_chain.txt`` with the bit layout of every scan. Each BIST procedure checks both IDCODEs after its TAP
+reset and reads the control register back (start 1 and the select of each target engine, 0 from a BYPASS bit) before
+it waits and reads the status. A failing macro k of an engine clears that engine's pass bit and sets its status bit
+k+2, and a procedure for the other engine alone still passes.
+
+===================================== ====================================================== =======================
+Procedure                             Scans (engine 1's bits first)                          A good chain gives
+===================================== ====================================================== =======================
+``toe_engine_chain_idcode.svf``       IDCODE 64 bits, instruction 8 bits (0x11), IDCODE 64   0x20E7000120E70001
+                                      bits                                                   twice
+``toe_engine_chain_bist_all.svf``     instruction 0x88, control 30 bits (0x00008001) and its status 0x00030003
+                                      read-back, instruction 0x99, status 32 bits            (both engines)
+``toe_engine_chain_bist_engine0.svf`` instruction 0x8F, control 16 bits (0x0002) and its     status 0x00006
+                                      read-back, instruction 0x9F, status 17 bits            (BYPASS bit 0)
+``toe_engine_chain_bist_engine1.svf`` instruction 0xF8, control 16 bits (0x0001) and its     status 0x00003
+                                      read-back, instruction 0xF9, status 17 bits            (BYPASS bit 16)
+===================================== ====================================================== =======================
+
+``make chain-sim`` plays these procedures on two instances of the final netlist in one bench, each with its own SRAM
+models, with the core reset between procedures. It runs them clean, with a stuck data bit in macro 10 of engine 0,
+and with one in macro 3 of engine 1, and also plays the one-engine procedure for all macros with each engine's
+padding. Each fault must be named for its own engine and no other. ``make chain-sim-damaged`` moves the other
+engine's BYPASS bit to the wrong end of the start scan and plays the procedure after a faulty run with no core
+reset, and it must fail at the read-back.
 
 SRAMs
 -----
