@@ -349,6 +349,22 @@ check-views-damaged:
 	done
 	@echo "check-views-damaged: every damaged view failed"
 
+# A flop behind the kit's clock gate is timed with the test enable at 0 or free and gets no clock with it at 1,
+# and the same check must fail when it expects the opposite
+ICG_CASE = tests/views/icg_case
+ICG_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+ICG_RUN = ICG_LIBERTY=$(ICG_LIBERTY) $(STA) -no_splash -exit $(ICG_CASE)/check.tcl
+.PHONY: sta-icg-case
+sta-icg-case:
+	ICG_SDC=$(ICG_CASE)/se_zero.sdc ICG_EXPECT=timed $(ICG_RUN)
+	ICG_SDC=$(ICG_CASE)/se_free.sdc ICG_EXPECT=timed $(ICG_RUN)
+	ICG_SDC=$(ICG_CASE)/se_one.sdc ICG_EXPECT=untimed $(ICG_RUN)
+	mkdir -p build/icg_case
+	if ICG_SDC=$(ICG_CASE)/se_one.sdc ICG_EXPECT=timed $(ICG_RUN) > build/icg_case/inverted.log; then \
+		echo "sta-icg-case: the inverted expectation passed"; exit 1; fi
+	grep "icg_case: FAIL se_one.sdc: expected timed" build/icg_case/inverted.log
+	@echo "sta-icg-case: the flop loses its clock with the test enable at 1, and the inverted expectation failed"
+
 handoff-checks: handoff
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory check-views-damaged
