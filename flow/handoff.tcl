@@ -47,10 +47,19 @@ if {$corner eq "slow"} {
   write_verilog -include_pwr_gnd $handoff_dir/${design}_physical.v
   puts "flow: wrote the netlists"
 
-  # Write each mode's constraints with their values resolved, so that they read without the project's scripts
+  # Write each mode's constraints with their values resolved, so that they read without the project's scripts.
+  # Capture and shift come from their hand-off sources, which leave test_mode free, because OpenSTA clocks no
+  # register behind a clock gate whose test enable is held at 1.
   foreach mode $timing_modes {
     unset -nocomplain ::toe_timing_view
-    read_constraints constraints/$mode.sdc
+    set source constraints/$mode.sdc
+    if {$mode in {capture shift}} {
+      set source constraints/handoff_$mode.sdc
+    }
+    # Read each mode into a mode of its own, because read_sdc adds to what the previous file left, and shift
+    # took mbist's case on the BIST enable and capture the func case on test_mode
+    read_constraints $source $mode
+    set_mode $mode
     set_propagated_clock [all_clocks]
     set sdc_file $handoff_dir/${design}_$mode.sdc
     write_sdc -map_hpins -digits 4 $sdc_file.tmp
