@@ -332,20 +332,26 @@ handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl $(BIST_PROCEDURE) scripts/scan
 
 # Read-back of the hand-off views with the tools that an integration team uses
 STA ?= sta
-CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --platform $(PLATFORM_DIR) --openroad $(OPENROAD) --sta $(STA)
-VIEW_DAMAGES = lef sdc spef liberty scan tap
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/eco/report.json
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --platform $(PLATFORM_DIR) --openroad $(OPENROAD) --sta $(STA) \
+	--signoff-report $(SIGNOFF_REPORT)
+VIEW_DAMAGES = lef sdc sdc-release131 sdc-test-mode-0 sdc-inverted-select spef liberty scan tap
 .PHONY: check-views check-views-damaged handoff-checks
 check-views:
 	$(CHECK_VIEWS) --views $(HANDOFF_DIR) --work build/check_views
 
-# The same check on copies with one view damaged, each of which must fail in the section that reads it
+# The same check on copies with one view damaged, each of which must fail in the section that reads it, and say why
 check-views-damaged:
 	for damage in $(VIEW_DAMAGES); do \
+		section=$${damage%%-*}; log=build/check_views_$$damage/check_views.log; \
 		$(PYTHON) scripts/damage_views.py --views $(HANDOFF_DIR) --out build/check_views_$$damage/views --damage $$damage; \
 		if $(CHECK_VIEWS) --views build/check_views_$$damage/views --work build/check_views_$$damage/work \
-			--only $$damage --corners slow; then \
+			--only $$section --corners slow 2>&1 | tee $$log; then \
 			echo "check-views-damaged: the damaged $$damage view passed"; exit 1; \
 		fi; \
+		$(PYTHON) scripts/damage_views.py --damage $$damage --expect | while read -r pattern; do \
+			grep -E -q -- "$$pattern" $$log || { echo "check-views-damaged: $$damage: no '$$pattern'"; exit 1; }; \
+		done; \
 	done
 	@echo "check-views-damaged: every damaged view failed"
 

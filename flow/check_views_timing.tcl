@@ -11,8 +11,9 @@ read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
 puts $report "linked [llength [get_cells *]] cells [llength [get_ports *]] ports"
 
-# Constraints of one mode, with the setup check listed
+# Constraints of one mode at one corner, with the setup check listed
 if {$task eq "sdc"} {
+  read_spef $::env(CHECK_SPEF)
   read_sdc $::env(CHECK_SDC)
   foreach clock [all_clocks] {
     puts $report "clock [get_name $clock] [get_property $clock period]"
@@ -68,6 +69,39 @@ if {$task eq "sdc"} {
       set timed [expr {[regexp {\(MET\)|\(VIOLATED\)} $paths] ? "timed" : "untimed"}]
     }
     puts $report "check_setup_item $kind $name $timed"
+  }
+
+  # List the worst slack, and each endpoint's setup and hold slack (inf where no path ends there)
+  puts $report "worst [format %.2f [worst_slack -max]] [format %.2f [worst_slack -min]]"
+  foreach pin [sta::endpoints] {
+    set slacks [lmap check {slack_max slack_min} {format %.2f [get_property $pin $check]}]
+    puts $report "endpoint [get_full_name $pin] [join $slacks { }]"
+  }
+
+  # List the worst slack through each data input of the multiplexers that test_mode selects
+  set legs [open $::env(CHECK_LEGS)]
+  while {[gets $legs name] >= 0} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts $report "leg $name missing missing"
+      continue
+    }
+    set slacks [lmap check {slack_max slack_min} {format %.2f [get_property $pin $check]}]
+    puts $report "leg $name [join $slacks { }]"
+  }
+  close $legs
+
+  # Time scan_en from its port with its case lifted, because it settles in a slow cycle on either side of capture
+  if {$::env(CHECK_SCAN_ENABLE)} {
+    unset_case_analysis [get_ports scan_en]
+    foreach check {max min} {
+      set paths [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1000000 \
+        -endpoint_path_count 1]
+      foreach path $paths {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        puts $report "scan_enable $check $endpoint [format %.2f [get_property $path slack]]"
+      }
+    }
   }
 }
 

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import pathlib
 import re
@@ -42,9 +43,10 @@ PLACE_STEP_X = 1.728
 PLACE_STEP_Y = 8.64
 SECOND_INSTANCE_Y = 35 * PLACE_STEP_Y
 
-# Case analysis of each mode on test_mode and scan_en
-MODE_CASES = {"func": {"test_mode": "0", "scan_en": "0"}, "capture": {"test_mode": "1", "scan_en": "0"},
-              "mbist": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"}}
+# Case analysis of each mode on test_mode and scan_en, None for no case value
+MODE_CASES = {"func": {"test_mode": "0", "scan_en": "0"}, "capture": {"test_mode": None, "scan_en": "0"},
+              "mbist": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": None, "scan_en": "1"}}
+TEST_MODE_CUT = ("capture", "shift")
 MODE_PERIODS = {"func": {"clk": 1204.7, "tck": 40000.0}, "capture": {"clk": 1204.7, "tck": 40000.0},
                 "mbist": {"clk": 1204.7, "tck": 40000.0}, "shift": {"clk": 10000.0, "tck": 10000.0}}
 SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay",
@@ -59,6 +61,62 @@ SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_
 # interpolation gives, which would hide a miss.
 PORT_PESSIMISM_PS = 30.0
 PORT_OPTIMISM_PS = 2.0
+
+# What check_setup may list in each mode (a port or register without a clock, or an unconstrained endpoint): name,
+# count, modes, whether a bounded path must still cover it, and why. "[*]" stands for any index.
+SETUP_EXCEPTIONS = [
+    ("rst_n", 1, ("func", "capture", "mbist"), True,
+     "asynchronous core reset without an input delay, bounded by set_max_delay to the reset synchronizer"),
+    ("trst_n", 1, ("func", "capture", "mbist"), True,
+     "asynchronous TAP reset without an input delay, bounded by set_max_delay"),
+    ("u_reset_sync.meta_q$_DFF_P_/D", 1, ("func", "capture", "mbist"), True,
+     "first stage of the reset synchronizer, reached from rst_n alone and bounded by its set_max_delay"),
+] + [(name, count, ("capture", "shift"), False,
+      "test enable of a clock gate, driven by test_mode alone, whose paths the file cuts because test_mode is set "
+      "before the first shift and held to the last capture") for name, count in (
+    ("u_ack.u_fifo[*].u_gate.u_cell/SE", 12),
+    ("u_ack.u_out_gate.u_cell/SE", 1),
+    ("u_ack.u_rel_gate.u_cell/SE", 1),
+    ("u_ack.u_txcfg[*].u_gate.u_cell/SE", 2),
+    ("u_hdr.u_rx_bank[*].u_ram.u_bypass_gate.u_cell/SE", 8),
+    ("u_seg.u_control.g_word[*].u_gate.u_cell/SE", 8),
+    ("u_seg.u_control.u_table.g_entry[*].u_gate.u_cell/SE", 8),
+    ("u_seg.u_fold.g_crc[*].u_gate.u_cell/SE", 8),
+    ("u_seg.u_fold.g_store[*].u_gate.u_cell/SE", 13),
+    ("u_seg.u_realign.g_resid[*].u_gate.u_cell/SE", 8),
+    ("u_txo.u_order.u_fq_bank[*].u_ram.u_bypass_gate.u_cell/SE", 2),
+    ("u_txo.u_tx_state.u_tx_bank[*].g_store[*].u_gate.u_cell/SE", 12),
+    ("u_txo.u_tx_state.u_tx_bank[*].u_ram.u_bypass_gate.u_cell/SE", 4))]
+GATE_ENABLE_NAMES = {row[0] for row in SETUP_EXCEPTIONS if not row[3]}
+
+# Endpoints timed in a mode and not in func, or the reverse: mode, check, direction, name, count and why
+SHIFT_HOLD = "func cuts hold from rst_n and trst_n and between clk and tck, and shift times clk and tck as one pair"
+ENDPOINT_DIFFERENCES = [
+    ("mbist", check, "missing", "u_hdr.side_entry_q[2][53]$_DFFE_PP_/SI", 1,
+     "its scan input is the QN of u_mbist.bist_enable_q, which mbist holds by case analysis")
+    for check in ("setup", "hold")
+] + [("shift", "hold", "extra", name, count, SHIFT_HOLD) for name, count in (
+    ("u_hdr.hdr_ready_q$_DFF_PN0_/RESETN", 1),
+    ("u_seg.u_input.pay_tready$_DFF_PN0_/RESETN", 1),
+    ("u_reset_sync.meta_q$_DFF_P_/D", 1),
+    ("u_mbist.u_request_sync.meta_q$_DFF_P_/D", 1),
+    ("u_tap.u_done_sync.meta_q$_DFF_P_/D", 1),
+    ("u_hdr.rd_data_q[111]$_DFF_P_/SI", 1),
+    ("u_tap.dr_shift_q[11]$_DFFE_PP_/SI", 1),
+    ("u_tap.instruction_q[0]$_DFFE_NN1P_/SETN", 1),
+    ("u_tap.instruction_q[*]$_DFFE_NN0P_/RESETN", 3),
+    ("u_tap.mbist_ctrl_q$_DFFE_NN0P_/RESETN", 1),
+    ("u_tap.state_q[*]$_DFF_PN1_/SETN", 4),
+    ("u_tap.tdo_en_q$_DFF_NN0_/RESETN", 1),
+    ("u_tap.tdo_q$_DFF_NN0_/RESETN", 1))]
+
+# Worst setup and hold of each mode and corner may differ from the sign-off's by this much. Measured on release
+# 1.3.1's views: at most 6.52 ps (func, capture and mbist setup at SS, 26.55 against 33.07 ps), hold at most
+# 1.02 ps. The hand-off SPEF costs 8.26 ps on that path against the sign-off's own extraction, which has coupling
+# capacitance and its own via resistance (34.81 ps in OpenSTA with the sign-off's SPEF), and the sign-off's clock
+# reaches the pin that the port budgets take as reference 1.7 ps later. Its own copy of the clock gate model, without
+# the conditions on the gate's clock arcs, changes no worst slack here.
+SIGNOFF_TOLERANCE_PS = 7.0
 
 # Messages that a tool may print, each with the reason that it does not bear on the views
 KNOWN_MESSAGES = [
@@ -145,6 +203,7 @@ class Checker:
         self.openroad = args.openroad
         self.sta = args.sta
         self.jobs = args.jobs
+        self.signoff_report = args.signoff_report
         self.corners = args.corners.split(",") if args.corners else list(CORNERS)
         self.notes = []
         self._ports = None
@@ -386,134 +445,223 @@ class Checker:
         self.note(f"KLayout: GDS top {DESIGN} {box.width():.3f} x {box.height():.3f} um equals the LEF outline; "
                   f"empty cells {' '.join(empty)}; {counted} LEF pin shapes each covered and labelled in the GDS")
 
-    # Each mode's constraints on their own, read against the netlist
+    # Each mode's constraints on their own, timed at each corner against the netlist and its parasitics
     def check_sdc(self):
-        libraries = [str(path) for path in cell_libraries(self.platform, "slow")]
+        figures = self.signoff_figures()
+        text = self.files["netlist"].read_text()
+        cells = netlist_cells(text)
+        multiplexers, other_loads, gate_enables, _ = test_mode_loads(cells)
+        legs = self.work / "sdc_legs.txt"
+        legs.write_text("".join(f"{pin}\n" for pins in multiplexers.values() for pin in pins))
+        leg_count = sum(len(pins) for pins in multiplexers.values())
+        scan_enables = {f"{name}/SE" for name, cell in cells.items()
+                        if re.match(r"SDF[HL]", cell["master"]) and "SE" in cell["pins"]}
+        self.note(f"netlist: test_mode selects {len(multiplexers)} multiplexers ({leg_count} data inputs) and "
+                  f"{len(gate_enables)} clock gate test enables, and reaches {len(other_loads)} other inputs "
+                  f"({' '.join(sorted(other_loads)) or 'none'}); {len(scan_enables)} scan flops")
 
-        def one(mode):
+        # Check for plain SDC, the mode's case values and the cut on test_mode
+        misses = []
+        for mode in MODES:
             path = self.files[f"sdc_{mode}"]
-            text = path.read_text()
-            problems = []
-            for number, line in enumerate(logical_lines(text), 1):
+            lines = logical_lines(path.read_text())
+            for number, line in enumerate(lines, 1):
                 command = line.split()[0]
                 if command not in SDC_COMMANDS:
-                    problems.append(f"line {number}: {command} is no plain SDC command here")
+                    misses.append(f"{mode}: line {number}: {command} is no plain SDC command here")
                 if "$" in re.sub(r"\{[^{}]*\}", "", line):
-                    problems.append(f"line {number}: reads a variable: {line[:60]}")
-            references = {port: instance.replace("\\", "") for instance, port in re.findall(
-                r"^set_input_delay .*-reference_pin \[get_pins \{([^}]*)/CLK\}\] \[get_ports \{([^}]*)\}\]",
-                text, re.M)}
-            cases = dict((port, value) for value, port in
-                         re.findall(r"^set_case_analysis (\d) \[get_ports \{?(\w+)\}?\]", text, re.M))
+                    misses.append(f"{mode}: line {number}: reads a variable: {line[:60]}")
+            cases = {}
+            for line in lines:
+                match = re.match(r"set_case_analysis (\d) \[get_ports \{?(\w+)\}?\]$", line)
+                if match:
+                    cases[match.group(2)] = match.group(1)
             for port, value in MODE_CASES[mode].items():
                 if cases.get(port) != value:
-                    problems.append(f"{port} is held at {cases.get(port)}, the mode wants {value}")
-            report = self.work / f"sdc_{mode}.txt"
-            lines, known, seconds = tool_run(
+                    misses.append(f"{mode}: {port} is held at {cases.get(port, 'no value')}, the mode wants "
+                                  f"{value or 'no case value'}")
+            cut = any(re.match(r"set_false_path -from \[get_ports \{?test_mode\}?\]$", line) for line in lines)
+            if mode in TEST_MODE_CUT and not cut:
+                misses.append(f"{mode}: no false path from the test_mode port")
+
+        # Time every mode at every corner
+        def one(job):
+            mode, corner = job
+            libraries = [str(path) for path in cell_libraries(self.platform, corner)]
+            report = self.work / f"sdc_{mode}_{corner}.txt"
+            _, known, seconds = tool_run(
                 [self.sta, "-no_splash", "-exit", str(REPO / "flow" / "check_views_timing.tcl")],
-                self.work / f"sdc_{mode}.log",
+                self.work / f"sdc_{mode}_{corner}.log",
                 {"CHECK_TASK": "sdc", "CHECK_REPORT": str(report), "CHECK_LIBS": " ".join(libraries),
                  "CHECK_NETLIST": str(self.files["netlist"].resolve()), "CHECK_TOP": DESIGN,
-                 "CHECK_SDC": str(path.resolve())},
-                marker="check_views: sdc read")
-            clocks = {}
-            gated = 0
-            bounded = 0
+                 "CHECK_SPEF": str(self.files[f"spef_{corner}"].resolve()),
+                 "CHECK_SDC": str(self.files[f"sdc_{mode}"].resolve()), "CHECK_LEGS": str(legs),
+                 "CHECK_SCAN_ENABLE": "1" if mode == "shift" else "0"},
+                marker="check_views: sdc read", timeout=1800)
+            result = {"clocks": {}, "warnings": [], "items": [], "endpoints": {}, "legs": {},
+                      "scan_enable": {"max": {}, "min": {}}, "worst": None, "seconds": seconds, "known": known}
             for line in report.read_text().splitlines():
                 words = line.split()
                 if words[0] == "clock":
-                    clocks[words[1]] = float(words[2])
+                    result["clocks"][words[1]] = float(words[2])
                 elif words[0] == "check_setup_warning" and words[1] == "other":
-                    problems.append(f"check_setup: {' '.join(words[2:])}")
+                    result["warnings"].append(" ".join(words[2:]))
                 elif words[0] == "check_setup_line":
-                    problems.append(f"check_setup: {' '.join(words[1:])}")
+                    result["warnings"].append(" ".join(words[1:]))
                 elif words[0] == "check_setup_item":
-                    kind, name, timed = words[1:4]
-                    if timed == "timed":
-                        bounded += 1
-                    elif kind == "endpoint" and behind_test_gate(name, references):
-                        gated += 1
-                    else:
-                        problems.append(f"check_setup: {name} is not timed")
-            for clock, period in MODE_PERIODS[mode].items():
-                if clock not in clocks or abs(clocks[clock] - period) > 0.01:
-                    problems.append(f"clock {clock} has period {clocks.get(clock)}, the mode wants {period}")
-            return mode, problems, known, seconds, gated, bounded
+                    result["items"].append((words[1], words[2], words[3]))
+                elif words[0] == "worst":
+                    result["worst"] = (float(words[1]), float(words[2]))
+                elif words[0] == "endpoint":
+                    result["endpoints"][words[1]] = (float(words[2]), float(words[3]))
+                elif words[0] == "leg":
+                    result["legs"][words[1]] = words[2:4]
+                elif words[0] == "scan_enable":
+                    result["scan_enable"][words[1]][words[2]] = float(words[3])
+                elif words[0] not in ("linked", "check_setup_warning"):
+                    raise Failure(f"{report}: line not understood: {line[:80]}")
+            if result["worst"] is None or not result["endpoints"]:
+                raise Failure(f"{report}: no worst slack or no endpoints")
+            return job, result
 
-        # Registers behind a clock gate whose test enable case analysis holds at 1 get no clock in static timing
-        text = self.files["netlist"].read_text()
-        cells = netlist_cells(text)
-        assigns = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M))
-        drivers = {}
-        for name, cell in cells.items():
-            for pin, net in cell["pins"].items():
-                if pin in ("Y", "GCLK", "Q", "QN"):
-                    drivers[net] = name
-
-        def behind_test_gate(endpoint, references):
-            """Whether an endpoint's register, the register behind an output port, the register ahead of a scan
-            input, or the reference register of the input port that feeds it through buffers is clocked through a
-            test-enabled gate. A name without a pin is a port or a net."""
-            instance, _, pin = endpoint.rpartition("/")
-            instance = instance.replace("\\", "")
-            if instance:
-                if gated(instance):
-                    return True
-                return pin in cells[instance]["pins"] and behind_test_gate(cells[instance]["pins"][pin], references)
-            net = assigns.get(endpoint, endpoint)
-            for _ in range(32):
-                if net in references:
-                    return gated(references[net])
-                driver = drivers.get(net)
-                if driver is None:
-                    return False
-                if "CLK" in cells[driver]["pins"]:
-                    return gated(driver)
-                if not re.match(r"(BUF|INV|CKINV|HB\d)", cells[driver]["master"]):
-                    return False
-                net = cells[driver]["pins"].get("A")
-            return False
-
-        def gated(instance):
-            """Whether the register's clock comes through a gate whose test enable is held at 1."""
-            net = cells.get(instance, {}).get("pins", {}).get("CLK")
-            for _ in range(32):
-                driver = drivers.get(net)
-                if driver is None:
-                    return False
-                master = cells[driver]["master"]
-                if master.startswith("ICG"):
-                    return test_nets.get(cells[driver]["pins"].get("SE")) == 0
-                if not re.match(r"(BUF|CKINV|INV|HB\d)", master):
-                    return False
-                net = cells[driver]["pins"].get("A")
-            return False
-
-        # Nets that carry test_mode into the gates through buffers and inverters, with their inversion
-        followers = {}
-        for cell in cells.values():
-            if re.match(r"(BUF|INV|CKINV|HB\d)", cell["master"]) and "A" in cell["pins"] and "Y" in cell["pins"]:
-                followers.setdefault(cell["pins"]["A"], []).append((cell["pins"]["Y"], "INV" in cell["master"]))
-        test_nets = {"test_mode": 0}
-        frontier = ["test_mode"]
-        while frontier:
-            net = frontier.pop()
-            for following, inverts in followers.get(net, []):
-                if following not in test_nets:
-                    test_nets[following] = test_nets[net] ^ inverts
-                    frontier.append(following)
-
-        misses = []
+        jobs = [(mode, corner) for corner in self.corners for mode in MODES]
+        results = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=self.jobs) as pool:
-            for mode, problems, known, seconds, unclocked, bounded in pool.map(one, MODES):
-                misses += [f"{mode}: {problem}" for problem in problems]
-                if not problems:
-                    self.note(f"sta: {mode} constraints read alone against the netlist, clocks and case analysis "
-                              f"as the mode wants; check_setup lists {bounded} ports and endpoints that a bounded "
-                              f"path covers, and {unclocked} endpoints that static timing leaves unclocked behind "
-                              f"clock gates whose test enable is 1 ({seconds:.0f} s, {known} known messages)")
+            for job, result in pool.map(one, jobs):
+                results[job] = result
+                say(f"  sta: {job[0]} at {job[1]}: {len(result['endpoints'])} endpoints in {result['seconds']:.0f} s")
+
+        table = []
+        for (mode, corner), result in results.items():
+            where = f"{mode} {corner}"
+
+            # Check the mode's clocks
+            for clock, period in MODE_PERIODS[mode].items():
+                if abs(result["clocks"].get(clock, -1) - period) > 0.01:
+                    misses.append(f"{where}: clock {clock} has period {result['clocks'].get(clock)}, the mode "
+                                  f"wants {period}")
+
+            # Match every port or register without a clock and every unconstrained endpoint to a named exception
+            misses += [f"{where}: check_setup: {warning}" for warning in result["warnings"]]
+            matched = {}
+            unnamed = []
+            for kind, name, timed in result["items"]:
+                row = next((row for row in SETUP_EXCEPTIONS if mode in row[2] and name_matches(row[0], name)), None)
+                if row is None:
+                    unnamed.append(f"{name} ({kind}, {timed})")
+                    continue
+                matched[row[0]] = matched.get(row[0], 0) + 1
+                if row[3] and timed != "timed":
+                    misses.append(f"{where}: {name} is no longer covered by a bounded path")
+                if row[0] in GATE_ENABLE_NAMES and name not in gate_enables:
+                    misses.append(f"{where}: {name} is not a clock gate test enable that test_mode drives")
+            if unnamed:
+                misses.append(f"{where}: check_setup lists {len(unnamed)} ports and pins that no exception names "
+                              f"({' '.join(unnamed[:3])})")
+            for name, count, modes, _, _ in SETUP_EXCEPTIONS:
+                if mode in modes and matched.get(name, 0) != count:
+                    misses.append(f"{where}: the exception {name} names {count} items, check_setup lists "
+                                  f"{matched.get(name, 0)}")
+
+            # Demand a timed path on both legs of every test-mode multiplexer in capture and shift
+            untimed_legs = sorted(pin for pin, (setup, _) in result["legs"].items() if setup in ("missing", "inf"))
+            if len(result["legs"]) != leg_count:
+                misses.append(f"{where}: {len(result['legs'])} multiplexer inputs reported, {leg_count} listed")
+            if mode in TEST_MODE_CUT and untimed_legs:
+                misses.append(f"{where}: {len(untimed_legs)} multiplexer data inputs carry no timed path "
+                              f"({' '.join(untimed_legs[:3])})")
+
+            # Compare worst setup and hold with the sign-off's
+            tag = CORNERS[corner]
+            row = [mode, corner, sum(1 for setup, _ in result["endpoints"].values() if setup != float("inf"))]
+            for index, check in ((0, "setup"), (1, "hold")):
+                signoff = figures[f"{check}_slack_{mode}_{tag}_ns"] * 1000
+                difference = result["worst"][index] - signoff
+                row += [result["worst"][index], signoff, difference]
+                if abs(difference) > SIGNOFF_TOLERANCE_PS:
+                    misses.append(f"{where}: worst {check} {result['worst'][index]:.2f} ps, the sign-off's "
+                                  f"{signoff:.2f} ps, {difference:+.2f} ps apart")
+            table.append(row)
+
+            # Check scan_en, which settles in slow cycles, at every scan flop's scan enable
+            if mode == "shift":
+                for check in ("max", "min"):
+                    slacks = result["scan_enable"][check]
+                    reached = scan_enables & set(slacks)
+                    if not slacks or min(slacks.values()) < 0:
+                        misses.append(f"{where}: scan_en {check} slack "
+                                      f"{min(slacks.values()) if slacks else 'none'} ps")
+                    if reached != scan_enables:
+                        misses.append(f"{where}: scan_en {check} reaches {len(reached)} of {len(scan_enables)} "
+                                      f"scan flop SE pins")
+                    if slacks:
+                        worst = min(slacks, key=slacks.get)
+                        self.note(f"sta: shift {corner}, scan_en free at {MODE_PERIODS['shift']['clk']:g} ps: "
+                                  f"{'setup' if check == 'max' else 'hold'} worst {slacks[worst]:.2f} ps at "
+                                  f"{worst}, {len(reached)} of {len(scan_enables)} scan flop SE pins reached "
+                                  f"({len(slacks)} endpoints)")
+
+        # Compare endpoints with func's: capture must time all of its register endpoints, and any other difference
+        # must be named in advance
+        for corner in self.corners:
+            func = {check: timed_set(results[("func", corner)]["endpoints"], index)
+                    for index, check in enumerate(("setup", "hold"))}
+            for mode in MODES[1:]:
+                other = {check: timed_set(results[(mode, corner)]["endpoints"], index)
+                         for index, check in enumerate(("setup", "hold"))}
+                for check in ("setup", "hold"):
+                    if mode == "capture":
+                        lost = sorted(name for name in func[check] - other[check] if "/" in name)
+                        if lost:
+                            misses.append(f"capture {corner}: {len(lost)} register endpoints that func times for "
+                                          f"{check} are not timed ({' '.join(lost[:3])})")
+                    for direction, names in (("extra", other[check] - func[check]),
+                                             ("missing", func[check] - other[check])):
+                        counted = {}
+                        unnamed = []
+                        rows = [row for row in ENDPOINT_DIFFERENCES if row[:3] == (mode, check, direction)]
+                        for name in names:
+                            row = next((row for row in rows if name_matches(row[3], name)), None)
+                            if row is None:
+                                unnamed.append(name)
+                            else:
+                                counted[row[3]] = counted.get(row[3], 0) + 1
+                        if unnamed:
+                            misses.append(f"{mode} {corner}: {len(unnamed)} {check} endpoints {direction} against "
+                                          f"func, unnamed ({' '.join(sorted(unnamed)[:3])})")
+                        for row in rows:
+                            if counted.get(row[3], 0) != row[4]:
+                                misses.append(f"{mode} {corner}: {check} endpoints {direction} against func "
+                                              f"named {row[3]} number {counted.get(row[3], 0)}, not {row[4]}")
+
+        say(f"  {'mode':8} {'corner':6} {'timed':>7} {'setup':>9} {'sign-off':>9} {'diff':>7} "
+            f"{'hold':>9} {'sign-off':>9} {'diff':>7}")
+        for mode, corner, timed, *values in table:
+            say(f"  {mode:8} {corner:6} {timed:7d} " + " ".join(f"{value:9.2f}" if index % 3 != 2 else
+                                                            f"{value:+7.2f}" for index, value in enumerate(values)))
+        seconds = sum(result["seconds"] for result in results.values())
         if misses:
-            raise Failure(f"{len(misses)} misses in the constraints: {'; '.join(misses[:6])}")
+            for miss in misses[:40]:
+                say(f"  miss: {miss}")
+            raise Failure(f"{len(misses)} misses in the constraints: {'; '.join(misses[:4])}")
+        self.note(f"sta: {len(MODES)} modes at {len(self.corners)} corners read alone against the netlist and "
+                  f"parasitics; check_setup lists only the named exceptions, func's endpoints are timed in capture, "
+                  f"both legs of every multiplexer are timed in capture and shift, and worst setup and hold lie "
+                  f"within {SIGNOFF_TOLERANCE_PS:g} ps of the sign-off's ({seconds:.0f} s of sta)")
+
+    def signoff_figures(self):
+        if self.signoff_report is None:
+            raise Failure("no sign-off report given (--signoff-report)")
+        try:
+            figures = json.loads(pathlib.Path(self.signoff_report).read_text())["figures"]
+        except (OSError, ValueError, KeyError) as error:
+            raise Failure(f"sign-off report {self.signoff_report}: {error}")
+        wanted = [f"{check}_slack_{mode}_{CORNERS[corner]}_ns" for check in ("setup", "hold") for mode in MODES
+                  for corner in self.corners]
+        missing = [name for name in wanted if not isinstance(figures.get(name), (int, float))]
+        if missing:
+            raise Failure(f"sign-off report {self.signoff_report} lacks {' '.join(missing[:4])}")
+        return figures
 
     # Each corner's parasitics against the netlist
     def check_spef(self):
@@ -846,6 +994,70 @@ def started_before_status(text, codes):
     return status_reads > 0
 
 
+def name_matches(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]"), name) is not None
+
+
+def timed_set(endpoints, index):
+    return {name for name, slacks in endpoints.items() if slacks[index] != float("inf")}
+
+
+def test_mode_loads(cells):
+    """The multiplexers that test_mode selects through buffers and inverters, with their data inputs, the clock gate
+    test enables that it drives, any other input that it reaches, and the inversion at each input it reaches."""
+    outputs = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+    loads = {}
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            if pin not in outputs:
+                loads.setdefault(net, []).append((name, pin))
+    polarity = {"test_mode": 0}
+    selects = {}
+    frontier = ["test_mode"]
+    while frontier:
+        net = frontier.pop()
+        for name, pin in loads.get(net, []):
+            master = cells[name]["master"]
+            if re.match(r"(BUF|INV|CKINV|HB\d)", master) and pin == "A":
+                following = cells[name]["pins"]["Y"]
+                if following not in polarity:
+                    polarity[following] = polarity[net] ^ ("INV" in master)
+                    frontier.append(following)
+            else:
+                selects.setdefault(name, {})[pin] = polarity[net]
+
+    # A gate with both polarities of the select is a multiplexer, and each product or sum term that holds one is
+    # a leg, whose other inputs carry its data
+    def data_inputs(name, every_term):
+        terms = {pin[0] for pin in selects[name]}
+        return [f"{name}/{pin}" for pin in cells[name]["pins"]
+                if pin not in outputs and pin not in selects[name] and (every_term or pin[0] in terms)]
+
+    multiplexers = {}
+    gate_enables = set()
+    single = set()
+    for name, pins in selects.items():
+        if cells[name]["master"].startswith("ICG") and set(pins) == {"SE"}:
+            gate_enables.add(f"{name}/SE")
+        elif len(set(pins.values())) == 2:
+            multiplexers[name] = data_inputs(name, False)
+        else:
+            single.add(name)
+
+    # Synthesis splits a few over two gates, one with each polarity, the first feeding the second
+    others = set()
+    for name in sorted(single):
+        polarity = set(selects[name].values())
+        merged = [load for load, _ in loads.get(cells[name]["pins"].get("Y"), [])
+                  if load in single and set(selects[load].values()) != polarity]
+        if len(merged) == 1:
+            multiplexers[merged[0]] = data_inputs(name, True) + data_inputs(merged[0], False)
+        elif name not in multiplexers:
+            others.update(f"{name}/{pin}" for pin in selects[name])
+    others -= {pin for name in multiplexers for pin in (f"{name}/{select}" for select in selects[name])}
+    return multiplexers, others, gate_enables, selects
+
+
 def lef_size(path):
     match = re.search(rf"MACRO\s+{DESIGN}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", pathlib.Path(path).read_text(), re.S)
     if not match:
@@ -942,6 +1154,8 @@ def main():
     parser.add_argument("--corners", help=f"comma-separated corners of {', '.join(CORNERS)} for the parasitics and "
                                           f"timing views")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--signoff-report", help="the sign-off's report.json, whose worst slacks the sdc section "
+                                                 "compares with")
     args = parser.parse_args()
     if args.corners and not set(args.corners.split(",")) <= set(CORNERS):
         parser.error(f"unknown corners in {args.corners}")
