@@ -518,4 +518,4 @@ eco-handoff: $(ECO_DIR)/final.gds
 	$(ECO_IN_SOURCE) handoff
 
 eco-handoff-checks: $(ECO_DIR)/final.gds
-	$(ECO_IN_SOURCE) handoff-checks
+	$(ECO_IN_SOURCE) handoff-checks SIGNOFF_REPORT=$(abspath $(SIGNOFF_OUT))/eco/report.json
