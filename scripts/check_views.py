@@ -460,8 +460,12 @@ class Checker:
                   f"{len(gate_enables)} clock gate test enables, and reaches {len(other_loads)} other inputs "
                   f"({' '.join(sorted(other_loads)) or 'none'}); {len(scan_enables)} scan flops")
 
-        # Check for plain SDC, the mode's case values and the cut on test_mode
         misses = []
+        if not multiplexers or other_loads:
+            misses.append(f"test_mode reaches {len(multiplexers)} multiplexers, and inputs that are neither a select "
+                          f"nor a clock gate's test enable: {' '.join(sorted(other_loads)[:3]) or 'none'}")
+
+        # Check for plain SDC, the mode's case values and the cut on test_mode
         for mode in MODES:
             path = self.files[f"sdc_{mode}"]
             lines = logical_lines(path.read_text())
