@@ -181,7 +181,7 @@ chain-sim-damaged: $(BIST_PROCEDURE)
 	if [ $$status -ne 1 ]; then echo "chain-sim-damaged: exit $$status, not the damaged procedures' failure"; exit 1; fi
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
-CI_STEPS = model-test unit signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
+CI_STEPS = model-test unit sta-icg-case signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
 	check-floorplan check-floorplan-case outline-case eco-bench eco-function
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -332,7 +332,7 @@ handoff: $(FLOW_BUILD)/final.gds flow/handoff.tcl $(BIST_PROCEDURE) scripts/scan
 
 # Read-back of the hand-off views with the tools that an integration team uses
 STA ?= sta
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/eco/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
 CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py --platform $(PLATFORM_DIR) --openroad $(OPENROAD) --sta $(STA) \
 	--signoff-report $(SIGNOFF_REPORT)
 VIEW_DAMAGES = lef sdc sdc-release131 sdc-test-mode-0 sdc-inverted-select spef liberty scan tap
