@@ -175,10 +175,11 @@ chain-sim: $(BIST_PROCEDURE)
 # Copies whose start scan loses the start bit must fail at their start read-back, and the one-engine procedure padded
 # at the wrong end must miss the fault. chain_sim gives exit 1 for exactly that and 2 for a run that went otherwise,
 # so a crash is not taken for the expected failure.
-chain-sim-damaged: $(BIST_PROCEDURE)
-	status=0; FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/chain_sim.py --netlist $(NETLIST) \
-		--procedures $(HANDOFF_DIR) --work build/chain_sim_damaged --damage || status=$$?; \
+CHAIN_SIM_DAMAGED = status=0; FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/chain_sim.py --netlist $(NETLIST) \
+	--procedures $(HANDOFF_DIR) --work build/chain_sim_damaged --damage || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "chain-sim-damaged: exit $$status, not the damaged procedures' failure"; exit 1; fi
+chain-sim-damaged: $(BIST_PROCEDURE)
+	$(CHAIN_SIM_DAMAGED)
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit sta-icg-case signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
@@ -284,14 +285,16 @@ final-checks: $(FLOW_BUILD)/final.gds
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case
+# The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case. No step
+# here may call make on a target that needs the layout, because the change's checks run it with the final GDS taken
+# as given, which a nested make would not know.
 .PHONY: damaged-inputs
 damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
 	for damage in $(SCAN_DAMAGES); do $(SCAN_SIM) --work build/scan_sim_$$damage --damage $$damage --must-fail || exit 1; done
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
 		--work build/bist_sim_damaged --damage
-	$(MAKE) --no-print-directory chain-sim-damaged
+	$(CHAIN_SIM_DAMAGED)
 	$(MAKE) --no-print-directory check-floorplan-case
 	@echo "damaged-inputs: every check failed on its damaged input"
 
