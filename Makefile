@@ -520,5 +520,6 @@ eco-damaged-inputs: $(ECO_DIR)/final.gds
 eco-handoff: $(ECO_DIR)/final.gds
 	$(ECO_IN_SOURCE) handoff
 
+ECO_SIGNOFF_REPORT ?= $(abspath $(SIGNOFF_OUT))/eco/report.json
 eco-handoff-checks: $(ECO_DIR)/final.gds
-	$(ECO_IN_SOURCE) handoff-checks SIGNOFF_REPORT=$(abspath $(SIGNOFF_OUT))/eco/report.json
+	$(ECO_IN_SOURCE) handoff-checks SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
