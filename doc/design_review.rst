@@ -431,15 +431,17 @@ are its findings.
      - The hand-off capture and shift files give ``test_mode`` no case value and a false path from its port, because
        it is set before the first shift and held through the test. Both multiplexer legs are then timed, and every
        gated register keeps its clock. The sign-off's own constraints stay as they are.
-     - the read-back of the hand-off capture and shift files, seen to fail on release 1.3.1's capture file; the
-       scan simulation's assertion on ``test_mode``
+     - ``make sta-icg-case`` (the timer's behaviour on one gate and one flop); the read-back's sdc section, seen to
+       fail on release 1.3.1's capture file, on ``test_mode`` cased at 0 and on one select cased inverted; the scan
+       simulation's assertion on ``test_mode``, seen to fail on a bench that changes it
    * - T2
      - high
      - The protocol gives one ``clk`` pulse after shift, with ``scan_en`` changing 1 ns after the last shift edge, so
        a tester either launches from the last shift edge with ``scan_en`` untimed or applies no at-speed launch.
      - Capture is launch-off-capture. ``scan_en`` falls in a slow cycle, two ``clk`` pulses 1.2047 ns apart launch
        and capture, and ``scan_en`` rises again in a slow cycle.
-     - the protocol view and the scan simulation with two capture pulses and the X check after the second
+     - the protocol view and the scan simulation with two capture pulses and the X check after the second, seen to
+       fail with one pulse and with an unknown captured; the read-back's timing of ``scan_en`` at 10 ns
    * - T3
      - high
      - BIST status holds until the next start or a core reset. A chain procedure for one engine whose control scan
@@ -447,7 +449,8 @@ are its findings.
      - Each chain procedure scans the control register again and compares its start and select bits for the target
        engine, and 0 from the other engine's BYPASS bit, before it reads status. The chain simulation resets the core
        between procedures.
-     - the chain simulation, clean and with a fault in each engine, and its damaged procedure
+     - ``make chain-sim``, clean and with a fault in each engine, each named for its own engine alone; ``make
+       chain-sim-damaged``, whose procedures with the BYPASS bit at the wrong end fail at the read-back
    * - T4
      - medium
      - Worst slack and an endpoint count match even when one wrapper is timed on the wrong leg, because the worst
@@ -455,8 +458,8 @@ are its findings.
      - The read-back compares the modes endpoint by endpoint, checks that both legs of every test-mode multiplexer
        are timed, and compares each mode's worst setup and hold at SS and FF with the sign-off's within a tolerance
        measured once and stated with its cause.
-     - the read-back's endpoint comparison, seen to fail on release 1.3.1's capture file and on a copy with
-       ``test_mode`` cased at 0
+     - the read-back's sdc section, seen to fail on release 1.3.1's capture file (25,737 of func's register
+       endpoints untimed) and, through its check of both legs, on a copy with one select cased inverted
    * - T5
      - medium
      - The committed checksum was release 1.3's base, not release 1.3.1's final layout, and the GDS was written with
