@@ -496,7 +496,7 @@ Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 a
 Capture is launch-off-capture, with ``test_mode`` at 1 and ``tck`` held. ``scan_en`` falls in a 10 ns cycle with no
 clock pulse, two ``clk`` pulses 1.2047 ns apart launch and capture, and ``scan_en`` rises again in a 10 ns cycle with
 no pulse. The launch pulse is a functional edge, so every path that capture times is launched and captured at speed,
-and ``scan_en`` has a whole slow cycle to settle at its 22,600 or so scan-enable pins each way. ``test_mode`` is set
+and ``scan_en`` has a whole slow cycle to settle at its 22,539 scan-enable pins each way. ``test_mode`` is set
 before the first shift and held until after the last capture.
 
 The response compactor outside the block is a plain signature register that tolerates no unknown, and memory outputs
