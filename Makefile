@@ -291,9 +291,12 @@ final-checks: $(FLOW_BUILD)/final.gds
 .PHONY: damaged-inputs
 damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
 	for damage in $(SCAN_DAMAGES); do $(SCAN_SIM) --work build/scan_sim_$$damage --damage $$damage --must-fail || exit 1; done
-	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage
+	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --work build/reset_sim_damaged --damage \
+		2>&1 | tee build/reset_sim_damaged.log
+	grep -q "^FAIL reset simulation: netlist:1 netlist:2$$" build/reset_sim_damaged.log
 	! FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) scripts/bist_sim.py --netlist $(NETLIST) --procedures $(HANDOFF_DIR) \
-		--work build/bist_sim_damaged --damage
+		--work build/bist_sim_damaged --damage 2>&1 | tee build/bist_sim_damaged.log
+	grep -q "^FAIL BIST simulation: all_fault macro_10_fault$$" build/bist_sim_damaged.log
 	$(CHAIN_SIM_DAMAGED)
 	$(MAKE) --no-print-directory check-floorplan-case
 	@echo "damaged-inputs: every check failed on its damaged input"

@@ -115,8 +115,8 @@ ENDPOINT_DIFFERENCES = [
 # 1.02 ps. The hand-off SPEF costs 8.26 ps on that path against the sign-off's own extraction, which has coupling
 # capacitance and its own via resistance (34.81 ps in OpenSTA with the sign-off's SPEF), and the sign-off's clock
 # reaches the pin that the port budgets take as reference 1.7 ps later. Its own copy of the clock gate model, without
-# the conditions on the gate's clock arcs, changes no worst slack here.
-SIGNOFF_TOLERANCE_PS = 7.0
+# the conditions on the gate's clock arcs, changes no worst slack here. At FF the gaps are at most 1.20 ps.
+SIGNOFF_TOLERANCE_PS = {"slow": 7.0, "fast": 2.0}
 
 # Messages that a tool may print, each with the reason that it does not bear on the views
 KNOWN_MESSAGES = [
@@ -582,7 +582,7 @@ class Checker:
                 signoff = figures[f"{check}_slack_{mode}_{tag}_ns"] * 1000
                 difference = result["worst"][index] - signoff
                 row += [result["worst"][index], signoff, difference]
-                if abs(difference) > SIGNOFF_TOLERANCE_PS:
+                if abs(difference) > SIGNOFF_TOLERANCE_PS[corner]:
                     misses.append(f"{where}: worst {check} {result['worst'][index]:.2f} ps, the sign-off's "
                                   f"{signoff:.2f} ps, {difference:+.2f} ps apart")
             table.append(row)
@@ -651,7 +651,8 @@ class Checker:
         self.note(f"sta: {len(MODES)} modes at {len(self.corners)} corners read alone against the netlist and "
                   f"parasitics; check_setup lists only the named exceptions, func's endpoints are timed in capture, "
                   f"both legs of every multiplexer are timed in capture and shift, and worst setup and hold lie "
-                  f"within {SIGNOFF_TOLERANCE_PS:g} ps of the sign-off's ({seconds:.0f} s of sta)")
+                  f"within {SIGNOFF_TOLERANCE_PS['slow']:g} ps at SS and {SIGNOFF_TOLERANCE_PS['fast']:g} ps at FF "
+                  f"of the sign-off's ({seconds:.0f} s of sta)")
 
     def signoff_figures(self):
         if self.signoff_report is None:
