@@ -8,12 +8,12 @@ pins are on its south edge. Its behaviour at the ports and registers is specifie
 its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
 it, feed it, time it and test it.
 
-The timing, power, test and view figures in these notes come from release 1.3.1 (commit ``d260b09``), from its
-sign-off run and from the views that ``make eco-handoff`` wrote from its routed layout (``runs/release_1_3_1.rst``),
-unless a figure names another run. Releases 1.3 and 1.3.1 keep the outline, pins, straps and function placement of
-release 1.2 (commit ``47962a6``). Against release 1.2 (``runs/signoff_05.rst``) their sign-off runs give 81.3 mW
-instead of 81.8 mW, the same static drop, and setup at +33.7 and +33.1 ps instead of +54.1 ps
-(``runs/signoff_06.rst``, ``runs/release_1_3_1.rst``).
+The timing, power, test and view figures in these notes come from release 1.3.2, from its sign-off run and from the
+views that ``make eco-handoff`` wrote from its routed layout (the run record Release 1.3.2), unless a figure names
+another run. Release 1.3.2 changes views and procedures only, and its layout is release 1.3.1's. Releases 1.3 to
+1.3.2 keep the outline, pins, straps and function placement of release 1.2 (commit ``47962a6``). Against release 1.2
+(the run record Sign-off 05) their sign-off runs give 81.3 mW instead of 81.8 mW, the same static drop, and setup at
++33.7 ps (release 1.3, the run record Sign-off 06) and +33.1 ps (releases 1.3.1 and 1.3.2) instead of +54.1 ps.
 
 Hand-off views
 --------------
@@ -118,9 +118,8 @@ include the block's derate on the paths inside (5% on cells and nets, 10% on the
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
 and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, the views read the slack of
-each port lower by up to 18.6 ps at SS and 9.4 ps at FF, and never higher by more than 0.2 ps, so they are safe and
-slightly pessimistic (read-back of release 1.2's views, ``runs/release_1_2.rst``). The largest gaps are in hold on
-some payload inputs.
+each port lower by up to 18.9 ps at SS and 9.6 ps at FF, and never higher by more than 0.3 ps, so they are safe and
+slightly pessimistic. The largest gaps are in hold on ``tms`` and in setup on some payload inputs.
 
 Constraints for capture and shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,10 +226,10 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        81.3 mW              ``runs/release_1_3_1.rst``
+power on the workload                        81.3 mW              the sign-off of release 1.3.2
 current per rail at the workload             116 mA               81.3 mW at 0.7 V
 current per rail at 1.25 x the workload      145 mA               the IR limit's reference load
-static drop at the workload                  1.19% VDD, 1.32% VSS ``runs/release_1_3_1.rst``
+static drop at the workload                  1.19% VDD, 1.32% VSS the sign-off of release 1.3.2
 static drop at 1.25 x the workload           1.48% VDD, 1.65% VSS drop scales with current
 share of the 3% IR budget                    49% VDD, 55% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
@@ -287,14 +286,14 @@ edges are the pair that the capture constraints time at 1.2047 ns with ``scan_en
 Set ``test_mode`` to 1 before the first shift and hold it until the last capture has been unloaded, because the
 hand-off constraints check no timing arc from it.
 
-No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while
-``test_mode`` is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from
-a known value. The scan simulation of the final netlist shows it from an all-X start, with the kit's cell models and the SRAM
-outputs held unknown through capture. It applies the capture cycles read from the protocol view and asserts that
-``test_mode`` never changes and that each capture has exactly two pulses 1.2047 ns apart. It checks every chain's
-flush and load, that no cell holds an unknown after the second pulse, and that every unloaded bit is known and equals
-the captured state, so your pattern generator needs no X masking for this block. Captured values are not compared
-with a logic model's responses, and the simulation has no delays.
+No unknown reaches a scan output after capture. Every SRAM's read data comes from a bypass register while ``test_mode``
+is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from a known value.
+The scan simulation of the final netlist shows it from an all-X start, with the kit's cell models and the SRAM outputs
+held unknown through capture. It applies the capture cycles read from the protocol view and asserts that ``test_mode``
+never changes and that each capture has exactly two pulses 1.2047 ns apart. It checks every chain's flush and load, that
+no cell holds an unknown after the second pulse, and that every unloaded bit is known and equals the captured state, so
+your pattern generator needs no X masking for this block. Captured values are not compared with a logic model's
+responses, and the simulation has no delays.
 
 BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~
@@ -388,18 +387,19 @@ its pins that room too.
 Spare cells
 -----------
 
-From release 1.3 the block carries 90 groups of spare cells in its base layers, so that a later change of a few
-gates can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``,
-``BUFx4``, ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``,
-``XOR2x1``, ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. The spares' inputs are tied to the group's tie cells
-and their outputs are open. 64 groups stand on a lattice over both logic bands and 26 more at the registers of the
-header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the TAP and BIST
-controller (3). No logic cell is more than about 25 um (Manhattan) from the nearest spare of any kind. The cells are
-named ``spare_gNN_CELL`` (``spare_g09_nor3x1``) and the tie nets ``spare_gNN_hi`` and ``spare_gNN_lo``. They are in
-the netlists and the GDS, and count in the placed cells. ``make spare-report`` gives the table of spares by kind and
-region with those distances.
+From release 1.3 the block carries 90 groups of spare cells in its base layers, so that a later change of a few gates
+can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
+``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
+``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. An unused spare's inputs are tied to the group's tie cells and its
+output is open. Release 1.3.1 uses seven of them. 64 groups stand on a lattice over both logic bands and 26 more at the
+registers of the header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the
+TAP and BIST controller (3). No logic cell is more than about 25 um (Manhattan) from the nearest spare of any kind. The
+cells are named ``spare_gNN_CELL`` (``spare_g09_nor3x1``) and the tie nets ``spare_gNN_hi`` and ``spare_gNN_lo``. They
+are in the netlists and the GDS, and count in the placed cells. ``make spare-report`` gives the table of spares by kind
+and region with those distances.
 
-A change on the spares is a netlist patch applied to the released layout, as ``eco/README.rst`` describes: ``make
+A change on the spares is a netlist patch applied to the released layout, as the notes Metal-only change of release
+1.3.1 in the ``eco`` folder describe: ``make
 eco-layout`` checks the rebuilt base against the checksum that the release committed, applies the patch and routes
 only the changed nets, and ``make signoff`` then signs the change off with its own configuration, whose frozen table
 holds the base layers and every metal layer that the change did not use.
@@ -421,9 +421,10 @@ Release   Commit      ID register    IDCODE      Change
 What is signed off, and what is not
 -----------------------------------
 
-Release 1.3.1 is signed off: the sign-off command gave SIGNOFF PASS on it (``runs/release_1_3_1.rst``), and the
-project's own checks on its final netlist pass. ``signoff/pending`` lists what stays open, with its figure: the cell
-count, 91,037 placed with 1,440 spare cells against the specification's 48,000, which does not change the views.
+Release 1.3.2 is signed off: the sign-off command gave SIGNOFF PASS on it (the run record Release 1.3.2), and the
+project's own checks on its final netlist and layout pass, among them the final DEF and GDS against release 1.3.1's
+checksums. ``signoff/pending`` lists what stays open, with its figure: the cell count, 91,037 placed with 1,440 spare
+cells against the specification's 48,000, which does not change the views.
 
 The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
 views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads
