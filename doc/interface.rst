@@ -149,7 +149,10 @@ Bits      Field
 95:0      write data
 ========= ============================================
 
-A receive-state write replaces the connection's word (data bits 63:0, laid out as in the receive-state table below).
+A receive-state write replaces the connection's word (data bits 63:0, laid out as in the receive-state table below),
+except that a window scale above 14 is stored as 14, as the TCP extensions for high performance (RFC 7323, section
+2.3) require. Every later record of the connection and every read of its word see 14. The other fields, and every
+transmit-state and global-register write, are stored as written.
 A transmit-state write replaces only the configurable fields (data bits 56:0). A global-register write uses bits
 31:0. A read returns a configuration response descriptor. Configuration records take effect in stream order: every
 earlier record of the stream sees the old state, every later one the new. Configuration responses of one target
@@ -163,7 +166,7 @@ Bits    Field
 ======= =====================
 63:32   ``rcv_nxt``
 31:12   free window, bytes
-11:8    window scale
+11:8    window scale, 0 to 14
 7:0     read-request count
 ======= =====================
 
@@ -194,7 +197,7 @@ Global registers
 ======= =========== ====== ===================================================================
 Address Name        Access Content
 ======= =========== ====== ===================================================================
-0x000   ID          RO     31:16 0x70E1, 15:8 version 0x01, 7:0 ``NUM_CONTEXTS``
+0x000   ID          RO     31:16 0x70E1, 15:8 version 0x02, 7:0 ``NUM_CONTEXTS``
 0x001   STATUS      RO     0 ports open, 1 BIST active, 2 BIST entry in progress
 0x002   VIOLATIONS  RW     15:0 payload stream violations, saturating, cleared by a write
 0x003   SHORT       RW     15:0 short and long read responses, saturating, cleared by a write
@@ -523,7 +526,7 @@ TAP
 ============ ====== ====================================================================================
 Instruction  Code   Data register
 ============ ====== ====================================================================================
-IDCODE       0x1    32 bits, 0x10E70001, the instruction after a TAP reset
+IDCODE       0x1    32 bits, 0x20E70001, the instruction after a TAP reset
 MBIST_CTRL   0x8    15 bits: 0 start, 14:1 macro select (bit k+1 for macro k; all 0 selects all 14)
 MBIST_STATUS 0x9    16 bits, read only: 0 done, 1 pass, 15:2 failing-macro map (bit k+2 for macro k)
 BYPASS       0xF    1 bit, also every code not listed

@@ -219,6 +219,42 @@ def test_credit_saturation_and_scale():
     assert ack_fields(engine.descriptors[-1])["window"] == 0xFFFF
 
 
+def test_written_scale_capped_at_14():
+    # Scales 0 to 14 stay as written, 15 is stored and advertised as 14
+    for scale in range(16):
+        engine = window_engine(0xF0000, scale=scale)
+        stored = min(scale, 14)
+        engine.header(model.config_record(7, model.CFG_RECEIVE, True))
+        assert model.field(engine.descriptors[-1], 63, 0) == model.receive_word(0x1000, 0xF0000, stored), scale
+        engine.header(model.receive_record(7, 0x1000, 0x100))
+        assert ack_fields(engine.descriptors[-1])["window"] == min(0xEFF00 >> stored, 0xFFFF), scale
+
+    # Credit and duplicate after a write of scale 15: 0xFFFFF >> 14 is 63, 0x10000 >> 14 is 4
+    engine = window_engine(0x0FFFF, scale=15)
+    engine.header(model.credit_record(7, 1))
+    check({"window": 4, "update": 1, "duplicate": 0},
+          {key: ack_fields(engine.descriptors[-1])[key] for key in ("window", "update", "duplicate")})
+    engine.header(model.credit_record(7, 0xFFFFF))
+    assert ack_fields(engine.descriptors[-1])["window"] == 63
+    engine.header(model.receive_record(7, 0x0FFF, 10))
+    check({"number": 0x1000, "window": 63, "duplicate": 1},
+          {key: ack_fields(engine.descriptors[-1])[key] for key in ("number", "window", "duplicate")})
+    assert engine.receive[7].scale == 14
+
+
+def test_cap_leaves_other_targets_alone():
+    engine = model.Engine()
+    transmit = model.transmit_word(0x12340F56, 0x1FF, 1460, True, False)
+    engine.header(model.config_record(3, model.CFG_TRANSMIT, False, transmit))
+    engine.header(model.config_record(3, model.CFG_TRANSMIT, True))
+    assert model.field(engine.descriptors[-1], 64, 0) == transmit
+    assert model.field(engine.descriptors[-1], 11, 8) == 0xF
+    engine.header(model.config_record(model.REG_SCRATCH, model.CFG_GLOBAL, False, 0x00000F00))
+    engine.header(model.config_record(model.REG_SCRATCH, model.CFG_GLOBAL, True))
+    engine.header(model.config_record(model.REG_ID, model.CFG_GLOBAL, True))
+    assert [model.field(d, 81, 0) for d in engine.descriptors[-2:]] == [0x00000F00, 0x70E1020C]
+
+
 # Ordering
 def test_fenced_send_waits_for_response():
     engine = model.Engine()
@@ -313,7 +349,7 @@ def test_payload_violations():
     engine.header(model.config_record(model.REG_VIOLATIONS, model.CFG_GLOBAL, True))
     engine.header(model.config_record(model.REG_ID, model.CFG_GLOBAL, True))
     engine.header(model.config_record(0x3FF, model.CFG_GLOBAL, True))
-    assert [model.field(d, 81, 0) for d in engine.descriptors[-5:]] == [4, 2, 0, 0x70E1010C, 0]
+    assert [model.field(d, 81, 0) for d in engine.descriptors[-5:]] == [4, 2, 0, 0x70E1020C, 0]
 
 
 # Generated case files, decoded from their lines

@@ -11,6 +11,7 @@ MARKER_SPACING = 512
 MSS_MIN = 128
 MSS_MAX = 9000
 WINDOW_MAX = (1 << 20) - 1
+SCALE_MAX = 14
 COUNTER_MAX = 0xFFFF
 SEQUENCE_MASK = 0xFFFFFFFF
 OFFSET_MASK = (1 << 64) - 1
@@ -53,7 +54,7 @@ REG_SHORT = 0x003
 REG_FENCE_FREE = 0x004
 REG_SCRATCH = 0x005
 ID_CODE = 0x70E1
-ID_VERSION = 0x01
+ID_VERSION = 0x02
 
 # Segment framing bytes
 DDP_CONTROL = 0x81
@@ -341,7 +342,8 @@ class ReceiveState:
     def load(self, word):
         self.rcv_nxt = field(word, 63, 32)
         self.window = field(word, 31, 12)
-        self.scale = field(word, 11, 8)
+        # Scales above 14 are stored as 14 (RFC 7323, section 2.3)
+        self.scale = min(field(word, 11, 8), SCALE_MAX)
         self.count = field(word, 7, 0)
 
 

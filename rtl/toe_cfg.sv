@@ -25,7 +25,7 @@ module toe_cfg
 );
 
   localparam logic [15:0] ID_CODE = 16'h70E1;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h02;
 
   logic [15:0] violations_q;
   logic [15:0] short_q;

@@ -341,6 +341,11 @@ module toe_hdr_ingest
     new_word = old_word;
     if (rd_rx_write_q) begin
       new_word = rd_data_q[63:0];
+      // A window scale above 14 is stored as 14 (RFC 7323, section 2.3). Capped here, on the written word only,
+      // the write-back, the forwards and the read-back all carry 14, and transmit-state words are left alone.
+      if (rd_data_q[RS_SCALE_HI:RS_SCALE_LO] > SCALE_MAX) begin
+        new_word[RS_SCALE_HI:RS_SCALE_LO] = SCALE_MAX;
+      end
     end else if (accept) begin
       new_word[RS_RCV_NXT_HI:RS_RCV_NXT_LO] = rd_seq_end_q;
       new_word[RS_WINDOW_HI:RS_WINDOW_LO] = window_sum;

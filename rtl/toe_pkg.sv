@@ -110,6 +110,7 @@ package toe_pkg;
   localparam int RS_WINDOW_LO = 12;
   localparam int RS_SCALE_HI = 11;
   localparam int RS_SCALE_LO = 8;
+  localparam logic [3:0] SCALE_MAX = 4'd14;
   localparam int RS_COUNT_HI = 7;
   localparam int RS_COUNT_LO = 0;
 
@@ -184,6 +185,6 @@ package toe_pkg;
   localparam logic [3:0] IR_MBIST_CTRL = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_BYPASS = 4'hF;
-  localparam logic [31:0] IDCODE = 32'h10E7_0001;
+  localparam logic [31:0] IDCODE = 32'h20E7_0001;
 
 endpackage

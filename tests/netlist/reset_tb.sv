@@ -187,7 +187,7 @@ module reset_tb;
   task automatic check_idcode(input string label);
     logic [31:0] value;
     tap_read_idcode(value);
-    if (value !== toe_pkg::IDCODE) begin
+    if (value !== 32'h20E7_0001) begin
       fail($sformatf("%s: IDCODE read %h", label, value));
     end else begin
       $display("%s: IDCODE %h", label, value);

@@ -276,6 +276,7 @@ module hdr_tb;
   int unsigned  last_accept = 0;
   int unsigned  count_steps = 0;
   int unsigned  duplicates = 0;
+  int unsigned  scale_caps = 0;
 
   function automatic logic [15:0] advertise(input logic [19:0] window, input logic [3:0] scale);
     logic [19:0] shifted;
@@ -309,7 +310,7 @@ module hdr_tb;
 
   function automatic logic [31:0] global_value(input logic [9:0] addr);
     case (addr)
-      REG_ID:         return {16'h70E1, 8'h01, 8'(NUM_CONTEXTS)};
+      REG_ID:         return {16'h70E1, 8'h02, 8'(NUM_CONTEXTS)};
       REG_STATUS:     return {29'd0, bist_quiesce & ~bist_active, bist_active, ports_open};
       REG_VIOLATIONS: return 32'(model_violations);
       REG_SHORT:      return 32'(model_short);
@@ -384,7 +385,13 @@ module hdr_tb;
               exp_desc_q.push_back(config_desc(conn, CFG_RECEIVE, {1'b0, w}));
               exp_accept_q.push_back(at);
             end else begin
-              rx_state[conn] = r[63:0];
+              // Scales above 14 are stored as 14 (RFC 7323, section 2.3)
+              w = r[63:0];
+              if (w[RS_SCALE_HI:RS_SCALE_LO] == 4'd15) begin
+                w[RS_SCALE_HI:RS_SCALE_LO] = 4'd14;
+                scale_caps++;
+              end
+              rx_state[conn] = w;
             end
           end
           CFG_TRANSMIT: begin
@@ -784,6 +791,11 @@ module hdr_tb;
   int config_percent = 0;
   int tx_config_percent = 0;
 
+  // Draw scale 15 in about a quarter of the writes, where the cap applies, and 0 to 15 evenly otherwise
+  function automatic logic [3:0] random_scale(input int unsigned value);
+    return (value[5:4] == 2'd0) ? 4'd15 : value[3:0];
+  endfunction
+
   function automatic logic [127:0] random_record();
     logic [9:0]  conn;
     logic [63:0] w;
@@ -809,7 +821,7 @@ module hdr_tb;
       flavour = draw(TRAFFIC) % 6;
       case (flavour)
         0: return rec_config(conn, CFG_RECEIVE, 1'b1, '0);
-        1: return rec_config(conn, CFG_RECEIVE, 1'b0, {32'd0, rx_word(draw(TRAFFIC), 20'(draw(TRAFFIC) % 200000), 4'(draw(TRAFFIC)), 8'(draw(TRAFFIC)))});
+        1: return rec_config(conn, CFG_RECEIVE, 1'b0, {32'd0, rx_word(draw(TRAFFIC), 20'(draw(TRAFFIC) % 200000), random_scale(draw(TRAFFIC)), 8'(draw(TRAFFIC)))});
         2: return rec_config(REG_ID, CFG_GLOBAL, 1'b1, '0);
         3: return rec_config(REG_SCRATCH, CFG_GLOBAL, 1'b0, {64'd0, draw(TRAFFIC)});
         4: return rec_config(REG_SCRATCH, CFG_GLOBAL, 1'b1, '0);
@@ -1069,6 +1081,8 @@ module hdr_tb;
 
   // Side descriptors with headers
   task automatic side_run(input int count);
+    int unsigned caps_before;
+    caps_before = scale_caps;
     sink_mode = 1;
     ordered_percent = 8;
     tx_config_percent = 4;
@@ -1085,6 +1099,9 @@ module hdr_tb;
     tx_ready_percent = 100;
     sink_mode = 0;
     drain("side");
+    if (scale_caps == caps_before) begin
+      fail("the random receive-state writes never drew scale 15");
+    end
   endtask
 
   // Side descriptors with a gapless header stream
@@ -1209,6 +1226,7 @@ module hdr_tb;
         $display("latency %0d: %0d descriptors", i, latency_histogram[i]);
       end
     end
+    $display("scale: %0d receive-state writes of scale 15 stored as 14", scale_caps);
     $display("summary: %0d headers, %0d header descriptors, %0d side descriptors, %0d ordered operations, %0d transmit-state requests, %0d of %0d errors delivered, %0d duplicates, %0d read requests counted",
              accepted, acks_seen, side_seen, ops_taken, tx_requests, errors_delivered, errors_sent, duplicates, count_steps);
     if (errors == 0) begin

@@ -555,7 +555,7 @@ module mbist_tb;
     reset_all();
     tap_shift_dr(32, 32'd0, dr_captured);
     $display("IDCODE after trst_n: %h", dr_captured);
-    if (dr_captured !== IDCODE) begin
+    if (dr_captured !== 32'h20E7_0001) begin
       fail("IDCODE after trst_n");
     end
     tap_shift_ir(IR_BYPASS, ir_captured);
@@ -585,7 +585,7 @@ module mbist_tb;
     end
     tap_reset_by_tms();
     tap_shift_dr(32, 32'd0, dr_captured);
-    if (dr_captured !== IDCODE) begin
+    if (dr_captured !== 32'h20E7_0001) begin
       fail("IDCODE after five TMS-high clocks");
     end
     tap_shift_ir(IR_MBIST_CTRL, ir_captured);
