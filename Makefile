@@ -107,7 +107,7 @@ outline-case:
 
 # Sign-off command and the project's own checks
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/toe_engine.toml
+SIGNOFF_CONFIG ?= signoff/toe_engine_900mhz.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 12
 CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
@@ -137,6 +137,17 @@ unit:
 	tests/unit/run_engine_tb.sh
 	tests/unit/run_tx_order_tb.sh
 	tests/unit/run_tx_store_tb.sh
+
+# Directed benches of the window-scale cap and the derived worst-case latencies
+DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh
+.PHONY: directed directed-netlist
+directed:
+	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
+
+# The window-scale cap bench on a netlist in the four-state simulator
+directed-netlist:
+	FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) tests/directed/scale_cap_netlist.py --netlist $(NETLIST) \
+		--work build/directed/scale_cap_netlist
 
 # Lock, design description, testbench, coverage and mutants, judged by the sign-off command
 signoff-function:
@@ -183,7 +194,7 @@ chain-sim-damaged: $(BIST_PROCEDURE)
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit sta-icg-case signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
-	check-floorplan check-floorplan-case outline-case eco-bench eco-function
+	check-floorplan check-floorplan-case outline-case directed
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if scripts/ci_step.sh $$step $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -279,15 +290,13 @@ signoff-full: $(FLOW_BUILD)/final.gds
 
 # The project's own checks on the final netlist and layout
 final-checks: $(FLOW_BUILD)/final.gds
-	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim chain-sim check-floorplan-final spare-report-final \
+	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim chain-sim directed-netlist check-floorplan-final spare-report-final \
 		damaged-inputs; do \
 		if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "final-checks: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case. No step
-# here may call make on a target that needs the layout, because the change's checks run it with the final GDS taken
-# as given, which a nested make would not know.
+# The same simulations on damaged copies, each of which must fail, and the floorplan check's failing case
 .PHONY: damaged-inputs
 damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
 	for damage in $(SCAN_DAMAGES); do $(SCAN_SIM) --work build/scan_sim_$$damage --damage $$damage --must-fail || exit 1; done
@@ -304,20 +313,10 @@ damaged-inputs: $(FLOW_BUILD)/final.gds $(BIST_PROCEDURE)
 check-floorplan-final: $(FLOW_BUILD)/final.gds
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def
 
-# Every stage of release 1.3 from a clean build folder to GDS, the metal-only change of release 1.3.1 on it, then the
-# change's sign-off and the project's own checks on its netlist
+# Every stage from a clean build folder to GDS, the sign-off with its figures recorded, and the project's own checks
+# on the final netlist and layout
 signoff:
-	rm -rf build/synth build/flow build/stamps build/equiv build/scan_sim build/reset_sim build/bist_sim build/eco
-	$(MAKE) final
-	$(MAKE) eco-final
-	status=0; \
-	$(MAKE) signoff-eco SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) eco-final-checks || status=1; \
-	exit $$status
-
-# The same for release 1.3 alone, the base that the change starts from
-signoff-base:
-	rm -rf build/synth build/flow build/stamps build/equiv build/scan_sim build/reset_sim build/bist_sim
+	rm -rf build/synth build/flow build/stamps build/equiv build/scan_sim build/reset_sim build/bist_sim build/directed
 	$(MAKE) final
 	status=0; \
 	$(MAKE) signoff-full SIGNOFF_RECORD=--record || status=1; \
@@ -380,149 +379,3 @@ sta-icg-case:
 handoff-checks: handoff
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory check-views-damaged
-
-# Metal-only change of release 1.3.1 on release 1.3's layout. The RTL, specification, model and test changes are
-# patches in eco/, applied to a copy of the tracked tree. The netlist patch in eco/ is applied to the rebuilt base by
-# flow/eco_metal.tcl on the spare cells, after the base DEF's checksum is compared with the released one.
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_NETLIST_PATCH = eco/netlist_patch.txt
-ECO_BASE_SUM = eco/base_def.sha256
-ECO_SYNTH = $(ECO_SRC)/build/synth/$(TOP).v
-ECO_CONFIG = signoff/toe_engine_eco.toml
-ECO_ABS = $(abspath $(ECO_DIR))
-# The patched tree's own targets on the change's layout, with that layout's files kept as they are
-ECO_IN_SOURCE = $(MAKE) --no-print-directory -C $(ECO_SRC) FLOW_BUILD=$(ECO_ABS) HANDOFF_DIR=$(ECO_ABS)/handoff \
-	CHAINS=$(ECO_ABS)/scan_chains.txt -o $(ECO_ABS)/final.gds
-.PHONY: eco-source eco-synth eco-bench eco-layout eco-final eco-checksum-case eco-final-checks signoff-eco \
-	eco-handoff eco-handoff-checks signoff-base
-
-eco-source: $(ECO_SRC)/.patched
-
-# Copy the tracked tree, apply the patches, and point a design description at the copy for the sign-off
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(shell git ls-files 2>/dev/null | grep -v '^eco/')
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-		d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"]]; \
-		d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
-		d["spec"] = p + d["spec"]; d["model"] = p + d["model"]; \
-		json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DIR)/design.json
-	touch $@
-
-# Synthesis of the patched RTL, for the equivalence checks and the check of the netlist patch
-eco-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(ECO_SRC) synth
-
-# The patched model, unit benches, top-level bench and the new directed bench
-eco-bench: $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(ECO_SRC) model-test unit bench
-	cd $(ECO_SRC) && tests/eco/run_scale_cap_tb.sh
-
-# The change on the rebuilt base, its shape comparison with the base and its next-state check against the synthesis
-eco-layout: $(ECO_DIR)/7_metal.odb
-$(ECO_DIR)/7_metal.odb: $(FLOW_BUILD)/final.gds $(ECO_NETLIST_PATCH) $(ECO_BASE_SUM) flow/eco_metal.tcl tools/eco_route.tcl \
-		$(ECO_SYNTH) \
-		scripts/layout_compare.py scripts/netlist_eval.py
-	rm -f $@
-	mkdir -p $(ECO_DIR)/reports
-	sha256sum $(FLOW_BUILD)/final.def | sed 's|  .*|  release 1.3 final DEF|' > $(ECO_DIR)/base_def.sha256
-	ECO_BUILD=$(ECO_DIR) ECO_PATCH=$(ECO_NETLIST_PATCH) ECO_BASE_SUM=$(ECO_BASE_SUM) \
-		$(PNR) -exit flow/eco_metal.tcl 2>&1 | tee $(ECO_DIR)/7_metal.log
-	$(PYTHON) scripts/layout_compare.py --base $(FLOW_BUILD)/final.def --changed $(ECO_DIR)/7_metal.def \
-		--touched $(ECO_DIR)/touched_nets.txt --out $(ECO_DIR)/reports/compare.txt
-	$(PYTHON) scripts/netlist_eval.py diff $(ECO_DIR)/7_metal.v $(ECO_SYNTH) | tee $(ECO_DIR)/reports/next_state.txt
-
-# The change's final layout: DEF, netlist and merged GDS, with the base's scan chains
-eco-final: $(ECO_DIR)/final.gds
-$(ECO_DIR)/final.gds: $(ECO_DIR)/7_metal.odb scripts/merge_gds.py
-	cp $(ECO_DIR)/7_metal.odb $(ECO_DIR)/6_eco.odb
-	cp $(ECO_DIR)/7_metal.def $(ECO_DIR)/final.def
-	cp $(ECO_DIR)/7_metal.v $(ECO_DIR)/final.v
-	cp $(FLOW_BUILD)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
-	mkdir -p $(ECO_SRC)/build
-	rm -rf $(ECO_SRC)/build/macros
-	cp -r build/macros $(ECO_SRC)/build/macros
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $@
-
-# The change's script must stop on a base whose checksum is not the released one
-eco-checksum-case: $(FLOW_BUILD)/final.gds
-	mkdir -p $(ECO_DIR)/checksum_case
-	echo "0000000000000000000000000000000000000000000000000000000000000000  wrong" > $(ECO_DIR)/checksum_case/wrong.sha256
-	! ECO_BUILD=$(ECO_DIR)/checksum_case ECO_PATCH=$(ECO_NETLIST_PATCH) ECO_BASE_SUM=$(ECO_DIR)/checksum_case/wrong.sha256 \
-		$(PNR) -exit flow/eco_metal.tcl > $(ECO_DIR)/checksum_case/7_metal.log 2>&1
-	grep "not the released" $(ECO_DIR)/checksum_case/7_metal.log
-
-# The change's final layout against release 1.3.1's: the DEF from a build of d260b09, and the GDS as the merge writes it
-# without timestamps from that DEF. Give RELEASED_GDS, a GDS of that build, to XOR the layouts as well.
-ECO_RELEASED_SUM = eco/release_1_3_1_final.sha256
-RELEASED_GDS ?=
-.PHONY: eco-layout-compare eco-layout-compare-case
-eco-layout-compare: $(ECO_DIR)/final.gds
-	cd $(ECO_DIR) && sha256sum --strict -c $(abspath $(ECO_RELEASED_SUM))
-	$(if $(RELEASED_GDS),$(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_DIR)/final.gds $(RELEASED_GDS))
-
-# The same comparison must fail on a copy with one spare moved one site
-ECO_LAYOUT_CASE = $(ECO_DIR)/layout_case
-eco-layout-compare-case: $(ECO_DIR)/final.gds
-	rm -rf $(ECO_LAYOUT_CASE)
-	mkdir -p $(ECO_LAYOUT_CASE)
-	cp $(ECO_DIR)/final.def $(ECO_LAYOUT_CASE)/final.def
-	$(PYTHON) scripts/damage_layout.py --def $(ECO_LAYOUT_CASE)/final.def --damage move-spare
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_LAYOUT_CASE)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --gds ,$(FINAL_GDS)) --allow-empty 'fake*' --out $(ECO_LAYOUT_CASE)/final.gds
-	! (cd $(ECO_LAYOUT_CASE) && sha256sum --strict -c $(abspath $(ECO_RELEASED_SUM))) > $(ECO_LAYOUT_CASE)/compare.txt
-	cat $(ECO_LAYOUT_CASE)/compare.txt
-	test "$$(grep -c ': FAILED$$' $(ECO_LAYOUT_CASE)/compare.txt)" -eq 2
-	$(if $(RELEASED_GDS),! $(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_LAYOUT_CASE)/final.gds $(RELEASED_GDS))
-	@echo "eco-layout-compare-case: the changed DEF and GDS both failed the comparison"
-
-# The patched tree's design description and bench, judged by the sign-off command with the change's configuration
-.PHONY: eco-function
-eco-function: $(ECO_SRC)/.patched
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function -j $(SIGNOFF_JOBS)
-
-# Sign-off of the change, with its own configuration
-signoff-eco: $(ECO_DIR)/final.gds
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/eco -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_RECORD)
-
-# The project's own checks on the change's netlist, with the patched tree's benches and procedures
-eco-final-checks: $(ECO_DIR)/final.gds
-	@passed=0; failed=0; for step in eco-scan-sim eco-reset-sim eco-bist-sim eco-chain-sim eco-directed-netlist \
-		eco-spare-report eco-checksum-case eco-damaged-inputs eco-layout-compare eco-layout-compare-case; do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
-			echo "eco-final-checks: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
-
-.PHONY: eco-scan-sim eco-reset-sim eco-bist-sim eco-chain-sim eco-chain-sim-damaged eco-directed-netlist \
-	eco-spare-report eco-damaged-inputs
-eco-scan-sim eco-reset-sim eco-bist-sim eco-chain-sim eco-chain-sim-damaged: eco-%: $(ECO_DIR)/final.gds
-	$(ECO_IN_SOURCE) $* NETLIST=$(ECO_ABS)/final.v
-
-eco-directed-netlist: $(ECO_DIR)/final.gds
-	cd $(ECO_SRC) && FOUR_STATE_SIM="$(NETLIST_SIM)" $(PYTHON) tests/eco/scale_cap_netlist.py \
-		--netlist $(ECO_ABS)/final.v --work $(ECO_ABS)/directed_netlist
-
-eco-spare-report: $(ECO_DIR)/final.gds
-	$(PYTHON) scripts/spare_report.py --def $(ECO_DIR)/final.def --used $(ECO_DIR)/used_spares.txt \
-		--patch $(ECO_NETLIST_PATCH) --out $(ECO_DIR)/reports/spares_final.txt
-
-# The simulations of the change's netlist on damaged copies, each of which must fail
-eco-damaged-inputs: $(ECO_DIR)/final.gds
-	$(ECO_IN_SOURCE) damaged-inputs NETLIST=$(ECO_ABS)/final.v
-	! $(PYTHON) scripts/spare_report.py --def $(ECO_DIR)/final.def --used $(ECO_DIR)/used_spares.txt \
-		--patch $(ECO_NETLIST_PATCH) --damage extra-use
-
-# Hand-off views of the change, from the patched tree's scripts, and their read-back
-eco-handoff: $(ECO_DIR)/final.gds
-	$(ECO_IN_SOURCE) handoff
-
-ECO_SIGNOFF_REPORT ?= $(abspath $(SIGNOFF_OUT))/eco/report.json
-eco-handoff-checks: $(ECO_DIR)/final.gds
-	$(ECO_IN_SOURCE) handoff-checks SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)

@@ -31,8 +31,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 1.2047,
-   "target_ns": 1.2047
+   "period_ns": 1.1111,
+   "target_ns": 1.1111
   },
   {
    "port": "tck",

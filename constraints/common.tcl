@@ -10,7 +10,7 @@ if {$toe_mode eq "shift"} {
     create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
     create_clock -name tck -period 10000 -waveform {0 5000} [get_ports tck]
 } else {
-    create_clock -name clk -period 1204.7 -waveform {0 602.35} [get_ports clk]
+    create_clock -name clk -period 1111.1 -waveform {0 555.55} [get_ports clk]
     create_clock -name tck -period 40000 -waveform {0 20000} [get_ports tck]
 }
 set_clock_uncertainty -setup 36 [all_clocks]
@@ -82,16 +82,16 @@ budget_ports $core_clock seg_* 660
 
 # Crossings between clk and tck
 
-# Bound clk to tck paths to less than one clk period. The BIST done flag reaches tck through the first
+# Bound clk to tck paths to less than one clk period (1,111.1 ps at 900 MHz). The BIST done flag reaches tck through the first
 # stage of a two-stage toe_sync synchronizer. The pass flag and the failing-macro map stay stable while
 # done is 1 and are read only after the synchronized done, two tck edges later.
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay 1100 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Check no hold from clk to tck, because the capturing edge bears no relation to the launching edge
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # Bound tck to clk paths alike. The BIST request is a level through a toe_sync synchronizer, and the
 # macro select mask is held stable while the request is high, so it has settled long before the
 # synchronized request lets the BIST controller read it.
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1100 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Check no hold from tck to clk, for the same reason
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
@@ -99,12 +99,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # Bound rst_n, which the chip asserts asynchronously and which only the first stage of the two-stage
 # reset synchronizer samples
-set_max_delay 1200 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1100 -ignore_clock_latency -from [get_ports rst_n]
 # Check no hold on rst_n, because it changes with no relation to clk
 set_false_path -hold -from [get_ports rst_n]
 # Bound trst_n, which clears the TAP controller and instruction register asynchronously. Its release
 # needs no edge relation, because TMS is held high then, as IEEE 1149.1 asks, and the controller stays
 # in Test-Logic-Reset. Its effect on the BIST request reaches clk only through toe_sync.
-set_max_delay 1200 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay 1100 -ignore_clock_latency -from [get_ports trst_n]
 # Check no hold on trst_n, because it changes with no relation to tck or clk
 set_false_path -hold -from [get_ports trst_n]

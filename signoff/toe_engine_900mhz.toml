@@ -1,15 +1,18 @@
-include = ["signoff/toe_engine.limits.toml", "signoff/toe_engine.power.toml"]
-name = "toe_engine-eco"
-# The patched tree's design description, with its paths into the copy that make eco-source builds
-design = "build/eco/design.json"
+include = ["signoff/toe_engine_900mhz.limits.toml", "signoff/toe_engine.power.toml"]
+name = "toe_engine_900mhz"
+design = "design.json"
 
-# The same time-outs as the base's sign-off, for the same design size
+# Triple every time-out of the sign-off's tools. In the release 1.1 run (make signoff on this machine) the timing
+# audits took 25 to 35 minutes a mode at SS (func 34.6, capture 33.0, mbist 32.8, shift 25.3), the DRC 61.5 minutes
+# in all and the mutants 67.7. A clean clone on another build machine of the same kind took 58 minutes for the func
+# audit and passed the 60-minute time-out in capture's. Two thirds of an audit are one search from each of the 580
+# input ports, about 1.15 s each at 100,000 cells, so its time follows the design's size, not its constraints.
 patience = 3
 
 [files]
-synth = "build/eco/src/build/synth/toe_engine.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/synth/toe_engine.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -44,6 +47,13 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# Directed bench of the window-scale cap
+[[extra_bench]]
+top = "scale_cap_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/scale_cap_tb.sv"]
+plusargs = ["+test=scale_cap"]
+timescale = "1ns/1ps"
+
 # Scan chains and lockup latches are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
@@ -54,10 +64,11 @@ reason = "scan chains are stitched by placement after the first global placement
 # Power of the workload, with the bump feeds from the included file
 [power]
 mode = "func"
-# Count every SRAM at no less than the specification's 2.5 mW. On the workload the register files' views give
-# 4.6 mW each, and the RAMs' 2.36 mW, so the RAMs get the difference.
-macro_mw.fakeram_256x128 = 0.15
-macro_mw.fakeram_256x64 = 0.15
+# Count every SRAM at no less than the specification's 2.5 mW at 830.08 MHz, which is 2.5 x 900 / 830.08 = 2.71 mW
+# at 900 MHz. On the workload at 830.08 MHz the register files' views gave 4.6 mW each and the RAMs' 2.36 mW, which
+# scales to 2.559 mW at 900 MHz, so the RAMs get the difference of 0.151 mW, rounded up.
+macro_mw.fakeram_256x128 = 0.16
+macro_mw.fakeram_256x64 = 0.16
 
 # Netlist structure
 [[allow]]
@@ -126,55 +137,3 @@ reason = "macro select mask, held stable while the request is high and read only
 [[rebuilt]]
 committed = "signoff/toe_engine.power.toml"
 built = "build/flow/power_sources.toml"
-
-# The base that the change starts from is the released one: its final DEF's checksum, committed with release 1.3
-[[rebuilt]]
-committed = "eco/base_def.sha256"
-built = "build/eco/base_def.sha256"
-
-# The change is made in metal and vias on spare cells: the base layers, the placement, the clock tree, the pins and
-# the outline stay the rebuilt base's, and so do the wires of every layer that the change's nets do not use. Its nets
-# are routed on M2 to M4 and reach the cells' pins through vias that land on M1, and one rerouted net lost a jumper on
-# M5 with its two vias, so M1 to M5 and V1 to V4 change and every layer above them is held.
-[frozen]
-start = "build/flow/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.3.1 changes release 1.3 through metal and via layers only"
-
-# No cell may be added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The directed tests of the change, from the patched tree
-[[extra_bench]]
-top = "scale_cap_tb"
-files = ["build/eco/src/tb/toe_tb_pkg.sv", "build/eco/src/tests/eco/scale_cap_tb.sv"]
-plusargs = ["+test=scale_cap"]
-timescale = "1ns/1ps"
-
-# The frozen table must see a base cell resized in place and a spare moved, though neither adds or removes a cell
-[[fault]]
-name = "resized_base_cell"
-build = "python3 scripts/damage_layout.py --def build/eco/final.def --damage resize"
-fails = "frozen"
-needs = ["build/eco/final.def", "build/flow/final.def"]
-
-[[fault]]
-name = "moved_spare"
-build = "python3 scripts/damage_layout.py --def build/eco/final.def --damage move-spare"
-fails = "frozen"
-needs = ["build/eco/final.def", "build/flow/final.def"]

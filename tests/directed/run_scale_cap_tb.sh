@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Window-scale cap bench in Verilator
+#
+# Builds the bench as the sign-off command builds an extra bench, from the project's root with the RTL files
+# of design.json, and runs it once. --design-root DIR takes design.json and the RTL from another tree, such as
+# a worktree of an older release, while the bench stays this one.
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+design_root=$root
+out=${BUILD_DIR:-build/directed/scale_cap}
+budget_s=20
+while [ $# -gt 0 ]; do
+  case $1 in
+    --design-root) design_root=$(cd "$2" && pwd); shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    *) echo "usage: $0 [--design-root DIR] [--out DIR]"; exit 2 ;;
+  esac
+done
+mkdir -p "$out"
+
+# Take the core clock's period from the design description, as the sign-off's bench does
+period_ns=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' \
+  "$design_root/design.json")
+
+# Collect the design's files, the SRAM models and the kit's clock-gate cell
+mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+  "$design_root/design.json")
+files=()
+for name in "${design[@]}"; do
+  files+=("$design_root/$name")
+done
+files+=(tb/macros/*.sv)
+files+=("${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+files+=(tb/toe_tb_pkg.sv tests/directed/scale_cap_tb.sv)
+printf '%s\n' "${files[@]}" > "$out/files.f"
+
+# Build
+echo "scale_cap: building scale_cap_tb from ${#design[@]} design files in $design_root"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module scale_cap_tb \
+    -j 4 -Mdir "$out/obj" -o scale_cap_tb -f "$out/files.f" > "$out/build.log" 2>&1; then
+  grep -m 20 '%Error' "$out/build.log"
+  echo "scale_cap: build failed, see $out/build.log"
+  echo "SCALE CAP FAIL"
+  exit 1
+fi
+
+# Run, with the period last as the sign-off command adds it
+log=$out/run.log
+start=$(date +%s.%N)
+timeout 120 "$out/obj/scale_cap_tb" +verilator+quiet +test=scale_cap +period_ns=$period_ns > "$log" 2>&1
+status=$?
+seconds=$(echo "$(date +%s.%N) - $start" | bc)
+grep -e '^ERROR' -e '^bench:' "$log" | sed 's/^/  /'
+
+# Judge: exit 0, BENCH PASS as the last line that the simulator did not add, no failure, within the budget
+last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log" &&
+    [ "$(echo "$seconds <= $budget_s" | bc)" -eq 1 ]; then
+  printf 'scale_cap: PASS in %.2f s, log %s\n' "$seconds" "$log"
+  echo "SCALE CAP PASS"
+  exit 0
+fi
+printf 'scale_cap: FAIL (exit %s, last line "%s") in %.2f s of %d s, log %s\n' "$status" "$last" "$seconds" \
+  "$budget_s" "$log"
+echo "SCALE CAP FAIL"
+exit 1
