@@ -105,6 +105,18 @@ derive-outline: $(FLOW_BUILD)/2_floorplan.odb
 outline-case:
 	! $(PYTHON) scripts/derive_outline.py --record tests/cases/outline_too_small.txt
 
+# Pins and outline of release 1.3, which release 2.0 keeps
+PIN_TABLE = flow/pins_release_1_3.txt
+.PHONY: pin-table
+
+# Rewrite the table from release 1.3's final DEF, refused unless the DEF has release 1.3's checksum
+RELEASE_1_3_DEF ?=
+pin-table:
+	test -n "$(RELEASE_1_3_DEF)" || { echo "pin-table: set RELEASE_1_3_DEF to release 1.3's final DEF"; exit 1; }
+	$(PYTHON) scripts/pin_table.py write --def $(RELEASE_1_3_DEF) --out $(PIN_TABLE) \
+		--sha256 $$(git show d260b09:eco/base_def.sha256 | cut -d ' ' -f 1) \
+		--source "release 1.3, the final DEF of a rebuild of commit d260b09, whose layout stages are those of release 1.3"
+
 # Sign-off command and the project's own checks
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/toe_engine_900mhz.toml
