@@ -105,9 +105,11 @@ derive-outline: $(FLOW_BUILD)/2_floorplan.odb
 outline-case:
 	! $(PYTHON) scripts/derive_outline.py --record tests/cases/outline_too_small.txt
 
-# Pins and outline of release 1.3, which release 2.0 keeps
+# Pins and outline against release 1.3's pin table, which release 2.0 keeps
 PIN_TABLE = flow/pins_release_1_3.txt
-.PHONY: pin-table
+PIN_CASE = tests/cases/pin_table
+PIN_CHECK = $(PYTHON) scripts/pin_table.py check --table $(PIN_TABLE)
+.PHONY: pin-table check-pins check-pins-final check-pins-case
 
 # Rewrite the table from release 1.3's final DEF, refused unless the DEF has release 1.3's checksum
 RELEASE_1_3_DEF ?=
@@ -116,6 +118,26 @@ pin-table:
 	$(PYTHON) scripts/pin_table.py write --def $(RELEASE_1_3_DEF) --out $(PIN_TABLE) \
 		--sha256 $$(git show d260b09:eco/base_def.sha256 | cut -d ' ' -f 1) \
 		--source "release 1.3, the final DEF of a rebuild of commit d260b09, whose layout stages are those of release 1.3"
+
+check-pins: $(FLOW_BUILD)/3_place.odb
+	$(PIN_CHECK) --def $(FLOW_BUILD)/3_place.def
+
+check-pins-final: $(FLOW_BUILD)/final.gds
+	$(PIN_CHECK) --def $(FLOW_BUILD)/final.def
+
+# The committed pins of release 1.3 and a case of every orientation must pass, and the same pins with clk one track
+# along its edge must fail on clk alone. The check gives exit 1 for differences and 2 when it cannot run, so a crash
+# is not taken for the expected failure.
+check-pins-case:
+	$(PYTHON) scripts/pin_table.py check --def $(PIN_CASE)/orientations.def --table $(PIN_CASE)/orientations.txt
+	$(PIN_CHECK) --def $(PIN_CASE)/release_1_3_pins.def
+	mkdir -p build/pin_case
+	status=0; $(PIN_CHECK) --def $(PIN_CASE)/release_1_3_pins.def --damage move-pin --pin clk \
+		> build/pin_case/moved.log || status=$$?; cat build/pin_case/moved.log; \
+	if [ $$status -ne 1 ]; then echo "check-pins-case: exit $$status, not the moved pin's failure"; exit 1; fi
+	grep -q "^pin_table: moved clk: " build/pin_case/moved.log
+	grep -q "^pin_table: FAIL, 1 difference from $(PIN_TABLE): clk$$" build/pin_case/moved.log
+	@echo "check-pins-case: release 1.3's pins pass, and clk moved by one track fails"
 
 # Sign-off command and the project's own checks
 SIGNOFF ?= signoff
@@ -206,7 +228,7 @@ chain-sim-damaged: $(BIST_PROCEDURE)
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit sta-icg-case signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
-	check-floorplan check-floorplan-case outline-case directed
+	check-floorplan check-floorplan-case check-pins check-pins-case outline-case directed
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if scripts/ci_step.sh $$step $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -302,8 +324,8 @@ signoff-full: $(FLOW_BUILD)/final.gds
 
 # The project's own checks on the final netlist and layout
 final-checks: $(FLOW_BUILD)/final.gds
-	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim chain-sim directed-netlist check-floorplan-final spare-report-final \
-		damaged-inputs; do \
+	@passed=0; failed=0; for step in scan-sim reset-sim bist-sim chain-sim directed-netlist check-floorplan-final check-pins-final \
+		spare-report-final damaged-inputs; do \
 		if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "final-checks: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
