@@ -1,53 +1,47 @@
 # Interface pins
 
+# Place every signal pin where release 1.3 has it, so that the block drops into the chip's floorplan unchanged. The
+# table is written by scripts/pin_table.py from release 1.3's final DEF.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set middle [expr {[$die yMax] / 2.0 / $dbu}]
-set top [expr {[$die yMax] / double($dbu)}]
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "flow/pins_release_1_3.txt"}]
+set table_pins {}
+set handle [open $pin_table]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line] || [string match "die *" $line]} continue
+  lassign $line name direction layer edge x y left bottom right top
+  if {$layer eq "M9"} continue
+  if {[dict exists $table_pins $name]} {
+    error "flow: pin $name stands twice in $pin_table"
+  }
+  dict set table_pins $name [list $layer $left $bottom $right $top]
+}
+close $handle
 
-# Sort the ports by edge and half
-set groups {west_north {} west_south {} east_north {} east_south {} south {}}
+# Stop on a port that the table lacks or a table pin that the netlist lacks
+set ports {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set side south
-  foreach pattern $west_pin_patterns {
-    if {[string match $pattern $name]} {
-      set side west
-    }
-  }
-  foreach pattern $east_pin_patterns {
-    if {[string match $pattern $name]} {
-      set side east
-    }
-  }
-  if {$side ne "south"} {
-    set half south
-    foreach pattern $north_half_patterns {
-      if {[string match $pattern $name]} {
-        set half north
-      }
-    }
-    set side ${side}_$half
-  }
-  dict lappend groups $side $name
+  lappend ports [$bterm getName]
 }
-dict for {group names} $groups {
-  puts "flow: [llength $names] pins on $group"
+set missing [lmap name $ports { expr {[dict exists $table_pins $name] ? [continue] : $name} }]
+set extra [lmap name [dict keys $table_pins] { expr {$name in $ports ? [continue] : $name} }]
+if {[llength $missing] || [llength $extra]} {
+  error "flow: ports not in $pin_table: [lrange $missing 0 9]; table pins not in the netlist: [lrange $extra 0 9]"
 }
 
-# Keep header and ACK pins above the middle, payload and segments below
-set_io_pin_constraint -pin_names [dict get $groups west_north] -region left:$middle-$top
-set_io_pin_constraint -pin_names [dict get $groups west_south] -region left:0-$middle
-set_io_pin_constraint -pin_names [dict get $groups east_north] -region right:$middle-$top
-set_io_pin_constraint -pin_names [dict get $groups east_south] -region right:0-$middle
-
-# Put the test pins along the south edge, the clock in its middle
-set clock_begin [expr {$die_width / 2 - 2}]
-set clock_end [expr {$die_width / 2 + 2}]
-set_io_pin_constraint -pin_names clk -region bottom:$clock_begin-$clock_end
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [dict get $groups south] clk] -region bottom:*
-
-place_pins -hor_layers $edge_pin_layers -ver_layers $south_pin_layers -corner_avoidance $pin_corner_avoidance
+# Draw each pin's shape exactly as the table gives it, and fix it. place_pin centres a shape on a location, which
+# moves the odd-width shapes of M6 and M7 by half a grid step.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+dict for {name shape} $table_pins {
+  lassign $shape layer_name left bottom right top
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [lmap value [list $left $bottom $right $top] { expr {round($value * $dbu)} }]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
+  $bpin setPlacementStatus FIRM
+}
+puts "flow: [dict size $table_pins] pins placed from $pin_table"

@@ -46,13 +46,9 @@ set macro_back_gap 0.2
 set header_share 0.5
 set min_band_width 14.0
 
-# Pins
+# Pins, placed from release 1.3's pin table (flow/pins.tcl); the floorplan check holds them to these layers
 set edge_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
-set pin_corner_avoidance 3.0
-set west_pin_patterns {hdr_* pay_*}
-set east_pin_patterns {ack_* seg_*}
-set north_half_patterns {hdr_* ack_*}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
