@@ -21,8 +21,11 @@ done
 mkdir -p "$out"
 
 # Take the core clock's period from the design description, as the sign-off's bench does
-period_ns=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' \
-  "$design_root/design.json")
+if ! period_ns=$(python3 scripts/design_clock.py --port clk --design "$design_root/design.json"); then
+  echo "scale_cap: no clk period in $design_root/design.json"
+  echo "SCALE CAP FAIL"
+  exit 1
+fi
 
 # Collect the design's files, the SRAM models and the kit's clock-gate cell
 mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \

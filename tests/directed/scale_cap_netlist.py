@@ -2,12 +2,13 @@
 # Window-scale cap bench on a netlist
 
 import argparse
-import json
 import pathlib
 import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "netlist"))
+sys.path.insert(0, str(HERE.parents[1] / "scripts"))
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 
 PACKAGES = [sim.REPO / "rtl" / "toe_pkg.sv", sim.REPO / "tb" / "toe_tb_pkg.sv"]
@@ -33,13 +34,12 @@ def main():
                 f"{len(sim.macro_instances(netlist))} SRAM macros")
         libraries = [sim.cell_models(work), *sim.MACRO_MODELS]
         file_list = sim.write_file_list(work / "netlist.f", libraries, [*PACKAGES, netlist, BENCH])
-    except (sim.CheckError, OSError) as error:
+        period_ns = design_clock.period_ns("clk")
+    except (sim.CheckError, design_clock.ClockError, OSError) as error:
         sim.fail(str(error))
 
     # Run once with the bench's own checks, and list what it reported
-    design = json.load(open(sim.REPO / "design.json"))
-    period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
-    plusargs = ["+test=scale_cap", f"+period_ns={period_ns}"]
+    plusargs = ["+test=scale_cap", f"+period_ns={period_ns:g}"]
     passed, lines, seconds = sim.run(command + ["-f", str(file_list), *plusargs], work / "scale_cap.log", "BENCH PASS",
                                      args.timeout)
     for line in lines:

@@ -85,11 +85,15 @@ module scale_cap_tb;
     .seg_tuser(seg_tuser)
   );
 
-  // Clock
-  real period_ns = 1.2047;
+  // Clock, at the period that the run script or the sign-off command passes from design.json
+  real period_ns;
   initial begin
     real high_ns;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("ERROR: no clk period, give +period_ns=<ns>");
+      $display("BENCH FAIL");
+      $fatal(1);
+    end
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
       #(period_ns - high_ns) clk = 1;

@@ -9,13 +9,17 @@ module hdr_tb;
   localparam int WATCHDOG_CYCLES = 400000;
 
   // Clock and reset
-  real period_ns = 1.2047;
+  real period_ns;
   logic clk = 1'b0;
   logic rst = 1'b1;
   int unsigned cycle = 0;
 
+  // Take the clk period from the run script, which reads it from design.json
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "hdr_tb: give the clk period as +period_ns=<ns>");
+    end
+    $display("hdr_tb: clk period %.4f ns", period_ns);
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;

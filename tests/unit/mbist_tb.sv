@@ -7,7 +7,6 @@ module mbist_tb;
 
   import toe_pkg::*;
 
-  localparam int CLK_HALF = 602;
   localparam int TCK_HALF = 20000;
   localparam int MACROS = 14;
   localparam int RX_BANKS = 8;
@@ -32,7 +31,15 @@ module mbist_tb;
   logic engine_idle = 1'b1;
   logic traffic = 1'b0;
 
-  always #(CLK_HALF) clk = ~clk;
+  // Take the clk period from the run script, which reads it from design.json
+  real period_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "FAIL give the clk period as +period_ns=<ns>");
+    end
+    $display("clk period %.4f ns", period_ns);
+    forever #(period_ns * 500.0) clk = ~clk;
+  end
 
   // Test logic
   logic              bist_request;

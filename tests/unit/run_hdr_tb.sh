@@ -15,6 +15,13 @@ tests="directed rate stalls side quiesce reset"
 seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$build"
 
+# Take clk's period from design.json
+if ! period_ns=$(python3 "$repo/scripts/design_clock.py" --port clk); then
+    echo "no clk period in design.json"
+    exit 1
+fi
+echo "clk period $period_ns ns"
+
 passed=0
 failed=0
 misses=""
@@ -48,7 +55,7 @@ fi
 for test in $tests; do
     for seed in $seeds; do
         run_one verilator "$test.$seed" "$build/verilator_$test.$seed.log" \
-            "$build/verilator/hdr_tb" "+test=$test" "+seed=$seed"
+            "$build/verilator/hdr_tb" "+test=$test" "+seed=$seed" "+period_ns=$period_ns"
     done
 done
 
@@ -61,7 +68,7 @@ else
     for test in $tests; do
         # shellcheck disable=SC2086
         run_one four-state "$test.1" "$build/four_state_$test.1.log" $FOUR_STATE_SIM --timescale 1ns/1ps \
-            --top-module hdr_tb -F "$file_list" "$cell_model" "+test=$test" "+seed=1"
+            --top-module hdr_tb -F "$file_list" "$cell_model" "+test=$test" "+seed=1" "+period_ns=$period_ns"
     done
 fi
 

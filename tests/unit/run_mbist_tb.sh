@@ -9,6 +9,13 @@ cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/as
 file_list=$repo/tests/unit/mbist_tb.f
 mkdir -p "$build"
 
+# Take clk's period from design.json
+if ! period_ns=$(python3 "$repo/scripts/design_clock.py" --port clk); then
+    echo "no clk period in design.json"
+    exit 1
+fi
+echo "clk period $period_ns ns"
+
 runs="tap pass trst reset"
 runs="$runs fault:u_rx_bank[3].:3 fault:u_tx_bank[2].:10 fault:u_fq_bank[1].:13"
 
@@ -57,7 +64,7 @@ for run in $runs; do
             set -- "+test=$test"
             ;;
     esac
-    run_one verilator "$name" "$build/verilator_$name.log" "$build/verilator/mbist_tb" "$@"
+    run_one verilator "$name" "$build/verilator_$name.log" "$build/verilator/mbist_tb" "$@" "+period_ns=$period_ns"
 done
 
 # Run the four-state simulator
@@ -84,7 +91,7 @@ else
                 ;;
         esac
         run_one four-state "$name" "$build/four_state_$name.log" $FOUR_STATE_SIM --timescale 1ns/1ps \
-            --top-module mbist_tb -F "$file_list" "$cell_model" "$@"
+            --top-module mbist_tb -F "$file_list" "$cell_model" "$@" "+period_ns=$period_ns"
     done
 fi
 
