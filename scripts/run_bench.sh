@@ -5,9 +5,16 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${BENCH_OUT:-build/bench}
-period_ns=1.2047
 budget_s=40
 mkdir -p "$out"
+
+# Take clk's period from design.json
+if ! period_ns=$(python3 scripts/design_clock.py --port clk); then
+  echo "bench: no clk period in design.json"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "bench: clk period $period_ns ns"
 
 # Collect the design sources: RTL_FILES, then design.json, then rtl/ with packages first
 if [ -n "${RTL_FILES:-}" ]; then
