@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "tests" / "netlist"))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 import svf_vectors  # noqa: E402
 
@@ -88,6 +89,7 @@ def main():
     procedures = pathlib.Path(args.procedures)
     try:
         command = sim.simulator("FOUR_STATE_SIM")
+        period = f"+period_ns={design_clock.period_ns('clk', args.design):g}"
         work = pathlib.Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         libraries = [sim.cell_models(work), *sim.MACRO_MODELS]
@@ -124,12 +126,12 @@ def main():
             if not vectors.is_file() or not svf.is_file():
                 raise sim.CheckError(f"procedure {svf} or its vectors missing (make handoff writes them)")
             jobs.append((name, vectors, status_scan(svf), plusargs, expected))
-    except (sim.CheckError, svf_vectors.SvfError, OSError) as error:
+    except (sim.CheckError, svf_vectors.SvfError, design_clock.ClockError, OSError) as error:
         sim.fail(str(error))
 
     def replay(job):
         name, vectors, scan, plusargs, expected = job
-        passed, lines, seconds = sim.run(command + ["-f", str(file_list), f"+vectors={vectors}", *plusargs],
+        passed, lines, seconds = sim.run(command + ["-f", str(file_list), period, f"+vectors={vectors}", *plusargs],
                                          work / f"{name}.log", "BIST PASS", args.timeout)
         return job, passed, lines, seconds
 

@@ -10,6 +10,7 @@ import traceback
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "tests" / "netlist"))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 import svf_vectors  # noqa: E402
 import tap_procedure  # noqa: E402
@@ -244,6 +245,7 @@ def main():
     procedures = pathlib.Path(args.procedures)
     try:
         command = sim.simulator("FOUR_STATE_SIM")
+        period = f"+period_ns={design_clock.period_ns('clk'):g}"
         work = pathlib.Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         facts = tap_procedure.design_facts(args.package, args.tap)
@@ -300,7 +302,8 @@ def main():
             copy.write_text(swapped)
             wrong = Procedure(padded(procedures, work, 0, facts, copy, "padded_engine0_swapped"), facts)
             runs.append(("damaged_padding", plusargs[0], [(wrong, {(0, faults[0])}, True, True)]))
-    except (sim.CheckError, svf_vectors.SvfError, tap_procedure.ProcedureError, OSError, ValueError) as error:
+    except (sim.CheckError, svf_vectors.SvfError, tap_procedure.ProcedureError, design_clock.ClockError, OSError,
+            ValueError) as error:
         stop(str(error))
 
     def replay(run):
@@ -312,7 +315,7 @@ def main():
                 text.append("reset")
             text.append(f"play {procedure.name} {procedure.svf.with_suffix('.vec')}")
         playlist.write_text("\n".join(text) + "\n")
-        passed, lines, seconds = sim.run(command + ["-f", str(file_list), f"+playlist={playlist}", *extra],
+        passed, lines, seconds = sim.run(command + ["-f", str(file_list), period, f"+playlist={playlist}", *extra],
                                          work / f"{name}.log", "CHAIN REPLAYED", args.timeout)
         return run, passed, lines, seconds
 

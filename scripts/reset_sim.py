@@ -6,6 +6,8 @@ import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "tests" / "netlist"))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 
 PACKAGE = sim.REPO / "rtl" / "toe_pkg.sv"
@@ -44,6 +46,7 @@ def main():
     views = []
     try:
         command = sim.simulator("FOUR_STATE_SIM")
+        period = f"+period_ns={design_clock.period_ns('clk', args.design):g}"
         work = pathlib.Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         cells = sim.cell_models(work)
@@ -61,13 +64,13 @@ def main():
                 netlist = damage_reset(netlist, work / "damaged_netlist.v")
             views.append(("netlist", sim.write_file_list(work / "netlist.f", libraries, [PACKAGE, netlist, bench],
                                                          [sim.BENCHES])))
-    except (sim.CheckError, OSError) as error:
+    except (sim.CheckError, design_clock.ClockError, OSError) as error:
         sim.fail(str(error))
 
     results = []
     for view, file_list in views:
         for seed in args.seeds:
-            passed, lines, seconds = sim.run(command + ["-f", str(file_list), f"+seed={seed}"],
+            passed, lines, seconds = sim.run(command + ["-f", str(file_list), period, f"+seed={seed}"],
                                              work / f"{view}_seed{seed}.log", "RESET PASS", args.timeout)
             for line in lines:
                 if line.startswith(("MISS", "FIGURE", "RESET FAIL")) or "rror" in line or "ports open" in line:

@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "tests" / "netlist"))
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 import scan_views  # noqa: E402
 
@@ -71,9 +72,10 @@ def read_capture(path):
     return cycles
 
 
-def write_bench_include(path, top, ports, chains, macros, cycles):
+def write_bench_include(path, top, ports, chains, macros, cycles, capture_period):
     longest = max(chain["length"] for chain in chains)
-    lines = [f"localparam int CHAINS = {len(chains)};",
+    lines = [f"localparam real CAPTURE_PERIOD = {capture_period:g};",
+             f"localparam int CHAINS = {len(chains)};",
              f"localparam int LONGEST = {longest};",
              f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(chain['length']) for chain in chains)}}};",
              f"localparam int SCAN_BIT [CHAINS] = '{{{', '.join(str(chain['bit']) for chain in chains)}}};",
@@ -238,12 +240,17 @@ def main():
 
         cycles = read_capture(protocol)
         sim.say(f"capture: {', '.join(cycle['name'] for cycle in cycles)} from {protocol}")
+
+        # The bench holds the protocol's launch and capture edges to clk's period in design.json
+        capture_period = design_clock.period_ns("clk")
+        sim.say(f"capture: launch and capture {capture_period:g} ns apart, clk's period in design.json")
         ports = sim.netlist_ports(netlist, args.top)
-        write_bench_include(work / "scan_chains.svh", args.top, ports, chains, sim.macro_outputs(netlist), cycles)
+        write_bench_include(work / "scan_chains.svh", args.top, ports, chains, sim.macro_outputs(netlist), cycles,
+                            capture_period)
         cells = sim.cell_models(work)
         file_list = sim.write_file_list(work / "scan_tb.f", [cells, *sim.MACRO_MODELS],
                                         [netlist, sim.BENCHES / "scan_tb.sv"], [work])
-    except (sim.CheckError, scan_views.ViewError, OSError) as error:
+    except (sim.CheckError, scan_views.ViewError, design_clock.ClockError, OSError) as error:
         sim.fail(str(error))
 
     # Shift loads random enables and addresses into the SRAM wrappers, so the models' check of reads is off

@@ -5,7 +5,6 @@ module chain_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_HALF = 0.602;
   localparam real TCK_HALF = 20.0;
   localparam int  ENGINES = 2;
   localparam int  RESET_CYCLES = 16;
@@ -88,10 +87,15 @@ module chain_tb;
     );
   end
 
-  // Start tck's edges off clk's, since the two are asynchronous
+  // Run clk at the period that the run script reads from design.json
+  // Its edges start off tck's, since the two clocks are asynchronous.
+  real period_ns;
   initial begin
-    #(CLK_HALF * 0.37);
-    forever #(CLK_HALF) clk = ~clk;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "give +period_ns=<ns>, the clk period");
+    end
+    #(period_ns * 0.185);
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   int cycle = 0;

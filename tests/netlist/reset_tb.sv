@@ -5,7 +5,6 @@ module reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_HALF = 0.602;
   localparam real TCK_HALF = 20.0;
   localparam int  RESET_CYCLES = 16;
   localparam int  FIRST_RESET_CYCLES = 100;
@@ -51,7 +50,14 @@ module reset_tb;
 
   toe_engine dut (.*);
 
-  always #(CLK_HALF) clk = ~clk;
+  // Take the clk period from the run script, which reads it from design.json
+  real period_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "give +period_ns=<ns>, the clk period");
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   int errors = 0;
   int cycle = 0;

@@ -7,7 +7,6 @@ module scan_tb;
 
   localparam real SHIFT_HALF = 5.0;
   localparam real SLOW_CYCLE = 10.0;
-  localparam real CAPTURE_PERIOD = 1.2047;
   localparam real SLACK = 0.001;
 
   logic        clk = 1'b0;
@@ -19,7 +18,8 @@ module scan_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
-  // Netlist, chain order, cell states and capture cycles, written from the chain record and the protocol
+  // Netlist, chain order, cell states and capture cycles, written from the chain record and the protocol,
+  // and the capture period, which is clk's period in design.json
   `include "scan_chains.svh"
 
   int errors = 0;
