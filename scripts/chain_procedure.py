@@ -8,6 +8,7 @@ import sys
 REPO = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(REPO / "tests" / "netlist"))
 sys.path.insert(0, str(REPO / "scripts"))
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 import svf_vectors  # noqa: E402
 import tap_procedure  # noqa: E402
@@ -81,7 +82,8 @@ def prologue(chain, title):
         "! Chain: board TDI to engine 0, engine 0 TDO to engine 1 TDI, engine 1 TDO to board TDO, with TCK, TMS and",
         "! TRST shared. Every scan is written at the chain's full length, and its first bits shifted (least",
         "! significant) belong to engine 1, the engine nearest TDO. Before this procedure both engines must be out of",
-        "! core reset (rst_n high, clk running at 830.08 MHz, hdr_ready 1) with test_mode and scan_en at 0.",
+        f"! core reset (rst_n high, clk running at {tap_procedure.core_clock_text()}, hdr_ready 1) with test_mode and "
+        "scan_en at 0.",
         f"FREQUENCY {tap_procedure.TCK_HZ:.2E} HZ;",
         "ENDIR IDLE;",
         "ENDDR IDLE;",
@@ -253,7 +255,8 @@ def main():
             svf.write_text(text)
             svf_vectors.write_table(svf_vectors.play(svf), svf, svf.with_suffix(".vec"))
         write_description(out / f"{args.design}_chain.txt", chain, args.design, written)
-    except (tap_procedure.ProcedureError, sim.CheckError, svf_vectors.SvfError, OSError) as error:
+    except (tap_procedure.ProcedureError, sim.CheckError, svf_vectors.SvfError, design_clock.ClockError,
+            OSError) as error:
         print(f"chain_procedure: FAIL {error}")
         sys.exit(1)
     print(f"chain_procedure: wrote the chain description and {len(written)} procedures to {out}, "

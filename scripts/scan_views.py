@@ -6,8 +6,10 @@ import pathlib
 import re
 import sys
 
+import design_clock
+
 SHIFT_PERIOD_NS = 10.0
-CAPTURE_PERIOD_NS = 1.2047
+CAPTURE_PERIOD_NS = design_clock.period_ns("clk")
 # Capture cycles as name, period, scan_en and clk, with tck at 0 throughout
 CAPTURE_CYCLES = [
     ("enable off", SHIFT_PERIOD_NS, "falls at 1 ns", "held at 0"),

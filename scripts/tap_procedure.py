@@ -9,18 +9,24 @@ import sys
 REPO = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(REPO / "tests" / "netlist"))
 sys.path.insert(0, str(REPO / "scripts"))
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 import svf_vectors  # noqa: E402
 
 MACRO_STORES = {"rx": "receive state, bank {}", "tx": "transmit state, bank {}", "fq": "fence queue, bank {}"}
 TCK_HZ = 25e6
-# March C- takes 2,568 clk cycles once the engine is idle, about 80 TCK cycles at 25 MHz
+# March C- takes 2,568 clk cycles once the engine is idle, about 71 TCK cycles at 25 MHz with clk at 900 MHz
 BIST_WAIT_TCK = 120
 CAPTURED_IR = 0b0001
 
 
 class ProcedureError(Exception):
     pass
+
+
+def core_clock_text():
+    """clk's frequency as the procedures' notes state it, from design.json."""
+    return design_clock.frequency_text(design_clock.period_ns("clk"))
 
 
 def design_facts(package, tap):
@@ -99,7 +105,7 @@ def svf_procedure(title, select, codes, idcode, lengths, ir_length, macro_count)
     control_mask = (1 << lengths["MBIST_CTRL"]) - 1
     lines = [
         f"! {title}",
-        "! Before this procedure the block must be out of core reset (rst_n high, clk running at 830.08 MHz,",
+        f"! Before this procedure the block must be out of core reset (rst_n high, clk running at {core_clock_text()},",
         "! hdr_ready 1) with test_mode and scan_en at 0. TDI and TDO are shifted least significant bit first.",
         f"FREQUENCY {TCK_HZ:.2E} HZ;",
         "ENDIR IDLE;",
@@ -159,7 +165,7 @@ def main():
             svf.write_text(svf_procedure(title, select, codes, idcode, lengths, ir_length, len(macros)))
             player = svf_vectors.play(svf)
             svf_vectors.write_table(player, svf, svf.with_suffix(".vec"))
-    except (ProcedureError, sim.CheckError, svf_vectors.SvfError, OSError) as error:
+    except (ProcedureError, sim.CheckError, svf_vectors.SvfError, design_clock.ClockError, OSError) as error:
         print(f"tap_procedure: FAIL {error}")
         sys.exit(1)
     print(f"tap_procedure: wrote the TAP description and {len(procedures)} procedures to {out}")
