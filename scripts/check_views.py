@@ -15,6 +15,7 @@ REPO = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(REPO / "tests" / "netlist"))
 sys.path.insert(0, str(REPO / "scripts"))
 import chain_sim  # noqa: E402
+import design_clock  # noqa: E402
 import netlist_sim as sim  # noqa: E402
 import scan_views  # noqa: E402
 import svf_vectors  # noqa: E402
@@ -47,8 +48,14 @@ SECOND_INSTANCE_Y = 35 * PLACE_STEP_Y
 MODE_CASES = {"func": {"test_mode": "0", "scan_en": "0"}, "capture": {"test_mode": None, "scan_en": "0"},
               "mbist": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": None, "scan_en": "1"}}
 TEST_MODE_CUT = ("capture", "shift")
-MODE_PERIODS = {"func": {"clk": 1204.7, "tck": 40000.0}, "capture": {"clk": 1204.7, "tck": 40000.0},
-                "mbist": {"clk": 1204.7, "tck": 40000.0}, "shift": {"clk": 10000.0, "tck": 10000.0}}
+
+# Clock periods of each mode in ps, from design.json but for shift, which pulses both clocks at 100 MHz
+CLK_PERIOD_PS = design_clock.period_ps("clk")
+TCK_PERIOD_PS = design_clock.period_ps("tck")
+MODE_PERIODS = {"func": {"clk": CLK_PERIOD_PS, "tck": TCK_PERIOD_PS},
+                "capture": {"clk": CLK_PERIOD_PS, "tck": TCK_PERIOD_PS},
+                "mbist": {"clk": CLK_PERIOD_PS, "tck": TCK_PERIOD_PS},
+                "shift": {"clk": 10000.0, "tck": 10000.0}}
 SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay",
                 "set_output_delay", "set_load", "set_driving_cell", "set_case_analysis", "set_timing_derate",
                 "set_max_delay", "set_false_path", "set_units", "set_max_transition", "set_max_fanout",
@@ -59,7 +66,7 @@ SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_
 # delays, so both sides compare like with like. The worst slack from each input and to each output may read lower
 # through the view by up to 2.5% of the clk period, which only costs the chip margin, and higher by no more than
 # interpolation gives, which would hide a miss.
-PORT_PESSIMISM_PS = 30.0
+PORT_PESSIMISM_PS = round(0.025 * CLK_PERIOD_PS, 1)
 PORT_OPTIMISM_PS = 2.0
 
 # What check_setup may list in each mode (a port or register without a clock, or an unconstrained endpoint): name,
@@ -946,11 +953,11 @@ class Checker:
         return misses
 
 
-COMPARE_SDC = """# Port timing of the block alone, the same for the flat design and its timing view
+COMPARE_SDC = f"""# Port timing of the block alone, the same for the flat design and its timing view
 set_units -time ps -capacitance fF
-create_clock -name clk -period 1204.7 [get_ports clk]
-create_clock -name tck -period 40000 [get_ports tck]
-set_propagated_clock [all_clocks]
+create_clock -name clk -period {CLK_PERIOD_PS:g} [get_ports clk]
+create_clock -name tck -period {TCK_PERIOD_PS:g} [get_ports tck]
+""" + """set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group tck
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
