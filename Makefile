@@ -398,9 +398,11 @@ check-views-damaged:
 # and the same check must fail when it expects the opposite
 ICG_CASE = tests/views/icg_case
 ICG_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-ICG_RUN = ICG_LIBERTY=$(ICG_LIBERTY) $(STA) -no_splash -exit $(ICG_CASE)/check.tcl
+ICG_CLK_PERIOD_PS = $(shell $(PYTHON) scripts/design_clock.py --port clk --unit ps)
+ICG_RUN = ICG_LIBERTY=$(ICG_LIBERTY) ICG_CLK_PERIOD_PS=$(ICG_CLK_PERIOD_PS) $(STA) -no_splash -exit $(ICG_CASE)/check.tcl
 .PHONY: sta-icg-case
 sta-icg-case:
+	@test -n "$(ICG_CLK_PERIOD_PS)" || { echo "sta-icg-case: no clk period in design.json"; exit 1; }
 	ICG_SDC=$(ICG_CASE)/se_zero.sdc ICG_EXPECT=timed $(ICG_RUN)
 	ICG_SDC=$(ICG_CASE)/se_free.sdc ICG_EXPECT=timed $(ICG_RUN)
 	ICG_SDC=$(ICG_CASE)/se_one.sdc ICG_EXPECT=untimed $(ICG_RUN)
