@@ -14,7 +14,7 @@ Ports
 ============== ===== ===== ===== ====================================================================
 Port           Dir   Width Edge  Function
 ============== ===== ===== ===== ====================================================================
-clk            in    1     south core clock, 1.2047 ns (830.08 MHz)
+clk            in    1     south core clock, 1.1111 ns (900 MHz)
 rst_n          in    1     south core reset, low active, asynchronous to ``clk``
 tck            in    1     south TAP clock, 40 ns
 tms            in    1     south TAP mode select
