@@ -173,7 +173,7 @@ unit:
 	tests/unit/run_tx_store_tb.sh
 
 # Directed benches of the window-scale cap and the derived worst-case latencies
-DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh
+DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh
 .PHONY: directed directed-netlist
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
