@@ -174,9 +174,23 @@ unit:
 
 # Directed benches of the window-scale cap and the derived worst-case latencies
 DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh
-.PHONY: directed directed-netlist
+.PHONY: directed directed-netlist directed-damaged
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
+
+# The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases
+LATENCY_DAMAGED = build/directed/latency_damaged
+directed-damaged:
+	mkdir -p $(LATENCY_DAMAGED)
+	if tests/directed/run_latency_tb.sh --out $(LATENCY_DAMAGED) --plusarg +expect_crc_offset=1 \
+		--plusarg +expect_ack_offset=1 > $(LATENCY_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the latency bench passed with every figure one cycle high"; exit 1; fi
+	grep -x "BENCH FAIL" $(LATENCY_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: n=4, 320 bytes at MSS 324, stall: CRC beat 10 cycles after the last payload beat, derived 11$$" \
+		$(LATENCY_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: first header after a 2-edge sink stall: header [0-9]+: ACK 6 cycles after it, derived 7 \(1 ahead\)$$" \
+		$(LATENCY_DAMAGED)/run.log
+	@echo "directed-damaged: the latency bench failed on the worst CRC and ACK cases, as it must"
 
 # The window-scale cap bench on a netlist in the four-state simulator
 directed-netlist:
@@ -228,7 +242,7 @@ chain-sim-damaged: $(BIST_PROCEDURE)
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit sta-icg-case signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
-	check-floorplan check-floorplan-case check-pins check-pins-case outline-case directed
+	check-floorplan check-floorplan-case check-pins check-pins-case outline-case directed directed-damaged
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if scripts/ci_step.sh $$step $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
