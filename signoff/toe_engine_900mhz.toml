@@ -54,6 +54,13 @@ files = ["tb/toe_tb_pkg.sv", "tests/directed/scale_cap_tb.sv"]
 plusargs = ["+test=scale_cap"]
 timescale = "1ns/1ps"
 
+# Directed bench of the derived worst-case ACK and CRC latencies
+[[extra_bench]]
+top = "latency_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/latency_tb.sv"]
+plusargs = ["+test=latency"]
+timescale = "1ns/1ps"
+
 # Scan chains and lockup latches are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
