@@ -287,6 +287,38 @@ report-route: $(FLOW_BUILD)/5_route.odb flow/report.tcl
 		REPORT_MODE=$$mode REPORT_STAGE=5_route $(PNR) -exit flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/report_route_$$mode.log | grep -E "^(flow|tns|wns|worst)"; \
 	done
 
+# Congestion map of the global route, each gcell coloured by its usage over capacity in its fuller direction
+CONGESTION_ODB ?= $(FLOW_BUILD)/5_1_global_route.odb
+CONGESTION_PNG ?= runs/grade_01_congestion.png
+CONGESTION_WORK ?= build/congestion
+.PHONY: congestion-map congestion-map-damaged
+congestion-map:
+	mkdir -p $(CONGESTION_WORK)
+	rm -f $(CONGESTION_WORK)/gcells.txt
+	CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_TABLE=$(CONGESTION_WORK)/gcells.txt $(PNR) -exit flow/congestion_map.tcl 2>&1 \
+		| tee $(CONGESTION_WORK)/congestion_map.log
+	$(PYTHON) scripts/congestion_map.py --table $(CONGESTION_WORK)/gcells.txt --png $(CONGESTION_PNG) --work $(CONGESTION_WORK)
+
+# A missing and an empty database, and an empty table, must each stop the map with their own reason
+CONGESTION_CASE = build/congestion_case
+congestion-map-damaged:
+	mkdir -p $(CONGESTION_CASE)
+	rm -f $(CONGESTION_CASE)/map.png $(CONGESTION_CASE)/missing.odb
+	: > $(CONGESTION_CASE)/empty.odb
+	for layout in missing empty; do \
+		if $(MAKE) --no-print-directory congestion-map CONGESTION_ODB=$(CONGESTION_CASE)/$$layout.odb \
+			CONGESTION_PNG=$(CONGESTION_CASE)/map.png CONGESTION_WORK=$(CONGESTION_CASE) > $(CONGESTION_CASE)/$$layout.log 2>&1; then \
+			echo "congestion-map-damaged: the $$layout database gave a map"; exit 1; fi; \
+		grep "congestion: $(CONGESTION_CASE)/$$layout.odb is missing or empty" $(CONGESTION_CASE)/$$layout.log; \
+	done
+	: > $(CONGESTION_CASE)/empty.txt
+	if $(PYTHON) scripts/congestion_map.py --table $(CONGESTION_CASE)/empty.txt --png $(CONGESTION_CASE)/map.png \
+		--work $(CONGESTION_CASE) > $(CONGESTION_CASE)/table.log 2>&1; then \
+		echo "congestion-map-damaged: the empty table gave a map"; exit 1; fi
+	grep "congestion map: $(CONGESTION_CASE)/empty.txt has no units line" $(CONGESTION_CASE)/table.log
+	test ! -e $(CONGESTION_CASE)/map.png
+	@echo "congestion-map-damaged: a missing or empty database and an empty table each failed"
+
 # ECO on the routed layout for what repair left on extracted wires; with nothing to fix it passes the layout on
 ECO_SCRIPTS = flow/eco.tcl
 .PHONY: eco
