@@ -253,9 +253,10 @@ module toe_tx_state
   end
 
   always_ff @(posedge clk) begin
+    // Load the tid of every port start, granted or not, because only a granted one is read
     if (|grant_retry) begin
       start_tid_b_q <= retry_tid;
-    end else if (|grant_start) begin
+    end else if (start_valid) begin
       start_tid_b_q <= start_tid;
     end
     start_port_b_q <= !(|grant_retry);
@@ -340,21 +341,26 @@ module toe_tx_state
     logic [WORD_W-1:0] merged;
     logic              write;
 
-    // Select the read address
-    assign read = grant_start[b] | grant_retry[b] | grant_cfg[b] | grant_end[b] | grant_ord[b];
+    // Select the read address of the other writers
+    logic       other_read;
+    logic [7:0] other_addr;
+
+    assign other_read = grant_retry[b] | grant_cfg[b] | grant_end[b] | grant_ord[b];
+    assign read = grant_start[b] | other_read;
 
     always_comb begin
-      read_addr = ord_conn[9:2];
-      if (grant_start[b]) begin
-        read_addr = start_conn[9:2];
-      end else if (grant_retry[b]) begin
-        read_addr = retry_conn[9:2];
+      other_addr = ord_conn[9:2];
+      if (grant_retry[b]) begin
+        other_addr = retry_conn[9:2];
       end else if (grant_cfg[b]) begin
-        read_addr = cfg_tx_conn[9:2];
+        other_addr = cfg_tx_conn[9:2];
       end else if (grant_end[b]) begin
-        read_addr = end_conn[9:2];
+        other_addr = end_conn[9:2];
       end
     end
+
+    // Only a granted read's address is used later, so the port start's address need not wait for its grant
+    assign read_addr = other_read ? other_addr : start_conn[9:2];
 
     // Write back an older word in a cycle without a read
     always_comb begin
@@ -369,7 +375,7 @@ module toe_tx_state
     assign drain = !read && (|cache_valid_q);
     assign ram_en = read | drain;
     assign ram_we = drain;
-    assign ram_addr = read ? read_addr : cache_addr_q[drain_index];
+    assign ram_addr = grant_start[b] ? start_conn[9:2] : other_read ? other_addr : cache_addr_q[drain_index];
     assign ram_wdata = {{(128 - WORD_W){1'b0}}, cache_word_q[drain_index]};
 
     toe_sram_tx u_ram (
