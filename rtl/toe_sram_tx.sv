@@ -11,6 +11,13 @@ module toe_sram_tx (
   input  logic [127:0] wr_data,
   output logic [127:0] rd_data,
 
+  // Read offered for a port start, ahead of en, we and addr, unless port_hold cancels it. port_clear must be the
+  // complement of port_hold. The defaults leave the functional port alone in charge.
+  input  logic         port_offer = 1'b0,
+  input  logic         port_hold = 1'b0,
+  input  logic         port_clear = 1'b1,
+  input  logic [7:0]   port_addr = 8'd0,
+
   // Test bus
   input  logic         mem_test_en,
   input  logic         mem_test_wr,
@@ -34,13 +41,13 @@ module toe_sram_tx (
   logic             test_expect_q;
   logic             test_read_q;
 
-  logic             macro_ce;
-  logic             macro_we;
-  logic [7:0]       macro_addr;
+  (* dont_touch *) logic       macro_ce;
+  (* dont_touch *) logic       macro_we;
+  (* dont_touch *) logic [7:0] macro_addr;
   logic [WIDTH-1:0] macro_wd;
   logic [WIDTH-1:0] macro_rd;
 
-  logic [FOLD_WIDTH-1:0] fold;
+  (* dont_touch *) logic [FOLD_WIDTH-1:0] fold;
   logic [WIDTH-1:0]      bypass_d;
   logic [WIDTH-1:0]      bypass_q;
   logic                  bypass_clk;
@@ -57,9 +64,29 @@ module toe_sram_tx (
   end
 
   // Select the macro inputs
-  assign macro_ce = test_en_q ? (test_wr_q | test_rd_q) : en;
-  assign macro_we = test_en_q ? test_wr_q : we;
-  assign macro_addr = test_en_q ? test_addr_q : addr;
+  // The port's offer is chosen after the test bus, and the hold pair, the latest signals, only chooses between the
+  // held and the offered inputs. Both choices are kept as nets, so that synthesis leaves one AND-OR gate after the
+  // hold pair.
+  logic                  offer_take;
+  (* keep *) logic       held_ce;
+  (* keep *) logic       held_we;
+  (* keep *) logic [7:0] held_addr;
+  (* keep *) logic       offer_ce;
+  (* keep *) logic       offer_we;
+  (* keep *) logic [7:0] offer_addr;
+
+  assign held_ce = test_en_q ? (test_wr_q | test_rd_q) : en;
+  assign held_we = test_en_q ? test_wr_q : we;
+  assign held_addr = test_en_q ? test_addr_q : addr;
+
+  assign offer_take = port_offer && !test_en_q;
+  assign offer_ce = offer_take || held_ce;
+  assign offer_we = !offer_take && held_we;
+  assign offer_addr = offer_take ? port_addr : held_addr;
+
+  assign macro_ce = (port_hold && held_ce) || (port_clear && offer_ce);
+  assign macro_we = (port_hold && held_we) || (port_clear && offer_we);
+  assign macro_addr = ({8{port_hold}} & held_addr) | ({8{port_clear}} & offer_addr);
 
   // Write data takes one AND-OR gate per bit, because the test enable fans out to every bit
   assign macro_wd = (wr_data & ~{WIDTH{test_en_q}}) | {WIDTH{test_one_q}};
@@ -77,7 +104,9 @@ module toe_sram_tx (
   // The macro holds unknown words that would corrupt the scan response signature
   // (An Industrial Case Study for X-Canceling MISR, section 1), so in test_mode the
   // read data comes from this register, which observes every macro input.
-  assign fold = {macro_ce, macro_we, macro_addr};
+  // Fold a copy of the macro inputs, from gates of its own, so that the macro pins do not also drive the XOR gates.
+  assign fold = ({FOLD_WIDTH{port_hold}} & {held_ce, held_we, held_addr})
+              | ({FOLD_WIDTH{port_clear}} & {offer_ce, offer_we, offer_addr});
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin

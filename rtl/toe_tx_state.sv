@@ -126,7 +126,6 @@ module toe_tx_state
   endfunction
 
   logic [39:0] ev_conns;
-  logic        start_blocked;
   logic        end_blocked;
 
   always_comb begin
@@ -139,12 +138,64 @@ module toe_tx_state
 
   assign retry_blocked = conn_blocked(retry_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
                                       ev_count_q, ev_conns, job_valid, job_conn);
-  assign start_blocked = conn_blocked(start_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
-                                      ev_count_q, ev_conns, job_valid, job_conn);
   assign end_blocked = conn_blocked(end_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
                                     ev_count_q, ev_conns, job_valid, job_conn);
   assign settle_busy = conn_blocked(settle_conn, end_b_valid_q, end_b_conn_q, end_c_valid_q, end_c_conn_q,
                                     ev_count_q, ev_conns, job_valid, job_conn);
+
+  // Hold off a port start per bank
+  // The port's connection is compared on its upper bits only, and the valid and bank bits of each held connection
+  // come from registers as a mask per bank. The compares are kept as nets, so that synthesis cannot fold the late
+  // port bits deep into the selects behind them. Each bank's result is built twice more, as a complementary pair
+  // that selects the macro inputs in one AND-OR gate, so that the arbitration's loads stay off that pair.
+  localparam int HELD = EVENT_DEPTH + 3;
+
+  logic [HELD-1:0][9:0]                  held_conn;
+  logic [BANKS-1:0][HELD-1:0]            held_in_bank;
+  (* keep *) logic [BANKS-1:0][HELD-1:0] start_match_high;
+  (* keep *) logic [HELD-1:0]            start_match_low;
+  (* dont_touch *) logic [BANKS-1:0]     start_blocked;
+  (* dont_touch *) logic [BANKS-1:0]     start_hold;
+  (* dont_touch *) logic [BANKS-1:0]     start_clear;
+
+  // Gather the held connections
+  always_comb begin
+    logic [HELD-1:0] held_valid;
+    held_valid[0] = end_b_valid_q;
+    held_conn[0] = end_b_conn_q;
+    held_valid[1] = end_c_valid_q;
+    held_conn[1] = end_c_conn_q;
+    for (int i = 0; i < EVENT_DEPTH; i++) begin
+      held_valid[2 + i] = 3'(i) < ev_count_q;
+      held_conn[2 + i] = ev_conn_q[i];
+    end
+    held_valid[HELD - 1] = job_valid;
+    held_conn[HELD - 1] = job_conn;
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int h = 0; h < HELD; h++) begin
+        held_in_bank[b][h] = held_valid[h] && held_conn[h][1:0] == 2'(b);
+      end
+    end
+  end
+
+  // Compare the port's connection, the upper half with each bank's mask
+  always_comb begin
+    for (int h = 0; h < HELD; h++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        start_match_high[b][h] = held_in_bank[b][h] && start_conn[9:6] == held_conn[h][9:6];
+      end
+      start_match_low[h] = start_conn[5:2] == held_conn[h][5:2];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      start_blocked[b] = |(start_match_high[b] & start_match_low);
+      start_hold[b] = |(start_match_high[b] & start_match_low);
+      start_clear[b] = ~|(start_match_high[b] & start_match_low);
+    end
+  end
 
   // Room per bank
   // Every request in flight may leave one word to write back, and a write needs a cycle without a read.
@@ -171,6 +222,7 @@ module toe_tx_state
   // and last a start read in its first beat's port cycle. The other writers' requests come from registers, so none
   // of them waits on a port signal.
   logic       event_room;
+  logic [BANKS-1:0] start_offer;
   logic [BANKS-1:0] grant_start;
   logic [BANKS-1:0] grant_retry;
   logic [BANKS-1:0] grant_cfg;
@@ -181,12 +233,10 @@ module toe_tx_state
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic want_start;
       logic want_retry;
       logic want_cfg;
       logic want_end;
       logic want_ord;
-      want_start = start_valid && start_conn[1:0] == 2'(b) && !start_blocked && room_start[b];
       want_retry = retry_valid && retry_conn[1:0] == 2'(b) && !retry_blocked && room_start[b];
       want_cfg = cfg_tx_valid && cfg_tx_conn[1:0] == 2'(b) && room_other[b];
       want_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room && room_other[b];
@@ -195,7 +245,9 @@ module toe_tx_state
       grant_cfg[b] = want_cfg && !want_retry;
       grant_end[b] = want_end && !want_retry && !want_cfg;
       grant_ord[b] = want_ord && !want_retry && !want_cfg && !want_end;
-      grant_start[b] = want_start && !retry_valid && !(want_cfg || want_end || want_ord);
+      start_offer[b] = start_valid && start_conn[1:0] == 2'(b) && room_start[b] && !retry_valid
+                       && !(want_cfg || want_end || want_ord);
+      grant_start[b] = start_offer[b] && !start_blocked[b];
     end
   end
 
@@ -373,9 +425,11 @@ module toe_tx_state
     end
 
     assign drain = !read && (|cache_valid_q);
-    assign ram_en = read | drain;
-    assign ram_we = drain;
-    assign ram_addr = grant_start[b] ? start_conn[9:2] : other_read ? other_addr : cache_addr_q[drain_index];
+
+    // Leave the port start's read to the macro wrapper, which selects it after the test bus
+    assign ram_en = other_read | (|cache_valid_q);
+    assign ram_we = !other_read && (|cache_valid_q);
+    assign ram_addr = other_read ? other_addr : cache_addr_q[drain_index];
     assign ram_wdata = {{(128 - WORD_W){1'b0}}, cache_word_q[drain_index]};
 
     toe_sram_tx u_ram (
@@ -384,6 +438,10 @@ module toe_tx_state
       .en             (ram_en),
       .we             (ram_we),
       .addr           (ram_addr),
+      .port_offer     (start_offer[b]),
+      .port_hold      (start_hold[b]),
+      .port_clear     (start_clear[b]),
+      .port_addr      (start_conn[9:2]),
       .wr_data        (ram_wdata),
       .rd_data        (ram_rdata),
       .mem_test_en    (mem_test_en[b]),
