@@ -37,7 +37,8 @@ proc write_eco_outputs {} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_scenes
 set before [count_violations]
-if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+set setup_short [expr {[sta::worst_slack -max] < $eco_setup_margin}]
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && !$setup_short} {
   # Pass the routed layout on as it is. Extraction left the database untouched, so the routing stage's files
   # are copied rather than written again.
   foreach suffix {odb def v} {
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
