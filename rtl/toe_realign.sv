@@ -96,25 +96,26 @@ module toe_realign
   end
 
   // West register of the field crossing
+  // Only the valid bit takes the reset. A hold of the other fields during reset would put a multiplexer in front
+  // of every bit, and nothing reads them while the valid bit is clear.
   always_ff @(posedge clk) begin
+    beat_out.valid <= win_in.valid;
+    beat_out.tid <= win_in.tid;
+    beat_out.data <= data;
+    beat_out.crc_mask <= crc_mask;
+    beat_out.keep <= win_in.keep;
+    beat_out.first <= win_in.first;
+    beat_out.mk <= win_in.mk;
+    beat_out.mpos <= win_in.mpos;
+    beat_out.kcov <= win_in.kcov;
+    beat_out.cen <= win_in.cen;
+    beat_out.seg_last <= win_in.seg_last;
+    beat_out.conn <= win_in.conn;
+    beat_out.seq <= win_in.seq;
+    beat_out.bad <= win_in.bad;
+    beat_out.resp_end <= win_in.resp_end;
     if (rst) begin
       beat_out.valid <= 1'b0;
-    end else begin
-      beat_out.valid <= win_in.valid;
-      beat_out.tid <= win_in.tid;
-      beat_out.data <= data;
-      beat_out.crc_mask <= crc_mask;
-      beat_out.keep <= win_in.keep;
-      beat_out.first <= win_in.first;
-      beat_out.mk <= win_in.mk;
-      beat_out.mpos <= win_in.mpos;
-      beat_out.kcov <= win_in.kcov;
-      beat_out.cen <= win_in.cen;
-      beat_out.seg_last <= win_in.seg_last;
-      beat_out.conn <= win_in.conn;
-      beat_out.seq <= win_in.seq;
-      beat_out.bad <= win_in.bad;
-      beat_out.resp_end <= win_in.resp_end;
     end
   end
 
