@@ -199,7 +199,7 @@ module toe_seg_fold
     end
   end
 
-  // Keep a copy of the head valid for the queue pointers, so that the wide data enable has a net of its own
+  // Keep a copy of the head valid for the queue pointers, so that the head's gate enables have a net of their own
   logic head_copy;
   logic advance;
 
@@ -220,16 +220,15 @@ module toe_seg_fold
     end
   end
 
-  // Split the head into groups, each with its own copy of the valid, so that the sink's ready drives a few
-  // enable nets of about 45 flops instead of one of about 360. The head holds no reset: with the queue empty
-  // it loads zeros in the first cycle of a reset.
+  // Load the head through clock gates, one for each group of about 45 bits. The sink's ready then reaches only
+  // the eight gate enables, where a load enable on the bits would put it in front of a multiplexer at every one.
+  // The head holds no reset: with the queue empty it loads zeros in the first cycle of a reset.
   localparam int HEAD_W = 256 + $bits(side_t) + 32;
   localparam int GROUPS = 8;
   localparam int GROUP_W = (HEAD_W + GROUPS - 1) / GROUPS;
 
   logic [HEAD_W-1:0] head_bits;
   logic [HEAD_W-1:0] next_bits;
-  logic [GROUPS-1:0] group_valid;
 
   assign next_bits = {keep_mask(next_side.keep), next_side, next_data};
   assign head_data = head_bits[255:0];
@@ -239,22 +238,17 @@ module toe_seg_fold
   for (genvar g = 0; g < GROUPS; g++) begin : g_head
     localparam int LOW = g * GROUP_W;
     localparam int WIDTH = (HEAD_W - LOW < GROUP_W) ? HEAD_W - LOW : GROUP_W;
-    logic group_load;
+    logic gated_clk;
 
-    assign group_load = !group_valid[g] || seg_tready;
+    toe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        group_valid[g] <= 1'b0;
-      end else if (group_load) begin
-        group_valid[g] <= next_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (group_load) begin
-        head_bits[LOW +: WIDTH] <= next_bits[LOW +: WIDTH];
-      end
+    always_ff @(posedge gated_clk) begin
+      head_bits[LOW +: WIDTH] <= next_bits[LOW +: WIDTH];
     end
   end
 
