@@ -63,17 +63,24 @@ module toe_seg_fold
 
   always_comb begin
     logic [2:0] shift_words;
-    logic [255:0] prefix;
     state_in = beat_in.first ? 32'hFFFF_FFFF : crc_state[tid_at];
     shift_words = 3'(6'd32 - beat_in.kcov >> 2);
-    // Right-align the covered bytes and fold the running value into their first word
-    prefix = '0;
-    for (int p = 0; p < 32; p++) begin
-      if (6'(p) < beat_in.kcov) begin
-        prefix[8 * p +: 8] = beat_in.data[8 * p +: 8];
+
+    // Right-align the covered words
+    vector = beat_in.data << (32 * shift_words);
+
+    // Clear the bytes past the end of a partial last word
+    // Every other byte at or past kcov leaves the block in the shift, so no mask stands in front of it. With kcov
+    // at 0 nothing is cleared, but that fold is never stored.
+    if (!beat_in.kcov[5] && beat_in.kcov[1:0] != 2'd0) begin
+      for (int b = 1; b < 4; b++) begin
+        if (2'(b) >= beat_in.kcov[1:0]) begin
+          vector[224 + 8 * b +: 8] = 8'h00;
+        end
       end
     end
-    vector = prefix << (32 * shift_words);
+
+    // Fold the running value into the first covered word
     for (int w = 0; w < 8; w++) begin
       if (3'(w) == shift_words) begin
         vector[32 * w +: 32] = vector[32 * w +: 32] ^ state_in;
