@@ -515,9 +515,19 @@ module toe_hdr_ingest
   assign cfg_tx_conn = cfg_tx_valid ? side_head[67:58] : '0;
   assign cfg_tx_data = cfg_tx_valid ? side_head[56:0] : '0;
 
-  always_ff @(posedge clk) begin
-    if (side_push) begin
-      side_entry_q[side_tail_q] <= side_push_entry;
+  // Write each entry behind its own gate, which saves a hold multiplexer on each of its bits
+  for (genvar i = 0; i < SIDE_DEPTH; i++) begin : g_side
+    logic gated_clk;
+
+    toe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (side_push && side_tail_q == 2'(i)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      side_entry_q[i] <= side_push_entry;
     end
   end
 
