@@ -280,47 +280,30 @@ module toe_hdr_ingest
   end
 
   // Add the window operand
-  // Write out the carry tree so that the adder stays shallow behind the late macro data. Left
-  // to synthesis it became a ripple adder whenever another path relaxed the clock.
-  localparam int WINDOW_LEVELS = $clog2(WINDOW_W);
+  // Split the add in halves and form the upper half for both carries in, so that the late macro word passes one
+  // ten-bit carry chain and a select. A twenty-bit chain, also one written out as a carry tree, became a ripple
+  // whenever another path relaxed the clock. The carry in is set for a receive header, which subtracts.
+  localparam int WINDOW_LOW_W = WINDOW_W / 2;
+  localparam int WINDOW_HIGH_W = WINDOW_W - WINDOW_LOW_W;
 
-  logic [WINDOW_W-1:0] window_generate [WINDOW_LEVELS + 1];
-  logic [WINDOW_W-1:0] window_propagate [WINDOW_LEVELS + 1];
-  logic [WINDOW_W-1:0] window_half_sum;
-  logic [WINDOW_W:0]   window_carries;
-  logic [WINDOW_W-1:0] window_sum;
-  logic                window_carry;
+  logic [WINDOW_W-1:0]    old_window;
+  logic [WINDOW_LOW_W:0]  window_low;
+  logic [WINDOW_HIGH_W:0] window_high_0;
+  logic [WINDOW_HIGH_W:0] window_high_1;
+  logic [WINDOW_W-1:0]    window_sum;
+  logic                   window_carry;
 
-  assign window_half_sum = old_word[RS_WINDOW_HI:RS_WINDOW_LO] ^ rd_window_operand_q;
+  assign old_window = old_word[RS_WINDOW_HI:RS_WINDOW_LO];
 
-  always_comb begin
-    int span;
-    window_generate[0] = old_word[RS_WINDOW_HI:RS_WINDOW_LO] & rd_window_operand_q;
-    window_propagate[0] = window_half_sum;
-    for (int level = 1; level <= WINDOW_LEVELS; level++) begin
-      span = 1 << (level - 1);
-      for (int i = 0; i < WINDOW_W; i++) begin
-        window_generate[level][i] = window_generate[level - 1][i];
-        window_propagate[level][i] = window_propagate[level - 1][i];
-        if (i >= span) begin
-          window_generate[level][i] = window_generate[level][i]
-                                    | (window_propagate[level - 1][i] & window_generate[level - 1][i - span]);
-          window_propagate[level][i] = window_propagate[level][i] & window_propagate[level - 1][i - span];
-        end
-      end
-    end
-  end
+  assign window_low = {1'b0, old_window[WINDOW_LOW_W-1:0]} + {1'b0, rd_window_operand_q[WINDOW_LOW_W-1:0]}
+                    + {{WINDOW_LOW_W{1'b0}}, rd_receive_q};
+  assign window_high_0 = {1'b0, old_window[WINDOW_W-1:WINDOW_LOW_W]}
+                       + {1'b0, rd_window_operand_q[WINDOW_W-1:WINDOW_LOW_W]};
+  assign window_high_1 = {1'b0, old_window[WINDOW_W-1:WINDOW_LOW_W]}
+                       + {1'b0, rd_window_operand_q[WINDOW_W-1:WINDOW_LOW_W]} + 1'b1;
 
-  // Set the carry in for a receive header, which subtracts
-  always_comb begin
-    window_carries[0] = rd_receive_q;
-    for (int i = 0; i < WINDOW_W; i++) begin
-      window_carries[i + 1] = window_generate[WINDOW_LEVELS][i] | (window_propagate[WINDOW_LEVELS][i] & rd_receive_q);
-    end
-  end
-
-  assign window_sum = window_half_sum ^ window_carries[WINDOW_W-1:0];
-  assign window_carry = window_carries[WINDOW_W];
+  assign {window_carry, window_sum} = {window_low[WINDOW_LOW_W] ? window_high_1 : window_high_0,
+                                       window_low[WINDOW_LOW_W-1:0]};
 
   // Compute the new receive state
   // For a receive header the window sum is the window left and a clear carry means the
