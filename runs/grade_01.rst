@@ -87,8 +87,26 @@ routed, repaired, ECO    +1.6 ps      +13.9 ps     1,808 delay cells for hold
 ======================== ============ ============ ============
 
 The layout routes with no overflow, no routing violation and no antenna fault, and takes 15.6 minutes from placement
-to GDS at 8 threads. At +1.6 ps in the router's own figures it is about 20 ps short of the 22 ps that the grade
-needs at sign-off. The next runs take the families in the order of the table above, by logic first.
+to GDS at 8 threads.
+
+The sign-off command ran on this layout (``signoff run signoff/toe_engine_900mhz.toml``, 65 minutes at -j 4, without
+``--record``). Every check passed but ``record``, whose table still held release 1.3.1's figures::
+
+   PASS  slack        87 of 87 items passed
+   SIGNOFF FAIL toe_engine_900mhz (not signed off): 29 passed; failed: record
+
+============================== ==================== ======================================
+Figure                         Sign-off, this run   Grade's target
+============================== ==================== ======================================
+setup, SS, every mode          +5.9 ps              at least +22 ps (2% of the period)
+hold, FF / SS                  +13.7 / +41.8 ps     met
+power of the workload          89.5 mW              --
+static IR drop                 1.43%                within 2.4%
+placed cells                   93,506               about 48,000 (open since release 1.0)
+============================== ==================== ======================================
+
+At +5.9 ps the layout is 16 ps short of the grade's margin. The next runs take the families in the order of the
+table above, by logic first.
 
 .. image:: grade_01_place.png
    :width: 360
