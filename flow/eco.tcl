@@ -38,7 +38,24 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_scenes
 set before [count_violations]
 set setup_short [expr {[sta::worst_slack -max] < $eco_setup_margin}]
-if {[tcl::mathop::+ {*}[dict values $before]] == 0 && !$setup_short} {
+
+# Find delay cells with more hold slack than they need, which a smaller one may replace
+set hold_order {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc oversized_hold_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set rank [lsearch -exact $::hold_order [[$inst getMaster] getName]]
+    if {$rank < 1} continue
+    set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+    if {$slack > $::hold_downsize_margin} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+set hold_candidates [oversized_hold_cells]
+puts "flow: [llength $hold_candidates] delay cells have more than $hold_downsize_margin ps of hold slack"
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && !$setup_short && ![llength $hold_candidates]} {
   # Pass the routed layout on as it is. Extraction left the database untouched, so the routing stage's files
   # are copied rather than written again.
   foreach suffix {odb def v} {
@@ -63,6 +80,25 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
+
+# Step each delay cell down while hold keeps its margin in every scene and setup loses nothing
+set smaller 0
+foreach name [oversized_hold_cells] {
+  set pin [get_pins $name/Y]
+  set rank [lsearch -exact $hold_order [get_property [get_cells $name] ref_name]]
+  while {$rank > 0} {
+    set setup_before [get_property $pin slack_max]
+    set master [lindex $hold_order $rank]
+    replace_cell [get_cells $name] [lindex $hold_order [expr {$rank - 1}]]
+    if {[get_property $pin slack_min] < $hold_downsize_margin || [get_property $pin slack_max] < $setup_before} {
+      replace_cell [get_cells $name] $master
+      break
+    }
+    incr smaller
+    incr rank -1
+  }
+}
+puts "flow: $smaller steps down to smaller delay cells"
 detailed_placement
 check_placement -verbose
 

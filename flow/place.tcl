@@ -36,7 +36,7 @@ save_stage 3_4_repair_design
 
 # Repair setup at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 

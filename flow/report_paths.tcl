@@ -66,8 +66,25 @@ dict for {name arguments} $named {
     error "flow: no path for $name"
   }
   set slack [expr {[get_property $path slack]}]
-  set line [format "named %-64s %8.1f ps  %s -> %s" $name $slack \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
+  # Add up the delay cells on the path, which hold asked for
+  set hold_cells 0
+  set hold_delay 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && [string match */Y [get_full_name $pin]]} {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match HB*xp67* $cell] && $previous ne ""} {
+        incr hold_cells
+        set hold_delay [expr {$hold_delay + $arrival - $previous}]
+      }
+    }
+    set previous $arrival
+  }
+  set line [format "named %-64s %8.1f ps  %s -> %s  hold cells %d, %.1f ps" $name $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $hold_cells $hold_delay]
   puts $line
   puts $channel $line
   with_output_to_variable text { report_checks -path_delay max {*}$arguments -format full -digits 1 -fields {fanout cap} }

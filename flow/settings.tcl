@@ -93,6 +93,8 @@ set place_density 0.62
 set place_seed 1
 # Repair may swap to SLVT, which the block allows on up to 25% of its cells; the floorplan check counts the share
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DLL* DHL*}
+# Placement repairs setup with this margin, which the clock tree and the routes take back
+set place_setup_margin 60
 set setup_margin 0.0
 # The routed layout's ECO repairs setup up to this margin, which the grade wants at sign-off (2% of the period)
 set eco_setup_margin 25
@@ -126,6 +128,8 @@ set sram_clock_lead 35
 # A level that lands further ahead of the aim than this is delayed back towards it by clock delay buffers
 set sram_clock_tolerance 15
 set hold_margin 5
+# A delay cell steps down to a smaller one while hold keeps this much, since rerouting its nets takes some back
+set hold_downsize_margin 10
 # The kit's delay cells, which the platform bars, serve hold repair alone. One takes the place of a stack of buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set timing_modes {func capture mbist shift}

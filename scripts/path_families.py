@@ -7,7 +7,7 @@ import re
 import sys
 
 ENDPOINT = re.compile(r"^(\S+)(?: \(\S+\))?\s+(-?\d+\.?\d*)\s+(-?\d+\.?\d*)\s+(-?\d+\.?\d*)\s+\((MET|VIOLATED)\)$")
-NAMED = re.compile(r"^named (.*?)\s+(-?\d+\.\d) ps  (\S+) -> (\S+)$")
+NAMED = re.compile(r"^named (.*?)\s+(-?\d+\.\d) ps  (\S+) -> (\S+)  hold cells (\d+), (\d+\.\d) ps$")
 
 
 def family(endpoint):
@@ -67,9 +67,9 @@ def main():
         failing = sum(1 for slack, _ in items if slack < 0)
         lines.append(f"{name:44s} {failing:8d} {len(items):8d} {items[0][0]:9.1f}  {items[0][1]}")
     lines.append("")
-    lines.append(f"{'named path':64s} {'slack ps':>9s}")
-    for name, slack, start, end in named:
-        lines.append(f"{name:64s} {float(slack):9.1f}  {start} -> {end}")
+    lines.append(f"{'named path':64s} {'slack ps':>9s}  {'hold cells':>10s}")
+    for name, slack, start, end, cells, delay in named:
+        lines.append(f"{name:64s} {float(slack):9.1f}  {cells:>3s}, {float(delay):5.1f} ps  {start} -> {end}")
     text = "\n".join(lines)
     print(text)
     if args.out:
