@@ -64,7 +64,7 @@ dict for {master list} $delays {
 dict for {name entry} $cell_slack {
   lassign $entry master delay slack smaller
   if {$smaller eq "-" || ![dict exists $mean_delay $smaller]} continue
-  if {$slack > $delay - [dict get $mean_delay $smaller] + $hold_margin} {
+  if {$slack > $delay - [dict get $mean_delay $smaller] + $hold_downsize_margin} {
     incr oversized
   }
 }
@@ -75,7 +75,7 @@ dict for {master count} $counts {
 }
 puts $channel "flow: $shift_only hold cells lie on paths that only shift times"
 puts "flow: $shift_only hold cells lie on paths that only shift times"
-set line "flow: $oversized hold cells keep more slack than the next smaller master would save, with a $hold_margin ps margin"
+set line "flow: $oversized hold cells keep more slack than the next smaller master would save, with a $hold_downsize_margin ps margin"
 puts $line
 puts $channel $line
 close $channel
