@@ -143,16 +143,15 @@ module toe_seg_control
     return mss;
   endfunction
 
-  // Windows that a context yields for x more payload bytes: {unknown, count}
+  // Windows that a context yields with its residue and more payload bytes at hand: {unknown, count}
   function automatic logic [4:0] windows_for(
     input ctx_t        st,
     input logic        men,
     input logic [13:0] floor_p,
-    input logic [7:0]  x,
+    input logic [8:0]  at_hand,
     input logic        ends
   );
     logic [14:0] got;
-    logic [8:0]  at_hand;
     logic [13:0] rem_p;
     logic [9:0]  rem;
     logic        mk1;
@@ -165,7 +164,6 @@ module toe_seg_control
     logic [8:0]  avail;
     logic [9:0]  front;
     // Compare the bytes at hand with the payload left, which keeps the segment count out of the wide add
-    at_hand = {3'd0, st.rcnt} + {1'b0, x};
     rem_p = st.plen - st.pcnt;
     got = {1'b0, st.pcnt} + {6'd0, at_hand};
     if (st.pvalid && {5'd0, at_hand} >= rem_p) begin
@@ -197,7 +195,7 @@ module toe_seg_control
     if (!st.pvalid && got >= {1'b0, floor_p}) begin
       return 5'b10000;
     end
-    avail = (st.mid ? 9'd0 : 9'd16) + {3'd0, st.rcnt} + {1'b0, x};
+    avail = (st.mid ? 9'd0 : 9'd16) + at_hand;
     front = {1'b0, avail} + {8'd0, st.pm};
     front = front + ((men && st.dz <= front) ? 10'd4 : 10'd0);
     return {1'b0, 4'(front >> 5)};
@@ -225,7 +223,7 @@ module toe_seg_control
     logic       ends;
     nb = (st.left > 32'd32) ? 6'd32 : st.left[5:0];
     ends = st.left <= {26'd0, nb};
-    return windows_for(st, men, floor_p, ends ? st.left[7:0] : {2'd0, nb}, ends);
+    return windows_for(st, men, floor_p, {3'd0, st.rcnt} + {1'b0, ends ? st.left[7:0] : {2'd0, nb}}, ends);
   endfunction
 
   // Whether the bytes at hand can reach a segment end whose size is not known yet. A beat brings at most 32 bytes
@@ -641,7 +639,8 @@ module toe_seg_control
   // Check the parallel counts against the count of the selected state
   always_ff @(posedge clk) begin
     if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && can_take) begin
-      assert (beat_count == windows_for(adopted, men_now, floor_now, beat_ends ? adopted.left[7:0] : {2'd0, w_nb},
+      assert (beat_count == windows_for(adopted, men_now, floor_now,
+                                        {3'd0, adopted.rcnt} + {1'b0, beat_ends ? adopted.left[7:0] : {2'd0, w_nb}},
                                         beat_ends))
         else $error("parallel window count differs from the selected state's");
       assert (unsure == beat_count[4])
@@ -708,7 +707,6 @@ module toe_seg_control
   // from the pipeline's register
   logic        sized_valid;
   logic [3:0]  sized_tid;
-  logic [5:0]  sized_rcnt;
   logic [13:0] sized_plen;
   logic [13:0] sized_clen;
   logic        sized_lastseg;
@@ -720,8 +718,8 @@ module toe_seg_control
   logic [9:0]  sized_dz;
   logic        sized_men;
   logic [13:0] sized_floor;
-  logic [5:0]  sized_nb;
-  logic [8:0]  sized_left;
+  logic [8:0]  sized_hand [1:5];
+  logic [5:0]  sized_ends;
   logic [4:0]  sized_first;
   logic        opened_now;
   logic        opened_before;
@@ -739,7 +737,6 @@ module toe_seg_control
 
   always_ff @(posedge clk) begin
     sized_tid <= count_tid;
-    sized_rcnt <= count_rcnt;
     if (opened_now) begin
       sized_plen <= setup_plen;
       sized_clen <= setup_clen;
@@ -761,14 +758,25 @@ module toe_seg_control
     sized_dz <= count_dz;
     sized_men <= count_men;
     sized_floor <= count_floor;
-    sized_nb <= count_nb;
-    sized_left <= count_left;
     sized_first <= count_first;
+  end
+
+  // Find where the response ends among the next beats, and the bytes at hand after each, from the count copies
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 6; j++) begin
+      logic [8:0] reach;
+      logic       ends;
+      reach = {3'd0, count_nb} + 9'(32 * j);
+      ends = count_left <= reach;
+      sized_ends[j] <= ends;
+      if (j > 0) begin
+        sized_hand[j] <= {3'd0, count_rcnt} + {1'b0, ends ? count_left[7:0] : reach[7:0]};
+      end
+    end
   end
 
   always_comb begin
     count_state = '0;
-    count_state.rcnt = sized_rcnt;
     count_state.plen = sized_plen;
     count_state.clen = sized_clen;
     count_state.lastseg = sized_lastseg;
@@ -784,31 +792,21 @@ module toe_seg_control
     logic [4:0] counts [6];
     counts[0] = sized_first;
     for (int j = 1; j < 6; j++) begin
-      logic [8:0] reach;
-      logic       ends;
-      reach = {3'd0, sized_nb} + 9'(32 * j);
-      ends = sized_left <= reach;
-      counts[j] = windows_for(count_state, sized_men, sized_floor, ends ? sized_left[7:0] : reach[7:0], ends);
+      counts[j] = windows_for(count_state, sized_men, sized_floor, sized_hand[j], sized_ends[j]);
       // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
       // cannot see, so its last beat is left unknown
-      if (ends && !sized_pvalid) begin
+      if (sized_ends[j] && !sized_pvalid) begin
         counts[j] = 5'b10000;
       end
     end
     look_counts = '0;
     for (int j = 1; j < 6; j++) begin
-      logic [8:0] reach;
       logic [3:0] n;
-      logic       ends;
-      logic       exists;
-      reach = {3'd0, sized_nb} + 9'(32 * (j - 1));
-      exists = sized_left > reach;
-      ends = {1'b0, sized_left} <= {1'b0, reach} + 10'd32;
       n = counts[j][3:0] - counts[j - 1][3:0];
-      if (!exists) begin
+      if (sized_ends[j - 1]) begin
         n = 4'd1;
       end else if (counts[j][4] || counts[j - 1][4]) begin
-        n = ends ? 4'd4 : 4'd3;
+        n = sized_ends[j] ? 4'd4 : 4'd3;
       end else if (n == 4'd0) begin
         n = 4'd1;
       end else if (n > 4'd4) begin
