@@ -143,62 +143,95 @@ module toe_seg_control
     return mss;
   endfunction
 
-  // Windows that a context yields with its residue and more payload bytes at hand: {unknown, count}
+  // Windows that a context yields with its residue and more payload bytes at hand: {unknown, count}. The segment
+  // sizes come apart from the state, with sized telling whether they hold yet, so that a slot read only selects.
   function automatic logic [4:0] windows_for(
     input ctx_t        st,
+    input logic        sized,
+    input logic [13:0] plen,
+    input logic [13:0] clen,
+    input logic        lastseg,
     input logic        men,
     input logic [13:0] floor_p,
     input logic [8:0]  at_hand,
     input logic        ends
   );
+    logic [8:0]  avail;
+    logic [9:0]  front;
+    logic [3:0]  plain;
     logic [14:0] got;
+    logic [4:0]  unsized;
     logic [13:0] rem_p;
+    logic        reaches;
     logic [9:0]  rem;
     logic        mk1;
     logic [9:0]  tw;
-    logic [3:0]  w1;
-    logic [9:0]  d;
+    logic [3:0]  w1_plain;
+    logic [3:0]  w1_mark;
     logic [8:0]  x2;
+    logic [9:0]  d_plain;
+    logic [9:0]  d_mark;
+    logic        over;
     logic [9:0]  rem2;
-    logic [3:0]  w2;
-    logic [8:0]  avail;
-    logic [9:0]  front;
-    // Compare the bytes at hand with the payload left, which keeps the segment count out of the wide add
-    rem_p = st.plen - st.pcnt;
-    got = {1'b0, st.pcnt} + {6'd0, at_hand};
-    if (st.pvalid && {5'd0, at_hand} >= rem_p) begin
-      rem = 10'(st.clen - st.cpos);
-      mk1 = men && st.dz != NO_MARKER && (st.dz - {8'd0, st.pm}) < rem;
-      tw = rem + {8'd0, st.pm} + (mk1 ? 10'd4 : 10'd0);
-      w1 = 4'((tw + 10'd31) >> 5);
-      if (st.lastseg) begin
-        return {1'b0, w1};
-      end
-      x2 = at_hand - rem_p[8:0];
-      d = (mk1 ? st.dz + 10'd512 : st.dz) - tw;
-      if (ends) begin
-        if ({5'd0, x2} > floor_p) begin
-          return 5'b10000;
-        end
-        // Round up with and without a marker, so that the marker test only selects
-        rem2 = 10'd20 + {1'b0, x2} + {8'd0, 2'd0 - x2[1:0]};
-        w2 = (men && d < rem2) ? 4'((rem2 + 10'd35) >> 5) : 4'((rem2 + 10'd31) >> 5);
-      end else begin
-        if ({5'd0, x2} >= floor_p) begin
-          return 5'b10000;
-        end
-        front = 10'd16 + {1'b0, x2};
-        w2 = (men && d <= front) ? 4'((front + 10'd4) >> 5) : 4'(front >> 5);
-      end
-      return {1'b0, w1 + w2};
-    end
-    if (!st.pvalid && got >= {1'b0, floor_p}) begin
-      return 5'b10000;
-    end
+    logic [3:0]  w2_lo;
+    logic [3:0]  w2_hi;
+    logic        up_plain;
+    logic        up_mark;
+    logic [3:0]  sum_plain;
+    logic [3:0]  sum_mark;
+    logic [4:0]  at_end;
+
+    // Count the windows short of a segment end
     avail = (st.mid ? 9'd0 : 9'd16) + at_hand;
     front = {1'b0, avail} + {8'd0, st.pm};
-    front = front + ((men && st.dz <= front) ? 10'd4 : 10'd0);
-    return {1'b0, 4'(front >> 5)};
+    plain = 4'((front + ((men && st.dz <= front) ? 10'd4 : 10'd0)) >> 5);
+    got = {1'b0, st.pcnt} + {6'd0, at_hand};
+    unsized = (got >= {1'b0, floor_p}) ? 5'b10000 : {1'b0, plain};
+
+    // Compare the bytes at hand with the payload left, which keeps the segment count out of the wide add
+    rem_p = plen - st.pcnt;
+    reaches = {5'd0, at_hand} >= rem_p;
+
+    // Close the segment with and without a marker in its last window, so that the marker test only selects
+    rem = 10'(clen - st.cpos);
+    mk1 = men && st.dz != NO_MARKER && (st.dz - {8'd0, st.pm}) < rem;
+    tw = rem + {8'd0, st.pm};
+    w1_plain = 4'((tw + 10'd31) >> 5);
+    w1_mark = 4'((tw + 10'd35) >> 5);
+    x2 = at_hand - rem_p[8:0];
+    d_plain = st.dz - tw;
+    d_mark = st.dz + 10'd508 - tw;
+
+    // Open the next segment, rounded up with and without a marker
+    if (ends) begin
+      over = {5'd0, x2} > floor_p;
+      rem2 = 10'd20 + {1'b0, x2} + {8'd0, 2'd0 - x2[1:0]};
+      w2_lo = 4'((rem2 + 10'd31) >> 5);
+      w2_hi = 4'((rem2 + 10'd35) >> 5);
+      up_plain = men && d_plain < rem2;
+      up_mark = men && d_mark < rem2;
+    end else begin
+      over = {5'd0, x2} >= floor_p;
+      rem2 = 10'd16 + {1'b0, x2};
+      w2_lo = 4'(rem2 >> 5);
+      w2_hi = 4'((rem2 + 10'd4) >> 5);
+      up_plain = men && d_plain <= rem2;
+      up_mark = men && d_mark <= rem2;
+    end
+    if (lastseg) begin
+      over = 1'b0;
+      w2_lo = 4'd0;
+      w2_hi = 4'd0;
+    end
+    sum_plain = w1_plain + (up_plain ? w2_hi : w2_lo);
+    sum_mark = w1_mark + (up_mark ? w2_hi : w2_lo);
+    at_end = over ? 5'b10000 : {1'b0, mk1 ? sum_mark : sum_plain};
+
+    // Pick by the sizes and the segment end
+    if (!sized) begin
+      return unsized;
+    end
+    return reaches ? at_end : {1'b0, plain};
   endfunction
 
   // Take on the slot's sizes of the current segment
@@ -217,13 +250,32 @@ module toe_seg_control
     return result;
   endfunction
 
-  // Windows of a beat's first window, from the state that it starts from
-  function automatic logic [4:0] first_windows(input ctx_t st, input logic men, input logic [13:0] floor_p);
+  // Bytes at hand after a beat's first window, and whether the response ends in it
+  function automatic logic [9:0] first_reach(input ctx_t st);
     logic [5:0] nb;
     logic       ends;
     nb = (st.left > 32'd32) ? 6'd32 : st.left[5:0];
     ends = st.left <= {26'd0, nb};
-    return windows_for(st, men, floor_p, {3'd0, st.rcnt} + {1'b0, ends ? st.left[7:0] : {2'd0, nb}}, ends);
+    return {ends, {3'd0, st.rcnt} + {1'b0, ends ? st.left[7:0] : {2'd0, nb}}};
+  endfunction
+
+  // Windows of a beat's first window, from the state that it starts from
+  function automatic logic [4:0] first_windows(input ctx_t st, input logic men, input logic [13:0] floor_p);
+    logic [9:0] reach;
+    reach = first_reach(st);
+    return windows_for(st, st.pvalid, st.plen, st.clen, st.lastseg, men, floor_p, reach[8:0], reach[9]);
+  endfunction
+
+  // The same with the slot's sizes taken on where the state has none
+  function automatic logic [4:0] first_windows_slot(input ctx_t st, input logic [3:0] tid, input logic men,
+                                                    input logic [13:0] floor_p);
+    logic [3:0] index;
+    logic [9:0] reach;
+    index = tid < 4'(NUM_CONTEXTS) ? tid : 4'd0;
+    reach = first_reach(st);
+    return windows_for(st, st.pvalid || st.mid && slot_valid[index],
+                       st.pvalid ? st.plen : slot_plen[index], st.pvalid ? st.clen : slot_clen[index],
+                       st.pvalid ? st.lastseg : slot_lastseg[index], men, floor_p, reach[8:0], reach[9]);
   endfunction
 
   // Whether the bytes at hand can reach a segment end whose size is not known yet. A beat brings at most 32 bytes
@@ -597,9 +649,6 @@ module toe_seg_control
   // Count the first window of a beat from each state source at once, and pick the result last, so that the count
   // does not wait for the wide state select
   logic [3:0]  view_tid;
-  ctx_t        table_sized;
-  ctx_t        copy_sized;
-  ctx_t        start_sized;
   logic [4:0]  table_count;
   logic [4:0]  copy_count;
   logic [4:0]  start_count;
@@ -612,18 +661,15 @@ module toe_seg_control
     logic [3:0] t;
     view_tid = head.tid;
     t = view_tid < 4'(NUM_CONTEXTS) ? view_tid : 4'd0;
-    copy_sized = adopt(ws, view_tid);
-    copy_count = first_windows(copy_sized, word_men[t], word_floor[t]);
-    table_sized = adopt(head_view(), head.tid);
+    copy_count = first_windows_slot(ws, view_tid, word_men[t], word_floor[t]);
     t = head.tid < 4'(NUM_CONTEXTS) ? head.tid : 4'd0;
-    table_count = first_windows(table_sized, word_men[t], word_floor[t]);
+    table_count = first_windows_slot(head_view(), head.tid, word_men[t], word_floor[t]);
     copy_unsure = near_unsized(adopt(ws, head.tid), word_floor[t]);
-    table_unsure = near_unsized(table_sized, word_floor[t]);
-    start_sized = start_state;
+    table_unsure = near_unsized(adopt(head_view(), head.tid), word_floor[t]);
     t = beat.tid < 4'(NUM_CONTEXTS) ? beat.tid : 4'd0;
     start_men = fresh_word ? start_rsp_word[TS_MARKER_EN] : word_men[t];
     start_floor = fresh_word ? payload_floor(clamp_mss(start_rsp_word[TS_MSS_HI:TS_MSS_LO])) : word_floor[t];
-    start_count = first_windows(start_sized, start_men, start_floor);
+    start_count = first_windows(start_state, start_men, start_floor);
     if (!beat_first && ws_hit) begin
       beat_count = copy_count;
     end else if (beat_first) begin
@@ -639,7 +685,8 @@ module toe_seg_control
   // Check the parallel counts against the count of the selected state
   always_ff @(posedge clk) begin
     if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && can_take) begin
-      assert (beat_count == windows_for(adopted, men_now, floor_now,
+      assert (beat_count == windows_for(adopted, adopted.pvalid, adopted.plen, adopted.clen, adopted.lastseg,
+                                        men_now, floor_now,
                                         {3'd0, adopted.rcnt} + {1'b0, beat_ends ? adopted.left[7:0] : {2'd0, w_nb}},
                                         beat_ends))
         else $error("parallel window count differs from the selected state's");
@@ -792,7 +839,8 @@ module toe_seg_control
     logic [4:0] counts [6];
     counts[0] = sized_first;
     for (int j = 1; j < 6; j++) begin
-      counts[j] = windows_for(count_state, sized_men, sized_floor, sized_hand[j], sized_ends[j]);
+      counts[j] = windows_for(count_state, sized_pvalid, sized_plen, sized_clen, sized_lastseg, sized_men,
+                              sized_floor, sized_hand[j], sized_ends[j]);
       // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
       // cannot see, so its last beat is left unknown
       if (sized_ends[j] && !sized_pvalid) begin
