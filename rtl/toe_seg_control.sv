@@ -143,13 +143,14 @@ module toe_seg_control
     return mss;
   endfunction
 
-  // Windows that a context yields with its residue and more payload bytes at hand: {unknown, count}. The segment
-  // sizes come apart from the state, with sized telling whether they hold yet, so that a slot read only selects.
+  // Windows that a context yields with its residue and more payload bytes at hand: {unknown, count}. The payload
+  // and content left in the segment come apart from the state, with sized telling whether they hold yet, so that a
+  // slot read only selects.
   function automatic logic [4:0] windows_for(
     input ctx_t        st,
     input logic        sized,
-    input logic [13:0] plen,
-    input logic [13:0] clen,
+    input logic [13:0] rem_p,
+    input logic [9:0]  rem,
     input logic        lastseg,
     input logic        men,
     input logic [13:0] floor_p,
@@ -161,9 +162,7 @@ module toe_seg_control
     logic [3:0]  plain;
     logic [14:0] got;
     logic [4:0]  unsized;
-    logic [13:0] rem_p;
     logic        reaches;
-    logic [9:0]  rem;
     logic        mk1;
     logic [9:0]  tw;
     logic [3:0]  w1_plain;
@@ -189,11 +188,9 @@ module toe_seg_control
     unsized = (got >= {1'b0, floor_p}) ? 5'b10000 : {1'b0, plain};
 
     // Compare the bytes at hand with the payload left, which keeps the segment count out of the wide add
-    rem_p = plen - st.pcnt;
     reaches = {5'd0, at_hand} >= rem_p;
 
     // Close the segment with and without a marker in its last window, so that the marker test only selects
-    rem = 10'(clen - st.cpos);
     mk1 = men && st.dz != NO_MARKER && (st.dz - {8'd0, st.pm}) < rem;
     tw = rem + {8'd0, st.pm};
     w1_plain = 4'((tw + 10'd31) >> 5);
@@ -263,7 +260,8 @@ module toe_seg_control
   function automatic logic [4:0] first_windows(input ctx_t st, input logic men, input logic [13:0] floor_p);
     logic [9:0] reach;
     reach = first_reach(st);
-    return windows_for(st, st.pvalid, st.plen, st.clen, st.lastseg, men, floor_p, reach[8:0], reach[9]);
+    return windows_for(st, st.pvalid, st.plen - st.pcnt, 10'(st.clen - st.cpos), st.lastseg, men, floor_p,
+                       reach[8:0], reach[9]);
   endfunction
 
   // The same with the slot's sizes taken on where the state has none
@@ -274,7 +272,8 @@ module toe_seg_control
     index = tid < 4'(NUM_CONTEXTS) ? tid : 4'd0;
     reach = first_reach(st);
     return windows_for(st, st.pvalid || st.mid && slot_valid[index],
-                       st.pvalid ? st.plen : slot_plen[index], st.pvalid ? st.clen : slot_clen[index],
+                       (st.pvalid ? st.plen : slot_plen[index]) - st.pcnt,
+                       10'((st.pvalid ? st.clen : slot_clen[index]) - st.cpos),
                        st.pvalid ? st.lastseg : slot_lastseg[index], men, floor_p, reach[8:0], reach[9]);
   endfunction
 
@@ -685,8 +684,8 @@ module toe_seg_control
   // Check the parallel counts against the count of the selected state
   always_ff @(posedge clk) begin
     if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && can_take) begin
-      assert (beat_count == windows_for(adopted, adopted.pvalid, adopted.plen, adopted.clen, adopted.lastseg,
-                                        men_now, floor_now,
+      assert (beat_count == windows_for(adopted, adopted.pvalid, adopted.plen - adopted.pcnt,
+                                        10'(adopted.clen - adopted.cpos), adopted.lastseg, men_now, floor_now,
                                         {3'd0, adopted.rcnt} + {1'b0, beat_ends ? adopted.left[7:0] : {2'd0, w_nb}},
                                         beat_ends))
         else $error("parallel window count differs from the selected state's");
@@ -754,11 +753,10 @@ module toe_seg_control
   // from the pipeline's register
   logic        sized_valid;
   logic [3:0]  sized_tid;
-  logic [13:0] sized_plen;
-  logic [13:0] sized_clen;
+  logic [13:0] sized_rem_p;
+  logic [9:0]  sized_rem;
   logic        sized_lastseg;
   logic        sized_pvalid;
-  logic [13:0] sized_cpos;
   logic        sized_mid;
   logic [13:0] sized_pcnt;
   logic [1:0]  sized_pm;
@@ -774,6 +772,14 @@ module toe_seg_control
   assign opened_now = !count_pvalid && !count_mid && setup_valid && setup_tid == count_tid;
   assign opened_before = !count_pvalid && count_mid && p_valid && p_tid == count_tid;
 
+  // Check that a segment opened in the count cycle has taken nothing yet
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && count_valid === 1'b1 && opened_now === 1'b1) begin
+      assert (count_pcnt == '0 && count_cpos == '0)
+        else $error("segment opened with payload or content taken");
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sized_valid <= 1'b0;
@@ -782,23 +788,20 @@ module toe_seg_control
     end
   end
 
+  // Take the payload and content left in the segment from the sizes. A segment opened in the count cycle has
+  // taken no payload or content yet, so the sizing pipeline's late sums go in without a subtraction.
   always_ff @(posedge clk) begin
     sized_tid <= count_tid;
     if (opened_now) begin
-      sized_plen <= setup_plen;
-      sized_clen <= setup_clen;
+      sized_rem_p <= setup_plen;
+      sized_rem <= setup_clen[9:0];
       sized_lastseg <= setup_lastseg;
-    end else if (opened_before) begin
-      sized_plen <= p_seg.plen;
-      sized_clen <= p_seg.clen;
-      sized_lastseg <= p_seg.lastseg;
     end else begin
-      sized_plen <= count_plen;
-      sized_clen <= count_clen;
-      sized_lastseg <= count_lastseg;
+      sized_rem_p <= (opened_before ? p_seg.plen : count_plen) - count_pcnt;
+      sized_rem <= 10'((opened_before ? p_seg.clen : count_clen) - count_cpos);
+      sized_lastseg <= opened_before ? p_seg.lastseg : count_lastseg;
     end
     sized_pvalid <= count_pvalid || opened_now || opened_before;
-    sized_cpos <= count_cpos;
     sized_mid <= count_mid;
     sized_pcnt <= count_pcnt;
     sized_pm <= count_pm;
@@ -824,11 +827,8 @@ module toe_seg_control
 
   always_comb begin
     count_state = '0;
-    count_state.plen = sized_plen;
-    count_state.clen = sized_clen;
     count_state.lastseg = sized_lastseg;
     count_state.pvalid = sized_pvalid;
-    count_state.cpos = sized_cpos;
     count_state.mid = sized_mid;
     count_state.pcnt = sized_pcnt;
     count_state.pm = sized_pm;
@@ -839,7 +839,7 @@ module toe_seg_control
     logic [4:0] counts [6];
     counts[0] = sized_first;
     for (int j = 1; j < 6; j++) begin
-      counts[j] = windows_for(count_state, sized_pvalid, sized_plen, sized_clen, sized_lastseg, sized_men,
+      counts[j] = windows_for(count_state, sized_pvalid, sized_rem_p, sized_rem, sized_lastseg, sized_men,
                               sized_floor, sized_hand[j], sized_ends[j]);
       // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
       // cannot see, so its last beat is left unknown
