@@ -447,25 +447,29 @@ module toe_seg_input
 
   // Counts of the beats after a first beat, before the transmit word is back, as output beats less one. In one
   // segment every beat but the last makes one output beat, and the last makes the rest of 20 + length + pad + 4
-  // bytes, with room for one marker. A response of at most 104 bytes is one segment at any MSS. In a longer one
-  // the fourth and fifth beats may end a segment at the smallest MSS, so they are counted at their most until the
-  // transmit word gives the MSS.
-  function automatic logic [9:0] start_counts(input logic [31:0] length, input logic single);
+  // bytes, with room for one marker, which is a second output beat where the last beat holds more than 8 bytes.
+  // Each count is a range of the length, so that the port's length goes through compares alone.
+  function automatic logic [9:0] single_counts(input logic [31:0] length);
     logic [9:0] counts;
-    logic [7:0] total;
     counts = '0;
-    total = 8'(32'd20 + length + {30'd0, 2'd0 - length[1:0]} + 32'd4);
-    for (int b = 1; b < 5; b++) begin
-      logic is_last;
-      is_last = length > 32'(32 * b) && length <= 32'(32 * (b + 1));
-      if (single) begin
-        if (is_last) begin
-          counts[2 * b +: 2] = 2'(((total + 8'd31) >> 5) - 8'(b) - 8'd1);
-        end
-      end else if (b >= 3) begin
-        counts[2 * b +: 2] = is_last ? 2'd3 : 2'd2;
-      end
-    end
+    counts[2] = length >= 32'd41 && length <= 32'd64;
+    counts[4] = length >= 32'd73 && length <= 32'd96;
+    counts[6] = length >= 32'd105 && length <= 32'd128;
+    counts[8] = length >= 32'd137 && length <= 32'd160;
+    return counts;
+  endfunction
+
+  // A response of at most 104 bytes is one segment at any MSS. In a longer one the fourth and fifth beats may end a
+  // segment at the smallest MSS, so they are counted at their most until the transmit word gives the MSS.
+  function automatic logic [9:0] start_counts(input logic [31:0] length);
+    logic [9:0] counts;
+    counts = '0;
+    counts[2] = length >= 32'd41 && length <= 32'd64;
+    counts[4] = length >= 32'd73 && length <= 32'd96;
+    counts[6] = length >= 32'd105 && length <= 32'd128;
+    counts[7] = length > 32'd104;
+    counts[8] = length >= 32'd129 && length <= 32'd160;
+    counts[9] = length > 32'd104;
     return counts;
   endfunction
 
@@ -485,7 +489,7 @@ module toe_seg_input
         look[c] <= '0;
         look_start[c] <= 1'b0;
       end else if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST]) begin
-        look[c] <= start_counts(port_length, port_length <= 32'd104);
+        look[c] <= start_counts(port_length);
         look_start[c] <= 1'b1;
       end else if (look_valid && look_tid == 4'(c)) begin
         look[c] <= look_counts;
@@ -500,7 +504,7 @@ module toe_seg_input
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST]) begin
-        look_single[c] <= start_counts(port_length, 1'b1);
+        look_single[c] <= single_counts(port_length);
         single_floor[c] <= (port_length <= 32'd160) ? port_length[7:0] : 8'd161;
       end
     end
