@@ -328,7 +328,6 @@ module toe_seg_control
   assign slot_at = slot_tid < 4'(NUM_CONTEXTS) ? slot_tid : 4'd0;
 
   always_comb begin
-    cont = cur_active && !cur_wait && cur_rem != 3'd0;
     wait_now = cur_active && cur_wait;
     can_take = !cont && (wait_now || head.valid);
     fresh_word = start_rsp_valid && start_rsp_tid == start_tid_now;
@@ -902,6 +901,24 @@ module toe_seg_control
     table_data.left = cont ? adopted.left : adopted.left - {26'd0, w_nb};
     if (resp_end) begin
       table_data.padding = 1'b0;
+    end
+  end
+
+  // Hold whether the beat has windows left in a flop of its own, written with the state that it stands for, so
+  // that the wide state select starts from a flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cont <= 1'b0;
+    end else begin
+      cont <= active_now && !beat_done;
+    end
+  end
+
+  // Check the flag against the state
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && cur_active !== 1'bx) begin
+      assert (cont == (cur_active && !cur_wait && cur_rem != 3'd0))
+        else $error("continue flag differs from the beat's state");
     end
   end
 
