@@ -24,13 +24,13 @@ module toe_seg_setup
   output seg_t        t_seg
 );
 
-  // Count the markers in an MSS window
+  // Find the markers in an MSS window, as the span's 512-byte steps, which the next stage adds one to
   logic [31:0] s1_left;
   logic [7:0]  s1_adjust;
-  logic [31:0] s1_lseg;
   logic [13:0] s1_mss;
   logic [9:0]  s1_dz;
-  logic [4:0]  s1_markers;
+  logic        s1_marked;
+  logic [4:0]  s1_steps;
 
   always_ff @(posedge clk) begin
     logic [13:0] span;
@@ -44,13 +44,10 @@ module toe_seg_setup
       s1_adjust <= req_adjust;
       s1_mss <= req_mss;
       s1_dz <= req_dz;
-      // A negative span wraps the count to 0
-      s1_markers <= (req_dz == NO_MARKER) ? 5'd0 : span[13:9] + 5'd1;
+      s1_marked <= req_dz != NO_MARKER;
+      s1_steps <= span[13:9];
     end
   end
-
-  // Add the residue and window adjustment to the bytes left here, which keeps the wide add out of the control stage
-  assign s1_lseg = s1_left + {{24{s1_adjust[7]}}, s1_adjust};
 
   // Size the payload, pad and content, and the length that the next segment will carry
   logic        p_stage_valid;
@@ -62,12 +59,34 @@ module toe_seg_setup
 
   logic [13:0] limit;
 
-  // The sizes also go to the count of the beat that opened the segment, in the cycle before this register
+  // The sizes also go to the count of the beat that opened the segment, in the cycle before this register. The
+  // residue and window adjustment are added to the bytes left here, which keeps the wide add out of the control
+  // stage, and only the low 14 bits are summed on the way to the sizes.
   always_comb begin
-    limit = (s1_mss - 14'd20 - {7'd0, s1_markers, 2'd0}) & 14'h3FFC;
-    next_lastseg = s1_lseg[31:14] == '0 && s1_lseg[13:0] <= limit;
-    next_plen = next_lastseg ? s1_lseg[13:0] : limit;
-    next_clen = 14'd20 + next_plen + {12'd0, 2'd0 - next_plen[1:0]};
+    logic [13:0] lead;
+    logic [14:0] low;
+    logic        low_carry;
+    logic        high_zero;
+    logic [13:0] clen_last;
+
+    // Take the header and the markers off the MSS. A negative span has 31 steps, which wraps the count to 0.
+    lead = (s1_marked && s1_steps != 5'd31) ? 14'd24 + {7'd0, s1_steps, 2'd0} : 14'd20;
+    limit = (s1_mss - lead) & 14'h3FFC;
+
+    // Add the low bits, and find whether the high bits come to zero from the carry and the sign of the adjustment
+    low = {1'b0, s1_left[13:0]} + {1'b0, {6{s1_adjust[7]}}, s1_adjust};
+    low_carry = low[14];
+    if (s1_adjust[7]) begin
+      high_zero = low_carry ? s1_left[31:14] == '0 : s1_left[31:14] == 18'd1;
+    end else begin
+      high_zero = low_carry ? s1_left[31:14] == '1 : s1_left[31:14] == '0;
+    end
+
+    // Size both outcomes and pick one by the compare. The limit is a multiple of 4 and needs no pad.
+    clen_last = 14'd20 + low[13:0] + {12'd0, 2'd0 - low[1:0]};
+    next_lastseg = high_zero && low[13:0] <= limit;
+    next_plen = next_lastseg ? low[13:0] : limit;
+    next_clen = next_lastseg ? clen_last : limit + 14'd20;
   end
 
   always_ff @(posedge clk) begin
@@ -82,7 +101,7 @@ module toe_seg_setup
       p_stage.pad <= 2'd0 - next_plen[1:0];
       p_stage.clen <= next_clen;
       p_stage.lastseg <= next_lastseg;
-      p_rest <= s1_lseg - {18'd0, limit};
+      p_rest <= s1_left + {{24{s1_adjust[7]}}, s1_adjust} - {18'd0, limit};
       p_floor <= payload_floor(s1_mss);
     end
   end
