@@ -437,6 +437,27 @@ module toe_seg_control
     end
   end
 
+  // Pick a window's payload width, or a value formed from each width, by its decisions
+  function automatic logic [6:0] pick_pay(
+    input logic       seg_end,
+    input logic       mk,
+    input logic       fits_end,
+    input logic       fits_mark,
+    input logic       fits_plain,
+    input logic [6:0] at_end,
+    input logic [6:0] at_mark,
+    input logic [6:0] at_plain,
+    input logic [6:0] at_rest
+  );
+    if (seg_end) begin
+      return fits_end ? at_end : at_rest;
+    end
+    if (mk) begin
+      return fits_mark ? at_mark : at_rest;
+    end
+    return fits_plain ? at_plain : at_rest;
+  endfunction
+
   // Compose one window
   logic [255:0] cur_data;
   logic [5:0]   w_rcnt;
@@ -453,7 +474,9 @@ module toe_seg_control
   logic [5:0]   cw;
   logic [4:0]   hstart;
   logic [13:0]  rem_p;
-  logic [5:0]   upay;
+  logic [5:0]   rcnt_left;
+  logic [6:0]   sidx_next;
+  logic [5:0]   ulim;
   logic [2:0]   mark_width;
   logic [5:0]   cap_plain;
   logic [5:0]   cap_mark;
@@ -487,6 +510,7 @@ module toe_seg_control
 
   always_comb begin
     logic [9:0]  dzm;
+    logic [5:0]  rcnt_base;
     logic [13:0] after;
     logic [6:0]  opos;
     logic [3:0]  ctx_at;
@@ -552,13 +576,16 @@ module toe_seg_control
     cap = mk ? cap_mark : cap_plain;
     seg_end = mk ? end_mark : end_plain;
     cw = seg_end ? cavail[5:0] : cap;
-    if (seg_end) begin
-      upay = fits_end ? pay_end : rem_p[5:0];
-    end else if (mk) begin
-      upay = fits_mark ? pay_mark : rem_p[5:0];
-    end else begin
-      upay = fits_plain ? pay_plain : rem_p[5:0];
-    end
+    // Take each payload width off the bytes at hand, and add it to the beat's offset and the window's start, so
+    // that the window decisions only select
+    rcnt_base = 6'({1'b0, w_rcnt} + {1'b0, w_nb} - w_sidx[5:0]);
+    rcnt_left = 6'(pick_pay(seg_end, mk, fits_end, fits_mark, fits_plain, {1'b0, rcnt_base - pay_end},
+                            {1'b0, rcnt_base - pay_mark}, {1'b0, rcnt_base - pay_plain},
+                            {1'b0, rcnt_base - rem_p[5:0]}));
+    sidx_next = pick_pay(seg_end, mk, fits_end, fits_mark, fits_plain, w_sidx + {1'b0, pay_end},
+                         w_sidx + {1'b0, pay_mark}, w_sidx + {1'b0, pay_plain}, w_sidx + {1'b0, rem_p[5:0]});
+    ulim = 6'(pick_pay(seg_end, mk, fits_end, fits_mark, fits_plain, {1'b0, cavail[5:0]}, {1'b0, cap_mark},
+                       {1'b0, cap_plain}, {1'b0, 6'({1'b0, hstart} + rem_p[5:0])}));
     // Clamp the CRC position to the window, so that a far CRC never wraps into it
     if (cavail > 14'd40) begin
       crc_lo = 7'd40;
@@ -897,7 +924,7 @@ module toe_seg_control
     table_data = nxt;
     // Store what is left after every window, so that the write needs no beat end. Only the last window's
     // residue is read back, and later windows of the beat take their counts from the stage registers.
-    table_data.rcnt = 6'({1'b0, w_rcnt} + {1'b0, w_nb} - w_sidx[5:0] - {1'b0, upay});
+    table_data.rcnt = rcnt_left;
     table_data.left = cont ? adopted.left : adopted.left - {26'd0, w_nb};
     if (resp_end) begin
       table_data.padding = 1'b0;
@@ -949,7 +976,7 @@ module toe_seg_control
           cur_rcnt <= w_rcnt;
           cur_nb <= w_nb;
         end
-        cur_sidx <= w_sidx + {1'b0, upay};
+        cur_sidx <= sidx_next;
       end else if (waiting && !cur_wait) begin
         cur_active <= 1'b1;
         cur_wait <= 1'b1;
@@ -1044,7 +1071,7 @@ module toe_seg_control
       win_out.tid <= cur_ctx_tid;
       win_out.shift <= 6'(7'd32 - {1'b0, w_rcnt} + w_sidx - {2'd0, hstart});
       win_out.hstart <= hstart;
-      win_out.ulim <= {1'b0, hstart} + upay;
+      win_out.ulim <= ulim;
       win_out.crc_lo <= crc_lo;
       win_out.cw <= cw;
       win_out.pm <= adopted.pm;
