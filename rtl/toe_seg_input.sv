@@ -433,15 +433,21 @@ module toe_seg_input
 
   // Close the port as soon as rst_n falls, ahead of the synchronized reset. A start that the port could not read,
   // or that asks again from the input register and is not taken, closes the port for the next edge, so that its
-  // first beat's wait at the control stage takes an empty slot.
+  // first beat's wait at the control stage takes an empty slot. The sink's ready, the control stage's extra work
+  // and the transmit state's grant of a port start come last.
+  logic ready_early;
+
+  assign ready_early = port_open && (accept ? port_count == 2'd0 : hold <= 2'd1) && !pend_valid
+                    && !(resync && !front_empty) && !(retry && !retry_ready)
+                    && !(stalled && !(stall_age == 2'd2 && level_low)) && !pad_start && !pad_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pay_tready <= 1'b0;
     end else if (rst) begin
       pay_tready <= 1'b0;
     end else begin
-      pay_tready <= port_open && hold_next == 2'd0 && !resync_next && !port_lost && !(retry && !retry_ready)
-                 && !stalled_next && !pad_start && !pad_active;
+      pay_tready <= ready_early && seg_tready && !extra && !port_lost;
     end
   end
 
