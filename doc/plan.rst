@@ -5,7 +5,7 @@ Hedonic-TOE (``toe_engine``) is the acknowledgment and credit engine of one port
 parsed TCP receive headers and host credits into ACK descriptors, one per header, with the cumulative acknowledgment
 and the scaled receive window. It cuts RDMA read responses from host memory into MPA-framed segments with markers, pad
 and CRC32c, as the Marker PDU Aligned Framing for TCP Specification (RFC 5044) frames them. It holds fenced sends and terminates until every earlier read response of their
-connection has left. The block is implemented flat on ASAP7 at 830.08 MHz, with about 102,000 placed standard cells
+connection has left. The block is implemented flat on ASAP7 at 900 MHz (830.08 MHz up to release 1.3.2), with about 102,000 placed standard cells
 (48,000 were planned) and 14 SRAM macros. What you see at the ports and registers is specified in the Hedonic-TOE interface. This plan describes
 how the block is built to meet it.
 
@@ -379,10 +379,10 @@ are no generated or divided clocks.
 ======= ================= ======================================== =============== ============
 Mode    ``clk``           ``tck``                                  ``test_mode``   ``scan_en``
 ======= ================= ======================================== =============== ============
-func    1.2047 ns         40 ns, asynchronous to ``clk``           0               0
+func    1.1111 ns         40 ns, asynchronous to ``clk``           0               0
 shift   10 ns             10 ns, pulsed on the same edges as clk   1               1
-capture 1.2047 ns         held                                     1               0
-mbist   1.2047 ns         40 ns, asynchronous to ``clk``           0               0
+capture 1.1111 ns         held                                     1               0
+mbist   1.1111 ns         40 ns, asynchronous to ``clk``           0               0
 ======= ================= ======================================== =============== ============
 
 In shift the two clocks are one synchronous pair, so a chain that passes from ``tck`` flops to ``clk`` flops shifts
@@ -411,12 +411,16 @@ enable of context i (``word_seq``,
 write-back store entry i, address     3 a bank           a write in the merge stage that hits entry i, or
 and word (``cache_addr_q``,                              takes it as the lowest free one
 ``cache_word_q``)
+segment queue head (``head_bits``),   8                  the head's load term of release 1.3.1 for group i,
+release 2.0                                              which takes ``seg_tready``
+header ingest side queue entry i,     4                  the side queue's write of entry i
+release 2.0
 ===================================== ================== ===================================================
 
 Each enable is the write condition of the entry in release 1.1, so every entry loads on exactly the edges on which it
 loaded before, and holds otherwise. The enables come from registers through a compare and an AND, because a gate's
-clock edge comes earlier than its flops' and leaves the enable less time than a ``D`` pin. The queue's enables do
-not depend on ``seg_tready``, which moves only the pointers. The write-back store's valid bits stay outside the gates,
+clock edge comes earlier than its flops' and leaves the enable less time than a ``D`` pin. The entries' enables do
+not depend on ``seg_tready``, which moves only the pointers and, from release 2.0, the head's gates. The write-back store's valid bits stay outside the gates,
 so the drain and the reset still clear them, and its enable passes through the store's address compares, so it is the
 deepest of the four. In ``test_mode`` the gates are open, so in capture these entries load their data input on every
 edge instead of holding. That input comes from registers and bypassed macros only, so it carries no unknown to a scan
@@ -494,7 +498,7 @@ chain in its final order.
 
 Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and ``tck`` pulsed with ``clk``.
 Capture is launch-off-capture, with ``test_mode`` at 1 and ``tck`` held. ``scan_en`` falls in a 10 ns cycle with no
-clock pulse, two ``clk`` pulses 1.2047 ns apart launch and capture, and ``scan_en`` rises again in a 10 ns cycle with
+clock pulse, two ``clk`` pulses 1.1111 ns apart launch and capture, and ``scan_en`` rises again in a 10 ns cycle with
 no pulse. The launch pulse is a functional edge, so every path that capture times is launched and captured at speed,
 and ``scan_en`` has a whole slow cycle to settle at its 22,539 scan-enable pins each way. ``test_mode`` is set
 before the first shift and held until after the last capture.
@@ -530,7 +534,7 @@ M4      down      r1, w0        512
 M5      any       r0            256
 ======= ========= ============= ===========
 
-A run is 10n operations with n = 256, which is 2,560 cycles or 3.1 us at 830.08 MHz. The register files skip
+A run is 10n operations with n = 256, which is 2,560 cycles or 2.8 us at 900 MHz. The register files skip
 addresses 128 to 255 and so see 10n with n = 128 in the same time. Before the March the controller waits at least 16
 cycles and until the engine is idle, and it drains for 8 cycles after the last read.
 
@@ -892,6 +896,59 @@ build must equal them.
   its own SRAM models, with the core reset between procedures, clean and with a fault planted in one macro of each
   engine in turn.
 
+Speed grade at 900 MHz (release 2.0)
+------------------------------------
+
+Release 2.0 is the same engine at 900 MHz (``clk`` 1.1111 ns) in release 1.3's outline and pins, with release
+1.3.1's function in the RTL, so that it drops into the chip where release 1.3.x sits. Every target of the
+specification holds but the core clock's period. The 830 MHz part stays release 1.3.2.
+
+No cycle moves at any port. The interface specification fixes them (an ACK 5 cycles after its header or 6 with a
+descriptor ahead, a first beat's first output beat 6 edges after it, ``pay_tready`` closed for exactly a beat's extra
+output beats, the CRC beat at 5 + n cycles with no cycle to spare), and the locked testbench checks them edge by
+edge, so the time is won inside the stages: first by logic, then by cell choice and placement repair, and last by
+an ECO on the routed layout. No multicycle or false path is added inside ``clk``.
+
+Budgets at 1,111.1 ps, at SS, before the 5% derate:
+
+=================================== ==================================== ==========
+Path                                Derivation                           ps
+=================================== ==================================== ==========
+register to register                1,111.1 - 36                         1,075.1
+same, after the 5% derate           1,075.1 / 1.05                       about 1,024
+header input                        1,111.1 - 600 - 36                   475.1
+payload input                       1,111.1 - 540 - 36                   535.1
+ACK output                          1,111.1 - 480 - 36                   595.1
+segment output                      1,111.1 - 660 - 36                   415.1
+payload input to a bank's address   535.1 - 50 setup - 35 clock lead     450.1
+``seg_tready`` to ``pay_tready``    415.1 - the AND and setup            about 380
+SRAM read to its first register     1,075.1 - 240 (218 ps, 10% derate)   835.1
+crossings and asynchronous inputs   ``set_max_delay``                    1,100
+=================================== ==================================== ==========
+
+The four payload paths that close in the cycle in which a beat is offered (``pay_tuser`` into the segmenter's
+look-ahead and into a transmit bank's address, the payload inputs and ``seg_tready`` into ``pay_tready``) stay in
+that cycle. So do the three loops that feed themselves every cycle: the header ingest's window update with its
+one-cycle forward, the segmenter's control stage and the CRC fold. Their logic was changed where the first run at
+1.1111 ns showed the need (the run records of grades 01 to 04): candidates are formed ahead from registered state and
+chosen late by the port bits, and a wide add is split into halves with the upper half formed for both carries.
+
+Cells and margins. Synthesis uses RVT and LVT, and repair may take SLVT on the cones that still need it, within 25% of
+the cells. Placement repairs setup with 60 ps in hand for the clock tree and the routes, and the ECO stage on the
+routed layout repairs setup up to 25 ps, the grade's margin at sign-off (2% of the period).
+
+Hold. The stream inputs' least delay is 0 from a register near the mean clock arrival, and a port path gets no
+common-path credit, so input registers beside their pins still miss hold at FF by about 16 ps. Every input path is
+budgeted at SS with its delay cell, and the ECO stage steps each delay cell down to the smallest that keeps 10 ps of
+hold in every scene, so that each adds the least setup delay that hold needs.
+
+Area. The outline was derived at 54% from 12,261.1 um2 of synthesized cells, so the grade's synthesized cell area
+must stay at or below that figure. Clock gates on the segment queue's head (8) and on the header ingest's side queue
+(4) recover what the faster logic adds.
+
+Power. The workload's dynamic power scales by 900 / 830.08, and each SRAM is counted at no less than 2.5 mW x
+900 / 830.08 = 2.71 mW. The static drop was expected near 1.45% against 2.4%.
+
 Timing
 ------
 
@@ -906,11 +963,11 @@ outputs carry 4 fF, and minimum delays are 0.
 ============ ===================== ===================== =============================
 Ports        Input delay, ps       Output delay, ps      Left in the block, ps
 ============ ===================== ===================== =============================
-``hdr_*``    600                   600                   568.7
-``pay_*``    540                   540                   628.7
-``ack_*``    480                   480                   688.7
-``seg_*``    660                   660                   508.7
-others       25% of the clock      25% of the clock      867.5 (``clk``)
+``hdr_*``    600                   600                   475.1
+``pay_*``    540                   540                   535.1
+``ack_*``    480                   480                   595.1
+``seg_*``    660                   660                   415.1
+others       25% of the clock      25% of the clock      797.3 (``clk``)
 all in shift 2,500                 2,500                 7,464
 ============ ===================== ===================== =============================
 
@@ -918,19 +975,19 @@ The budgets bind both directions. ``hdr_ready`` and ``pay_tready`` come straight
 ``seg_tready`` steer the output stage at the east edge (the output register's clock gate and the queue pointers).
 ``ack_ready`` is registered there before it crosses the field to close the header input. ``seg_tready`` runs from
 its east pin straight to the ``pay_tready`` register at the west edge, where it is the last input of a small AND. Of
-its cycle, 1,204.7 - 660 - 36 = 508.7 ps remain, and after the AND and setup about 470 ps for the wire across the
+its cycle, 1,111.1 - 660 - 36 = 415.1 ps remain, and after the AND and setup about 380 ps for the wire across the
 core (167.7 um at the freeze). The field has no rows, so 96.9 um of that wire is unbuffered. A copy registered at the east edge crosses to the west in one registered hop with the queue level,
 and keeps the input closed after a stall until the segment queue is empty.
 
 A first beat's transmit-state read starts at the ``pay_*`` pins. The first and null flags, the connection and
 ``pay_tvalid`` reach the transmit-state macros' address and enable pins in the port cycle. The macros' clock leads
-the registers' mean arrival by about 30 ps (clock tree run 01), so 1,204.7 - 540 - 36 - 50 - 30 = 548.7 ps remain for
+the registers' mean arrival by about 35 ps, so 1,111.1 - 540 - 36 - 50 - 35 = 450.1 ps remain for
 the bank's grant, the address multiplexer and the wire from the west edge into the field, the macros' setup being
 50 ps. The same signals decide whether ``pay_tready`` closes for a start that
 could not be read, which joins the port's hold logic as a late input.
 
 Each field crossing is a register at each end. On the header path the wire has the whole cycle less uncertainty,
-1,168.7 ps, for clock-to-output, about 100 um of wire with its 5% derate, and setup, and the east register is the ACK
+1,075.1 ps, for clock-to-output, about 100 um of wire with its 5% derate, and setup, and the east register is the ACK
 builder's output register, whose slot and FIFO multiplexers take a few gate levels of that cycle. On the payload path
 the west register is the fold register and the east register is the output register of the segment queue, so the
 same cycle holds the wire, the CRC insertion (one 2:1 multiplexer a byte) and the queue's head multiplexer. At the
@@ -938,14 +995,14 @@ freeze the wire runs about 96.9 + 35.4 = 132 um, unbuffered over the field, whic
 buffered route of that length.
 
 The SRAMs' clock-to-output is 218 ps in the typical view, or 240 ps with the 10% derate. In the receive-state read
-stage, 1,204.7 - 36 - 240 = 928.7 ps remain for the bank select, the compare, the window arithmetic and setup. The
+stage, 1,111.1 - 36 - 240 = 835.1 ps remain for the bank select, the compare, the window arithmetic and setup. The
 typical view gives every SRAM input 50 ps of setup and 50 ps of hold at every corner. These SRAM figures rest on a
 typical-only model and are estimates. Of the 1,874 macro input pins, 22 are clocks and 512 are tied write-mask pins,
 which leaves about 1,340 data, address and enable pins that need hold margin at FF. The SRAM clock pins are therefore
 taken off the macro tree and hung on the register tree, early enough that few hold buffers are needed.
 
 The only exceptions are the clock-domain crossings and the two asynchronous resets, each bounded by
-``set_max_delay -ignore_clock_latency`` of 1.2 ns with ``set_false_path -hold``, in func, capture and mbist. In mbist,
+``set_max_delay -ignore_clock_latency`` of 1.1 ns with ``set_false_path -hold``, in func, capture and mbist. In mbist,
 BIST mode is set by case analysis on the synchronized BIST enable register. Each exception has its reason beside it
 in the constraints.
 
