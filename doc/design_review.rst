@@ -468,3 +468,64 @@ are its findings.
        timestamps are committed, and the change's final checks compare a rebuild with them.
      - ``make eco-layout-compare`` in the change's final checks, seen to fail on a copy with one spare moved
        (``eco-layout-compare-case``); a layout XOR against the build of d260b09
+
+The 900 MHz speed grade
+-----------------------
+
+The plan's section on the speed grade, first written for 1.0 GHz, was read against the requirements with both
+limits files, the sign-off and release records of releases 1.3 and 1.3.2, the header ingest, payload input and
+receive SRAM RTL, the constraints and the locked testbench. The grade then moved to 900 MHz with the cycle at every
+port held, for U1 and U3. Rows U1 to U5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - Four payload paths close in the cycle in which a beat is offered, and registering any of them moves a port
+       cycle: a registered first-beat read delays every response, and a registered ``seg_tready`` lets a last beat
+       of four output beats with a stall reach 11 cycles.
+     - The grade is 900 MHz. Each of the four stays in its cycle and is met by its logic (the port start's read
+       select chosen last at each macro pin, the look-ahead's counts formed a cycle early, the late port inputs
+       brought into ``pay_tready`` last), then by cell choice and placement repair.
+     - The first placement at 1.1111 ns with the four paths reported by name (run record grade 01), and the same
+       report at every later stage (``flow/report_paths.tcl``); the sign-off's slack check
+   * - U2
+     - high
+     - The CRC path's derived worst case already uses all 10 cycles, and the ACK path has one cycle in hand, not two.
+       No bench run reaches either worst case, so a stage added on a bench count would pass at 10 and fail at 11.
+     - No stage is added or moved at any port, and the latencies stay those that the interface specification
+       derives.
+     - The locked testbench and the unit benches unchanged; the directed latency bench, which reaches the CRC beat
+       of a last beat of four output beats with a stall at its acceptance edge (10 cycles) and an ACK with one
+       descriptor ahead (6 cycles), and is seen to fail with its figures one cycle high (``make directed``,
+       ``make directed-damaged``, and an extra bench of the sign-off)
+   * - U3
+     - high
+     - The locked testbench checks each port's cycle edge by edge, so a retimed or deeper pipeline cannot pass it.
+     - Time is won inside the stages. Registers added by the grade hold values formed a cycle ahead from registered
+       state and never delay a result.
+     - The sign-off's bench check on the locked testbench
+   * - U4
+     - medium
+     - Input registers already sit beside their pins and still miss hold at FF by about 16 ps, since the derates take
+       about 20 ps and a port path gets no common-path credit, so the plan's claim that they remove the input hold
+       cells is false.
+     - Every input path is budgeted at SS with its delay cell. The ECO stage steps each delay cell down to the
+       smallest that keeps 10 ps of hold in every scene.
+     - The hold report of the final layout (``flow/hold_report.tcl``) and the delay cells by cause
+       (``scripts/count_buffers.py``), with the delay cells on each named port path (run record grade 05)
+   * - U5
+     - medium
+     - The outline of 42,034 um2 was derived at 54% from 12,261.1 um2 of synthesized cells, so any growth starts the
+       layout above 54%.
+     - The grade's synthesized cell area stays at or below 12,261.1 um2, what faster logic adds being recovered by
+       clock gates on the segment queue's head and the header ingest's side queue. The outline does not move.
+     - The first synthesis at 1.1111 ns (12,382.1 um2, run record grade 01) and the frozen RTL's (run record
+       grade 05); the pin and outline check against release 1.3's table (``make check-pins``)
