@@ -1,4 +1,4 @@
-# Hold cells of the final layout: delay, hold slack at FF and whether a smaller one would do
+# Hold cells of the final layout: delay, worst hold slack and whether a smaller one would do
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -23,7 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set rank [lsearch -exact $order $master]
   set name [$inst getName]
   if {$rank < 0 && ![regexp {^hold\d+$} $name]} continue
-  set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y] -corner fast] 0]
+  set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y]] 0]
   if {$path eq ""} {
     # Cells on scan inputs only hold in shift, where func's case analysis cuts them off
     incr shift_only
