@@ -36,4 +36,5 @@ hold cells 02, fourth frz. clock tree      +0.4    --       +6.9     --        -
 signoff_06, release 1.3    sign-off        +33.7   0        +12.0    --        0     91,037     15,192      signoff_06.rst
 eco_02, metal-only change  ECO stage       +27.2   0        +12.8    --        0     91,037     --          eco_02.rst
 release 1.3.1              sign-off        +33.1   0        +12.0    --        0     91,037     15,192      release_1_3_1.rst
+mutants_03, 900 MHz grade  mutant check    --      --       --       --        --    --         --          mutants_03.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
