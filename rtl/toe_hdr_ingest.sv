@@ -447,7 +447,7 @@ module toe_hdr_ingest
   // Side queue
   // Ordered operations and transmit-state configuration leave in stream order, so that a
   // configuration record never overtakes or falls behind an ordered operation.
-  logic [SIDE_W-1:0] side_entry_q [SIDE_DEPTH];
+  logic [SIDE_DEPTH-1:0][SIDE_W-1:0] side_entry_q;
   logic [1:0]        side_head_q;
   logic [1:0]        side_tail_q;
   logic [2:0]        side_count_q;
