@@ -128,8 +128,9 @@ set sram_clock_lead 35
 # A level that lands further ahead of the aim than this is delayed back towards it by clock delay buffers
 set sram_clock_tolerance 15
 set hold_margin 5
-# A delay cell steps down to a smaller one while hold keeps this much, since rerouting its nets takes some back
-set hold_downsize_margin 10
+# A delay cell steps down to a smaller one while hold keeps this much. Rerouting takes some back, and the sign-off
+# read a port path 7.5 ps worse than the router after a step-down at 10 ps.
+set hold_downsize_margin 20
 # The kit's delay cells, which the platform bars, serve hold repair alone. One takes the place of a stack of buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set timing_modes {func capture mbist shift}
