@@ -74,3 +74,11 @@ were run on the copy, where the lock check had nothing to compare. Synthesis, th
 unit benches were not run on it. The sign-off's rtl check stopped on the same kind of array before ``40a5732`` and was
 not run on either tree. On ``f7fd312`` ``make directed directed-damaged`` passes (38 s), and ``--only
 lock,design,bench,coverage`` passes with lines at 99.0% and branches at 95.2%.
+
+The packed array went into the tree as ``2bb2683``, after the grade's RTL freeze, with this failing check as its
+reason. On that commit ``signoff run signoff/toe_engine_900mhz.toml --only lock,design,bench,mutants,coverage``
+passes: 26 of 30 (86.7%) over all modules, 20 of 20 in control logic, with survivors 1, 8, 10 and 28 as above, and
+coverage at 99.0% of lines and 95.2% of branches. Coverage stays below release 1.3.1's 99.2% and 96.0%: the lines
+that the grade's logic changes added in the segmenter's control and sizing stages and in the fold's CRC mask are not
+all reached by the locked testbench, and five more random runs of it reached none of them (the sign-off allows 12
+runs, so they cannot stay in the list).
