@@ -37,4 +37,11 @@ signoff_06, release 1.3    sign-off        +33.7   0        +12.0    --        0
 eco_02, metal-only change  ECO stage       +27.2   0        +12.8    --        0     91,037     --          eco_02.rst
 release 1.3.1              sign-off        +33.1   0        +12.0    --        0     91,037     15,192      release_1_3_1.rst
 mutants_03, 900 MHz grade  mutant check    --      --       --       --        --    --         --          mutants_03.rst
+grade_01, first at 900 MHz placement       +27.0   0        +1.1     0.099     --    89,323     24,439      grade_01.rst
+grade_01, first at 900 MHz sign-off        +5.9    0        +13.7    2 edges   0     93,506     15,456      grade_01.rst
+grade_02, transmit state   placement       --      --       --       --        --    --         --          grade_02.rst
+grade_03, fold, header     placement       --      --       --       --        --    --         --          grade_03.rst
+grade_04, segmenter        placement       --      --       --       --        --    --         --          grade_04.rst
+grade_05, frozen RTL       sign-off        +29.2   0        -0.26    --        --    --         --          grade_05.rst
+signoff_07, release 2.0    sign-off        +36.5   0        +2.1     0 edges   0     90,832     15,168      signoff_07.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============

@@ -76,15 +76,15 @@ is built, which is why it falls furthest at the clock tree stage.
 Whole run
 ---------
 
-======================== ============ ============ ============
-Stage                    Setup, SS    Hold, FF     Notes
-======================== ============ ============ ============
-placement                +27.0 ps     +1.1 ps      ideal clocks
-clock tree, before repair -207.3 ps   -33.6 ps
-clock tree, repaired     -43.5 ps     -7.8 ps
-global route, repaired   -12.6 ps     +12.6 ps
-routed, repaired, ECO    +1.6 ps      +13.9 ps     1,808 delay cells for hold
-======================== ============ ============ ============
+========================== ============ ============ ==========================
+Stage                      Setup, SS    Hold, FF     Notes
+========================== ============ ============ ==========================
+placement                  +27.0 ps     +1.1 ps      ideal clocks
+clock tree, before repair  -207.3 ps    -33.6 ps
+clock tree, repaired       -43.5 ps     -7.8 ps
+global route, repaired     -12.6 ps     +12.6 ps
+routed, repaired, ECO      +1.6 ps      +13.9 ps     1,808 delay cells for hold
+========================== ============ ============ ==========================
 
 The layout routes with no overflow, no routing violation and no antenna fault, and takes 15.6 minutes from placement
 to GDS at 8 threads.

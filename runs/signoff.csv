@@ -49,3 +49,28 @@ toe_engine-eco,setup_slack_ns,0.033072
 toe_engine-eco,synth_cells,76235
 toe_engine-eco,timed_endpoints,187559
 toe_engine-eco,wire_length_um,923210
+toe_engine_900mhz,bench_ack_latency_max,5
+toe_engine_900mhz,bench_crc_latency_max,7
+toe_engine_900mhz,bench_fence_start_crc_latency_max,7
+toe_engine_900mhz,bench_fence_start_payload_wait_max,2
+toe_engine_900mhz,bench_fence_start_segment_rate,0.999
+toe_engine_900mhz,bench_header_rate,1
+toe_engine_900mhz,bench_padding_crc_latency_max,7
+toe_engine_900mhz,bench_padding_framed_beats,912
+toe_engine_900mhz,bench_padding_segment_beats,912
+toe_engine_900mhz,bench_reset_transfers,0
+toe_engine_900mhz,bench_segment_rate,0.9983
+toe_engine_900mhz,bench_serial_segment_rate,1
+toe_engine_900mhz,cell_area_um2,15168
+toe_engine_900mhz,core_area_um2,39892.6
+toe_engine_900mhz,die_area_um2,42034.1
+toe_engine_900mhz,excepted_endpoints,282
+toe_engine_900mhz,exceptions,17
+toe_engine_900mhz,hold_slack_ns,0.002108
+toe_engine_900mhz,max_delays_ns,1.1
+toe_engine_900mhz,period_ns,1.1111
+toe_engine_900mhz,power_mw,88.6929
+toe_engine_900mhz,setup_slack_ns,0.036472
+toe_engine_900mhz,synth_cells,74065
+toe_engine_900mhz,timed_endpoints,187703
+toe_engine_900mhz,wire_length_um,927020
