@@ -8,12 +8,14 @@ pins are on its south edge. Its behaviour at the ports and registers is specifie
 its floorplan, clocking and test are described in the Hedonic-TOE plan. These notes give you what you need to place
 it, feed it, time it and test it.
 
-The timing, power, test and view figures in these notes come from release 1.3.2, from its sign-off run and from the
-views that ``make eco-handoff`` wrote from its routed layout (the run record Release 1.3.2), unless a figure names
-another run. Release 1.3.2 changes views and procedures only, and its layout is release 1.3.1's. Releases 1.3 to
-1.3.2 keep the outline, pins, straps and function placement of release 1.2 (commit ``47962a6``). Against release 1.2
-(the run record Sign-off 05) their sign-off runs give 81.3 mW instead of 81.8 mW, the same static drop, and setup at
-+33.7 ps (release 1.3, the run record Sign-off 06) and +33.1 ps (releases 1.3.1 and 1.3.2) instead of +54.1 ps.
+Release 2.0 is release 1.3.1's function with ``clk`` at 900 MHz (1.1111 ns). It was built again from its RTL in
+the outline, pins and M9 straps of releases 1.2 to 1.3.2, so its netlists, layout and views are new. The timing,
+power, test and view figures in these notes come from release 2.0, from its sign-off run on a clean clone of commit
+``0754f51`` and from the views that ``make handoff`` wrote from its routed layout (the run record Sign-off 07,
+release 2.0), unless a figure names another release. The 830.08 MHz part stays release 1.3.2, whose figures are in
+the run record Release 1.3.2. Against release 1.3.2, the sign-off of release 2.0 gives 88.7 mW instead of 81.3 mW, a
+static drop of 1.43% instead of 1.32% on the worst rail, setup at +36.5 ps instead of +33.1 ps and hold at +2.1 ps
+instead of +12.0 ps.
 
 Hand-off views
 --------------
@@ -38,8 +40,8 @@ File                                Content
 ``toe_engine_physical.v``           the flat netlist with taps, fillers and supply connections, for LVS and
                                     power
 ``toe_engine_func.sdc`` and         one constraint set for each mode (func, capture, mbist, shift), with every
-``_capture``, ``_mbist``,           value resolved, so that each reads on its own
-``_shift``
+``_capture``, ``_mbist``,           value resolved, so that each reads on its own. ``clk`` is 1,111.1 ps in
+``_shift``                          func, capture and mbist, and 10 ns in shift.
 ``toe_engine_scan.def``             the scan chains as a DEF SCANCHAINS section
 ``toe_engine_scan_chains.txt``      the same chains as a table, with each cell's clock and edge
 ``toe_engine_scan_protocol.txt``    the scan test protocol: signal values, shift and capture timing, sequence,
@@ -105,10 +107,10 @@ must be as strong, and your loads no larger, for the budgets to hold.
 =================================== ============================================================================
 Item                                Value in the timing views
 =================================== ============================================================================
-input pin capacitance               0.01 to 17.2 fF at SS (``scan_en``), ``clk`` 2.7 fF
-input slew limit                    291 to 320 ps
+input pin capacitance               0.01 to 18.6 fF at SS (``test_mode``), ``clk`` 2.6 fF
+input slew limit                    270 to 320 ps
 largest output load                 92 fF, for the output buffer's own limit, not the budget
-clock insertion delay               about 350 ps on ``clk`` at SS, inside every arc
+clock insertion delay               about 330 ps on ``clk`` at SS, inside every arc
 =================================== ============================================================================
 
 The constraint files carry the port budgets against a register clock pin (``-reference_pin``) near the mean clock
@@ -117,9 +119,10 @@ netlist with its SPEF flat into the chip's timing run. The setup and hold arcs o
 include the block's derate on the paths inside (5% on cells and nets, 10% on the SRAMs), because a chip's derate
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
-and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, the views read the slack of
-each port lower by up to 18.9 ps at SS and 9.6 ps at FF, and never higher by more than 0.3 ps, so they are safe and
-slightly pessimistic. The largest gaps are in hold on ``tms`` and in setup on some payload inputs.
+and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 1.3.2's views read
+the slack of each port lower by up to 18.9 ps at SS and 9.6 ps at FF, and never higher by more than 0.3 ps, so they
+were safe and slightly pessimistic. The largest gaps were in hold on ``tms`` and in setup on some payload inputs. This
+gap has not been measured on release 2.0's views.
 
 Constraints for capture and shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,14 +147,14 @@ Clocks
 ============ ====================================================== ================================================
 Clock        Functional and BIST                                    Scan
 ============ ====================================================== ================================================
-``clk``      830.08 MHz (1.2047 ns)                                 100 MHz in shift, 830.08 MHz in capture
+``clk``      900 MHz (1.1111 ns)                                    100 MHz in shift, 900 MHz in capture
 ``tck``      up to 25 MHz, asynchronous to ``clk``, may be stopped  100 MHz in shift, on the same edges as ``clk``,
                                                                     held in capture
 ============ ====================================================== ================================================
 
 The block's timing assumes 36 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and your clock's
 jitter must stay within them. The block builds its own tree from ``clk``, the SRAM clock pins included, with about
-355 ps of insertion delay and 57 ps of skew at its registers at SS. In shift you must pulse ``tck`` with ``clk``'s
+328 ps of insertion delay and 50 ps of skew at its registers at SS. In shift you must pulse ``tck`` with ``clk``'s
 waveform, because one chain passes from ``tck`` flops to ``clk`` flops.
 
 Resets and start-up
@@ -226,19 +229,20 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        81.3 mW              the sign-off of release 1.3.2
-current per rail at the workload             116 mA               81.3 mW at 0.7 V
-current per rail at 1.25 x the workload      145 mA               the IR limit's reference load
-static drop at the workload                  1.19% VDD, 1.32% VSS the sign-off of release 1.3.2
-static drop at 1.25 x the workload           1.48% VDD, 1.65% VSS drop scales with current
-share of the 3% IR budget                    49% VDD, 55% VSS     the rest is yours, from package to bumps
+power on the workload                        88.7 mW              the sign-off of release 2.0
+current per rail at the workload             127 mA               88.7 mW at 0.7 V
+current per rail at 1.25 x the workload      158 mA               the IR limit's reference load
+static drop at the workload                  1.28% VDD, 1.43% VSS the sign-off of release 2.0
+static drop at 1.25 x the workload           1.60% VDD, 1.79% VSS drop scales with current
+share of the 3% IR budget                    53% VDD, 60% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
 
 The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at no less than
-2.5 mW (51.9 mW for the 14), because the SRAM views are typical only, so power and drop are estimates. The block's
-drop and yours add at the block's cells, so keep the package-to-bump drop within 1.52% of VDD and 1.35% of VSS at
-1.25 times the workload. If the block's share has to shrink, its IR analysis must be run again against the smaller
-limit.
+2.71 mW (2.5 mW x 900 / 830.08, or 37.9 mW for the 14), because the SRAM views are typical only, so power and drop
+are estimates. The register files' views give 4.98 mW each, above that floor, so the 14 SRAMs count 56.1 mW. The
+block's drop and yours add at the block's cells, so keep the package-to-bump drop within 1.40% of VDD and 1.21% of
+VSS at 1.25 times the workload. If the block's share has to shrink, its IR analysis must be run again against the
+smaller limit.
 
 Test
 ----
@@ -246,25 +250,25 @@ Test
 ======= ============== ============ ============ ============ ==========================
 Mode    ``test_mode``  ``scan_en``  ``trst_n``   ``clk``      ``tck``
 ======= ============== ============ ============ ============ ==========================
-func    0              0            as you need  830.08 MHz   up to 25 MHz, or stopped
-mbist   0              0            1            830.08 MHz   up to 25 MHz
+func    0              0            as you need  900 MHz      up to 25 MHz, or stopped
+mbist   0              0            1            900 MHz      up to 25 MHz
 shift   1              1            0            100 MHz      pulsed with ``clk``
 capture 1              0            0            two pulses   held
-                                                 1.2047 ns
+                                                 1.1111 ns
                                                  apart
 ======= ============== ============ ============ ============ ==========================
 
 Scan
 ~~~~
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 10 hold 1,409 cells and chains 11 to 15
-hold 1,408. Chain 0 starts with the 52 ``tck`` cells of the TAP and passes to its ``clk`` cells through one lockup
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 8 hold 1,410 cells and chains 9 to 15
+hold 1,409. Chain 0 starts with the 52 ``tck`` cells of the TAP and passes to its ``clk`` cells through one lockup
 latch, which adds no shift cycle. Each cell's scan input takes the previous cell's inverted output, so the data
 inverts at every stage, and the chains of odd length invert from input to output. The scan DEF, the chain table and
 the protocol file give the order, lengths, inversions and timing, and ``make check-views`` confirms them against the
 netlist's connections.
 
-A pattern loads in 1,409 shift cycles at 100 MHz, with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and
+A pattern loads in 1,410 shift cycles at 100 MHz, with ``scan_en`` and ``test_mode`` at 1, ``trst_n`` at 0 and
 ``rst_n`` at 1. The scan inputs change 1 ns into each cycle, the outputs are strobed at 4 ns, and ``clk`` and ``tck``
 rise together at 5 ns.
 
@@ -274,14 +278,14 @@ Capture is launch-off-capture:
 Cycle     Length                       What happens
 ========= ============================ ======================================================================
 enable    10 ns                        ``scan_en`` falls at 1 ns, no clock pulse
-launch    1.2047 ns                    one ``clk`` pulse, high for the first half
-capture   1.2047 ns                    one ``clk`` pulse, high for the first half
+launch    1.1111 ns                    one ``clk`` pulse, high for the first half
+capture   1.1111 ns                    one ``clk`` pulse, high for the first half
 disable   10 ns                        ``scan_en`` rises at 1 ns, no clock pulse
 ========= ============================ ======================================================================
 
 Shifting then resumes, and the response unloads while the next pattern loads. ``tck`` stays at 0 from the last
 shift edge to the next, and ``scan_en`` changes only in a slow cycle without a clock edge. The launch and capture
-edges are the pair that the capture constraints time at 1.2047 ns with ``scan_en`` at 0, and the settling of
+edges are the pair that the capture constraints time at 1.1111 ns with ``scan_en`` at 0, and the settling of
 ``scan_en`` in each slow cycle is timed by the read-back of the views (section Constraints for capture and shift).
 Set ``test_mode`` to 1 before the first shift and hold it until the last capture has been unloaded, because the
 hand-off constraints check no timing arc from it.
@@ -290,10 +294,10 @@ No unknown reaches a scan output after capture. Every SRAM's read data comes fro
 is 1, the TAP's reset flops are held by ``trst_n``, and each synchronizer's first stage is shifted from a known value.
 The scan simulation of the final netlist shows it from an all-X start, with the kit's cell models and the SRAM outputs
 held unknown through capture. It applies the capture cycles read from the protocol view and asserts that ``test_mode``
-never changes and that each capture has exactly two pulses 1.2047 ns apart. It checks every chain's flush and load, that
-no cell holds an unknown after the second pulse, and that every unloaded bit is known and equals the captured state, so
-your pattern generator needs no X masking for this block. Captured values are not compared with a logic model's
-responses, and the simulation has no delays.
+never changes and that each capture has exactly two pulses 1.1111 ns apart. It checks every chain's flush and load,
+that no cell holds an unknown after the second pulse, and that every unloaded bit is known and equals the captured
+state, so your pattern generator needs no X masking for this block. Captured values are not compared with a logic
+model's responses, and the simulation has no delays.
 
 BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~
@@ -320,9 +324,10 @@ and read MBIST_STATUS, expecting done and pass with an empty map. The status hol
 next start or a core reset, and neither ``trst_n`` nor an instruction scan clears it, so the read-back is what shows
 that the run started. A procedure whose start was lost fails there instead of reading an old pass. Before you start
 one, the block must be out of core reset with ``clk`` running and ``hdr_ready`` at 1. A run takes 2,568 ``clk``
-cycles once the engine is idle, about 3.1 us, and closes the block's inputs while it runs. On a faulty memory the
-status read misses its expected value in the pass bit and in the map bit of each failing macro. ``make bist-sim``
-replays these procedures on the final netlist, from the vector tables, with a stuck data bit in one macro's model.
+cycles once the engine is idle, about 2.9 us (2,568 x 1.1111 ns), and closes the block's inputs while it runs. On a
+faulty memory the status read misses its expected value in the pass bit and in the map bit of each failing macro.
+``make bist-sim`` replays these procedures on the final netlist, from the vector tables, with a stuck data bit in one
+macro's model.
 
 Two engines in one JTAG chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,8 +381,9 @@ SRAMs
 
 The 14 SRAMs are the kit's abstract masters (``fakeregfile_128x64`` for the receive state, ``fakeram_256x128`` for
 the transmit state, ``fakeram_256x64`` for the fence queue). Their Liberty views are typical only, so every path into
-or out of an SRAM was timed with a 10% derate on the macro, and power counts each SRAM at no less than 2.5 mW. These
-paths, the power and the IR drop are estimates until the real memories' views at SS and FF replace them.
+or out of an SRAM was timed with a 10% derate on the macro, and power counts each SRAM at no less than 2.71 mW
+(2.5 mW at 830.08 MHz). These paths, the power and the IR drop are estimates until the real memories' views at SS and
+FF replace them.
 
 The real memories must keep each abstract's outline, pin positions and layers. The register file was placed and
 routed with its M4 supply stripes starting 100 nm from its pin edge instead of the kit's 48 nm, because the kit's
@@ -391,24 +397,29 @@ From release 1.3 the block carries 90 groups of spare cells in its base layers, 
 can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
 ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. An unused spare's inputs are tied to the group's tie cells and its
-output is open. Release 1.3.1 uses seven of them. 64 groups stand on a lattice over both logic bands and 26 more at the
+output is open. Release 1.3.1 uses seven of them. Release 2.0 carries the same 90 groups and uses none, because
+release 1.3.1's change is in its RTL. 64 groups stand on a lattice over both logic bands and 26 more at the
 registers of the header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the
-TAP and BIST controller (3). No logic cell is more than about 25 um (Manhattan) from the nearest spare of any kind. The
-cells are named ``spare_gNN_CELL`` (``spare_g09_nor3x1``) and the tie nets ``spare_gNN_hi`` and ``spare_gNN_lo``. They
-are in the netlists and the GDS, and count in the placed cells. ``make spare-report`` gives the table of spares by kind
-and region with those distances.
+TAP and BIST controller (3). No logic cell is more than 39 um (Manhattan, between cell origins) from the nearest
+spare of any kind, against about 25 um in releases 1.3 to 1.3.2. The cells are named ``spare_gNN_CELL``
+(``spare_g09_nor3x1``) and the tie nets ``spare_gNN_hi`` and ``spare_gNN_lo``. They are in the netlists and the GDS,
+and count in the placed cells. ``make spare-report`` gives the table of spares by kind and region with those
+distances.
 
-A change on the spares is a netlist patch applied to the released layout, as the notes Metal-only change of release
-1.3.1 in the ``eco`` folder describe: ``make
-eco-layout`` checks the rebuilt base against the checksum that the release committed, applies the patch and routes
-only the changed nets, and ``make signoff`` then signs the change off with its own configuration, whose frozen table
-holds the base layers and every metal layer that the change did not use.
+A change on the spares is a netlist patch applied to a released layout. Release 1.3.1's change was made that way, as
+the notes Metal-only change of release 1.3.1 describe, with the patch flow of release 1.3.2's tree (``f5ac3e5``):
+``make eco-layout`` checks the rebuilt base against the checksum that the release committed, applies the patch and
+routes only the changed nets, and ``make signoff`` then signs the change off with its own configuration, whose frozen
+table holds the base layers and every metal layer that the change did not use. Release 2.0's tree does not carry that
+flow, so a metal-only change of release 2.0 needs it brought back with release 2.0's own base checksum.
 
 Releases and version fields
 ---------------------------
 
 Software reads the engine's version from the ID register (address 0x000, bits 15:8), and a tester from the TAP's
-IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only.
+IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only. Release 2.0 is
+release 1.3.1's function built again from its RTL for 900 MHz, in the same outline and pins, so it keeps both
+version fields.
 
 ========= =========== ============== =========== ====================================================
 Release   Commit      ID register    IDCODE      Change
@@ -416,15 +427,23 @@ Release   Commit      ID register    IDCODE      Change
 1.2       ``47962a6`` 0x70E1_0108    0x10E70001  the release before spare cells
 1.3       ``831af94`` 0x70E1_0108    0x10E70001  spare cells in the base layers, nothing else changed
 1.3.1     ``d260b09`` 0x70E1_0208    0x20E70001  a window scale above 14 is stored as 14, version 2
+2.0       ``0754f51`` 0x70E1_0208    0x20E70001  ``clk`` at 900 MHz (1.1111 ns), release 1.3.1's function
 ========= =========== ============== =========== ====================================================
 
 What is signed off, and what is not
 -----------------------------------
 
-Release 1.3.2 is signed off: the sign-off command gave SIGNOFF PASS on it (the run record Release 1.3.2), and the
-project's own checks on its final netlist and layout pass, among them the final DEF and GDS against release 1.3.1's
-checksums. ``signoff/pending`` lists what stays open, with its figure: the cell count, 91,037 placed with 1,440 spare
-cells against the specification's 48,000, which does not change the views.
+Release 2.0 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz grade
+(the run record Sign-off 07, release 2.0), and the project's own checks on its final netlist and layout passed, 9 of
+9, among them the pins and outline against release 1.3's pin table. ``signoff/pending`` lists what stays open, with
+its figure: the cell count, 90,832 placed in release 2.0 with 1,440 spare cells against the specification's 48,000,
+which does not change the views. Release 1.3.2 stays signed off at 830.08 MHz (the run record Release 1.3.2).
+
+The read-back of release 2.0's views has not passed. Its constraint section finds ``test_mode`` at 20 cell inputs
+besides the multiplexer selects and the clock gates' test enables, and 12 pins untimed in the capture and shift files
+that no exception names, among them the test enables of the header ingest's side-queue clock gates
+(``u_hdr.g_side[*]``). Its Liberty section did not finish. Until the read-back passes, what section Constraints for
+capture and shift says of ``test_mode`` and of those files rests on release 1.3.2's read-back.
 
 The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
 views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads
