@@ -119,10 +119,9 @@ netlist with its SPEF flat into the chip's timing run. The setup and hold arcs o
 include the block's derate on the paths inside (5% on cells and nets, 10% on the SRAMs), because a chip's derate
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
-and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 1.3.2's views read
-the slack of each port lower by up to 18.9 ps at SS and 9.6 ps at FF, and never higher by more than 0.3 ps, so they
-were safe and slightly pessimistic. The largest gaps were in hold on ``tms`` and in setup on some payload inputs. This
-gap has not been measured on release 2.0's views.
+and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0's views read
+the slack of each port lower by up to 24.4 ps at SS and 13.0 ps at FF, and never higher by more than 0.5 ps, so they
+are safe and slightly pessimistic. The largest gaps are in hold on ``tms`` and in setup on ``pay_tid``.
 
 Constraints for capture and shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,11 +438,9 @@ Release 2.0 is signed off: the sign-off command gave SIGNOFF PASS on it with the
 its figure: the cell count, 90,832 placed in release 2.0 with 1,440 spare cells against the specification's 48,000,
 which does not change the views. Release 1.3.2 stays signed off at 830.08 MHz (the run record Release 1.3.2).
 
-The read-back of release 2.0's views has not passed. Its constraint section finds ``test_mode`` at 20 cell inputs
-besides the multiplexer selects and the clock gates' test enables, and 12 pins untimed in the capture and shift files
-that no exception names, among them the test enables of the header ingest's side-queue clock gates
-(``u_hdr.g_side[*]``). Its Liberty section did not finish. Until the read-back passes, what section Constraints for
-capture and shift says of ``test_mode`` and of those files rests on release 1.3.2's read-back.
+The read-back of release 2.0's views passes all 8 of its sections (``make check-views``), and each of its nine damaged
+copies fails for its own reason (``make check-views-damaged``). In it, each constraint file read alone in OpenSTA with
+the hand-off SPEF gives setup at +31.4 ps at SS in func, capture and mbist, against the sign-off's +36.5 ps.
 
 The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
 views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads
