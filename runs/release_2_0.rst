@@ -37,8 +37,8 @@ first run at 1.1111 ns, sign-off                 setup +5.9 ps, every other chec
 ``make check-views-damaged`` on that build       at SS with the hand-off SPEF; all 9
                                                  damaged copies fail
 ``make model`` (Murphi models)                   MODELS PASS                            --
-local CI on a clean clone of ``40bf7cc`` with an 17 steps passed, none failed, in 13 min  --
-empty HOME                                       45 s
+local CI, clean clone of ``40bf7cc``, empty HOME 17 steps passed, none failed, in       --
+                                                 13 min 45 s
 ================================================ ====================================== ===========
 
 The commits after ``40bf7cc`` change a comment line of the pin table and this record only.
