@@ -78,6 +78,22 @@ for run in $runs; do
         "+case=tests/cases/segmenter_$case_name.txt" $options
 done
 
+# The invariant check must fail where it expects the opposite, naming both invariants
+echo "run verilator invariants_inverted, which must fail"
+inverted_log=$build/verilator_invariants_inverted.log
+if "$build/verilator/segmenter_tb" +case=tests/cases/segmenter_r2_tails.txt +invariant_inverted >"$inverted_log" 2>&1; then
+    echo "  the inverted invariant check passed, see $inverted_log"
+    failed=$((failed + 1))
+    misses="$misses verilator:invariants_inverted"
+elif [ "$(grep -c "^CHECK invariants (inverted): [1-9][0-9]* of" "$inverted_log")" -ne 2 ]; then
+    echo "  the inverted invariant check failed without naming both invariants, see $inverted_log"
+    failed=$((failed + 1))
+    misses="$misses verilator:invariants_inverted"
+else
+    passed=$((passed + 1))
+    grep "^CHECK invariants" "$inverted_log" | sed "s/^/  /"
+fi
+
 # Run the four-state simulator
 # FOUR_STATE_SIM holds its command up to the file arguments, as the tool settings in tools/ define it.
 if [ -z "${FOUR_STATE_SIM:-}" ]; then

@@ -585,12 +585,39 @@ module segmenter_tb;
 
   int reset_at;
 
+  // Two invariants of the segmenter that its branches rely on, checked on every beat: the CRC's end in a beat that
+  // the fold stores lies on a word boundary, because a segment's content length is a multiple of 4 and markers shift
+  // the content by whole words, so the fold's mask of a partial last word is never used; and a segment's sizing
+  // request never carries a negative adjustment. +invariant_inverted expects the opposite, so that the check is
+  // seen to fail.
+  bit          invariant_inverted;
+  int          fold_beats;
+  int          fold_misaligned;
+  int          size_requests;
+  int          size_negative;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_fold.beat_in.valid && dut.u_fold.beat_in.cen) begin
+      fold_beats++;
+      if ((!dut.u_fold.beat_in.kcov[5] && dut.u_fold.beat_in.kcov[1:0] != 2'd0) != invariant_inverted) begin
+        fold_misaligned++;
+      end
+    end
+    if (!rst && dut.u_control.u_setup.s1_valid) begin
+      size_requests++;
+      if (dut.u_control.u_setup.s1_adjust[7] != invariant_inverted) begin
+        size_negative++;
+      end
+    end
+  end
+
   initial begin
     if (!$value$plusargs("case=%s", case_path)) case_path = "tests/cases/segmenter_r2_tails.txt";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("word_delay=%d", word_delay)) word_delay = 0;
     if (!$value$plusargs("refuse_tids=%h", refuse_tids)) refuse_tids = 0;
     edge_check = $test$plusargs("edge_check");
+    invariant_inverted = $test$plusargs("invariant_inverted");
     if (!$value$plusargs("stall_burst=%d", stall_burst)) stall_burst = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("stall_last=%d", stall_last)) stall_last = 0;
@@ -664,6 +691,14 @@ module segmenter_tb;
         $display("CHECK %0d hold and output-edge faults, %0d output beats missing", edge_faults, want_edges.size());
         failed++;
       end
+    end
+    $display("invariants: %0d stored fold beats and %0d sizing requests checked", fold_beats, size_requests);
+    if (fold_beats > 0 && size_requests > 0 && fold_misaligned == 0 && size_negative == 0) passed++; else begin
+      $display("CHECK invariants%s: %0d of %0d stored fold beats end inside a word,",
+               invariant_inverted ? " (inverted)" : "", fold_misaligned, fold_beats);
+      $display("CHECK invariants%s: %0d of %0d sizing requests carry a negative adjustment",
+               invariant_inverted ? " (inverted)" : "", size_negative, size_requests);
+      failed++;
     end
     // BIST entry leaves the port closed and the unit idle once every context is free
     if (bist_beat >= 0) begin
