@@ -425,6 +425,15 @@ VIEW_DAMAGES = lef sdc sdc-release131 sdc-test-mode-0 sdc-inverted-select spef l
 check-views:
 	$(CHECK_VIEWS) --views $(HANDOFF_DIR) --work build/check_views
 
+# The read-back's largest gaps against the sign-off, each traced on the sign-off's worst path: timed again with the
+# hand-off parasitics and with the sign-off's, which splits each gap into what the parasitics give and what the rest
+# gives. The cases are release 2.0's largest gaps (runs/views_gap_01.rst).
+VIEW_GAP_CASES ?= shift:slow:hold func:fast:hold shift:fast:setup
+.PHONY: trace-view-gaps
+trace-view-gaps:
+	$(KLAYOUT_PYTHON) scripts/trace_view_gaps.py --views $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT)/full \
+		--platform $(PLATFORM_DIR) --sta $(STA) --work build/trace_view_gaps $(addprefix --case ,$(VIEW_GAP_CASES))
+
 # The same check on copies with one view damaged, each of which must fail in the section that reads it, and say why
 check-views-damaged:
 	for damage in $(VIEW_DAMAGES); do \
