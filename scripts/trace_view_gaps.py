@@ -144,6 +144,67 @@ def stage_moves(first, second, count):
     return moves[:count]
 
 
+def driven_nets(netlist, instances):
+    """The net on the output pin Y of each named instance, from the netlist's text."""
+    text = netlist.read_text()
+    nets = {}
+    for instance in instances:
+        match = re.search(r"(?:^|\s)" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S)
+        pin = re.search(r"\.Y\(\s*([^\s)]+)\s*\)", match.group(1)) if match else None
+        nets[instance] = pin.group(1).lstrip("\\") if pin else None
+    return nets
+
+
+def net_parasitics(spef, names):
+    """Ground capacitance, coupling capacitance (fF), total resistance (ohm) and resistor count of each named net."""
+    wanted = set(names)
+    keys = {}
+    figures = {}
+    current = None
+    section = None
+    with open(spef) as lines:
+        for line in lines:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if section == "map":
+                parts = line.split(None, 1)
+                if len(parts) == 2 and parts[0][1:].isdigit():
+                    name = parts[1].strip().replace("\\", "")
+                    if name in wanted:
+                        keys[parts[0]] = name
+                    continue
+                if line.strip():
+                    section = None
+            if line.startswith("*D_NET"):
+                key = line.split()[1]
+                current = keys.get(key, key.replace("\\", "") if key.replace("\\", "") in wanted else None)
+                if current is not None:
+                    figures[current] = [0.0, 0.0, 0.0, 0]
+                section = None
+                continue
+            if current is None:
+                continue
+            if line.startswith("*CAP"):
+                section = "cap"
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*END"):
+                current = None
+            elif section == "cap":
+                parts = line.split()
+                if len(parts) == 3:
+                    figures[current][0] += float(parts[2]) * 1000.0
+                elif len(parts) == 4:
+                    figures[current][1] += float(parts[3]) * 1000.0
+            elif section == "res":
+                parts = line.split()
+                if len(parts) == 4:
+                    figures[current][2] += float(parts[3])
+                    figures[current][3] += 1
+    return figures
+
+
 def describe(value):
     return "--" if value is None else f"{value:.2f}"
 
@@ -202,8 +263,27 @@ def main():
             parasitics = handoff["slack"] - own["slack"]
             print(f"  gap {total:+.2f} ps: {parasitics:+.2f} from the parasitics, {total - parasitics:+.2f} from the "
                   "rest (reference pin and timing setup)")
-            for move, part, text in stage_moves(handoff, own, args.stages):
+            moves = stage_moves(handoff, own, args.stages)
+            for move, part, text in moves:
                 print(f"  stage {part:8} {move:+7.2f} ps with the sign-off's parasitics  {text}")
+
+            # The net that each of those stages drives, in both parasitics files
+            instances = sorted({text.split()[0].rsplit("/", 1)[0] for _, _, text in moves if "/" in text})
+            nets = driven_nets(pathlib.Path(args.views) / f"{check_views.DESIGN}.v", instances)
+            named = [net for net in nets.values() if net]
+            parasitics_of = {name: net_parasitics(spef, named) for name, spef in spefs.items()}
+            for instance in instances:
+                net = nets[instance]
+                if net is None:
+                    print(f"  net of {instance}: not found in the netlist")
+                    continue
+                for name in spefs:
+                    values = parasitics_of[name].get(net)
+                    if values is None:
+                        print(f"  net {net} ({name}): not found in the parasitics")
+                    else:
+                        print(f"  net {net} ({name}): ground {values[0]:.2f} fF, coupling {values[1]:.2f} fF, "
+                              f"{values[2]:.0f} ohm in {values[3]} resistors")
             if own["endpoint"] != endpoint or handoff["endpoint"] != endpoint:
                 print(f"  trace_view_gaps: FAIL the traced path ends at {handoff['endpoint']}, not {endpoint}")
                 failed = True
