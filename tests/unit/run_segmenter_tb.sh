@@ -32,7 +32,8 @@ serial_single_tail:serial_single_tail:+min_rate=0.995
 mss128_contexts:mss128_contexts:+min_rate=0.995
 stall_gap_stall2:stall_gap:+stall_mask=5,+stall_tid=1
 short_responses:short_responses:+min_rate=0.995
-waited_two_beat:waited_two_beat:+refuse_tids=3f,+edge_check"
+waited_two_beat:waited_two_beat:+refuse_tids=3f,+edge_check
+long_carry:long_carry:+min_carries=4"
 
 mkdir -p "$build"
 
@@ -92,6 +93,22 @@ elif [ "$(grep -c "^CHECK invariants (inverted): [1-9][0-9]* of" "$inverted_log"
 else
     passed=$((passed + 1))
     grep "^CHECK invariants" "$inverted_log" | sed "s/^/  /"
+fi
+
+# The carry count must fail where it asks for one more carry than the case makes
+echo "run verilator long_carry_short, which must fail"
+short_log=$build/verilator_long_carry_short.log
+if "$build/verilator/segmenter_tb" +case=tests/cases/segmenter_long_carry.txt +min_carries=5 >"$short_log" 2>&1; then
+    echo "  the carry count passed asking for 5, see $short_log"
+    failed=$((failed + 1))
+    misses="$misses verilator:long_carry_short"
+elif ! grep -q "^CHECK 4 sizing requests carry out of the low 14 bits, 5 asked" "$short_log"; then
+    echo "  the carry count failed without its figures, see $short_log"
+    failed=$((failed + 1))
+    misses="$misses verilator:long_carry_short"
+else
+    passed=$((passed + 1))
+    grep "^CHECK" "$short_log" | sed "s/^/  /"
 fi
 
 # Run the four-state simulator

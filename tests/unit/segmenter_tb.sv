@@ -595,6 +595,8 @@ module segmenter_tb;
   int          fold_misaligned;
   int          size_requests;
   int          size_negative;
+  int          size_carries;
+  int          min_carries;
 
   always @(posedge clk) begin
     if (!rst && dut.u_fold.beat_in.valid && dut.u_fold.beat_in.cen) begin
@@ -605,6 +607,11 @@ module segmenter_tb;
     end
     if (!rst && dut.u_control.u_setup.s1_valid) begin
       size_requests++;
+      // A request whose low 14 bits carry with a positive adjustment, which only a long response reaches
+      if (!dut.u_control.u_setup.s1_adjust[7] &&
+          {1'b0, dut.u_control.u_setup.s1_left[13:0]} + {7'd0, dut.u_control.u_setup.s1_adjust} >= 15'h4000) begin
+        size_carries++;
+      end
       if (dut.u_control.u_setup.s1_adjust[7] != invariant_inverted) begin
         size_negative++;
       end
@@ -692,7 +699,15 @@ module segmenter_tb;
         failed++;
       end
     end
-    $display("invariants: %0d stored fold beats and %0d sizing requests checked", fold_beats, size_requests);
+    $display("invariants: %0d stored fold beats and %0d sizing requests checked, %0d of them carrying", fold_beats,
+             size_requests, size_carries);
+    // +min_carries=N asks that the case reach the sizing stage's carry out of the low 14 bits N times
+    if ($value$plusargs("min_carries=%d", min_carries)) begin
+      if (size_carries >= min_carries) passed++; else begin
+        $display("CHECK %0d sizing requests carry out of the low 14 bits, %0d asked", size_carries, min_carries);
+        failed++;
+      end
+    end
     if (fold_beats > 0 && size_requests > 0 && fold_misaligned == 0 && size_negative == 0) passed++; else begin
       $display("CHECK invariants%s: %0d of %0d stored fold beats end inside a word,",
                invariant_inverted ? " (inverted)" : "", fold_misaligned, fold_beats);
