@@ -156,10 +156,11 @@ def driven_nets(netlist, instances):
 
 
 def net_parasitics(spef, names):
-    """Ground capacitance, coupling capacitance (fF), total resistance (ohm) and resistor count of each named net."""
+    """Ground capacitance, coupling capacitance (fF), total resistance (ohm) and resistor count of each named net, and
+    the number of coupling capacitors in the whole file under the key None."""
     wanted = set(names)
     keys = {}
-    figures = {}
+    figures = {None: 0}
     current = None
     section = None
     with open(spef) as lines:
@@ -176,11 +177,19 @@ def net_parasitics(spef, names):
                     continue
                 if line.strip():
                     section = None
+            if section == "all" and not line.startswith("*") and len(line.split()) == 4:
+                figures[None] += 1
             if line.startswith("*D_NET"):
                 key = line.split()[1]
                 current = keys.get(key, key.replace("\\", "") if key.replace("\\", "") in wanted else None)
                 if current is not None:
                     figures[current] = [0.0, 0.0, 0.0, 0]
+                section = None
+                continue
+            if line.startswith("*CAP"):
+                section = "cap" if current is not None else "all"
+                continue
+            if line.startswith("*RES") and current is None:
                 section = None
                 continue
             if current is None:
@@ -197,6 +206,7 @@ def net_parasitics(spef, names):
                     figures[current][0] += float(parts[2]) * 1000.0
                 elif len(parts) == 4:
                     figures[current][1] += float(parts[3]) * 1000.0
+                    figures[None] += 1
             elif section == "res":
                 parts = line.split()
                 if len(parts) == 4:
@@ -272,6 +282,8 @@ def main():
             nets = driven_nets(pathlib.Path(args.views) / f"{check_views.DESIGN}.v", instances)
             named = [net for net in nets.values() if net]
             parasitics_of = {name: net_parasitics(spef, named) for name, spef in spefs.items()}
+            for name in spefs:
+                print(f"  coupling capacitors in the {name} parasitics: {parasitics_of[name][None]}")
             for instance in instances:
                 net = nets[instance]
                 if net is None:
