@@ -459,7 +459,8 @@ are its findings.
        are timed, and compares each mode's worst setup and hold at SS and FF with the sign-off's within a tolerance
        measured once and stated with its cause.
      - the read-back's sdc section, seen to fail on release 1.3.1's capture file (25,737 of func's register
-       endpoints untimed) and, through its check of both legs, on a copy with one select cased inverted
+       endpoints untimed) and, through its check of both legs, on a copy with one select cased inverted; release
+       2.0's gaps traced to their cause by ``make trace-view-gaps`` (run record views_gap_01)
    * - T5
      - medium
      - The committed checksum was release 1.3's base, not release 1.3.1's final layout, and the GDS was written with

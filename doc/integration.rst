@@ -441,6 +441,11 @@ which does not change the views. Release 1.3.2 stays signed off at 830.08 MHz (t
 The read-back of release 2.0's views passes all 8 of its sections (``make check-views``), and each of its nine damaged
 copies fails for its own reason (``make check-views-damaged``). In it, each constraint file read alone in OpenSTA with
 the hand-off SPEF gives setup at +31.4 ps at SS in func, capture and mbist, against the sign-off's +36.5 ps.
+The hand-off SPEF comes from the flow's extraction and holds no coupling capacitance, which the sign-off's own
+extraction does. On release 2.0 that makes the hand-off SPEF read hold in shift from ``scan_in[0]`` into its ``tck``
+register 7.4 ps better than the sign-off's parasitics do, and recovery from ``trst_n`` at FF 3.9 ps worse, both on
+``tck``'s trunk (the run record Read-back gaps of release 2.0's views). Where the chip's timing uses the hand-off
+SPEF, keep that much margin on the paths into the TAP's registers, or extract the block again with coupling.
 
 The SRAM paths, the power and the IR drop rest on typical-only SRAM views and stay estimates until the real memories'
 views replace them. The sign-off command does not judge the hand-off views themselves. ``make check-views`` reads

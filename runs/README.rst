@@ -44,4 +44,6 @@ grade_03, fold, header     placement       --      --       --       --        -
 grade_04, segmenter        placement       --      --       --       --        --    --         --          grade_04.rst
 grade_05, frozen RTL       sign-off        +29.2   0        -0.26    --        --    --         --          grade_05.rst
 signoff_07, release 2.0    sign-off        +36.5   0        +2.1     0 edges   0     90,832     15,168      signoff_07.rst
+views_gap_01, release 2.0  read-back trace --      --       --       --        --    --         --          views_gap_01.rst
+coverage_01, release 2.0   unit bench      --      --       --       --        --    --         --          coverage_01.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============

@@ -55,7 +55,9 @@ constraint file alone in OpenSTA with the hand-off SPEF::
    check_views: PASS, 8 sections in 786 s
 
 The gaps against the sign-off are larger than release 1.3.1's (6.52 ps at SS and 1.20 ps at FF), and the read-back's
-tolerance is now 9 ps at SS and 4 ps at FF. Their cause was not traced path by path for release 2.0. To make the
+tolerance is now 9 ps at SS and 4 ps at FF. Their cause was traced after the release (``runs/views_gap_01.rst``):
+most comes from the parasitics on ``tck``'s trunk, where the sign-off's extraction has coupling capacitance and the
+hand-off SPEF has none, and the rest from the constraint files' reference pin. To make the
 read-back pass on release 2.0's netlist, its exception table gained the 12 new clock gates and the scan neighbours that
 the new chain order moves between modes, and its search for ``test_mode`` multiplexers now follows the select into
 gates that invert it inside the cell and into terms that meet in a common OR gate (1,140 multiplexers, 2,748 data

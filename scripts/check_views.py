@@ -126,7 +126,10 @@ ENDPOINT_DIFFERENCES = [
 # reaches the pin that the port budgets take as reference 1.7 ps later. Its own copy of the clock gate model, without
 # the conditions on the gate's clock arcs, changes no worst slack here. At FF the gaps are at most 1.20 ps.
 # Release 2.0's views at 900 MHz read at most 8.02 ps apart at SS (shift hold, 34.75 against 26.73 ps) and 3.59 ps at
-# FF (shift setup, 2,276.53 against 2,280.12 ps). Their cause was not traced path by path for release 2.0.
+# FF (shift setup, a recovery check from trst_n, 2,276.53 against 2,280.12 ps). make trace-view-gaps splits them: 7.37
+# and 3.88 ps come from the parasitics, mostly on tck's trunk, where the sign-off's extraction has coupling capacitance
+# and fewer resistors for about the same total resistance and capacitance, and 0.65 and 0.30 ps from the reference pin,
+# which the sign-off picks at each corner and the constraint file fixes (runs/views_gap_01.rst).
 SIGNOFF_TOLERANCE_PS = {"slow": 9.0, "fast": 4.0}
 
 # Messages that a tool may print, each with the reason that it does not bear on the views
