@@ -532,8 +532,9 @@ MBIST_STATUS 0x9    16 bits, read only: 0 done, 1 pass, 15:2 failing-macro map (
 BYPASS       0xF    1 bit, also every code not listed
 ============ ====== ====================================================================================
 
-The instruction register is 4 bits and captures 0b0001. The status holds from the end of a run until the next start
-or core reset. Because loading another instruction ends a run, you wait for the run to finish before you load
+The instruction register is 4 bits and captures 0b0001. An Update-DR while a run is requested keeps that run's macro
+select, and MBIST_CTRL captures the select and start bit in force. The status holds from the end of a run until the
+next start or core reset. Because loading another instruction ends a run, you wait for the run to finish before you load
 MBIST_STATUS: March C- takes 2,568 cycles of ``clk`` once the engine is idle, so 100 cycles of ``tck`` at 25 MHz
 are enough. A status with done at 0 means the run was cut short. Every instruction scan clears the start bit.
 
