@@ -172,14 +172,17 @@ unit:
 	tests/unit/run_tx_order_tb.sh
 	tests/unit/run_tx_store_tb.sh
 
-# Directed benches of the window-scale cap and the derived worst-case latencies
-DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh
+# Directed benches of the window-scale cap, the derived worst-case latencies and the TAP's pause states
+DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh \
+	tests/directed/run_tap_states_tb.sh
 .PHONY: directed directed-netlist directed-damaged
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
 
-# The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases
+# The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, and
+# the TAP bench expecting a wrong IDCODE on the split read
 LATENCY_DAMAGED = build/directed/latency_damaged
+TAP_DAMAGED = build/directed/tap_states_damaged
 directed-damaged:
 	mkdir -p $(LATENCY_DAMAGED)
 	if tests/directed/run_latency_tb.sh --out $(LATENCY_DAMAGED) --plusarg +expect_crc_offset=1 \
@@ -191,6 +194,13 @@ directed-damaged:
 	grep -E "^ERROR @edge [0-9]+: first header after a 2-edge sink stall: header [0-9]+: ACK 6 cycles after it, derived 7 \(1 ahead\)$$" \
 		$(LATENCY_DAMAGED)/run.log
 	@echo "directed-damaged: the latency bench failed on the worst CRC and ACK cases, as it must"
+	mkdir -p $(TAP_DAMAGED)
+	if tests/directed/run_tap_states_tb.sh --out $(TAP_DAMAGED) --plusarg +expect_idcode=12345678 \
+		> $(TAP_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the TAP bench passed with a wrong IDCODE expected"; exit 1; fi
+	grep -x "BENCH FAIL" $(TAP_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: case a: IDCODE read in two halves [0-9a-fxz]{8}, expected 12345678$$" $(TAP_DAMAGED)/run.log
+	@echo "directed-damaged: the TAP bench failed on the split IDCODE read, as it must"
 
 # The window-scale cap bench on a netlist in the four-state simulator
 directed-netlist:
