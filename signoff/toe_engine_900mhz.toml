@@ -61,6 +61,13 @@ files = ["tb/toe_tb_pkg.sv", "tests/directed/latency_tb.sv"]
 plusargs = ["+test=latency"]
 timescale = "1ns/1ps"
 
+# Directed bench of the TAP's pause states and of MBIST_CTRL during a run
+[[extra_bench]]
+top = "tap_states_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/tap_states_tb.sv"]
+plusargs = ["+test=tap_states"]
+timescale = "1ns/1ps"
+
 # Scan chains and lockup latches are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
