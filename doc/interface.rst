@@ -20,7 +20,7 @@ tck            in    1     south TAP clock, 40 ns
 tms            in    1     south TAP mode select
 tdi            in    1     south TAP data in
 tdo            out   1     south TAP data out, changes on the falling edge of ``tck``, 0 when ``tdo_en`` is 0
-tdo_en         out   1     south 1 in Shift-DR and Shift-IR
+tdo_en         out   1     south 1 in Shift-DR and Shift-IR and 0 otherwise, changes on the falling edge of ``tck``
 trst_n         in    1     south TAP reset, low active, asynchronous
 test_mode      in    1     south 1 in scan shift and capture
 scan_en        in    1     south 1 in scan shift
@@ -533,7 +533,8 @@ BYPASS       0xF    1 bit, also every code not listed
 ============ ====== ====================================================================================
 
 The instruction register is 4 bits and captures 0b0001. An Update-DR while a run is requested keeps that run's macro
-select, and MBIST_CTRL captures the select and start bit in force. The status holds from the end of a run until the
+select, and MBIST_CTRL captures the select and start bit in force. An Update-DR with the start bit at 0 ends the run,
+as a change of instruction does. The status holds from the end of a run until the
 next start or core reset. Because loading another instruction ends a run, you wait for the run to finish before you load
 MBIST_STATUS: March C- takes 2,568 cycles of ``clk`` once the engine is idle, so 100 cycles of ``tck`` at 25 MHz
 are enough. A status with done at 0 means the run was cut short. Every instruction scan clears the start bit.
