@@ -172,17 +172,19 @@ unit:
 	tests/unit/run_tx_order_tb.sh
 	tests/unit/run_tx_store_tb.sh
 
-# Directed benches of the window-scale cap, the derived worst-case latencies and the TAP's pause states
+# Directed benches of the window-scale cap, the derived worst-case latencies, the TAP's pause states and read
+# responses longer than 16 KB
 DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh \
-	tests/directed/run_tap_states_tb.sh
+	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh
 .PHONY: directed directed-netlist directed-damaged
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
 
-# The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, and
-# the TAP bench expecting a wrong IDCODE on the split read
+# The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, the
+# TAP bench expecting a wrong IDCODE on the split read, and the long response bench expecting one wrong byte
 LATENCY_DAMAGED = build/directed/latency_damaged
 TAP_DAMAGED = build/directed/tap_states_damaged
+LONG_DAMAGED = build/directed/long_response_damaged
 directed-damaged:
 	mkdir -p $(LATENCY_DAMAGED)
 	if tests/directed/run_latency_tb.sh --out $(LATENCY_DAMAGED) --plusarg +expect_crc_offset=1 \
@@ -201,6 +203,15 @@ directed-damaged:
 	grep -x "BENCH FAIL" $(TAP_DAMAGED)/run.log
 	grep -E "^ERROR @edge [0-9]+: case a: IDCODE read in two halves [0-9a-fxz]{8}, expected 12345678$$" $(TAP_DAMAGED)/run.log
 	@echo "directed-damaged: the TAP bench failed on the split IDCODE read, as it must"
+	mkdir -p $(LONG_DAMAGED)
+	if tests/directed/run_long_response_tb.sh --out $(LONG_DAMAGED) --plusarg +corrupt_response=1 \
+		> $(LONG_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the long response bench passed with a wrong byte expected"; exit 1; fi
+	grep -x "BENCH FAIL" $(LONG_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: response d=4, 17820 bytes on connection 221, tid 1: segment 2, beat 3: byte 7 [0-9a-f]{2}, expected [0-9a-f]{2}$$" \
+		$(LONG_DAMAGED)/run.log
+	test $$(grep -c "^ERROR" $(LONG_DAMAGED)/run.log) -eq 1
+	@echo "directed-damaged: the long response bench failed on the damaged byte alone, as it must"
 
 # The window-scale cap bench on a netlist in the four-state simulator
 directed-netlist:
