@@ -68,6 +68,13 @@ files = ["tb/toe_tb_pkg.sv", "tests/directed/tap_states_tb.sv"]
 plusargs = ["+test=tap_states"]
 timescale = "1ns/1ps"
 
+# Directed bench of read responses longer than 16 KB
+[[extra_bench]]
+top = "long_response_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/long_response_tb.sv"]
+plusargs = ["+test=long_response"]
+timescale = "1ns/1ps"
+
 # Scan chains and lockup latches are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
