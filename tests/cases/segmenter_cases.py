@@ -542,8 +542,8 @@ def port_hold_cases():
         pairs += 1
     cases.append(case)
 
-    # Responses of 16,384 + 1,440 - d bytes at MSS 1460, whose second segment is sized with 16,384 - d bytes left and
-    # an adjustment of 12, so that the low 14 bits carry for d up to 12 and not for 13
+    # Responses of 16,384 + 1,440 - d bytes at MSS 1460. The sizing stage takes the second segment's bytes left as
+    # 16,384 - d with an adjustment of 12, so that its low 14 bits carry for d up to 12 and not for 13.
     case = Case("long_carry", "responses whose second segment's sizing carries out of the low 14 bits of the bytes "
                 "left, and one that just does not")
     for tid, d in enumerate([1, 4, 8, 12, 13]):
