@@ -172,19 +172,21 @@ unit:
 	tests/unit/run_tx_order_tb.sh
 	tests/unit/run_tx_store_tb.sh
 
-# Directed benches of the window-scale cap, the derived worst-case latencies, the TAP's pause states and read
-# responses longer than 16 KB
+# Directed benches of the window-scale cap, the derived worst-case latencies, the TAP's pause states, read
+# responses longer than 16 KB and the ordered-operation kinds
 DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh \
-	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh
+	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh tests/directed/run_ordered_kinds_tb.sh
 .PHONY: directed directed-netlist directed-damaged
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
 
 # The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, the
-# TAP bench expecting a wrong IDCODE on the split read, and the long response bench expecting one wrong byte
+# TAP bench expecting a wrong IDCODE on the split read, the long response bench expecting one wrong byte, and the
+# ordered-kinds bench expecting kind 3 to leave before its response ends
 LATENCY_DAMAGED = build/directed/latency_damaged
 TAP_DAMAGED = build/directed/tap_states_damaged
 LONG_DAMAGED = build/directed/long_response_damaged
+ORDERED_DAMAGED = build/directed/ordered_kinds_damaged
 directed-damaged:
 	mkdir -p $(LATENCY_DAMAGED)
 	if tests/directed/run_latency_tb.sh --out $(LATENCY_DAMAGED) --plusarg +expect_crc_offset=1 \
@@ -212,6 +214,14 @@ directed-damaged:
 		$(LONG_DAMAGED)/run.log
 	test $$(grep -c "^ERROR" $(LONG_DAMAGED)/run.log) -eq 1
 	@echo "directed-damaged: the long response bench failed on the damaged byte alone, as it must"
+	mkdir -p $(ORDERED_DAMAGED)
+	if tests/directed/run_ordered_kinds_tb.sh --out $(ORDERED_DAMAGED) --plusarg +expect_kind3_early \
+		> $(ORDERED_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the ordered-kinds bench passed expecting kind 3 to leave early"; exit 1; fi
+	grep -x "BENCH FAIL" $(ORDERED_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: case a1: kind 3 operation a003 still held with its response in progress, expected to leave before the response's end$$" \
+		$(ORDERED_DAMAGED)/run.log
+	@echo "directed-damaged: the ordered-kinds bench failed on case a1, as it must"
 
 # The window-scale cap bench on a netlist in the four-state simulator
 directed-netlist:
