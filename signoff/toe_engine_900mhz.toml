@@ -75,6 +75,13 @@ files = ["tb/toe_tb_pkg.sv", "tests/directed/long_response_tb.sv"]
 plusargs = ["+test=long_response"]
 timescale = "1ns/1ps"
 
+# Directed bench of the reserved ordered kind and of releases held by the ACK port
+[[extra_bench]]
+top = "ordered_kinds_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/ordered_kinds_tb.sv"]
+plusargs = ["+test=ordered_kinds"]
+timescale = "1ns/1ps"
+
 # Scan chains and lockup latches are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
