@@ -12,7 +12,7 @@ module ordered_kinds_tb;
   localparam int TRANSMIT_SETTLE = 50;
   localparam int HOLD_CYCLES = 100;
   localparam int PIPELINE_REACH = 60;
-  localparam int STALL_CYCLES = 64;
+  localparam int STALL_TAIL = 16;
   localparam int MSS = 1460;
   localparam logic [1:0] OP_RESERVED = 2'd3;
 
@@ -362,20 +362,42 @@ module ordered_kinds_tb;
              observed[REL_SEQ_HI:REL_SEQ_LO], kind_seen);
   endtask
 
-  // Offer one header until taken
-  task automatic send_header(input logic [127:0] record);
+  // Offer queued headers in order, each until taken. The stall case queues headers that can only be taken once
+  // ack_ready returns, while the main sequence drives the payload stream.
+  logic [127:0] header_queue [$];
+  int headers_queued = 0;
+  int headers_done = 0;
+  always @(negedge clk) begin
+    if (hdr_valid && hdr_taken == edges) begin
+      hdr_valid = 0;
+      hdr_data = '0;
+      headers_done++;
+    end
+    if (!hdr_valid && header_queue.size() > 0) begin
+      hdr_data = header_queue.pop_front();
+      hdr_valid = 1;
+    end
+  end
+
+  task automatic wait_headers();
     int waited;
-    hdr_data = record;
-    hdr_valid = 1;
     waited = 0;
-    do begin
+    while (headers_done < headers_queued && waited < WAIT_LIMIT) begin
       @(negedge clk);
       waited++;
-    end while (hdr_taken != edges && waited < WAIT_LIMIT);
-    if (hdr_taken != edges)
-      fail($sformatf("header %h not taken in %0d cycles", record, WAIT_LIMIT));
-    hdr_valid = 0;
-    hdr_data = '0;
+    end
+    if (headers_done < headers_queued) begin
+      fail($sformatf("%0d headers not taken in %0d cycles", headers_queued - headers_done, WAIT_LIMIT));
+      header_queue.delete();
+      headers_done = headers_queued;
+    end
+  endtask
+
+  task automatic send_header(input logic [127:0] record, input bit wait_taken = 1);
+    header_queue.push_back(record);
+    headers_queued++;
+    if (wait_taken)
+      wait_headers();
   endtask
 
   // Connection set-up: transmit state, and a receive window for read requests
@@ -391,7 +413,7 @@ module ordered_kinds_tb;
 
   // An acceptable receive header, with the read-request flag or without it
   task automatic receive(input logic [9:0] conn, input logic [15:0] length, input bit read_request,
-                         input string label);
+                         input string label, input bit wait_taken = 1);
     expect_t e;
     logic [31:0] seq;
     seq = rcv_nxt[conn];
@@ -399,8 +421,8 @@ module ordered_kinds_tb;
     rcv_window[conn] = rcv_window[conn] - 20'(length);
     e.data = ack_descriptor(conn);
     e.label = label;
-    send_header(receive_record(conn, seq, length, read_request));
     ack_expect.push_back(e);
+    send_header(receive_record(conn, seq, length, read_request), wait_taken);
   endtask
 
   task automatic ordered(input logic [9:0] conn, input logic [1:0] kind, input logic [15:0] handle,
@@ -419,12 +441,12 @@ module ordered_kinds_tb;
     send_header(config_record(conn, CFG_TRANSMIT, 1, '0));
   endtask
 
-  task automatic read_id(input string label);
+  task automatic read_id(input string label, input bit wait_taken = 1);
     expect_t e;
     e.data = config_response(REG_ID, CFG_GLOBAL, {50'd0, 32'h70E1_0208});
     e.label = label;
     config_expect[CFG_GLOBAL].push_back(e);
-    send_header(config_record(REG_ID, CFG_GLOBAL, 1, '0));
+    send_header(config_record(REG_ID, CFG_GLOBAL, 1, '0), wait_taken);
   endtask
 
   // Frame a response from the connection's send sequence and offer its beats from first_beat up to end_beat
@@ -634,77 +656,87 @@ module ordered_kinds_tb;
     drain($sformatf("connection %0d", conn));
   endtask
 
-  // Two fenced operations (kinds 0 and 3) held behind a response; ack_ready falls before the response's last beats
-  // and stays low for STALL_CYCLES after the last one, while headers and a register read wait at the input.
+  // Fenced operations of kinds 0 and 3 in turn, held behind a response. ack_ready falls before the response's last
+  // beats and stays low until the tid has been returned, which the specification puts after every release that the
+  // completion allows, while headers and a register read wait at the input.
   localparam logic [9:0] STALL_CONN = 10'd43;
   localparam logic [9:0] ACK_CONN = 10'd50;
-  task automatic held_release_stall();
-    longint first_edge;
-    longint second_edge;
+  task automatic held_release_stall(input int operations);
     longint ready_edge;
+    longint previous_edge;
+    longint edge_out;
     logic [1:0] kind_seen;
-    logic [31:0] end_seq;
+    logic [31:0] seq;
     int stalls_before;
-    int done_in_stall;
+    int releases_before;
+    int stall_length;
+    string previous;
     setup_connection(STALL_CONN, 32'h4300_0000, 32'h0004_3000);
     setup_connection(ACK_CONN, 32'h5000_0000, 32'h0005_0000);
     receive(STALL_CONN, 16'd100, 1, "read request on connection 43");
     frame(5, STALL_CONN, 200);
     drive_beats(5, 0, 1);
     wait_cycles(4);
-    ordered(STALL_CONN, OP_FENCED_SEND, 16'hC000, 16'h0020);
-    ordered(STALL_CONN, OP_RESERVED, 16'hC003, 16'h0030);
+    for (int i = 0; i < operations; i++)
+      ordered(STALL_CONN, (i % 2 == 0) ? OP_FENCED_SEND : OP_RESERVED, 16'hC000 + 16'(i), 16'h0020 + 16'(i));
     wait_cycles(PIPELINE_REACH);
-    if (release_count(16'hC000) + release_count(16'hC003) != 0)
-      fail("a held operation left with its response in progress");
+    for (int i = 0; i < operations; i++)
+      if (release_count(16'hC000 + 16'(i)) != 0)
+        fail($sformatf("operation %h left with its response in progress", 16'hC000 + 16'(i)));
 
     // Stall the ACK port, with ACKs of accepted headers in flight, then end the response under the stall
     receive(ACK_CONN, 16'd1, 0, "ACK 1 before the stall");
     receive(ACK_CONN, 16'd2, 0, "ACK 2 before the stall");
     ack_ready = 0;
     stalls_before = ack_stall_edges;
-    fork
-      begin
-        receive(ACK_CONN, 16'd3, 0, "ACK 3 offered in the stall");
-        read_id("ID read offered in the stall");
-        receive(ACK_CONN, 16'd4, 0, "ACK 4 offered in the stall");
-        receive(ACK_CONN, 16'd5, 0, "ACK 5 offered in the stall");
-      end
-      begin
-        drive_beats(5, 1, 7);
-        done_in_stall = 0;
-        for (int i = 0; i < STALL_CYCLES; i++) begin
-          @(negedge clk);
-          if (done_count[5] > 0 && done_in_stall == 0)
-            done_in_stall = i + 1;
-        end
-        if (release_count(16'hC000) + release_count(16'hC003) != 0)
-          fail("a release left while ack_ready was 0");
-        $display("bench: case %s: ack_ready 0 for %0d edges after the last payload beat, %0d with a descriptor waiting",
-                 case_name, STALL_CYCLES, ack_stall_edges - stalls_before);
-        if (done_in_stall > 0)
-          $display("bench: case %s: tid 5 returned %0d cycles into the stall", case_name, done_in_stall);
-        else
-          $display("bench: case %s: tid 5 not returned in the stall", case_name);
-        ack_ready = 1;
-        ready_edge = edges + 1;
-      end
-    join
+    releases_before = releases.size();
+    receive(ACK_CONN, 16'd3, 0, "ACK 3 offered in the stall", 0);
+    read_id("ID read offered in the stall", 0);
+    receive(ACK_CONN, 16'd4, 0, "ACK 4 offered in the stall", 0);
+    receive(ACK_CONN, 16'd5, 0, "ACK 5 offered in the stall", 0);
+    drive_beats(5, 1, 7);
+    stall_length = 0;
+    while (done_count[5] == 0 && stall_length < WAIT_LIMIT) begin
+      @(negedge clk);
+      stall_length++;
+    end
+    wait_cycles(STALL_TAIL);
+    if (releases.size() != releases_before)
+      fail("a release left while ack_ready was 0");
+    if (done_count[5] == 0)
+      $display("bench: case %s: tid 5 not returned in %0d cycles of the stall", case_name, stall_length);
+    else
+      $display("bench: case %s: tid 5 returned %0d cycles after the last payload beat, in the stall", case_name,
+               stall_length);
+    $display("bench: case %s: ack_ready 0 for %0d edges with a descriptor waiting", case_name,
+             ack_stall_edges - stalls_before);
+    ack_ready = 1;
+    ready_edge = edges + 1;
+    wait_headers();
 
+    // Every release once, in order of arrival, each at the sequence the one before left
     finish_response(5, "response on tid 5");
-    end_seq = send_seq[STALL_CONN];
-    check_release("kind 0 operation c000", STALL_CONN, 16'hC000, end_seq, 1, OP_FENCED_SEND, first_edge, kind_seen);
-    check_release("kind 3 operation c003", STALL_CONN, 16'hC003, end_seq + 32'h20, 0, OP_RESERVED, second_edge,
-                  kind_seen);
-    if (first_edge >= 0 && first_edge < ready_edge)
-      fail($sformatf("kind 0 operation c000 left at edge %0d, before ack_ready returned at %0d", first_edge,
-                     ready_edge));
-    if (first_edge >= 0 && second_edge >= 0 && second_edge <= first_edge)
-      fail($sformatf("kind 3 operation c003 left at edge %0d, not after c000 at %0d", second_edge, first_edge));
-    if (first_edge >= 0)
-      $display("bench: case %s: releases left %0d and %0d cycles after ack_ready returned", case_name,
-               first_edge - ready_edge, second_edge - ready_edge);
-    send_seq[STALL_CONN] = end_seq + 32'h50;
+    seq = send_seq[STALL_CONN];
+    previous_edge = ready_edge - 1;
+    previous = "ack_ready returned";
+    for (int i = 0; i < operations; i++) begin
+      logic [1:0] kind;
+      logic [15:0] handle;
+      kind = (i % 2 == 0) ? OP_FENCED_SEND : OP_RESERVED;
+      handle = 16'hC000 + 16'(i);
+      check_release($sformatf("kind %0d operation %h", kind, handle), STALL_CONN, handle, seq, kind != OP_RESERVED,
+                    kind, edge_out, kind_seen);
+      if (edge_out >= 0 && edge_out <= previous_edge)
+        fail($sformatf("operation %h left at edge %0d, not after edge %0d (%s)", handle, edge_out, previous_edge,
+                       previous));
+      if (edge_out >= 0)
+        previous_edge = edge_out;
+      previous = "the operation before";
+      seq = seq + 32'h20 + 32'(i);
+    end
+    $display("bench: case %s: the last release left %0d cycles after ack_ready returned", case_name,
+             previous_edge - ready_edge);
+    send_seq[STALL_CONN] = seq;
     read_transmit(STALL_CONN, "transmit state of connection 43");
     drain("stalled ACK port");
   endtask
@@ -730,7 +762,7 @@ module ordered_kinds_tb;
     expect_kind3_early = $test$plusargs("expect_kind3_early");
     #1;
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
-    if (test_name != "ordered_kinds") begin
+    if (test_name != "ordered_kinds" && test_name != "release_burst") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -759,34 +791,40 @@ module ordered_kinds_tb;
     wait_cycles(4);
     armed = 1;
 
-    // Kind 3 behind a response in progress, and with its count alone not reached
-    begin_case("a1", "kind 3 behind a response in progress");
-    setup_connection(10'd40, 32'h4000_0000, 32'h0004_0000);
-    behind_response(10'd40, 0, OP_RESERVED, 16'hA003, 16'h0123, 0);
-    end_case();
+    if (test_name == "ordered_kinds") begin
+      // Kind 3 behind a response in progress, and with its count alone not reached
+      begin_case("a1", "kind 3 behind a response in progress");
+      setup_connection(10'd40, 32'h4000_0000, 32'h0004_0000);
+      behind_response(10'd40, 0, OP_RESERVED, 16'hA003, 16'h0123, 0);
+      end_case();
 
-    begin_case("a2", "kind 3 with its count not reached and no response in progress");
-    count_only(10'd40, 1, OP_RESERVED, 16'hA013, 16'h0077, 0);
-    end_case();
+      begin_case("a2", "kind 3 with its count not reached and no response in progress");
+      count_only(10'd40, 1, OP_RESERVED, 16'hA013, 16'h0077, 0);
+      end_case();
 
-    // Reference points: kind 0 behind a response, kind 1 with its count not reached, kind 1 behind a response
-    begin_case("b1", "kind 0 behind a response in progress");
-    setup_connection(10'd41, 32'h4100_0000, 32'h0004_1000);
-    behind_response(10'd41, 2, OP_FENCED_SEND, 16'hB000, 16'h0123, 1);
-    end_case();
+      // Reference points: kind 0 behind a response, kind 1 with its count not reached, kind 1 behind a response
+      begin_case("b1", "kind 0 behind a response in progress");
+      setup_connection(10'd41, 32'h4100_0000, 32'h0004_1000);
+      behind_response(10'd41, 2, OP_FENCED_SEND, 16'hB000, 16'h0123, 1);
+      end_case();
 
-    begin_case("b2", "kind 1 with its count not reached and no response in progress");
-    setup_connection(10'd42, 32'h4200_0000, 32'h0004_2000);
-    count_only(10'd42, 3, OP_SEND, 16'hB001, 16'h0055, 1);
-    end_case();
+      begin_case("b2", "kind 1 with its count not reached and no response in progress");
+      setup_connection(10'd42, 32'h4200_0000, 32'h0004_2000);
+      count_only(10'd42, 3, OP_SEND, 16'hB001, 16'h0055, 1);
+      end_case();
 
-    begin_case("b3", "kind 1 behind a response in progress");
-    behind_response(10'd42, 4, OP_SEND, 16'hB011, 16'h0123, 1);
-    end_case();
+      begin_case("b3", "kind 1 behind a response in progress");
+      behind_response(10'd42, 4, OP_SEND, 16'hB011, 16'h0123, 1);
+      end_case();
 
-    begin_case("c", "releases due while ack_ready is held low");
-    held_release_stall();
-    end_case();
+      begin_case("c", "four releases due while ack_ready is held low");
+      held_release_stall(4);
+      end_case();
+    end else begin
+      begin_case("d", "eight releases due while ack_ready is held low");
+      held_release_stall(8);
+      end_case();
+    end
 
     // Nothing left over
     drain("end of run");
