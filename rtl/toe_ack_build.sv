@@ -170,9 +170,13 @@ module toe_ack_build
   assign txcfg_waiting = (txcfg_count_q != '0);
   assign error_waiting = (error_count_q != '0);
 
-  assign pick_txcfg = ~desc_valid & txcfg_waiting;
-  assign pick_release = ~desc_valid & ~txcfg_waiting & rel_held_q;
-  assign pick_error = ~desc_valid & ~txcfg_waiting & ~rel_held_q & error_waiting;
+  // A side descriptor enters only while the queue is open to headers, so that a stalled sink bounds it as it bounds
+  // the ACKs. Releases would otherwise keep filling it for as long as the ordering unit has operations due.
+  logic side_open;
+
+  assign pick_txcfg = ~desc_valid & side_open & txcfg_waiting;
+  assign pick_release = ~desc_valid & side_open & ~txcfg_waiting & rel_held_q;
+  assign pick_error = ~desc_valid & side_open & ~txcfg_waiting & ~rel_held_q & error_waiting;
 
   assign slot_valid = desc_valid | pick_txcfg | pick_release | pick_error;
   assign slot_data = desc_data
@@ -325,6 +329,7 @@ module toe_ack_build
   end
 
   assign ack_open = ack_open_q;
+  assign side_open = ack_open_q;
 
   assign idle = ~out_valid_q & fifo_empty & ~rel_held_q & ~txcfg_waiting & ~error_waiting;
 
