@@ -179,6 +179,7 @@ DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency
 .PHONY: directed directed-netlist directed-damaged
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
+	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
 
 # The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, the
 # TAP bench expecting a wrong IDCODE on the split read, the long response bench expecting one wrong byte, and the

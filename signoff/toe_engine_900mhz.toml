@@ -79,7 +79,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "ordered_kinds_tb"
 files = ["tb/toe_tb_pkg.sv", "tests/directed/ordered_kinds_tb.sv"]
-plusargs = ["+test=ordered_kinds"]
+plusargs = ["+test=ordered_kinds", "+test=release_burst"]
 timescale = "1ns/1ps"
 
 # Scan chains and lockup latches are stitched in the layout
