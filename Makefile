@@ -173,21 +173,24 @@ unit:
 	tests/unit/run_tx_store_tb.sh
 
 # Directed benches of the window-scale cap, the derived worst-case latencies, the TAP's pause states, read
-# responses longer than 16 KB and the ordered-operation kinds
+# responses longer than 16 KB, the ordered-operation kinds, and the MSS clamp with first beats on a busy transmit bank
 DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh \
-	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh tests/directed/run_ordered_kinds_tb.sh
+	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh tests/directed/run_ordered_kinds_tb.sh \
+	tests/directed/run_mss_contention_tb.sh
 .PHONY: directed directed-netlist directed-damaged
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
 	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
 
 # The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, the
-# TAP bench expecting a wrong IDCODE on the split read, the long response bench expecting one wrong byte, and the
-# ordered-kinds bench expecting kind 3 to leave before its response ends
+# TAP bench expecting a wrong IDCODE on the split read, the long response bench expecting one wrong byte, the
+# ordered-kinds bench expecting kind 3 to leave before its response ends, and the MSS bench expecting the MSS unclamped
+# and one wrong byte under contention
 LATENCY_DAMAGED = build/directed/latency_damaged
 TAP_DAMAGED = build/directed/tap_states_damaged
 LONG_DAMAGED = build/directed/long_response_damaged
 ORDERED_DAMAGED = build/directed/ordered_kinds_damaged
+MSS_DAMAGED = build/directed/mss_contention_damaged
 directed-damaged:
 	mkdir -p $(LATENCY_DAMAGED)
 	if tests/directed/run_latency_tb.sh --out $(LATENCY_DAMAGED) --plusarg +expect_crc_offset=1 \
@@ -223,6 +226,16 @@ directed-damaged:
 	grep -E "^ERROR @edge [0-9]+: case a1: kind 3 operation a003 still held with its response in progress, expected to leave before the response's end$$" \
 		$(ORDERED_DAMAGED)/run.log
 	@echo "directed-damaged: the ordered-kinds bench failed on case a1, as it must"
+	mkdir -p $(MSS_DAMAGED)
+	if tests/directed/run_mss_contention_tb.sh --out $(MSS_DAMAGED) --plusarg +expect_unclamped \
+		--plusarg +corrupt_response=20 > $(MSS_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the MSS bench passed expecting the MSS unclamped and a wrong byte"; exit 1; fi
+	grep -x "BENCH FAIL" $(MSS_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: case a: conn 200, MSS 64 written, 64 expected, 700 bytes: beat 0 of [0-9]+ differs: " \
+		$(MSS_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: case b: response [0-9]+, tid [0-9]+, conn [0-9]+, [0-9]+ bytes: beat 0 of [0-9]+ differs: first byte 20, " \
+		$(MSS_DAMAGED)/run.log
+	@echo "directed-damaged: the MSS bench failed on the unclamped MSS and the wrong byte, as it must"
 
 # The window-scale cap bench on a netlist in the four-state simulator
 directed-netlist:
