@@ -82,6 +82,13 @@ files = ["tb/toe_tb_pkg.sv", "tests/directed/ordered_kinds_tb.sv"]
 plusargs = ["+test=ordered_kinds", "+test=release_burst"]
 timescale = "1ns/1ps"
 
+# Directed bench of the MSS clamp and of first beats meeting a busy transmit-state bank
+[[extra_bench]]
+top = "mss_contention_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/mss_contention_tb.sv"]
+plusargs = ["+test=mss_contention"]
+timescale = "1ns/1ps"
+
 # Scan chains and lockup latches are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
