@@ -311,7 +311,7 @@ module mss_contention_tb;
     seg_beat_t observed;
     seg_beat_t expected;
     int t;
-    int first_byte;
+    string data_note;
     t = int'(seg_tid);
     observed.data = seg_tdata;
     observed.keep = seg_tkeep;
@@ -325,13 +325,13 @@ module mss_contention_tb;
     if (observed !== expected) begin
       tid_differ[t]++;
       if (tid_differ[t] == 1) begin
-        first_byte = -1;
-        for (int i = 0; i < 32 && first_byte < 0; i++)
+        data_note = "data equal";
+        for (int i = 31; i >= 0; i--)
           if (observed.data[8*i +: 8] !== expected.data[8*i +: 8])
-            first_byte = i;
-        fail($sformatf("%s: beat %0d of %0d differs: first byte %0d, keep %h/%h, last %0d/%0d, user %h/%h",
-                       tid_label[t], tid_out[t], tid_total[t], first_byte, observed.keep, expected.keep,
-                       observed.last, expected.last, observed.user, expected.user));
+            data_note = $sformatf("first byte %0d", i);
+        fail($sformatf("%s: beat %0d of %0d differs: %s, keep %h/%h, last %0d/%0d, user %h/%h", tid_label[t],
+                       tid_out[t], tid_total[t], data_note, observed.keep, expected.keep, observed.last,
+                       expected.last, observed.user, expected.user));
       end
     end
     tid_out[t]++;
