@@ -20,6 +20,7 @@ module mss_contention_tb;
   localparam int RESPONSE_CONNS = 12;
   localparam int WRITTEN_CONNS = 8;
   localparam int ORDERED_CONNS = 4;
+  localparam int WRITE_WINDOW = 40;
 
   // Ports
   logic clk = 0;
@@ -270,6 +271,8 @@ module mss_contention_tb;
   int tid_differ [CONTEXTS];
   string tid_label [CONTEXTS];
   bit conn_busy [1024];
+  bit write_waiting [1024];
+  longint write_taken [1024];
   int response_count = 0;
   int responses_done = 0;
 
@@ -438,6 +441,11 @@ module mss_contention_tb;
         hdr_taken = edges;
         if (count_closed)
           records_taken++;
+        if (hdr_data[REC_TYPE_HI:REC_TYPE_LO] == REC_CONFIG && hdr_data[CF_TARGET_HI:CF_TARGET_LO] == CFG_TRANSMIT &&
+            !hdr_data[CF_READ]) begin
+          write_taken[hdr_data[REC_CONN_HI:REC_CONN_LO]] = edges;
+          write_waiting[hdr_data[REC_CONN_HI:REC_CONN_LO]] = 0;
+        end
       end
 
       if (pay_tvalid && pay_tready) begin
@@ -450,8 +458,9 @@ module mss_contention_tb;
     end
   end
 
-  // Case b's header stream: a transmit-state write of a connection of the bank without a response in every record,
-  // but for an ordered operation every four to nine records and a read-back about one record in sixteen
+  // The header stream of cases b and c: a transmit-state write of a connection of the bank without a response in
+  // every record, but for an ordered operation every four to nine records, a read-back about one record in sixteen,
+  // and in case c a new word for an idle response connection about one record in eight
   logic [9:0] written_conns [WRITTEN_CONNS];
   logic [9:0] ordered_conns [ORDERED_CONNS];
   logic [9:0] response_conns [RESPONSE_CONNS];
@@ -460,9 +469,28 @@ module mss_contention_tb;
   int writes_sent = 0;
   int ops_sent = 0;
   int reads_sent = 0;
+  int rewrites_sent = 0;
+  bit rewrites_on = 0;
+  longint traffic_start = 0;
+
+  // A response connection may start again once its new word is sure to have reached the transmit state
+  function automatic bit startable(input logic [9:0] conn);
+    return !conn_busy[conn] && !write_waiting[conn] && edges >= write_taken[conn] + WRITE_WINDOW;
+  endfunction
 
   function automatic void next_record();
     logic [9:0] conn;
+    if (rewrites_on && op_gap != 0 && pick(8) == 0) begin
+      conn = response_conns[pick(RESPONSE_CONNS)];
+      if (!conn_busy[conn] && !write_waiting[conn]) begin
+        write_waiting[conn] = 1;
+        transmit_write(conn, 32'(pick(1 << 30)) << 2, 9'(pick(512)), mss_choices[pick(6)], pick(2) == 1,
+                       pick(4) != 0);
+        rewrites_sent++;
+        op_gap--;
+        return;
+      end
+    end
     if (op_gap == 0) begin
       conn = ordered_conns[pick(ORDERED_CONNS)];
       ordered(conn, 2'(pick(3)), 16'(pick(3000)));
@@ -500,7 +528,7 @@ module mss_contention_tb;
     end
   end
 
-  // Case b's payload: new responses on free tids and free connections, beats of those in flight, and idle cycles
+  // The payload of cases b and c: new responses on free tids and free connections, beats of those in flight, and idle cycles
   bit generate_on = 0;
   int pace = 0;
   bit sink_stalls = 0;
@@ -571,9 +599,9 @@ module mss_contention_tb;
     conn_index = -1;
     for (int k = 0, c = pick(RESPONSE_CONNS); k < RESPONSE_CONNS && conn_index < 0; k++,
          c = (c + 1) % RESPONSE_CONNS)
-      if (!conn_busy[response_conns[c]])
+      if (startable(response_conns[c]))
         conn_index = c;
-    if (follow_conn >= 0 && !conn_busy[follow_conn]) begin
+    if (follow_conn >= 0 && startable(10'(follow_conn))) begin
       for (int c = 0; c < RESPONSE_CONNS; c++)
         if (response_conns[c] == 10'(follow_conn))
           conn_index = c;
@@ -588,6 +616,9 @@ module mss_contention_tb;
     follow_conn = -1;
     length = response_length();
     label = $sformatf("response %0d, tid %0d, conn %0d, %0d bytes", response_count + 1, tid, conn, length);
+    if (rewrites_on && write_taken[conn] > traffic_start)
+      label = {label, $sformatf(", offered %0d cycles after its transmit-state write was taken",
+                                edges - write_taken[conn])};
     start_response(tid, conn, length, label);
     offered_tid = tid;
     return 1;
@@ -742,9 +773,11 @@ module mss_contention_tb;
   task automatic traffic_begin();
     responses_done = 0;
     writes_sent = 0;
+    rewrites_sent = 0;
     ops_sent = 0;
     reads_sent = 0;
     first_waits = '{0, 0, 0, 0};
+    traffic_start = edges;
     stream_on = 1;
     generate_on = 1;
     count_closed = 1;
@@ -773,8 +806,8 @@ module mss_contention_tb;
     drops_on = 0;
     count_closed = 0;
     wait_drained($sformatf("case %s traffic", name));
-    $display("bench: case %s %0d responses, %0d transmit writes, %0d operations, %0d read-backs", name,
-             responses_done, writes_sent, ops_sent, reads_sent);
+    $display("bench: case %s %0d responses, %0d transmit writes, %0d of them new words of response connections, %0d operations, %0d read-backs",
+             name, responses_done, writes_sent + rewrites_sent, rewrites_sent, ops_sent, reads_sent);
     $display("bench: case %s first beats taken at once %0d, after 1 edge %0d, 2 edges %0d, 3 or more %0d", name,
              first_waits[0], first_waits[1], first_waits[2], first_waits[3]);
   endtask
@@ -880,6 +913,19 @@ module mss_contention_tb;
     read_back_bank();
     global_read(REG_VIOLATIONS, 32'(drops_sent), "VIOLATIONS after the bad-tid drops");
     wait_drained("case b read-backs");
+    end_case();
+
+    // Case c: new words for the response connections while the bank stays busy
+    begin_case("c", "a response more than 40 cycles after a transmit-state write of its connection, bank busy");
+    rewrites_on = 1;
+    traffic_begin();
+    traffic("medium first beats", 1, 400, 0, 0);
+    traffic("dense first beats", 0, 300, 0, 0);
+    traffic("sparse first beats", 2, 300, 0, 0);
+    traffic_end("c");
+    rewrites_on = 0;
+    read_back_bank();
+    wait_drained("case c read-backs");
     end_case();
 
     // Summary
