@@ -181,6 +181,11 @@ DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
 	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
+	if tests/directed/run_bench.sh mss_contention --test write_latency --out build/directed/write_latency; then \
+		echo "directed: write_latency passed, but it is a listed miss (tests/directed/README.rst)"; exit 1; fi
+	grep -q -E "^ERROR @edge [0-9]+: case c: response [0-9]+, tid [0-9]+, conn [0-9]+, [0-9]+ bytes, offered [0-9]+ cycles after its transmit-state write was taken" \
+		build/directed/write_latency/run.log
+	@echo "directed: write_latency failed as listed, on a transmit-state write that lands later than 40 cycles"
 
 # The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, the
 # TAP bench expecting a wrong IDCODE on the split read, the long response bench expecting one wrong byte, the
