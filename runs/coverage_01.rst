@@ -72,6 +72,9 @@ What stays open
 ---------------
 
 The sign-off's coverage counts the locked testbench and the extra benches, and at a release the locked testbench
-alone; the unit bench is not among them, so the release's figures stay at 99.0% and 95.2%. With the three argued
-unreachable branches and the guard excluded, the figures would still stay under release 1.3.1's, and no exclusion is
-made, since the arguments are not proofs. The carry is reachable and now tested at the unit level only.
+alone; the unit bench is not among them. The directed benches added after release 2.0 (``runs/benches_01.rst``)
+reach the TAP's pause states, the sizing stage's carry, the reserved ordered kind and a release held by the ACK
+port, which takes branches over release 1.3.1's figure with all benches (97.0% against 96.0%) but leaves lines at
+99.1% against 99.2%, and by the own bench alone 98.9% and 94.9%. Excluding the three branches argued unreachable and
+the guard would not bring the own bench's figures to release 1.3.1's either, and no exclusion is made, since the
+arguments are not proofs.
