@@ -100,24 +100,48 @@ GATE_ENABLE_NAMES = {row[0] for row in SETUP_EXCEPTIONS if not row[3]}
 
 # Endpoints timed in a mode and not in func, or the reverse: mode, check, direction, name, count and why
 SHIFT_HOLD = "func cuts hold from rst_n and trst_n and between clk and tck, and shift times clk and tck as one pair"
-ENDPOINT_DIFFERENCES = [
-    ("mbist", check, "missing", "u_hdr.in_data_q[53]$_DFF_P_/SI", 1,
-     "its scan input is the QN of u_mbist.bist_enable_q, which mbist holds by case analysis")
-    for check in ("setup", "hold")
-] + [("shift", "hold", "extra", name, count, SHIFT_HOLD) for name, count in (
+ENDPOINT_DIFFERENCES = [("shift", "hold", "extra", name, count, SHIFT_HOLD) for name, count in (
     ("u_hdr.hdr_ready_q$_DFF_PN0_/RESETN", 1),
     ("u_seg.u_input.pay_tready$_DFF_PN0_/RESETN", 1),
     ("u_reset_sync.meta_q$_DFF_P_/D", 1),
     ("u_mbist.u_request_sync.meta_q$_DFF_P_/D", 1),
     ("u_tap.u_done_sync.meta_q$_DFF_P_/D", 1),
-    ("u_hdr.side_entry_q[56]$_DFF_P_/SI", 1),
-    ("u_tap.dr_shift_q[10]$_DFFE_PP_/SI", 1),
     ("u_tap.instruction_q[0]$_DFFE_NN1P_/SETN", 1),
     ("u_tap.instruction_q[*]$_DFFE_NN0P_/RESETN", 3),
     ("u_tap.mbist_ctrl_q$_DFFE_NN0P_/RESETN", 1),
     ("u_tap.state_q[*]$_DFF_PN1_/SETN", 4),
     ("u_tap.tdo_en_q$_DFF_NN0_/RESETN", 1),
     ("u_tap.tdo_q$_DFF_NN0_/RESETN", 1))]
+
+# The scan input that mbist holds by case analysis, and the scan inputs fed across clk and tck
+BIST_ENABLE_CELL = "u_mbist.bist_enable_q$_DFF_P_"
+SCAN_IN_CLOCK = "clk"
+
+
+def scan_differences(chains):
+    """Endpoint differences that follow from the stitching: the scan input fed by the BIST enable's flop, which
+    mbist holds by case analysis, and each scan input whose source is in the other clock (a tck cell behind a
+    scan_in port, which the constraints time against clk, or a clk cell behind a tck lockup latch), which func does
+    not time for hold and shift does."""
+    rows = []
+    for chain in chains:
+        source_clock = SCAN_IN_CLOCK
+        previous = None
+        for element in chain["elements"]:
+            name = element["name"].replace("\\", "")
+            if element["kind"] == "cell":
+                if previous == BIST_ENABLE_CELL:
+                    rows += [("mbist", check, "missing", f"{name}/SI", 1,
+                              f"its scan input is the QN of {BIST_ENABLE_CELL}, which mbist holds by case analysis")
+                             for check in ("setup", "hold")]
+                if element["clock"] != source_clock:
+                    rows.append(("shift", "hold", "extra", f"{name}/SI", 1, SHIFT_HOLD))
+                previous = name
+            else:
+                previous = None
+            source_clock = element["clock"]
+    return rows
+
 
 # Worst setup and hold of each mode and corner may differ from the sign-off's by this much. Measured on release
 # 1.3.1's views: at most 6.52 ps (func, capture and mbist setup at SS, 26.55 against 33.07 ps), hold at most
@@ -473,6 +497,9 @@ class Checker:
         self.note(f"netlist: test_mode selects {len(multiplexers)} multiplexers ({leg_count} data inputs) and "
                   f"{len(gate_enables)} clock gate test enables, and reaches {len(other_loads)} other inputs "
                   f"({' '.join(sorted(other_loads)) or 'none'}); {len(scan_enables)} scan flops")
+        stitched = scan_differences(scan_views.read_chains(self.files["chains"]))
+        self.note(f"scan chains: {len(stitched)} endpoint differences between modes follow from the stitching "
+                  f"({' '.join(sorted({row[3] for row in stitched}))})")
 
         misses = []
         if not multiplexers or other_loads:
@@ -637,7 +664,8 @@ class Checker:
                                              ("missing", func[check] - other[check])):
                         counted = {}
                         unnamed = []
-                        rows = [row for row in ENDPOINT_DIFFERENCES if row[:3] == (mode, check, direction)]
+                        rows = [row for row in ENDPOINT_DIFFERENCES + stitched
+                                if row[:3] == (mode, check, direction)]
                         for name in names:
                             row = next((row for row in rows if name_matches(row[3], name)), None)
                             if row is None:
