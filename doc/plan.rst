@@ -88,7 +88,10 @@ Cycle   Stage                          Work
 
 The ACK builder opens the header input only while its FIFO and output register hold at most one descriptor between
 them, so a header accepted after a stall finds no more than three descriptors ahead. The FIFO has 12 entries for the
-descriptors in flight during the round trip from a low ``ack_ready`` to a closed ``hdr_ready``.
+descriptors in flight during the round trip from a low ``ack_ready`` to a closed ``hdr_ready``. Release, configuration
+response and error descriptors enter under the same condition, because releases can fall due at one per four
+cycles for as long as the ordering unit holds qualifying operations; until release 2.0.1 they entered any empty slot,
+and eight releases due in one stall overflowed the FIFO.
 
 Last payload beat to CRC beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
