@@ -46,4 +46,6 @@ grade_05, frozen RTL       sign-off        +29.2   0        -0.26    --        -
 signoff_07, release 2.0    sign-off        +36.5   0        +2.1     0 edges   0     90,832     15,168      signoff_07.rst
 views_gap_01, release 2.0  read-back trace --      --       --       --        --    --         --          views_gap_01.rst
 coverage_01, release 2.0   unit bench      --      --       --       --        --    --         --          coverage_01.rst
+benches_01, after 2.0      directed bench  --      --       --       --        --    --         --          benches_01.rst
+signoff_08, release 2.0.1  sign-off        +35.5   0        +12.7    0 edges   0     91,342     15,195.9    signoff_08.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
