@@ -39,7 +39,8 @@ def damage_capture_test_mode(text, views):
 
 
 def damage_capture_select(text, views):
-    """Hold the select of the bypass leg of one SRAM read-data multiplexer at the value that deselects it."""
+    """Hold the select of the bypass leg of one SRAM read-data multiplexer at the value that deselects it. Every data
+    input of that AND term then loses its timed path, one or more as the gate has them."""
     cells = check_views.netlist_cells((views / f"{DESIGN}.v").read_text())
     multiplexers, _, _, selects = check_views.test_mode_loads(cells)
     name = min(name for name in multiplexers if cells[name]["master"].startswith("AO"))
@@ -91,7 +92,7 @@ EXPECTED = {
                        "capture slow: [0-9]+ multiplexer data inputs carry no timed path"],
     "sdc-test-mode-0": ["capture: test_mode is held at 0",
                         "capture slow: [0-9]+ multiplexer data inputs carry no timed path"],
-    "sdc-inverted-select": ["capture slow: 1 multiplexer data inputs carry no timed path"],
+    "sdc-inverted-select": ["capture slow: [1-9][0-9]* multiplexer data inputs carry no timed path"],
     "spef": ["FAIL spef"],
     "liberty": ["FAIL liberty"],
     "scan": ["FAIL scan"],
