@@ -9,13 +9,14 @@ its floorplan, clocking and test are described in the Hedonic-TOE plan. These no
 it, feed it, time it and test it.
 
 Release 2.0 is release 1.3.1's function with ``clk`` at 900 MHz (1.1111 ns). It was built again from its RTL in
-the outline, pins and M9 straps of releases 1.2 to 1.3.2, so its netlists, layout and views are new. The timing,
-power, test and view figures in these notes come from release 2.0, from its sign-off run on a clean clone of commit
-``0754f51`` and from the views that ``make handoff`` wrote from its routed layout (the run record Sign-off 07,
-release 2.0), unless a figure names another release. The 830.08 MHz part stays release 1.3.2, whose figures are in
-the run record Release 1.3.2. Against release 1.3.2, the sign-off of release 2.0 gives 88.7 mW instead of 81.3 mW, a
-static drop of 1.43% instead of 1.32% on the worst rail, setup at +36.5 ps instead of +33.1 ps and hold at +2.1 ps
-instead of +12.0 ps.
+the outline, pins and M9 straps of releases 1.2 to 1.3.2, so its netlists, layout and views are new. Release 2.0.1 is
+release 2.0 with one fix in the ACK builder (section Known limits), built again the same way. The timing, power, test
+and view figures in these notes come from release 2.0.1, from its sign-off run on a clean clone of commit ``fea2040``
+and from the views that ``make handoff`` wrote from its routed layout (the run record Sign-off 08, release 2.0.1),
+unless a figure names another release. The 830.08 MHz part stays release 1.3.2, whose figures are in the run record
+Release 1.3.2. Against release 1.3.2, the sign-off of release 2.0.1 gives 88.9 mW instead of 81.3 mW, a static drop
+of 1.43% instead of 1.32% on the worst rail, setup at +35.5 ps instead of +33.1 ps and hold at +12.7 ps instead of
++12.0 ps.
 
 Hand-off views
 --------------
@@ -119,8 +120,8 @@ netlist with its SPEF flat into the chip's timing run. The setup and hold arcs o
 include the block's derate on the paths inside (5% on cells and nets, 10% on the SRAMs), because a chip's derate
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
-and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0's views read
-the slack of each port lower by up to 24.4 ps at SS and 13.0 ps at FF, and never higher by more than 0.5 ps, so they
+and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0.1's views read
+the slack of each port lower by up to 25.0 ps at SS and 13.2 ps at FF, and never higher by more than 0.2 ps, so they
 are safe and slightly pessimistic. The largest gaps are in hold on ``tms`` and in setup on ``pay_tid``.
 
 Constraints for capture and shift
@@ -203,6 +204,20 @@ The ACK and segment sinks may stall at any time. Cycles in which a valid is held
 toward the latency limits (7 cycles from header to ACK descriptor, 10 from a response's last payload beat to its CRC
 beat). After a stall the block keeps its input closed until its output queue has drained.
 
+Known limits
+~~~~~~~~~~~~
+
+Releases 1.3.1, 1.3.2 and 2.0 overflow their ACK output queue when many ordered operations fall due while
+``ack_ready`` is 0: with eight releases due in one stall an ACK is lost and a release is sent twice. Four in one stall
+were seen to pass. Release 2.0.1 fixes it. With an earlier release, keep ``ack_ready`` from staying low while more than
+four ordered operations of the block can fall due.
+
+On every release, a transmit-state write or an ordered operation can take longer than the 40 cycles that the
+interface gives it when short responses keep one transmit-state bank busy (every fourth connection), and a response
+started after those 40 cycles can then still read the old word. A test saw a write land after more than 141 cycles.
+Where a response must see a new transmit-state word, read the word back after the write and start the response only
+once that read's configuration response has arrived: the read leaves after the write in stream order.
+
 Power
 -----
 
@@ -228,10 +243,10 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        88.7 mW              the sign-off of release 2.0
-current per rail at the workload             127 mA               88.7 mW at 0.7 V
+power on the workload                        88.9 mW              the sign-off of release 2.0.1
+current per rail at the workload             127 mA               88.9 mW at 0.7 V
 current per rail at 1.25 x the workload      158 mA               the IR limit's reference load
-static drop at the workload                  1.28% VDD, 1.43% VSS the sign-off of release 2.0
+static drop at the workload                  1.28% VDD, 1.43% VSS the sign-off of release 2.0.1
 static drop at 1.25 x the workload           1.60% VDD, 1.79% VSS drop scales with current
 share of the 3% IR budget                    53% VDD, 60% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
@@ -396,8 +411,8 @@ From release 1.3 the block carries 90 groups of spare cells in its base layers, 
 can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
 ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. An unused spare's inputs are tied to the group's tie cells and its
-output is open. Release 1.3.1 uses seven of them. Release 2.0 carries the same 90 groups and uses none, because
-release 1.3.1's change is in its RTL. 64 groups stand on a lattice over both logic bands and 26 more at the
+output is open. Release 1.3.1 uses seven of them. Releases 2.0 and 2.0.1 carry the same 90 groups and use none,
+because release 1.3.1's change is in their RTL. 64 groups stand on a lattice over both logic bands and 26 more at the
 registers of the header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the
 TAP and BIST controller (3). No logic cell is more than 39 um (Manhattan, between cell origins) from the nearest
 spare of any kind, against about 25 um in releases 1.3 to 1.3.2. The cells are named ``spare_gNN_CELL``
@@ -418,7 +433,8 @@ Releases and version fields
 Software reads the engine's version from the ID register (address 0x000, bits 15:8), and a tester from the TAP's
 IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only. Release 2.0 is
 release 1.3.1's function built again from its RTL for 900 MHz, in the same outline and pins, so it keeps both
-version fields.
+version fields. Release 2.0.1 keeps them too, because the testbench that the releases share checks them, so software
+cannot tell it from release 2.0 by them: take the limit in section Known limits unless you know the part.
 
 ========= =========== ============== =========== ====================================================
 Release   Commit      ID register    IDCODE      Change
@@ -427,20 +443,23 @@ Release   Commit      ID register    IDCODE      Change
 1.3       ``831af94`` 0x70E1_0108    0x10E70001  spare cells in the base layers, nothing else changed
 1.3.1     ``d260b09`` 0x70E1_0208    0x20E70001  a window scale above 14 is stored as 14, version 2
 2.0       ``0754f51`` 0x70E1_0208    0x20E70001  ``clk`` at 900 MHz (1.1111 ns), release 1.3.1's function
+2.0.1     ``fea2040`` 0x70E1_0208    0x20E70001  side descriptors enter the ACK queue only while it is open
 ========= =========== ============== =========== ====================================================
 
 What is signed off, and what is not
 -----------------------------------
 
-Release 2.0 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz grade
-(the run record Sign-off 07, release 2.0), and the project's own checks on its final netlist and layout passed, 9 of
-9, among them the pins and outline against release 1.3's pin table. ``signoff/pending`` lists what stays open, with
-its figure: the cell count, 90,832 placed in release 2.0 with 1,440 spare cells against the specification's 48,000,
-which does not change the views. Release 1.3.2 stays signed off at 830.08 MHz (the run record Release 1.3.2).
+Release 2.0.1 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz
+grade (the run record Sign-off 08, release 2.0.1), and the project's own checks on its final netlist and layout
+passed, 9 of 9, among them the pins and outline against release 1.3's pin table. ``signoff/pending`` lists what stays
+open, with its figure: the cell count, 91,342 placed in release 2.0.1 with 1,440 spare cells against the
+specification's 48,000, which does not change the views. Releases 2.0 and 1.3.2 stay signed off, with the defect in
+section Known limits.
 
-The read-back of release 2.0's views passes all 8 of its sections (``make check-views``), and each of its nine damaged
-copies fails for its own reason (``make check-views-damaged``). In it, each constraint file read alone in OpenSTA with
-the hand-off SPEF gives setup at +31.4 ps at SS in func, capture and mbist, against the sign-off's +36.5 ps.
+The read-back of release 2.0.1's views passes all 8 of its sections (``make check-views``), and each of its nine
+damaged copies fails for its own reason (``make check-views-damaged``). In it, each constraint file read alone in
+OpenSTA with the hand-off SPEF gives setup at +32.3 ps at SS in func, capture and mbist, against the sign-off's
++35.5 ps.
 The hand-off SPEF comes from the flow's extraction and holds no coupling capacitance, which the sign-off's own
 extraction does. On release 2.0 that makes the hand-off SPEF read hold in shift from ``scan_in[0]`` into its ``tck``
 register 7.4 ps better than the sign-off's parasitics do, and recovery from ``trst_n`` at FF 3.9 ps worse, both on

@@ -25,7 +25,7 @@ sizing: carry of the low 14 bits with a        1    a segment sized with its byt
 positive adjustment (``toe_seg_setup``)             of 16,384; reachable, by a response longer than 16 KB,
                                                     which the locked testbench does not send
 control: one more guard of a context index     1    a tid of ``NUM_CONTEXTS`` or more inside the control stage,
-(``first_windows_slot`` in ``toe_seg_control``)     which the input stage refuses before it; argued unreachable,
+(``toe_seg_control``)                               which the input stage refuses before it; argued unreachable,
                                                     as the seven like guards that release 1.3.1 left unreached
 ============================================ ====== ============================================================
 
@@ -35,8 +35,8 @@ rewrites branch on the cases instead. The sizing rewrite's old and new modules w
 repository (``runs/grade_04.rst``). The fold's rewrite (``74e5cd7``, ``runs/grade_03.rst``) gives the same folded
 value for every CRC end but 0, whose fold is never stored, by the argument in its comment (bytes past the end of a
 partial last word are cleared, every other byte past the end leaves the block in the shift); that argument is not
-proved (an attempt at an equivalence proof of the two fold modules left the running CRC values
-undecided, and is not kept). Three of the new branches are on conditions that no input produces:
+proved (an attempt at an equivalence proof of the two fold modules left the running CRC values undecided, and is
+not kept). Three of the new branches are on conditions that no input produces:
 
 * The CRC's end in a beat is the content's end, at a whole number of words from the segment's start, because the
   content length (header, payload and pad) is a multiple of 4 and a marker moves the content by one whole word, so
