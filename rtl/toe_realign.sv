@@ -38,7 +38,7 @@ module toe_realign
     logic [511:0] cat;
     logic [5:0]   lane;
     logic [127:0] header;
-    cat = {win_in.beat, resid[win_in.tid < 4'(NUM_CONTEXTS) ? win_in.tid : 4'd0]};
+    cat = {win_in.beat, resid[{1'b0, win_in.tid} < 5'(NUM_CONTEXTS) ? win_in.tid : 4'd0]};
     for (int q = 0; q < 32; q++) begin
       lane = 6'(q) + win_in.shift;
       if (6'(q) >= {1'b0, win_in.hstart} && 6'(q) < win_in.ulim) begin

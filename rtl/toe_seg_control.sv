@@ -235,7 +235,7 @@ module toe_seg_control
   function automatic ctx_t adopt(input ctx_t st, input logic [3:0] tid);
     ctx_t result;
     logic [3:0] index;
-    index = tid < 4'(NUM_CONTEXTS) ? tid : 4'd0;
+    index = {1'b0, tid} < 5'(NUM_CONTEXTS) ? tid : 4'd0;
     result = st;
     if (!st.pvalid && st.mid && slot_valid[index]) begin
       result.plen = slot_plen[index];
@@ -269,7 +269,7 @@ module toe_seg_control
                                                     input logic [13:0] floor_p);
     logic [3:0] index;
     logic [9:0] reach;
-    index = tid < 4'(NUM_CONTEXTS) ? tid : 4'd0;
+    index = {1'b0, tid} < 5'(NUM_CONTEXTS) ? tid : 4'd0;
     reach = first_reach(st);
     return windows_for(st, st.pvalid || st.mid && slot_valid[index],
                        (st.pvalid ? st.plen : slot_plen[index]) - st.pcnt,
@@ -325,13 +325,13 @@ module toe_seg_control
   assign beat_first = cur_wait || head.first;
   assign slot_tid = cont ? cur_tid : head.tid;
   // Keep every slot read inside the table, so that no tid decides a read past its end
-  assign slot_at = slot_tid < 4'(NUM_CONTEXTS) ? slot_tid : 4'd0;
+  assign slot_at = {1'b0, slot_tid} < 5'(NUM_CONTEXTS) ? slot_tid : 4'd0;
 
   always_comb begin
     wait_now = cur_active && cur_wait;
     can_take = !cont && (wait_now || head.valid);
     fresh_word = start_rsp_valid && start_rsp_tid == start_tid_now;
-    word_ok = fresh_word || (start_tid_now < 4'(NUM_CONTEXTS) && word_valid[start_tid_now]);
+    word_ok = fresh_word || ({1'b0, start_tid_now} < 5'(NUM_CONTEXTS) && word_valid[start_tid_now]);
     drop_beat = can_take && !beat_first && !head.forced
              && (ws_hit ? ws.left : head_view().left) == 32'd0;
     starting = can_take && beat_first && word_ok;
@@ -358,7 +358,7 @@ module toe_seg_control
   always_comb begin
     logic [3:0] t;
     t = cont ? cur_tid : beat.tid;
-    if (t >= 4'(NUM_CONTEXTS)) begin
+    if ({1'b0, t} >= 5'(NUM_CONTEXTS)) begin
       t = 4'd0;
     end
     men_now = word_men[t];
@@ -380,7 +380,7 @@ module toe_seg_control
     logic [13:0] plen;
     logic [1:0]  pad;
     logic [3:0]  t;
-    t = beat.tid < 4'(NUM_CONTEXTS) ? beat.tid : 4'd0;
+    t = {1'b0, beat.tid} < 5'(NUM_CONTEXTS) ? beat.tid : 4'd0;
     if (fresh_word) begin
       seq = start_rsp_word[TS_SND_NXT_HI:TS_SND_NXT_LO];
       dz = start_rsp_word[TS_MARKER_EN]
@@ -514,7 +514,7 @@ module toe_seg_control
     logic [13:0] after;
     logic [6:0]  opos;
     logic [3:0]  ctx_at;
-    ctx_at = cur_ctx_tid < 4'(NUM_CONTEXTS) ? cur_ctx_tid : 4'd0;
+    ctx_at = {1'b0, cur_ctx_tid} < 5'(NUM_CONTEXTS) ? cur_ctx_tid : 4'd0;
     short_beat = 1'b0;
     long_beat = 1'b0;
     opos = 7'd0;
@@ -685,13 +685,13 @@ module toe_seg_control
   always_comb begin
     logic [3:0] t;
     view_tid = head.tid;
-    t = view_tid < 4'(NUM_CONTEXTS) ? view_tid : 4'd0;
+    t = {1'b0, view_tid} < 5'(NUM_CONTEXTS) ? view_tid : 4'd0;
     copy_count = first_windows_slot(ws, view_tid, word_men[t], word_floor[t]);
-    t = head.tid < 4'(NUM_CONTEXTS) ? head.tid : 4'd0;
+    t = {1'b0, head.tid} < 5'(NUM_CONTEXTS) ? head.tid : 4'd0;
     table_count = first_windows_slot(head_view(), head.tid, word_men[t], word_floor[t]);
     copy_unsure = near_unsized(adopt(ws, head.tid), word_floor[t]);
     table_unsure = near_unsized(adopt(head_view(), head.tid), word_floor[t]);
-    t = beat.tid < 4'(NUM_CONTEXTS) ? beat.tid : 4'd0;
+    t = {1'b0, beat.tid} < 5'(NUM_CONTEXTS) ? beat.tid : 4'd0;
     start_men = fresh_word ? start_rsp_word[TS_MARKER_EN] : word_men[t];
     start_floor = fresh_word ? payload_floor(clamp_mss(start_rsp_word[TS_MSS_HI:TS_MSS_LO])) : word_floor[t];
     start_count = first_windows(start_state, start_men, start_floor);

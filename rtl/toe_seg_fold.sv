@@ -55,7 +55,7 @@ module toe_seg_fold
   logic [3:0]  tid_at;
 
   // Keep reads of the running values inside the table
-  assign tid_at = beat_in.tid < 4'(NUM_CONTEXTS) ? beat_in.tid : 4'd0;
+  assign tid_at = {1'b0, beat_in.tid} < 5'(NUM_CONTEXTS) ? beat_in.tid : 4'd0;
 
   logic [31:0] state_in;
   logic [255:0] vector;

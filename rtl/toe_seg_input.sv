@@ -356,7 +356,7 @@ module toe_seg_input
     // A one-beat response makes one output beat up to 8 bytes and two above
     if (pay_tuser[PU_FIRST]) begin
       port_count = (port_length > 32'd8 && port_length <= 32'd32) ? 2'd1 : 2'd0;
-    end else if (pay_tid < 4'(NUM_CONTEXTS)) begin
+    end else if ({1'b0, pay_tid} < 5'(NUM_CONTEXTS)) begin
       port_count = next_count[pay_tid];
     end else begin
       port_count = 2'd0;
@@ -622,7 +622,7 @@ module toe_seg_input
     if (accept) begin
       in_null <= pay_tuser[PU_NULL] || pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO] == 32'd0;
       in_select <= 16'd1 << pay_tid;
-      in_bad <= pay_tid >= 4'(NUM_CONTEXTS);
+      in_bad <= {1'b0, pay_tid} >= 5'(NUM_CONTEXTS);
       for (int c = 0; c < NUM_CONTEXTS; c++) begin
         if (conn_write[c]) begin
           match_q[c] <= head_conn == pay_tuser[PU_CONN_HI:PU_CONN_LO];
@@ -721,7 +721,7 @@ module toe_seg_input
   always_comb begin
     drop_valid = in_pop && end_drop;
     drop_conn = head_conn;
-    new_valid = in_pop && head_first && !discard_q[t] && t < 4'(NUM_CONTEXTS) && !busy_q[t];
+    new_valid = in_pop && head_first && !discard_q[t] && {1'b0, t} < 5'(NUM_CONTEXTS) && !busy_q[t];
     new_tid = t;
     new_response = !drop;
     new_end = end_drop;
@@ -730,7 +730,7 @@ module toe_seg_input
     ev_conn = (code == ERR_NO_FIRST) ? 10'd0 : head_conn;
     ev_tid = t;
     ev2_valid = in_pop && forced_short && !discard_q[t];
-    ev2_conn = conn_q[t < 4'(NUM_CONTEXTS) ? t : 4'd0];
+    ev2_conn = conn_q[{1'b0, t} < 5'(NUM_CONTEXTS) ? t : 4'd0];
   end
 
   // Name the tid that becomes the head next, from the middle register or past it

@@ -495,7 +495,7 @@ module toe_segmenter
       end
       query_valid <= found;
       query_tid <= pick;
-      settle_conn <= conn_of[pick < 4'(NUM_CONTEXTS) ? pick : 4'd0];
+      settle_conn <= conn_of[{1'b0, pick} < 5'(NUM_CONTEXTS) ? pick : 4'd0];
       if (found) begin
         query_from <= (pick == 4'(NUM_CONTEXTS - 1)) ? 4'd0 : pick + 4'd1;
       end
