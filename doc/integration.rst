@@ -174,7 +174,7 @@ Reset alone         Clears                                                     L
 =================== ========================================================== =======================================
 
 #. Power up with ``rst_n`` and ``trst_n`` low and ``clk`` running, with ``test_mode`` and ``scan_en`` at 0.
-#. Hold ``rst_n`` low for at least four ``clk`` cycles.
+#. Hold ``rst_n`` low for at least three ``clk`` cycles.
 #. Release ``rst_n``. The block writes every word of its state tables (256 cycles), and ``hdr_ready`` rises about
    260 cycles after the release.
 #. The block then returns every tid on ``pay_done_valid`` and ``pay_done_tid``, one a cycle, and ``pay_tready``

@@ -133,7 +133,7 @@ compare modulo 256.
 
 Up to 8 ordered operations wait in an input queue, which takes one per cycle and is served at one per four cycles.
 Only a full input queue closes ``hdr_ready``. With the fence queue full, held operations wait in the input queue.
-Kind 3 is reserved and is handled as a fenced send. The order between a configuration access and an ordered
+Kind 3 is reserved and is handled as a fenced send, and its release gives kind 0. The order between a configuration access and an ordered
 operation that is still in the input queue is free: a read of FENCE_FREE or of the transmit state may or may not see
 it.
 
@@ -155,7 +155,9 @@ except that a window scale above 14 is stored as 14, as the TCP extensions for h
 transmit-state and global-register write, are stored as written.
 A transmit-state write replaces only the configurable fields (data bits 56:0). A global-register write uses bits
 31:0. A read returns a configuration response descriptor. Configuration records take effect in stream order: every
-earlier record of the stream sees the old state, every later one the new. Configuration responses of one target
+earlier record of the stream sees the old state, every later one the new. An operation held in the fence queue takes
+the send sequence when it is released, so a transmit-state write accepted while it is held is seen by its release.
+Configuration responses of one target
 leave in the order of their records, and the order between targets is free, because transmit-state reads take a
 longer path.
 
@@ -271,7 +273,8 @@ The connection of an error descriptor is that of the beat's ``pay_tuser`` when t
 
 ACK descriptors leave in the order in which their records were accepted. Release, configuration response and error
 descriptors share the port with them and never delay an ACK of a header already accepted. Error descriptors wait in
-a queue of 4. When it is full, a new error is counted in its register but gets no descriptor.
+a queue of 4. Error descriptors leave in the order in which the errors are found: codes 1, 2, 3, 6 and 7 in the cycle
+after the beat is accepted, codes 4 and 5 when the beat is segmented, so an error of a later beat can leave first. When it is full, a new error is counted in its register but gets no descriptor.
 
 Header-to-ACK latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -283,11 +286,12 @@ error descriptor to send, ``hdr_ready`` stays 1 and the engine takes a header ev
 Back-pressure
 ~~~~~~~~~~~~~
 
-A copy of ``ack_ready`` registered at the east edge closes ``hdr_ready`` one registered hop later. The output queue holds
+``hdr_ready`` falls at the edge after the output register and the queue together hold more than one descriptor. The output queue holds
 every descriptor in flight, so none is lost or repeated. After a stall, ``hdr_ready`` stays 0 until the queue and
 the output register together hold at most one descriptor, so that latency returns to its fixed value. With the sink
-ready, an ACK descriptor is valid 5 cycles after its header, or 6 with one descriptor ahead of it. A release, configuration response or error descriptor
-takes its slot on the ACK port by holding ``hdr_ready`` at 0 for one cycle.
+ready, an ACK descriptor is valid 5 cycles after its header, or 6 with one descriptor ahead of it. A release, a transmit-state configuration
+response or an error descriptor takes its slot on the ACK port by holding ``hdr_ready`` at 0 for one cycle; a
+global-register or receive-state configuration response takes the slot of its own record.
 
 Read payload stream
 -------------------
@@ -295,8 +299,8 @@ Read payload stream
 A read response from host memory arrives on the payload stream tagged by ``pay_tid`` with the context that the DMA
 chose for it. Beats of different contexts may interleave beat by beat. The first beat carries the descriptor in
 ``pay_tuser``, and ``pay_tlast`` marks the last beat. Every beat but the last carries 32 bytes (``pay_tkeep`` all
-ones, and the engine takes a beat that is not last as 32 bytes). The last beat carries the rest, contiguous from
-byte 0.
+ones, and the engine takes a beat that is not last as 32 bytes). The last beat carries the rest, at least one byte,
+contiguous from byte 0. An empty last beat after the stated length is handled as long.
 
 ``pay_tuser``:
 
@@ -312,7 +316,8 @@ Bits    Field
 ======= ==========================================================================
 
 ``pay_tuser`` is read only on beats with the first flag. A first beat with length 0 is handled as a null response.
-The beats of a null response up to its ``pay_tlast`` produce nothing, and its tid is returned after ``pay_tlast``.
+The beats of a null response up to its ``pay_tlast`` produce nothing, its tid is returned after ``pay_tlast``, and
+its end leaves the send sequence as it is, a written one included.
 
 DMA rules
 ~~~~~~~~~
@@ -321,6 +326,8 @@ DMA rules
   a response on a free tid only, and from the cycle after ``pay_done_valid`` names it.
 * A connection may have one response in progress. Its next response may start from the cycle after the
   ``pay_done_valid`` of the previous one, and responses of a connection start in the order of their read requests.
+  After a first beat dropped as connection busy, the connection's next response starts only after the dropped
+  response's ``pay_done_valid`` as well.
 * For a read request that will not be answered (the host rejects it and sends a terminate instead), the DMA sends a
   null response in its place: one beat with first, null and ``pay_tlast`` set. It produces no segment but counts as a
   completed response, so that a later ordered operation of the connection is not held forever.
@@ -330,7 +337,10 @@ DMA rules
 The engine returns a context on ``pay_done_valid`` and ``pay_done_tid`` once the response's last segment has left
 through the segment port and the response's completion has been counted in the transmit state, with every release of
 a held operation of the connection that the completion allows. A response that releases held operations is therefore
-returned later than one that does not, by the time those releases take. After a core reset, once the initialization
+returned later than one that does not, by the time those releases take. A first beat of a connection whose held
+operations are being released by the completion of a dropped response (bad tid, busy tid or connection busy) waits
+inside the engine, with ``pay_tready`` at 0, until those releases are made, and its response is exempt from the CRC
+limit. After a core reset, once the initialization
 sweep ends, it returns every tid below ``NUM_CONTEXTS``, one a cycle, before ``pay_tready`` rises.
 
 Checks on the payload stream
@@ -384,7 +394,8 @@ A marker is inserted wherever the sequence number of the next byte of the segmen
 minus marker origin is 0 mod 512) and markers are enabled. A marker is 4 bytes: two zero bytes, then FPDUPTR, the
 number of bytes from the segment's first byte to the marker's first byte (16 bits). A marker that would fall where the
 segment has no byte left belongs to the next segment, where it stands first with FPDUPTR 0, ahead of the MPA length.
-Markers are not counted in the MPA length.
+In a segment that begins with a marker, FPDUPTR counts from that marker, as RFC 5044 gives a marker placed
+immediately ahead of an FPDU the value 0. Markers are not counted in the MPA length.
 
 The CRC is CRC32c (polynomial 0x1EDC6F41, reflected, initial value 0xFFFFFFFF, final complement), over every byte of
 the segment ahead of the first CRC byte, markers included (a leading marker too). A marker that falls inside the CRC
@@ -425,8 +436,8 @@ With the sink ready, the first segment beat made from a payload beat leaves 6 cy
 accepted. The other output beats of a payload beat leave back to back after the first, so a last payload beat that
 makes n output beats has its CRC beat out 5 + n cycles after its acceptance, and one cycle later when the sink
 stalls at the edge of the acceptance. A response's first beat does not wait for the connection's transmit state,
-which is read in the cycle in which the beat is offered. When that read cannot be made there (another update holds
-the connection's transmit bank in that cycle), the first beat waits one cycle inside the engine and ``pay_tready`` is
+which is read in the cycle in which the beat is offered. When that read cannot be made there (another access, a configuration
+read or write, an ordered operation or another response's end, holds the connection's transmit bank in that cycle), the first beat waits one cycle inside the engine and ``pay_tready`` is
 0 at the next edge.
 
 Payload back-pressure
@@ -437,8 +448,8 @@ Payload back-pressure
 * after an accepted beat, for as many cycles as the beat makes output beats beyond the first, or may make when its
   segment is not sized yet (up to three beyond the first for a last beat, two for any other). A response of at most
   104 bytes is counted from its length with room for one marker,
-* at the first, second and third edges after an edge at which ``seg_tready`` was 0, and from then until the segment
-  queue is empty again (a beat can still be accepted at the edge at which ``seg_tready`` is 0),
+* at the first, second and third edges after an edge at which ``seg_tready`` was 0, and from then until the second
+  edge after the last beat in the segment queue has left (a beat can still be accepted at the edge at which ``seg_tready`` is 0),
 * at the edge after a first beat whose transmit state could not be read in the cycle in which it was offered, and
   for as long as that read waits,
 * while a response that ended short is padded, from the third edge after its ``pay_tlast`` (the fourth after the
@@ -448,9 +459,9 @@ Payload back-pressure
 These cycles close the port for every tid. ``pay_tready`` is never held low ahead of a last beat.
 
 Rate. With ``seg_tready`` held at 1 the segment port carries a beat in at least 99.5% of the cycles while responses
-are available. Two things cost a cycle each and are not counted in that figure: a transmit-state update of another
+are available. Two things cost a cycle each and are not counted in that figure: a transmit-state access of another
 connection in the same transmit bank (``conn[1:0]``) in the cycle in which a first beat is offered, such as a
-configuration write, an ordered operation or another response's end, and a response of at most 104 bytes that holds
+configuration read or write, an ordered operation or another response's end, and a response of at most 104 bytes that holds
 no marker but needs the room for one (for example a one-beat response of 9 to 12 bytes).
 
 Meeting on one resource
@@ -511,14 +522,15 @@ March C- runs on all 14 SRAMs through the TAP. While the MBIST_CTRL instruction 
 start bit set asks for a run (a rising edge of the request, once synchronized into ``clk``). Entry closes
 ``hdr_ready`` at once and lets the pipelines drain. ``pay_tready`` stays open while any context has a response in
 progress, so that each can finish. A first beat on a free tid is then dropped up to its ``pay_tlast`` (error code 7,
-no completion counted) and its tid returned. When every context is free and nothing is in flight, ``pay_tready``
+no completion counted), counted in VIOLATIONS, and its tid returned. When every context is free and nothing is in flight, ``pay_tready``
 falls and March C- runs. BIST overwrites every word, so operations held in the fence queue at entry are discarded.
 
 Every context is free when March C- begins. The exit returns every tid below ``NUM_CONTEXTS`` once more, as a core
 reset does, and the DMA takes a return of a tid that it already holds as free as no change. Every exit (the run's end, a change
 of instruction, ``trst_n``, or ``rst_n``) clears the contexts, the
 ordered-operation queue and the fence lists and reruns the initialization sweep before the ports open again. Records
-already accepted still get their descriptors.
+already accepted still get their descriptors. An exit during the entry clears the contexts at once, as a core reset
+does, and cuts a response in progress, so end a run in its entry only while the payload stream is idle.
 
 TAP
 ~~~

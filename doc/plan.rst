@@ -434,7 +434,7 @@ coverage, and the bench runs that fill the queue and the stores exercise each en
 Signals between the clocks pass through ``toe_sync`` (two stages) as levels. The BIST request crosses from ``tck`` to
 ``clk``, and BIST done crosses back. The macro select, pass flag and failing-macro map are held stable while the
 synchronized flag that qualifies them is read. These paths are bounded by ``set_max_delay -ignore_clock_latency`` of
-1.2 ns with no hold check, in func, capture and mbist.
+1.1 ns with no hold check, in func, capture and mbist.
 
 Resets
 ------
@@ -446,7 +446,7 @@ controller, the instruction register and ``tdo`` asynchronously, as IEEE 1149.1 
 The two ready registers, ``hdr_ready`` in header ingest and ``pay_tready`` in the segmenter input, are the exception.
 Each is cleared asynchronously by ``rst_n``, so both inputs close as soon as the reset is asserted instead of two or
 three edges later, when the synchronized reset arrives. The clear is a new reset crossing, timed like ``rst_n``'s path
-into the synchronizer (a maximum delay of 1.2 ns and no hold check). The interface asks for ``rst_n`` low for at least
+into the synchronizer (a maximum delay of 1.1 ns and no hold check). The interface asks for ``rst_n`` low for at least
 three cycles of ``clk``, so the synchronizer always captures the reset, and the release then needs no edge relation,
 because the synchronized reset holds both registers' inputs at 0 for two more edges after ``rst_n`` rises, and for the
 sweep after that.
@@ -942,7 +942,7 @@ routed layout repairs setup up to 25 ps, the grade's margin at sign-off (2% of t
 
 Hold. The stream inputs' least delay is 0 from a register near the mean clock arrival, and a port path gets no
 common-path credit, so input registers beside their pins still miss hold at FF by about 16 ps. Every input path is
-budgeted at SS with its delay cell, and the ECO stage steps each delay cell down to the smallest that keeps 10 ps of
+budgeted at SS with its delay cell, and the ECO stage steps each delay cell down to the smallest that keeps 20 ps of
 hold in every scene, so that each adds the least setup delay that hold needs.
 
 Area. The outline was derived at 54% from 12,261.1 um2 of synthesized cells, so the grade's synthesized cell area
