@@ -194,7 +194,10 @@ module toe_seg_fold
 
   always_comb begin
     next_valid = count != '0 || push;
-    if (count != '0) begin
+    if (rst) begin
+      next_data = '0;
+      next_side = '0;
+    end else if (count != '0) begin
       next_data = store_data[rd_at];
       next_side = store_side[rd_at];
     end else if (push) begin
@@ -229,7 +232,7 @@ module toe_seg_fold
 
   // Load the head through clock gates, one for each group of about 45 bits. The sink's ready then reaches only
   // the eight gate enables, where a load enable on the bits would put it in front of a multiplexer at every one.
-  // The head holds no reset: with the queue empty it loads zeros in the first cycle of a reset.
+  // The head holds no reset of its own: it loads zeros at the first edge of the clear, whatever the sink's ready.
   localparam int HEAD_W = 256 + $bits(side_t) + 32;
   localparam int GROUPS = 8;
   localparam int GROUP_W = (HEAD_W + GROUPS - 1) / GROUPS;
@@ -249,7 +252,7 @@ module toe_seg_fold
 
     toe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load),
+      .enable    (load || rst),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
