@@ -97,6 +97,7 @@ module toe_segmenter
   logic [3:0]  return_tid;
   logic        port_open;
   logic        engine_empty;
+  logic        end_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,7 +118,7 @@ module toe_segmenter
     end
   end
 
-  assign port_open = opened && (ports_open || bist_quiesce) && !(bist_quiesce && engine_empty);
+  assign port_open = opened && (ports_open || bist_quiesce) && !(bist_quiesce && engine_empty) && !end_hold;
 
   // Input stages
   front_t       head;
@@ -324,28 +325,55 @@ module toe_segmenter
     .left_tid       (left_east_tid)
   );
 
-  // End requests, from finished responses and from dropped or null ones
+  // End requests, from finished responses and from dropped or null ones. An entry names a context's request by its
+  // tid, whose connection and final sequence are read from per-context registers at the head, and holds the
+  // connection of a drop that has no context.
+  typedef struct packed {
+    logic       has_tid;
+    logic       drop;
+    logic [9:0] owner;
+  } end_t;
+
   typedef struct packed {
     logic        has_tid;
     logic [3:0]  tid;
     logic [9:0]  conn;
     logic [31:0] seq;
-    logic        advance;
     logic        drop;
-  } end_t;
+  } end_head_t;
 
-  localparam int END_DEPTH = 8;
+  typedef struct packed {
+    logic       has_tid;
+    logic [3:0] tid;
+    logic [9:0] conn;
+  } drop_t;
+
+  // Each context has at most one request in flight. Drops without a context (a bad tid, or the new response on a
+  // busy tid) close the port while LOOSE_HOLD of them wait, and two more can follow the closure. The head register
+  // holds one request whenever the queue holds more than two.
+  localparam int LOOSE_HOLD = 4;
+  localparam int LOOSE_MAX = LOOSE_HOLD + 2;
+  localparam int END_DEPTH = NUM_CONTEXTS + LOOSE_MAX - 1;
+  localparam int END_PTR_W = $clog2(END_DEPTH);
+  localparam int END_COUNT_W = $clog2(END_DEPTH + 1);
+  localparam int LOOSE_W = $clog2(LOOSE_MAX + 1);
+
   end_t       end_store [END_DEPTH];
-  logic [2:0] end_rd;
-  logic [2:0] end_wr;
-  logic [3:0] end_count;
-  end_t       end_a;
-  end_t       end_b;
+  logic [END_PTR_W-1:0]   end_rd;
+  logic [END_PTR_W-1:0]   end_wr;
+  logic [END_PTR_W-1:0]   end_at;
+  logic [END_COUNT_W-1:0] end_count;
+  logic [LOOSE_W-1:0]     loose;
+  logic [3:0] end_a_tid;
+  drop_t      end_b;
   logic       push_a;
   logic       push_b;
   logic       end_pop;
   logic       end_load;
-  end_t       end_head;
+  logic       end_take;
+  end_head_t  end_head;
+  end_head_t  end_next;
+  logic [NUM_CONTEXTS-1:0][31:0] end_seq;
 
   // Register both requests once before the queue, which keeps the input's pop out of the queue's timing
   always_ff @(posedge clk) begin
@@ -359,21 +387,42 @@ module toe_segmenter
   end
 
   always_ff @(posedge clk) begin
-    end_a <= '0;
-    end_a.has_tid <= 1'b1;
-    end_a.tid <= done_tid;
-    end_a.conn <= done_conn;
-    end_a.seq <= done_seq;
-    end_a.advance <= 1'b1;
-    end_b <= '0;
+    end_a_tid <= done_tid;
     end_b.has_tid <= new_valid && new_end;
     end_b.tid <= new_tid;
     end_b.conn <= drop_conn;
-    end_b.drop <= 1'b1;
+  end
+
+  // Keep each context's final sequence behind its own gate until its request leaves the head
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_end_seq
+    logic gated_clk;
+
+    toe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (done_valid && done_tid == 4'(c)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      end_seq[c] <= done_seq;
+    end
+  end
+
+  // Check that a finished response's connection is the one that its context holds, which the head reads back
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && done_valid === 1'b1) begin
+      assert (conn_of[{1'b0, done_tid} < 5'(NUM_CONTEXTS) ? done_tid : 4'd0] == done_conn)
+        else $error("finished response's connection differs from its context's");
+    end
   end
 
   assign end_pop = end_valid && end_ready;
   assign end_load = !end_valid || end_ready;
+  assign end_take = end_load && end_count != '0;
+
+  // Keep the read inside the queue for pointer values it never takes
+  assign end_at = int'(end_rd) < END_DEPTH ? end_rd : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -382,40 +431,74 @@ module toe_segmenter
       end_count <= '0;
       end_valid <= 1'b0;
     end else begin
-      logic [2:0] wr;
-      logic       take;
+      logic [END_PTR_W-1:0] wr;
       wr = end_wr;
       if (push_a) begin
-        end_store[wr] <= end_a;
-        wr = wr + 3'd1;
+        end_store[wr] <= '{has_tid: 1'b1, drop: 1'b0, owner: {6'd0, end_a_tid}};
+        wr = (wr == END_PTR_W'(END_DEPTH - 1)) ? '0 : wr + 1'b1;
       end
       if (push_b) begin
-        end_store[wr] <= end_b;
-        wr = wr + 3'd1;
+        end_store[wr] <= '{has_tid: end_b.has_tid, drop: 1'b1,
+                           owner: end_b.has_tid ? {6'd0, end_b.tid} : end_b.conn};
+        wr = (wr == END_PTR_W'(END_DEPTH - 1)) ? '0 : wr + 1'b1;
       end
       end_wr <= wr;
       // Move the oldest request into the output register
-      take = end_load && end_count != '0;
       if (end_load) begin
         end_valid <= end_count != '0;
       end
-      if (take) begin
-        end_rd <= end_rd + 3'd1;
+      if (end_take) begin
+        end_rd <= (end_rd == END_PTR_W'(END_DEPTH - 1)) ? '0 : end_rd + 1'b1;
       end
-      end_count <= end_count + 4'(push_a) + 4'(push_b) - 4'(take);
+      end_count <= end_count + END_COUNT_W'(push_a) + END_COUNT_W'(push_b) - END_COUNT_W'(end_take);
+    end
+  end
+
+  // Check that the queue never overflows, once reset has given the count a known value
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && (^end_count) !== 1'bx) begin
+      assert (int'(end_count) + int'(push_a) + int'(push_b) - int'(end_take) <= END_DEPTH)
+        else $error("end queue overflow");
+    end
+  end
+
+  // Count the drops without a context in the queue and the head, and close the port while enough wait
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loose <= '0;
+    end else begin
+      loose <= loose + LOOSE_W'(push_b && !end_b.has_tid) - LOOSE_W'(end_pop && !end_head.has_tid);
+    end
+  end
+
+  assign end_hold = loose + LOOSE_W'(push_b && !end_b.has_tid) >= LOOSE_W'(LOOSE_HOLD);
+
+  // Look the connection and sequence of a context's request up as it moves to the head
+  always_comb begin
+    end_t       entry;
+    logic [3:0] tid;
+    entry = end_store[end_at];
+    tid = {1'b0, entry.owner[3:0]} < 5'(NUM_CONTEXTS) ? entry.owner[3:0] : 4'd0;
+    end_next = '0;
+    if (end_count != '0) begin
+      end_next.has_tid = entry.has_tid;
+      end_next.tid = entry.owner[3:0];
+      end_next.conn = entry.has_tid ? conn_of[tid] : entry.owner;
+      end_next.seq = end_seq[tid];
+      end_next.drop = entry.drop;
     end
   end
 
   // The request register holds no reset, because end_valid qualifies it
   always_ff @(posedge clk) begin
     if (end_load) begin
-      end_head <= (end_count != '0) ? end_store[end_rd] : '0;
+      end_head <= end_next;
     end
   end
 
   assign end_conn = end_head.conn;
   assign end_snd_nxt = end_head.seq;
-  assign end_advance = end_head.advance;
+  assign end_advance = !end_head.drop;
   assign end_drop = end_head.drop;
 
   // Completion tracking of each context
@@ -441,7 +524,7 @@ module toe_segmenter
           if (left_valid && left_tid == 4'(c)) begin
             resp_left[c] <= 1'b1;
           end
-          if (end_pop && end_head.has_tid && end_head.tid == 4'(c) && end_head.advance) begin
+          if (end_pop && end_head.has_tid && end_head.tid == 4'(c) && !end_head.drop) begin
             resp_ended[c] <= 1'b1;
           end
           if (resp_left[c] && resp_ended[c]) begin
