@@ -44,7 +44,7 @@ module toe_seg_control
   output logic         extra,
   output logic         busy_next,
 
-  // Padding owed by a response cut short, after its short beat
+  // Padding owed by a response cut short, after its short beat and each padding beat but the last
   output logic         pad_start,
   output logic [3:0]   pad_tid,
   output logic [31:0]  pad_left,
@@ -1108,7 +1108,7 @@ module toe_seg_control
       err_valid <= 1'b0;
       pad_start <= 1'b0;
     end else begin
-      pad_start <= take && !cont && short_beat && !w_lastbeat && !beat.pad;
+      pad_start <= take && !cont && short_beat && !w_lastbeat;
       pad_tid <= cur_ctx_tid;
       pad_left <= table_data.left;
       done_valid <= active_now && resp_end;
