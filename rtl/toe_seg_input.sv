@@ -407,39 +407,60 @@ module toe_seg_input
 
   // Pad a response cut short with padding beats put into the head register one at a time, each when the control
   // stage is idle and the segment queue has room for its output beats, while the port stays closed. The beats
-  // accepted before the cut have left the input stages by then.
+  // accepted before the cut have left the input stages by then. The control stage asks for every padding beat but
+  // the last, so that a tid waits here only as a flag. Every tid may end short within the port's closing delay,
+  // one after another, and each keeps its own flag.
+  logic [NUM_CONTEXTS-1:0] pad_wait;
+  logic [NUM_CONTEXTS-1:0] pad_wait_next;
   logic        pad_active;
   logic [3:0]  pad_at;
-  logic [31:0] pad_bytes;
   logic        pad_inject;
 
-  assign pad_inject = pad_active && !in_beat.valid && !load_beat.valid && !head.valid && control_idle
+  // Take the fresh request first, then the lowest waiting tid
+  always_comb begin
+    pad_at = pad_tid;
+    if (!pad_start) begin
+      for (int c = NUM_CONTEXTS - 1; c >= 0; c--) begin
+        if (pad_wait[c]) begin
+          pad_at = 4'(c);
+        end
+      end
+    end
+  end
+
+  assign pad_inject = (pad_start || pad_active) && !in_beat.valid && !load_beat.valid && !head.valid && control_idle
                    && queue_room;
+
+  always_comb begin
+    pad_wait_next = pad_wait;
+    if (pad_start) begin
+      pad_wait_next[pad_tid] = 1'b1;
+    end
+    if (pad_inject) begin
+      pad_wait_next[pad_at] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pad_wait <= '0;
       pad_active <= 1'b0;
-      pad_at <= '0;
-      pad_bytes <= '0;
-    end else if (pad_start) begin
-      pad_active <= 1'b1;
-      pad_at <= pad_tid;
-      pad_bytes <= pad_left;
-    end else if (pad_inject) begin
-      pad_active <= pad_bytes > 32'd32;
-      pad_bytes <= pad_bytes - 32'd32;
+    end else begin
+      pad_wait <= pad_wait_next;
+      pad_active <= pad_wait_next != '0;
     end
   end
 
   // Close the port as soon as rst_n falls, ahead of the synchronized reset. A start that the port could not read,
   // or that asks again from the input register and is not taken, closes the port for the next edge, so that its
-  // first beat's wait at the control stage takes an empty slot. The sink's ready, the control stage's extra work
+  // first beat's wait at the control stage takes an empty slot. A padding beat at the head keeps the port closed
+  // until the control stage has asked for the next one. The sink's ready, the control stage's extra work
   // and the transmit state's grant of a port start come last.
   logic ready_early;
 
   assign ready_early = port_open && (accept ? port_count == 2'd0 : hold <= 2'd1) && !pend_valid
                     && !(resync && !front_empty) && !(retry && !retry_ready)
-                    && !(stalled && !(stall_age == 2'd2 && level_low)) && !pad_start && !pad_active;
+                    && !(stalled && !(stall_age == 2'd2 && level_low)) && !pad_start && !pad_active && !head.pad;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -735,6 +756,6 @@ module toe_seg_input
 
   // Name the tid that becomes the head next, from the middle register or past it
   assign load_tid = load_beat.valid ? load_beat.tid : (pad_inject ? pad_at : t);
-  assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid && !pad_active;
+  assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid && !pad_start && !pad_active;
 
 endmodule
