@@ -47,7 +47,6 @@ module toe_seg_control
   // Padding owed by a response cut short, after its short beat and each padding beat but the last
   output logic         pad_start,
   output logic [3:0]   pad_tid,
-  output logic [31:0]  pad_left,
 
   // Response events
   output logic         done_valid,
@@ -1110,7 +1109,6 @@ module toe_seg_control
     end else begin
       pad_start <= take && !cont && short_beat && !w_lastbeat;
       pad_tid <= cur_ctx_tid;
-      pad_left <= table_data.left;
       done_valid <= active_now && resp_end;
       done_tid <= cur_ctx_tid;
       done_conn <= adopted.conn;

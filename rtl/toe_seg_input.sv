@@ -57,7 +57,6 @@ module toe_seg_input
   // Padding owed by a response cut short, and the room for it
   input  logic         pad_start,
   input  logic [3:0]   pad_tid,
-  input  logic [31:0]  pad_left,
   input  logic         control_idle,
   input  logic         queue_room,
 

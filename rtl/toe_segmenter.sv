@@ -136,7 +136,6 @@ module toe_segmenter
   logic         pad_start;
   logic         control_idle;
   logic [3:0]   pad_tid;
-  logic [31:0]  pad_left;
   logic         busy_next;
   logic         drop_valid;
   logic [9:0]   drop_conn;
@@ -201,7 +200,6 @@ module toe_segmenter
     .level_low     (level_low_west),
     .pad_start     (pad_start),
     .pad_tid       (pad_tid),
-    .pad_left      (pad_left),
     .control_idle  (control_idle),
     .queue_room    (room_west),
     .drop_valid    (drop_valid),
@@ -273,7 +271,6 @@ module toe_segmenter
     .extra           (extra),
     .pad_start       (pad_start),
     .pad_tid         (pad_tid),
-    .pad_left        (pad_left),
     .busy_next       (busy_next),
     .done_valid      (done_valid),
     .done_tid        (done_tid),
