@@ -40,6 +40,7 @@ module toe_seg_control
   output logic         counting_valid,
   output logic [3:0]   counting_tid,
   output logic [9:0]   look_counts,
+  output logic [2:0]   look_end,
   output logic [NUM_CONTEXTS-1:0] waiting_select,
   output logic         extra,
   output logic         busy_next,
@@ -886,6 +887,16 @@ module toe_seg_control
         n = 4'd4;
       end
       look_counts[2 * (j - 1) +: 2] = 2'(n - 4'd1);
+    end
+  end
+
+  // Give the first of the counted beat and the five after it that reaches the response's end, 6 for none
+  always_comb begin
+    look_end = 3'd6;
+    for (int j = 5; j >= 0; j--) begin
+      if (sized_ends[j]) begin
+        look_end = 3'(j);
+      end
     end
   end
 

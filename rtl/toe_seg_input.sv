@@ -47,6 +47,7 @@ module toe_seg_input
   input  logic         counting_valid,
   input  logic [3:0]   counting_tid,
   input  logic [9:0]   look_counts,
+  input  logic [2:0]   look_end,
   input  logic [NUM_CONTEXTS-1:0] waiting_select,
   input  logic         extra,
   input  logic         busy_next,

@@ -131,6 +131,7 @@ module toe_segmenter
   logic         counting_valid;
   logic [3:0]   counting_tid;
   logic [9:0]   look_counts;
+  logic [2:0]   look_end;
   logic [NUM_CONTEXTS-1:0] waiting_select;
   logic         extra;
   logic         pad_start;
@@ -192,6 +193,7 @@ module toe_segmenter
     .counting_valid (counting_valid),
     .counting_tid  (counting_tid),
     .look_counts   (look_counts),
+    .look_end      (look_end),
     .waiting_select (waiting_select),
     .extra         (extra),
     .busy_next     (busy_next),
@@ -267,6 +269,7 @@ module toe_segmenter
     .counting_valid  (counting_valid),
     .counting_tid    (counting_tid),
     .look_counts     (look_counts),
+    .look_end        (look_end),
     .waiting_select  (waiting_select),
     .extra           (extra),
     .pad_start       (pad_start),
