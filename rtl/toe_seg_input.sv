@@ -106,6 +106,10 @@ module toe_seg_input
   logic [9:0] conn_q [NUM_CONTEXTS];
   logic       resp_q [NUM_CONTEXTS];
   logic       match_q [NUM_CONTEXTS];
+  logic       cut_ahead [NUM_CONTEXTS];
+  logic       busy_after [16];
+  logic       stream_after [16];
+  logic       discard_after [16];
   logic       in_null;
   logic [15:0] in_select;
   logic        in_bad;
@@ -127,13 +131,16 @@ module toe_seg_input
   logic        tid_discard;
   logic        tid_busy;
   logic        tid_stream;
+  logic        tid_cut;
   logic        tid_quiesce;
+  logic        ends_by [NUM_CONTEXTS];
 
   // The checks of a beat are those of its first cycle in the input register, when every earlier beat has left
   // it. A beat that stays keeps them, so that a first beat's start, read at the port, is confirmed or dropped once.
   logic kept_discard;
   logic kept_busy;
   logic kept_stream;
+  logic kept_cut;
   logic kept_clash;
   logic kept_quiesce;
 
@@ -143,13 +150,18 @@ module toe_seg_input
     logic now_busy;
     logic now_stream;
     logic now_clash;
+    logic now_ended;
     now_discard = 1'b0;
     now_busy = 1'b0;
     now_stream = 1'b0;
+    now_ended = 1'b0;
     for (int c = 0; c < 16; c++) begin
       now_discard = now_discard || (in_select[c] && discard_q[c]);
       now_busy = now_busy || (in_select[c] && busy_q[c]);
       now_stream = now_stream || (in_select[c] && stream_q[c]);
+    end
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      now_ended = now_ended || (in_select[c] && ends_by[c]);
     end
     now_clash = 1'b0;
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
@@ -160,6 +172,7 @@ module toe_seg_input
     tid_discard = in_fresh ? now_discard : kept_discard;
     tid_busy = in_fresh ? now_busy : kept_busy;
     tid_stream = in_fresh ? now_stream : kept_stream;
+    tid_cut = in_fresh ? now_stream && !now_ended : kept_cut;
     conn_clash = in_fresh ? now_clash : kept_clash;
     tid_quiesce = in_fresh ? bist_quiesce : kept_quiesce;
   end
@@ -169,6 +182,7 @@ module toe_seg_input
       kept_discard <= tid_discard;
       kept_busy <= tid_busy;
       kept_stream <= tid_stream;
+      kept_cut <= tid_cut;
       kept_clash <= conn_clash;
       kept_quiesce <= tid_quiesce;
     end
@@ -200,7 +214,7 @@ module toe_seg_input
           error = 1'b1;
           code = ERR_BUSY_TID;
           end_drop = 1'b1;
-          forced_short = tid_stream;
+          forced_short = tid_cut;
         end else if (tid_quiesce) begin
           drop = 1'b1;
           error = 1'b1;
@@ -318,8 +332,10 @@ module toe_seg_input
 
   // Beats of each context ahead of the control stage, and the count of the next beat
   logic [9:0] look [NUM_CONTEXTS];
+  logic [2:0] queued [NUM_CONTEXTS];
   logic [2:0] ahead [NUM_CONTEXTS];
   logic [1:0] next_count [NUM_CONTEXTS];
+  logic [2:0] end_at [NUM_CONTEXTS];
 
   // A beat whose counts are still in the two count stages stands ahead too, because its update is not in yet. So
   // does a first beat that waits at the control stage for a word read a cycle late. It shares the head's term, an OR
@@ -327,11 +343,13 @@ module toe_seg_input
   // port is open.
   always_comb begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      ahead[c] = 3'(in_beat.valid && in_pass && t == 4'(c))
-               + 3'(load_beat.valid && load_beat.tid == 4'(c))
-               + 3'(head_select[c] || waiting_select[c])
-               + 3'(counting_valid && counting_tid == 4'(c))
-               + 3'(look_valid && look_tid == 4'(c));
+      queued[c] = 3'(load_beat.valid && load_beat.tid == 4'(c))
+                + 3'(head_select[c] || waiting_select[c])
+                + 3'(counting_valid && counting_tid == 4'(c))
+                + 3'(look_valid && look_tid == 4'(c));
+      ahead[c] = queued[c] + 3'(in_beat.valid && in_pass && t == 4'(c));
+      // The response has reached its length once the beats past the input register reach its last one
+      ends_by[c] = end_at[c] <= queued[c];
       case (ahead[c])
         3'd0: next_count[c] = look[c][1:0];
         3'd1: next_count[c] = look[c][3:2];
@@ -344,29 +362,39 @@ module toe_seg_input
 
   // Close the port for the extra output beats of an accepted beat
   logic [1:0]  port_count;
+  logic        port_cut;
   logic [31:0] port_length;
-  logic [1:0]  hold;
-  logic [1:0]  hold_next;
+  logic [2:0]  hold;
+  logic [2:0]  hold_next;
+  logic [2:0]  hold_base;
+  logic [2:0]  hold_more;
   logic        resync;
   logic        resync_next;
   logic        front_empty;
 
   always_comb begin
     port_length = pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO];
-    // A one-beat response makes one output beat up to 8 bytes and two above
-    if (pay_tuser[PU_FIRST]) begin
-      port_count = (port_length > 32'd8 && port_length <= 32'd32) ? 2'd1 : 2'd0;
-    end else if ({1'b0, pay_tid} < 5'(NUM_CONTEXTS)) begin
+    // A one-beat response makes one output beat up to 8 bytes and two above. A first beat that will cut its
+    // tid's response short sends that response's next beat down instead, a cycle late through the middle register.
+    port_cut = 1'b0;
+    port_count = 2'd0;
+    if ({1'b0, pay_tid} < 5'(NUM_CONTEXTS)) begin
+      port_cut = pay_tuser[PU_FIRST] && cut_ahead[pay_tid];
       port_count = next_count[pay_tid];
-    end else begin
-      port_count = 2'd0;
     end
+    if (pay_tuser[PU_FIRST] && !port_cut) begin
+      port_count = (port_length > 32'd8 && port_length <= 32'd32) ? 2'd1 : 2'd0;
+    end
+    hold_base = {1'b0, port_count} + 3'(port_cut);
+    hold_more = {1'b0, port_count} + 3'd1;
+
+    // Hold one edge more for a start whose read waits, because that wait takes the first closed edge
     if (accept) begin
-      hold_next = port_count;
-    end else if (hold != 2'd0) begin
-      hold_next = hold - 2'd1;
+      hold_next = (port_lost && port_count != 2'd0) ? hold_more : hold_base;
+    end else if (hold != 3'd0) begin
+      hold_next = (retry && !retry_ready) ? hold : hold - 3'd1;
     end else begin
-      hold_next = 2'd0;
+      hold_next = 3'd0;
     end
     // After work beyond the reserved beats, wait until every stage ahead has drained
     front_empty = !in_beat.valid && !load_beat.valid && !head.valid;
@@ -458,7 +486,7 @@ module toe_seg_input
   // and the transmit state's grant of a port start come last.
   logic ready_early;
 
-  assign ready_early = port_open && (accept ? port_count == 2'd0 : hold <= 2'd1) && !pend_valid
+  assign ready_early = port_open && (accept ? port_count == 2'd0 && !port_cut : hold <= 3'd1) && !pend_valid
                     && !(resync && !front_empty) && !(retry && !retry_ready)
                     && !(stalled && !(stall_age == 2'd2 && level_low)) && !pad_start && !pad_active && !head.pad;
 
@@ -484,6 +512,22 @@ module toe_seg_input
     counts[6] = length >= 32'd105 && length <= 32'd128;
     counts[8] = length >= 32'd137 && length <= 32'd160;
     return counts;
+  endfunction
+
+  // Beat of a new response that reaches its length, counted from 1 at the first beat, 6 past the fifth
+  function automatic logic [2:0] start_end(input logic [31:0] length);
+    if (length <= 32'd32) begin
+      return 3'd1;
+    end else if (length <= 32'd64) begin
+      return 3'd2;
+    end else if (length <= 32'd96) begin
+      return 3'd3;
+    end else if (length <= 32'd128) begin
+      return 3'd4;
+    end else if (length <= 32'd160) begin
+      return 3'd5;
+    end
+    return 3'd6;
   endfunction
 
   // A response of at most 104 bytes is one segment at any MSS. In a longer one the fourth and fifth beats may end a
@@ -524,6 +568,19 @@ module toe_seg_input
       end else if (start_rsp_valid && start_rsp_tid == 4'(c) && look_start[c]
                    && rsp_floor >= {6'd0, single_floor[c]}) begin
         look[c] <= look_single[c];
+      end
+    end
+  end
+
+  // Keep a busy tid's end, which the first beat that finds it busy must be checked against
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (rst) begin
+        end_at[c] <= '0;
+      end else if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST] && !busy_after[c]) begin
+        end_at[c] <= start_end(port_length);
+      end else if (look_valid && look_tid == 4'(c)) begin
+        end_at[c] <= look_end;
       end
     end
   end
@@ -683,6 +740,37 @@ module toe_seg_input
   end
 
   // Tid state
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      busy_after[c] = busy_q[c];
+      stream_after[c] = stream_q[c];
+      discard_after[c] = discard_q[c];
+      if (in_pop && t == 4'(c)) begin
+        if (discard_q[c]) begin
+          discard_after[c] = !in_beat.last;
+        end else if (drop) begin
+          discard_after[c] = !in_beat.last;
+          if (head_first && c < NUM_CONTEXTS && code != ERR_BUSY_TID) begin
+            busy_after[c] = 1'b1;
+          end
+        end else if (head_first) begin
+          busy_after[c] = 1'b1;
+          stream_after[c] = !in_beat.last;
+        end else if (in_beat.last) begin
+          stream_after[c] = 1'b0;
+        end
+        // A busy tid ends the response in progress, whether cut short or already at its length
+        if (code == ERR_BUSY_TID) begin
+          stream_after[c] = 1'b0;
+        end
+      end
+      if (release_valid && release_tid == 4'(c)) begin
+        busy_after[c] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
       if (rst) begin
@@ -690,27 +778,26 @@ module toe_seg_input
         stream_q[c] <= 1'b0;
         discard_q[c] <= 1'b0;
       end else begin
-        if (in_pop && t == 4'(c)) begin
-          if (discard_q[c]) begin
-            discard_q[c] <= !in_beat.last;
-          end else if (drop) begin
-            discard_q[c] <= !in_beat.last;
-            if (head_first && c < NUM_CONTEXTS && code != ERR_BUSY_TID) begin
-              busy_q[c] <= 1'b1;
-            end
-          end else if (head_first) begin
-            busy_q[c] <= 1'b1;
-            stream_q[c] <= !in_beat.last;
-          end else if (in_beat.last) begin
-            stream_q[c] <= 1'b0;
-          end
-          if (forced_short) begin
-            stream_q[c] <= 1'b0;
-          end
-        end
-        if (release_valid && release_tid == 4'(c)) begin
-          busy_q[c] <= 1'b0;
-        end
+        busy_q[c] <= busy_after[c];
+        stream_q[c] <= stream_after[c];
+        discard_q[c] <= discard_after[c];
+      end
+    end
+  end
+
+  // Flag each tid on which a first beat taken next cycle would cut a response short, from the tid state as the
+  // beats in the input register and at the port leave it. The flag may stand for a response that reaches its length
+  // with the beats ahead, which only closes the port for a slot too many.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (rst) begin
+        cut_ahead[c] <= 1'b0;
+      end else if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST]) begin
+        cut_ahead[c] <= !pay_tlast && !busy_after[c];
+      end else if (accept && pay_tid == 4'(c) && pay_tlast) begin
+        cut_ahead[c] <= 1'b0;
+      end else begin
+        cut_ahead[c] <= busy_after[c] && stream_after[c] && !ends_by[c];
       end
     end
   end
