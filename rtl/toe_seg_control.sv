@@ -40,14 +40,14 @@ module toe_seg_control
   output logic         counting_valid,
   output logic [3:0]   counting_tid,
   output logic [9:0]   look_counts,
+  output logic [2:0]   look_end,
   output logic [NUM_CONTEXTS-1:0] waiting_select,
   output logic         extra,
   output logic         busy_next,
 
-  // Padding owed by a response cut short, after its short beat
+  // Padding owed by a response cut short, after its short beat and each padding beat but the last
   output logic         pad_start,
   output logic [3:0]   pad_tid,
-  output logic [31:0]  pad_left,
 
   // Response events
   output logic         done_valid,
@@ -890,6 +890,16 @@ module toe_seg_control
     end
   end
 
+  // Give the first of the counted beat and the five after it that reaches the response's end, 6 for none
+  always_comb begin
+    look_end = 3'd6;
+    for (int j = 5; j >= 0; j--) begin
+      if (sized_ends[j]) begin
+        look_end = 3'(j);
+      end
+    end
+  end
+
   assign look_valid = sized_valid;
   assign look_tid = sized_tid;
   assign counting_valid = count_valid;
@@ -1108,9 +1118,8 @@ module toe_seg_control
       err_valid <= 1'b0;
       pad_start <= 1'b0;
     end else begin
-      pad_start <= take && !cont && short_beat && !w_lastbeat && !beat.pad;
+      pad_start <= take && !cont && short_beat && !w_lastbeat;
       pad_tid <= cur_ctx_tid;
-      pad_left <= table_data.left;
       done_valid <= active_now && resp_end;
       done_tid <= cur_ctx_tid;
       done_conn <= adopted.conn;

@@ -132,12 +132,12 @@ module toe_segmenter
   logic         counting_valid;
   logic [3:0]   counting_tid;
   logic [9:0]   look_counts;
+  logic [2:0]   look_end;
   logic [NUM_CONTEXTS-1:0] waiting_select;
   logic         extra;
   logic         pad_start;
   logic         control_idle;
   logic [3:0]   pad_tid;
-  logic [31:0]  pad_left;
   logic         busy_next;
   logic         drop_valid;
   logic [9:0]   drop_conn;
@@ -194,6 +194,7 @@ module toe_segmenter
     .counting_valid (counting_valid),
     .counting_tid  (counting_tid),
     .look_counts   (look_counts),
+    .look_end      (look_end),
     .waiting_select (waiting_select),
     .extra         (extra),
     .busy_next     (busy_next),
@@ -202,7 +203,6 @@ module toe_segmenter
     .level_low     (level_low_west),
     .pad_start     (pad_start),
     .pad_tid       (pad_tid),
-    .pad_left      (pad_left),
     .control_idle  (control_idle),
     .queue_room    (room_west),
     .drop_valid    (drop_valid),
@@ -270,11 +270,11 @@ module toe_segmenter
     .counting_valid  (counting_valid),
     .counting_tid    (counting_tid),
     .look_counts     (look_counts),
+    .look_end        (look_end),
     .waiting_select  (waiting_select),
     .extra           (extra),
     .pad_start       (pad_start),
     .pad_tid         (pad_tid),
-    .pad_left        (pad_left),
     .busy_next       (busy_next),
     .done_valid      (done_valid),
     .done_tid        (done_tid),
