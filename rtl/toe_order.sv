@@ -26,6 +26,7 @@ module toe_order
   input  logic [15:0]  op_length,
   input  logic [7:0]   op_count,
   output logic         op_empty,
+  output logic [3:0]   op_fill,
 
   // Requests to the transmit-state pipeline
   output logic         ord_valid,
@@ -91,6 +92,7 @@ module toe_order
   logic [3:0]  queue_fill_d;
 
   assign op_room = queue_fill_q != 4'(QUEUE_DEPTH);
+  assign op_fill = queue_fill_q;
   assign queue_push = op_valid && op_room;
   assign queue_fill_d = queue_fill_q + 4'(queue_push) - 4'(queue_pop);
 
@@ -314,8 +316,8 @@ module toe_order
   end
 
   // Find a free entry in two steps: the first group with a free entry, then its first free bit
-  // The group summary lags the bitmap by a cycle, so a search starts at most every other cycle and
-  // always reads the bitmap after the previous search cleared its bit.
+  // A search may start in every cycle. The group summary lags the bitmap, so a search can find its group empty and
+  // is then lost, and the word of a search that follows an allocation in its group has that bit masked.
   logic              pick_valid_q;
   logic [3:0]        pick_group_q;
   logic [31:0]       pick_word_q;
@@ -325,6 +327,8 @@ module toe_order
   logic              bit_found;
   logic              allocate;
   logic [8:0]        allocated;
+  logic [31:0]       pick_mask;
+  logic [1:0]        spare_kept;
 
   always_comb begin
     group_first = '0;
@@ -346,9 +350,16 @@ module toe_order
     end
   end
 
-  assign pick_start = !pick_valid_q && !(&spare_valid_q) && (|group_any_q);
   assign allocate = pick_valid_q && bit_found;
   assign allocated = {pick_group_q, bit_first};
+
+  // Count the reserved entries left after this cycle's append, and the search landing now, so that a refill of
+  // both entries takes two searches in a row and no search lands on a full pair
+  assign spare_kept = (consumed == 2'd2) ? 2'd0
+                    : (consumed == 2'd1) ? 2'(spare_valid_q[1])
+                    : 2'(spare_valid_q[0]) + 2'(spare_valid_q[1]);
+  assign pick_start = (spare_kept + 2'(pick_valid_q)) < 2'd2 && (|group_any_q);
+  assign pick_mask = (allocate && pick_group_q == group_first) ? (32'd1 << bit_first) : 32'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -361,7 +372,7 @@ module toe_order
   always_ff @(posedge clk) begin
     if (pick_start) begin
       pick_group_q <= group_first;
-      pick_word_q <= free_map_q[32*group_first +: 32];
+      pick_word_q <= free_map_q[32*group_first +: 32] & ~pick_mask;
     end
   end
 

@@ -56,6 +56,7 @@ module toe_tx_state
   input  logic [7:0]   ord_count,
   input  logic [8:0]   ord_entry,
   input  logic [8:0]   ord_next,
+  // Reserved fence-queue entries, taken in the merge stage
   input  logic [8:0]   ord_first,
   input  logic [8:0]   ord_second,
   input  logic         ord_room,
@@ -221,7 +222,13 @@ module toe_tx_state
   // Arbitrate each bank: a start asked again from the segmenter's input register, configuration, end, ordering,
   // and last a start read in its first beat's port cycle. The other writers' requests come from registers, so none
   // of them waits on a port signal.
+  // A configuration access or an ordered operation that was not granted takes the bank's turn from the next cycle.
+  // The turn puts it ahead of ends and port starts and lets it take the last free slot of the write-back store as a
+  // start may, and ends wait until it is granted. A start asked again still goes first.
   logic       event_room;
+  logic [BANKS-1:0] turn_q;
+  logic [BANKS-1:0] turn_d;
+  logic [BANKS-1:0] side_want;
   logic [BANKS-1:0] start_offer;
   logic [BANKS-1:0] grant_start;
   logic [BANKS-1:0] grant_retry;
@@ -233,14 +240,21 @@ module toe_tx_state
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic asked_cfg;
+      logic asked_ord;
+      logic room_side;
       logic want_retry;
       logic want_cfg;
       logic want_end;
       logic want_ord;
+      asked_cfg = cfg_tx_valid && cfg_tx_conn[1:0] == 2'(b);
+      asked_ord = ord_valid && ord_conn[1:0] == 2'(b);
+      room_side = turn_q[b] ? room_start[b] : room_other[b];
+      side_want[b] = asked_cfg || asked_ord;
       want_retry = retry_valid && retry_conn[1:0] == 2'(b) && !retry_blocked && room_start[b];
-      want_cfg = cfg_tx_valid && cfg_tx_conn[1:0] == 2'(b) && room_other[b];
-      want_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room && room_other[b];
-      want_ord = ord_valid && ord_conn[1:0] == 2'(b) && room_other[b];
+      want_cfg = asked_cfg && room_side;
+      want_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room && room_other[b] && !turn_q[b];
+      want_ord = asked_ord && room_side;
       grant_retry[b] = want_retry;
       grant_cfg[b] = want_cfg && !want_retry;
       grant_end[b] = want_end && !want_retry && !want_cfg;
@@ -248,6 +262,15 @@ module toe_tx_state
       start_offer[b] = start_valid && start_conn[1:0] == 2'(b) && room_start[b] && !retry_valid
                        && !(want_cfg || want_end || want_ord);
       grant_start[b] = start_offer[b] && !start_blocked[b];
+      turn_d[b] = side_want[b] && !(grant_cfg[b] || grant_ord[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_q <= '0;
+    end else begin
+      turn_q <= turn_d;
     end
   end
 
@@ -285,12 +308,6 @@ module toe_tx_state
   logic [8:0]  ord_entry_c_q;
   logic [8:0]  ord_next_b_q;
   logic [8:0]  ord_next_c_q;
-  logic [8:0]  ord_first_b_q;
-  logic [8:0]  ord_first_c_q;
-  logic [8:0]  ord_second_b_q;
-  logic [8:0]  ord_second_c_q;
-  logic        ord_room_b_q;
-  logic        ord_room_c_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -330,9 +347,6 @@ module toe_tx_state
       ord_count_b_q <= ord_count;
       ord_entry_b_q <= ord_entry;
       ord_next_b_q <= ord_next;
-      ord_first_b_q <= ord_first;
-      ord_second_b_q <= ord_second;
-      ord_room_b_q <= ord_room;
     end
     cfg_read_c_q <= cfg_read_b_q;
     cfg_data_c_q <= cfg_data_b_q;
@@ -346,9 +360,6 @@ module toe_tx_state
     ord_count_c_q <= ord_count_b_q;
     ord_entry_c_q <= ord_entry_b_q;
     ord_next_c_q <= ord_next_b_q;
-    ord_first_c_q <= ord_first_b_q;
-    ord_second_c_q <= ord_second_b_q;
-    ord_room_c_q <= ord_room_b_q;
   end
 
   // Per-bank outputs of the read and merge stages
@@ -545,15 +556,15 @@ module toe_tx_state
           merged[TS_SND_NXT_HI:TS_SND_NXT_LO] = snd_after;
           bank_release[b] = 1'b1;
           write = 1'b1;
-        end else if (ord_room_c_q) begin
+        end else if (ord_room) begin
           bank_append[b] = 1'b1;
           write = 1'b1;
           merged[TS_HELD] = 1'b1;
-          merged[TS_TAIL_HI:TS_TAIL_LO] = ord_first_c_q;
+          merged[TS_TAIL_HI:TS_TAIL_LO] = ord_first;
           if (!word_c_q[TS_HELD]) begin
             bank_new_list[b] = 1'b1;
-            merged[TS_HEAD_HI:TS_HEAD_LO] = ord_first_c_q;
-            merged[TS_TAIL_HI:TS_TAIL_LO] = ord_second_c_q;
+            merged[TS_HEAD_HI:TS_HEAD_LO] = ord_first;
+            merged[TS_TAIL_HI:TS_TAIL_LO] = ord_second;
           end
         end else begin
           bank_wait[b] = 1'b1;
