@@ -25,6 +25,7 @@ module tx_order_tb;
   logic [15:0]  op_length = '0;
   logic [7:0]   op_count = '0;
   logic         op_empty;
+  logic [3:0]   op_fill;
 
   logic         cfg_tx_valid = 1'b0;
   logic         cfg_tx_ready;
