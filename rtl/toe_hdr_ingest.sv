@@ -44,6 +44,7 @@ module toe_hdr_ingest
   output logic [15:0]  op_length,
   output logic [7:0]   op_count,
   input  logic         op_empty,
+  input  logic [3:0]   op_fill = 4'd0,
 
   // Global registers
   output logic         cfg_valid,
@@ -540,13 +541,21 @@ module toe_hdr_ingest
   end
 
   // Header ready
-  // The side queue must hold the records in the two stages ahead of it, the one arriving
-  // now and one more accepted before a low ready takes effect.
+  // The side queue must hold the records in the two stages ahead of it, the one arriving now and one more accepted
+  // before a low ready takes effect. An operation that leaves for the ordering unit in this cycle frees its entry.
+  // The side queue, its two stages and the ordering unit's input queue together hold at most 8 records, which
+  // bounds the wait of a record behind those ahead of it.
+  localparam int INPUT_DEPTH = 8;
+
   logic [2:0] side_committed;
+  logic [4:0] input_committed;
   logic       side_room;
 
   assign side_committed = side_count_q + {2'd0, rd_side_q} + {2'd0, in_side};
-  assign side_room = (side_committed <= 3'(SIDE_DEPTH - 2));
+  assign input_committed = {1'b0, op_fill} + {2'd0, side_committed};
+  assign side_room = ((side_committed <= 3'(SIDE_DEPTH - 2))
+                      || (side_committed == 3'(SIDE_DEPTH - 1) && op_valid && op_room))
+                     && (input_committed < 5'(INPUT_DEPTH));
 
   // Close the input as soon as rst_n falls, ahead of the synchronized reset
   always_ff @(posedge clk or negedge rst_n) begin

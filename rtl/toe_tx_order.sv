@@ -24,6 +24,7 @@ module toe_tx_order (
   input  logic [15:0]  op_length,
   input  logic [7:0]   op_count,
   output logic         op_empty,
+  output logic [3:0]   op_fill,
 
   // Configuration
   input  logic         cfg_tx_valid,
@@ -186,6 +187,7 @@ module toe_tx_order (
     .op_length      (op_length),
     .op_count       (op_count),
     .op_empty       (op_empty),
+    .op_fill        (op_fill),
     .ord_valid      (ord_valid),
     .ord_ready      (ord_ready),
     .ord_release    (ord_release),
