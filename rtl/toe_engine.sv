@@ -91,6 +91,7 @@ module toe_engine
   logic [15:0] op_length;
   logic [7:0]  op_count;
   logic        op_empty;
+  logic [3:0]  op_fill;
 
   logic        cfg_valid;
   logic        cfg_write;
@@ -224,6 +225,7 @@ module toe_engine
     .op_length      (op_length),
     .op_count       (op_count),
     .op_empty       (op_empty),
+    .op_fill        (op_fill),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -331,6 +333,7 @@ module toe_engine
     .op_length      (op_length),
     .op_count       (op_count),
     .op_empty       (op_empty),
+    .op_fill        (op_fill),
     .cfg_tx_valid   (cfg_tx_valid),
     .cfg_tx_ready   (cfg_tx_ready),
     .cfg_tx_read    (cfg_tx_read),
