@@ -1,0 +1,1137 @@
+// Payload end and busy-tid testbench
+
+module payload_ends_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import toe_pkg::*;
+  import toe_tb_pkg::*;
+
+  localparam int WAIT_LIMIT = 2000;
+  localparam int DRAIN_LIMIT = 4000;
+  localparam int TRANSMIT_SETTLE = 50;
+  localparam int QUIET_CYCLES = 100;
+  localparam int ERRORS_SHOWN = 4;
+  localparam int MSS = 1460;
+  localparam int FIRST_OUTPUT = 6;
+
+  // Ports
+  logic clk = 0;
+  logic rst_n = 1;
+  logic tck = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  wire tdo;
+  wire tdo_en;
+  logic trst_n = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic hdr_valid = 0;
+  wire hdr_ready;
+  logic [127:0] hdr_data = '0;
+  logic pay_tvalid = 0;
+  wire pay_tready;
+  logic [255:0] pay_tdata = '0;
+  logic [31:0] pay_tkeep = '0;
+  logic pay_tlast = 0;
+  logic [3:0] pay_tid = '0;
+  logic [PAY_TUSER_W-1:0] pay_tuser = '0;
+  wire pay_done_valid;
+  wire [3:0] pay_done_tid;
+  wire ack_valid;
+  logic ack_ready = 1;
+  wire [95:0] ack_data;
+  wire seg_tvalid;
+  logic seg_tready = 1;
+  wire [255:0] seg_tdata;
+  wire [31:0] seg_tkeep;
+  wire seg_tlast;
+  wire [3:0] seg_tid;
+  wire [SEG_TUSER_W-1:0] seg_tuser;
+
+  toe_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .trst_n(trst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_data(hdr_data),
+    .pay_tvalid(pay_tvalid),
+    .pay_tready(pay_tready),
+    .pay_tdata(pay_tdata),
+    .pay_tkeep(pay_tkeep),
+    .pay_tlast(pay_tlast),
+    .pay_tid(pay_tid),
+    .pay_tuser(pay_tuser),
+    .pay_done_valid(pay_done_valid),
+    .pay_done_tid(pay_done_tid),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_data(ack_data),
+    .seg_tvalid(seg_tvalid),
+    .seg_tready(seg_tready),
+    .seg_tdata(seg_tdata),
+    .seg_tkeep(seg_tkeep),
+    .seg_tlast(seg_tlast),
+    .seg_tid(seg_tid),
+    .seg_tuser(seg_tuser)
+  );
+
+  // Clock, at the period that the run script or the sign-off command passes from design.json
+  real period_ns;
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("ERROR: no clk period, give +period_ns=<ns>");
+      $display("BENCH FAIL");
+      $fatal(1);
+    end
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  int errors = 0;
+  longint edges = 0;
+  string case_name = "set-up";
+  string results [$];
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR @edge %0d: %s: %s", edges, case_name, message);
+  endfunction
+
+  // Responses of the running case. A response that ends as SHORT or LONG may be given up without pay_tlast, and a
+  // DROPPED one is a first beat on a busy tid.
+  typedef enum int {WHOLE, SHORT, LONG, DROPPED} ending_t;
+
+  typedef struct {
+    logic [9:0] conn;
+    int tid;
+    int length;
+    int sent;
+    bit has_last;
+    ending_t ending;
+    bit timed;
+    int seed;
+    logic [31:0] stag;
+    logic [63:0] offset;
+    logic [31:0] start_seq;
+    int beats;
+    int beats_seen;
+    int beat_errors;
+    int next_beat;
+    bit reported;
+    longint last_beat_edge;
+    longint done_edge;
+  } response_t;
+  response_t responses [$];
+  int seed_count = 0;
+
+  function automatic string label(input int index);
+    return $sformatf("connection %0d, tid %0d", responses[index].conn, responses[index].tid);
+  endfunction
+
+  // Transmit state of each connection as the specification moves it
+  logic [31:0] send_seq [1024];
+  int completed [1024];
+  bit written [1024];
+  int short_expected = 0;
+  int violations_expected = 0;
+
+  // Expected segment beats on each tid, with the response that owns each and, for a timed response, the payload
+  // beat that makes it and its place among that beat's output beats
+  seg_beat_t expect_beats [16][$];
+  int expect_owner [16][$];
+  int expect_maker [16][$];
+  int expect_rank [16][$];
+  int segment_number [16];
+  int beat_number [16];
+  int returns_due [16];
+  longint accept_edges [16][$];
+  int timed_checked = 0;
+  int timed_late = 0;
+
+  // Expected error and configuration descriptors
+  typedef struct {
+    logic [95:0] data;
+    string label;
+    bit seen;
+  } expect_t;
+  expect_t error_expect [$];
+  expect_t config_expect [4][$];
+
+  // Damage one expected byte, so that a run on good RTL must fail
+  bit damage_byte = 0;
+  bit damage_done = 0;
+
+  // Name every field in which a segment beat differs from the expected one
+  function automatic string beat_difference(input seg_beat_t observed, input seg_beat_t expected);
+    string text;
+    int first_byte;
+    int bytes_differing;
+    text = "";
+    if (observed.keep !== expected.keep)
+      text = {text, $sformatf(", keep %h, expected %h", observed.keep, expected.keep)};
+    if (observed.last !== expected.last)
+      text = {text, $sformatf(", last %b, expected %b", observed.last, expected.last)};
+    if (observed.user[SU_CONN_HI:SU_CONN_LO] !== expected.user[SU_CONN_HI:SU_CONN_LO])
+      text = {text, $sformatf(", tuser connection %0d, expected %0d", observed.user[SU_CONN_HI:SU_CONN_LO],
+                              expected.user[SU_CONN_HI:SU_CONN_LO])};
+    if (observed.user[SU_SEQ_HI:SU_SEQ_LO] !== expected.user[SU_SEQ_HI:SU_SEQ_LO])
+      text = {text, $sformatf(", tuser sequence %h, expected %h", observed.user[SU_SEQ_HI:SU_SEQ_LO],
+                              expected.user[SU_SEQ_HI:SU_SEQ_LO])};
+    if (observed.user[SU_LENGTH_HI:SU_LENGTH_LO] !== expected.user[SU_LENGTH_HI:SU_LENGTH_LO])
+      text = {text, $sformatf(", tuser length %0d, expected %0d", observed.user[SU_LENGTH_HI:SU_LENGTH_LO],
+                              expected.user[SU_LENGTH_HI:SU_LENGTH_LO])};
+    if (observed.user[SU_BAD] !== expected.user[SU_BAD])
+      text = {text, $sformatf(", tuser bad %b, expected %b", observed.user[SU_BAD], expected.user[SU_BAD])};
+    first_byte = -1;
+    bytes_differing = 0;
+    for (int i = 0; i < 32; i++)
+      if (expected.keep[i] && observed.data[8*i +: 8] !== expected.data[8*i +: 8]) begin
+        if (first_byte < 0)
+          first_byte = i;
+        bytes_differing++;
+      end
+    if (first_byte >= 0) begin
+      text = {text, $sformatf(", byte %0d %h, expected %h", first_byte, observed.data[8*first_byte +: 8],
+                              expected.data[8*first_byte +: 8])};
+      if (bytes_differing > 1)
+        text = {text, $sformatf(" (%0d bytes differ)", bytes_differing)};
+    end
+    return (text.len() > 2) ? text.substr(2, text.len() - 1) : text;
+  endfunction
+
+  // Check one segment beat against the framing of its response, and its edge where the response is timed
+  function automatic void take_segment_beat();
+    seg_beat_t observed;
+    seg_beat_t expected;
+    string difference;
+    int t;
+    int owner;
+    int maker;
+    int rank;
+    t = int'(seg_tid);
+    observed.data = seg_tdata;
+    observed.keep = seg_tkeep;
+    observed.last = seg_tlast;
+    observed.user = seg_tuser;
+    if (expect_beats[t].size() == 0) begin
+      fail($sformatf("segment beat on tid %0d, which has no response beat left: keep %h last %0d user %h", t,
+                     seg_tkeep, seg_tlast, seg_tuser));
+      return;
+    end
+    expected = expect_beats[t].pop_front();
+    owner = expect_owner[t].pop_front();
+    maker = expect_maker[t].pop_front();
+    rank = expect_rank[t].pop_front();
+    responses[owner].beats_seen++;
+    beat_number[t]++;
+    difference = beat_difference(observed, expected);
+    if (difference != "") begin
+      responses[owner].beat_errors++;
+      if (responses[owner].beat_errors <= ERRORS_SHOWN)
+        fail($sformatf("%s: segment %0d, beat %0d: %s", label(owner), segment_number[t], beat_number[t],
+                       difference));
+      else
+        errors++;
+    end
+
+    // With the sink ready a payload beat's first output beat leaves 6 cycles after it, and the rest back to back
+    if (maker >= 0) begin
+      timed_checked++;
+      if (maker >= accept_edges[t].size()) begin
+        fail($sformatf("%s: segment beat %0d made by payload beat %0d, which was not taken yet", label(owner),
+                       responses[owner].beats_seen, maker));
+      end else if (edges != accept_edges[t][maker] + FIRST_OUTPUT + rank) begin
+        timed_late++;
+        responses[owner].beat_errors++;
+        if (responses[owner].beat_errors > ERRORS_SHOWN)
+          errors++;
+        else
+          fail($sformatf("%s: output beat %0d of payload beat %0d (taken at edge %0d) left %0d cycles after it, %0d %s",
+                         label(owner), rank + 1, maker, accept_edges[t][maker], edges - accept_edges[t][maker],
+                         FIRST_OUTPUT + rank, "expected"));
+      end
+    end
+    if (expected.last) begin
+      segment_number[t]++;
+      beat_number[t] = 0;
+    end
+    if (responses[owner].beats_seen == responses[owner].beats)
+      responses[owner].last_beat_edge = edges;
+  endfunction
+
+  // A tid is returned once for each response that owes a return, after its last segment beat
+  function automatic void take_done(input int t);
+    int owner;
+    owner = -1;
+    foreach (responses[i])
+      if (responses[i].tid == t && responses[i].ending != DROPPED && responses[i].done_edge < 0) begin
+        owner = i;
+        break;
+      end
+    if (returns_due[t] == 0 || owner < 0) begin
+      fail($sformatf("tid %0d returned with no return due", t));
+      return;
+    end
+    if (expect_beats[t].size() > 0)
+      fail($sformatf("%s: tid returned with %0d segment beats still to come", label(owner), expect_beats[t].size()));
+    returns_due[t]--;
+    responses[owner].done_edge = edges;
+  endfunction
+
+  // Error descriptors may interleave across tids, and the two of one tid must come in order
+  function automatic void take_error(input logic [95:0] data);
+    int found;
+    found = -1;
+    foreach (error_expect[i])
+      if (!error_expect[i].seen && error_expect[i].data === data) begin
+        found = i;
+        break;
+      end
+    if (found < 0) begin
+      fail($sformatf("error descriptor not expected: code %0d, connection %0d, tid %0d", data[ERR_CODE_HI:ERR_CODE_LO],
+                     data[DESC_CONN_HI:DESC_CONN_LO], data[ERR_TID_HI:ERR_TID_LO]));
+      return;
+    end
+    for (int i = 0; i < found; i++)
+      if (!error_expect[i].seen && error_expect[i].data[ERR_TID_HI:ERR_TID_LO] == data[ERR_TID_HI:ERR_TID_LO])
+        fail($sformatf("%s came ahead of %s", error_expect[found].label, error_expect[i].label));
+    error_expect[found].seen = 1;
+  endfunction
+
+  function automatic void take_descriptor(input logic [95:0] data);
+    expect_t e;
+    logic [1:0] target;
+    if (data[DESC_KIND_HI:DESC_KIND_LO] == DESC_ERROR) begin
+      take_error(data);
+      return;
+    end
+    target = data[CRSP_TARGET_HI:CRSP_TARGET_LO];
+    if (data[DESC_KIND_HI:DESC_KIND_LO] != DESC_CONFIG || config_expect[target].size() == 0) begin
+      fail($sformatf("descriptor %h not expected", data));
+      return;
+    end
+    e = config_expect[target].pop_front();
+    if (data !== e.data)
+      fail($sformatf("%s: descriptor %h, expected %h", e.label, data, e.data));
+  endfunction
+
+  // Sample the ports at every rising edge. Inputs change only at the falling edge, and outputs are read before the
+  // edge updates them.
+  bit armed = 0;
+  longint hdr_taken = -1;
+  longint pay_taken = -1;
+  bit ready_log [longint];
+  always @(posedge clk) begin
+    edges = edges + 1;
+    if (armed) begin
+      if ($isunknown({hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid}))
+        fail($sformatf("unknown control output: hdr_ready %b pay_tready %b ack_valid %b seg_tvalid %b done %b",
+                       hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid));
+      if (!seg_tvalid && (seg_tdata !== '0 || seg_tkeep !== '0 || seg_tlast !== 1'b0 || seg_tid !== '0 ||
+                          seg_tuser !== '0))
+        fail("segment outputs not 0 while seg_tvalid is 0");
+      if (!ack_valid && ack_data !== '0)
+        fail($sformatf("ack_data %h while ack_valid is 0", ack_data));
+      if (!pay_done_valid && pay_done_tid !== '0)
+        fail($sformatf("pay_done_tid %0d while pay_done_valid is 0", pay_done_tid));
+      ready_log[edges] = pay_tready;
+
+      if (seg_tvalid === 1'b1 && seg_tready)
+        take_segment_beat();
+      if (ack_valid === 1'b1 && ack_ready)
+        take_descriptor(ack_data);
+      if (pay_done_valid === 1'b1)
+        take_done(int'(pay_done_tid));
+      if (hdr_valid && hdr_ready === 1'b1)
+        hdr_taken = edges;
+      if (pay_tvalid && pay_tready === 1'b1) begin
+        pay_taken = edges;
+        accept_edges[pay_tid].push_back(edges);
+      end
+    end
+  end
+
+  // Offer one header and return at the falling edge after it was taken
+  task automatic send_header(input logic [127:0] record);
+    int waited;
+    hdr_data = record;
+    hdr_valid = 1;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (hdr_taken != edges && waited < WAIT_LIMIT);
+    if (hdr_taken != edges)
+      fail($sformatf("header not taken in %0d cycles", WAIT_LIMIT));
+    hdr_valid = 0;
+    hdr_data = '0;
+  endtask
+
+  function automatic logic [95:0] config_response(input logic [9:0] address, input logic [1:0] target,
+                                                  input logic [81:0] data);
+    logic [95:0] d;
+    d = '0;
+    d[DESC_KIND_HI:DESC_KIND_LO] = DESC_CONFIG;
+    d[DESC_CONN_HI:DESC_CONN_LO] = address;
+    d[CRSP_TARGET_HI:CRSP_TARGET_LO] = target;
+    d[CRSP_DATA_HI:CRSP_DATA_LO] = data;
+    return d;
+  endfunction
+
+  task automatic config_read(input logic [9:0] address, input logic [1:0] target, input logic [81:0] data,
+                             input string what);
+    expect_t e;
+    e.data = config_response(address, target, data);
+    e.label = what;
+    e.seen = 0;
+    config_expect[target].push_back(e);
+    send_header(config_record(address, target, 1, '0));
+  endtask
+
+  function automatic void expect_error(input logic [3:0] code, input logic [9:0] conn, input int tid,
+                                       input string name);
+    expect_t e;
+    e.data = '0;
+    e.data[DESC_KIND_HI:DESC_KIND_LO] = DESC_ERROR;
+    e.data[DESC_CONN_HI:DESC_CONN_LO] = conn;
+    e.data[ERR_CODE_HI:ERR_CODE_LO] = code;
+    e.data[ERR_TID_HI:ERR_TID_LO] = 4'(tid);
+    e.label = $sformatf("error %0d (%s) for connection %0d, tid %0d", code, name, conn, tid);
+    e.seen = 0;
+    error_expect.push_back(e);
+  endfunction
+
+  task automatic write_transmit(input logic [9:0] conn, input logic [31:0] seq);
+    send_seq[conn] = seq;
+    completed[conn] = 0;
+    written[conn] = 1;
+    send_header(config_record(conn, CFG_TRANSMIT, 0, transmit_word(seq, 9'd0, MSS, 0, 1)));
+  endtask
+
+  // Payload beat and output beat index of every output beat of a response without markers. An output beat is made
+  // by the payload beat that holds its last payload byte, and a beat of pad and CRC alone by the one that holds its
+  // segment's last byte.
+  int makers [$];
+  int ranks [$];
+  function automatic void output_makers(input int length);
+    int limit;
+    int start;
+    int previous;
+    int rank;
+    makers.delete();
+    ranks.delete();
+    limit = 4 * ((MSS - 20) / 4);
+    start = 0;
+    previous = -1;
+    rank = 0;
+    while (start < length) begin
+      int payload;
+      int total;
+      payload = (length - start < limit) ? length - start : limit;
+      total = 20 + payload + (4 - payload % 4) % 4;
+      for (int k = 0; k < (total + 31) / 32; k++) begin
+        int wire_end;
+        int last_payload;
+        int maker;
+        wire_end = (32 * k + 31 < total - 1) ? 32 * k + 31 : total - 1;
+        last_payload = (wire_end - 16 < payload - 1) ? wire_end - 16 : payload - 1;
+        maker = (start + last_payload) / 32;
+        rank = (maker == previous) ? rank + 1 : 0;
+        previous = maker;
+        makers.push_back(maker);
+        ranks.push_back(rank);
+      end
+      start += payload;
+    end
+  endfunction
+
+  // Add a response of the case: frame what the engine must send for it, move the connection's transmit state, and
+  // note the error descriptors and the return that it owes. A short response is padded with zero bytes and marked
+  // bad, a long one is cut at its length, and a dropped one sends nothing.
+  function automatic int add_response(input logic [9:0] conn, input int tid, input int length, input int sent,
+                                      input bit has_last, input ending_t ending, input bit timed);
+    response_t r;
+    byte_queue_t payload;
+    seg_beat_t framed [$];
+    logic [31:0] end_seq;
+    int segments;
+    int index;
+    index = responses.size();
+    seed_count++;
+    r.conn = conn;
+    r.tid = tid;
+    r.length = length;
+    r.sent = sent;
+    r.has_last = has_last;
+    r.ending = ending;
+    r.timed = timed;
+    r.seed = seed_count;
+    r.stag = 32'h5E00_0000 + 32'(seed_count * 32'h0101);
+    r.offset = 64'h0000_0300_0000_0000 + 64'(seed_count) * 64'h0001_0000;
+    r.start_seq = send_seq[conn];
+    r.beats = 0;
+    r.beats_seen = 0;
+    r.beat_errors = 0;
+    r.next_beat = 0;
+    r.reported = 0;
+    r.last_beat_edge = -1;
+    r.done_edge = -1;
+
+    if (ending != DROPPED) begin
+      for (int i = 0; i < length; i++)
+        payload.push_back((i < sent) ? payload_byte(seed_count, i) : 8'h00);
+      frame_response(send_seq[conn], 9'd0, MSS, 0, 1, r.stag, r.offset, payload, ending == SHORT, conn, framed,
+                     end_seq, segments);
+      if (damage_byte && !damage_done) begin
+        framed[2].data[8*5 +: 8] = ~framed[2].data[8*5 +: 8];
+        damage_done = 1;
+        $display("bench: %s: expected byte 5 of segment 1, beat 3 damaged", $sformatf("connection %0d, tid %0d",
+                                                                                     conn, tid));
+      end
+      if (timed) begin
+        output_makers(length);
+        accept_edges[tid].delete();
+      end
+      foreach (framed[i]) begin
+        expect_beats[tid].push_back(framed[i]);
+        expect_owner[tid].push_back(index);
+        expect_maker[tid].push_back(timed ? makers[i] : -1);
+        expect_rank[tid].push_back(timed ? ranks[i] : 0);
+      end
+      r.beats = framed.size();
+      send_seq[conn] = end_seq;
+      returns_due[tid]++;
+    end
+    completed[conn]++;
+
+    // Errors that the response owes
+    case (ending)
+      SHORT: begin
+        expect_error(ERR_SHORT, conn, tid, "short");
+        short_expected++;
+      end
+      LONG: begin
+        expect_error(ERR_LONG, conn, tid, "long");
+        short_expected++;
+      end
+      DROPPED: begin
+        expect_error(ERR_BUSY_TID, conn, tid, "busy tid");
+        violations_expected++;
+      end
+      default: ;
+    endcase
+    responses.push_back(r);
+    return index;
+  endfunction
+
+  // Payload beats to drive, in order, each offered until taken, with idle cycles ahead of it where asked
+  typedef struct {
+    int response;
+    int index;
+    bit last;
+    int idle_before;
+    longint taken;
+  } pay_item_t;
+  pay_item_t script [$];
+
+  // Queue the next count beats of a response, the one that ends it with pay_tlast where it has one
+  function automatic void queue_beats(input int response, input int count);
+    for (int k = 0; k < count; k++) begin
+      pay_item_t item;
+      int total;
+      total = (responses[response].sent + 31) / 32;
+      if (responses[response].next_beat >= total) begin
+        fail($sformatf("bench script: %s has no beat %0d", label(response), responses[response].next_beat));
+        return;
+      end
+      item.response = response;
+      item.index = responses[response].next_beat;
+      item.last = responses[response].has_last && item.index == total - 1;
+      item.idle_before = 0;
+      item.taken = -1;
+      script.push_back(item);
+      responses[response].next_beat++;
+    end
+  endfunction
+
+  // Queue beats of two responses in turn, first b then a, until each has given its count
+  function automatic void interleave(input int a, input int a_count, input int b, input int b_count);
+    while (a_count > 0 || b_count > 0) begin
+      if (b_count > 0) begin
+        queue_beats(b, 1);
+        b_count--;
+      end
+      if (a_count > 0) begin
+        queue_beats(a, 1);
+        a_count--;
+      end
+    end
+  endfunction
+
+  function automatic int beats_left(input int response);
+    return (responses[response].sent + 31) / 32 - responses[response].next_beat;
+  endfunction
+
+  task automatic drive_script();
+    for (int s = 0; s < script.size(); s++) begin
+      response_t r;
+      int count;
+      int waited;
+      r = responses[script[s].response];
+      if (script[s].idle_before > 0) begin
+        pay_tvalid = 0;
+        repeat (script[s].idle_before) @(negedge clk);
+      end
+      count = script[s].last ? r.sent - 32 * script[s].index : 32;
+      pay_tvalid = 1;
+      pay_tid = 4'(r.tid);
+      pay_tlast = script[s].last;
+      pay_tuser = (script[s].index == 0) ? pay_descriptor(r.conn, r.stag, r.offset, 32'(r.length), 0) : '0;
+      pay_tdata = '0;
+      pay_tkeep = '0;
+      for (int i = 0; i < count; i++) begin
+        pay_tdata[8*i +: 8] = payload_byte(r.seed, 32 * script[s].index + i);
+        pay_tkeep[i] = 1'b1;
+      end
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (pay_taken != edges && waited < WAIT_LIMIT);
+      if (pay_taken != edges) begin
+        fail($sformatf("%s: payload beat %0d not taken in %0d cycles", label(script[s].response), script[s].index,
+                       WAIT_LIMIT));
+        break;
+      end
+      script[s].taken = edges;
+    end
+    pay_tvalid = 0;
+    pay_tlast = 0;
+    pay_tid = '0;
+    pay_tuser = '0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+  endtask
+
+  // Edge at which a response's beat was taken
+  function automatic longint taken_at(input int response, input int index);
+    foreach (script[s])
+      if (script[s].response == response && script[s].index == index)
+        return script[s].taken;
+    return -1;
+  endfunction
+
+  function automatic string return_state(input int response);
+    if (responses[response].done_edge < 0)
+      return "not returned";
+    return "returned";
+  endfunction
+
+  function automatic bit drained();
+    for (int t = 0; t < 16; t++)
+      if (expect_beats[t].size() > 0 || returns_due[t] > 0)
+        return 0;
+    foreach (error_expect[i])
+      if (!error_expect[i].seen)
+        return 0;
+    for (int t = 0; t < 4; t++)
+      if (config_expect[t].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_drained(input string step);
+    int waited;
+    waited = 0;
+    while (!drained() && waited < DRAIN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!drained()) begin
+      foreach (responses[i])
+        if (responses[i].ending != DROPPED && !responses[i].reported &&
+            (responses[i].beats_seen < responses[i].beats || responses[i].done_edge < 0)) begin
+          fail($sformatf("%s: %0d of %0d segment beats seen, tid %0s", label(i), responses[i].beats_seen,
+                         responses[i].beats, return_state(i)));
+          responses[i].reported = 1;
+        end
+      foreach (error_expect[i])
+        if (!error_expect[i].seen)
+          fail($sformatf("%s: no descriptor", error_expect[i].label));
+      for (int t = 0; t < 4; t++)
+        foreach (config_expect[t][i])
+          fail($sformatf("%s: no configuration response", config_expect[t][i].label));
+      for (int t = 0; t < 16; t++) begin
+        expect_beats[t].delete();
+        expect_owner[t].delete();
+        expect_maker[t].delete();
+        expect_rank[t].delete();
+        returns_due[t] = 0;
+      end
+      foreach (error_expect[i])
+        error_expect[i].seen = 1;
+      for (int t = 0; t < 4; t++)
+        config_expect[t].delete();
+    end
+    $display("bench: %s: %s after %0d cycles, %0d errors so far", case_name, step, waited, errors);
+  endtask
+
+  // Begin a case from a core reset, which clears the contexts, the counters and every transmit word
+  task automatic begin_case(input string name);
+    int waited;
+    case_name = name;
+    armed = 0;
+    @(negedge clk);
+    rst_n = 0;
+    repeat (5) @(negedge clk);
+    rst_n = 1;
+    waited = 0;
+    while (!(hdr_ready === 1'b1 && pay_tready === 1'b1) && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(hdr_ready === 1'b1 && pay_tready === 1'b1))
+      fail("ports not open after a core reset");
+    repeat (4) @(negedge clk);
+
+    // Clear the model
+    responses.delete();
+    script.delete();
+    error_expect.delete();
+    for (int t = 0; t < 4; t++)
+      config_expect[t].delete();
+    for (int t = 0; t < 16; t++) begin
+      expect_beats[t].delete();
+      expect_owner[t].delete();
+      expect_maker[t].delete();
+      expect_rank[t].delete();
+      accept_edges[t].delete();
+      segment_number[t] = 1;
+      beat_number[t] = 0;
+      returns_due[t] = 0;
+    end
+    for (int c = 0; c < 1024; c++) begin
+      send_seq[c] = '0;
+      completed[c] = 0;
+      written[c] = 0;
+    end
+    short_expected = 0;
+    violations_expected = 0;
+    timed_checked = 0;
+    timed_late = 0;
+    ready_log.delete();
+    armed = 1;
+  endtask
+
+  // Read back every written transmit word and both counters, then let nothing else leave
+  task automatic end_case();
+    wait_drained("responses done");
+    for (int c = 0; c < 1024; c++)
+      if (written[c]) begin
+        logic [95:0] word;
+        word = transmit_word(send_seq[c], 9'd0, MSS, 0, 1);
+        config_read(10'(c), CFG_TRANSMIT, {17'd0, 8'(completed[c]), word[TS_CONFIG_W-1:0]},
+                    $sformatf("connection %0d transmit state (send sequence %h, %0d completed)", c, send_seq[c],
+                              completed[c]));
+      end
+    config_read(REG_SHORT, CFG_GLOBAL, 82'(short_expected), $sformatf("SHORT at %0d", short_expected));
+    config_read(REG_VIOLATIONS, CFG_GLOBAL, 82'(violations_expected),
+                $sformatf("VIOLATIONS at %0d", violations_expected));
+    wait_drained("transmit state and counters read");
+    repeat (QUIET_CYCLES) @(negedge clk);
+  endtask
+
+  function automatic void note_result(input string summary);
+    results.push_back($sformatf("%s: %s", case_name, summary));
+  endfunction
+
+  function automatic string return_note(input int response);
+    if (responses[response].done_edge < 0)
+      return $sformatf("%s never returned", label(response));
+    return $sformatf("%s returned %0d cycles after its last segment beat", label(response),
+                     responses[response].done_edge - responses[response].last_beat_edge);
+  endfunction
+
+  // Later responses of the two connections on fresh tids, framed as usual. A connection's next response may start
+  // only after the return of its last one, so none is sent for a connection whose tid was not returned.
+  task automatic later_responses(input int first_before, input int second_before);
+    int first;
+    int second;
+    script.delete();
+    if (responses[first_before].done_edge >= 0) begin
+      first = add_response(responses[first_before].conn, 2, 300, 300, 1, WHOLE, 0);
+      queue_beats(first, beats_left(first));
+    end else begin
+      fail($sformatf("no later response of connection %0d, since its tid was not returned",
+                     responses[first_before].conn));
+    end
+    if (responses[second_before].done_edge >= 0) begin
+      second = add_response(responses[second_before].conn, 3, 200, 200, 1, WHOLE, 0);
+      queue_beats(second, beats_left(second));
+    end else begin
+      fail($sformatf("no later response of connection %0d, since its tid was not returned",
+                     responses[second_before].conn));
+    end
+    drive_script();
+  endtask
+
+  // Short ends of two responses, a gap apart at the port. The gap counts between the edges from which the two
+  // paddings may close pay_tready: the third edge after a pay_tlast, the fourth after a busy-tid first beat.
+  localparam logic [9:0] CONN_A = 10'd167;
+  localparam logic [9:0] CONN_B = 10'd166;
+  localparam int LENGTH_A = 625;
+  localparam int LENGTH_B = 1061;
+  localparam int SENT_A = 460;
+  localparam int SENT_B = 796;
+
+  task automatic short_ends_setup();
+    write_transmit(CONN_A, 32'h1670_0000);
+    write_transmit(CONN_B, 32'h1660_0000);
+    write_transmit(10'd168, 32'h1680_0000);
+    write_transmit(10'd169, 32'h1690_0000);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+  endtask
+
+  // Judge where the second end was taken. Ahead of the first padding's closure it must be taken where offered,
+  // and from there the port may hold it until the padding is done.
+  task automatic judge_ends(input string first_name, input longint first_edge, input int first_delay,
+                            input string second_name, input longint second_edge, input int distance, input int gap);
+    longint closed_from;
+    closed_from = first_edge + first_delay;
+    if (first_edge < 0 || second_edge < 0)
+      return;
+    if (first_edge + distance < closed_from && second_edge != first_edge + distance)
+      fail($sformatf("bench stimulus: %s taken %0d edges after %s, %0d intended", second_name,
+                     second_edge - first_edge, first_name, distance));
+    $display("bench: %s: %s at edge %0d, %s at +%0d (offered at +%0d), gap %0d", case_name, first_name,
+             first_edge, second_name, second_edge - first_edge, distance, gap);
+  endtask
+
+  task automatic short_ends_plain(input int d);
+    int a;
+    int b;
+    longint e;
+    begin_case($sformatf("short_ends d=%0d", d));
+    short_ends_setup();
+    a = add_response(CONN_A, 1, LENGTH_A, SENT_A, 1, SHORT, 0);
+    b = add_response(CONN_B, 0, LENGTH_B, SENT_B, 1, SHORT, 0);
+
+    // Both streams in turn, then tid 1's pay_tlast at e and tid 0's d edges later
+    interleave(a, beats_left(a) - 1, b, beats_left(b) - d);
+    queue_beats(a, 1);
+    queue_beats(b, d);
+    drive_script();
+    e = taken_at(a, (SENT_A + 31) / 32 - 1);
+    judge_ends("tid 1 pay_tlast", e, 3, "tid 0 pay_tlast", taken_at(b, (SENT_B + 31) / 32 - 1), d, d);
+    wait_drained("short responses padded");
+    later_responses(a, b);
+    end_case();
+    note_result($sformatf("pay_tlast on tid 1 and tid 0 %0d edges apart: %s, %s", d, return_note(a), return_note(b)));
+  endtask
+
+  // A busy-tid first beat on tid 1 ends connection 167's response, and tid 0's pay_tlast comes g + 1 edges later
+  task automatic short_ends_busy_first(input int g);
+    int a;
+    int b;
+    int busy;
+    longint x;
+    begin_case($sformatf("short_ends busy tid first, gap %0d", g));
+    short_ends_setup();
+    a = add_response(CONN_A, 1, LENGTH_A, 448, 0, SHORT, 0);
+    b = add_response(CONN_B, 0, LENGTH_B, SENT_B, 1, SHORT, 0);
+    busy = add_response(10'd168, 1, 8, 8, 1, DROPPED, 0);
+    interleave(a, beats_left(a), b, beats_left(b) - 1 - g);
+    queue_beats(busy, 1);
+    queue_beats(b, g + 1);
+    drive_script();
+    x = taken_at(busy, 0);
+    judge_ends("busy-tid first beat on tid 1", x, 4, "tid 0 pay_tlast", taken_at(b, (SENT_B + 31) / 32 - 1), g + 1,
+               g);
+    wait_drained("short responses padded");
+    later_responses(a, b);
+    end_case();
+    note_result($sformatf("busy-tid first beat on tid 1, pay_tlast on tid 0 %0d edges later: %s, %s", g + 1,
+                          return_note(a), return_note(b)));
+  endtask
+
+  // Tid 1's pay_tlast at e, then a busy-tid first beat on tid 0 k edges later
+  task automatic short_ends_busy_second(input int k);
+    int a;
+    int b;
+    int busy;
+    longint e;
+    begin_case($sformatf("short_ends busy tid second, gap %0d", k + 1));
+    short_ends_setup();
+    a = add_response(CONN_A, 1, LENGTH_A, SENT_A, 1, SHORT, 0);
+    b = add_response(CONN_B, 0, LENGTH_B, 768, 0, SHORT, 0);
+    busy = add_response(10'd169, 0, 8, 8, 1, DROPPED, 0);
+    interleave(a, beats_left(a) - 1, b, beats_left(b) - (k - 1));
+    queue_beats(a, 1);
+    queue_beats(b, k - 1);
+    queue_beats(busy, 1);
+    drive_script();
+    e = taken_at(a, (SENT_A + 31) / 32 - 1);
+    judge_ends("tid 1 pay_tlast", e, 3, "busy-tid first beat on tid 0", taken_at(busy, 0), k, k + 1);
+    wait_drained("short responses padded");
+    later_responses(a, b);
+    end_case();
+    note_result($sformatf("pay_tlast on tid 1, busy-tid first beat on tid 0 %0d edges later: %s, %s", k,
+                          return_note(a), return_note(b)));
+  endtask
+
+  // Connection 40's response on tid 0 given up after 3 beats and ended by busy-tid first beats, while connection
+  // 45's response streams on tid 1 and is timed beat by beat
+  task automatic busy_tid_timing_case(input bit two_ahead);
+    int cut;
+    int cut2;
+    int stream;
+    int busy;
+    int busy2;
+    longint x;
+    string name;
+    string taken_text;
+
+    // Name the case in two steps. Verilator pads a string literal in a conditional to the width of the other one.
+    name = "busy_tid_timing";
+    if (two_ahead)
+      name = "busy_tid_timing two ahead";
+    begin_case(name);
+    write_transmit(10'd40, 32'h0400_0000);
+    write_transmit(10'd41, 32'h0410_0000);
+    write_transmit(10'd45, 32'h0450_0000);
+    if (two_ahead) begin
+      write_transmit(10'd42, 32'h0420_0000);
+      write_transmit(10'd43, 32'h0430_0000);
+    end
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+
+    cut = add_response(10'd40, 0, 2000, 96, 0, SHORT, 0);
+    stream = add_response(10'd45, 1, 640, 640, 1, WHOLE, 1);
+    cut2 = -1;
+    busy2 = -1;
+    if (two_ahead) begin
+      // Two one-beat first beats of 8 bytes make one output beat each, so they are taken back to back
+      cut2 = add_response(10'd42, 2, 200, 96, 0, SHORT, 0);
+      busy = add_response(10'd41, 0, 8, 8, 1, DROPPED, 0);
+      busy2 = add_response(10'd43, 2, 8, 8, 1, DROPPED, 0);
+      for (int k = 0; k < 3; k++) begin
+        queue_beats(cut, 1);
+        queue_beats(cut2, 1);
+        queue_beats(stream, 1);
+      end
+      queue_beats(stream, 1);
+      queue_beats(busy, 1);
+      queue_beats(busy2, 1);
+    end else begin
+      busy = add_response(10'd41, 0, 20, 20, 1, DROPPED, 0);
+      interleave(cut, 3, stream, 3);
+      queue_beats(stream, 1);
+      queue_beats(busy, 1);
+    end
+    queue_beats(stream, beats_left(stream));
+    drive_script();
+
+    // Connection 45's beats after the busy-tid first beat, and the port around the padding's closure
+    x = taken_at(busy, 0);
+    if (two_ahead && taken_at(busy2, 0) != x + 1)
+      fail($sformatf("bench stimulus: second busy-tid first beat taken %0d edges after the first, 1 intended",
+                     taken_at(busy2, 0) - x));
+    taken_text = "";
+    for (int k = 4; k < 20; k++) begin
+      longint t;
+      t = taken_at(stream, k);
+      if (t > x && t <= x + 4)
+        taken_text = {taken_text, $sformatf(" +%0d", t - x)};
+    end
+    $display("bench: %s: busy-tid first beat at edge %0d, connection 45's beats taken at%s", case_name, x,
+             taken_text);
+    for (int k = 2; k <= 3; k++)
+      if (ready_log.exists(x + k) && ready_log[x + k] !== 1'b1)
+        fail($sformatf("pay_tready 0 at edge %0d, %0d after the busy-tid first beat, ahead of its padding", x + k,
+                       k));
+    if (ready_log.exists(x + 4) && ready_log[x + 4] !== 1'b0)
+      fail($sformatf("pay_tready 1 at edge %0d, the fourth after the busy-tid first beat, with padding to do", x + 4));
+    end_case();
+    note_result($sformatf("%0d output beats of connection 45 timed, %0d not 6 cycles after their payload beat; %s",
+                          timed_checked, timed_late, return_note(cut)));
+  endtask
+
+  // Tid 0 of connection 40 at its stated length of 64 without pay_tlast, then a first beat on tid 0 for 41
+  task automatic done_tid_reuse_case(input bit long_response, input int gap);
+    int done;
+    int busy;
+    begin_case($sformatf("done_tid_reuse %0d bytes, gap %0d", long_response ? 96 : 64, gap));
+    write_transmit(10'd40, 32'h0000_0040);
+    write_transmit(10'd41, 32'h0000_4100);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+    done = add_response(10'd40, 0, 64, long_response ? 96 : 64, 0, long_response ? LONG : WHOLE, 0);
+    busy = add_response(10'd41, 0, 32, 32, 1, DROPPED, 0);
+    queue_beats(done, beats_left(done));
+    queue_beats(busy, 1);
+    script[script.size() - 1].idle_before = gap - 1;
+    drive_script();
+    end_case();
+    note_result($sformatf("first beat on tid 0 %0d edges after its last beat: %s", gap, return_note(done)));
+  endtask
+
+  // Ends that never meet: two short ends far apart, a busy-tid end alone, a long response ended by pay_tlast and
+  // its tid used again, and a short end beside a timed stream
+  task automatic ends_apart_case();
+    int a;
+    int b;
+    int busy;
+    int stream;
+    int cut;
+    int again;
+    begin_case("ends_apart");
+    write_transmit(CONN_A, 32'h1670_0000);
+    write_transmit(CONN_B, 32'h1660_0000);
+    write_transmit(10'd168, 32'h1680_0000);
+    write_transmit(10'd40, 32'h0400_0000);
+    write_transmit(10'd41, 32'h0410_0000);
+    write_transmit(10'd45, 32'h0450_0000);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+
+    // Two short ends with tid 1's padding done before tid 0's pay_tlast
+    a = add_response(CONN_A, 1, LENGTH_A, SENT_A, 1, SHORT, 0);
+    b = add_response(CONN_B, 0, LENGTH_B, SENT_B, 1, SHORT, 0);
+    interleave(a, beats_left(a), b, beats_left(b) - 1);
+    queue_beats(b, 1);
+    script[script.size() - 1].idle_before = 60;
+    drive_script();
+    wait_drained("short ends far apart padded");
+
+    // A busy-tid first beat on tid 1 alone, while tid 0 carries a whole response
+    script.delete();
+    a = add_response(CONN_A, 1, LENGTH_A, 448, 0, SHORT, 0);
+    b = add_response(CONN_B, 0, LENGTH_B, LENGTH_B, 1, WHOLE, 0);
+    busy = add_response(10'd168, 1, 8, 8, 1, DROPPED, 0);
+    interleave(a, beats_left(a), b, 20);
+    queue_beats(busy, 1);
+    queue_beats(b, beats_left(b));
+    drive_script();
+    wait_drained("busy-tid end alone padded");
+
+    // A long response ended by pay_tlast, then its tid used again, and a short end beside a timed stream
+    script.delete();
+    cut = add_response(10'd40, 0, 64, 96, 1, LONG, 0);
+    queue_beats(cut, beats_left(cut));
+    drive_script();
+    wait_drained("long response ended");
+    script.delete();
+    again = add_response(10'd41, 0, 100, 100, 1, WHOLE, 0);
+    queue_beats(again, beats_left(again));
+    drive_script();
+    wait_drained("tid 0 used again");
+    script.delete();
+    cut = add_response(10'd40, 0, 2000, 108, 1, SHORT, 0);
+    stream = add_response(10'd45, 1, 640, 640, 1, WHOLE, 1);
+    interleave(cut, 4, stream, 4);
+    queue_beats(stream, beats_left(stream));
+    drive_script();
+    end_case();
+    note_result($sformatf("%0d output beats of connection 45 timed beside a short end, %0d not 6 cycles after %s",
+                          timed_checked, timed_late, "their payload beat"));
+  endtask
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    limit_us = 500;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog after %0d us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    int waited;
+    string test_name;
+    bit all;
+    test_name = "payload_ends";
+    void'($value$plusargs("test=%s", test_name));
+    damage_byte = $test$plusargs("damage_byte");
+    $display("bench: test %s, period %.4f ns", test_name, period_ns);
+    if (test_name != "payload_ends" && test_name != "short_ends" && test_name != "busy_tid_timing" &&
+        test_name != "done_tid_reuse" && test_name != "ends_apart") begin
+      $display("bench: no test named %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    all = test_name == "payload_ends";
+    if (damage_byte)
+      $display("bench: one expected byte of the first response will be damaged");
+
+    // Reset both domains, then wait for the sweep and the tid returns
+    rst_n = 0;
+    trst_n = 0;
+    repeat (10) @(posedge clk);
+    trst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    waited = 0;
+    while (!(hdr_ready === 1'b1 && pay_tready === 1'b1) && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(hdr_ready === 1'b1 && pay_tready === 1'b1)) begin
+      $display("bench: the ports never opened, so no check ran");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("bench: ports open %0d cycles after reset", waited);
+
+    if (all || test_name == "short_ends") begin
+      for (int d = 1; d <= 3; d++)
+        short_ends_plain(d);
+      for (int g = 0; g <= 3; g++)
+        short_ends_busy_first(g);
+      for (int k = 1; k <= 2; k++)
+        short_ends_busy_second(k);
+    end
+    if (all || test_name == "busy_tid_timing") begin
+      busy_tid_timing_case(0);
+      busy_tid_timing_case(1);
+    end
+    if (all || test_name == "done_tid_reuse") begin
+      done_tid_reuse_case(1, 1);
+      done_tid_reuse_case(1, 20);
+      done_tid_reuse_case(0, 1);
+      done_tid_reuse_case(0, 20);
+    end
+    if (all || test_name == "ends_apart")
+      ends_apart_case();
+
+    // Summary
+    foreach (results[i])
+      $display("bench: %s", results[i]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
