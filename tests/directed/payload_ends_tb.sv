@@ -810,17 +810,33 @@ module payload_ends_tb;
     repeat (TRANSMIT_SETTLE) @(negedge clk);
   endtask
 
-  // Judge where the second end was taken. Ahead of the first padding's closure it must be taken where offered,
-  // and from there the port may hold it until the padding is done.
+  // Name the edges after a beat, up to a given one, at which pay_tready was 0
+  function automatic string closed_edges(input longint from_edge, input int upto);
+    string text;
+    text = "";
+    for (int k = 1; k <= upto; k++)
+      if (ready_log.exists(from_edge + k) && ready_log[from_edge + k] !== 1'b1)
+        text = {text, $sformatf(" +%0d", k)};
+    return text;
+  endfunction
+
+  // Judge where the second end was taken. Ahead of the first padding's closure the port may close only for output
+  // beats beyond the first, which none of the beats here makes, so the end must be taken where offered. From the
+  // closure on, the port may hold it until the padding is done.
   task automatic judge_ends(input string first_name, input longint first_edge, input int first_delay,
                             input string second_name, input longint second_edge, input int distance, input int gap);
-    longint closed_from;
-    closed_from = first_edge + first_delay;
+    string closed;
     if (first_edge < 0 || second_edge < 0)
       return;
-    if (first_edge + distance < closed_from && second_edge != first_edge + distance)
-      fail($sformatf("bench stimulus: %s taken %0d edges after %s, %0d intended", second_name,
-                     second_edge - first_edge, first_name, distance));
+    if (distance < first_delay && second_edge != first_edge + distance) begin
+      closed = closed_edges(first_edge, distance);
+      if (closed != "")
+        fail($sformatf("pay_tready 0 at%s after %s, ahead of its padding's closure at +%0d, so %s came at +%0d",
+                       closed, first_name, first_delay, second_name, second_edge - first_edge));
+      else
+        fail($sformatf("bench stimulus: %s taken %0d edges after %s, %0d intended", second_name,
+                       second_edge - first_edge, first_name, distance));
+    end
     $display("bench: %s: %s at edge %0d, %s at +%0d (offered at +%0d), gap %0d", case_name, first_name,
              first_edge, second_name, second_edge - first_edge, distance, gap);
   endtask
@@ -951,9 +967,14 @@ module payload_ends_tb;
 
     // Connection 45's beats after the busy-tid first beat, and the port around the padding's closure
     x = taken_at(busy, 0);
-    if (two_ahead && taken_at(busy2, 0) != x + 1)
-      fail($sformatf("bench stimulus: second busy-tid first beat taken %0d edges after the first, 1 intended",
-                     taken_at(busy2, 0) - x));
+    if (two_ahead && taken_at(busy2, 0) != x + 1) begin
+      if (closed_edges(x, 1) != "")
+        fail($sformatf("pay_tready 0 at +1 after the first busy-tid first beat of 8 bytes, so the second came at +%0d",
+                       taken_at(busy2, 0) - x));
+      else
+        fail($sformatf("bench stimulus: second busy-tid first beat taken %0d edges after the first, 1 intended",
+                       taken_at(busy2, 0) - x));
+    end
     taken_text = "";
     for (int k = 4; k < 20; k++) begin
       longint t;
