@@ -1,0 +1,1159 @@
+// Ordered-operation bound testbench
+
+module ordered_bound_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import toe_pkg::*;
+  import toe_tb_pkg::*;
+
+  localparam int CONTEXTS = 8;
+  localparam int MSS = 1460;
+  localparam int BOUND = 40;
+  localparam int OPS_AHEAD = 8;
+  localparam int INPUT_QUEUE = 8;
+  localparam int SETTLE = 50;
+  localparam int DRAIN_LIMIT = 4000;
+  localparam int TAKE_LIMIT = 2000;
+  localparam int OPEN_LIMIT = 2000;
+  localparam int PROBE_BYTES = 40;
+  localparam int PROBE_TID = 7;
+  localparam int SWEEP_LAST = 71;
+  localparam int RATE_WINDOW = 600;
+
+  // held_write connections, both in transmit bank 0
+  localparam logic [9:0] HELD_CONN = 10'd8;
+  localparam logic [9:0] WRITE_CONN = 10'd12;
+  localparam logic [31:0] OLD_SEQ = 32'd1000;
+  localparam logic [31:0] NEW_SEQ = 32'd5000;
+
+  // busy_bank connections, all in transmit bank 1
+  localparam logic [1:0] BUSY_BANK = 2'd1;
+  localparam int FILLER_CONNS = 12;
+  localparam int STREAM_OP_CONNS = 4;
+  localparam int WRITTEN_CONNS = 8;
+  localparam logic [9:0] PROBE_OP_CONN = 10'd41;
+  localparam logic [9:0] PROBE_WRITE_CONN = 10'd45;
+
+  // queue_accept connection
+  localparam logic [9:0] QUEUE_CONN = 10'd300;
+
+  // Ports
+  logic clk = 0;
+  logic rst_n = 1;
+  logic tck = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  wire tdo;
+  wire tdo_en;
+  logic trst_n = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic hdr_valid = 0;
+  wire hdr_ready;
+  logic [127:0] hdr_data = '0;
+  logic pay_tvalid = 0;
+  wire pay_tready;
+  logic [255:0] pay_tdata = '0;
+  logic [31:0] pay_tkeep = '0;
+  logic pay_tlast = 0;
+  logic [3:0] pay_tid = '0;
+  logic [PAY_TUSER_W-1:0] pay_tuser = '0;
+  wire pay_done_valid;
+  wire [3:0] pay_done_tid;
+  wire ack_valid;
+  logic ack_ready = 1;
+  wire [95:0] ack_data;
+  wire seg_tvalid;
+  logic seg_tready = 1;
+  wire [255:0] seg_tdata;
+  wire [31:0] seg_tkeep;
+  wire seg_tlast;
+  wire [3:0] seg_tid;
+  wire [SEG_TUSER_W-1:0] seg_tuser;
+
+  toe_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .trst_n(trst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_data(hdr_data),
+    .pay_tvalid(pay_tvalid),
+    .pay_tready(pay_tready),
+    .pay_tdata(pay_tdata),
+    .pay_tkeep(pay_tkeep),
+    .pay_tlast(pay_tlast),
+    .pay_tid(pay_tid),
+    .pay_tuser(pay_tuser),
+    .pay_done_valid(pay_done_valid),
+    .pay_done_tid(pay_done_tid),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_data(ack_data),
+    .seg_tvalid(seg_tvalid),
+    .seg_tready(seg_tready),
+    .seg_tdata(seg_tdata),
+    .seg_tkeep(seg_tkeep),
+    .seg_tlast(seg_tlast),
+    .seg_tid(seg_tid),
+    .seg_tuser(seg_tuser)
+  );
+
+  // Clock, at the period that the run script or the sign-off command passes from design.json
+  real period_ns;
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("ERROR: no clk period, give +period_ns=<ns>");
+      $display("BENCH FAIL");
+      $fatal(1);
+    end
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  // Errors, counted for the whole run and for the case in progress
+  longint edges = 0;
+  int errors = 0;
+  int case_errors = 0;
+  string case_name = "reset";
+  string results [$];
+
+  function automatic void fail(input string message);
+    errors++;
+    case_errors++;
+    $display("ERROR @edge %0d: case %s: %s", edges, case_name, message);
+  endfunction
+
+  function automatic void begin_case(input string name, input string title);
+    case_name = name;
+    case_errors = 0;
+    $display("bench: case %s, %s", name, title);
+  endfunction
+
+  function automatic void end_case();
+    string verdict;
+    if (case_errors == 0)
+      verdict = "PASS";
+    else if (case_errors == 1)
+      verdict = "FAIL, 1 error";
+    else
+      verdict = $sformatf("FAIL, %0d errors", case_errors);
+    results.push_back($sformatf("case %s %s", case_name, verdict));
+    $display("bench: case %s %s", case_name, verdict);
+  endfunction
+
+  // Damage switch for the run that must fail
+  bit corrupt_release = 0;
+
+  // Repeatable choices
+  int unsigned seed = 32'h6A09_E667;
+  function automatic int pick(input int range);
+    seed = seed * 32'd1664525 + 32'd1013904223;
+    return int'((seed >> 8) % 32'(range));
+  endfunction
+
+  // Expected state of each connection
+  logic [31:0] send_seq [1024];
+  bit seq_known [1024];
+  logic [7:0] completed [1024];
+  logic [31:0] rcv_nxt [1024];
+  logic [19:0] rcv_window [1024];
+
+  // Expected descriptors: ACKs in acceptance order, releases in order for each connection, configuration responses
+  // in order for each target
+  typedef struct {
+    logic [95:0] data;
+    string label;
+  } expect_t;
+  expect_t ack_expect [$];
+  expect_t release_expect [1024][$];
+  expect_t config_expect [4][$];
+  int releases_pending = 0;
+  int releases_checked = 0;
+  int acks_checked = 0;
+  int responses_checked = 0;
+
+  function automatic logic [95:0] ack_descriptor(input logic [9:0] conn);
+    logic [95:0] d;
+    d = '0;
+    d[DESC_KIND_HI:DESC_KIND_LO] = DESC_ACK;
+    d[DESC_CONN_HI:DESC_CONN_LO] = conn;
+    d[ACK_NUMBER_HI:ACK_NUMBER_LO] = rcv_nxt[conn];
+    d[ACK_WINDOW_HI:ACK_WINDOW_LO] = advertised(rcv_window[conn], 4'd0);
+    return d;
+  endfunction
+
+  function automatic logic [95:0] release_descriptor(input logic [9:0] conn, input logic [15:0] handle,
+                                                     input logic [31:0] seq, input logic [1:0] kind);
+    logic [95:0] d;
+    d = '0;
+    d[DESC_KIND_HI:DESC_KIND_LO] = DESC_RELEASE;
+    d[DESC_CONN_HI:DESC_CONN_LO] = conn;
+    d[REL_HANDLE_HI:REL_HANDLE_LO] = handle;
+    d[REL_SEQ_HI:REL_SEQ_LO] = seq;
+    d[REL_KIND_HI:REL_KIND_LO] = kind;
+    return d;
+  endfunction
+
+  function automatic logic [95:0] config_response(input logic [9:0] address, input logic [1:0] target,
+                                                  input logic [81:0] data);
+    logic [95:0] d;
+    d = '0;
+    d[DESC_KIND_HI:DESC_KIND_LO] = DESC_CONFIG;
+    d[DESC_CONN_HI:DESC_CONN_LO] = address;
+    d[CRSP_TARGET_HI:CRSP_TARGET_LO] = target;
+    d[CRSP_DATA_HI:CRSP_DATA_LO] = data;
+    return d;
+  endfunction
+
+  // Records to offer, and the edge at which each was taken, by its number in the stream
+  logic [127:0] records [$];
+  int records_pushed = 0;
+  longint taken_edges [$];
+  longint offered_edges [$];
+  bit hdr_offered = 0;
+  longint hdr_taken = -1;
+
+  function automatic int push_record(input logic [127:0] record);
+    records.push_back(record);
+    records_pushed++;
+    return records_pushed - 1;
+  endfunction
+
+  function automatic int transmit_write(input logic [9:0] conn, input logic [31:0] seq);
+    send_seq[conn] = seq;
+    seq_known[conn] = 1;
+    return push_record(config_record(conn, CFG_TRANSMIT, 0, transmit_word(seq, 9'd0, MSS, 0, 1)));
+  endfunction
+
+  function automatic void receive_write(input logic [9:0] conn, input logic [31:0] next);
+    rcv_nxt[conn] = next;
+    rcv_window[conn] = 20'hF_0000;
+    void'(push_record(config_record(conn, CFG_RECEIVE, 0, receive_word(next, 20'hF_0000, 4'd0, 8'd0))));
+  endfunction
+
+  // An acceptable receive header of 5 bytes with the read-request flag
+  function automatic void read_request(input logic [9:0] conn);
+    expect_t e;
+    logic [31:0] seq;
+    seq = rcv_nxt[conn];
+    rcv_nxt[conn] = rcv_nxt[conn] + 32'd5;
+    rcv_window[conn] = rcv_window[conn] - 20'd5;
+    e.data = ack_descriptor(conn);
+    e.label = $sformatf("ACK of the read request on conn %0d", conn);
+    ack_expect.push_back(e);
+    void'(push_record(receive_record(conn, seq, 16'd5, 1)));
+  endfunction
+
+  // An operation whose release is expected now, at the send sequence the model holds
+  int handle_count = 0;
+  function automatic int ordered_now(input logic [9:0] conn, input logic [1:0] kind, input logic [15:0] length,
+                                     output logic [15:0] handle);
+    expect_t e;
+    handle_count++;
+    handle = 16'(handle_count);
+    e.data = release_descriptor(conn, handle, send_seq[conn], kind);
+    e.label = $sformatf("release of handle %0d on conn %0d", handle, conn);
+    release_expect[conn].push_back(e);
+    releases_pending++;
+    send_seq[conn] = send_seq[conn] + 32'(length);
+    return push_record(ordered_record(conn, kind, handle, length));
+  endfunction
+
+  // A fenced operation that is held: its release is expected only once its response completes
+  typedef struct {
+    logic [9:0] conn;
+    logic [15:0] handle;
+    logic [15:0] length;
+  } held_t;
+  held_t held_ops [$];
+
+  function automatic int ordered_held(input logic [9:0] conn, input logic [15:0] length);
+    held_t h;
+    handle_count++;
+    h.conn = conn;
+    h.handle = 16'(handle_count);
+    h.length = length;
+    held_ops.push_back(h);
+    return push_record(ordered_record(conn, OP_FENCED_SEND, h.handle, length));
+  endfunction
+
+  // Expect the releases of every held operation of a connection, in their order, from its send sequence
+  function automatic void release_held(input logic [9:0] conn);
+    held_t keep [$];
+    foreach (held_ops[i]) begin
+      if (held_ops[i].conn == conn) begin
+        expect_t e;
+        e.data = release_descriptor(conn, held_ops[i].handle, send_seq[conn], OP_FENCED_SEND);
+        e.label = $sformatf("release of held handle %0d on conn %0d", held_ops[i].handle, conn);
+        if (corrupt_release && case_name == "queue_accept") begin
+          corrupt_release = 0;
+          e.data[REL_SEQ_LO] = ~e.data[REL_SEQ_LO];
+          $display("bench: expected sequence of handle %0d's release flipped in bit 0", held_ops[i].handle);
+        end
+        release_expect[conn].push_back(e);
+        releases_pending++;
+        send_seq[conn] = send_seq[conn] + 32'(held_ops[i].length);
+      end else begin
+        keep.push_back(held_ops[i]);
+      end
+    end
+    held_ops = keep;
+  endfunction
+
+  function automatic void transmit_read(input logic [9:0] conn, input string label);
+    expect_t e;
+    logic [95:0] word;
+    word = transmit_word(send_seq[conn], 9'd0, MSS, 0, 1);
+    word[TS_DONE_HI:TS_DONE_LO] = completed[conn];
+    e.data = config_response(conn, CFG_TRANSMIT, {17'd0, word[64:0]});
+    e.label = label;
+    config_expect[CFG_TRANSMIT].push_back(e);
+    void'(push_record(config_record(conn, CFG_TRANSMIT, 1, '0)));
+  endfunction
+
+  function automatic void global_read(input logic [9:0] address, input logic [31:0] value, input string label);
+    expect_t e;
+    e.data = config_response(address, CFG_GLOBAL, {50'd0, value});
+    e.label = label;
+    config_expect[CFG_GLOBAL].push_back(e);
+    void'(push_record(config_record(address, CFG_GLOBAL, 1, '0)));
+  endfunction
+
+  // Responses on each tid. A response may carry a second start sequence (the old word), which its first segment
+  // may show where the bound does not decide, or which is named in the error where it does.
+  typedef struct {
+    logic [3:0] tid;
+    logic [255:0] data;
+    logic [31:0] keep;
+    logic last;
+    logic [PAY_TUSER_W-1:0] user;
+  } pay_beat_t;
+
+  seg_beat_t expect_beats [CONTEXTS][$];
+  byte_queue_t tid_payload [CONTEXTS];
+  bit tid_busy [CONTEXTS];
+  bit tid_null [CONTEXTS];
+  logic [9:0] tid_conn [CONTEXTS];
+  logic [31:0] tid_stag [CONTEXTS];
+  logic [63:0] tid_offset [CONTEXTS];
+  logic [31:0] tid_start [CONTEXTS];
+  logic [31:0] tid_end [CONTEXTS];
+  bit tid_has_old [CONTEXTS];
+  logic [31:0] tid_old_start [CONTEXTS];
+  bit tid_judged [CONTEXTS];
+  int tid_release_handle [CONTEXTS];
+  logic [15:0] tid_op_length [CONTEXTS];
+  bit tid_seen [CONTEXTS];
+  bit tid_read_old [CONTEXTS];
+  bit tid_unchecked [CONTEXTS];
+  longint tid_first_edge [CONTEXTS];
+  int tid_differ [CONTEXTS];
+  string tid_label [CONTEXTS];
+  bit conn_busy [1024];
+  int response_count = 0;
+
+  function automatic void frame_tid(input int tid, input logic [31:0] start);
+    logic [31:0] end_seq;
+    int segments;
+    expect_beats[tid].delete();
+    frame_response(start, 9'd0, MSS, 0, 1, tid_stag[tid], tid_offset[tid], tid_payload[tid], 0, tid_conn[tid],
+                   expect_beats[tid], end_seq, segments);
+    tid_start[tid] = start;
+    tid_end[tid] = end_seq;
+  endfunction
+
+  // Frame a response at the model's send sequence and return its beats
+  function automatic void make_response(input int tid, input logic [9:0] conn, input int length,
+                                        input string label, ref pay_beat_t beats[$]);
+    int count;
+    response_count++;
+    tid_payload[tid].delete();
+    for (int i = 0; i < length; i++)
+      tid_payload[tid].push_back(payload_byte(response_count, i));
+    tid_conn[tid] = conn;
+    tid_stag[tid] = 32'h5E00_0000 + 32'(response_count);
+    tid_offset[tid] = 64'h0000_0300_0000_0000 + 64'(response_count) * 64'h1_0000;
+    tid_busy[tid] = 1;
+    tid_null[tid] = length == 0;
+    tid_has_old[tid] = 0;
+    tid_judged[tid] = 1;
+    tid_release_handle[tid] = -1;
+    tid_seen[tid] = 0;
+    tid_read_old[tid] = 0;
+    tid_unchecked[tid] = 0;
+    tid_first_edge[tid] = -1;
+    tid_differ[tid] = 0;
+    tid_label[tid] = label;
+    conn_busy[conn] = 1;
+    if (length > 0)
+      frame_tid(tid, send_seq[conn]);
+    else
+      expect_beats[tid].delete();
+    count = (length == 0) ? 1 : (length + 31) / 32;
+    for (int b = 0; b < count; b++) begin
+      pay_beat_t beat;
+      int bytes;
+      bytes = (b == count - 1) ? length - 32 * b : 32;
+      beat.tid = 4'(tid);
+      beat.last = b == count - 1;
+      beat.user = (b == 0) ? pay_descriptor(conn, tid_stag[tid], tid_offset[tid], 32'(length), length == 0) : '0;
+      beat.data = '0;
+      beat.keep = '0;
+      for (int i = 0; i < bytes; i++) begin
+        beat.data[8*i +: 8] = tid_payload[tid][32 * b + i];
+        beat.keep[i] = 1'b1;
+      end
+      beats.push_back(beat);
+    end
+  endfunction
+
+  // At the first segment of a response, take the framing that its sequence shows
+  function automatic void first_segment(input int t, input logic [31:0] seen);
+    tid_seen[t] = 1;
+    if (seen == tid_start[t])
+      return;
+    if (tid_has_old[t] && seen == tid_old_start[t]) begin
+      tid_read_old[t] = 1;
+      if (tid_judged[t])
+        fail($sformatf("%s: segments at sequence %0d, the old word, expected %0d (first beat taken at edge %0d)",
+                       tid_label[t], seen, tid_start[t], tid_first_edge[t]));
+      frame_tid(t, seen);
+
+      // An operation that reached the pipeline after the start leaves at the response's end
+      if (tid_release_handle[t] >= 0)
+        foreach (release_expect[tid_conn[t]][i])
+          if (release_expect[tid_conn[t]][i].data[REL_HANDLE_HI:REL_HANDLE_LO] == 16'(tid_release_handle[t]))
+            release_expect[tid_conn[t]][i].data[REL_SEQ_HI:REL_SEQ_LO] = tid_end[t];
+      return;
+    end
+    fail($sformatf("%s: segments at sequence %0d, expected %0d", tid_label[t], seen, tid_start[t]));
+    tid_unchecked[t] = 1;
+    expect_beats[t].delete();
+  endfunction
+
+  // Check one segment beat against the framing
+  function automatic void take_segment_beat();
+    seg_beat_t observed;
+    seg_beat_t expected;
+    int t;
+    t = int'(seg_tid);
+    observed.data = seg_tdata;
+    observed.keep = seg_tkeep;
+    observed.last = seg_tlast;
+    observed.user = seg_tuser;
+    if (t >= CONTEXTS || !tid_busy[t] || tid_null[t]) begin
+      fail($sformatf("segment beat on tid %0d, which has no response", t));
+      return;
+    end
+    if (!tid_seen[t])
+      first_segment(t, seg_tuser[SU_SEQ_HI:SU_SEQ_LO]);
+    if (tid_unchecked[t])
+      return;
+    if (expect_beats[t].size() == 0) begin
+      fail($sformatf("%s: segment beat past the last one expected", tid_label[t]));
+      return;
+    end
+    expected = expect_beats[t].pop_front();
+    if (observed !== expected) begin
+      tid_differ[t]++;
+      if (tid_differ[t] == 1)
+        fail($sformatf("%s: segment beat differs: keep %h/%h last %0d/%0d user %h/%h", tid_label[t], observed.keep,
+                       expected.keep, observed.last, expected.last, observed.user, expected.user));
+    end
+  endfunction
+
+  // Take a response's end into the model when its tid is returned
+  function automatic void take_done(input int t);
+    logic [9:0] conn;
+    if (t >= CONTEXTS || !tid_busy[t]) begin
+      fail($sformatf("pay_done_valid for tid %0d, which has no response", t));
+      return;
+    end
+    conn = tid_conn[t];
+    if (expect_beats[t].size() > 0)
+      fail($sformatf("%s: tid returned with %0d segment beats still to come", tid_label[t], expect_beats[t].size()));
+    if (tid_unchecked[t]) begin
+      seq_known[conn] = 0;
+    end else if (!tid_null[t]) begin
+      send_seq[conn] = tid_end[t];
+
+      // A write that landed after the start may or may not have been overwritten by the end
+      if (tid_read_old[t] && tid_release_handle[t] < 0)
+        seq_known[conn] = 0;
+      if (tid_read_old[t] && tid_release_handle[t] >= 0)
+        send_seq[conn] = tid_end[t] + 32'(tid_op_length[t]);
+    end
+    completed[conn] = completed[conn] + 8'd1;
+    expect_beats[t].delete();
+    tid_busy[t] = 0;
+    conn_busy[conn] = 0;
+  endfunction
+
+  function automatic void take_descriptor(input logic [95:0] data);
+    expect_t e;
+    logic [9:0] conn;
+    logic [1:0] target;
+    if ($isunknown(data)) begin
+      fail($sformatf("descriptor %h has unknown bits", data));
+      return;
+    end
+    conn = data[DESC_CONN_HI:DESC_CONN_LO];
+    target = data[CRSP_TARGET_HI:CRSP_TARGET_LO];
+    case (data[DESC_KIND_HI:DESC_KIND_LO])
+      DESC_ACK: begin
+        if (ack_expect.size() == 0) begin
+          fail($sformatf("ACK descriptor %h not expected", data));
+          return;
+        end
+        e = ack_expect.pop_front();
+        acks_checked++;
+      end
+      DESC_RELEASE: begin
+        if (release_expect[conn].size() == 0) begin
+          fail($sformatf("release descriptor of handle %0d on conn %0d not expected, sequence %0d",
+                         data[REL_HANDLE_HI:REL_HANDLE_LO], conn, data[REL_SEQ_HI:REL_SEQ_LO]));
+          return;
+        end
+        e = release_expect[conn].pop_front();
+        releases_pending--;
+        releases_checked++;
+      end
+      DESC_CONFIG: begin
+        if (config_expect[target].size() == 0) begin
+          fail($sformatf("configuration response %h not expected", data));
+          return;
+        end
+        e = config_expect[target].pop_front();
+        responses_checked++;
+      end
+      default: begin
+        fail($sformatf("error descriptor: code %0d on tid %0d conn %0d", data[ERR_CODE_HI:ERR_CODE_LO],
+                       data[ERR_TID_HI:ERR_TID_LO], conn));
+        return;
+      end
+    endcase
+    if (data !== e.data)
+      fail($sformatf("%s: descriptor %h, expected %h", e.label, data, e.data));
+  endfunction
+
+  // Header port figures
+  bit count_port = 0;
+  int port_records = 0;
+  int port_closed = 0;
+  int port_cycles = 0;
+  int window_records = 0;
+  int window_closed = 0;
+
+  // Sample the ports at every rising edge. Inputs change only at the falling edge, and outputs are read before the
+  // edge updates them.
+  bit armed = 0;
+  longint pay_taken = -1;
+  always @(posedge clk) begin
+    edges = edges + 1;
+    if (armed) begin
+      if ($isunknown({hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid}))
+        fail($sformatf("unknown control output: hdr_ready %b pay_tready %b ack_valid %b seg_tvalid %b pay_done_valid %b",
+                       hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid));
+      if (ack_valid && ack_ready)
+        take_descriptor(ack_data);
+      if (seg_tvalid && seg_tready)
+        take_segment_beat();
+      if (pay_done_valid)
+        take_done(int'(pay_done_tid));
+      if (count_port) begin
+        if (hdr_ready === 1'b0)
+          port_closed++;
+        if (hdr_valid && hdr_ready)
+          port_records++;
+        if (port_cycles < RATE_WINDOW) begin
+          window_closed += int'(hdr_ready === 1'b0);
+          window_records += int'(hdr_valid && hdr_ready);
+        end
+        port_cycles++;
+      end
+      if (hdr_valid && hdr_ready) begin
+        hdr_taken = edges;
+        taken_edges.push_back(edges);
+      end
+      if (pay_tvalid && pay_tready) begin
+        pay_taken = edges;
+        if (pay_tuser[PU_FIRST] && int'(pay_tid) < CONTEXTS)
+          tid_first_edge[pay_tid] = edges;
+      end
+    end
+  end
+
+  // The busy_bank header stream: an unfenced operation in every fifth record and transmit-state writes of idle
+  // connections in the others, with a probe in place of one of them when asked. One operation in five records keeps
+  // at most 8 operations within any 40 cycles.
+  logic [9:0] filler_conns [FILLER_CONNS];
+  logic [9:0] stream_op_conns [STREAM_OP_CONNS];
+  logic [9:0] written_conns [WRITTEN_CONNS];
+  bit stream_on = 0;
+  int stream_slot = 0;
+  int stream_ops = 0;
+  int stream_writes = 0;
+  int probe_wanted = 0;
+  int probe_record = -1;
+  logic [31:0] probe_write_seq = 32'h4500_0000;
+  logic [15:0] probe_op_length = 16'd100;
+  logic [15:0] probe_handle;
+
+  function automatic void next_stream_record();
+    logic [15:0] handle;
+    if (stream_slot == 0) begin
+      if (probe_wanted == 1) begin
+        probe_op_length = probe_op_length + 16'd4;
+        probe_record = ordered_now(PROBE_OP_CONN, OP_SEND, probe_op_length, probe_handle);
+        probe_wanted = 0;
+      end else begin
+        void'(ordered_now(stream_op_conns[pick(STREAM_OP_CONNS)], OP_SEND, 16'(1 + pick(2000)), handle));
+      end
+      stream_ops++;
+    end else if (probe_wanted == 2) begin
+      probe_write_seq = probe_write_seq + 32'h0001_0000;
+      probe_record = transmit_write(PROBE_WRITE_CONN, probe_write_seq);
+      probe_wanted = 0;
+      stream_writes++;
+    end else begin
+      void'(transmit_write(written_conns[pick(WRITTEN_CONNS)], 32'(pick(1 << 24)) << 8));
+      stream_writes++;
+    end
+    stream_slot = (stream_slot + 1) % 5;
+  endfunction
+
+  // Offer records at the falling edge, each held until taken
+  always @(negedge clk) begin
+    if (hdr_offered && hdr_taken == edges) begin
+      hdr_offered = 0;
+      hdr_valid = 0;
+      hdr_data = '0;
+    end
+    if (!hdr_offered) begin
+      if (records.size() == 0 && stream_on)
+        next_stream_record();
+      if (records.size() > 0) begin
+        hdr_data = records.pop_front();
+        hdr_valid = 1;
+        hdr_offered = 1;
+        offered_edges.push_back(edges);
+      end
+    end
+  end
+
+  // Payload: probe beats from their due edge, and one-beat responses of the busy bank's filler connections on tids
+  // 0 to 6 whenever the port is free
+  pay_beat_t probe_beats [$];
+  longint probe_due = 0;
+  bit filler_on = 0;
+  bit pay_offered = 0;
+  int fillers_sent = 0;
+
+  function automatic bit filler_beat(output pay_beat_t beat);
+    pay_beat_t beats [$];
+    int tid;
+    int conn_index;
+    tid = -1;
+    for (int k = 0, t = pick(PROBE_TID); k < PROBE_TID && tid < 0; k++, t = (t + 1) % PROBE_TID)
+      if (!tid_busy[t])
+        tid = t;
+    conn_index = -1;
+    for (int k = 0, c = pick(FILLER_CONNS); k < FILLER_CONNS && conn_index < 0; k++, c = (c + 1) % FILLER_CONNS)
+      if (!conn_busy[filler_conns[c]])
+        conn_index = c;
+    if (tid < 0 || conn_index < 0)
+      return 0;
+    make_response(tid, filler_conns[conn_index], 1 + pick(32),
+                  $sformatf("filler response %0d, tid %0d, conn %0d", response_count + 1, tid,
+                            filler_conns[conn_index]), beats);
+    beat = beats[0];
+    fillers_sent++;
+    return 1;
+  endfunction
+
+  always @(negedge clk) begin
+    pay_beat_t beat;
+    bit chosen;
+    if (pay_offered && pay_taken == edges) begin
+      pay_offered = 0;
+      pay_tvalid = 0;
+      pay_tlast = 0;
+      pay_tuser = '0;
+      pay_tdata = '0;
+      pay_tkeep = '0;
+      pay_tid = '0;
+    end
+    if (!pay_offered) begin
+      chosen = 0;
+      if (probe_beats.size() > 0 && edges + 1 >= probe_due) begin
+        beat = probe_beats.pop_front();
+        chosen = 1;
+      end else if (filler_on) begin
+        chosen = filler_beat(beat);
+      end
+      if (chosen) begin
+        pay_tvalid = 1;
+        pay_tid = beat.tid;
+        pay_tlast = beat.last;
+        pay_tuser = beat.user;
+        pay_tdata = beat.data;
+        pay_tkeep = beat.keep;
+        pay_offered = 1;
+      end
+    end
+  end
+
+  // Offer a response's beats with its first beat due to be taken at edge due
+  task automatic send_response(input int tid, input logic [9:0] conn, input int length, input longint due,
+                               input string label);
+    pay_beat_t beats [$];
+    make_response(tid, conn, length, label, beats);
+    probe_due = due;
+    foreach (beats[i])
+      probe_beats.push_back(beats[i]);
+
+    // The releases that a completion allows leave before its tid is returned
+    if (length == 0)
+      release_held(conn);
+  endtask
+
+  function automatic bit drained();
+    bit idle;
+    idle = records.size() == 0 && !hdr_offered && !pay_offered && probe_beats.size() == 0 && releases_pending == 0 &&
+           ack_expect.size() == 0;
+    for (int t = 0; t < CONTEXTS; t++)
+      idle = idle && !tid_busy[t];
+    for (int target = 0; target < 4; target++)
+      idle = idle && config_expect[target].size() == 0;
+    return idle;
+  endfunction
+
+  task automatic wait_drained(input string step);
+    int waited;
+    waited = 0;
+    while (!drained() && waited < DRAIN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!drained()) begin
+      fail($sformatf("%s: %0d records unsent, %0d releases, %0d ACKs and %0d configuration responses missing after %0d cycles",
+                     step, records.size() + int'(hdr_offered), releases_pending, ack_expect.size(),
+                     config_expect[CFG_GLOBAL].size() + config_expect[CFG_TRANSMIT].size(), DRAIN_LIMIT));
+      for (int t = 0; t < CONTEXTS; t++)
+        if (tid_busy[t]) begin
+          fail($sformatf("%s: not returned, %0d segment beats missing", tid_label[t], expect_beats[t].size()));
+          expect_beats[t].delete();
+          tid_busy[t] = 0;
+          conn_busy[tid_conn[t]] = 0;
+        end
+      records.delete();
+      probe_beats.delete();
+      for (int c = 0; c < 1024; c++)
+        release_expect[c].delete();
+      releases_pending = 0;
+      ack_expect.delete();
+      for (int target = 0; target < 4; target++)
+        config_expect[target].delete();
+    end
+  endtask
+
+  // Wait for a record to be taken and return its edge, or -1
+  task automatic wait_taken(input int index, input string label, output longint taken);
+    int waited;
+    waited = 0;
+    while (taken_edges.size() <= index && waited < TAKE_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (taken_edges.size() <= index) begin
+      fail($sformatf("%s not taken in %0d cycles", label, TAKE_LIMIT));
+      taken = -1;
+      return;
+    end
+    taken = taken_edges[index];
+  endtask
+
+  task automatic wait_tid_free(input int tid, input string label);
+    int waited;
+    waited = 0;
+    while (tid_busy[tid] && waited < DRAIN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (tid_busy[tid])
+      fail($sformatf("%s: tid %0d not returned in %0d cycles", label, tid, DRAIN_LIMIT));
+  endtask
+
+  // The simulator pads a string literal in a conditional to the width of the other one, so each word is assigned
+  // apart
+  function automatic string either(input bit first, input string yes, input string no);
+    string word;
+    word = no;
+    if (first)
+      word = yes;
+    return word;
+  endfunction
+
+  function automatic string offsets(input longint base, input int first, input int count);
+    string line;
+    line = "";
+    for (int i = 0; i < count; i++)
+      line = {line, $sformatf(" %0d", taken_edges[first + i] - base)};
+    return line;
+  endfunction
+
+  // held_write: operations of connection 8 held behind its read request, then a transmit-state write of connection
+  // 12, then a response of connection 12 whose first beat is taken `offset` cycles after the write
+  int held_points = 0;
+  int held_old = 0;
+  int held_first_new [2] = '{-1, -1};
+  task automatic held_point(input int operations, input int offset, input bit judged);
+    int first_index;
+    int write_index;
+    longint first_edge;
+    longint write_edge;
+    string label;
+
+    // Old word, then one read request outstanding on connection 8
+    void'(transmit_write(WRITE_CONN, OLD_SEQ));
+    read_request(HELD_CONN);
+    wait_drained("held_write set-up");
+    repeat (SETTLE) @(negedge clk);
+
+    // Operations back to back, then the new word
+    first_index = records_pushed;
+    for (int i = 0; i < operations; i++)
+      void'(ordered_held(HELD_CONN, 16'(16 + 4 * i)));
+    write_index = transmit_write(WRITE_CONN, NEW_SEQ);
+    wait_taken(write_index, $sformatf("transmit-state write behind %0d operations", operations), write_edge);
+    if (write_edge < 0)
+      return;
+    first_edge = taken_edges[first_index];
+
+    // Response of connection 12 after the window
+    label = $sformatf("%0d operations ahead, first beat at W+%0d", operations, offset);
+    send_response(0, WRITE_CONN, PROBE_BYTES, write_edge + offset, label);
+    tid_has_old[0] = 1;
+    tid_old_start[0] = OLD_SEQ;
+    tid_judged[0] = judged;
+    wait_tid_free(0, label);
+    if (tid_first_edge[0] != write_edge + offset)
+      fail($sformatf("%s: first beat taken at W+%0d", label, tid_first_edge[0] - write_edge));
+    held_points++;
+    if (tid_read_old[0])
+      held_old++;
+    else if (held_first_new[operations > OPS_AHEAD] < 0)
+      held_first_new[operations > OPS_AHEAD] = offset;
+    if (offset == BOUND + 1 || tid_read_old[0])
+      $display("bench: held_write %0d operations taken at%s, write at %0d (W), first beat at W+%0d reads %0d%s",
+               operations, offsets(first_edge, first_index, operations), write_edge - first_edge,
+               tid_first_edge[0] - write_edge, tid_read_old[0] ? OLD_SEQ : NEW_SEQ,
+               either(judged, "", ", not judged"));
+
+    // Complete the read request with a null response, which releases the held operations
+    send_response(1, HELD_CONN, 0, edges + 1, "null response of conn 8");
+    wait_drained($sformatf("held_write %s", label));
+  endtask
+
+  function automatic string first_new(input int offset);
+    string word;
+    word = "no offset up to W+71";
+    if (offset >= 0)
+      word = $sformatf("W+%0d", offset);
+    return word;
+  endfunction
+
+  task automatic held_write();
+    send_seq[HELD_CONN] = 32'h0800_0000;
+    void'(transmit_write(HELD_CONN, 32'h0800_0000));
+    receive_write(HELD_CONN, 32'h0008_0000);
+    wait_drained("held_write connections");
+
+    // Eight operations ahead, as the bound assumes, over the whole sweep
+    for (int offset = BOUND + 1; offset <= SWEEP_LAST; offset++)
+      held_point(OPS_AHEAD, offset, 1);
+
+    // Twelve, past the assumption: shown, not judged
+    for (int offset = BOUND + 1; offset <= SWEEP_LAST; offset++)
+      held_point(12, offset, 0);
+    $display("bench: held_write %0d points, %0d read the old word, the new word first at %s with 8 operations ahead and %s with 12",
+             held_points, held_old, first_new(held_first_new[0]), first_new(held_first_new[1]));
+    if (seq_known[WRITE_CONN])
+      transmit_read(WRITE_CONN, "transmit state of conn 12");
+    transmit_read(HELD_CONN, "transmit state of conn 8");
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    global_read(REG_SHORT, 32'd0, "SHORT");
+    wait_drained("held_write read-backs");
+  endtask
+
+  // busy_bank: a probe operation or write taken in the stream, then a response of its connection whose first beat
+  // is due 41 cycles later
+  int probes_old = 0;
+  task automatic probe(input bit operation, input string phase, output bit reached);
+    longint taken;
+    string label;
+    logic [31:0] old_start;
+    bit old_known;
+    int waited;
+    wait_tid_free(PROBE_TID, "probe response");
+    old_start = send_seq[operation ? PROBE_OP_CONN : PROBE_WRITE_CONN];
+    old_known = seq_known[operation ? PROBE_OP_CONN : PROBE_WRITE_CONN];
+    probe_wanted = operation ? 1 : 2;
+    waited = 0;
+    while (probe_wanted != 0 && waited < TAKE_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    reached = probe_wanted == 0;
+    if (!reached) begin
+      fail($sformatf("%s: no probe offered in %0d cycles, the header port having taken %0d records of the stream",
+                     phase, TAKE_LIMIT, port_records));
+      probe_wanted = 0;
+      return;
+    end
+    wait_taken(probe_record, either(operation, "probe operation", "probe transmit-state write"), taken);
+    reached = taken >= 0;
+    if (!reached)
+      return;
+    if (operation)
+      label = $sformatf("%s: response of conn %0d, first beat 41 cycles after its unfenced operation %0d",
+                        phase, PROBE_OP_CONN, probe_handle);
+    else
+      label = $sformatf("%s: response of conn %0d, first beat 41 cycles after its transmit-state write", phase,
+                        PROBE_WRITE_CONN);
+    send_response(PROBE_TID, operation ? PROBE_OP_CONN : PROBE_WRITE_CONN, PROBE_BYTES, taken + BOUND + 1, label);
+    tid_has_old[PROBE_TID] = old_known;
+    tid_old_start[PROBE_TID] = old_start;
+    if (operation) begin
+      tid_release_handle[PROBE_TID] = int'(probe_handle);
+      tid_op_length[PROBE_TID] = probe_op_length;
+    end
+    wait_tid_free(PROBE_TID, label);
+    if (tid_read_old[PROBE_TID])
+      probes_old++;
+    $display("bench: busy_bank %s: %s taken at edge %0d, first beat at +%0d reads the %s word", phase,
+             either(operation, "operation", "write"), taken, tid_first_edge[PROBE_TID] - taken,
+             either(tid_read_old[PROBE_TID], "old", "new"));
+  endtask
+
+  task automatic busy_phase(input string phase, input bit busy);
+    longint start;
+    int fillers_before;
+    bit reached;
+    port_records = 0;
+    port_closed = 0;
+    window_records = 0;
+    window_closed = 0;
+    port_cycles = 0;
+    stream_ops = 0;
+    stream_writes = 0;
+    fillers_before = fillers_sent;
+    filler_on = busy;
+    repeat (100) @(negedge clk);
+    start = edges;
+    count_port = 1;
+    stream_on = 1;
+    reached = 1;
+    for (int i = 0; i < 6 && reached; i++)
+      probe(i % 2 == 0, phase, reached);
+    while (edges < start + RATE_WINDOW)
+      @(negedge clk);
+    $display("bench: busy_bank %s: header port took %0d records in the first %0d cycles, hdr_ready 0 in %0d of them",
+             phase, window_records, RATE_WINDOW, window_closed);
+    $display("bench: busy_bank %s: %0d records in %0d cycles of the whole phase, %0d operations and %0d writes in the stream, %0d filler responses",
+             phase, port_records, edges - start, stream_ops, stream_writes, fillers_sent - fillers_before);
+    count_port = 0;
+    stream_on = 0;
+    filler_on = 0;
+    wait_drained($sformatf("busy_bank %s", phase));
+  endtask
+
+  task automatic busy_bank();
+    for (int i = 0; i < FILLER_CONNS; i++)
+      filler_conns[i] = 10'(4 * (25 + i)) | 10'(BUSY_BANK);
+    for (int i = 0; i < STREAM_OP_CONNS; i++)
+      stream_op_conns[i] = 10'(4 * (50 + i)) | 10'(BUSY_BANK);
+    for (int i = 0; i < WRITTEN_CONNS; i++)
+      written_conns[i] = 10'(4 * (75 + i)) | 10'(BUSY_BANK);
+    for (int i = 0; i < FILLER_CONNS; i++)
+      void'(transmit_write(filler_conns[i], 32'h1000_0000 + 32'(i << 20)));
+    for (int i = 0; i < STREAM_OP_CONNS; i++)
+      void'(transmit_write(stream_op_conns[i], 32'h2000_0000 + 32'(i << 20)));
+    void'(transmit_write(PROBE_OP_CONN, 32'h4100_0000));
+    void'(transmit_write(PROBE_WRITE_CONN, probe_write_seq));
+    wait_drained("busy_bank connections");
+    repeat (SETTLE) @(negedge clk);
+
+    busy_phase("idle bank", 0);
+    busy_phase("busy bank", 1);
+    $display("bench: busy_bank %0d of 12 probes read the old word", probes_old);
+
+    // Read back what the model knows
+    for (int i = 0; i < STREAM_OP_CONNS; i++)
+      transmit_read(stream_op_conns[i], $sformatf("transmit state of operation conn %0d", stream_op_conns[i]));
+    for (int i = 0; i < FILLER_CONNS; i++)
+      transmit_read(filler_conns[i], $sformatf("transmit state of filler conn %0d", filler_conns[i]));
+    if (seq_known[PROBE_OP_CONN])
+      transmit_read(PROBE_OP_CONN, "transmit state of probe conn 41");
+    if (seq_known[PROBE_WRITE_CONN])
+      transmit_read(PROBE_WRITE_CONN, "transmit state of probe conn 45");
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    global_read(REG_SHORT, 32'd0, "SHORT");
+    wait_drained("busy_bank read-backs");
+  endtask
+
+  // queue_accept: fenced operations of connection 300 offered on consecutive cycles while its read request is
+  // outstanding
+  task automatic burst(input int count, input string label);
+    int first_index;
+    longint offered;
+    longint last;
+    int closed;
+    int late;
+    first_index = records_pushed;
+    for (int i = 0; i < count; i++)
+      void'(ordered_held(QUEUE_CONN, 16'(32 + i)));
+    wait_taken(first_index + count - 1, $sformatf("%s: operation %0d", label, count), last);
+    if (last < 0)
+      return;
+    offered = offered_edges[first_index];
+
+    // Every operation up to a full queue goes at once, one a cycle
+    late = 0;
+    for (int i = 0; i < count && i < INPUT_QUEUE; i++)
+      if (taken_edges[first_index + i] != offered + 1 + i)
+        late++;
+    if (late > 0)
+      fail($sformatf("%s: the first 8 taken at cycles%s, expected 0 to 7 with the input queue not full", label,
+                     offsets(offered + 1, first_index, INPUT_QUEUE)));
+    closed = int'(last - offered) - count;
+    $display("bench: queue_accept %s taken at cycles%s, hdr_ready 0 at %0d edges", label,
+             offsets(offered + 1, first_index, count), closed);
+  endtask
+
+  task automatic queue_accept();
+    void'(transmit_write(QUEUE_CONN, 32'h3000_0000));
+    receive_write(QUEUE_CONN, 32'h0300_0000);
+    wait_drained("queue_accept connection");
+    repeat (SETTLE) @(negedge clk);
+    read_request(QUEUE_CONN);
+    wait_drained("read request of conn 300");
+    repeat (8) @(negedge clk);
+
+    burst(INPUT_QUEUE, "8 into an empty queue");
+    repeat (SETTLE) @(negedge clk);
+    burst(INPUT_QUEUE, "8 more with 8 held");
+    repeat (SETTLE) @(negedge clk);
+    burst(2 * INPUT_QUEUE, "16 with 16 held");
+    repeat (SETTLE) @(negedge clk);
+    wait_drained("queue_accept bursts");
+
+    // Complete the read request, then every operation leaves once in order
+    send_response(2, QUEUE_CONN, 0, edges + 1, "null response of conn 300");
+    wait_drained("queue_accept releases");
+    transmit_read(QUEUE_CONN, "transmit state of conn 300");
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    wait_drained("queue_accept read-back");
+  endtask
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    limit_us = 400;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog after %0d us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    int waited;
+    string test_name;
+    bit every;
+
+    test_name = "ordered_bound";
+    void'($value$plusargs("test=%s", test_name));
+    corrupt_release = $test$plusargs("corrupt_release");
+    #1;
+    $display("bench: test %s, period %.4f ns", test_name, period_ns);
+    every = test_name == "ordered_bound";
+    if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept") begin
+      $display("bench: no test named %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (corrupt_release)
+      $display("bench: the first release of queue_accept is expected one sequence number off");
+
+    // Reset both domains, then wait for the sweep and the tid returns
+    rst_n = 0;
+    trst_n = 0;
+    repeat (10) @(posedge clk);
+    trst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    waited = 0;
+    while (!(hdr_ready === 1'b1 && pay_tready === 1'b1) && waited < OPEN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(hdr_ready === 1'b1 && pay_tready === 1'b1)) begin
+      $display("bench: the ports never opened, so no check ran");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("bench: ports open %0d cycles after reset", waited);
+    repeat (4) @(negedge clk);
+    armed = 1;
+
+    if (every || test_name == "held_write") begin
+      begin_case("held_write", "a transmit-state write of conn 12 behind held operations of conn 8, bank 0");
+      held_write();
+      end_case();
+    end
+    if (every || test_name == "busy_bank") begin
+      begin_case("busy_bank", "an unfenced operation and a transmit-state write on a busy transmit bank 1");
+      busy_bank();
+      end_case();
+    end
+    if (every || test_name == "queue_accept") begin
+      begin_case("queue_accept", "fenced operations of conn 300 offered one a cycle while they are held");
+      queue_accept();
+      end_case();
+    end
+
+    // Summary
+    $display("bench: %0d ACKs, %0d releases and %0d configuration responses checked", acks_checked,
+             releases_checked, responses_checked);
+    foreach (results[i])
+      $display("bench: %s", results[i]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
