@@ -1,0 +1,808 @@
+// Small-MSS segment rate and waited-start testbench
+
+module small_mss_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import toe_pkg::*;
+  import toe_tb_pkg::*;
+
+  localparam int FIRST_DELAY = 6;
+  localparam real RATE_MIN = 0.995;
+  localparam int CLOSE_MOST = 2;
+  localparam int CLOSE_MOST_LAST = 3;
+  localparam int SIZED_FROM_LENGTH = 104;
+  localparam int MSS_MIN = 128;
+  localparam int MSS_MAX = 9000;
+  localparam int SETTLE = 50;
+  localparam int WAIT_LIMIT = 4000;
+  localparam int PRINT_LIMIT = 10;
+
+  // Rate test: one connection, one response, every MSS in turn
+  localparam logic [9:0] RATE_CONN = 10'd33;
+  localparam int RATE_TID = 0;
+  localparam int RATE_LENGTH = 16384;
+  localparam int RATE_MSS [15] = '{200, 160, 128, 96, 64, 132, 144, 176, 224, 256, 320, 536, 1000, 1460, 9000};
+
+  // Waited-start test: conn 20 and the written conn 24 share transmit bank 0, conn 21 is in bank 1
+  localparam logic [9:0] SHORT_CONN = 10'd20;
+  localparam logic [9:0] FOLLOW_CONN = 10'd21;
+  localparam logic [9:0] WRITTEN_CONN = 10'd24;
+  localparam int SHORT_TID = 1;
+  localparam int FOLLOW_TID = 2;
+  localparam int FOLLOW_LENGTH = 200;
+  localparam int START_OFFSETS [4] = '{2, 3, 4, 5};
+  localparam int SHORT_LENGTHS [4] = '{8, 12, 28, 32};
+
+  // Ports
+  logic clk = 0;
+  logic rst_n = 1;
+  logic tck = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  wire tdo;
+  wire tdo_en;
+  logic trst_n = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic hdr_valid = 0;
+  wire hdr_ready;
+  logic [127:0] hdr_data = '0;
+  logic pay_tvalid = 0;
+  wire pay_tready;
+  logic [255:0] pay_tdata = '0;
+  logic [31:0] pay_tkeep = '0;
+  logic pay_tlast = 0;
+  logic [3:0] pay_tid = '0;
+  logic [PAY_TUSER_W-1:0] pay_tuser = '0;
+  wire pay_done_valid;
+  wire [3:0] pay_done_tid;
+  wire ack_valid;
+  logic ack_ready = 1;
+  wire [95:0] ack_data;
+  wire seg_tvalid;
+  logic seg_tready = 1;
+  wire [255:0] seg_tdata;
+  wire [31:0] seg_tkeep;
+  wire seg_tlast;
+  wire [3:0] seg_tid;
+  wire [SEG_TUSER_W-1:0] seg_tuser;
+
+  toe_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .trst_n(trst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_data(hdr_data),
+    .pay_tvalid(pay_tvalid),
+    .pay_tready(pay_tready),
+    .pay_tdata(pay_tdata),
+    .pay_tkeep(pay_tkeep),
+    .pay_tlast(pay_tlast),
+    .pay_tid(pay_tid),
+    .pay_tuser(pay_tuser),
+    .pay_done_valid(pay_done_valid),
+    .pay_done_tid(pay_done_tid),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_data(ack_data),
+    .seg_tvalid(seg_tvalid),
+    .seg_tready(seg_tready),
+    .seg_tdata(seg_tdata),
+    .seg_tkeep(seg_tkeep),
+    .seg_tlast(seg_tlast),
+    .seg_tid(seg_tid),
+    .seg_tuser(seg_tuser)
+  );
+
+  // Clock, at the period that the run script or the sign-off command passes from design.json
+  real period_ns;
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("ERROR: no clk period, give +period_ns=<ns>");
+      $display("BENCH FAIL");
+      $fatal(1);
+    end
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  // Damage switch for the run that must fail: cycles added to every expected first-output-beat delay
+  int delay_offset = 0;
+
+  // Errors, counted for the whole run and for the case in progress. Only the first few of a case are printed,
+  // because one late beat at a small MSS makes every later beat of the response late too.
+  longint edges = 0;
+  int errors = 0;
+  int case_errors = 0;
+  string case_name = "reset";
+  string results [$];
+
+  function automatic void fail(input string message);
+    errors++;
+    case_errors++;
+    if (case_errors <= PRINT_LIMIT)
+      $display("ERROR @edge %0d: %s: %s", edges, case_name, message);
+  endfunction
+
+  function automatic void begin_case(input string name);
+    case_name = name;
+    case_errors = 0;
+  endfunction
+
+  function automatic void end_case();
+    string verdict;
+    if (case_errors > PRINT_LIMIT)
+      $display("bench: %s: %0d more errors not printed", case_name, case_errors - PRINT_LIMIT);
+    if (case_errors == 0)
+      verdict = "PASS";
+    else
+      verdict = $sformatf("FAIL, %0d errors", case_errors);
+    results.push_back($sformatf("%s %s", case_name, verdict));
+  endfunction
+
+  function automatic int used_mss(input int written);
+    if (written < MSS_MIN)
+      return MSS_MIN;
+    if (written > MSS_MAX)
+      return MSS_MAX;
+    return written;
+  endfunction
+
+  // Output beats of a response with markers off, in wire order, each named by the payload beat that makes it. An
+  // output beat is made by the payload beat that holds its last payload byte, and a beat of pad and CRC alone by the
+  // one that holds its segment's last payload byte.
+  typedef int int_queue_t[$];
+
+  function automatic int_queue_t output_makers(input int length, input int mss);
+    int_queue_t makers;
+    int limit;
+    int start;
+    limit = 4 * ((mss - 20) / 4);
+    start = 0;
+    while (start < length) begin
+      int payload;
+      int total;
+      payload = (length - start < limit) ? length - start : limit;
+      total = 20 + payload + (4 - payload % 4) % 4;
+      for (int k = 0; k < (total + 31) / 32; k++) begin
+        int wire_end;
+        int last_payload;
+        wire_end = (32 * k + 31 < total - 1) ? 32 * k + 31 : total - 1;
+        last_payload = (wire_end - 16 < payload - 1) ? wire_end - 16 : payload - 1;
+        makers.push_back((start + last_payload) / 32);
+      end
+      start += payload;
+    end
+    return makers;
+  endfunction
+
+  // Responses in flight on each tid
+  seg_beat_t expect_beats [16][$];
+  int makers [16][$];
+  bit tid_busy [16];
+  string tid_label [16];
+  int tid_beats [16];
+  int tid_outputs [16];
+  int tid_out [16];
+  bit tid_done [16];
+  longint accepted [16][$];
+  int made [16][$];
+  int close_least [16][$];
+  int close_most [16][$];
+  int closed [16][$];
+  longint first_out [16][$];
+  int first_delay [16][$];
+
+  // A first beat that may wait for its transmit read has its delay and closure judged by its case
+  int waited_tid = -1;
+
+  // Per-case figures
+  int window_tid = -1;
+  longint window_first = -1;
+  longint window_last = -1;
+  int window_beats = 0;
+  int delay_on_time = 0;
+  int delay_late = 0;
+  int delay_worst = 0;
+  int close_over = 0;
+  int close_worst = 0;
+  int unkept_nonzero = 0;
+
+  function automatic void clear_figures();
+    window_first = -1;
+    window_last = -1;
+    window_beats = 0;
+    delay_on_time = 0;
+    delay_late = 0;
+    delay_worst = 0;
+    close_over = 0;
+    close_worst = 0;
+  endfunction
+
+  // Frame a response and derive each payload beat's output beats and the closure that the specification allows
+  // after it
+  int response_count = 0;
+  byte_queue_t tid_payload [16];
+  logic [31:0] tid_stag [16];
+  logic [63:0] tid_offset [16];
+  logic [31:0] send_seq [1024];
+  int mss_written [1024];
+
+  function automatic void start_response(input int tid, input logic [9:0] conn, input int length,
+                                         input string label);
+    logic [31:0] end_seq;
+    int segments;
+    int outputs [$];
+    int counted_last;
+    response_count++;
+    tid_payload[tid].delete();
+    for (int i = 0; i < length; i++)
+      tid_payload[tid].push_back(payload_byte(response_count, i));
+    tid_stag[tid] = 32'h6D00_0000 + 32'(response_count);
+    tid_offset[tid] = 64'h0000_0300_0000_0000 + 64'(response_count) * 64'h10_0000;
+    expect_beats[tid].delete();
+    frame_response(send_seq[conn], 9'd0, used_mss(mss_written[conn]), 0, 1, tid_stag[tid], tid_offset[tid],
+                   tid_payload[tid], 0, conn, expect_beats[tid], end_seq, segments);
+    send_seq[conn] = end_seq;
+
+    makers[tid] = output_makers(length, used_mss(mss_written[conn]));
+    if (makers[tid].size() != expect_beats[tid].size())
+      fail($sformatf("%s: bench sizing gives %0d output beats, framing %0d", label, makers[tid].size(),
+                     expect_beats[tid].size()));
+    tid_beats[tid] = (length + 31) / 32;
+    outputs = {};
+    for (int j = 0; j < tid_beats[tid]; j++)
+      outputs.push_back(0);
+    foreach (makers[tid][i])
+      outputs[makers[tid][i]]++;
+
+    // A response of at most 104 bytes is counted from its length with room for one marker, so its closures are
+    // exact. A longer one may be counted at its most before its segment is sized.
+    counted_last = (20 + length + (4 - length % 4) % 4 + 4 + 31) / 32 - (tid_beats[tid] - 1);
+    made[tid] = outputs;
+    close_least[tid].delete();
+    close_most[tid].delete();
+    for (int j = 0; j < tid_beats[tid]; j++) begin
+      bit last;
+      last = j == tid_beats[tid] - 1;
+      if (length <= SIZED_FROM_LENGTH) begin
+        close_least[tid].push_back(last ? counted_last - 1 : 0);
+        close_most[tid].push_back(last ? counted_last - 1 : 0);
+      end else begin
+        close_least[tid].push_back(outputs[j] > 0 ? outputs[j] - 1 : 0);
+        close_most[tid].push_back(last ? CLOSE_MOST_LAST : CLOSE_MOST);
+      end
+    end
+
+    accepted[tid].delete();
+    closed[tid].delete();
+    first_out[tid].delete();
+    first_delay[tid].delete();
+    for (int j = 0; j < tid_beats[tid]; j++) begin
+      first_out[tid].push_back(-1);
+      first_delay[tid].push_back(-1);
+      closed[tid].push_back(-1);
+    end
+    tid_busy[tid] = 1;
+    tid_done[tid] = 0;
+    tid_label[tid] = label;
+    tid_outputs[tid] = expect_beats[tid].size();
+    tid_out[tid] = 0;
+  endfunction
+
+  // Check one segment beat against the framing and against the acceptance of the payload beat that makes it
+  longint last_output [16];
+
+  function automatic void take_segment_beat();
+    seg_beat_t expected;
+    int t;
+    int maker;
+    string text;
+    t = int'(seg_tid);
+    if (!tid_busy[t] || expect_beats[t].size() == 0) begin
+      fail($sformatf("segment beat on tid %0d, which has no beat to send: keep %h last %0d user %h", t, seg_tkeep,
+                     seg_tlast, seg_tuser));
+      return;
+    end
+    expected = expect_beats[t].pop_front();
+    maker = makers[t].pop_front();
+
+    // Framing, with bytes past seg_tkeep counted but not judged
+    text = "";
+    if (seg_tkeep !== expected.keep)
+      text = {text, $sformatf(", keep %h, expected %h", seg_tkeep, expected.keep)};
+    if (seg_tlast !== expected.last)
+      text = {text, $sformatf(", last %0d, expected %0d", seg_tlast, expected.last)};
+    if (seg_tuser !== expected.user)
+      text = {text, $sformatf(", user %h, expected %h", seg_tuser, expected.user)};
+    for (int i = 31; i >= 0; i--)
+      if (expected.keep[i] && seg_tdata[8*i +: 8] !== expected.data[8*i +: 8]) begin
+        text = {text, $sformatf(", byte %0d %h, expected %h", i, seg_tdata[8*i +: 8], expected.data[8*i +: 8])};
+        break;
+      end
+    for (int i = 0; i < 32; i++)
+      if (!expected.keep[i] && seg_tdata[8*i +: 8] !== 8'h00)
+        unkept_nonzero++;
+    if (text != "")
+      fail($sformatf("%s: output beat %0d of %0d differs%s", tid_label[t], tid_out[t], tid_outputs[t], text));
+
+    // Timing: the first output beat of a payload beat 6 cycles after it, the others back to back
+    if (maker >= accepted[t].size()) begin
+      fail($sformatf("%s: output beat %0d left before payload beat %0d, which makes it, was accepted", tid_label[t],
+                     tid_out[t], maker));
+    end else if (first_out[t][maker] < 0) begin
+      int delay;
+      first_out[t][maker] = edges;
+      delay = int'(edges - accepted[t][maker]);
+      first_delay[t][maker] = delay;
+      if (delay > delay_worst)
+        delay_worst = delay;
+      if (t == waited_tid && maker == 0) begin
+        // Judged by the case, which learns from it whether the transmit read waited
+      end else if (delay == FIRST_DELAY + delay_offset) begin
+        delay_on_time++;
+      end else begin
+        delay_late++;
+        fail($sformatf("%s: payload beat %0d of %0d, accepted at edge %0d: first output beat %0d cycles after it, expected %0d",
+                       tid_label[t], maker, tid_beats[t], accepted[t][maker], delay, FIRST_DELAY + delay_offset));
+      end
+    end else if (edges != last_output[t] + 1) begin
+      fail($sformatf("%s: payload beat %0d: output beat %0d left %0d cycles after the one before it, not back to back",
+                     tid_label[t], maker, tid_out[t], edges - last_output[t]));
+    end
+    last_output[t] = edges;
+    tid_out[t]++;
+
+    // Rate window
+    if (window_first >= 0 && edges >= window_first) begin
+      window_last = edges;
+      window_beats++;
+    end
+  endfunction
+
+  function automatic void take_done(input int t);
+    if (!tid_busy[t]) begin
+      fail($sformatf("pay_done_valid for tid %0d, which has no response", t));
+      return;
+    end
+    if (tid_done[t])
+      fail($sformatf("%s: tid %0d returned twice", tid_label[t], t));
+    if (expect_beats[t].size() > 0 || accepted[t].size() < tid_beats[t])
+      fail($sformatf("%s: tid returned with %0d output beats still to come and %0d payload beats unsent",
+                     tid_label[t], expect_beats[t].size(), tid_beats[t] - accepted[t].size()));
+    tid_done[t] = 1;
+  endfunction
+
+  // Judge the closure of pay_tready after a beat, once the port reopens
+  function automatic void judge_closure(input int t, input int j, input int count, input int least, input int most);
+    if (count > close_worst)
+      close_worst = count;
+    if (least >= 0 && count > least)
+      close_over++;
+    if (count < least || count > most) begin
+      string bounds;
+      if (least == most)
+        bounds = $sformatf("expected %0d", least);
+      else
+        bounds = $sformatf("expected %0d to %0d", least, most);
+      fail($sformatf("%s: payload beat %0d of %0d, accepted at edge %0d: pay_tready 0 at %0d edges after it, %s",
+                     tid_label[t], j, tid_beats[t], accepted[t][j], count, bounds));
+    end
+  endfunction
+
+  // Sample the ports at every rising edge. Inputs change only at the falling edge, and outputs are read before the
+  // edge updates them.
+  bit armed = 0;
+  longint hdr_taken = -1;
+  longint pay_taken = -1;
+  bit closing = 0;
+  int closing_tid;
+  int closing_beat;
+  int closing_count;
+  always @(posedge clk) begin
+    edges = edges + 1;
+    if (armed) begin
+      if ($isunknown({hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid}))
+        fail($sformatf("unknown control output: hdr_ready %b pay_tready %b ack_valid %b seg_tvalid %b pay_done_valid %b",
+                       hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid));
+      if (!seg_tvalid && (seg_tdata !== '0 || seg_tkeep !== '0 || seg_tlast !== 1'b0 || seg_tid !== '0 ||
+                          seg_tuser !== '0))
+        fail("segment outputs not 0 while seg_tvalid is 0");
+      if (!pay_done_valid && pay_done_tid !== '0)
+        fail($sformatf("pay_done_tid %0d while pay_done_valid is 0", pay_done_tid));
+
+      // Transmit-state writes give no descriptor, and no response of the bench breaks a rule
+      if (ack_valid && ack_ready)
+        fail($sformatf("descriptor %h, none expected", ack_data));
+
+      if (seg_tvalid && seg_tready)
+        take_segment_beat();
+      if (pay_done_valid)
+        take_done(int'(pay_done_tid));
+      if (hdr_valid && hdr_ready)
+        hdr_taken = edges;
+
+      // Closure after the beat accepted last, ended by the first edge with pay_tready at 1
+      if (closing) begin
+        if (pay_tready === 1'b1) begin
+          closing = 0;
+          closed[closing_tid][closing_beat] = closing_count;
+          if (!(closing_tid == waited_tid && closing_beat == 0))
+            judge_closure(closing_tid, closing_beat, closing_count, close_least[closing_tid][closing_beat],
+                          close_most[closing_tid][closing_beat]);
+        end else begin
+          closing_count++;
+        end
+      end
+      if (pay_tvalid && pay_tready) begin
+        int t;
+        t = int'(pay_tid);
+        pay_taken = edges;
+        if (!tid_busy[t] || accepted[t].size() >= tid_beats[t]) begin
+          fail($sformatf("bench sent a payload beat on tid %0d that it does not follow", t));
+        end else begin
+          accepted[t].push_back(edges);
+          if (t == window_tid && accepted[t].size() == 1)
+            window_first = edges + FIRST_DELAY;
+          closing = 1;
+          closing_tid = t;
+          closing_beat = accepted[t].size() - 1;
+          closing_count = 0;
+        end
+      end
+    end
+  end
+
+  // Offer one header and return at the falling edge after it was taken
+  task automatic send_header(input logic [127:0] record);
+    int waited;
+    hdr_data = record;
+    hdr_valid = 1;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (hdr_taken != edges && waited < WAIT_LIMIT);
+    if (hdr_taken != edges)
+      fail($sformatf("header not taken in %0d cycles", WAIT_LIMIT));
+    hdr_valid = 0;
+    hdr_data = '0;
+  endtask
+
+  task automatic transmit_write(input logic [9:0] conn, input logic [31:0] seq, input int mss);
+    send_seq[conn] = seq;
+    mss_written[conn] = mss;
+    send_header(config_record(conn, CFG_TRANSMIT, 0, transmit_word(seq, 9'd0, mss, 0, 1)));
+  endtask
+
+  // Put payload beat b of a tid's response on the port
+  function automatic void present_beat(input int tid, input logic [9:0] conn, input int b);
+    int count;
+    int length;
+    length = tid_payload[tid].size();
+    count = (b == tid_beats[tid] - 1) ? length - 32 * b : 32;
+    pay_tvalid = 1;
+    pay_tid = 4'(tid);
+    pay_tlast = b == tid_beats[tid] - 1;
+    pay_tuser = (b == 0) ? pay_descriptor(conn, tid_stag[tid], tid_offset[tid], 32'(length), 0) : '0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+    for (int i = 0; i < count; i++) begin
+      pay_tdata[8*i +: 8] = tid_payload[tid][32 * b + i];
+      pay_tkeep[i] = 1'b1;
+    end
+  endfunction
+
+  function automatic void idle_payload();
+    pay_tvalid = 0;
+    pay_tid = '0;
+    pay_tlast = 0;
+    pay_tuser = '0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+  endfunction
+
+  // Offer beats from b on back to back, each until taken, and return at the falling edge after the last was taken
+  task automatic stream_beats(input int tid, input logic [9:0] conn, input int b);
+    for (; b < tid_beats[tid]; b++) begin
+      int waited;
+      present_beat(tid, conn, b);
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (pay_taken != edges && waited < WAIT_LIMIT);
+      if (pay_taken != edges) begin
+        fail($sformatf("%s: payload beat %0d not taken in %0d cycles", tid_label[tid], b, WAIT_LIMIT));
+        break;
+      end
+    end
+    idle_payload();
+  endtask
+
+  // Wait for every output beat, the tid returns and the closure after the last beat
+  task automatic wait_drained(input int tids [$]);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = closing;
+      foreach (tids[i])
+        if (expect_beats[tids[i]].size() > 0 || !tid_done[tids[i]])
+          busy = 1;
+      if (busy) begin
+        @(negedge clk);
+        waited++;
+      end
+    end while (busy && waited < WAIT_LIMIT);
+    foreach (tids[i]) begin
+      int t;
+      t = tids[i];
+      if (expect_beats[t].size() > 0)
+        fail($sformatf("%s: %0d output beats missing", tid_label[t], expect_beats[t].size()));
+      if (!tid_done[t])
+        fail($sformatf("%s: tid %0d not returned", tid_label[t], t));
+      expect_beats[t].delete();
+      makers[t].delete();
+      tid_busy[t] = 0;
+    end
+    if (closing) begin
+      fail("pay_tready still 0 after the last beat");
+      closing = 0;
+    end
+  endtask
+
+  // Rate: one 16,384-byte response with pay_tvalid held at 1 and seg_tready at 1. The window runs from the edge
+  // 6 cycles after the first payload beat, the first at which a segment beat can leave, to the edge of the last
+  // segment beat.
+  task automatic rate_case(input int mss);
+    string label;
+    real rate;
+    int tids [$];
+    if (used_mss(mss) == mss)
+      label = $sformatf("rate, MSS %0d", mss);
+    else
+      label = $sformatf("rate, MSS %0d (used as %0d)", mss, used_mss(mss));
+    begin_case(label);
+    transmit_write(RATE_CONN, 32'h2000_0000 + 32'(mss) * 32'h1_0000, mss);
+    repeat (SETTLE) @(negedge clk);
+
+    clear_figures();
+    start_response(RATE_TID, RATE_CONN, RATE_LENGTH, $sformatf("conn %0d", RATE_CONN));
+    window_tid = RATE_TID;
+    stream_beats(RATE_TID, RATE_CONN, 0);
+    tids = {RATE_TID};
+    wait_drained(tids);
+    window_tid = -1;
+
+    if (window_first < 0 || window_last < window_first) begin
+      fail("no segment beat in the window");
+      rate = 0.0;
+    end else begin
+      rate = real'(window_beats) / real'(window_last - window_first + 1);
+    end
+    if (window_beats != tid_outputs[RATE_TID])
+      fail($sformatf("%0d of %0d segment beats in the window", window_beats, tid_outputs[RATE_TID]));
+    if (rate < RATE_MIN)
+      fail($sformatf("segment port busy in %.2f%% of the %0d-cycle window, below %.1f%%", 100.0 * rate,
+                     window_last - window_first + 1, 100.0 * RATE_MIN));
+    $display("FIGURE small_mss_segment_rate_%0d %.4f", mss, rate);
+    $display("bench: %s: %0d segment beats in %0d cycles from edge %0d, %.2f%%, %0d first output beats at %0d cycles and %0d later (worst %0d), pay_tready closed 0 to %0d edges after a beat, %0d times beyond its output beats",
+             label, window_beats, window_last - window_first + 1, window_first, 100.0 * rate, delay_on_time,
+             FIRST_DELAY + delay_offset, delay_late, delay_worst, close_worst, close_over);
+    end_case();
+  endtask
+
+  // Waited start: a transmit-state write of conn 24 taken at edge t, a one-beat response of conn 20 in the same bank
+  // taken at t + offset, and conn 21's 200-byte response in another bank offered from the next cycle on
+  int waits_at [int][int];
+
+  task automatic waited_case(input int offset, input int length, input bit must_wait);
+    string label;
+    longint t;
+    int delay;
+    int waited_read;
+    int follow_least;
+    int follow_most;
+    string read_note;
+    int tids [$];
+    label = $sformatf("waited_start, %0d bytes at t+%0d", length, offset);
+    begin_case(label);
+    clear_figures();
+    mss_written[WRITTEN_CONN] = 1460;
+    send_seq[WRITTEN_CONN] = send_seq[WRITTEN_CONN] + 32'h100;
+    start_response(SHORT_TID, SHORT_CONN, length, $sformatf("conn %0d", SHORT_CONN));
+    start_response(FOLLOW_TID, FOLLOW_CONN, FOLLOW_LENGTH, $sformatf("conn %0d", FOLLOW_CONN));
+    waited_tid = SHORT_TID;
+
+    // Write at edge t, then the short response's only beat at t + offset
+    hdr_data = config_record(WRITTEN_CONN, CFG_TRANSMIT, 0, transmit_word(send_seq[WRITTEN_CONN], 9'd0, 1460, 0, 1));
+    hdr_valid = 1;
+    t = edges + 1;
+    @(negedge clk);
+    hdr_valid = 0;
+    hdr_data = '0;
+    if (hdr_taken != t)
+      fail($sformatf("stimulus: the transmit-state write was not taken at edge %0d", t));
+    repeat (offset - 1) @(negedge clk);
+    present_beat(SHORT_TID, SHORT_CONN, 0);
+    @(negedge clk);
+    if (pay_taken != t + offset)
+      fail($sformatf("stimulus: the %0d-byte beat was not taken at edge %0d", length, t + offset));
+    stream_beats(FOLLOW_TID, FOLLOW_CONN, 0);
+    tids = {SHORT_TID, FOLLOW_TID};
+    wait_drained(tids);
+
+    // The short beat's first output beat shows whether its transmit read waited: 6 cycles, or 7 after a wait
+    delay = first_delay[SHORT_TID][0];
+    waited_read = delay - FIRST_DELAY - delay_offset;
+    if (delay < 0) begin
+      fail("the short response's beat made no output beat");
+      waited_read = 0;
+    end else if (waited_read < 0 || waited_read > 1) begin
+      fail($sformatf("payload beat 0 of conn %0d: first output beat %0d cycles after it, expected %0d, or %0d after a waited transmit read",
+                     SHORT_CONN, delay, FIRST_DELAY + delay_offset, FIRST_DELAY + delay_offset + 1));
+      waited_read = waited_read < 0 ? 0 : 1;
+    end
+    if (must_wait && waited_read == 0)
+      fail($sformatf("stimulus: the transmit read of the %0d-byte beat did not wait, so the case was not made",
+                     length));
+    waits_at[offset][length] = waited_read;
+
+    // Closed for the edge of the wait and for its output beats beyond the first, which must not overlap, or the next
+    // beat's first output beat could not leave 6 cycles after it. After a wait, a beat counted with room for a marker
+    // that it does not hold may spend that slot in the edge of the wait.
+    if (closed[SHORT_TID][0] >= 0) begin
+      if (waited_read)
+        judge_closure(SHORT_TID, 0, closed[SHORT_TID][0], made[SHORT_TID][0], close_most[SHORT_TID][0] + 1);
+      else
+        judge_closure(SHORT_TID, 0, closed[SHORT_TID][0], close_least[SHORT_TID][0], close_most[SHORT_TID][0]);
+    end
+    waited_tid = -1;
+
+    follow_least = -1;
+    follow_most = -1;
+    foreach (first_delay[FOLLOW_TID][j])
+      if (first_delay[FOLLOW_TID][j] >= 0) begin
+        if (follow_least < 0 || first_delay[FOLLOW_TID][j] < follow_least)
+          follow_least = first_delay[FOLLOW_TID][j];
+        if (first_delay[FOLLOW_TID][j] > follow_most)
+          follow_most = first_delay[FOLLOW_TID][j];
+      end
+    // Set the note apart, because the simulator pads a string literal in a conditional to the other one's width
+    read_note = "in its port cycle";
+    if (waited_read)
+      read_note = "waited";
+    $display("bench: %s: read %s, pay_tready 0 at %0d edges after it (counted %0d beyond the first), first output beat %0d cycles after it, conn %0d's first output beats %0d to %0d cycles after their beats",
+             label, read_note, closed[SHORT_TID][0], close_least[SHORT_TID][0],
+             delay, FOLLOW_CONN, follow_least, follow_most);
+    end_case();
+    repeat (20) @(negedge clk);
+  endtask
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    limit_us = 200;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog after %0d us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    int waited;
+    string test_name;
+    test_name = "small_mss";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("expect_delay_offset=%d", delay_offset));
+    $display("bench: test %s, period %.4f ns", test_name, period_ns);
+    if (test_name != "small_mss" && test_name != "rate" && test_name != "waited_start") begin
+      $display("bench: no test named %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (delay_offset != 0)
+      $display("bench: every first output beat expected %0d cycles after its payload beat", FIRST_DELAY + delay_offset);
+
+    // Reset both domains, then wait for the sweep and the tid returns
+    rst_n = 0;
+    trst_n = 0;
+    repeat (10) @(posedge clk);
+    trst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    waited = 0;
+    while (!(hdr_ready === 1'b1 && pay_tready === 1'b1) && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(hdr_ready === 1'b1 && pay_tready === 1'b1)) begin
+      $display("bench: the ports never opened, so no check ran");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("bench: ports open %0d cycles after reset", waited);
+    repeat (4) @(negedge clk);
+    armed = 1;
+
+    // Rate at every MSS, the three of the defect first
+    if (test_name == "small_mss" || test_name == "rate")
+      foreach (RATE_MSS[i])
+        rate_case(RATE_MSS[i]);
+
+    // Waited start: the case of the defect, then every offset and length
+    if (test_name == "small_mss" || test_name == "waited_start") begin
+      begin_case("waited_start set-up");
+      transmit_write(SHORT_CONN, 32'h4000_0000, 1460);
+      transmit_write(FOLLOW_CONN, 32'h5000_0000, 1460);
+      transmit_write(WRITTEN_CONN, 32'h6000_0000, 1460);
+      repeat (SETTLE) @(negedge clk);
+      end_case();
+      waited_case(3, 28, 1);
+      foreach (START_OFFSETS[i])
+        foreach (SHORT_LENGTHS[j])
+          if (!(START_OFFSETS[i] == 3 && SHORT_LENGTHS[j] == 28))
+            waited_case(START_OFFSETS[i], SHORT_LENGTHS[j], 0);
+
+      // The wait depends on the offset alone, and the sweep must make it at least once for each length
+      begin_case("waited_start sweep");
+      foreach (SHORT_LENGTHS[j]) begin
+        int count;
+        string offsets;
+        count = 0;
+        offsets = " none";
+        foreach (START_OFFSETS[i])
+          if (waits_at[START_OFFSETS[i]][SHORT_LENGTHS[j]]) begin
+            if (count == 0)
+              offsets = "";
+            count++;
+            offsets = {offsets, $sformatf(" t+%0d", START_OFFSETS[i])};
+          end
+        $display("bench: waited_start, %0d bytes: read waited at%s", SHORT_LENGTHS[j], offsets);
+        if (count == 0)
+          fail($sformatf("no offset made the transmit read of the %0d-byte beat wait", SHORT_LENGTHS[j]));
+        foreach (START_OFFSETS[i])
+          if (waits_at[START_OFFSETS[i]][SHORT_LENGTHS[j]] != waits_at[START_OFFSETS[i]][SHORT_LENGTHS[0]])
+            fail($sformatf("at t+%0d the read of the %0d-byte beat waited %0d cycles, that of the %0d-byte beat %0d",
+                           START_OFFSETS[i], SHORT_LENGTHS[j], waits_at[START_OFFSETS[i]][SHORT_LENGTHS[j]],
+                           SHORT_LENGTHS[0], waits_at[START_OFFSETS[i]][SHORT_LENGTHS[0]]));
+      end
+      end_case();
+    end
+
+    // Summary
+    if (unkept_nonzero > 0)
+      $display("bench: %0d bytes past seg_tkeep not 0 (not judged)", unkept_nonzero);
+    foreach (results[i])
+      $display("bench: %s", results[i]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
