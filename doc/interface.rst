@@ -362,8 +362,9 @@ to and including ``pay_tlast``. It is counted once in VIOLATIONS and reported in
   no response, error descriptor with connection 0, and no ``pay_done_valid``.
 
 A response whose ``pay_tlast`` comes before its stated length (short) is padded with zero bytes to the length, its
-last segment is marked bad in ``seg_tuser``, and it is counted in SHORT and reported. Bytes past the stated length
-(long) are dropped up to ``pay_tlast``, and the response is counted in SHORT and reported. Its segments and its
+last segment is marked bad in ``seg_tuser``, and it is counted in SHORT and reported. A response whose stated length is
+reached on a beat without ``pay_tlast`` is long: bytes past the length are dropped up to ``pay_tlast``, and the
+response is counted in SHORT and reported. Its segments and its
 completion come when the length is reached, and its tid is returned after ``pay_tlast``. A short or long response
 still counts as completed.
 

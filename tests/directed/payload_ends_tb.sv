@@ -296,7 +296,8 @@ module payload_ends_tb;
     responses[owner].done_edge = edges;
   endfunction
 
-  // Error descriptors may interleave across tids, and the two of one tid must come in order
+  // Error descriptors may interleave across tids. A busy tid's short error must come ahead of its busy-tid error, while
+  // a long error, found when its beat is segmented, may come after an error found later at the port
   function automatic void take_error(input logic [95:0] data);
     int found;
     found = -1;
@@ -311,7 +312,8 @@ module payload_ends_tb;
       return;
     end
     for (int i = 0; i < found; i++)
-      if (!error_expect[i].seen && error_expect[i].data[ERR_TID_HI:ERR_TID_LO] == data[ERR_TID_HI:ERR_TID_LO])
+      if (!error_expect[i].seen && error_expect[i].data[ERR_TID_HI:ERR_TID_LO] == data[ERR_TID_HI:ERR_TID_LO] &&
+          error_expect[i].data[ERR_CODE_HI:ERR_CODE_LO] != 5)
         fail($sformatf("%s came ahead of %s", error_expect[found].label, error_expect[i].label));
     error_expect[found].seen = 1;
   endfunction
@@ -1003,7 +1005,8 @@ module payload_ends_tb;
     write_transmit(10'd40, 32'h0000_0040);
     write_transmit(10'd41, 32'h0000_4100);
     repeat (TRANSMIT_SETTLE) @(negedge clk);
-    done = add_response(10'd40, 0, 64, long_response ? 96 : 64, 0, long_response ? LONG : WHOLE, 0);
+    // Reaching the length on a beat without pay_tlast makes the response long, so both variants expect code 5
+    done = add_response(10'd40, 0, 64, long_response ? 96 : 64, 0, LONG, 0);
     busy = add_response(10'd41, 0, 32, 32, 1, DROPPED, 0);
     queue_beats(done, beats_left(done));
     queue_beats(busy, 1);
