@@ -455,6 +455,8 @@ Payload back-pressure
   for as long as that read waits,
 * while a response that ended short is padded, from the third edge after its ``pay_tlast`` (the fourth after the
   first beat that ended it on a busy tid) until the padding is done, paced by the room in the segment queue,
+* while four first beats dropped as bad tid or busy tid, which hold no context, wait for their completion to be
+  counted in the transmit state,
 * during a core reset, the initialization sweep and BIST, as given under Resets and Memory BIST.
 
 These cycles close the port for every tid. ``pay_tready`` is never held low ahead of a last beat.
