@@ -177,25 +177,32 @@ unit:
 DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh \
 	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh tests/directed/run_ordered_kinds_tb.sh \
 	tests/directed/run_mss_contention_tb.sh
+# Directed benches of NUM_CONTEXTS 16, the segment outputs after a cut, close payload ends, the ordered-operation
+# bound and the segment rate at small MSS
+DIRECTED_NAMED = contexts16 output_clear payload_ends ordered_bound small_mss
 .PHONY: directed directed-netlist directed-damaged
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
+	for bench in $(DIRECTED_NAMED); do tests/directed/run_bench.sh $$bench || exit 1; done
 	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
-	if tests/directed/run_bench.sh mss_contention --test write_latency --out build/directed/write_latency; then \
-		echo "directed: write_latency passed, but it is a listed miss (tests/directed/README.rst)"; exit 1; fi
-	grep -q -E "^ERROR @edge [0-9]+: case c: response [0-9]+, tid [0-9]+, conn [0-9]+, [0-9]+ bytes, offered [0-9]+ cycles after its transmit-state write was taken" \
-		build/directed/write_latency/run.log
-	@echo "directed: write_latency failed as listed, on a transmit-state write that lands later than 40 cycles"
+	tests/directed/run_bench.sh mss_contention --test write_latency --out build/directed/write_latency
 
 # The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, the
 # TAP bench expecting a wrong IDCODE on the split read, the long response bench expecting one wrong byte, the
-# ordered-kinds bench expecting kind 3 to leave before its response ends, and the MSS bench expecting the MSS unclamped
-# and one wrong byte under contention
+# ordered-kinds bench expecting kind 3 to leave before its response ends, the MSS bench expecting the MSS unclamped
+# and one wrong byte under contention, the contexts and output-clear benches each expecting one wrong byte, the
+# payload-ends bench one wrong padded byte, the ordered-bound bench one wrong release, and the small-MSS bench every
+# first output beat a cycle late
 LATENCY_DAMAGED = build/directed/latency_damaged
 TAP_DAMAGED = build/directed/tap_states_damaged
 LONG_DAMAGED = build/directed/long_response_damaged
 ORDERED_DAMAGED = build/directed/ordered_kinds_damaged
 MSS_DAMAGED = build/directed/mss_contention_damaged
+CONTEXTS_DAMAGED = build/directed/contexts16_damaged
+CLEAR_DAMAGED = build/directed/output_clear_damaged
+ENDS_DAMAGED = build/directed/payload_ends_damaged
+BOUND_DAMAGED = build/directed/ordered_bound_damaged
+SMALL_DAMAGED = build/directed/small_mss_damaged
 directed-damaged:
 	mkdir -p $(LATENCY_DAMAGED)
 	if tests/directed/run_latency_tb.sh --out $(LATENCY_DAMAGED) --plusarg +expect_crc_offset=1 \
@@ -241,6 +248,50 @@ directed-damaged:
 	grep -E "^ERROR @edge [0-9]+: case b: response [0-9]+, tid [0-9]+, conn [0-9]+, [0-9]+ bytes: beat 0 of [0-9]+ differs: first byte 20, " \
 		$(MSS_DAMAGED)/run.log
 	@echo "directed-damaged: the MSS bench failed on the unclamped MSS and the wrong byte, as it must"
+	mkdir -p $(CONTEXTS_DAMAGED)
+	if tests/directed/run_bench.sh contexts16 --out $(CONTEXTS_DAMAGED) --plusarg +corrupt_tid=7 \
+		> $(CONTEXTS_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the contexts bench passed with a wrong byte expected"; exit 1; fi
+	grep -x "BENCH FAIL" $(CONTEXTS_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: case one_response: response on tid 7 \(connection 5, 100 bytes\): beat 1 of 4: byte 20 [0-9a-f]{2}, expected [0-9a-f]{2}$$" \
+		$(CONTEXTS_DAMAGED)/run.log
+	test $$(grep -c "^ERROR" $(CONTEXTS_DAMAGED)/run.log) -eq 1
+	@echo "directed-damaged: the contexts bench failed on the damaged byte alone, as it must"
+	mkdir -p $(CLEAR_DAMAGED)
+	if tests/directed/run_bench.sh output_clear --out $(CLEAR_DAMAGED) --plusarg +corrupt_beat=10 \
+		> $(CLEAR_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the output-clear bench passed with a wrong byte expected"; exit 1; fi
+	grep -x "BENCH FAIL" $(CLEAR_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: case core_reset: response on tid 0 \(connection 33, 6000 bytes\): beat 10 of 189: byte 0 [0-9a-f]{2}, expected [0-9a-f]{2}$$" \
+		$(CLEAR_DAMAGED)/run.log
+	test $$(grep -c "^ERROR" $(CLEAR_DAMAGED)/run.log) -eq 1
+	@echo "directed-damaged: the output-clear bench failed on the damaged byte alone, as it must"
+	mkdir -p $(ENDS_DAMAGED)
+	if tests/directed/run_bench.sh payload_ends --test short_ends --out $(ENDS_DAMAGED) --plusarg +damage_byte \
+		> $(ENDS_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the payload-ends bench passed with a wrong padded byte expected"; exit 1; fi
+	grep -x "BENCH FAIL" $(ENDS_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: short_ends d=1: connection 167, tid 1: segment 1, beat 3: byte 5 [0-9a-f]{2}, expected [0-9a-f]{2}$$" \
+		$(ENDS_DAMAGED)/run.log
+	test $$(grep -c "^ERROR" $(ENDS_DAMAGED)/run.log) -eq 1
+	@echo "directed-damaged: the payload-ends bench failed on the damaged byte alone, as it must"
+	mkdir -p $(BOUND_DAMAGED)
+	if tests/directed/run_bench.sh ordered_bound --test queue_accept --out $(BOUND_DAMAGED) --plusarg +corrupt_release \
+		> $(BOUND_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the ordered-bound bench passed with a wrong release expected"; exit 1; fi
+	grep -x "BENCH FAIL" $(BOUND_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: case queue_accept: release of held handle [0-9]+ on conn 300: descriptor [0-9a-f]+, expected [0-9a-f]+$$" \
+		$(BOUND_DAMAGED)/run.log
+	test $$(grep -c "^ERROR" $(BOUND_DAMAGED)/run.log) -eq 1
+	@echo "directed-damaged: the ordered-bound bench failed on the damaged release alone, as it must"
+	mkdir -p $(SMALL_DAMAGED)
+	if tests/directed/run_bench.sh small_mss --out $(SMALL_DAMAGED) --plusarg +expect_delay_offset=1 \
+		> $(SMALL_DAMAGED)/script.log 2>&1; then \
+		echo "directed-damaged: the small-MSS bench passed expecting every beat a cycle late"; exit 1; fi
+	grep -x "BENCH FAIL" $(SMALL_DAMAGED)/run.log
+	grep -E "^ERROR @edge [0-9]+: rate, MSS 200: conn 33: payload beat 0 of 512, accepted at edge [0-9]+: first output beat 6 cycles after it, expected 7$$" \
+		$(SMALL_DAMAGED)/run.log
+	@echo "directed-damaged: the small-MSS bench failed on the first beat's delay, as it must"
 
 # The window-scale cap bench on a netlist in the four-state simulator
 directed-netlist:

@@ -86,7 +86,42 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "mss_contention_tb"
 files = ["tb/toe_tb_pkg.sv", "tests/directed/mss_contention_tb.sv"]
-plusargs = ["+test=mss_contention"]
+plusargs = ["+test=mss_contention", "+test=write_latency"]
+timescale = "1ns/1ps"
+
+# Directed bench of NUM_CONTEXTS 16: every tid, and sixteen response ends on one transmit bank
+[[extra_bench]]
+top = "contexts16_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/contexts16_tb.sv"]
+plusargs = ["+test=contexts16"]
+timescale = "1ns/1ps"
+
+# Directed bench of the segment outputs after a core reset or a BIST exit cuts a response
+[[extra_bench]]
+top = "output_clear_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/output_clear_tb.sv"]
+plusargs = ["+test=output_clear"]
+timescale = "1ns/1ps"
+
+# Directed bench of close short ends, busy-tid first beats and a done tid used again
+[[extra_bench]]
+top = "payload_ends_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/payload_ends_tb.sv"]
+plusargs = ["+test=payload_ends"]
+timescale = "1ns/1ps"
+
+# Directed bench of the 40-cycle bound on ordered operations and transmit-state writes, and of the input queue
+[[extra_bench]]
+top = "ordered_bound_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/ordered_bound_tb.sv"]
+plusargs = ["+test=ordered_bound"]
+timescale = "1ns/1ps"
+
+# Directed bench of the segment rate and first-beat timing at small MSS
+[[extra_bench]]
+top = "small_mss_tb"
+files = ["tb/toe_tb_pkg.sv", "tests/directed/small_mss_tb.sv"]
+plusargs = ["+test=small_mss"]
 timescale = "1ns/1ps"
 
 # Scan chains and lockup latches are stitched in the layout
