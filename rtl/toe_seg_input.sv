@@ -295,9 +295,9 @@ module toe_seg_input
                || load_free && (!wait_start || asked || !pend_valid || retry_ready));
 
   // Let a beat skip the middle register when that is empty and the control stage is free next cycle, a first
-  // beat too, whose transmit word is registered at the same edge. No beat moves into a head register that will
-  // not be taken next cycle.
-  assign skip = in_pop && pass && l2_free && !load_beat.valid && room_next;
+  // beat too, whose transmit word is registered at the same edge, and the forced last beat of a busy tid, in the
+  // slot of the first beat it replaces. No beat moves into a head register that will not be taken next cycle.
+  assign skip = in_pop && in_pass && l2_free && !load_beat.valid && room_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -375,7 +375,7 @@ module toe_seg_input
   always_comb begin
     port_length = pay_tuser[PU_LENGTH_HI:PU_LENGTH_LO];
     // A one-beat response makes one output beat up to 8 bytes and two above. A first beat that will cut its
-    // tid's response short sends that response's next beat down instead, a cycle late through the middle register.
+    // tid's response short sends that response's forced last beat down in its own slot instead.
     port_cut = 1'b0;
     port_count = 2'd0;
     if ({1'b0, pay_tid} < 5'(NUM_CONTEXTS)) begin
@@ -385,12 +385,13 @@ module toe_seg_input
     if (pay_tuser[PU_FIRST] && !port_cut) begin
       port_count = (port_length > 32'd8 && port_length <= 32'd32) ? 2'd1 : 2'd0;
     end
-    hold_base = {1'b0, port_count} + 3'(port_cut);
+    hold_base = {1'b0, port_count};
     hold_more = {1'b0, port_count} + 3'd1;
 
-    // Hold one edge more for a start whose read waits, because that wait takes the first closed edge
+    // Hold one edge more for a start whose read waits, because that wait takes the first closed edge. A forced
+    // last beat does not wait for the read.
     if (accept) begin
-      hold_next = (port_lost && port_count != 2'd0) ? hold_more : hold_base;
+      hold_next = (port_lost && port_count != 2'd0 && !port_cut) ? hold_more : hold_base;
     end else if (hold != 3'd0) begin
       hold_next = (retry && !retry_ready) ? hold : hold - 3'd1;
     end else begin
@@ -443,6 +444,7 @@ module toe_seg_input
   logic        pad_active;
   logic [3:0]  pad_at;
   logic        pad_inject;
+  logic        head_cut;
 
   // Take the fresh request first, then the lowest waiting tid
   always_comb begin
@@ -479,6 +481,17 @@ module toe_seg_input
     end
   end
 
+  // Note a forced last beat at the control stage in its busy-tid first beat's slot. The padding work it reports
+  // there does not close the port at once, because the padding may close it only from the fourth edge after that
+  // first beat. The resync and the padding request close it at that edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_cut <= 1'b0;
+    end else begin
+      head_cut <= skip && forced_short;
+    end
+  end
+
   // Close the port as soon as rst_n falls, ahead of the synchronized reset. A start that the port could not read,
   // or that asks again from the input register and is not taken, closes the port for the next edge, so that its
   // first beat's wait at the control stage takes an empty slot. A padding beat at the head keeps the port closed
@@ -486,7 +499,7 @@ module toe_seg_input
   // and the transmit state's grant of a port start come last.
   logic ready_early;
 
-  assign ready_early = port_open && (accept ? port_count == 2'd0 && !port_cut : hold <= 3'd1) && !pend_valid
+  assign ready_early = port_open && (accept ? port_count == 2'd0 : hold <= 3'd1) && !pend_valid
                     && !(resync && !front_empty) && !(retry && !retry_ready)
                     && !(stalled && !(stall_age == 2'd2 && level_low)) && !pad_start && !pad_active && !head.pad;
 
@@ -496,7 +509,7 @@ module toe_seg_input
     end else if (rst) begin
       pay_tready <= 1'b0;
     end else begin
-      pay_tready <= ready_early && seg_tready && !extra && !port_lost;
+      pay_tready <= ready_early && seg_tready && !(extra && !head_cut) && !port_lost;
     end
   end
 
@@ -655,6 +668,12 @@ module toe_seg_input
           // A first beat whose read is made now, a cycle late, waits a cycle at the control stage, in the slot
           // that the port left empty for it
           head.late <= wait_start && !asked && !pend_valid && retry_ready;
+          if (forced_short) begin
+            head.count <= 6'd0;
+            head.last <= 1'b1;
+            head.first <= 1'b0;
+            head.forced <= 1'b1;
+          end
         end else if (pad_inject) begin
           head <= '0;
           head.valid <= 1'b1;
@@ -787,7 +806,7 @@ module toe_seg_input
 
   // Flag each tid on which a first beat taken next cycle would cut a response short, from the tid state as the
   // beats in the input register and at the port leave it. The flag may stand for a response that reaches its length
-  // with the beats ahead, which only closes the port for a slot too many.
+  // with the beats ahead, which only closes the port for the output beats of a forced beat that is not sent.
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (rst) begin
