@@ -749,19 +749,22 @@ module toe_seg_control
     end
   end
 
-  // Take the sizes of a segment begun in a window of the context's previous beat from the sizing pipeline, which
-  // gives them in this cycle, a cycle before the slot does, so that the counts of the beats after it are exact
-  logic count_sizes;
-
-  assign count_sizes = !adopted.pvalid && adopted.mid && p_valid && p_tid == cur_ctx_tid;
+  // Check that a beat whose segment the sizing pipeline sizes in this cycle takes the sizes from the slot, which
+  // is filled at the same edge as the pipeline's size register
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && take === 1'b1 && !cont && p_valid === 1'b1 && p_tid == cur_ctx_tid) begin
+      assert (adopted.pvalid || !adopted.mid)
+        else $error("segment sized in this cycle but not taken from the slot");
+    end
+  end
 
   always_ff @(posedge clk) begin
     count_tid <= cur_ctx_tid;
     count_rcnt <= adopted.rcnt;
-    count_plen <= count_sizes ? p_seg.plen : adopted.plen;
-    count_clen <= count_sizes ? p_seg.clen : adopted.clen;
-    count_lastseg <= count_sizes ? p_seg.lastseg : adopted.lastseg;
-    count_pvalid <= adopted.pvalid || count_sizes;
+    count_plen <= adopted.plen;
+    count_clen <= adopted.clen;
+    count_lastseg <= adopted.lastseg;
+    count_pvalid <= adopted.pvalid;
     count_cpos <= adopted.cpos;
     count_mid <= adopted.mid;
     count_pcnt <= adopted.pcnt;
@@ -1208,11 +1211,16 @@ module toe_seg_control
   assign size_tid = p_tid;
   assign size_seg = p_seg;
 
+  // Fill a slot from the sizing pipeline's first stage, at the edge that loads its size register. A segment of 104
+  // payload bytes can end in the second beat after the beat of its header window, and that beat finds the sizes.
+  // The sizes of a last segment that fits after it follow a cycle later. A segment that ends before them finds the
+  // flag of the segment before it, which is clear because that one was followed by a segment that is not the last,
+  // so the next segment opens unsized and is sized from its own header window.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_CONTEXTS; t++) begin
       if (rst) begin
         slot_valid[t] <= 1'b0;
-      end else if (p_valid && p_tid == 4'(t)) begin
+      end else if (setup_valid && setup_tid == 4'(t)) begin
         slot_valid[t] <= 1'b1;
       end else if (active_now && cur_ctx_tid == 4'(t) && (size_req || !cur.pvalid)) begin
         slot_valid[t] <= 1'b0;
@@ -1222,11 +1230,13 @@ module toe_seg_control
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_CONTEXTS; t++) begin
+      if (setup_valid && setup_tid == 4'(t)) begin
+        slot_plen[t] <= setup_plen;
+        slot_pad[t] <= 2'd0 - setup_plen[1:0];
+        slot_clen[t] <= setup_clen;
+        slot_lastseg[t] <= setup_lastseg;
+      end
       if (p_valid && p_tid == 4'(t)) begin
-        slot_plen[t] <= p_seg.plen;
-        slot_pad[t] <= p_seg.pad;
-        slot_clen[t] <= p_seg.clen;
-        slot_lastseg[t] <= p_seg.lastseg;
         slot_nfits[t] <= p_seg.nfits;
         slot_nplen[t] <= p_seg.nplen;
         slot_npad[t] <= p_seg.npad;
