@@ -155,7 +155,8 @@ module toe_seg_control
     input logic        men,
     input logic [13:0] floor_p,
     input logic [8:0]  at_hand,
-    input logic        ends
+    input logic        ends,
+    input logic [4:0]  beyond
   );
     logic [8:0]  avail;
     logic [9:0]  front;
@@ -222,7 +223,8 @@ module toe_seg_control
     end
     sum_plain = w1_plain + (up_plain ? w2_hi : w2_lo);
     sum_mark = w1_mark + (up_mark ? w2_hi : w2_lo);
-    at_end = over ? 5'b10000 : {1'b0, mk1 ? sum_mark : sum_plain};
+
+    at_end = over ? beyond : {1'b0, mk1 ? sum_mark : sum_plain};
 
     // Pick by the sizes and the segment end
     if (!sized) begin
@@ -261,7 +263,7 @@ module toe_seg_control
     logic [9:0] reach;
     reach = first_reach(st);
     return windows_for(st, st.pvalid, st.plen - st.pcnt, 10'(st.clen - st.cpos), st.lastseg, men, floor_p,
-                       reach[8:0], reach[9]);
+                       reach[8:0], reach[9], 5'b10000);
   endfunction
 
   // The same with the slot's sizes taken on where the state has none
@@ -274,7 +276,7 @@ module toe_seg_control
     return windows_for(st, st.pvalid || st.mid && slot_valid[index],
                        (st.pvalid ? st.plen : slot_plen[index]) - st.pcnt,
                        10'((st.pvalid ? st.clen : slot_clen[index]) - st.cpos),
-                       st.pvalid ? st.lastseg : slot_lastseg[index], men, floor_p, reach[8:0], reach[9]);
+                       st.pvalid ? st.lastseg : slot_lastseg[index], men, floor_p, reach[8:0], reach[9], 5'b10000);
   endfunction
 
   // Whether the bytes at hand can reach a segment end whose size is not known yet. A beat brings at most 32 bytes
@@ -713,7 +715,7 @@ module toe_seg_control
       assert (beat_count == windows_for(adopted, adopted.pvalid, adopted.plen - adopted.pcnt,
                                         10'(adopted.clen - adopted.cpos), adopted.lastseg, men_now, floor_now,
                                         {3'd0, adopted.rcnt} + {1'b0, beat_ends ? adopted.left[7:0] : {2'd0, w_nb}},
-                                        beat_ends))
+                                        beat_ends, 5'b10000))
         else $error("parallel window count differs from the selected state's");
       assert (unsure == beat_count[4])
         else $error("unsized check differs from the window count");
@@ -737,6 +739,7 @@ module toe_seg_control
   logic [9:0]  count_dz;
   logic        count_men;
   logic [13:0] count_floor;
+  logic [1:0]  count_mss_low;
   logic [5:0]  count_nb;
   logic [8:0]  count_left;
   logic [4:0]  count_first;
@@ -772,6 +775,7 @@ module toe_seg_control
     count_dz <= adopted.dz;
     count_men <= men_now;
     count_floor <= floor_now;
+    count_mss_low <= mss_now[1:0];
     count_nb <= w_nb;
     count_left <= (adopted.left[31:9] != '0) ? 9'h1FF : adopted.left[8:0];
     count_first <= beat_count;
@@ -795,6 +799,9 @@ module toe_seg_control
   logic [8:0]  sized_hand [1:5];
   logic [5:0]  sized_ends;
   logic [4:0]  sized_first;
+  logic        sized_after;
+  logic [8:0]  sized_after_dz;
+  logic [8:0]  sized_reach;
   logic        opened_now;
   logic        opened_before;
 
@@ -817,6 +824,36 @@ module toe_seg_control
     end
   end
 
+  // Size the segment after a known one, for the counts that reach past its end. Below an MSS of 512 it holds one
+  // marker at most, so a segment that is not the last carries the floor, or 4 bytes more when its MSS window holds
+  // no marker, and such an MSS is the floor plus 24 and its low bits. Above that no count reaches its end. A
+  // segment opened in the count cycle leaves too few bytes at hand to end the next one, so its late sizes stay out.
+  logic [13:0] known_plen;
+  logic [9:0]  known_clen;
+  logic [13:0] known_rem_p;
+  logic [9:0]  known_rem;
+  logic [8:0]  after_dz;
+  logic        after_marked;
+  logic [13:0] after_limit;
+
+  // Take the content left off the marker distance once. A borrow means that a marker falls before the segment
+  // end, and the distance modulo 512 then counts from it, less the marker's 4 bytes.
+  always_comb begin
+    logic [9:0]  base;
+    logic [10:0] passed;
+    logic [13:0] edge_mss;
+    known_plen = opened_before ? p_seg.plen : count_plen;
+    known_clen = opened_before ? p_seg.clen[9:0] : count_clen[9:0];
+    known_rem_p = known_plen - count_pcnt;
+    known_rem = known_clen - count_cpos[9:0];
+    base = count_dz - {8'd0, count_pm};
+    passed = {1'b0, base} - {1'b0, known_rem};
+    after_dz = passed[10] ? passed[8:0] - 9'd4 : passed[8:0];
+    edge_mss = count_floor + 14'd24 + {12'd0, count_mss_low};
+    after_marked = count_men && {5'd0, passed[8:0]} < (passed[10] ? edge_mss + 14'd4 : edge_mss);
+    after_limit = after_marked ? count_floor : count_floor + 14'd4;
+  end
+
   // Take the payload and content left in the segment from the sizes. A segment opened in the count cycle has
   // taken no payload or content yet, so the sizing pipeline's late sums go in without a subtraction.
   always_ff @(posedge clk) begin
@@ -826,8 +863,8 @@ module toe_seg_control
       sized_rem <= setup_clen[9:0];
       sized_lastseg <= setup_lastseg;
     end else begin
-      sized_rem_p <= (opened_before ? p_seg.plen : count_plen) - count_pcnt;
-      sized_rem <= 10'((opened_before ? p_seg.clen : count_clen) - count_cpos);
+      sized_rem_p <= known_rem_p;
+      sized_rem <= known_rem;
       sized_lastseg <= opened_before ? p_seg.lastseg : count_lastseg;
     end
     sized_pvalid <= count_pvalid || opened_now || opened_before;
@@ -836,8 +873,11 @@ module toe_seg_control
     sized_pm <= count_pm;
     sized_dz <= count_dz;
     sized_men <= count_men;
-    sized_floor <= count_floor;
+    sized_floor <= (count_pvalid || opened_before) ? after_limit : count_floor;
     sized_first <= count_first;
+    sized_after <= count_pvalid || opened_before;
+    sized_after_dz <= after_dz;
+    sized_reach <= 9'(known_rem_p + after_limit);
   end
 
   // Find where the response ends among the next beats, and the bytes at hand after each, from the count copies
@@ -850,6 +890,60 @@ module toe_seg_control
       sized_ends[j] <= ends;
       if (j > 0) begin
         sized_hand[j] <= {3'd0, count_rcnt} + {1'b0, ends ? count_left[7:0] : reach[7:0]};
+      end
+    end
+  end
+
+  // Count the windows of a beat that ends the next segment too: those that close both segments, and those that
+  // the bytes past the next end open in the third. Past the third beat the bytes grow by 32 a beat, so each beat
+  // adds one window to the third beat's and picks its marker by a constant compare. The third segment's end lies
+  // past every count's reach, and a count that might pass it stays unknown.
+  logic [4:0] beyond [3:5];
+
+  always_comb begin
+    logic [9:0]         tail;
+    logic               mark1;
+    logic [9:0]         clen2;
+    logic [10:0]        passed2;
+    logic               mark2;
+    logic [3:0]         close2;
+    logic [9:0]         dz3;
+    logic signed [10:0] open_base;
+    logic signed [11:0] mark_room;
+    logic signed [10:0] step_plain;
+    logic signed [10:0] step_mark;
+    logic [8:0]         x3_end;
+    logic [9:0]         rem_end;
+    logic [3:0]         open_end;
+    tail = sized_rem + {8'd0, sized_pm};
+    mark1 = sized_men && sized_dz != NO_MARKER && (sized_dz - {8'd0, sized_pm}) < sized_rem;
+    clen2 = 10'(sized_floor) + 10'd20;
+    passed2 = {2'b0, sized_after_dz} - {1'b0, clen2};
+    mark2 = sized_men && passed2[10];
+    close2 = 4'((tail + (mark1 ? 10'd35 : 10'd31)) >> 5) + 4'((clen2 + (mark2 ? 10'd35 : 10'd31)) >> 5);
+    dz3 = {1'b0, passed2[10] ? passed2[8:0] - 9'd4 : passed2[8:0]};
+
+    // Open the third segment with the third beat's bytes, before the response ends
+    open_base = 11'sd16 + signed'({2'b0, sized_hand[3]}) - signed'({2'b0, sized_reach});
+    mark_room = signed'({2'b0, dz3}) - {open_base[10], open_base};
+    step_plain = open_base >>> 5;
+    step_mark = (open_base + 11'sd4) >>> 5;
+    for (int j = 3; j < 6; j++) begin
+      logic up;
+      up = sized_men && mark_room <= 12'sd32 * (j - 3);
+      beyond[j] = {1'b0, close2 + 4'(j - 3) + 4'(up ? step_mark : step_plain)};
+      if (!sized_after || open_base + 11'sd32 * (j - 3) >= 11'sd112) begin
+        beyond[j] = 5'b10000;
+      end
+    end
+
+    // Close the third segment with the response's end
+    x3_end = sized_hand[5] - sized_reach;
+    rem_end = 10'd20 + {1'b0, x3_end} + {8'd0, 2'd0 - x3_end[1:0]};
+    open_end = (sized_men && dz3 < rem_end) ? 4'((rem_end + 10'd35) >> 5) : 4'((rem_end + 10'd31) >> 5);
+    for (int j = 3; j < 6; j++) begin
+      if (sized_ends[j]) begin
+        beyond[j] = (sized_after && x3_end < 9'd96) ? {1'b0, close2 + open_end} : 5'b10000;
       end
     end
   end
@@ -869,7 +963,7 @@ module toe_seg_control
     counts[0] = sized_first;
     for (int j = 1; j < 6; j++) begin
       counts[j] = windows_for(count_state, sized_pvalid, sized_rem_p, sized_rem, sized_lastseg, sized_men,
-                              sized_floor, sized_hand[j], sized_ends[j]);
+                              sized_floor, sized_hand[j], sized_ends[j], (j >= 3) ? beyond[j] : 5'b10000);
       // A response that ends in a segment not sized yet ends that segment too, with a pad and CRC that the count
       // cannot see, so its last beat is left unknown
       if (sized_ends[j] && !sized_pvalid) begin
