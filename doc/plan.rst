@@ -155,8 +155,11 @@ Every context keeps the output-beat counts of its next five beats, counted two c
 window from the state that the beat started from. Every beat but the last is full and the descriptor gives the
 length, so the counts are exact once the segment is sized. The copy of the state waits a cycle so that a segment
 opened by the beat's first window, or by a window a cycle earlier, takes its sizes from the sizing pipeline in time.
-A segment opened in a later window of the counted beat is sized only after the count, and a beat that may end a
-segment whose size is not known is counted at its most, four output beats for a last beat and three for any other.
+A segment opened in a later window of the counted beat is sized only after the count, so the count sizes the segment
+after a known one itself. Below an MSS of 512 that segment holds at most one marker, and unless it is the last it
+carries the payload floor, or 4 bytes more when its MSS window holds no marker. Five beats never reach past its end at
+an MSS of 128 or more, and a beat whose segment is not sized otherwise is counted at its most, four output beats for a
+last beat and three for any other.
 The counts of the next five beats reach as far as a context's beats can come, one a cycle, before the next count.
 
 Until the first beat's counts come back, the port counts from the descriptor. A response of at most 104 bytes is one
@@ -197,8 +200,9 @@ output beats never waits, because the counts never fall short of the beats made 
 port.
 
 Segment sizing (MSS, markers in the segment, payload size) runs in a short side pipeline from the transmit word, so
-that the control stage only selects sizes that are ready. A segment holds at least 104 payload bytes, which gives the
-sizing pipeline the cycles it needs before the first segment can end. The header window of a segment is sized from
+that the control stage only selects sizes that are ready. A segment holds at least 104 payload bytes, which beats back to
+back can bring as early as the second beat after the beat that holds its header window, so the context's slot takes a
+segment's sizes at the edge that registers its payload size, in time for that beat. The header window of a segment is sized from
 the state that the control stage forms, in the cycle of the control edge c (2 for a first beat). The payload size and
 the last-segment flag are registered at c + 1, in time for the MPA length that the fold stage adds at c + 2, and the
 marker count at c + 2, from which the segment length for ``seg_tuser`` is formed in the cycle of the output register's
@@ -208,10 +212,11 @@ Padding
 ~~~~~~~
 
 A response cut short, by an early ``pay_tlast`` or by a first beat on its busy tid, is padded to its length with
-padding beats of 32 zero bytes. The control stage flags the short beat as work beyond the port's reservation two
+padding beats of 32 zero bytes. Each context keeps a flag for the padding it is owed, so short ends of any number of
+contexts can meet, and their paddings follow one another. The control stage flags the short beat as work beyond the port's reservation two
 edges after it was accepted, and no beat is accepted from the third edge until the padding ends. The empty last beat
-that a busy tid makes for the old response passes the middle input register, so there the port closes from the
-fourth edge. The input stage
+that a busy tid makes for the old response takes the slot of the dropped first beat, and the port closes for its
+padding from the fourth edge. The input stage
 then puts the padding beats into the head register one at a time, each only when the input stages are empty and the
 control stage is idle, so the beats accepted before the close are ahead of the padding and keep their budget. A
 padding beat also waits for room in the segment queue. The queue level is registered at the east edge and copied
@@ -242,14 +247,19 @@ configuration, response end, ordering) therefore submits a field update to the r
 bank. The pipeline compares each update's connection with the updates in flight and merges into the newest word, so
 no field written by one writer is lost by another's whole-word write. Updates arriving in one cycle take effect one a
 cycle in the order configuration, response end, ordering, and then a response start read in its port cycle. A start
-requested again from the input register goes ahead of all of them. Each update uses one read and one write cycle of
+requested again from the input register goes ahead of all of them. A configuration access or ordered operation that
+loses the bank takes the bank's turn in the next cycle: ends to that bank wait and port starts come after it, so each
+queued operation or transmit-state write reaches the bank within two cycles of losing it while the bank has room, and
+the 40-cycle bound of the interface holds with eight operations ahead of a record. Each update uses one read and one write cycle of
 the bank's single port. A response start or end of a connection waits while that connection's head check is
 queued or running, or while an earlier end of it is still in the read or merge stage, so that no response overtakes
 the check that would release a held operation. An end for a dropped or null response counts the completion and leaves
 the in-progress flag and the send sequence alone, because the connection's live response still owns them.
 
 A context is returned on ``pay_done_valid`` only after its response's end has left the merge stage and the head check
-and releases that the end triggers have finished. The segmenter asks the transmit state about one finished context a
+and releases that the end triggers have finished. The end queue in front of the transmit state holds NUM_CONTEXTS + 5 requests: one for each context, and the drops
+that hold no context (a bad tid, or the new response on a busy tid), which close the payload port while four of them
+wait. The segmenter asks the transmit state about one finished context a
 cycle, in turn, whether its connection still has an end, a queued head check or a running release job, and returns
 the context once the answer is no. The DMA may start the connection's next response from the cycle
 after the return, and that response's first beat then finds no update of its connection in flight, so its transmit
