@@ -248,9 +248,11 @@ bank. The pipeline compares each update's connection with the updates in flight 
 no field written by one writer is lost by another's whole-word write. Updates arriving in one cycle take effect one a
 cycle in the order configuration, response end, ordering, and then a response start read in its port cycle. A start
 requested again from the input register goes ahead of all of them. A configuration access or ordered operation that
-loses the bank takes the bank's turn in the next cycle: ends to that bank wait and port starts come after it, so each
-queued operation or transmit-state write reaches the bank within two cycles of losing it while the bank has room, and
-the 40-cycle bound of the interface holds with eight operations ahead of a record. Each update uses one read and one write cycle of
+loses the bank takes the bank's turn in the next cycle: ends to that bank wait and port starts come after it, so a
+queued operation or transmit-state write reaches the bank at most two cycles after losing it unless a start asked
+again from the input register is waiting. Such starts still go first, so on a bank flooded with first beats the wait
+is bounded only by the contexts free to start, and the 40-cycle bound of the interface rests there on the directed
+benches' measurements (at most 6 cycles seen), not on a proof. Each update uses one read and one write cycle of
 the bank's single port. A response start or end of a connection waits while that connection's head check is
 queued or running, or while an earlier end of it is still in the read or merge stage, so that no response overtakes
 the check that would release a held operation. An end for a dropped or null response counts the completion and leaves
