@@ -89,13 +89,8 @@ files = ["tb/toe_tb_pkg.sv", "tests/directed/mss_contention_tb.sv"]
 plusargs = ["+test=mss_contention", "+test=write_latency"]
 timescale = "1ns/1ps"
 
-# Directed bench of NUM_CONTEXTS 16: every tid, and sixteen response ends on one transmit bank
-[[extra_bench]]
-top = "contexts16_tb"
-files = ["tb/toe_tb_pkg.sv", "tests/directed/contexts16_tb.sv"]
-plusargs = ["+test=contexts16"]
-timescale = "1ns/1ps"
-
+# The sixteen-context bench is not an extra bench: the mutant runs build every extra bench against a design whose
+# NUM_CONTEXTS the bench can't set, so make directed runs it instead
 # Directed bench of the segment outputs after a core reset or a BIST exit cuts a response
 [[extra_bench]]
 top = "output_clear_tb"
