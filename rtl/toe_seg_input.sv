@@ -557,8 +557,19 @@ module toe_seg_input
     return counts;
   endfunction
 
-  // Keep the counts of one segment beside the cautious ones, and the least payload floor at which they hold:
-  // the length itself when the last beat is among the five, else past the fifth beat
+  // Count the fourth and fifth beats of a response longer than five beats from the MSS, at their most over the places
+  // a marker may take. From an MSS of 188 on, its first segment reaches past the fifth beat.
+  function automatic logic [3:0] mss_counts(input logic [13:0] mss);
+    logic [1:0] fourth;
+    logic [1:0] fifth;
+    fourth = (mss < 14'd132) ? 2'd1 : (mss < 14'd144) ? 2'd2 : (mss < 14'd156) ? 2'd1 : 2'd0;
+    fifth = (mss < 14'd152) ? 2'd0 : (mss < 14'd164) ? 2'd1 : (mss < 14'd176) ? 2'd2 : (mss < 14'd188) ? 2'd1 : 2'd0;
+    return {fifth, fourth};
+  endfunction
+
+  // Keep the counts of one segment beside the cautious ones, and the least payload floor at which they hold: the
+  // length itself when the last beat is among the five. A longer response keeps floor 0, because the MSS counts
+  // hold at every MSS.
   logic [9:0] look_single [NUM_CONTEXTS];
   logic [7:0] single_floor [NUM_CONTEXTS];
   logic       look_start [NUM_CONTEXTS];
@@ -580,7 +591,7 @@ module toe_seg_input
         look_start[c] <= 1'b0;
       end else if (start_rsp_valid && start_rsp_tid == 4'(c) && look_start[c]
                    && rsp_floor >= {6'd0, single_floor[c]}) begin
-        look[c] <= look_single[c];
+        look[c] <= (single_floor[c] == 8'd0) ? {mss_counts(start_rsp_mss), 6'd0} : look_single[c];
       end
     end
   end
@@ -602,7 +613,7 @@ module toe_seg_input
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
       if (accept && pay_tid == 4'(c) && pay_tuser[PU_FIRST]) begin
         look_single[c] <= single_counts(port_length);
-        single_floor[c] <= (port_length <= 32'd160) ? port_length[7:0] : 8'd161;
+        single_floor[c] <= (port_length <= 32'd160) ? port_length[7:0] : 8'd0;
       end
     end
   end
