@@ -25,6 +25,15 @@ module small_mss_tb;
   localparam int RATE_LENGTH = 16384;
   localparam int RATE_MSS [15] = '{200, 160, 128, 96, 64, 132, 144, 176, 224, 256, 320, 536, 1000, 1460, 9000};
 
+  // Stream test: 24 responses, connections 64 to 75 taken bank by bank
+  localparam logic [9:0] STREAM_CONN = 10'd64;
+  localparam int STREAM_SETS = 3;
+  localparam int STREAM_TIDS = 8;
+  localparam int STREAM_RESPONSES = 24;
+  localparam int STREAM_SHORTEST = 300;
+  localparam int STREAM_LONGEST = 4096;
+  localparam int STREAM_MSS [4] = '{128, 160, 200, 1460};
+
   // Waited-start test: conn 20 and the written conn 24 share transmit bank 0, conn 21 is in bank 1
   localparam logic [9:0] SHORT_CONN = 10'd20;
   localparam logic [9:0] FOLLOW_CONN = 10'd21;
@@ -166,29 +175,50 @@ module small_mss_tb;
     return written;
   endfunction
 
-  // Output beats of a response with markers off, in wire order, each named by the payload beat that makes it. An
-  // output beat is made by the payload beat that holds its last payload byte, and a beat of pad and CRC alone by the
-  // one that holds its segment's last payload byte.
+  // Output beats of a response in wire order, each named by the payload beat that makes it. An output beat is made
+  // by the payload beat that holds its last payload byte, and a beat of pad, marker and CRC alone by the one that
+  // holds its segment's last payload byte. Markers are laid out as the framing lays them out.
   typedef int int_queue_t[$];
 
-  function automatic int_queue_t output_makers(input int length, input int mss);
+  function automatic int_queue_t output_makers(input logic [31:0] start_seq, input logic [8:0] origin,
+                                               input int mss, input bit markers, input int length);
     int_queue_t makers;
-    int limit;
+    logic [31:0] s;
     int start;
-    limit = 4 * ((mss - 20) / 4);
+    s = start_seq;
     start = 0;
     while (start < length) begin
+      int marks;
+      int limit;
       int payload;
-      int total;
+      int content;
+      int layout [$];
+      logic [31:0] seq;
+      marks = markers ? markers_in(s, origin, mss) : 0;
+      limit = 4 * ((mss - 4 * marks - 20) / 4);
       payload = (length - start < limit) ? length - start : limit;
-      total = 20 + payload + (4 - payload % 4) % 4;
-      for (int k = 0; k < (total + 31) / 32; k++) begin
-        int wire_end;
-        int last_payload;
-        wire_end = (32 * k + 31 < total - 1) ? 32 * k + 31 : total - 1;
-        last_payload = (wire_end - 16 < payload - 1) ? wire_end - 16 : payload - 1;
-        makers.push_back((start + last_payload) / 32);
+      content = 16 + payload + (4 - (16 + payload) % 4) % 4 + 4;
+
+      // Lay out the segment, -1 for every byte that is not payload
+      seq = s;
+      for (int i = 0; i < content; i++) begin
+        if (markers && marker_due(seq, origin)) begin
+          repeat (4) layout.push_back(-1);
+          seq = seq + 4;
+        end
+        layout.push_back((i >= 16 && i < 16 + payload) ? start + i - 16 : -1);
+        seq = seq + 1;
       end
+
+      for (int first = 0; first < layout.size(); first += 32) begin
+        int last_payload;
+        last_payload = start + payload - 1;
+        for (int i = first; i < first + 32 && i < layout.size(); i++)
+          if (layout[i] >= 0)
+            last_payload = layout[i];
+        makers.push_back(last_payload / 32);
+      end
+      s = s + 32'(layout.size());
       start += payload;
     end
     return makers;
@@ -210,6 +240,11 @@ module small_mss_tb;
   int closed [16][$];
   longint first_out [16][$];
   int first_delay [16][$];
+
+  // Stream responses not yet returned, by transmit bank
+  int tid_bank [16] = '{default: -1};
+  int bank_open [4];
+  longint bank_returned [4];
 
   // A first beat that may wait for its transmit read has its delay and closure judged by its case
   int waited_tid = -1;
@@ -245,6 +280,8 @@ module small_mss_tb;
   logic [63:0] tid_offset [16];
   logic [31:0] send_seq [1024];
   int mss_written [1024];
+  bit markers_written [1024];
+  logic [8:0] origin_written [1024];
 
   function automatic void start_response(input int tid, input logic [9:0] conn, input int length,
                                          input string label);
@@ -259,11 +296,12 @@ module small_mss_tb;
     tid_stag[tid] = 32'h6D00_0000 + 32'(response_count);
     tid_offset[tid] = 64'h0000_0300_0000_0000 + 64'(response_count) * 64'h10_0000;
     expect_beats[tid].delete();
-    frame_response(send_seq[conn], 9'd0, used_mss(mss_written[conn]), 0, 1, tid_stag[tid], tid_offset[tid],
-                   tid_payload[tid], 0, conn, expect_beats[tid], end_seq, segments);
+    makers[tid] = output_makers(send_seq[conn], origin_written[conn], used_mss(mss_written[conn]),
+                                markers_written[conn], length);
+    frame_response(send_seq[conn], origin_written[conn], used_mss(mss_written[conn]), markers_written[conn], 1,
+                   tid_stag[tid], tid_offset[tid], tid_payload[tid], 0, conn, expect_beats[tid], end_seq, segments);
     send_seq[conn] = end_seq;
 
-    makers[tid] = output_makers(length, used_mss(mss_written[conn]));
     if (makers[tid].size() != expect_beats[tid].size())
       fail($sformatf("%s: bench sizing gives %0d output beats, framing %0d", label, makers[tid].size(),
                      expect_beats[tid].size()));
@@ -389,6 +427,11 @@ module small_mss_tb;
       fail($sformatf("%s: tid returned with %0d output beats still to come and %0d payload beats unsent",
                      tid_label[t], expect_beats[t].size(), tid_beats[t] - accepted[t].size()));
     tid_done[t] = 1;
+    if (tid_bank[t] >= 0) begin
+      bank_open[tid_bank[t]]--;
+      bank_returned[tid_bank[t]] = edges;
+      tid_bank[t] = -1;
+    end
   endfunction
 
   // Judge the closure of pay_tready after a beat, once the port reopens
@@ -487,10 +530,13 @@ module small_mss_tb;
     hdr_data = '0;
   endtask
 
-  task automatic transmit_write(input logic [9:0] conn, input logic [31:0] seq, input int mss);
+  task automatic transmit_write(input logic [9:0] conn, input logic [31:0] seq, input int mss,
+                                input bit markers = 0, input logic [8:0] origin = '0);
     send_seq[conn] = seq;
     mss_written[conn] = mss;
-    send_header(config_record(conn, CFG_TRANSMIT, 0, transmit_word(seq, 9'd0, mss, 0, 1)));
+    markers_written[conn] = markers;
+    origin_written[conn] = origin;
+    send_header(config_record(conn, CFG_TRANSMIT, 0, transmit_word(seq, origin, mss, markers, 1)));
   endtask
 
   // Put payload beat b of a tid's response on the port
@@ -611,6 +657,136 @@ module small_mss_tb;
     end_case();
   endtask
 
+  // Stream: responses back to back on tids 0 to 7 in turn, each from the next transmit bank, with pay_tvalid held
+  // at 1 from the first beat to the last. A first beat is offered only once every earlier response of its bank has
+  // been returned, because a response's end is counted in the transmit state before its tid comes back, and an end in
+  // the bank in the cycle of a first beat is an exempt cycle. Every response is longer than 104 bytes, so the other
+  // exemption cannot arise either.
+  function automatic logic [9:0] stream_conn(input int response);
+    return STREAM_CONN + 10'(4 * ((response / 4) % STREAM_SETS) + response % 4);
+  endfunction
+
+  task automatic stream_case(input int mss, input bit markers, input bit mixed);
+    string variant;
+    string lengths;
+    string enable;
+    string label;
+    logic [31:0] random;
+    int shortest;
+    int longest;
+    int outputs;
+    int stalled;
+    int closest;
+    int last_tids [$];
+    real rate;
+    // Set the names apart, because the simulator pads a string literal in a conditional to the other one's width
+    variant = "4k";
+    lengths = "4 KB";
+    if (mixed) begin
+      variant = "mixed";
+      lengths = "300 B to 4 KB";
+    end
+    enable = "off";
+    if (markers)
+      enable = "on";
+    label = $sformatf("stream, %s, markers %s, MSS %0d", lengths, enable, mss);
+    begin_case(label);
+
+    // Write every connection's transmit word, the marker origins spread over the 512-byte period
+    for (int c = 0; c < 4 * STREAM_SETS; c++) begin
+      logic [9:0] conn;
+      conn = STREAM_CONN + 10'(c);
+      transmit_write(conn, 32'h7000_0000 + 32'(c) * 32'h0135_7913 + 32'(mss), mss, markers, 9'(c * 149 + mss));
+    end
+    repeat (SETTLE) @(negedge clk);
+
+    clear_figures();
+    random = 32'(mss) * 32'h9E37_79B9 + (markers ? 32'h5BD1_E995 : 32'h0) + 32'h1234_5678;
+    outputs = 0;
+    stalled = 0;
+    closest = -1;
+    shortest = STREAM_LONGEST;
+    longest = 0;
+    for (int k = 0; k < STREAM_RESPONSES; k++) begin
+      int tid;
+      int bank;
+      int length;
+      int waited;
+      logic [9:0] conn;
+      tid = k % STREAM_TIDS;
+      conn = stream_conn(k);
+      bank = int'(conn[1:0]);
+      if (mixed) begin
+        random = random * 32'd1664525 + 32'd1013904223;
+        length = STREAM_SHORTEST + int'(random[31:8] % 24'(STREAM_LONGEST - STREAM_SHORTEST + 1));
+      end else begin
+        length = STREAM_LONGEST;
+      end
+      if (length < shortest)
+        shortest = length;
+      if (length > longest)
+        longest = length;
+
+      // Wait for the tid and the bank, which breaks the stream and is reported
+      waited = 0;
+      while (((tid_busy[tid] && !tid_done[tid]) || bank_open[bank] > 0) && waited < WAIT_LIMIT) begin
+        idle_payload();
+        @(negedge clk);
+        waited++;
+      end
+      if (waited > 0 && k > 0) begin
+        stalled += waited;
+        fail($sformatf("stimulus: response %0d waited %0d cycles for tid %0d or bank %0d, so pay_tvalid fell",
+                       k, waited, tid, bank));
+      end
+      if (k > 0 && bank_returned[bank] >= 0 && (closest < 0 || edges - bank_returned[bank] < closest))
+        closest = int'(edges - bank_returned[bank]);
+
+      start_response(tid, conn, length, $sformatf("response %0d (conn %0d, tid %0d, %0d bytes)", k, conn, tid,
+                                                  length));
+      tid_bank[tid] = bank;
+      bank_open[bank]++;
+      outputs += tid_outputs[tid];
+      if (k == 0)
+        window_tid = tid;
+      for (int b = 0; b < tid_beats[tid]; b++) begin
+        present_beat(tid, conn, b);
+        waited = 0;
+        do begin
+          @(negedge clk);
+          waited++;
+        end while (pay_taken != edges && waited < WAIT_LIMIT);
+        if (pay_taken != edges) begin
+          fail($sformatf("%s: payload beat %0d not taken in %0d cycles", tid_label[tid], b, WAIT_LIMIT));
+          break;
+        end
+        window_tid = -1;
+      end
+    end
+    idle_payload();
+    for (int k = STREAM_RESPONSES - STREAM_TIDS; k < STREAM_RESPONSES; k++)
+      last_tids.push_back(k % STREAM_TIDS);
+    wait_drained(last_tids);
+
+    if (window_first < 0 || window_last < window_first) begin
+      fail("no segment beat in the window");
+      rate = 0.0;
+    end else begin
+      rate = real'(window_beats) / real'(window_last - window_first + 1);
+    end
+    if (window_beats != outputs)
+      fail($sformatf("%0d of %0d segment beats in the window", window_beats, outputs));
+    if (rate < RATE_MIN)
+      fail($sformatf("segment port busy in %.2f%% of the %0d-cycle window, below %.1f%%", 100.0 * rate,
+                     window_last - window_first + 1, 100.0 * RATE_MIN));
+    $display("FIGURE small_mss_stream_rate_%s_markers_%s_%0d %.4f", variant, enable, mss, rate);
+    $display("bench: %s: %0d responses of %0d to %0d bytes, %0d segment beats in %0d cycles from edge %0d, %.2f%%, %0d first output beats at %0d cycles and %0d later (worst %0d), pay_tready closed 0 to %0d edges after a beat, %0d times beyond its output beats, banks returned at least %0d cycles ahead of their next first beat, %0d cycles stalled",
+             label, STREAM_RESPONSES, shortest, longest, window_beats, window_last - window_first + 1, window_first, 100.0 * rate,
+             delay_on_time, FIRST_DELAY + delay_offset, delay_late, delay_worst, close_worst, close_over, closest,
+             stalled);
+    end_case();
+  endtask
+
   // Waited start: a transmit-state write of conn 24 taken at edge t, a one-beat response of conn 20 in the same bank
   // taken at t + offset, and conn 21's 200-byte response in another bank offered from the next cycle on
   int waits_at [int][int];
@@ -717,7 +893,7 @@ module small_mss_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("expect_delay_offset=%d", delay_offset));
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
-    if (test_name != "small_mss" && test_name != "rate" && test_name != "waited_start") begin
+    if (test_name != "small_mss" && test_name != "rate" && test_name != "stream" && test_name != "waited_start") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -750,6 +926,16 @@ module small_mss_tb;
     if (test_name == "small_mss" || test_name == "rate")
       foreach (RATE_MSS[i])
         rate_case(RATE_MSS[i]);
+
+    // Streams of 4 KB responses, then of mixed lengths, markers off and on
+    if (test_name == "small_mss" || test_name == "stream") begin
+      for (int b = 0; b < 4; b++)
+        bank_returned[b] = -1;
+      for (int mixed = 0; mixed < 2; mixed++)
+        for (int markers = 0; markers < 2; markers++)
+          foreach (STREAM_MSS[i])
+            stream_case(STREAM_MSS[i], markers[0], mixed[0]);
+    end
 
     // Waited start: the case of the defect, then every offset and length
     if (test_name == "small_mss" || test_name == "waited_start") begin
