@@ -180,12 +180,17 @@ DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency
 # Directed benches of NUM_CONTEXTS 16, the segment outputs after a cut, close payload ends, the ordered-operation
 # bound and the segment rate at small MSS
 DIRECTED_NAMED = contexts16 output_clear payload_ends ordered_bound small_mss
-.PHONY: directed directed-netlist directed-damaged
+.PHONY: directed directed-netlist directed-damaged directed-sweep
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
 	for bench in $(DIRECTED_NAMED); do tests/directed/run_bench.sh $$bench || exit 1; done
 	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
 	tests/directed/run_bench.sh mss_contention --test write_latency --out build/directed/write_latency
+
+# The small-MSS bench's streams of 105 to 1000-byte responses at every fourth MSS from 128 to 256, kept apart from
+# directed as a listed miss while the RTL misses the segment rate in some of them
+directed-sweep:
+	tests/directed/run_bench.sh small_mss --test sweep --out build/directed/small_mss_sweep
 
 # The latency bench with every derived figure one cycle high must fail on its own lines for the worst cases, the
 # TAP bench expecting a wrong IDCODE on the split read, the long response bench expecting one wrong byte, the

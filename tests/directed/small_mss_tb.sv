@@ -34,6 +34,17 @@ module small_mss_tb;
   localparam int STREAM_LONGEST = 4096;
   localparam int STREAM_MSS [4] = '{128, 160, 200, 1460};
 
+  // Sweep test: short, tail, 300-byte and 1000-byte streams at every fourth MSS
+  localparam int SWEEP_MSS_FIRST = 128;
+  localparam int SWEEP_MSS_LAST = 256;
+  localparam int SWEEP_MSS_STEP = 4;
+  localparam int SWEEP_SHORT [7] = '{109, 112, 116, 124, 128, 148, 160};
+  localparam int SWEEP_TAIL [5] = '{105, 106, 108, 137, 140};
+  localparam int SWEEP_KB = 1000;
+
+  // Stream variants, by their response lengths
+  typedef enum int {STREAM_4K, STREAM_MIXED, STREAM_300, STREAM_SHORT, STREAM_TAIL, STREAM_1K} stream_kind_t;
+
   // Waited-start test: conn 20 and the written conn 24 share transmit bank 0, conn 21 is in bank 1
   localparam logic [9:0] SHORT_CONN = 10'd20;
   localparam logic [9:0] FOLLOW_CONN = 10'd21;
@@ -249,6 +260,20 @@ module small_mss_tb;
   // A first beat that may wait for its transmit read has its delay and closure judged by its case
   int waited_tid = -1;
 
+  // Connection of each stream tid
+  int tid_conn [16] = '{default: -1};
+
+  // A sweep's first beat accepted while a response of another connection in its bank has taken its last beat and is
+  // not yet returned may meet that response's end in the transmit state. The end is counted once, so it can make one
+  // read wait. Such a wait shows as a first output beat 7 cycles after the beat and is the one exempt cycle of the
+  // rate that the bench takes.
+  bit exempt_allowed = 0;
+  logic [15:0] shared_with [16];
+  bit end_used [16];
+  bit start_waited [16];
+  int exempt_cycles = 0;
+  int shared_starts = 0;
+
   // Per-case figures
   int window_tid = -1;
   longint window_first = -1;
@@ -270,6 +295,8 @@ module small_mss_tb;
     delay_worst = 0;
     close_over = 0;
     close_worst = 0;
+    exempt_cycles = 0;
+    shared_starts = 0;
   endfunction
 
   // Frame a response and derive each payload beat's output beats and the closure that the specification allows
@@ -341,6 +368,9 @@ module small_mss_tb;
     end
     tid_busy[tid] = 1;
     tid_done[tid] = 0;
+    shared_with[tid] = '0;
+    end_used[tid] = 0;
+    start_waited[tid] = 0;
     tid_label[tid] = label;
     tid_outputs[tid] = expect_beats[tid].size();
     tid_out[tid] = 0;
@@ -397,11 +427,21 @@ module small_mss_tb;
         // Judged by the case, which learns from it whether the transmit read waited
       end else if (delay == FIRST_DELAY + delay_offset) begin
         delay_on_time++;
+      end else if (maker == 0 && delay == FIRST_DELAY + delay_offset + 1 && unused_end(t) >= 0) begin
+        int c;
+        c = unused_end(t);
+        end_used[c] = 1;
+        start_waited[t] = 1;
+        exempt_cycles++;
+        $display("bench: %s: %s: first output beat %0d cycles after its first beat, which met the end of %s in the transmit bank, 1 exempt cycle",
+                 case_name, tid_label[t], delay, tid_label[c]);
       end else begin
         delay_late++;
         fail($sformatf("%s: payload beat %0d of %0d, accepted at edge %0d: first output beat %0d cycles after it, expected %0d",
                        tid_label[t], maker, tid_beats[t], accepted[t][maker], delay, FIRST_DELAY + delay_offset));
       end
+      if (maker == 0 && shared_with[t] != 0)
+        judge_shared_start(t);
     end else if (edges != last_output[t] + 1) begin
       fail($sformatf("%s: payload beat %0d: output beat %0d left %0d cycles after the one before it, not back to back",
                      tid_label[t], maker, tid_out[t], edges - last_output[t]));
@@ -434,6 +474,15 @@ module small_mss_tb;
     end
   endfunction
 
+  // Closure after a first beat that may have met another response's end, once both it and the first output beat are
+  // known. A waited read closes the port at the edge of the wait as well.
+  function automatic void judge_shared_start(input int t);
+    if (closed[t][0] < 0 || first_delay[t][0] < 0)
+      return;
+    judge_closure(t, 0, closed[t][0], close_least[t][0] + int'(start_waited[t]),
+                  close_most[t][0] + int'(start_waited[t]));
+  endfunction
+
   // Judge the closure of pay_tready after a beat, once the port reopens
   function automatic void judge_closure(input int t, input int j, input int count, input int least, input int most);
     if (count > close_worst)
@@ -449,6 +498,24 @@ module small_mss_tb;
       fail($sformatf("%s: payload beat %0d of %0d, accepted at edge %0d: pay_tready 0 at %0d edges after it, %s",
                      tid_label[t], j, tid_beats[t], accepted[t][j], count, bounds));
     end
+  endfunction
+
+  // Responses of other connections in the bank whose last beat was taken at an earlier edge and whose tid is not
+  // yet returned, so that their end may meet this first beat's read
+  function automatic void find_shared_end(input int t);
+    for (int c = 0; c < 16; c++)
+      if (c != t && tid_bank[c] == tid_bank[t] && tid_conn[c] != tid_conn[t] && accepted[c].size() == tid_beats[c])
+        shared_with[t][c] = 1;
+    if (shared_with[t] != 0)
+      shared_starts++;
+  endfunction
+
+  // One of those ends that has not yet made a read wait, since an end is counted once
+  function automatic int unused_end(input int t);
+    for (int c = 0; c < 16; c++)
+      if (shared_with[t][c] && !end_used[c])
+        return c;
+    return -1;
   endfunction
 
   // Sample the ports at every rising edge. Inputs change only at the falling edge, and outputs are read before the
@@ -488,7 +555,9 @@ module small_mss_tb;
         if (pay_tready === 1'b1) begin
           closing = 0;
           closed[closing_tid][closing_beat] = closing_count;
-          if (!(closing_tid == waited_tid && closing_beat == 0))
+          if (closing_beat == 0 && shared_with[closing_tid] != 0)
+            judge_shared_start(closing_tid);
+          else if (!(closing_beat == 0 && closing_tid == waited_tid))
             judge_closure(closing_tid, closing_beat, closing_count, close_least[closing_tid][closing_beat],
                           close_most[closing_tid][closing_beat]);
         end else begin
@@ -505,6 +574,8 @@ module small_mss_tb;
           accepted[t].push_back(edges);
           if (t == window_tid && accepted[t].size() == 1)
             window_first = edges + FIRST_DELAY;
+          if (accepted[t].size() == 1 && exempt_allowed && tid_bank[t] >= 0)
+            find_shared_end(t);
           closing = 1;
           closing_tid = t;
           closing_beat = accepted[t].size() - 1;
@@ -657,16 +728,47 @@ module small_mss_tb;
     end_case();
   endtask
 
+  // Cases of one length and marker setting, for a line after them
+  string group_label;
+  int group_cases = 0;
+  int group_exempt = 0;
+  string group_failed [$];
+
+  function automatic void end_group();
+    string failed;
+    failed = "";
+    foreach (group_failed[i]) begin
+      if (i == 0)
+        failed = " at MSS ";
+      else
+        failed = {failed, ", "};
+      failed = {failed, group_failed[i]};
+    end
+    $display("bench: %s: %0d of %0d cases failed%s, %0d exempt cycles", group_label, group_failed.size(),
+             group_cases, failed, group_exempt);
+    group_cases = 0;
+    group_exempt = 0;
+    group_failed.delete();
+  endfunction
+
+  function automatic bit conn_open(input logic [9:0] conn);
+    for (int t = 0; t < 16; t++)
+      if (tid_busy[t] && !tid_done[t] && tid_conn[t] == int'(conn))
+        return 1;
+    return 0;
+  endfunction
+
   // Stream: responses back to back on tids 0 to 7 in turn, each from the next transmit bank, with pay_tvalid held
-  // at 1 from the first beat to the last. A first beat is offered only once every earlier response of its bank has
-  // been returned, because a response's end is counted in the transmit state before its tid comes back, and an end in
-  // the bank in the cycle of a first beat is an exempt cycle. Every response is longer than 104 bytes, so the other
-  // exemption cannot arise either.
+  // at 1 from the first beat to the last. Every response is longer than 104 bytes, so the exemption for the room of a
+  // marker cannot arise. The 4 KB and mixed streams offer a first beat only once every earlier response of its bank
+  // has been returned, because a response's end is counted in the transmit state before its tid comes back, so no
+  // cycle of theirs is exempt. A sweep stream waits only for its tid and connection, and a first beat whose read meets
+  // another response's end there costs the one exempt cycle that the bench allows.
   function automatic logic [9:0] stream_conn(input int response);
     return STREAM_CONN + 10'(4 * ((response / 4) % STREAM_SETS) + response % 4);
   endfunction
 
-  task automatic stream_case(input int mss, input bit markers, input bit mixed);
+  task automatic stream_case(input int mss, input bit markers, input stream_kind_t kind);
     string variant;
     string lengths;
     string enable;
@@ -678,18 +780,43 @@ module small_mss_tb;
     int stalled;
     int closest;
     int last_tids [$];
+    bit bank_wait;
+    string test;
     real rate;
-    // Set the names apart, because the simulator pads a string literal in a conditional to the other one's width
-    variant = "4k";
-    lengths = "4 KB";
-    if (mixed) begin
-      variant = "mixed";
-      lengths = "300 B to 4 KB";
-    end
+    bank_wait = kind == STREAM_4K || kind == STREAM_MIXED;
+    test = "stream";
+    if (!bank_wait)
+      test = "sweep";
+    case (kind)
+      STREAM_4K: begin
+        variant = "4k";
+        lengths = "4 KB";
+      end
+      STREAM_MIXED: begin
+        variant = "mixed";
+        lengths = "300 B to 4 KB";
+      end
+      STREAM_300: begin
+        variant = "300";
+        lengths = "300 B";
+      end
+      STREAM_SHORT: begin
+        variant = "short";
+        lengths = "109 to 160 B";
+      end
+      STREAM_TAIL: begin
+        variant = "tail";
+        lengths = "105 to 140 B, last beat 9 to 12 B";
+      end
+      default: begin
+        variant = "1k";
+        lengths = $sformatf("%0d B", SWEEP_KB);
+      end
+    endcase
     enable = "off";
     if (markers)
       enable = "on";
-    label = $sformatf("stream, %s, markers %s, MSS %0d", lengths, enable, mss);
+    label = $sformatf("%s, %s, markers %s, MSS %0d", test, lengths, enable, mss);
     begin_case(label);
 
     // Write every connection's transmit word, the marker origins spread over the 512-byte period
@@ -701,6 +828,7 @@ module small_mss_tb;
     repeat (SETTLE) @(negedge clk);
 
     clear_figures();
+    exempt_allowed = !bank_wait;
     random = 32'(mss) * 32'h9E37_79B9 + (markers ? 32'h5BD1_E995 : 32'h0) + 32'h1234_5678;
     outputs = 0;
     stalled = 0;
@@ -716,35 +844,44 @@ module small_mss_tb;
       tid = k % STREAM_TIDS;
       conn = stream_conn(k);
       bank = int'(conn[1:0]);
-      if (mixed) begin
-        random = random * 32'd1664525 + 32'd1013904223;
-        length = STREAM_SHORTEST + int'(random[31:8] % 24'(STREAM_LONGEST - STREAM_SHORTEST + 1));
-      end else begin
-        length = STREAM_LONGEST;
-      end
+      case (kind)
+        STREAM_4K: length = STREAM_LONGEST;
+        STREAM_MIXED: begin
+          random = random * 32'd1664525 + 32'd1013904223;
+          length = STREAM_SHORTEST + int'(random[31:8] % 24'(STREAM_LONGEST - STREAM_SHORTEST + 1));
+        end
+        STREAM_300: length = STREAM_SHORTEST;
+        STREAM_SHORT: length = SWEEP_SHORT[k % $size(SWEEP_SHORT)];
+        STREAM_TAIL: length = SWEEP_TAIL[k % $size(SWEEP_TAIL)];
+        default: length = SWEEP_KB;
+      endcase
       if (length < shortest)
         shortest = length;
       if (length > longest)
         longest = length;
 
-      // Wait for the tid and the bank, which breaks the stream and is reported
+      // Wait for the tid, the connection and, in a 4 KB or mixed stream, the bank, which breaks the stream and is
+      // reported
       waited = 0;
-      while (((tid_busy[tid] && !tid_done[tid]) || bank_open[bank] > 0) && waited < WAIT_LIMIT) begin
+      while (((tid_busy[tid] && !tid_done[tid]) || conn_open(conn) || (bank_wait && bank_open[bank] > 0)) &&
+             waited < WAIT_LIMIT) begin
         idle_payload();
         @(negedge clk);
         waited++;
       end
       if (waited > 0 && k > 0) begin
         stalled += waited;
-        fail($sformatf("stimulus: response %0d waited %0d cycles for tid %0d or bank %0d, so pay_tvalid fell",
-                       k, waited, tid, bank));
+        fail($sformatf("stimulus: response %0d waited %0d cycles for tid %0d, conn %0d or bank %0d, so pay_tvalid fell",
+                       k, waited, tid, conn, bank));
       end
-      if (k > 0 && bank_returned[bank] >= 0 && (closest < 0 || edges - bank_returned[bank] < closest))
+      if (k > 0 && bank_open[bank] == 0 && bank_returned[bank] >= 0 &&
+          (closest < 0 || edges - bank_returned[bank] < closest))
         closest = int'(edges - bank_returned[bank]);
 
       start_response(tid, conn, length, $sformatf("response %0d (conn %0d, tid %0d, %0d bytes)", k, conn, tid,
                                                   length));
       tid_bank[tid] = bank;
+      tid_conn[tid] = int'(conn);
       bank_open[bank]++;
       outputs += tid_outputs[tid];
       if (k == 0)
@@ -767,23 +904,29 @@ module small_mss_tb;
     for (int k = STREAM_RESPONSES - STREAM_TIDS; k < STREAM_RESPONSES; k++)
       last_tids.push_back(k % STREAM_TIDS);
     wait_drained(last_tids);
+    exempt_allowed = 0;
 
     if (window_first < 0 || window_last < window_first) begin
       fail("no segment beat in the window");
       rate = 0.0;
     end else begin
-      rate = real'(window_beats) / real'(window_last - window_first + 1);
+      rate = real'(window_beats) / real'(window_last - window_first + 1 - exempt_cycles);
     end
     if (window_beats != outputs)
       fail($sformatf("%0d of %0d segment beats in the window", window_beats, outputs));
     if (rate < RATE_MIN)
-      fail($sformatf("segment port busy in %.2f%% of the %0d-cycle window, below %.1f%%", 100.0 * rate,
-                     window_last - window_first + 1, 100.0 * RATE_MIN));
-    $display("FIGURE small_mss_stream_rate_%s_markers_%s_%0d %.4f", variant, enable, mss, rate);
-    $display("bench: %s: %0d responses of %0d to %0d bytes, %0d segment beats in %0d cycles from edge %0d, %.2f%%, %0d first output beats at %0d cycles and %0d later (worst %0d), pay_tready closed 0 to %0d edges after a beat, %0d times beyond its output beats, banks returned at least %0d cycles ahead of their next first beat, %0d cycles stalled",
+      fail($sformatf("segment port busy in %.2f%% of the %0d-cycle window (%0d exempt), below %.1f%%", 100.0 * rate,
+                     window_last - window_first + 1, exempt_cycles, 100.0 * RATE_MIN));
+    $display("FIGURE small_mss_%s_rate_%s_markers_%s_%0d %.4f", test, variant, enable, mss, rate);
+    $display("bench: %s: %0d responses of %0d to %0d bytes, %0d segment beats in %0d cycles from edge %0d, %.2f%% with %0d exempt cycles, %0d first output beats at %0d cycles and %0d later (worst %0d), pay_tready closed 0 to %0d edges after a beat, %0d times beyond its output beats, banks returned at least %0d cycles ahead of their next first beat, %0d first beats taken after another connection's end in their bank, %0d cycles stalled",
              label, STREAM_RESPONSES, shortest, longest, window_beats, window_last - window_first + 1, window_first, 100.0 * rate,
-             delay_on_time, FIRST_DELAY + delay_offset, delay_late, delay_worst, close_worst, close_over, closest,
-             stalled);
+             exempt_cycles, delay_on_time, FIRST_DELAY + delay_offset, delay_late, delay_worst, close_worst, close_over,
+             closest, shared_starts, stalled);
+    group_label = $sformatf("%s, %s, markers %s", test, lengths, enable);
+    group_cases++;
+    group_exempt += exempt_cycles;
+    if (case_errors > 0)
+      group_failed.push_back($sformatf("%0d (%.4f)", mss, rate));
     end_case();
   endtask
 
@@ -877,7 +1020,10 @@ module small_mss_tb;
   // Watchdog
   initial begin
     int limit_us;
+    string test_name;
     limit_us = 200;
+    if ($value$plusargs("test=%s", test_name) && test_name == "sweep")
+      limit_us = 400;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0d us", limit_us);
@@ -893,7 +1039,8 @@ module small_mss_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("expect_delay_offset=%d", delay_offset));
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
-    if (test_name != "small_mss" && test_name != "rate" && test_name != "stream" && test_name != "waited_start") begin
+    if (test_name != "small_mss" && test_name != "rate" && test_name != "stream" && test_name != "waited_start" &&
+        test_name != "sweep") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -931,10 +1078,22 @@ module small_mss_tb;
     if (test_name == "small_mss" || test_name == "stream") begin
       for (int b = 0; b < 4; b++)
         bank_returned[b] = -1;
-      for (int mixed = 0; mixed < 2; mixed++)
+      for (int kind = STREAM_4K; kind <= STREAM_MIXED; kind++)
         for (int markers = 0; markers < 2; markers++)
           foreach (STREAM_MSS[i])
-            stream_case(STREAM_MSS[i], markers[0], mixed[0]);
+            stream_case(STREAM_MSS[i], markers[0], stream_kind_t'(kind));
+    end
+
+    // Sweep: 300-byte, short, tail and 1000-byte streams at every fourth MSS from 128 to 256, markers off and on
+    if (test_name == "sweep") begin
+      for (int b = 0; b < 4; b++)
+        bank_returned[b] = -1;
+      for (int kind = STREAM_300; kind <= STREAM_1K; kind++)
+        for (int markers = 0; markers < 2; markers++) begin
+          for (int mss = SWEEP_MSS_FIRST; mss <= SWEEP_MSS_LAST; mss += SWEEP_MSS_STEP)
+            stream_case(mss, markers[0], stream_kind_t'(kind));
+          end_group();
+        end
     end
 
     // Waited start: the case of the defect, then every offset and length
