@@ -166,13 +166,16 @@ Until the first beat's counts come back, the port counts from the descriptor. A 
 segment whatever the MSS, so every beat but the last makes one output beat and the last makes the rest of
 20 + length + pad + 4 bytes, with room for one marker. That gives one output beat for a one-beat response of up to 8
 bytes and two for a longer one. In a longer response the fourth and fifth beats may end a segment at the smallest
-MSS, so they are counted at their most until the transmit word is back, a cycle after the first beat. When the word's
-payload floor shows that the response, or its first five beats, stay in one segment, the counts of one segment are
-taken instead. The input stage picks the count of the beat that it has just accepted by the number of the context's
-beats whose counts are not in yet, which are those in the input and head registers, a first beat that waits at the
-control stage for a transmit word read a cycle late, and those in the two count stages. It holds ``pay_tready`` low
-for as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier beats. The
-port holds for no other reason in normal traffic, in particular never ahead of a last beat.
+MSS, so they are counted at their most until the transmit word is back, a cycle after the first beat. A response of
+at most 160 bytes then takes the counts of one segment when the word's payload floor shows that it stays in one
+segment. In a longer one the first five beats are full, so the word alone fixes where the first segment ends: the
+fourth and fifth beats are counted from its MSS, its marker enable and the place of the first marker (marker origin
+less the send sequence, modulo 512), as the control stage will count them. The input stage picks the count of the beat
+that it has just accepted by the number of the context's beats whose counts are not in yet, which are those in the
+input and head registers, a first beat that waits at the control stage for a transmit word read a cycle late, and
+those in the two count stages. It holds ``pay_tready`` low for as many cycles as the beat adds, so an accepted beat
+never waits for the extra output beats of earlier beats. The port holds for no other reason in normal traffic, in
+particular never ahead of a last beat.
 
 The ready crossing closes ``pay_tready`` one edge after ``seg_tready`` falls, because ``seg_tready`` enters the
 ``pay_tready`` register straight from its pin. A west flop loaded from the same pin keeps the port closed after the

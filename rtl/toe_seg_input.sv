@@ -40,6 +40,9 @@ module toe_seg_input
   input  logic         start_rsp_valid,
   input  logic [3:0]   start_rsp_tid,
   input  logic [13:0]  start_rsp_mss,
+  input  logic         start_rsp_men,
+  input  logic [8:0]   start_rsp_marker,
+  input  logic [8:0]   start_rsp_seq,
 
   // Output-beat counts of the next beats of each context, and work beyond them
   input  logic         look_valid,
@@ -557,13 +560,45 @@ module toe_seg_input
     return counts;
   endfunction
 
-  // Count the fourth and fifth beats of a response longer than five beats from the MSS, at their most over the places
-  // a marker may take. From an MSS of 188 on, its first segment reaches past the fifth beat.
-  function automatic logic [3:0] mss_counts(input logic [13:0] mss);
+  // Count the fourth and fifth beats of a response longer than five beats from the MSS and the place of the first
+  // marker, as the control stage will count them. The marker is in the first segment's MSS window when it lies
+  // below the MSS, and from an MSS of 188 on the first segment reaches past the fifth beat. The limits 165 and 197
+  // lie 29 and 61 bytes into the second segment at an MSS of 136 to 139, and 197 lies 29 bytes into it at 168 to
+  // 171. A marker ahead of them moves the end of an output beat onto an earlier payload beat.
+  function automatic logic [3:0] mss_counts(input logic [13:0] mss, input logic [9:0] dz);
+    logic       in_window;
     logic [1:0] fourth;
     logic [1:0] fifth;
-    fourth = (mss < 14'd132) ? 2'd1 : (mss < 14'd144) ? 2'd2 : (mss < 14'd156) ? 2'd1 : 2'd0;
-    fifth = (mss < 14'd152) ? 2'd0 : (mss < 14'd164) ? 2'd1 : (mss < 14'd176) ? 2'd2 : (mss < 14'd188) ? 2'd1 : 2'd0;
+    in_window = {4'd0, dz} < mss;
+    fourth = 2'd0;
+    fifth = 2'd0;
+    if (mss < 14'd132) begin
+      fourth = 2'd1;
+    end else if (mss < 14'd136) begin
+      fourth = (in_window && dz >= 10'd128) ? 2'd1 : 2'd2;
+    end else if (mss < 14'd140) begin
+      fourth = (dz < 10'd165) ? 2'd2 : 2'd1;
+      fifth = (dz >= 10'd165 && dz < 10'd197) ? 2'd1 : 2'd0;
+    end else if (mss < 14'd144) begin
+      fourth = (in_window && dz >= 10'd136) ? 2'd2 : 2'd1;
+    end else if (mss < 14'd152) begin
+      fourth = 2'd1;
+    end else if (mss < 14'd156) begin
+      fourth = in_window ? 2'd1 : 2'd0;
+      fifth = in_window ? 2'd0 : 2'd1;
+    end else if (mss < 14'd164) begin
+      fifth = 2'd1;
+    end else if (mss < 14'd168) begin
+      fifth = (in_window && dz >= 10'd160) ? 2'd1 : 2'd2;
+    end else if (mss < 14'd172) begin
+      fifth = (dz < 10'd197) ? 2'd2 : 2'd1;
+    end else if (mss < 14'd176) begin
+      fifth = (in_window && dz >= 10'd168) ? 2'd2 : 2'd1;
+    end else if (mss < 14'd184) begin
+      fifth = 2'd1;
+    end else if (mss < 14'd188) begin
+      fifth = in_window ? 2'd1 : 2'd0;
+    end
     return {fifth, fourth};
   endfunction
 
@@ -574,7 +609,9 @@ module toe_seg_input
   logic [7:0] single_floor [NUM_CONTEXTS];
   logic       look_start [NUM_CONTEXTS];
   logic [13:0] rsp_floor;
+  logic [9:0]  rsp_dz;
 
+  assign rsp_dz = start_rsp_men ? {1'b0, start_rsp_marker - start_rsp_seq} : NO_MARKER;
   assign rsp_floor = payload_floor((start_rsp_mss < 14'd128) ? 14'd128
                                    : (start_rsp_mss > 14'd9000) ? 14'd9000 : start_rsp_mss);
 
@@ -591,7 +628,7 @@ module toe_seg_input
         look_start[c] <= 1'b0;
       end else if (start_rsp_valid && start_rsp_tid == 4'(c) && look_start[c]
                    && rsp_floor >= {6'd0, single_floor[c]}) begin
-        look[c] <= (single_floor[c] == 8'd0) ? {mss_counts(start_rsp_mss), 6'd0} : look_single[c];
+        look[c] <= (single_floor[c] == 8'd0) ? {mss_counts(start_rsp_mss, rsp_dz), 6'd0} : look_single[c];
       end
     end
   end
