@@ -168,11 +168,14 @@ segment whatever the MSS, so every beat but the last makes one output beat and t
 bytes and two for a longer one. In a longer response the fourth and fifth beats may end a segment at the smallest
 MSS, so they are counted at their most until the transmit word is back, a cycle after the first beat. When the word's
 payload floor shows that the response, or its first five beats, stay in one segment, the counts of one segment are
-taken instead. The input stage picks the count of the beat that it has just accepted by the number of the context's
-beats whose counts are not in yet, which are those in the input and head registers, a first beat that waits at the
-control stage for a transmit word read a cycle late, and those in the two count stages. It holds ``pay_tready`` low
-for as many cycles as the beat adds, so an accepted beat never waits for the extra output beats of earlier beats. The
-port holds for no other reason in normal traffic, in particular never ahead of a last beat.
+taken instead. A response of 105 to 160 bytes takes exact counts of its fourth and fifth beats from the word's MSS and
+the distance from its send sequence to the first marker, in one segment or two, because above 104 bytes no exemption of
+the rate covers room kept for a marker that the segment does not hold. The input stage picks the count of the beat
+that it has just accepted by the number of the context's beats whose counts are not in yet, which are those in the
+input and head registers, a first beat that waits at the control stage for a transmit word read a cycle late, and
+those in the two count stages. It holds ``pay_tready`` low for as many cycles as the beat adds, so an accepted beat
+never waits for the extra output beats of earlier beats. The port holds for no other reason in normal traffic, in
+particular never ahead of a last beat.
 
 The ready crossing closes ``pay_tready`` one edge after ``seg_tready`` falls, because ``seg_tready`` enters the
 ``pay_tready`` register straight from its pin. A west flop loaded from the same pin keeps the port closed after the

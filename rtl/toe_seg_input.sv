@@ -40,6 +40,8 @@ module toe_seg_input
   input  logic         start_rsp_valid,
   input  logic [3:0]   start_rsp_tid,
   input  logic [13:0]  start_rsp_mss,
+  input  logic         start_rsp_markers,
+  input  logic [8:0]   start_rsp_marker_at,
 
   // Output-beat counts of the next beats of each context, and work beyond them
   input  logic         look_valid,
@@ -567,6 +569,66 @@ module toe_seg_input
     return {fifth, fourth};
   endfunction
 
+  // Count the fourth and fifth beats of a response of 105 to 160 bytes exactly, from the MSS and the distance from
+  // the send sequence to the first marker, because above 104 bytes a slot kept for a marker that is not there is a
+  // lost output cycle. The first segment carries at least 104 bytes, so the earlier beats make one output beat each,
+  // and a second segment holds at most 56 bytes, with a marker only when the first holds none. Sizes count 4-byte
+  // units, which keeps the path from the transmit word short.
+  function automatic logic [3:0] word_counts(input logic [7:0] length, input logic [13:0] mss, input logic markers,
+                                             input logic [8:0] marker_at);
+    logic [13:0] size;
+    logic [5:0]  rounded;
+    logic        window_marker;
+    logic        one;
+    logic        marked;
+    logic        last;
+    logic [5:0]  first_end;
+    logic        first_marked;
+    logic [3:0]  first_beats;
+    logic        second_marked;
+    logic [5:0]  second_words;
+    logic [3:0]  second_beats;
+    logic        early;
+    logic [1:0]  fourth;
+    logic [1:0]  fifth;
+    size = (mss < 14'd128) ? 14'd128 : mss;
+    rounded = 6'((length + 8'd3) >> 2);
+    window_marker = markers && {5'd0, marker_at} < size;
+    one = size[13:2] >= {6'd0, rounded} + 12'd5 + {11'd0, window_marker};
+
+    // One segment: the last beat makes a second output beat above 12 bytes, or above 8 with a marker
+    marked = markers && marker_at < {1'b0, rounded, 2'd0} + 9'd20;
+    last = rounded[2:0] == 3'd0 || rounded[2:0] > 3'd3 || rounded[2:0] == 3'd3 && marked;
+
+    // Two segments, below an MSS of 184
+    first_end = size[7:2] - {5'd0, window_marker};
+    first_marked = markers && marker_at[8:2] < {1'b0, first_end};
+    first_beats = 4'(({1'b0, first_end} + {6'd0, first_marked} + 7'd7) >> 3);
+    second_marked = markers && !first_marked && marker_at < {1'b0, rounded, 2'd0} + 9'd40;
+    second_words = rounded + 6'd10 + {5'd0, second_marked} - first_end;
+    second_beats = 4'(({1'b0, second_words} + 7'd7) >> 3);
+
+    // The fourth beat makes the second segment's first output beat when it holds that beat's last payload byte: after
+    // a first payload of at most 112 bytes, or of 116 with the second segment's marker at most 28 bytes into it
+    early = first_end <= 6'd33 || first_end == 6'd34 && second_marked && marker_at <= 9'd164;
+
+    fourth = 2'd0;
+    fifth = 2'd0;
+    if (one) begin
+      fourth = {1'b0, last && length <= 8'd128};
+      fifth = {1'b0, last && length > 8'd128};
+    end else if (length <= 8'd128) begin
+      fourth = 2'(first_beats + second_beats - 4'd4);
+    end else if (first_end > 6'd37) begin
+      // First payload past 128 bytes
+      fifth = 2'(first_beats + second_beats - 4'd5);
+    end else begin
+      fourth = 2'(first_beats + {3'd0, early} - 4'd4);
+      fifth = 2'(second_beats - {3'd0, early} - 4'd1);
+    end
+    return {fifth, fourth};
+  endfunction
+
   // Keep the counts of one segment beside the cautious ones, and the least payload floor at which they hold: the
   // length itself when the last beat is among the five. A longer response keeps floor 0, because the MSS counts
   // hold at every MSS.
@@ -577,6 +639,13 @@ module toe_seg_input
 
   assign rsp_floor = payload_floor((start_rsp_mss < 14'd128) ? 14'd128
                                    : (start_rsp_mss > 14'd9000) ? 14'd9000 : start_rsp_mss);
+
+  // Counts of a response of 105 to 160 bytes, whose floor register holds its length
+  logic [7:0] rsp_length;
+  logic [3:0] rsp_counts;
+
+  assign rsp_length = single_floor[{1'b0, start_rsp_tid} < 5'(NUM_CONTEXTS) ? start_rsp_tid : 4'd0];
+  assign rsp_counts = word_counts(rsp_length, start_rsp_mss, start_rsp_markers, start_rsp_marker_at);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
@@ -589,6 +658,8 @@ module toe_seg_input
       end else if (look_valid && look_tid == 4'(c)) begin
         look[c] <= look_counts;
         look_start[c] <= 1'b0;
+      end else if (start_rsp_valid && start_rsp_tid == 4'(c) && look_start[c] && single_floor[c] > 8'd104) begin
+        look[c] <= {rsp_counts, 6'd0};
       end else if (start_rsp_valid && start_rsp_tid == 4'(c) && look_start[c]
                    && rsp_floor >= {6'd0, single_floor[c]}) begin
         look[c] <= (single_floor[c] == 8'd0) ? {mss_counts(start_rsp_mss), 6'd0} : look_single[c];

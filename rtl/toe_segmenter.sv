@@ -158,6 +158,11 @@ module toe_segmenter
   logic [9:0]   ev2_conn;
   logic         input_idle;
 
+  // Distance to the first marker
+  logic [8:0] start_marker_at;
+
+  assign start_marker_at = start_rsp_word[TS_MARKER_HI:TS_MARKER_LO] - start_rsp_word[TS_SND_NXT_LO +: 9];
+
   toe_seg_input #(
     .NUM_CONTEXTS (NUM_CONTEXTS)
   ) u_input (
@@ -189,6 +194,8 @@ module toe_segmenter
     .start_rsp_valid (start_rsp_valid),
     .start_rsp_tid (start_rsp_tid),
     .start_rsp_mss (start_rsp_word[TS_MSS_HI:TS_MSS_LO]),
+    .start_rsp_markers (start_rsp_word[TS_MARKER_EN]),
+    .start_rsp_marker_at (start_marker_at),
     .look_valid    (look_valid),
     .look_tid      (look_tid),
     .counting_valid (counting_valid),
