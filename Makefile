@@ -186,9 +186,9 @@ directed:
 	for bench in $(DIRECTED_NAMED); do tests/directed/run_bench.sh $$bench || exit 1; done
 	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
 	tests/directed/run_bench.sh mss_contention --test write_latency --out build/directed/write_latency
+	tests/directed/run_bench.sh small_mss --test sweep --out build/directed/small_mss_sweep
 
-# The small-MSS bench's streams of 105 to 1000-byte responses at every fourth MSS from 128 to 256, kept apart from
-# directed as a listed miss while the RTL misses the segment rate in some of them
+# The small-MSS bench's streams of 105 to 1000-byte responses at every fourth MSS from 128 to 256 alone
 directed-sweep:
 	tests/directed/run_bench.sh small_mss --test sweep --out build/directed/small_mss_sweep
 

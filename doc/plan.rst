@@ -166,11 +166,12 @@ Until the first beat's counts come back, the port counts from the descriptor. A 
 segment whatever the MSS, so every beat but the last makes one output beat and the last makes the rest of
 20 + length + pad + 4 bytes, with room for one marker. That gives one output beat for a one-beat response of up to 8
 bytes and two for a longer one. In a longer response the fourth and fifth beats may end a segment at the smallest
-MSS, so they are counted at their most until the transmit word is back, a cycle after the first beat. A response of
-at most 160 bytes then takes the counts of one segment when the word's payload floor shows that it stays in one
-segment. In a longer one the first five beats are full, so the word alone fixes where the first segment ends: the
-fourth and fifth beats are counted from its MSS, its marker enable and the place of the first marker (marker origin
-less the send sequence, modulo 512), as the control stage will count them. The input stage picks the count of the beat
+MSS, so they are counted at their most until the transmit word is back, a cycle after the first beat. The word then
+fixes where the segments end. A response of 105 to 160 bytes takes exact counts of its fourth and fifth beats from the
+word's MSS, its marker enable and the place of the first marker (marker origin less the send sequence, modulo 512),
+in one segment or two, because above 104 bytes no exemption of the rate covers room kept for a marker that the segment
+does not hold. In a longer response the first five beats are full, so the fourth and fifth beats are counted from the
+same three fields, as the control stage will count them. The input stage picks the count of the beat
 that it has just accepted by the number of the context's beats whose counts are not in yet, which are those in the
 input and head registers, a first beat that waits at the control stage for a transmit word read a cycle late, and
 those in the two count stages. It holds ``pay_tready`` low for as many cycles as the beat adds, so an accepted beat

@@ -116,7 +116,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "small_mss_tb"
 files = ["tb/toe_tb_pkg.sv", "tests/directed/small_mss_tb.sv"]
-plusargs = ["+test=small_mss"]
+plusargs = ["+test=small_mss", "+test=sweep"]
 timescale = "1ns/1ps"
 
 # Scan chains and lockup latches are stitched in the layout
