@@ -212,11 +212,29 @@ Releases 1.3.1, 1.3.2 and 2.0 overflow their ACK output queue when many ordered 
 were seen to pass. Release 2.0.1 fixes it. With an earlier release, keep ``ack_ready`` from staying low while more than
 four ordered operations of the block can fall due.
 
-On every release, a transmit-state write or an ordered operation can take longer than the 40 cycles that the
-interface gives it when short responses keep one transmit-state bank busy (every fourth connection), and a response
-started after those 40 cycles can then still read the old word. A test saw a write land after more than 141 cycles.
-Where a response must see a new transmit-state word, read the word back after the write and start the response only
-once that read's configuration response has arrived: the read leaves after the write in stream order.
+Release 2.0.2 repairs the defects below, which every earlier release carries. With an earlier release, keep to the
+limit given for each.
+
+* A transmit-state write or an ordered operation can take longer than its 40 cycles when short responses keep one
+  transmit-state bank busy (every fourth connection), or when several fenced operations are held, so a response
+  started after those 40 cycles can still read the old word. Where a response must see a new transmit-state word,
+  read the word back after the write and start the response only once that read's configuration response has
+  arrived, because the read leaves after the write in stream order.
+* Two responses that end short (``pay_tlast`` before the stated length, or a first beat on a busy tid) within three
+  cycles of each other can leave one of them never padded nor returned, and its connection busy until a core reset.
+  Keep such ends at least four cycles apart.
+* A first beat on the tid of a response that has reached its stated length without ``pay_tlast`` sends an extra empty
+  FPDU for the old connection. Always end a response with ``pay_tlast`` at its length.
+* The input queue of ordered operations closes ``hdr_ready`` for two cycles after every four operations taken back to
+  back.
+* Below an MSS of 224 the segment rate falls short of 32 bytes a cycle (92% at MSS 200 and 67% at 128), and at MSS 128
+  some payload beats leave a cycle late. A first beat whose transmit read waits, or the beats after a busy-tid first
+  beat, can leave a cycle or two later than the CRC latency allows.
+* ``seg_tdata``, ``seg_tkeep``, ``seg_tid`` and ``seg_tuser`` can hold a beat for one cycle with ``seg_tvalid`` at 0
+  after a core reset or a BIST exit. Qualify them with ``seg_tvalid``.
+* With ``NUM_CONTEXTS`` at 16 every tid is called bad, and ends that pile up on one busy bank overflow the end queue.
+  The releases were built at 8 contexts, where the overflow needs a run of bad-tid first beats behind eight ends on a
+  busy bank.
 
 Power
 -----
