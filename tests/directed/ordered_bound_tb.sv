@@ -329,6 +329,15 @@ module ordered_bound_tb;
     void'(push_record(config_record(conn, CFG_TRANSMIT, 1, '0)));
   endfunction
 
+  // Unjudged read, marked by its empty label
+  function automatic void timing_read(input logic [9:0] conn);
+    expect_t e;
+    e.data = '0;
+    e.label = "";
+    config_expect[CFG_TRANSMIT].push_back(e);
+    void'(push_record(config_record(conn, CFG_TRANSMIT, 1, '0)));
+  endfunction
+
   function automatic void global_read(input logic [9:0] address, input logic [31:0] value, input string label);
     expect_t e;
     e.data = config_response(address, CFG_GLOBAL, {50'd0, value});
@@ -550,9 +559,14 @@ module ordered_bound_tb;
         return;
       end
     endcase
-    if (data !== e.data)
+    if (e.label != "" && data !== e.data)
       fail($sformatf("%s: descriptor %h, expected %h", e.label, data, e.data));
   endfunction
+
+  // Release and configuration descriptor edges
+  logic [9:0] release_conns [$];
+  longint release_edges [$];
+  longint config_edges [$];
 
   // Header port figures
   bit count_port = 0;
@@ -572,8 +586,15 @@ module ordered_bound_tb;
       if ($isunknown({hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid}))
         fail($sformatf("unknown control output: hdr_ready %b pay_tready %b ack_valid %b seg_tvalid %b pay_done_valid %b",
                        hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid));
-      if (ack_valid && ack_ready)
+      if (ack_valid && ack_ready) begin
         take_descriptor(ack_data);
+        if (ack_data[DESC_KIND_HI:DESC_KIND_LO] == DESC_RELEASE) begin
+          release_conns.push_back(ack_data[DESC_CONN_HI:DESC_CONN_LO]);
+          release_edges.push_back(edges);
+        end
+        if (ack_data[DESC_KIND_HI:DESC_KIND_LO] == DESC_CONFIG)
+          config_edges.push_back(edges);
+      end
       if (seg_tvalid && seg_tready)
         take_segment_beat();
       if (pay_done_valid)
@@ -1074,10 +1095,185 @@ module ordered_bound_tb;
     wait_drained("queue_accept read-back");
   endtask
 
+  // release_walk: a completion of connection 16 releases its held fenced operations one by one, and a transmit-state
+  // write or an unfenced operation of another connection is taken around that walk. The probe response of that
+  // connection has its first beat 41 cycles after the record. Held operations sit in the fence queue and are not
+  // counted among the operations ahead of a record, so every stream here keeps to the bound's assumption.
+  localparam logic [9:0] WALK_CONN = 10'd16;
+  localparam logic [9:0] SAME_BANK_CONN = 10'd20;
+  localparam logic [9:0] OTHER_BANK_CONN = 10'd21;
+  localparam logic [9:0] AHEAD_CONN = 10'd24;
+  localparam int COMPLETION_TID = 1;
+  localparam int COMPLETION_LEAD = 20;
+
+  typedef enum int {WRITE_PROBE, OPERATION_PROBE, WRITE_BEHIND_SEND} walk_probe_t;
+
+  int walk_points = 0;
+  int walk_old = 0;
+  int walk_worst_write = -1;
+  string walk_worst_write_at = "";
+  int walk_worst_operation = -1;
+  string walk_worst_operation_at = "";
+
+  function automatic string probe_name(input walk_probe_t kind);
+    string word;
+    word = "write";
+    if (kind == OPERATION_PROBE)
+      word = "operation";
+    else if (kind == WRITE_BEHIND_SEND)
+      word = "write behind a send";
+    return word;
+  endfunction
+
+  task automatic walk_point(input int held, input bit real_completion, input int offset, input walk_probe_t kind,
+                            input logic [9:0] conn);
+    logic [31:0] old_seq;
+    logic [31:0] walk_end;
+    logic [15:0] handle;
+    longint due;
+    longint taken;
+    longint completion_edge;
+    longint seen;
+    int probe_index;
+    int releases_before;
+    int configs_before;
+    int first_walk;
+    int last_walk;
+    int latency;
+    string where;
+    string label;
+
+    where = $sformatf("%0d held, %s completion, %s of conn %0d at %0d", held,
+                      either(real_completion, "40-byte", "null"), probe_name(kind), conn, offset);
+
+    // Old word, read request, held operations
+    old_seq = 32'h0100_0000 + 32'(walk_points) * 32'h0001_0000;
+    void'(transmit_write(conn, old_seq));
+    read_request(WALK_CONN);
+    wait_drained($sformatf("release_walk set-up, %s", where));
+    for (int i = 0; i < held; i++)
+      void'(ordered_held(WALK_CONN, 16'(8 + 4 * (i % 16))));
+    wait_drained($sformatf("release_walk operations offered, %s", where));
+    repeat (SETTLE + 4 * held) @(negedge clk);
+
+    // Completion, then the probe record at due + offset
+    releases_before = release_edges.size();
+    configs_before = config_edges.size();
+    due = edges + COMPLETION_LEAD;
+    send_response(COMPLETION_TID, WALK_CONN, real_completion ? PROBE_BYTES : 0, due,
+                  $sformatf("completion of conn %0d, %s", WALK_CONN, where));
+    if (real_completion) begin
+      send_seq[WALK_CONN] = tid_end[COMPLETION_TID];
+      release_held(WALK_CONN);
+    end
+    walk_end = send_seq[WALK_CONN];
+    while (edges + 1 < due + offset)
+      @(negedge clk);
+    old_seq = send_seq[conn];
+    case (kind)
+      OPERATION_PROBE: probe_index = ordered_now(conn, OP_SEND, 16'(100 + walk_points % 64), handle);
+      WRITE_BEHIND_SEND: begin
+        void'(ordered_now(AHEAD_CONN, OP_SEND, 16'd8, handle));
+        probe_index = transmit_write(conn, old_seq + 32'h0000_8000);
+      end
+      default: probe_index = transmit_write(conn, old_seq + 32'h0000_8000);
+    endcase
+
+    // A read of the probe connection behind a write shows when the write has passed. Its word is not judged,
+    // because the probe response may start or end ahead of it.
+    if (kind != OPERATION_PROBE)
+      timing_read(conn);
+    wait_taken(probe_index, $sformatf("probe record, %s", where), taken);
+    if (taken < 0)
+      return;
+
+    // Probe response
+    while (probe_beats.size() > 0 || pay_offered)
+      @(negedge clk);
+    if (edges + 1 >= taken + BOUND + 1) begin
+      fail($sformatf("%s: bench stimulus: completion beats still offered at the probe's due edge", where));
+      return;
+    end
+    completion_edge = tid_first_edge[COMPLETION_TID];
+    label = $sformatf("%s: response of conn %0d at +41", where, conn);
+    send_response(PROBE_TID, conn, PROBE_BYTES, taken + BOUND + 1, label);
+    tid_has_old[PROBE_TID] = 1;
+    tid_old_start[PROBE_TID] = old_seq;
+    if (kind == OPERATION_PROBE) begin
+      tid_release_handle[PROBE_TID] = int'(handle);
+      tid_op_length[PROBE_TID] = 16'(100 + walk_points % 64);
+    end
+    wait_tid_free(PROBE_TID, label);
+    wait_drained($sformatf("release_walk %s", where));
+    send_seq[WALK_CONN] = walk_end;
+
+    // Walk span and probe latency
+    first_walk = -1;
+    last_walk = -1;
+    seen = -1;
+    for (int i = releases_before; i < release_edges.size(); i++) begin
+      if (release_conns[i] == WALK_CONN) begin
+        if (first_walk < 0)
+          first_walk = int'(release_edges[i] - completion_edge);
+        last_walk = int'(release_edges[i] - completion_edge);
+      end
+      if (kind == OPERATION_PROBE && release_conns[i] == conn && seen < 0)
+        seen = release_edges[i];
+    end
+    if (kind != OPERATION_PROBE && config_edges.size() > configs_before)
+      seen = config_edges[configs_before];
+    latency = seen < 0 ? -1 : int'(seen - taken);
+    if (kind == OPERATION_PROBE && latency > walk_worst_operation) begin
+      walk_worst_operation = latency;
+      walk_worst_operation_at = where;
+    end
+    if (kind != OPERATION_PROBE && latency > walk_worst_write) begin
+      walk_worst_write = latency;
+      walk_worst_write_at = where;
+    end
+    walk_points++;
+    if (tid_read_old[PROBE_TID])
+      walk_old++;
+    $display("bench: release_walk %s: walk at +%0d to +%0d, record taken at +%0d, %s %0d cycles after it, first beat at +%0d reads the %s word",
+             where, first_walk, last_walk, taken - completion_edge,
+             either(kind == OPERATION_PROBE, "released", "read back"), latency, tid_first_edge[PROBE_TID] - taken,
+             either(tid_read_old[PROBE_TID], "old", "new"));
+  endtask
+
+  task automatic release_walk();
+    int offsets [] = '{-4, 0, 1, 3, 8, 20, 40, 80, 120};
+    int helds [] = '{8, 16, 32};
+    void'(transmit_write(WALK_CONN, 32'h1600_0000));
+    receive_write(WALK_CONN, 32'h0016_0000);
+    void'(transmit_write(AHEAD_CONN, 32'h2400_0000));
+    wait_drained("release_walk connections");
+    repeat (SETTLE) @(negedge clk);
+    foreach (helds[h])
+      for (int real_completion = 0; real_completion < 2; real_completion++)
+        foreach (offsets[o]) begin
+          walk_point(helds[h], real_completion[0], offsets[o], WRITE_PROBE, SAME_BANK_CONN);
+          walk_point(helds[h], real_completion[0], offsets[o], WRITE_PROBE, OTHER_BANK_CONN);
+          walk_point(helds[h], real_completion[0], offsets[o], OPERATION_PROBE, SAME_BANK_CONN);
+          walk_point(helds[h], real_completion[0], offsets[o], OPERATION_PROBE, OTHER_BANK_CONN);
+          walk_point(helds[h], real_completion[0], offsets[o], WRITE_BEHIND_SEND, SAME_BANK_CONN);
+        end
+    $display("bench: release_walk %0d points, %0d probe responses read the old word", walk_points, walk_old);
+    $display("bench: release_walk largest write latency %0d cycles (%s)", walk_worst_write, walk_worst_write_at);
+    $display("bench: release_walk largest operation latency %0d cycles (%s)", walk_worst_operation,
+             walk_worst_operation_at);
+    transmit_read(WALK_CONN, "transmit state of conn 16");
+    transmit_read(AHEAD_CONN, "transmit state of conn 24");
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    global_read(REG_SHORT, 32'd0, "SHORT");
+    wait_drained("release_walk read-backs");
+  endtask
+
   // Watchdog
   initial begin
     int limit_us;
     limit_us = 400;
+    if ($test$plusargs("test=release_walk"))
+      limit_us = 2000;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0d us", limit_us);
@@ -1097,7 +1293,8 @@ module ordered_bound_tb;
     #1;
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
     every = test_name == "ordered_bound";
-    if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept") begin
+    if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept" &&
+        test_name != "release_walk") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1139,6 +1336,12 @@ module ordered_bound_tb;
     if (every || test_name == "queue_accept") begin
       begin_case("queue_accept", "fenced operations of conn 300 offered one a cycle while they are held");
       queue_accept();
+      end_case();
+    end
+
+    if (test_name == "release_walk") begin
+      begin_case("release_walk", "a write or an operation around the release of held operations of conn 16");
+      release_walk();
       end_case();
     end
 

@@ -1016,6 +1016,118 @@ module payload_ends_tb;
     note_result($sformatf("first beat on tid 0 %0d edges after its last beat: %s", gap, return_note(done)));
   endtask
 
+  // Tid 0 of connection 40 at its stated length without pay_tlast, then a first beat on tid 0 beside connection 45's
+  // timed stream. With seg_tready at 1 and nothing padded, only a beat's output beats beyond its first explain a
+  // closure. The port counts a dropped first beat of at most 104 bytes from its stated length before its checks, so
+  // those edges are counted apart.
+  int done_closures = 0;
+  int done_counted = 0;
+  int done_unlisted = 0;
+  int done_unlisted_cases = 0;
+  string done_unlisted_offsets = "";
+
+  function automatic string relative(input longint offset);
+    if (offset < 0)
+      return $sformatf("%0d", offset);
+    return $sformatf("+%0d", offset);
+  endfunction
+
+  // Extra output beats of each payload beat, markers off
+  function automatic void extra_outputs(input int length, input int sent, ref int extra [$]);
+    int count [$];
+    output_makers(length);
+    for (int k = 0; k < (sent + 31) / 32; k++)
+      count.push_back(0);
+    foreach (makers[i])
+      count[makers[i]]++;
+    extra.delete();
+    foreach (count[k])
+      extra.push_back(count[k] > 1 ? count[k] - 1 : 0);
+  endfunction
+
+  task automatic done_tid_timing_case(input bit long_response, input int gap, input logic [9:0] busy_conn,
+                                      input int busy_length);
+    int done;
+    int stream;
+    int busy;
+    int stream_beats;
+    int done_beats;
+    int done_extra [$];
+    int stream_extra [$];
+    int case_unlisted;
+    int busy_extra;
+    longint last_done;
+    longint x;
+    longint first_edge;
+    longint last_edge;
+    string closed;
+    begin_case($sformatf("done_tid_timing %0d bytes, connection %0d, %0d-byte first beat, gap %0d",
+                         long_response ? 96 : 64, busy_conn, busy_length, gap));
+    write_transmit(10'd40, 32'h0000_0040);
+    write_transmit(busy_conn, 32'h0000_4100);
+    write_transmit(10'd45, 32'h0450_0000);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+    done = add_response(10'd40, 0, 64, long_response ? 96 : 64, 0, LONG, 0);
+    stream = add_response(10'd45, 1, 1280, 1280, 1, WHOLE, 1);
+    busy = add_response(busy_conn, 0, busy_length, busy_length, 1, DROPPED, 0);
+    done_beats = beats_left(done);
+    stream_beats = beats_left(stream);
+    extra_outputs(64, long_response ? 96 : 64, done_extra);
+    extra_outputs(1280, 1280, stream_extra);
+    busy_extra = (20 + busy_length + (4 - busy_length % 4) % 4 + 4 + 31) / 32 - 1;
+
+    // Stream and tid 0, the gap, the first beat on tid 0, the rest
+    interleave(done, done_beats, stream, done_beats);
+    queue_beats(stream, gap - 1);
+    queue_beats(busy, 1);
+    queue_beats(stream, beats_left(stream));
+    drive_script();
+
+    // Closed edges and their causes
+    last_done = taken_at(done, done_beats - 1);
+    x = taken_at(busy, 0);
+    first_edge = script[0].taken;
+    last_edge = script[script.size() - 1].taken;
+    closed = "";
+    case_unlisted = 0;
+    for (longint e = first_edge + 1; e <= last_edge; e++) begin
+      int s_before;
+      int extra;
+      if (!ready_log.exists(e) || ready_log[e] === 1'b1)
+        continue;
+      s_before = -1;
+      foreach (script[s])
+        if (script[s].taken < e)
+          s_before = s;
+      extra = 0;
+      if (s_before >= 0 && script[s_before].response == done)
+        extra = done_extra[script[s_before].index];
+      else if (s_before >= 0 && script[s_before].response == stream)
+        extra = stream_extra[script[s_before].index];
+      done_closures++;
+      if (s_before >= 0 && e - script[s_before].taken <= extra) begin
+        closed = {closed, " ", relative(e - last_done)};
+      end else if (s_before >= 0 && script[s_before].response == busy && e - x <= busy_extra) begin
+        closed = {closed, " ", relative(e - last_done), " (counted from the dropped beat's length)"};
+        done_counted++;
+      end else begin
+        closed = {closed, " ", relative(e - last_done), " (no listed reason)"};
+        case_unlisted++;
+        done_unlisted++;
+        done_unlisted_offsets = {done_unlisted_offsets, $sformatf(" %0d/%0d:+%0d", busy_conn, gap, e - x)};
+        fail($sformatf("pay_tready 0 at edge %0d, %0d after tid 0's last beat and %0d after the first beat on tid 0, for no listed reason",
+                       e, e - last_done, e - x));
+      end
+    end
+    if (case_unlisted > 0)
+      done_unlisted_cases++;
+    $display("bench: %s: tid 0's last beat at edge %0d, first beat on tid 0 at +%0d, pay_tready 0 at%s",
+             case_name, last_done, x - last_done, closed == "" ? " no edge" : closed);
+    end_case();
+    note_result($sformatf("first beat on tid 0 %0d edges after its last beat, %0d unlisted closures, %0d of %0d output beats of connection 45 late; %s",
+                          x - last_done, case_unlisted, timed_late, timed_checked, return_note(done)));
+  endtask
+
   // Ends that never meet: two short ends far apart, a busy-tid end alone, a long response ended by pay_tlast and
   // its tid used again, and a short end beside a timed stream
   task automatic ends_apart_case();
@@ -1097,7 +1209,7 @@ module payload_ends_tb;
     damage_byte = $test$plusargs("damage_byte");
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
     if (test_name != "payload_ends" && test_name != "short_ends" && test_name != "busy_tid_timing" &&
-        test_name != "done_tid_reuse" && test_name != "ends_apart") begin
+        test_name != "done_tid_reuse" && test_name != "ends_apart" && test_name != "done_tid_timing") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1145,6 +1257,18 @@ module payload_ends_tb;
     end
     if (all || test_name == "ends_apart")
       ends_apart_case();
+    if (test_name == "done_tid_timing") begin
+      for (int gap = 1; gap <= 20; gap++) begin
+        done_tid_timing_case(1, gap, 10'd41, 32);
+        done_tid_timing_case(0, gap, 10'd41, 32);
+        done_tid_timing_case(1, gap, 10'd46, 32);
+        done_tid_timing_case(0, gap, 10'd46, 32);
+        done_tid_timing_case(1, gap, 10'd41, 8);
+        done_tid_timing_case(0, gap, 10'd41, 8);
+      end
+      $display("bench: done_tid_timing %0d closed edges, %0d counted from the dropped first beat's length, %0d for no listed reason in %0d of 120 cases%s",
+               done_closures, done_counted, done_unlisted, done_unlisted_cases, done_unlisted_offsets);
+    end
 
     // Summary
     foreach (results[i])
