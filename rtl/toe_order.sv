@@ -182,11 +182,18 @@ module toe_order
       job_valid_d = 1'b0;
     end
 
+    // Serve the input queue ahead of a release walk, so that a queued operation keeps its bound. A check that
+    // leaves its operation waiting for fence entries hands the next turn to the walk, which frees them.
+    if (result && !wait_check_q && res_more) begin
+      job_entry_d = job_data_q[FQ_NEXT_HI:FQ_NEXT_LO];
+    end
+
     if (decide) begin
       state_d = S_IDLE;
-      if (result && !wait_check_q && res_more) begin
+      if (queue_fill_d != 4'd0 && !bist_quiesce && !(result && wait_check_q && res_wait)) begin
+        state_d = S_CHECK;
+      end else if (job_valid_d) begin
         state_d = S_READ;
-        job_entry_d = job_data_q[FQ_NEXT_HI:FQ_NEXT_LO];
       end else if (ev_valid) begin
         state_d = S_READ;
         ev_ready = 1'b1;

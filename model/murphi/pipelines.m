@@ -849,11 +849,16 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
           wait_check := false;
         end;
     end;
+    -- Queued checks go ahead of the release job, unless the last check left its operation waiting for entries
     if decide then
       sequencer := Q_IDLE;
       if old_result.valid & !wait_check & old_result.more then
-        sequencer := Q_READ;
         job_entry := job_data.next;
+      end;
+      if (queue_len > 0 | header >= 2) & !(old_result.valid & wait_check & old_result.wait) then
+        sequencer := Q_CHECK;
+      elsif job_valid then
+        sequencer := Q_READ;
       elsif event_len > 0 then
         sequencer := Q_READ;
         job_valid := true;
@@ -867,8 +872,10 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     if !job_valid then
       undefine job_conn;
     end;
-    if sequencer = Q_IDLE | sequencer = Q_CHECK | (sequencer = Q_WAIT & wait_check) then
+    if !job_valid then
       undefine job_entry;
+      undefine job_data;
+    elsif sequencer = Q_CHECK | (sequencer = Q_WAIT & wait_check) then
       undefine job_data;
     elsif sequencer = Q_READ then
       undefine job_data;
