@@ -39,6 +39,15 @@ module ordered_bound_tb;
   // queue_accept connection
   localparam logic [9:0] QUEUE_CONN = 10'd300;
 
+  // release_stall connections, one in each transmit bank, and the connection whose fenced operations are held
+  localparam int STALL_CONNS = 4;
+  localparam logic [9:0] STALL_CONN = 10'd200;
+  localparam logic [9:0] STALL_HELD_CONN = 10'd210;
+  localparam int STALL_OPERATIONS = 96;
+  localparam int STALL_HELD = 8;
+  localparam int ACK_STALL_MOST = 12;
+  localparam int ACK_OPEN_MOST = 4;
+
   // Ports
   logic clk = 0;
   logic rst_n = 1;
@@ -661,6 +670,25 @@ module ordered_bound_tb;
     stream_slot = (stream_slot + 1) % 5;
   endfunction
 
+  // ACK port stalls: ack_ready at 0 for 1 to 12 cycles, then at 1 for 1 to 4, while stalls are on. A stall of a few
+  // cycles fills the release path, and the short opening lets one release leave as the next one is pushed.
+  bit ack_stalls = 0;
+  int ack_stretch = 0;
+  int ack_stalled = 0;
+  always @(negedge clk) begin
+    if (!ack_stalls) begin
+      ack_ready = 1;
+      ack_stretch = 0;
+    end else begin
+      if (ack_stretch == 0) begin
+        ack_ready = !ack_ready;
+        ack_stretch = ack_ready ? 1 + pick(ACK_OPEN_MOST) : 1 + pick(ACK_STALL_MOST);
+      end
+      ack_stretch--;
+      ack_stalled += int'(!ack_ready);
+    end
+  end
+
   // Offer records at the falling edge, each held until taken
   always @(negedge clk) begin
     if (hdr_offered && hdr_taken == edges) begin
@@ -1095,6 +1123,60 @@ module ordered_bound_tb;
     wait_drained("queue_accept read-back");
   endtask
 
+  // release_stall: unfenced sends offered one a cycle on four connections, each released at its check, with the ACK
+  // port stalled for short stretches so that releases wait and one is pushed as another leaves. Then eight fenced
+  // operations held behind a read request are released by its completion in the middle of another such stream.
+  task automatic stall_stream(input int count, input string label);
+    int first_index;
+    longint last;
+    logic [15:0] handle;
+    first_index = records_pushed;
+    for (int i = 0; i < count; i++)
+      void'(ordered_now(STALL_CONN + 10'(pick(STALL_CONNS)), OP_SEND, 16'(1 + pick(3000)), handle));
+    wait_taken(first_index + count - 1, $sformatf("%s: operation %0d", label, count), last);
+    if (last >= 0)
+      $display("bench: release_stall %s: %0d operations taken in %0d cycles", label, count,
+               last - offered_edges[first_index]);
+  endtask
+
+  task automatic release_stall();
+    int stalled_before;
+    int checked_before;
+    for (int c = 0; c < STALL_CONNS; c++)
+      void'(transmit_write(STALL_CONN + 10'(c), 32'h2000_0000 + 32'(c) * 32'h0100_0000));
+    void'(transmit_write(STALL_HELD_CONN, 32'h2A00_0000));
+    receive_write(STALL_HELD_CONN, 32'h0210_0000);
+    wait_drained("release_stall connections");
+    repeat (SETTLE) @(negedge clk);
+
+    // A seed of its own keeps the stalls the same whichever tests run before
+    seed = 32'h3C6E_F372;
+    checked_before = releases_checked;
+    stalled_before = ack_stalled;
+    ack_stalls = 1;
+    stall_stream(STALL_OPERATIONS, "unfenced sends");
+    wait_drained("release_stall unfenced sends");
+
+    // Hold fenced operations behind a read request, then complete it while unfenced sends stream in
+    read_request(STALL_HELD_CONN);
+    for (int i = 0; i < STALL_HELD; i++)
+      void'(ordered_held(STALL_HELD_CONN, 16'(64 + i)));
+    wait_drained("release_stall held operations");
+    send_response(3, STALL_HELD_CONN, 0, edges + 4, "null response of conn 210");
+    stall_stream(STALL_OPERATIONS / 2, "unfenced sends around a completion");
+    wait_drained("release_stall completion");
+    ack_stalls = 0;
+    @(negedge clk);
+    $display("bench: release_stall %0d releases checked, ack_ready 0 at %0d edges", releases_checked - checked_before,
+             ack_stalled - stalled_before);
+
+    for (int c = 0; c < STALL_CONNS; c++)
+      transmit_read(STALL_CONN + 10'(c), $sformatf("transmit state of conn %0d", STALL_CONN + 10'(c)));
+    transmit_read(STALL_HELD_CONN, "transmit state of conn 210");
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    wait_drained("release_stall read-back");
+  endtask
+
   // release_walk: a completion of connection 16 releases its held fenced operations one by one, and a transmit-state
   // write or an unfenced operation of another connection is taken around that walk. The probe response of that
   // connection has its first beat 41 cycles after the record. Held operations sit in the fence queue and are not
@@ -1294,7 +1376,7 @@ module ordered_bound_tb;
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
     every = test_name == "ordered_bound";
     if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept" &&
-        test_name != "release_walk") begin
+        test_name != "release_walk" && test_name != "release_stall") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1336,6 +1418,12 @@ module ordered_bound_tb;
     if (every || test_name == "queue_accept") begin
       begin_case("queue_accept", "fenced operations of conn 300 offered one a cycle while they are held");
       queue_accept();
+      end_case();
+    end
+
+    if (every || test_name == "release_stall") begin
+      begin_case("release_stall", "releases pushed while the ACK port stalls for short stretches");
+      release_stall();
       end_case();
     end
 
