@@ -1353,9 +1353,7 @@ module ordered_bound_tb;
   // Watchdog
   initial begin
     int limit_us;
-    limit_us = 400;
-    if ($test$plusargs("test=release_walk"))
-      limit_us = 2000;
+    limit_us = 2000;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0d us", limit_us);
@@ -1427,7 +1425,7 @@ module ordered_bound_tb;
       end_case();
     end
 
-    if (test_name == "release_walk") begin
+    if (every || test_name == "release_walk") begin
       begin_case("release_walk", "a write or an operation around the release of held operations of conn 16");
       release_walk();
       end_case();
