@@ -87,6 +87,7 @@ SETUP_EXCEPTIONS = [
     ("u_ack.u_txcfg[*].u_gate.u_cell/SE", 2),
     ("u_hdr.g_side[*].u_gate.u_cell/SE", 4),
     ("u_hdr.u_rx_bank[*].u_ram.u_bypass_gate.u_cell/SE", 8),
+    ("u_seg.g_end_seq[*].u_gate.u_cell/SE", 8),
     ("u_seg.u_control.g_word[*].u_gate.u_cell/SE", 8),
     ("u_seg.u_control.u_table.g_entry[*].u_gate.u_cell/SE", 8),
     ("u_seg.u_fold.g_crc[*].u_gate.u_cell/SE", 8),
