@@ -48,4 +48,10 @@ views_gap_01, release 2.0  read-back trace --      --       --       --        -
 coverage_01, release 2.0   unit bench      --      --       --       --        --    --         --          coverage_01.rst
 benches_01, after 2.0      directed bench  --      --       --       --        --    --         --          benches_01.rst
 signoff_08, release 2.0.1  sign-off        +35.5   0        +12.7    0 edges   0     91,342     15,195.9    signoff_08.rst
+repair_01, after 2.0.1     directed bench  --      --       --       --        --    --         --          repair_01.rst
+repair_01, look-ahead      placement       +53.3   0        +4.3     --        --    --         24,224      repair_01.rst
+repair_01, sequencer       placement       +44.1   0        --       --        --    --         24,278      repair_01.rst
+signoff_09, d75513c        sign-off, fail  +28.9   0        +7.2     --        0     91,283     15,229.5    signoff_09.rst
+signoff_09, 55a6852        sign-off, fail  +30.7   0        +12.9    --        0     92,395     15,328.2    signoff_09.rst
+signoff_09, release 2.0.2  sign-off        +22.9   0        +12.8    --        0     92,743     15,338.2    signoff_09.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
