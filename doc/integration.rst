@@ -10,13 +10,13 @@ it, feed it, time it and test it.
 
 Release 2.0 is release 1.3.1's function with ``clk`` at 900 MHz (1.1111 ns). It was built again from its RTL in
 the outline, pins and M9 straps of releases 1.2 to 1.3.2, so its netlists, layout and views are new. Release 2.0.1 is
-release 2.0 with one fix in the ACK builder (section Known limits), built again the same way. The timing, power, test
-and view figures in these notes come from release 2.0.1, from its sign-off run on a clean clone of commit ``fea2040``
-and from the views that ``make handoff`` wrote from its routed layout (the run record Sign-off 08, release 2.0.1),
-unless a figure names another release. The 830.08 MHz part stays release 1.3.2, whose figures are in the run record
-Release 1.3.2. Against release 1.3.2, the sign-off of release 2.0.1 gives 88.9 mW instead of 81.3 mW, a static drop
-of 1.43% instead of 1.32% on the worst rail, setup at +35.5 ps instead of +33.1 ps and hold at +12.7 ps instead of
-+12.0 ps.
+release 2.0 with one fix in the ACK builder, and release 2.0.2 is release 2.0.1 with the repair of ten defects against
+the Hedonic-TOE interface (section Known limits), each built again the same way. The timing, power and test figures
+in these notes come from release 2.0.2, from its sign-off run on a clean clone of commit ``95f1fba`` (the run record
+Sign-off 09, release 2.0.2), and the view figures from the views that ``make handoff`` wrote from its routed layout, unless a figure names another release. The 830.08 MHz
+part stays release 1.3.2, whose figures are in the run record Release 1.3.2. Against release 2.0.1, the sign-off of
+release 2.0.2 gives the same 88.9 mW, a static drop of 1.43% on the worst rail, setup at +22.9 ps instead of +35.5 ps
+and hold at +12.8 ps instead of +12.7 ps.
 
 Hand-off views
 --------------
@@ -120,9 +120,10 @@ netlist with its SPEF flat into the chip's timing run. The setup and hold arcs o
 include the block's derate on the paths inside (5% on cells and nets, 10% on the SRAMs), because a chip's derate
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
-and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0.1's views read
-the slack of each port lower by up to 25.0 ps at SS and 13.2 ps at FF, and never higher by more than 0.2 ps, so they
-are safe and slightly pessimistic. The largest gaps are in hold on ``tms`` and in setup on ``pay_tid``.
+and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0.2's views read
+the slack of each port lower by up to 18.8 ps at SS and 9.6 ps at FF, and never higher by more than 0.2 ps, so they
+are safe and slightly pessimistic. The largest gaps are in hold on ``pay_tuser[139]`` and in setup on
+``pay_tuser[70]``.
 
 Constraints for capture and shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,8 +213,8 @@ Releases 1.3.1, 1.3.2 and 2.0 overflow their ACK output queue when many ordered 
 were seen to pass. Release 2.0.1 fixes it. With an earlier release, keep ``ack_ready`` from staying low while more than
 four ordered operations of the block can fall due.
 
-Release 2.0.2 repairs the defects below, which every earlier release carries. With an earlier release, keep to the
-limit given for each.
+Release 2.0.2 repairs the defects below, which releases 2.0 and 2.0.1 carry. Release 1.3.2 was not run against
+their tests, so keep to the same limits with it. With an earlier release, keep to the limit given for each.
 
 * A transmit-state write or an ordered operation can take longer than its 40 cycles when short responses keep one
   transmit-state bank busy (every fourth connection), or when several fenced operations are held, so a response
@@ -261,18 +262,18 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        88.9 mW              the sign-off of release 2.0.1
+power on the workload                        88.9 mW              the sign-off of release 2.0.2
 current per rail at the workload             127 mA               88.9 mW at 0.7 V
 current per rail at 1.25 x the workload      158 mA               the IR limit's reference load
-static drop at the workload                  1.28% VDD, 1.43% VSS the sign-off of release 2.0.1
-static drop at 1.25 x the workload           1.60% VDD, 1.79% VSS drop scales with current
-share of the 3% IR budget                    53% VDD, 60% VSS     the rest is yours, from package to bumps
+static drop at the workload                  1.30% VDD, 1.43% VSS the sign-off of release 2.0.2
+static drop at 1.25 x the workload           1.62% VDD, 1.79% VSS drop scales with current
+share of the 3% IR budget                    54% VDD, 60% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
 
 The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at no less than
 2.71 mW (2.5 mW x 900 / 830.08, or 37.9 mW for the 14), because the SRAM views are typical only, so power and drop
 are estimates. The register files' views give 4.98 mW each, above that floor, so the 14 SRAMs count 56.1 mW. The
-block's drop and yours add at the block's cells, so keep the package-to-bump drop within 1.40% of VDD and 1.21% of
+block's drop and yours add at the block's cells, so keep the package-to-bump drop within 1.38% of VDD and 1.21% of
 VSS at 1.25 times the workload. If the block's share has to shrink, its IR analysis must be run again against the
 smaller limit.
 
@@ -429,7 +430,7 @@ From release 1.3 the block carries 90 groups of spare cells in its base layers, 
 can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
 ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. An unused spare's inputs are tied to the group's tie cells and its
-output is open. Release 1.3.1 uses seven of them. Releases 2.0 and 2.0.1 carry the same 90 groups and use none,
+output is open. Release 1.3.1 uses seven of them. Releases 2.0 to 2.0.2 carry the same 90 groups and use none,
 because release 1.3.1's change is in their RTL. 64 groups stand on a lattice over both logic bands and 26 more at the
 registers of the header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the
 TAP and BIST controller (3). No logic cell is more than 39 um (Manhattan, between cell origins) from the nearest
@@ -451,8 +452,8 @@ Releases and version fields
 Software reads the engine's version from the ID register (address 0x000, bits 15:8), and a tester from the TAP's
 IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only. Release 2.0 is
 release 1.3.1's function built again from its RTL for 900 MHz, in the same outline and pins, so it keeps both
-version fields. Release 2.0.1 keeps them too, because the testbench that the releases share checks them, so software
-cannot tell it from release 2.0 by them: take the limit in section Known limits unless you know the part.
+version fields. Releases 2.0.1 and 2.0.2 keep them too, because the testbench that the releases share checks them, so
+software cannot tell them from release 2.0 by them: take the limits in section Known limits unless you know the part.
 
 ========= =========== ============== =========== ====================================================
 Release   Commit      ID register    IDCODE      Change
@@ -462,22 +463,24 @@ Release   Commit      ID register    IDCODE      Change
 1.3.1     ``d260b09`` 0x70E1_0208    0x20E70001  a window scale above 14 is stored as 14, version 2
 2.0       ``0754f51`` 0x70E1_0208    0x20E70001  ``clk`` at 900 MHz (1.1111 ns), release 1.3.1's function
 2.0.1     ``fea2040`` 0x70E1_0208    0x20E70001  side descriptors enter the ACK queue only while it is open
+2.0.2     ``95f1fba`` 0x70E1_0208    0x20E70001  ten defects against the interface repaired
 ========= =========== ============== =========== ====================================================
 
 What is signed off, and what is not
 -----------------------------------
 
-Release 2.0.1 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz
-grade (the run record Sign-off 08, release 2.0.1), and the project's own checks on its final netlist and layout
+Release 2.0.2 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz
+grade (the run record Sign-off 09, release 2.0.2), and the project's own checks on its final netlist and layout
 passed, 9 of 9, among them the pins and outline against release 1.3's pin table. ``signoff/pending`` lists what stays
-open, with its figure: the cell count, 91,342 placed in release 2.0.1 with 1,440 spare cells against the
-specification's 48,000, which does not change the views. Releases 2.0 and 1.3.2 stay signed off, with the defect in
-section Known limits.
+open, with its figure: the cell count, 92,743 placed in release 2.0.2 with 1,440 spare cells against the
+specification's 48,000, and the synthesized cell area, 12,278.4 um2 against the 12,261.1 um2 from which the outline
+was derived, neither of which changes the views. Setup at SS is +22.9 ps against the grade's 22.2 ps. Releases 2.0.1,
+2.0 and 1.3.2 stay signed off, with the defects in section Known limits.
 
-The read-back of release 2.0.1's views passes all 8 of its sections (``make check-views``), and each of its nine
-damaged copies fails for its own reason (``make check-views-damaged``). In it, each constraint file read alone in
-OpenSTA with the hand-off SPEF gives setup at +32.3 ps at SS in func, capture and mbist, against the sign-off's
-+35.5 ps.
+The read-back of release 2.0.2's views passes all 8 of its sections (``make check-views``), and each of its nine damaged copies fails for its own reason (``make check-views-damaged``). In it, each
+constraint file read alone in OpenSTA with the hand-off SPEF gives setup at +19.7 ps at SS in func, capture and
+mbist, against the sign-off's +22.9 ps, and so below the grade's 22.2 ps: keep the 3.2 ps in mind where the chip's
+timing uses the hand-off SPEF.
 The hand-off SPEF comes from the flow's extraction and holds no coupling capacitance, which the sign-off's own
 extraction does. On release 2.0 that makes the hand-off SPEF read hold in shift from ``scan_in[0]`` into its ``tck``
 register 7.4 ps better than the sign-off's parasitics do, and recovery from ``trst_n`` at FF 3.9 ps worse, both on

@@ -120,3 +120,18 @@ Delay cells by endpoint class (``scripts/count_buffers.py`` on the tree, route a
 
 The scan chains are 16 of 1,403 to 1,404 cells with one lockup latch, and the spare report finds 90 groups of 1,440
 cells, 1.55% of the placed cells. This run was not repeated with another seed.
+
+``make handoff`` on the same build wrote the views, and ``make check-views`` read them back in 835 s, after the
+read-back learned the eight new clock gates of the end sequences (``9ccd10a``), whose test enables it had reported
+as untimed endpoints that no exception named::
+
+   mode     corner   timed     setup  sign-off    diff      hold  sign-off    diff
+   func     slow     46763     19.69     22.86   -3.17     39.44     38.71   +0.73
+   shift    slow     46763   2070.07   2076.91   -6.84     39.44     38.71   +0.73
+   func     fast     46763    202.98    205.16   -2.18     13.29     12.83   +0.46
+   Liberty slow: 2110 port checks, view minus flat slack: setup -13.3 (pay_tuser[70]) to +0.0 ps (pay_tvalid);
+                 hold -18.8 (pay_tuser[139]) to +0.2 ps (ack_ready)
+   check_views: PASS, 8 sections in 835 s
+
+The hand-off SPEF holds no coupling capacitance, so it reads setup at SS 3.2 ps below the sign-off's extraction, at
++19.7 ps, which is below the grade's 22.2 ps. ``make check-views-damaged`` then failed each of its nine damaged copies for its own reason.
