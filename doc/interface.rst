@@ -131,8 +131,8 @@ released when the completion of a read response makes it qualify. Operations of 
 of arrival, each exactly once. At most 127 read requests may be outstanding on a connection, because the counts
 compare modulo 256.
 
-Up to 8 ordered operations wait in an input queue, which takes one per cycle and is served at one per four cycles.
-Only a full input queue closes ``hdr_ready``. With the fence queue full, held operations wait in the input queue.
+Up to 8 ordered operations wait in an input queue, which takes one per cycle and is served at one per four cycles
+while the ACK port takes descriptors. Only a full input queue closes ``hdr_ready``. With the fence queue full, held operations wait in the input queue.
 Kind 3 is reserved and is handled as a fenced send, and its release gives kind 0. The order between a configuration access and an ordered
 operation that is still in the input queue is free: a read of FENCE_FREE or of the transmit state may or may not see
 it.
@@ -491,12 +491,13 @@ several transmit-state updates in one cycle          all take effect, one a cycl
 a first beat on a busy tid                           see Checks on the payload stream
 a tid used again after ``pay_done_valid``            accepted from the next cycle on as a new response
 an ordered operation and a response start of one     the operation is ordered against starts when it reaches the
-connection                                           transmit-state pipeline, at most 40 cycles after it is
-                                                     accepted (5 in the header pipeline, then up to 8 queued
-                                                     operations at 4 cycles each). A first beat accepted within
-                                                     that window may start before or after it; the release and
-                                                     the segments' sequence numbers show which. An operation that
-                                                     reached the pipeline first and qualified leaves before the
+connection                                           transmit-state pipeline, at most 40 cycles after it is accepted
+                                                     (5 in the header pipeline, then up to 8 queued operations at 4
+                                                     cycles each), not counting the cycles from a stall of the ACK
+                                                     port until ``hdr_ready`` opens again. A first beat accepted
+                                                     within that window may start before or after it; the release
+                                                     and the segments' sequence numbers show which. An operation
+                                                     that reached the pipeline first and qualified leaves before the
                                                      start, and otherwise waits for the response's end
 ==================================================== ===============================================================
 
