@@ -123,20 +123,28 @@ module toe_order
     end
   end
 
-  // Sequencer: one check or one head release at a time
-  typedef enum logic [2:0] {
-    S_IDLE,
-    S_CHECK,
-    S_READ,
-    S_DATA,
-    S_RELEASE,
-    S_WAIT
-  } state_t;
+  // Sequencers: one for checks of the input queue, one for the release walk and the head checks owed
+  // The two share the request port, checks first, and each keeps one request in flight. Results come back in grant
+  // order a fixed three cycles after the grant, so a shift register tells whose result is on the bus. The walk runs
+  // beside the checks so that neither a stream of operations nor a long walk holds the other back.
+  typedef enum logic [1:0] {
+    C_IDLE,
+    C_CHECK,
+    C_WAIT
+  } check_state_t;
 
-  state_t      state_q;
-  state_t      state_d;
-  logic        wait_check_q;
-  logic        wait_check_d;
+  typedef enum logic [2:0] {
+    W_IDLE,
+    W_READ,
+    W_DATA,
+    W_RELEASE,
+    W_WAIT
+  } walk_state_t;
+
+  check_state_t check_q;
+  check_state_t check_d;
+  walk_state_t walk_q;
+  walk_state_t walk_d;
   logic        job_valid_q;
   logic        job_valid_d;
   logic [9:0]  job_conn_q;
@@ -144,83 +152,120 @@ module toe_order
   logic [8:0]  job_entry_d;
   logic        job_load;
   logic [63:0] job_data_q;
-  logic        result;
-  logic        decide;
+  logic        ord_grant;
+  logic [2:0]  flight_q;
+  logic [2:0]  flight_walk_q;
+  logic        result_check;
+  logic        result_walk;
+  logic        walk_read;
+  logic        read_blocked;
   logic        rel_room;
 
-  assign result = state_q == S_WAIT && res_valid;
-  assign decide = state_q == S_IDLE || result;
+  assign ord_grant = ord_valid && ord_ready;
+  assign result_check = res_valid && !flight_walk_q[2];
+  assign result_walk = res_valid && flight_walk_q[2];
 
+  // Track the requests in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_q <= '0;
+      flight_walk_q <= '0;
+    end else begin
+      flight_q <= {flight_q[1:0], ord_grant};
+      flight_walk_q <= {flight_walk_q[1:0], ord_grant && ord_release};
+    end
+  end
+
+  // Check the head of the input queue, one check in flight
   always_comb begin
-    state_d = state_q;
-    wait_check_d = wait_check_q;
+    check_d = check_q;
+    case (check_q)
+      C_CHECK: begin
+        if (ord_grant && !ord_release) begin
+          check_d = C_WAIT;
+        end
+      end
+      C_WAIT: begin
+        if (result_check) begin
+          check_d = C_IDLE;
+        end
+      end
+      default: ;
+    endcase
+    if ((check_q == C_IDLE || result_check) && queue_fill_d != 4'd0 && !bist_quiesce) begin
+      check_d = C_CHECK;
+    end
+  end
+
+  // Walk a list from its head, one release request in flight
+  always_comb begin
+    walk_d = walk_q;
     job_valid_d = job_valid_q;
     job_entry_d = job_entry_q;
     job_load = 1'b0;
     ev_ready = 1'b0;
 
-    case (state_q)
-      S_CHECK: begin
-        if (ord_valid && ord_ready) begin
-          state_d = S_WAIT;
-          wait_check_d = 1'b1;
+    case (walk_q)
+      W_READ: begin
+        if (!read_blocked) begin
+          walk_d = W_DATA;
         end
       end
-      S_READ: state_d = S_DATA;
-      S_DATA: state_d = S_RELEASE;
-      S_RELEASE: begin
-        if (ord_valid && ord_ready) begin
-          state_d = S_WAIT;
-          wait_check_d = 1'b0;
+      W_DATA: walk_d = W_RELEASE;
+      W_RELEASE: begin
+        if (ord_grant && ord_release) begin
+          walk_d = W_WAIT;
         end
       end
       default: ;
     endcase
 
     // End the job when its head stays, go on with the next head when it left
-    if (result && !wait_check_q && !res_more) begin
-      job_valid_d = 1'b0;
+    if (result_walk) begin
+      walk_d = W_IDLE;
+      if (res_more) begin
+        job_entry_d = job_data_q[FQ_NEXT_HI:FQ_NEXT_LO];
+      end else begin
+        job_valid_d = 1'b0;
+      end
     end
 
-    // Serve the input queue ahead of a release walk, so that a queued operation keeps its bound. A check that
-    // leaves its operation waiting for fence entries hands the next turn to the walk, which frees them.
-    if (result && !wait_check_q && res_more) begin
-      job_entry_d = job_data_q[FQ_NEXT_HI:FQ_NEXT_LO];
-    end
-
-    if (decide) begin
-      state_d = S_IDLE;
-      if (queue_fill_d != 4'd0 && !bist_quiesce && !(result && wait_check_q && res_wait)) begin
-        state_d = S_CHECK;
-      end else if (job_valid_d) begin
-        state_d = S_READ;
+    if (walk_q == W_IDLE || result_walk) begin
+      if (job_valid_d) begin
+        walk_d = W_READ;
       end else if (ev_valid) begin
-        state_d = S_READ;
+        walk_d = W_READ;
         ev_ready = 1'b1;
         job_valid_d = 1'b1;
         job_load = 1'b1;
         job_entry_d = ev_head;
-      end else if (queue_fill_d != 4'd0 && !bist_quiesce) begin
-        state_d = S_CHECK;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state_q <= S_IDLE;
-      wait_check_q <= 1'b0;
+      check_q <= C_IDLE;
+      walk_q <= W_IDLE;
       job_valid_q <= 1'b0;
       job_conn_q <= '0;
       job_entry_q <= '0;
     end else begin
-      state_q <= state_d;
-      wait_check_q <= wait_check_d;
+      check_q <= check_d;
+      walk_q <= walk_d;
       job_valid_q <= job_valid_d;
       job_entry_q <= job_entry_d;
       if (job_load) begin
         job_conn_q <= ev_conn;
       end
+    end
+  end
+
+  // Check that every result comes back three cycles after its grant
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && (^flight_q) !== 1'bx) begin
+      assert (res_valid == flight_q[2])
+        else $error("ordering result out of step with its request");
     end
   end
 
@@ -236,14 +281,14 @@ module toe_order
 
   // Request fields
   always_comb begin
-    ord_valid = (state_q == S_CHECK || state_q == S_RELEASE) && rel_room;
-    ord_release = state_q == S_RELEASE;
+    ord_valid = (check_q == C_CHECK || walk_q == W_RELEASE) && rel_room;
+    ord_release = check_q != C_CHECK;
     ord_first = spare_q[0];
     ord_second = spare_q[1];
     ord_room = &spare_valid_q;
     ord_entry = job_entry_q;
     ord_next = job_data_q[FQ_NEXT_HI:FQ_NEXT_LO];
-    if (state_q == S_RELEASE) begin
+    if (ord_release) begin
       ord_conn = job_conn_q;
       ord_kind = job_data_q[FQ_KIND_HI:FQ_KIND_LO];
       ord_length = job_data_q[FQ_LEN_HI:FQ_LEN_LO];
@@ -263,12 +308,12 @@ module toe_order
   logic       free_head;
   logic       free_tail;
 
-  assign check_done = result && wait_check_q;
+  assign check_done = result_check;
   assign append = check_done && res_append;
   assign queue_pop = check_done && !res_wait;
   assign queue_refresh = check_done && res_wait;
   assign consumed = append ? (res_new_list ? 2'd2 : 2'd1) : 2'd0;
-  assign free_head = result && !wait_check_q && res_release;
+  assign free_head = result_walk && res_release;
   assign free_tail = free_head && res_emptied;
 
   // Fence-queue banks
@@ -287,12 +332,16 @@ module toe_order
     write_data[FQ_LEN_HI:FQ_LEN_LO] = queue_length[queue_head_q];
   end
 
+  // Hold the walk's read while an append writes its bank
+  assign read_blocked = append && write_entry[0] == job_entry_q[0];
+  assign walk_read = walk_q == W_READ && !read_blocked;
+
   for (genvar b = 0; b < 2; b++) begin : u_fq_bank
     logic       ram_read;
     logic       ram_write;
     logic [7:0] ram_addr;
 
-    assign ram_read = state_q == S_READ && job_entry_q[0] == b[0];
+    assign ram_read = walk_read && job_entry_q[0] == b[0];
     assign ram_write = append && write_entry[0] == b[0];
     assign ram_addr = ram_write ? write_entry[8:1] : job_entry_q[8:1];
 
@@ -317,7 +366,7 @@ module toe_order
 
   // Register the head entry before using it
   always_ff @(posedge clk) begin
-    if (state_q == S_DATA) begin
+    if (walk_q == W_DATA) begin
       job_data_q <= bank_rdata[job_entry_q[0]];
     end
   end
@@ -465,15 +514,16 @@ module toe_order
   logic [1:0]  push_kind;
   logic [1:0]  push_slot;
 
-  assign rel_room = rel_fill_q != 2'(REL_DEPTH);
-  assign rel_push = result && res_release;
+  // Keep a slot for every request in flight, since each may push a release
+  assign rel_room = 3'(rel_fill_q) + 3'(flight_q[0]) + 3'(flight_q[1]) + 3'(flight_q[2]) < 3'(REL_DEPTH);
+  assign rel_push = res_valid && res_release;
   assign rel_pop = rel_valid && rel_ready;
   assign rel_valid = rel_fill_q != 2'd0;
   assign push_slot = rel_fill_q - 2'(rel_pop);
 
-  assign push_conn = wait_check_q ? queue_conn[queue_head_q] : job_conn_q;
-  assign push_handle = wait_check_q ? queue_handle[queue_head_q] : job_data_q[FQ_HANDLE_HI:FQ_HANDLE_LO];
-  assign push_kind = wait_check_q ? queue_kind[queue_head_q] : job_data_q[FQ_KIND_HI:FQ_KIND_LO];
+  assign push_conn = result_check ? queue_conn[queue_head_q] : job_conn_q;
+  assign push_handle = result_check ? queue_handle[queue_head_q] : job_data_q[FQ_HANDLE_HI:FQ_HANDLE_LO];
+  assign push_kind = result_check ? queue_kind[queue_head_q] : job_data_q[FQ_KIND_HI:FQ_KIND_LO];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -512,7 +562,7 @@ module toe_order
   // No operation waits in the queue or in a check
   logic check_busy_d;
 
-  assign check_busy_d = state_d == S_CHECK || (state_d == S_WAIT && wait_check_d);
+  assign check_busy_d = check_d != C_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -523,7 +573,7 @@ module toe_order
   end
 
   // Held operations may stay in the lists, and a quiesce leaves the input queue to the clear at the exit
-  assign order_idle = state_q == S_IDLE && !job_valid_q && rel_fill_q == 2'd0
+  assign order_idle = check_q == C_IDLE && walk_q == W_IDLE && !job_valid_q && rel_fill_q == 2'd0
                       && (queue_fill_q == 4'd0 || bist_quiesce);
 
 endmodule

@@ -186,7 +186,7 @@ module tx_order_tb;
         end
         retry_next <= 1'b0;
       end
-      if (dut.res_valid && dut.u_order.wait_check_q && dut.res_wait) begin
+      if (dut.u_order.result_check && dut.res_wait) begin
         retry_next <= 1'b1;
         check_retries++;
       end
