@@ -378,12 +378,12 @@ ruleset t: tid_t do
 
 end;
 
--- Ordering tracker: check or append, one request at a time with the release job
+-- Ordering tracker: check or append, beside the release job, between its read and its request too
 
 ruleset first: entry_t; second: entry_t do
 
   rule "check ordered operation"
-    queue_len > 0 & job.state != J_REQUEST & first != second & role[first] = FREE & role[second] = FREE
+    queue_len > 0 & first != second & role[first] = FREE & role[second] = FREE
   ==>
   var o: op_t;
   var c: conn_t;
@@ -419,7 +419,7 @@ end;
 
 -- Without two free entries the operation may still leave, or it keeps whether its count was reached
 rule "check ordered operation without entries"
-  queue_len > 0 & job.state != J_REQUEST & free_entries() < 2
+  queue_len > 0 & free_entries() < 2
 ==>
 var c: conn_t;
 begin

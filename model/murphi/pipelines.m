@@ -87,6 +87,7 @@ type
     tail: entry_t;
     more: boolean;
     emptied: boolean;
+    walk: boolean;
   end;
 
   fq_entry_t: record
@@ -107,7 +108,8 @@ type
     head: entry_t;
   end;
 
-  sequencer_t: enum {Q_IDLE, Q_CHECK, Q_READ, Q_DATA, Q_RELEASE, Q_WAIT};
+  checker_t: enum {C_IDLE, C_CHECK, C_WAIT};
+  walker_t: enum {W_IDLE, W_READ, W_DATA, W_RELEASE, W_WAIT};
 
   response_state_t: enum {R_IDLE, R_START_ASKED, R_ACTIVE, R_NULL, R_END_ASKED, R_RETURN};
 
@@ -145,8 +147,8 @@ var
   -- ordering tracker
   queue: array[0..QUEUE_DEPTH-1] of op_t;
   queue_len: 0..QUEUE_DEPTH;
-  sequencer: sequencer_t;
-  wait_check: boolean;
+  checker: checker_t;
+  walker: walker_t;
   job_valid: boolean;
   job_conn: conn_t;
   job_entry: entry_t;
@@ -415,8 +417,8 @@ begin
   end_valid := false;
   undefine queue;
   queue_len := 0;
-  sequencer := Q_IDLE;
-  wait_check := false;
+  checker := C_IDLE;
+  walker := W_IDLE;
   job_valid := false;
   undefine job_conn;
   undefine job_entry;
@@ -571,7 +573,11 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
   var hold_slot: slot_t;
   var free_slot: slot_t;
   var old_result: result_t;
-  var decide: boolean;
+  var decide_check: boolean;
+  var decide_walk: boolean;
+  var result_check: boolean;
+  var result_walk: boolean;
+  var read_blocked: boolean;
   var took_event: boolean;
   var consumed: 0..2;
   var fq_data: fq_entry_t;
@@ -584,11 +590,11 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
   var old_free_map: array[entry_t] of boolean;
   begin
     -- Ordering request offered this cycle
-    ord_valid := sequencer = Q_CHECK | sequencer = Q_RELEASE;
+    ord_valid := checker = C_CHECK | walker = W_RELEASE;
     undefine ord;
     if ord_valid then
       ord.source := S_ORDER;
-      ord.release := sequencer = Q_RELEASE;
+      ord.release := checker != C_CHECK;
       ord.room := spare_valid[0] & spare_valid[1];
       if ord.room then
         ord.first := spare[0];
@@ -658,6 +664,9 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     if stage_c.valid then
       merge(stage_c.request, stage_c.word, merged, write, event, res);
       check_merge(stage_c.request, stage_c.word, merged, res);
+      if res.valid then
+        res.walk := stage_c.request.release;
+      end;
     end;
 
     -- Read stage: the newest word is the merge, then the write-back store, then the macro
@@ -726,19 +735,22 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     old_free_map := free_map;
     pick_start := !pick_valid & !(spare_valid[0] & spare_valid[1]) & any_free;
     old_result := result;
-    decide := sequencer = Q_IDLE | (sequencer = Q_WAIT & old_result.valid);
+    result_check := old_result.valid & !old_result.walk;
+    result_walk := old_result.valid & old_result.walk;
+    decide_check := checker = C_IDLE | (checker = C_WAIT & result_check);
+    decide_walk := walker = W_IDLE | (walker = W_WAIT & result_walk);
     consumed := 0;
     pop_queue := false;
-    if sequencer = Q_DATA then
+    if walker = W_DATA then
       fq_data := fq_ram[job_entry];
       assert fq_read "fence-queue data taken without a read";
       assert fq_data = golden_fq[job_entry] "release job reads a fence-queue entry before its write";
       job_data := fq_data;
     end;
-    fq_read := sequencer = Q_READ;
+    read_blocked := false;
 
-    if sequencer = Q_WAIT & old_result.valid then
-      if wait_check then
+    if result_check | result_walk then
+      if result_check then
         if old_result.append then
           if old_result.new_list then
             write_entry := spare[0];
@@ -753,6 +765,9 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
           write_data.kind := queue[0].kind;
           write_data.count := old_result.count;
           fq_ram[write_entry] := write_data;
+          if walker = W_READ then
+            read_blocked := write_entry % 2 = job_entry % 2;
+          end;
         end;
         if old_result.wait then
           queue[0].count := old_result.count;
@@ -770,6 +785,13 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
           job_valid := false;
         end;
       end;
+    end;
+
+    -- The walk's read waits while an append writes its bank
+    if walker = W_READ & !isundefined(job_entry) then
+      fq_read := !read_blocked;
+    else
+      fq_read := false;
     end;
 
     -- Allocator: snapshot the free map, take its first entry a cycle later
@@ -833,40 +855,44 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
       undefine queue[queue_len];
     end;
     took_event := false;
-    switch sequencer
-      case Q_CHECK:
-        if granted & grant = S_ORDER then
-          sequencer := Q_WAIT;
-          wait_check := true;
+
+    -- Checker: one check of the queue's head in flight
+    if checker = C_CHECK & granted & grant = S_ORDER & !ord.release then
+      checker := C_WAIT;
+    end;
+    if decide_check then
+      checker := C_IDLE;
+      if queue_len > 0 | header >= 2 then
+        checker := C_CHECK;
+      end;
+    end;
+
+    -- Walker: one release request of the job in flight, beside the checks
+    switch walker
+      case W_READ:
+        if !read_blocked then
+          walker := W_DATA;
         end;
-      case Q_READ:
-        sequencer := Q_DATA;
-      case Q_DATA:
-        sequencer := Q_RELEASE;
-      case Q_RELEASE:
-        if granted & grant = S_ORDER then
-          sequencer := Q_WAIT;
-          wait_check := false;
+      case W_DATA:
+        walker := W_RELEASE;
+      case W_RELEASE:
+        if granted & grant = S_ORDER & ord.release then
+          walker := W_WAIT;
         end;
     end;
-    -- Queued checks go ahead of the release job, unless the last check left its operation waiting for entries
-    if decide then
-      sequencer := Q_IDLE;
-      if old_result.valid & !wait_check & old_result.more then
+    if decide_walk then
+      walker := W_IDLE;
+      if result_walk & old_result.more then
         job_entry := job_data.next;
       end;
-      if (queue_len > 0 | header >= 2) & !(old_result.valid & wait_check & old_result.wait) then
-        sequencer := Q_CHECK;
-      elsif job_valid then
-        sequencer := Q_READ;
+      if job_valid then
+        walker := W_READ;
       elsif event_len > 0 then
-        sequencer := Q_READ;
+        walker := W_READ;
         job_valid := true;
         job_conn := events[0].conn;
         job_entry := events[0].head;
         took_event := true;
-      elsif queue_len > 0 | header >= 2 then
-        sequencer := Q_CHECK;
       end;
     end;
     if !job_valid then
@@ -875,9 +901,7 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     if !job_valid then
       undefine job_entry;
       undefine job_data;
-    elsif sequencer = Q_CHECK | (sequencer = Q_WAIT & wait_check) then
-      undefine job_data;
-    elsif sequencer = Q_READ then
+    elsif walker = W_READ then
       undefine job_data;
     end;
 
@@ -1001,7 +1025,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return !stage_b.valid & !stage_c.valid & !result.valid & sequencer = Q_IDLE & event_len = 0
+  return !stage_b.valid & !stage_c.valid & !result.valid & checker = C_IDLE & walker = W_IDLE & event_len = 0
     & !retry_valid & !config_valid & !end_valid & queue_len = 0;
 end;
 
