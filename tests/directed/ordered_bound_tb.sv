@@ -585,6 +585,17 @@ module ordered_bound_tb;
   int window_records = 0;
   int window_closed = 0;
 
+  // stream_release figures: the edge of each tid's return and of each handle's release, and the stream's sends in
+  // flight
+  longint tid_done_edge [CONTEXTS];
+  longint release_edge_of [int];
+  bit stream_handle [int];
+  int stream_taken = 0;
+  int stream_released = 0;
+  bit count_stream = 0;
+  int stream_closed_open = 0;
+  int stream_slots = 0;
+
   // Sample the ports at every rising edge. Inputs change only at the falling edge, and outputs are read before the
   // edge updates them.
   bit armed = 0;
@@ -595,19 +606,29 @@ module ordered_bound_tb;
       if ($isunknown({hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid}))
         fail($sformatf("unknown control output: hdr_ready %b pay_tready %b ack_valid %b seg_tvalid %b pay_done_valid %b",
                        hdr_ready, pay_tready, ack_valid, seg_tvalid, pay_done_valid));
+      if (count_stream && hdr_ready === 1'b0 && stream_taken - stream_released < INPUT_QUEUE)
+        stream_closed_open++;
       if (ack_valid && ack_ready) begin
         take_descriptor(ack_data);
+        if (count_stream && ack_data[DESC_KIND_HI:DESC_KIND_LO] != DESC_ACK)
+          stream_slots++;
         if (ack_data[DESC_KIND_HI:DESC_KIND_LO] == DESC_RELEASE) begin
           release_conns.push_back(ack_data[DESC_CONN_HI:DESC_CONN_LO]);
           release_edges.push_back(edges);
+          release_edge_of[int'(ack_data[REL_HANDLE_HI:REL_HANDLE_LO])] = edges;
+          if (stream_handle.exists(int'(ack_data[REL_HANDLE_HI:REL_HANDLE_LO])))
+            stream_released++;
         end
         if (ack_data[DESC_KIND_HI:DESC_KIND_LO] == DESC_CONFIG)
           config_edges.push_back(edges);
       end
       if (seg_tvalid && seg_tready)
         take_segment_beat();
-      if (pay_done_valid)
+      if (pay_done_valid) begin
         take_done(int'(pay_done_tid));
+        if (int'(pay_done_tid) < CONTEXTS)
+          tid_done_edge[pay_done_tid] = edges;
+      end
       if (count_port) begin
         if (hdr_ready === 1'b0)
           port_closed++;
@@ -622,6 +643,9 @@ module ordered_bound_tb;
       if (hdr_valid && hdr_ready) begin
         hdr_taken = edges;
         taken_edges.push_back(edges);
+        if (hdr_data[REC_TYPE_HI:REC_TYPE_LO] == REC_ORDERED &&
+            stream_handle.exists(int'(hdr_data[OP_HANDLE_HI:OP_HANDLE_LO])))
+          stream_taken++;
       end
       if (pay_tvalid && pay_tready) begin
         pay_taken = edges;
@@ -689,6 +713,26 @@ module ordered_bound_tb;
     end
   end
 
+  // The stream_release header stream: unfenced sends of wire length 1 of connections 400 to 407 in turn, one
+  // offered every paced_rate cycles, or as soon as the one before is taken when that is later
+  localparam int STREAM_CONNS = 8;
+  localparam logic [9:0] STREAM_CONN = 10'd400;
+  int paced_left = 0;
+  int paced_rate = 1;
+  longint paced_next = 0;
+  int paced_count = 0;
+  int paced_records [$];
+  logic [15:0] paced_handles [$];
+
+  function automatic void next_paced_send();
+    logic [15:0] handle;
+    paced_records.push_back(ordered_now(STREAM_CONN + 10'(paced_count % STREAM_CONNS), OP_SEND, 16'd1, handle));
+    paced_handles.push_back(handle);
+    stream_handle[int'(handle)] = 1;
+    paced_count++;
+    paced_left--;
+  endfunction
+
   // Offer records at the falling edge, each held until taken
   always @(negedge clk) begin
     if (hdr_offered && hdr_taken == edges) begin
@@ -699,6 +743,10 @@ module ordered_bound_tb;
     if (!hdr_offered) begin
       if (records.size() == 0 && stream_on)
         next_stream_record();
+      if (records.size() == 0 && paced_left > 0 && edges >= paced_next) begin
+        next_paced_send();
+        paced_next = edges + paced_rate;
+      end
       if (records.size() > 0) begin
         hdr_data = records.pop_front();
         hdr_valid = 1;
@@ -1350,6 +1398,277 @@ module ordered_bound_tb;
     wait_drained("release_walk read-backs");
   endtask
 
+  // stream_release: one read request outstanding on each of connections 200 to 203 and 300 to 303, a held fenced
+  // send of each of 200 to 203, then a stream of unfenced sends and, 300 cycles into it, a one-beat 40-byte response
+  // of each of the eight connections on tids 0 to 7. Every tid and every held release must come within
+  // RETURN_BOUND cycles of its response's first beat, whatever the stream does. The interface gives no such
+  // figure, so the bound is the 50 cycles that the returns take without the stream, checked in a phase of its own,
+  // plus the 40 cycles in which an operation taken before the response reaches the transmit state.
+  localparam int STREAM_SENDS = 2400;
+  localparam int RESPONSE_LEAD = 300;
+  localparam int RESPONSE_BYTES = 40;
+  localparam int QUIET_RETURN = 50;
+  localparam int RETURN_BOUND = QUIET_RETURN + BOUND;
+  localparam int HEADER_PIPELINE = 5;
+  localparam int SERVE_CYCLES = 4;
+  localparam int LONE_SENDS = 4;
+  localparam int HELD_CONNS = 4;
+  localparam logic [15:0] HELD_SEND_LENGTH = 16'd3;
+
+  logic [9:0] response_conns [CONTEXTS] = '{10'd200, 10'd201, 10'd202, 10'd203, 10'd300, 10'd301, 10'd302, 10'd303};
+  int release_limit = -1;
+  int stream_worst_return = -1;
+  int stream_worst_release = -1;
+  int stream_worst_send = -1;
+
+  function automatic string rate_name(input int rate);
+    string word;
+    word = "without the stream";
+    if (rate == 1)
+      word = "a send offered every cycle";
+    else if (rate > 1)
+      word = $sformatf("a send offered every %0d cycles", rate);
+    return word;
+  endfunction
+
+  // The receive word counts as many read requests as the transmit state has completed, so that one more read
+  // request holds a fenced send whichever tests ran before
+  function automatic void balanced_receive_write(input logic [9:0] conn, input logic [31:0] next);
+    rcv_nxt[conn] = next;
+    rcv_window[conn] = 20'hF_0000;
+    void'(push_record(config_record(conn, CFG_RECEIVE, 0, receive_word(next, 20'hF_0000, 4'd0, completed[conn]))));
+  endfunction
+
+  // Release of lone unfenced sends, the least time from a record to its release
+  task automatic lone_sends();
+    logic [15:0] handle;
+    int index;
+    longint taken;
+    int latency;
+    string line;
+    line = "";
+    for (int i = 0; i < LONE_SENDS; i++) begin
+      index = ordered_now(STREAM_CONN, OP_SEND, 16'd1, handle);
+      wait_drained($sformatf("lone send %0d", i));
+      taken = taken_edges[index];
+      if (!release_edge_of.exists(int'(handle))) begin
+        fail($sformatf("lone send %0d of conn %0d not released", handle, STREAM_CONN));
+        continue;
+      end
+      latency = int'(release_edge_of[int'(handle)] - taken);
+      line = {line, $sformatf(" %0d", latency)};
+      if (release_limit < 0 || latency + BOUND - HEADER_PIPELINE < release_limit)
+        release_limit = latency + BOUND - HEADER_PIPELINE;
+      repeat (SETTLE + i) @(negedge clk);
+    end
+    $display("bench: stream_release lone sends released%s cycles after they were taken", line);
+
+    // The header pipeline takes 5 of the least latency, and the 40 cycles replace it
+    if (release_limit < 0)
+      fail("no lone send released, so no release limit");
+    else
+      $display("bench: stream_release a send of the stream must be released within %0d cycles of being taken",
+               release_limit);
+  endtask
+
+  function automatic int returned();
+    int count;
+    count = 0;
+    foreach (tid_done_edge[t])
+      count += int'(tid_first_edge[t] >= 0 && tid_done_edge[t] >= tid_first_edge[t]);
+    return count;
+  endfunction
+
+  task automatic stream_phase(input int rate);
+    string phase;
+    longint start;
+    longint due;
+    longint last_taken;
+    logic [15:0] held_handle [HELD_CONNS];
+    logic [31:0] held_end [HELD_CONNS];
+    int waited;
+    int worst_return;
+    int worst_release;
+    int worst_send;
+    int late_sends;
+    int window_takes;
+    int first_index;
+    int latency;
+    int bound;
+    string returns;
+
+    phase = rate_name(rate);
+    bound = rate == 0 ? QUIET_RETURN : RETURN_BOUND;
+    $display("bench: stream_release phase %s", phase);
+
+    // Read requests, then a held fenced send of each of connections 200 to 203
+    foreach (response_conns[t])
+      read_request(response_conns[t]);
+    wait_drained($sformatf("read requests, %s", phase));
+    for (int t = 0; t < HELD_CONNS; t++) begin
+      void'(ordered_held(response_conns[t], HELD_SEND_LENGTH));
+      held_handle[t] = held_ops[held_ops.size() - 1].handle;
+    end
+    wait_drained($sformatf("fenced sends, %s", phase));
+    repeat (SETTLE) @(negedge clk);
+
+    // Stream from T, the edge that takes its first send
+    paced_records.delete();
+    paced_handles.delete();
+    stream_taken = 0;
+    stream_released = 0;
+    stream_closed_open = 0;
+    stream_slots = 0;
+    foreach (tid_done_edge[t])
+      tid_done_edge[t] = -1;
+    start = edges + 1;
+    if (rate > 0) begin
+      paced_rate = rate;
+      paced_next = edges;
+      paced_left = STREAM_SENDS;
+      count_stream = 1;
+    end
+
+    // Responses from T + 300, and the releases that the completions of 200 to 203 allow
+    due = start + RESPONSE_LEAD;
+    foreach (response_conns[t]) begin
+      send_response(t, response_conns[t], RESPONSE_BYTES, due,
+                    $sformatf("response of conn %0d on tid %0d, %s", response_conns[t], t, phase));
+      if (t < HELD_CONNS) begin
+        send_seq[response_conns[t]] = tid_end[t];
+        release_held(response_conns[t]);
+        held_end[t] = send_seq[response_conns[t]];
+      end
+    end
+
+    // Wait for the last send to be taken, then for every release, ACK and tid
+    waited = 0;
+    while ((paced_left > 0 || hdr_offered) && waited < SERVE_CYCLES * STREAM_SENDS + TAKE_LIMIT) begin
+      @(negedge clk);
+      waited++;
+      if (edges == due + RETURN_BOUND)
+        $display("bench: stream_release %s: %0d sends taken and %0d tids returned at the bound, T+%0d", phase,
+                 stream_taken, returned(), edges - start);
+    end
+    count_stream = 0;
+    if (paced_left > 0 || hdr_offered) begin
+      fail($sformatf("%s: %0d of %0d sends not taken in %0d cycles", phase, paced_left + int'(hdr_offered),
+                     STREAM_SENDS, waited));
+      paced_left = 0;
+    end
+    wait_drained($sformatf("stream_release %s", phase));
+    for (int t = 0; t < HELD_CONNS; t++)
+      send_seq[response_conns[t]] = held_end[t];
+
+    // Tid returns and held releases, from each response's first beat
+    worst_return = -1;
+    worst_release = -1;
+    returns = "";
+    foreach (response_conns[t]) begin
+      if (tid_first_edge[t] < 0 || tid_done_edge[t] < tid_first_edge[t]) begin
+        fail($sformatf("%s: tid %0d of conn %0d not returned", phase, t, response_conns[t]));
+        continue;
+      end
+      latency = int'(tid_done_edge[t] - tid_first_edge[t]);
+      returns = {returns, $sformatf(" %0d", latency)};
+      worst_return = latency > worst_return ? latency : worst_return;
+      if (latency > bound)
+        fail($sformatf("%s: tid %0d of conn %0d returned %0d cycles after its first beat, bound %0d", phase, t,
+                       response_conns[t], latency, bound));
+      if (t < HELD_CONNS) begin
+        if (!release_edge_of.exists(int'(held_handle[t]))) begin
+          fail($sformatf("%s: held send %0d of conn %0d not released", phase, held_handle[t], response_conns[t]));
+          continue;
+        end
+        latency = int'(release_edge_of[int'(held_handle[t])] - tid_first_edge[t]);
+        worst_release = latency > worst_release ? latency : worst_release;
+        if (latency > bound)
+          fail($sformatf("%s: held send %0d of conn %0d released %0d cycles after the first beat of tid %0d, bound %0d",
+                         phase, held_handle[t], response_conns[t], latency, t, bound));
+      end
+    end
+    $display("bench: stream_release %s: tids 0 to 7 returned%s cycles after their first beats, held sends released within %0d",
+             phase, returns, worst_release);
+    stream_worst_return = worst_return > stream_worst_return ? worst_return : stream_worst_return;
+    stream_worst_release = worst_release > stream_worst_release ? worst_release : stream_worst_release;
+    if (rate == 0)
+      return;
+
+    // Every send released within the limit, as it reaches the transmit state within 40 cycles
+    worst_send = -1;
+    late_sends = 0;
+    foreach (paced_handles[i]) begin
+      if (!release_edge_of.exists(int'(paced_handles[i])))
+        continue;
+      latency = int'(release_edge_of[int'(paced_handles[i])] - taken_edges[paced_records[i]]);
+      worst_send = latency > worst_send ? latency : worst_send;
+      if (latency > release_limit) begin
+        late_sends++;
+        if (late_sends <= 4)
+          fail($sformatf("%s: send %0d of conn %0d taken at T+%0d released %0d cycles later, limit %0d", phase,
+                         paced_handles[i], STREAM_CONN + 10'(i % STREAM_CONNS), taken_edges[paced_records[i]] - start,
+                         latency, release_limit));
+      end
+    end
+    if (late_sends > 4)
+      fail($sformatf("%s: %0d sends released past %0d cycles in all", phase, late_sends, release_limit));
+    stream_worst_send = worst_send > stream_worst_send ? worst_send : stream_worst_send;
+
+    // The input queue: one a cycle into an empty queue, served at one per four cycles, closed only when full
+    first_index = paced_records[0];
+    if (rate == 1)
+      for (int i = 0; i < INPUT_QUEUE; i++)
+        if (taken_edges[first_index + i] != start + i) begin
+          fail($sformatf("%s: the first 8 sends taken at cycles%s, expected 0 to 7 with the input queue empty", phase,
+                         offsets(start, first_index, INPUT_QUEUE)));
+          break;
+        end
+    window_takes = 0;
+    foreach (paced_records[i])
+      if (taken_edges[paced_records[i]] >= due && taken_edges[paced_records[i]] < due + RATE_WINDOW)
+        window_takes++;
+    if (window_takes < RATE_WINDOW / SERVE_CYCLES - 2)
+      fail($sformatf("%s: %0d sends taken in the %0d cycles from the responses, at least %0d expected", phase,
+                     window_takes, RATE_WINDOW, RATE_WINDOW / SERVE_CYCLES - 2));
+    last_taken = taken_edges[paced_records[STREAM_SENDS - 1]];
+    if (last_taken - start > SERVE_CYCLES * STREAM_SENDS)
+      fail($sformatf("%s: %0d sends taken in %0d cycles, more than %0d at one per four", phase, STREAM_SENDS,
+                     last_taken - start + 1, SERVE_CYCLES * STREAM_SENDS));
+    if (stream_closed_open > stream_slots)
+      fail($sformatf("%s: hdr_ready 0 at %0d edges with fewer than 8 sends in flight, against %0d descriptors that take a slot",
+                     phase, stream_closed_open, stream_slots));
+    $display("bench: stream_release %s: %0d sends taken in %0d cycles, %0d in the %0d cycles from the responses, released within %0d cycles",
+             phase, STREAM_SENDS, last_taken - start + 1, window_takes, RATE_WINDOW, worst_send);
+    $display("bench: stream_release %s: hdr_ready 0 at %0d edges with fewer than 8 sends in flight, %0d descriptors took a slot",
+             phase, stream_closed_open, stream_slots);
+  endtask
+
+  task automatic stream_release();
+    for (int t = 0; t < CONTEXTS; t++) begin
+      void'(transmit_write(response_conns[t], 32'h5000_0000 + 32'(t) * 32'h0100_0000));
+      balanced_receive_write(response_conns[t], 32'h0500_0000 + 32'(t) * 32'h0001_0000);
+    end
+    for (int c = 0; c < STREAM_CONNS; c++)
+      void'(transmit_write(STREAM_CONN + 10'(c), 32'h4000_0000 + 32'(c) * 32'h0100_0000));
+    wait_drained("stream_release connections");
+    repeat (SETTLE) @(negedge clk);
+    lone_sends();
+
+    stream_phase(0);
+    for (int rate = 1; rate <= SERVE_CYCLES; rate++)
+      stream_phase(rate);
+    $display("bench: stream_release largest figures: tid return %0d, held release %0d, bound %0d; stream send release %0d, limit %0d",
+             stream_worst_return, stream_worst_release, RETURN_BOUND, stream_worst_send, release_limit);
+
+    foreach (response_conns[t])
+      transmit_read(response_conns[t], $sformatf("transmit state of conn %0d", response_conns[t]));
+    for (int c = 0; c < STREAM_CONNS; c++)
+      transmit_read(STREAM_CONN + 10'(c), $sformatf("transmit state of conn %0d", STREAM_CONN + 10'(c)));
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    global_read(REG_SHORT, 32'd0, "SHORT");
+    wait_drained("stream_release read-backs");
+  endtask
+
   // Watchdog
   initial begin
     int limit_us;
@@ -1374,7 +1693,7 @@ module ordered_bound_tb;
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
     every = test_name == "ordered_bound";
     if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept" &&
-        test_name != "release_walk" && test_name != "release_stall") begin
+        test_name != "release_walk" && test_name != "release_stall" && test_name != "stream_release") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1428,6 +1747,12 @@ module ordered_bound_tb;
     if (every || test_name == "release_walk") begin
       begin_case("release_walk", "a write or an operation around the release of held operations of conn 16");
       release_walk();
+      end_case();
+    end
+
+    if (every || test_name == "stream_release") begin
+      begin_case("stream_release", "a stream of unfenced sends around responses that release held fenced sends");
+      stream_release();
       end_case();
     end
 
