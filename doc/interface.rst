@@ -337,12 +337,11 @@ DMA rules
 The engine returns a context on ``pay_done_valid`` and ``pay_done_tid`` once the response's last segment has left
 through the segment port and the response's completion has been counted in the transmit state, with every release of
 a held operation of the connection that the completion allows. A response that releases held operations is therefore
-returned later than one that does not, by the time those releases take, and queued ordered operations are checked
-ahead of them. A first beat of a connection whose held
-operations are being released by the completion of a dropped response (bad tid, busy tid or connection busy) waits
-inside the engine, with ``pay_tready`` at 0, until those releases are made, and its response is exempt from the CRC
-limit. After a core reset, once the initialization
-sweep ends, it returns every tid below ``NUM_CONTEXTS``, one a cycle, before ``pay_tready`` rises.
+returned later than one that does not, by the time those releases take. The releases are made between the checks of
+queued ordered operations, so a stream of ordered operations does not hold them back. A first beat of a connection
+whose held operations are being released by the completion of a dropped response (bad tid, busy tid or connection
+busy) waits inside the engine, with ``pay_tready`` at 0, until those releases are made, and its response is exempt
+from the CRC limit. After a core reset, once the initialization sweep ends, it returns every tid below ``NUM_CONTEXTS``, one a cycle, before ``pay_tready`` rises.
 
 Checks on the payload stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

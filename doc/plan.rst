@@ -256,11 +256,12 @@ loses the bank takes the bank's turn in the next cycle: ends to that bank wait a
 queued operation or transmit-state write reaches the bank at most two cycles after losing it unless a start asked
 again from the input register is waiting. Such starts still go first, so on a bank flooded with first beats the wait
 is bounded only by the contexts free to start, and the 40-cycle bound of the interface rests there on the directed
-benches' measurements (at most 6 cycles seen), not on a proof. The ordering tracker's sequencer serves the
-input queue ahead of a release job, and goes on with the job whenever the queue is empty or a check leaves its
-operation waiting for fence entries, so a completion that releases a long list holds no queued operation back. A
-stream of ordered operations at one per four cycles or faster holds the job, and the return of its response's tid,
-back until the stream ends. Each update uses one read and one write cycle of
+benches' measurements (at most 6 cycles seen), not on a proof. The ordering tracker has two
+sequencers on one request port, each with one request in flight. The checker serves the input queue's head and goes
+first on the port, so the queue is served at one per four cycles. The walker makes the release job's requests and
+takes the owed head checks in the cycles between the checks, so a completion that releases a long list holds no
+queued operation back and a stream of ordered operations holds no release job back. Results come back in grant
+order three cycles after the grant. Each update uses one read and one write cycle of
 the bank's single port. A response start or end of a connection waits while that connection's head check is
 queued or running, or while an earlier end of it is still in the read or merge stage, so that no response overtakes
 the check that would release a held operation. An end for a dropped or null response counts the completion and leaves
