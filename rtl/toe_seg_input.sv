@@ -438,14 +438,16 @@ module toe_seg_input
   end
 
   // Pad a response cut short with padding beats put into the head register one at a time, each when the control
-  // stage is idle and the segment queue has room for its output beats, while the port stays closed. The beats
-  // accepted before the cut have left the input stages by then. The control stage asks for every padding beat but
+  // stage is idle and the segment queue has room for its output beats, while the port stays closed. A beat that the
+  // port takes as the padding starts goes ahead of it. The control stage asks for every padding beat but
   // the last, so that a tid waits here only as a flag. Every tid may end short within the port's closing delay,
   // one after another, and each keeps its own flag.
   logic [NUM_CONTEXTS-1:0] pad_wait;
-  logic [NUM_CONTEXTS-1:0] pad_wait_next;
+  logic [NUM_CONTEXTS-1:0] pad_owed;
+  logic [NUM_CONTEXTS-1:0] pad_left;
   logic        pad_active;
   logic [3:0]  pad_at;
+  logic        pad_ready;
   logic        pad_inject;
   logic        head_cut;
 
@@ -461,26 +463,31 @@ module toe_seg_input
     end
   end
 
-  assign pad_inject = (pad_start || pad_active) && !in_beat.valid && !load_beat.valid && !head.valid && control_idle
-                   && queue_room;
+  // Hold the padding beat back in a cycle in which the port takes a beat, because that beat enters the input register
+  // at the same edge and must go first. The accept comes last, as the select between outcomes formed from registers.
+  assign pad_ready = (pad_start || pad_active) && !in_beat.valid && !load_beat.valid && !head.valid && control_idle
+                  && queue_room;
+  assign pad_inject = pad_ready && !accept;
 
   always_comb begin
-    pad_wait_next = pad_wait;
+    pad_owed = pad_wait;
     if (pad_start) begin
-      pad_wait_next[pad_tid] = 1'b1;
+      pad_owed[pad_tid] = 1'b1;
     end
-    if (pad_inject) begin
-      pad_wait_next[pad_at] = 1'b0;
-    end
+    pad_left = pad_owed;
+    pad_left[pad_at] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pad_wait <= '0;
       pad_active <= 1'b0;
+    end else if (pad_inject) begin
+      pad_wait <= pad_left;
+      pad_active <= pad_left != '0;
     end else begin
-      pad_wait <= pad_wait_next;
-      pad_active <= pad_wait_next != '0;
+      pad_wait <= pad_owed;
+      pad_active <= pad_owed != '0;
     end
   end
 
@@ -979,8 +986,9 @@ module toe_seg_input
     ev2_conn = conn_q[{1'b0, t} < 5'(NUM_CONTEXTS) ? t : 4'd0];
   end
 
-  // Name the tid that becomes the head next, from the middle register or past it
-  assign load_tid = load_beat.valid ? load_beat.tid : (pad_inject ? pad_at : t);
+  // Name the tid that becomes the head next, from the middle register or past it. The tid matters only when a beat
+  // moves into the head register, so the padding's term leaves out the accept.
+  assign load_tid = load_beat.valid ? load_beat.tid : (pad_ready ? pad_at : t);
   assign idle = !in_beat.valid && !load_beat.valid && !head.valid && !pend_valid && !pad_start && !pad_active;
 
 endmodule
