@@ -15,6 +15,11 @@ module payload_ends_tb;
   localparam int ERRORS_SHOWN = 4;
   localparam int MSS = 1460;
   localparam int FIRST_OUTPUT = 6;
+`ifdef PAYLOAD_ENDS_CONTEXTS
+  localparam int CONTEXTS = `PAYLOAD_ENDS_CONTEXTS;
+`else
+  localparam int CONTEXTS = 8;
+`endif
 
   // Ports
   logic clk = 0;
@@ -52,7 +57,15 @@ module payload_ends_tb;
   wire [3:0] seg_tid;
   wire [SEG_TUSER_W-1:0] seg_tuser;
 
+  // Set NUM_CONTEXTS only in the wrapper's build. The sign-off builds this bench against designs without the
+  // parameter, where an override does not build.
+`ifdef PAYLOAD_ENDS_CONTEXTS
+  toe_engine #(
+    .NUM_CONTEXTS(CONTEXTS)
+  ) dut (
+`else
   toe_engine dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .tck(tck),
@@ -150,6 +163,9 @@ module payload_ends_tb;
   logic [31:0] send_seq [1024];
   int completed [1024];
   bit written [1024];
+  int mss_of [1024];
+  bit markers_of [1024];
+  logic [8:0] origin_of [1024];
   int short_expected = 0;
   int violations_expected = 0;
 
@@ -165,6 +181,12 @@ module payload_ends_tb;
   longint accept_edges [16][$];
   int timed_checked = 0;
   int timed_late = 0;
+  int first_checked = 0;
+  int first_late = 0;
+  longint segment_edges [$];
+  int segment_tids [$];
+  longint first_output_of [longint];
+  longint late_accepts [$];
 
   // Expected error and configuration descriptors
   typedef struct {
@@ -253,13 +275,23 @@ module payload_ends_tb;
     end
 
     // With the sink ready a payload beat's first output beat leaves 6 cycles after it, and the rest back to back
+    segment_edges.push_back(edges);
+    segment_tids.push_back(t);
     if (maker >= 0) begin
       timed_checked++;
+      if (rank == 0)
+        first_checked++;
+      if (rank == 0 && maker < accept_edges[t].size())
+        first_output_of[accept_edges[t][maker]] = edges;
       if (maker >= accept_edges[t].size()) begin
         fail($sformatf("%s: segment beat %0d made by payload beat %0d, which was not taken yet", label(owner),
                        responses[owner].beats_seen, maker));
       end else if (edges != accept_edges[t][maker] + FIRST_OUTPUT + rank) begin
         timed_late++;
+        if (rank == 0) begin
+          first_late++;
+          late_accepts.push_back(accept_edges[t][maker]);
+        end
         responses[owner].beat_errors++;
         if (responses[owner].beat_errors > ERRORS_SHOWN)
           errors++;
@@ -421,46 +453,88 @@ module payload_ends_tb;
     error_expect.push_back(e);
   endfunction
 
-  task automatic write_transmit(input logic [9:0] conn, input logic [31:0] seq);
+  task automatic write_transmit_config(input logic [9:0] conn, input logic [31:0] seq, input int mss,
+                                      input bit markers, input logic [8:0] origin);
     send_seq[conn] = seq;
     completed[conn] = 0;
     written[conn] = 1;
-    send_header(config_record(conn, CFG_TRANSMIT, 0, transmit_word(seq, 9'd0, MSS, 0, 1)));
+    mss_of[conn] = mss;
+    markers_of[conn] = markers;
+    origin_of[conn] = origin;
+    send_header(config_record(conn, CFG_TRANSMIT, 0, transmit_word(seq, origin, mss, markers, 1)));
   endtask
 
-  // Payload beat and output beat index of every output beat of a response without markers. An output beat is made
-  // by the payload beat that holds its last payload byte, and a beat of pad and CRC alone by the one that holds its
-  // segment's last byte.
+  task automatic write_transmit(input logic [9:0] conn, input logic [31:0] seq);
+    write_transmit_config(conn, seq, MSS, 0, 9'd0);
+  endtask
+
+  function automatic int mss_used(input logic [9:0] conn);
+    if (mss_of[conn] < 128)
+      return 128;
+    if (mss_of[conn] > 9000)
+      return 9000;
+    return mss_of[conn];
+  endfunction
+
+  // Payload beat and output beat index of every output beat of a response. An output beat is made by the payload
+  // beat that holds its last payload byte, and a beat of pad, marker and CRC alone by the one that holds its
+  // segment's last byte. A beat made from padding, past the bytes sent, gets maker -1.
   int makers [$];
   int ranks [$];
-  function automatic void output_makers(input int length);
-    int limit;
+  function automatic void output_makers(input logic [31:0] start_seq, input logic [8:0] origin, input int mss,
+                                        input bit markers, input int length, input int sent);
+    logic [31:0] s;
     int start;
     int previous;
     int rank;
     makers.delete();
     ranks.delete();
-    limit = 4 * ((MSS - 20) / 4);
+    s = start_seq;
     start = 0;
     previous = -1;
     rank = 0;
     while (start < length) begin
+      int marks;
       int payload;
-      int total;
-      payload = (length - start < limit) ? length - start : limit;
-      total = 20 + payload + (4 - payload % 4) % 4;
-      for (int k = 0; k < (total + 31) / 32; k++) begin
-        int wire_end;
-        int last_payload;
+      int pad;
+      int source [$];
+      logic [31:0] seq;
+
+      // Size the segment as the framing does
+      marks = markers ? markers_in(s, origin, mss) : 0;
+      payload = 4 * ((mss - 4 * marks - 20) / 4);
+      if (length - start < payload)
+        payload = length - start;
+      pad = (4 - (16 + payload) % 4) % 4;
+
+      // Lay out its wire bytes by payload index, -1 for header, pad, marker and CRC
+      seq = s;
+      for (int i = 0; i < 16 + payload + pad + 4; i++) begin
+        if (markers && marker_due(seq, origin)) begin
+          repeat (4) source.push_back(-1);
+          seq = seq + 4;
+        end
+        source.push_back((i >= 16 && i < 16 + payload) ? start + i - 16 : -1);
+        seq = seq + 1;
+      end
+
+      // Name the maker of each beat
+      for (int first = 0; first < source.size(); first += 32) begin
+        int last_byte;
         int maker;
-        wire_end = (32 * k + 31 < total - 1) ? 32 * k + 31 : total - 1;
-        last_payload = (wire_end - 16 < payload - 1) ? wire_end - 16 : payload - 1;
-        maker = (start + last_payload) / 32;
-        rank = (maker == previous) ? rank + 1 : 0;
+        last_byte = -1;
+        for (int i = first; i < first + 32 && i < source.size(); i++)
+          if (source[i] > last_byte)
+            last_byte = source[i];
+        if (last_byte < 0)
+          last_byte = start + payload - 1;
+        maker = (last_byte < sent) ? last_byte / 32 : -1;
+        rank = (maker >= 0 && maker == previous) ? rank + 1 : 0;
         previous = maker;
         makers.push_back(maker);
         ranks.push_back(rank);
       end
+      s = s + 32'(source.size());
       start += payload;
     end
   endfunction
@@ -500,8 +574,8 @@ module payload_ends_tb;
     if (ending != DROPPED) begin
       for (int i = 0; i < length; i++)
         payload.push_back((i < sent) ? payload_byte(seed_count, i) : 8'h00);
-      frame_response(send_seq[conn], 9'd0, MSS, 0, 1, r.stag, r.offset, payload, ending == SHORT, conn, framed,
-                     end_seq, segments);
+      frame_response(send_seq[conn], origin_of[conn], mss_used(conn), markers_of[conn], 1, r.stag, r.offset, payload,
+                     ending == SHORT, conn, framed, end_seq, segments);
       if (damage_byte && !damage_done) begin
         framed[2].data[8*5 +: 8] = ~framed[2].data[8*5 +: 8];
         damage_done = 1;
@@ -509,13 +583,15 @@ module payload_ends_tb;
                                                                                      conn, tid));
       end
       if (timed) begin
-        output_makers(length);
+        output_makers(send_seq[conn], origin_of[conn], mss_used(conn), markers_of[conn], length, sent);
         accept_edges[tid].delete();
+        if (makers.size() != framed.size())
+          fail($sformatf("bench model: %0d output beats timed for %0d framed", makers.size(), framed.size()));
       end
       foreach (framed[i]) begin
         expect_beats[tid].push_back(framed[i]);
         expect_owner[tid].push_back(index);
-        expect_maker[tid].push_back(timed ? makers[i] : -1);
+        expect_maker[tid].push_back((timed && i < makers.size()) ? makers[i] : -1);
         expect_rank[tid].push_back(timed ? ranks[i] : 0);
       end
       r.beats = framed.size();
@@ -592,45 +668,57 @@ module payload_ends_tb;
     return (responses[response].sent + 31) / 32 - responses[response].next_beat;
   endfunction
 
-  task automatic drive_script();
-    for (int s = 0; s < script.size(); s++) begin
-      response_t r;
-      int count;
-      int waited;
-      r = responses[script[s].response];
-      if (script[s].idle_before > 0) begin
-        pay_tvalid = 0;
-        repeat (script[s].idle_before) @(negedge clk);
-      end
-      count = script[s].last ? r.sent - 32 * script[s].index : 32;
-      pay_tvalid = 1;
-      pay_tid = 4'(r.tid);
-      pay_tlast = script[s].last;
-      pay_tuser = (script[s].index == 0) ? pay_descriptor(r.conn, r.stag, r.offset, 32'(r.length), 0) : '0;
-      pay_tdata = '0;
-      pay_tkeep = '0;
-      for (int i = 0; i < count; i++) begin
-        pay_tdata[8*i +: 8] = payload_byte(r.seed, 32 * script[s].index + i);
-        pay_tkeep[i] = 1'b1;
-      end
-      waited = 0;
-      do begin
-        @(negedge clk);
-        waited++;
-      end while (pay_taken != edges && waited < WAIT_LIMIT);
-      if (pay_taken != edges) begin
-        fail($sformatf("%s: payload beat %0d not taken in %0d cycles", label(script[s].response), script[s].index,
-                       WAIT_LIMIT));
-        break;
-      end
-      script[s].taken = edges;
+  // Offer one payload beat from the falling edge, with idle cycles ahead of it where asked, until it is taken
+  int accepted_response [longint];
+  task automatic offer_beat(inout pay_item_t item);
+    response_t r;
+    int count;
+    int waited;
+    r = responses[item.response];
+    if (item.idle_before > 0) begin
+      pay_tvalid = 0;
+      repeat (item.idle_before) @(negedge clk);
     end
+    count = item.last ? r.sent - 32 * item.index : 32;
+    pay_tvalid = 1;
+    pay_tid = 4'(r.tid);
+    pay_tlast = item.last;
+    pay_tuser = (item.index == 0) ? pay_descriptor(r.conn, r.stag, r.offset, 32'(r.length), 0) : '0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+    for (int i = 0; i < count; i++) begin
+      pay_tdata[8*i +: 8] = payload_byte(r.seed, 32 * item.index + i);
+      pay_tkeep[i] = 1'b1;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (pay_taken != edges && waited < WAIT_LIMIT);
+    if (pay_taken != edges) begin
+      fail($sformatf("%s: payload beat %0d not taken in %0d cycles", label(item.response), item.index, WAIT_LIMIT));
+      return;
+    end
+    item.taken = edges;
+    accepted_response[edges] = item.response;
+  endtask
+
+  task automatic idle_payload();
     pay_tvalid = 0;
     pay_tlast = 0;
     pay_tid = '0;
     pay_tuser = '0;
     pay_tdata = '0;
     pay_tkeep = '0;
+  endtask
+
+  task automatic drive_script();
+    for (int s = 0; s < script.size(); s++) begin
+      offer_beat(script[s]);
+      if (script[s].taken < 0)
+        break;
+    end
+    idle_payload();
   endtask
 
   // Edge at which a response's beat was taken
@@ -734,11 +822,21 @@ module payload_ends_tb;
       send_seq[c] = '0;
       completed[c] = 0;
       written[c] = 0;
+      mss_of[c] = MSS;
+      markers_of[c] = 0;
+      origin_of[c] = 9'd0;
     end
     short_expected = 0;
     violations_expected = 0;
     timed_checked = 0;
     timed_late = 0;
+    first_checked = 0;
+    first_late = 0;
+    segment_edges.delete();
+    segment_tids.delete();
+    first_output_of.delete();
+    late_accepts.delete();
+    accepted_response.delete();
     ready_log.delete();
     armed = 1;
   endtask
@@ -749,7 +847,7 @@ module payload_ends_tb;
     for (int c = 0; c < 1024; c++)
       if (written[c]) begin
         logic [95:0] word;
-        word = transmit_word(send_seq[c], 9'd0, MSS, 0, 1);
+        word = transmit_word(send_seq[c], origin_of[c], mss_of[c], markers_of[c], 1);
         config_read(10'(c), CFG_TRANSMIT, {17'd0, 8'(completed[c]), word[TS_CONFIG_W-1:0]},
                     $sformatf("connection %0d transmit state (send sequence %h, %0d completed)", c, send_seq[c],
                               completed[c]));
@@ -1035,11 +1133,12 @@ module payload_ends_tb;
   // Extra output beats of each payload beat, markers off
   function automatic void extra_outputs(input int length, input int sent, ref int extra [$]);
     int count [$];
-    output_makers(length);
+    output_makers('0, 9'd0, MSS, 0, length, sent);
     for (int k = 0; k < (sent + 31) / 32; k++)
       count.push_back(0);
     foreach (makers[i])
-      count[makers[i]]++;
+      if (makers[i] >= 0)
+        count[makers[i]]++;
     extra.delete();
     foreach (count[k])
       extra.push_back(count[k] > 1 ? count[k] - 1 : 0);
@@ -1188,6 +1287,405 @@ module payload_ends_tb;
                           timed_checked, timed_late, "their payload beat"));
   endtask
 
+  // Segment beats from one edge to another, as offset:tid counted from a base edge
+  function automatic string segment_beats_between(input longint base, input int from_offset, input int to_offset);
+    string text;
+    text = "";
+    foreach (segment_edges[i])
+      if (segment_edges[i] >= base + from_offset && segment_edges[i] <= base + to_offset)
+        text = {text, $sformatf(" %0d:tid%0d", segment_edges[i] - base, segment_tids[i])};
+    return text;
+  endfunction
+
+  // Compare the edge at which each scripted beat was taken with the one intended, counted from the first beat
+  function automatic void check_taken(input int intended [$]);
+    longint base;
+    base = script[0].taken;
+    foreach (script[s])
+      if (s < intended.size() && script[s].taken - base != intended[s]) begin
+        string closed;
+        closed = closed_edges(base, intended[s]);
+        if (closed != "")
+          closed = {", pay_tready 0 at", closed};
+        fail($sformatf("bench stimulus: %s beat %0d taken at edge %0d, %0d intended%s", label(script[s].response),
+                       script[s].index, script[s].taken - base, intended[s], closed));
+      end
+  endfunction
+
+  // The padding of a response cut by a busy-tid first beat at x closes the port from x + 4, not before
+  function automatic void judge_padding_closure(input longint x);
+    $display("bench: %s: pay_tready 0 at%s after the busy-tid first beat at edge %0d", case_name, closed_edges(x, 8), x);
+    for (int k = 2; k <= 3; k++)
+      if (ready_log.exists(x + k) && ready_log[x + k] !== 1'b1)
+        fail($sformatf("pay_tready 0 at edge %0d, %0d after the busy-tid first beat, ahead of its padding", x + k,
+                       k));
+    if (!ready_log.exists(x + 4) || ready_log[x + 4] !== 1'b0)
+      fail($sformatf("pay_tready not 0 at edge %0d, the fourth after the busy-tid first beat, with padding to do",
+                     x + 4));
+  endfunction
+
+  // Cycles from a payload beat's acceptance to its first output beat, -1 when none was seen
+  function automatic int first_output_delay(input longint accepted);
+    if (!first_output_of.exists(accepted))
+      return -1;
+    return int'(first_output_of[accepted] - accepted);
+  endfunction
+
+  // Connection 382 on tid 0 given up after five beats and cut at edge 18 by a first beat on its busy tid, while the
+  // last beat of connection 383 on tid 1 comes at edge 21, the third edge after the cut
+  task automatic third_edge_case();
+    int cut;
+    int stream;
+    int busy;
+    int delay;
+    longint base;
+    longint x;
+    int intended [$];
+    begin_case("third_edge");
+    write_transmit_config(10'd382, 32'h3820_0000, 228, 0, 9'd0);
+    write_transmit_config(10'd383, 32'h3830_0000, 2875, 1, 9'd100);
+    write_transmit_config(10'd958, 32'h9580_0000, MSS, 0, 9'd0);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+
+    // Segments of 228 bytes carry 208 payload bytes. Tid 1's stated length ends inside its 32-byte last beat, so
+    // the bytes past it make the response long.
+    cut = add_response(10'd382, 0, 1343, 160, 0, SHORT, 1);
+    stream = add_response(10'd383, 1, 187, 192, 1, LONG, 1);
+    busy = add_response(10'd958, 0, 26, 26, 1, DROPPED, 0);
+
+    // Tid 0 at edges 0 to 4, tid 1 at 5 to 9, the busy-tid first beat at 18, tid 1's last beat at 21
+    queue_beats(cut, 5);
+    queue_beats(stream, 5);
+    queue_beats(busy, 1);
+    script[script.size() - 1].idle_before = 8;
+    queue_beats(stream, 1);
+    script[script.size() - 1].idle_before = 2;
+    intended = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 18, 21};
+    drive_script();
+    check_taken(intended);
+    base = script[0].taken;
+    x = taken_at(busy, 0);
+    end_case();
+    judge_padding_closure(x);
+
+    delay = first_output_delay(base + 21);
+    $display("bench: %s: segment beats from edge 0 to 40 (edge:tid):%s", case_name,
+             segment_beats_between(base, 0, 40));
+    $display("bench: %s: tid 1's beat of edge 21 first out at edge %0d, 27 expected", case_name, 21 + delay);
+    note_result($sformatf("tid 1's beat of edge 21 out at %0d (27 expected), %0d of %0d output beats late; %s",
+                          21 + delay, timed_late, timed_checked, return_note(cut)));
+  endtask
+
+  // At sixteen contexts, tid 12 given up after four beats and cut by a two-beat first beat on its busy tid, with a
+  // beat of tid 9 taken at the third edge after the cut
+  task automatic third_edge16_case();
+    int cut;
+    int stream;
+    int busy;
+    int rest;
+    longint x;
+    longint y;
+    string taken_text;
+    begin_case("third_edge16");
+    write_transmit_config(10'd500, 32'h5000_0000, 200, 0, 9'd0);
+    write_transmit_config(10'd501, 32'h5010_0000, MSS, 1, 9'd300);
+    write_transmit_config(10'd504, 32'h5040_0000, MSS, 0, 9'd0);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+    cut = add_response(10'd500, 12, 1343, 128, 0, SHORT, 1);
+    stream = add_response(10'd501, 9, 640, 640, 1, WHOLE, 1);
+    busy = add_response(10'd504, 12, 40, 40, 1, DROPPED, 0);
+
+    // Both streams in turn, then the two beats of the first beat on tid 12
+    interleave(cut, 4, stream, 5);
+    queue_beats(busy, 2);
+    drive_script();
+    x = taken_at(busy, 0);
+    y = taken_at(busy, 1);
+
+    // Offer tid 9's next beat for x + 3, after the second beat of the dropped response
+    rest = script.size();
+    queue_beats(stream, beats_left(stream));
+    if (y >= x + 1 && y <= x + 2)
+      script[rest].idle_before = int'(x + 2 - y);
+    for (int s = rest; s < script.size(); s++) begin
+      offer_beat(script[s]);
+      if (script[s].taken < 0)
+        break;
+    end
+    idle_payload();
+
+    taken_text = "";
+    for (int s = rest; s < script.size() && script[s].taken <= x + 6; s++)
+      taken_text = {taken_text, $sformatf(" +%0d", script[s].taken - x)};
+    $display("bench: %s: busy-tid first beat at edge %0d, its second beat at +%0d, tid 9's beats taken at%s", case_name,
+             x, y - x, taken_text);
+    if (script[rest].taken != x + 3) begin
+      string closed;
+      closed = closed_edges(x, 3);
+      if (closed != "")
+        closed = {", pay_tready 0 at", closed};
+      fail($sformatf("bench stimulus: tid 9's beat taken at +%0d after the busy-tid first beat, +3 intended%s",
+                     script[rest].taken - x, closed));
+    end
+    end_case();
+    judge_padding_closure(x);
+    $display("bench: %s: tid 9's beat of edge x + 3 first out %0d cycles after it, 6 expected", case_name,
+             first_output_delay(x + 3));
+    note_result($sformatf("tid 9's beat of x + 3 out %0d cycles after it (6 expected), %0d of %0d output beats late; %s",
+                          first_output_delay(x + 3), timed_late, timed_checked, return_note(cut)));
+  endtask
+
+  // Random traffic of whole, short and busy-tid cut responses. Each response starts on a free tid, for its own
+  // connection, and at most one response of each transmit bank is in flight. A first beat then never meets another
+  // access of its bank, which could make it wait a cycle, so every output beat made from a payload beat is timed.
+  int unsigned random_state;
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    return low + int'(next_random() % 32'(high - low + 1));
+  endfunction
+
+  typedef struct {
+    logic [9:0] conn;
+    logic [9:0] drop_conn;
+    int bank;
+    int length;
+    int sent;
+    bit has_last;
+    ending_t ending;
+    int drop_length;
+  } plan_t;
+
+  localparam int MSS_CHOICES [12] = '{128, 132, 160, 200, 228, 250, 256, 320, 536, 1460, 2875, 9000};
+  int random_cuts = 0;
+  int random_third = 0;
+  int random_first_checked = 0;
+  int random_first_late = 0;
+
+  function automatic pay_item_t lane_item(input int response, input int index);
+    pay_item_t item;
+    item.response = response;
+    item.index = index;
+    item.last = responses[response].has_last && index == (responses[response].sent + 31) / 32 - 1;
+    item.idle_before = 0;
+    item.taken = -1;
+    return item;
+  endfunction
+
+  task automatic third_edge_random_case(input int unsigned seed, input int count);
+    plan_t plan [$];
+    int next_conn [4];
+    pay_item_t lane [16][$];
+    int lane_owner [16];
+    int lane_bank [16];
+    int bank_owner [4];
+    int started;
+    int last_started;
+    int stall;
+    int favour;
+    int favoured_tid;
+    int gap;
+    longint drop_edges [$];
+    int drop_tids [$];
+    int cuts_near [4];
+    int late_near [4];
+    begin_case($sformatf("third_edge_random seed %0d", seed));
+    random_state = seed;
+
+    // Plan the responses and write every connection's transmit word
+    for (int b = 0; b < 4; b++)
+      next_conn[b] = 1;
+    for (int i = 0; i < count; i++) begin
+      plan_t p;
+      int kind;
+      p.bank = pick(0, 3);
+      while (next_conn[p.bank] > 254)
+        p.bank = (p.bank + 1) % 4;
+      p.conn = 10'(4 * next_conn[p.bank] + p.bank);
+      next_conn[p.bank]++;
+      p.drop_conn = '0;
+      p.drop_length = 0;
+      kind = pick(0, 99);
+      if (kind < 35) begin
+        p.length = pick(33, 1200);
+        p.sent = 32 * pick(1, (p.length - 1) / 32);
+        p.has_last = 0;
+        p.ending = SHORT;
+        p.drop_conn = 10'(4 * next_conn[p.bank] + p.bank);
+        next_conn[p.bank]++;
+        p.drop_length = pick(1, 80);
+      end else if (kind < 50) begin
+        p.length = pick(2, 1200);
+        p.sent = pick(1, p.length - 1);
+        p.has_last = 1;
+        p.ending = SHORT;
+      end else begin
+        p.length = pick(1, 1200);
+        p.sent = p.length;
+        p.has_last = 1;
+        p.ending = WHOLE;
+      end
+      plan.push_back(p);
+    end
+    foreach (plan[i]) begin
+      write_transmit_config(plan[i].conn, next_random(), MSS_CHOICES[pick(0, 11)], pick(0, 1) == 1,
+                            9'(pick(0, 511)));
+      if (plan[i].drop_length > 0)
+        write_transmit_config(plan[i].drop_conn, next_random(), MSS, 0, 9'd0);
+    end
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+    $display("bench: %s: %0d responses planned, transmit words written", case_name, count);
+
+    // Drive the lanes beat by beat
+    for (int t = 0; t < 16; t++)
+      lane_owner[t] = -1;
+    for (int b = 0; b < 4; b++)
+      bank_owner[b] = -1;
+    started = 0;
+    last_started = 0;
+    stall = 0;
+    favour = 0;
+    favoured_tid = -1;
+    gap = 0;
+    while (started < count || bank_owner[0] >= 0 || bank_owner[1] >= 0 || bank_owner[2] >= 0 ||
+           bank_owner[3] >= 0) begin
+      int ready_tids [$];
+      int free_tids [$];
+      int others [$];
+      bit can_start;
+      int roll;
+      int t;
+      pay_item_t item;
+
+      // Free each tid and bank whose response was returned
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (lane_owner[k] >= 0 && lane[k].size() == 0 && responses[lane_owner[k]].done_edge >= 0) begin
+          bank_owner[lane_bank[k]] = -1;
+          lane_owner[k] = -1;
+        end
+        if (lane_owner[k] < 0)
+          free_tids.push_back(k);
+        else if (lane[k].size() > 0)
+          ready_tids.push_back(k);
+      end
+      can_start = started < count && bank_owner[plan[started].bank] < 0 && free_tids.size() > 0;
+
+      // Wait for a return when nothing can be offered
+      if (!can_start && ready_tids.size() == 0) begin
+        idle_payload();
+        @(negedge clk);
+        stall++;
+        if (stall > DRAIN_LIMIT) begin
+          fail($sformatf("bench stimulus: no tid or bank freed in %0d cycles, %0d of %0d responses started",
+                         DRAIN_LIMIT, started, count));
+          break;
+        end
+        continue;
+      end
+      stall = 0;
+
+      // Idle now and then, and for the gap drawn after a busy-tid first beat
+      roll = pick(0, 99);
+      if (gap > 0 || favour == 0 && roll < 10) begin
+        if (gap > 0)
+          gap--;
+        idle_payload();
+        @(negedge clk);
+        continue;
+      end
+
+      // Start the next response, or take the next beat of a lane, keeping to other lanes after a cut
+      if (can_start && (ready_tids.size() == 0 || roll < 40)) begin
+        int main;
+        t = free_tids[pick(0, free_tids.size() - 1)];
+        main = add_response(plan[started].conn, t, plan[started].length, plan[started].sent,
+                            plan[started].has_last, plan[started].ending, 1);
+        for (int k = 0; k < (plan[started].sent + 31) / 32; k++)
+          lane[t].push_back(lane_item(main, k));
+        if (plan[started].drop_length > 0) begin
+          int drop;
+          drop = add_response(plan[started].drop_conn, t, plan[started].drop_length, plan[started].drop_length, 1,
+                              DROPPED, 0);
+          for (int k = 0; k < (plan[started].drop_length + 31) / 32; k++)
+            lane[t].push_back(lane_item(drop, k));
+        end
+        lane_owner[t] = main;
+        lane_bank[t] = plan[started].bank;
+        bank_owner[plan[started].bank] = t;
+        started++;
+      end else begin
+        foreach (ready_tids[i])
+          if (ready_tids[i] != favoured_tid)
+            others.push_back(ready_tids[i]);
+        if (favour > 0 && others.size() > 0)
+          t = others[pick(0, others.size() - 1)];
+        else
+          t = ready_tids[pick(0, ready_tids.size() - 1)];
+      end
+      item = lane[t].pop_front();
+      offer_beat(item);
+      if (item.taken < 0)
+        break;
+      if (responses[item.response].ending == DROPPED && item.index == 0) begin
+        drop_edges.push_back(item.taken);
+        drop_tids.push_back(t);
+        favour = 3;
+        favoured_tid = t;
+        gap = pick(0, 2);
+      end else if (favour > 0) begin
+        favour--;
+      end
+
+      // Report progress
+      if (started / 50 != last_started / 50 || started == count && last_started != count)
+        $display("bench: %s: %0d of %0d responses started by edge %0d, %0d busy-tid first beats, %0d errors so far",
+                 case_name, started, count, edges, drop_edges.size(), errors);
+      last_started = started;
+    end
+    idle_payload();
+
+    // Count the cuts with a beat of another response taken at the first, second and third edge after them
+    for (int k = 0; k < 4; k++)
+      cuts_near[k] = 0;
+    foreach (drop_edges[i])
+      for (int k = 1; k <= 3; k++)
+        if (accepted_response.exists(drop_edges[i] + k) &&
+            responses[accepted_response[drop_edges[i] + k]].ending != DROPPED &&
+            responses[accepted_response[drop_edges[i] + k]].tid != drop_tids[i])
+          cuts_near[k]++;
+    end_case();
+    for (int k = 0; k < 4; k++)
+      late_near[k] = 0;
+    foreach (late_accepts[i]) begin
+      int offset;
+      offset = 0;
+      foreach (drop_edges[j])
+        if (late_accepts[i] - drop_edges[j] >= 1 && late_accepts[i] - drop_edges[j] <= 3)
+          offset = int'(late_accepts[i] - drop_edges[j]);
+      late_near[offset]++;
+    end
+    if (late_accepts.size() > 0)
+      $display("bench: %s: late first output beats of payload beats taken at +1: %0d, +2: %0d, +3: %0d after a busy-tid first beat, elsewhere: %0d",
+               case_name, late_near[1], late_near[2], late_near[3], late_near[0]);
+    random_cuts += drop_edges.size();
+    random_third += cuts_near[3];
+    random_first_checked += first_checked;
+    random_first_late += first_late;
+    $display("bench: %s: %0d busy-tid first beats, followed by another response's beat at +1 in %0d, +2 in %0d, +3 in %0d",
+             case_name, drop_edges.size(), cuts_near[1], cuts_near[2], cuts_near[3]);
+    if (cuts_near[3] == 0)
+      fail("bench stimulus: no beat taken at the third edge after a busy-tid first beat, so the case was not made");
+    note_result($sformatf("%0d responses, %0d busy-tid cuts (%0d with a beat at +3), %0d of %0d first output beats late, %0d of %0d output beats late",
+                          count, drop_edges.size(), cuts_near[3], first_late, first_checked, timed_late,
+                          timed_checked));
+  endtask
+
+
   // Watchdog
   initial begin
     int limit_us;
@@ -1204,17 +1702,30 @@ module payload_ends_tb;
     int waited;
     string test_name;
     bit all;
+    bit all16;
     test_name = "payload_ends";
+    if (CONTEXTS == 16)
+      test_name = "payload_ends16";
     void'($value$plusargs("test=%s", test_name));
     damage_byte = $test$plusargs("damage_byte");
-    $display("bench: test %s, period %.4f ns", test_name, period_ns);
+    $display("bench: test %s, period %.4f ns, NUM_CONTEXTS %0d", test_name, period_ns, CONTEXTS);
     if (test_name != "payload_ends" && test_name != "short_ends" && test_name != "busy_tid_timing" &&
-        test_name != "done_tid_reuse" && test_name != "ends_apart" && test_name != "done_tid_timing") begin
+        test_name != "done_tid_reuse" && test_name != "ends_apart" && test_name != "done_tid_timing" &&
+        test_name != "third_edge" && test_name != "third_edge_random" && test_name != "payload_ends16" &&
+        test_name != "third_edge16") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
     end
     all = test_name == "payload_ends";
+    all16 = test_name == "payload_ends16";
+
+    // Refuse a sixteen-context test in a build of eight, where its tids would be bad tids
+    if ((all16 || test_name == "third_edge16") && CONTEXTS != 16) begin
+      $display("bench: test %s needs NUM_CONTEXTS 16, which the payload_ends16 bench builds", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
     if (damage_byte)
       $display("bench: one expected byte of the first response will be damaged");
 
@@ -1257,6 +1768,16 @@ module payload_ends_tb;
     end
     if (all || test_name == "ends_apart")
       ends_apart_case();
+    if (all || test_name == "third_edge")
+      third_edge_case();
+    if (all16 || test_name == "third_edge16")
+      third_edge16_case();
+    if (all || all16 || test_name == "third_edge_random") begin
+      third_edge_random_case(32'h1D2C_3B4A, 150);
+      third_edge_random_case(32'h0BAD_5EED, 150);
+      $display("bench: third_edge_random %0d busy-tid cuts, %0d with another response's beat at +3, %0d of %0d first output beats late",
+               random_cuts, random_third, random_first_late, random_first_checked);
+    end
     if (test_name == "done_tid_timing") begin
       for (int gap = 1; gap <= 20; gap++) begin
         done_tid_timing_case(1, gap, 10'd41, 32);
