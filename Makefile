@@ -177,9 +177,9 @@ unit:
 DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency_tb.sh \
 	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh tests/directed/run_ordered_kinds_tb.sh \
 	tests/directed/run_mss_contention_tb.sh
-# Directed benches of NUM_CONTEXTS 16, the segment outputs after a cut, close payload ends, the ordered-operation
-# bound and the segment rate at small MSS
-DIRECTED_NAMED = contexts16 output_clear payload_ends ordered_bound small_mss
+# Directed benches of NUM_CONTEXTS 16, the segment outputs after a cut, close payload ends at 8 and 16 contexts, the
+# ordered-operation bound and the segment rate at small MSS
+DIRECTED_NAMED = contexts16 output_clear payload_ends payload_ends16 ordered_bound small_mss
 .PHONY: directed directed-netlist directed-damaged directed-sweep
 directed:
 	for bench in $(DIRECTED_BENCHES); do $$bench || exit 1; done
