@@ -335,7 +335,7 @@ module toe_ack_build
 
   // Overflow checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && test_mode === 1'b0) begin
       assert (fifo_count_q < FIFO_COUNT_W'(FIFO_DEPTH))
         else $error("ACK FIFO full");
       assert (!(txcfg_rsp_valid && txcfg_count_q == TXCFG_COUNT_W'(TXCFG_DEPTH)))

@@ -711,7 +711,7 @@ module toe_seg_control
 
   // Check the parallel counts against the count of the selected state
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && can_take) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && cur_active !== 1'bx && head.valid !== 1'bx && !cont && can_take) begin
       assert (beat_count == windows_for(adopted, adopted.pvalid, adopted.plen - adopted.pcnt,
                                         10'(adopted.clen - adopted.cpos), adopted.lastseg, men_now, floor_now,
                                         {3'd0, adopted.rcnt} + {1'b0, beat_ends ? adopted.left[7:0] : {2'd0, w_nb}},
@@ -755,7 +755,7 @@ module toe_seg_control
   // Check that a beat whose segment the sizing pipeline sizes in this cycle takes the sizes from the slot, which
   // is filled at the same edge as the pipeline's size register
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && take === 1'b1 && !cont && p_valid === 1'b1 && p_tid == cur_ctx_tid) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && take === 1'b1 && !cont && p_valid === 1'b1 && p_tid == cur_ctx_tid) begin
       assert (adopted.pvalid || !adopted.mid)
         else $error("segment sized in this cycle but not taken from the slot");
     end
@@ -810,7 +810,7 @@ module toe_seg_control
 
   // Check that a segment opened in the count cycle has taken nothing yet
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && count_valid === 1'b1 && opened_now === 1'b1) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && count_valid === 1'b1 && opened_now === 1'b1) begin
       assert (count_pcnt == '0 && count_cpos == '0)
         else $error("segment opened with payload or content taken");
     end
@@ -1050,7 +1050,7 @@ module toe_seg_control
 
   // Check the flag against the state
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && cur_active !== 1'bx) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && cur_active !== 1'bx) begin
       assert (cont == (cur_active && !cur_wait && cur_rem != 3'd0))
         else $error("continue flag differs from the beat's state");
     end
@@ -1141,13 +1141,13 @@ module toe_seg_control
 
   // Check the registered hit and table select against the tids that they stand for, once reset has acted
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && head.valid === 1'b1) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && head.valid === 1'b1) begin
       assert (ws_hit == (ws_valid && ws_tid == head.tid))
         else $error("working-copy hit differs from the tids");
       assert (head_select == NUM_CONTEXTS'(1) << head.tid)
         else $error("table select differs from the head's tid");
     end
-    if (rst === 1'b0 && cur_wait !== 1'bx) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && cur_wait !== 1'bx) begin
       assert (waiting_select == (cur_wait ? NUM_CONTEXTS'(1) << cur_tid : '0))
         else $error("waiting select differs from the waiting beat's tid");
     end

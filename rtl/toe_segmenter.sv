@@ -164,6 +164,7 @@ module toe_segmenter
     .clk           (clk),
     .rst           (rst),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .pay_tvalid    (pay_tvalid),
     .pay_tready    (pay_tready),
     .pay_tdata     (pay_tdata),
@@ -412,9 +413,11 @@ module toe_segmenter
     end
   end
 
-  // Check that a finished response's connection is the one that its context holds, which the head reads back
+  // Check that a finished response's connection is the one that its context holds, which the head reads back. Like
+  // every check of the design, it is made with test_mode at 0 only, because in test mode the clock gates are open,
+  // the gated tables load every cycle and the state is shifted.
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && done_valid === 1'b1) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && done_valid === 1'b1) begin
       assert (conn_of[{1'b0, done_tid} < 5'(NUM_CONTEXTS) ? done_tid : 4'd0] == done_conn)
         else $error("finished response's connection differs from its context's");
     end
@@ -459,7 +462,7 @@ module toe_segmenter
 
   // Check that the queue never overflows, once reset has given the count a known value
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && (^end_count) !== 1'bx) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && (^end_count) !== 1'bx) begin
       assert (int'(end_count) + int'(push_a) + int'(push_b) - int'(end_take) <= END_DEPTH)
         else $error("end queue overflow");
     end
