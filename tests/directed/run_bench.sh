@@ -4,11 +4,12 @@
 # Builds tests/directed/NAME_tb.sv as the sign-off command builds an extra bench, from the project's root with the
 # RTL files of design.json, and runs it once with +test=NAME. --design-root DIR takes design.json and the RTL from
 # another tree, such as a worktree of an older release, while the bench stays this one. --test replaces the test
-# name, and each --plusarg ARG is passed to the run ahead of the period.
+# name, each --plusarg ARG is passed to the run ahead of the period, and each --param NAME=VALUE sets a parameter of
+# the bench's top module.
 
 set -u
 if [ $# -lt 1 ]; then
-  echo "usage: $0 NAME [--design-root DIR] [--out DIR] [--test NAME] [--plusarg ARG]..."
+  echo "usage: $0 NAME [--design-root DIR] [--out DIR] [--test NAME] [--plusarg ARG]... [--param NAME=VALUE]..."
   exit 2
 fi
 bench=$1
@@ -20,6 +21,7 @@ out=${BUILD_DIR:-build/directed/$bench}
 budget_s=20
 test_name=$bench
 extra=()
+params=()
 verdict=$(echo "$bench" | tr '_' ' ' | tr '[:lower:]' '[:upper:]')
 while [ $# -gt 0 ]; do
   case $1 in
@@ -27,7 +29,8 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --test) test_name=$2; shift 2 ;;
     --plusarg) extra+=("$2"); shift 2 ;;
-    *) echo "usage: $0 NAME [--design-root DIR] [--out DIR] [--test NAME] [--plusarg ARG]..."; exit 2 ;;
+    --param) params+=("-G$2"); shift 2 ;;
+    *) echo "usage: $0 NAME [--design-root DIR] [--out DIR] [--test NAME] [--plusarg ARG]... [--param NAME=VALUE]..."; exit 2 ;;
   esac
 done
 if [ ! -f "tests/directed/${bench}_tb.sv" ]; then
@@ -57,9 +60,9 @@ files+=(tb/toe_tb_pkg.sv "tests/directed/${bench}_tb.sv")
 printf '%s\n' "${files[@]}" > "$out/files.f"
 
 # Build
-echo "$bench: building ${bench}_tb from ${#design[@]} design files in $design_root"
+echo "$bench: building ${bench}_tb from ${#design[@]} design files in $design_root ${params[*]}"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module "${bench}_tb" \
-    -j 4 -Mdir "$out/obj" -o "${bench}_tb" -f "$out/files.f" > "$out/build.log" 2>&1; then
+    "${params[@]}" -j 4 -Mdir "$out/obj" -o "${bench}_tb" -f "$out/files.f" > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "$bench: build failed, see $out/build.log"
   echo "$verdict FAIL"
