@@ -8,7 +8,7 @@ module contexts16_tb;
   import toe_pkg::*;
   import toe_tb_pkg::*;
 
-  localparam int CONTEXTS = 16;
+  parameter int CONTEXTS = 16;
   localparam int WAIT_LIMIT = 2000;
   localparam int DRAIN_LIMIT = 20000;
   localparam int TRANSMIT_SETTLE = 50;
@@ -98,6 +98,7 @@ module contexts16_tb;
 
   // Clock, at the period that the run script or the sign-off command passes from design.json
   real period_ns;
+  bit clock_free = 1;
   initial begin
     real high_ns;
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
@@ -107,10 +108,18 @@ module contexts16_tb;
     end
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
+      wait (clock_free);
       #(period_ns - high_ns) clk = 1;
       #(high_ns) clk = 0;
     end
   end
+
+  // Stop the clock low, so that a test can pulse it at its own times
+  task automatic stop_clock();
+    @(negedge clk);
+    clock_free = 0;
+    @(negedge clk);
+  endtask
 
   // Errors, counted for the whole run and for the case in progress
   longint edges = 0;
@@ -136,14 +145,45 @@ module contexts16_tb;
     end
   endfunction
 
+  // Count the design's own checks that fail. Verilator stops at the first $error unless its error limit is raised,
+  // so the bench raises it and fails the case, which then still prints its own lines and verdict.
+  int case_checks_start = 0;
+
+  function automatic int design_checks_failed();
+`ifdef VERILATOR
+    return $c32("Verilated::threadContextp()->errorCount()");
+`else
+    return 0;
+`endif
+  endfunction
+
+  task automatic count_design_checks();
+`ifdef VERILATOR
+    $c("Verilated::threadContextp()->errorLimit(1000000);");
+`endif
+  endtask
+
   function automatic void begin_case(input string name, input string title);
     case_name = name;
     case_errors = 0;
+    case_checks_start = design_checks_failed();
     $display("bench: case %s, %s", name, title);
+  endfunction
+
+  // Return the design's failed checks since the last call of the case, and move the mark past them
+  function automatic int new_design_checks();
+    int now;
+    now = design_checks_failed();
+    new_design_checks = now - case_checks_start;
+    case_checks_start = now;
   endfunction
 
   function automatic void end_case();
     string verdict;
+    int checks;
+    checks = new_design_checks();
+    if (checks > 0)
+      fail($sformatf("%0d checks of the design failed (the simulator's %%Error lines)", checks));
     if (case_errors == 0)
       verdict = "PASS";
     else if (case_errors == 1)
@@ -390,41 +430,49 @@ module contexts16_tb;
     tid_label[tid] = label;
   endfunction
 
-  // Drive a response, one beat after the other, each offered until taken
-  task automatic send_response(input int tid, input logic [9:0] conn, input byte_queue_t payload,
-                               input logic [31:0] stag, input logic [63:0] offset, input string label);
+  // Offer beat b of a response until it is taken or the wait runs out
+  task automatic send_beat(input int tid, input logic [9:0] conn, input byte_queue_t payload, input int b,
+                           input logic [31:0] stag, input logic [63:0] offset, input string label, output bit taken);
     int beats;
+    int count;
     int waited;
     beats = (payload.size() + 31) / 32;
-    for (int b = 0; b < beats; b++) begin
-      int count;
-      count = (b == beats - 1) ? payload.size() - 32 * b : 32;
-      pay_tvalid = 1;
-      pay_tid = 4'(tid);
-      pay_tlast = (b == beats - 1);
-      pay_tuser = (b == 0) ? pay_descriptor(conn, stag, offset, 32'(payload.size()), 0) : '0;
-      pay_tdata = '0;
-      pay_tkeep = '0;
-      for (int i = 0; i < count; i++) begin
-        pay_tdata[8*i +: 8] = payload[32 * b + i];
-        pay_tkeep[i] = 1'b1;
-      end
-      waited = 0;
-      do begin
-        @(negedge clk);
-        waited++;
-      end while (pay_taken != edges && waited < WAIT_LIMIT);
-      if (pay_taken != edges) begin
-        fail($sformatf("%s: payload beat %0d not taken in %0d cycles", label, b, WAIT_LIMIT));
-        break;
-      end
+    count = (b == beats - 1) ? payload.size() - 32 * b : 32;
+    pay_tvalid = 1;
+    pay_tid = 4'(tid);
+    pay_tlast = (b == beats - 1);
+    pay_tuser = (b == 0) ? pay_descriptor(conn, stag, offset, 32'(payload.size()), 0) : '0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+    for (int i = 0; i < count; i++) begin
+      pay_tdata[8*i +: 8] = payload[32 * b + i];
+      pay_tkeep[i] = 1'b1;
     end
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (pay_taken != edges && waited < WAIT_LIMIT);
+    taken = (pay_taken == edges);
+    if (!taken)
+      fail($sformatf("%s: payload beat %0d not taken in %0d cycles", label, b, WAIT_LIMIT));
     pay_tvalid = 0;
     pay_tlast = 0;
     pay_tid = '0;
     pay_tuser = '0;
     pay_tdata = '0;
     pay_tkeep = '0;
+  endtask
+
+  // Drive a response, one beat after the other, each offered until taken
+  task automatic send_response(input int tid, input logic [9:0] conn, input byte_queue_t payload,
+                               input logic [31:0] stag, input logic [63:0] offset, input string label);
+    bit taken;
+    for (int b = 0; b < (payload.size() + 31) / 32; b++) begin
+      send_beat(tid, conn, payload, b, stag, offset, label, taken);
+      if (!taken)
+        break;
+    end
   endtask
 
   function automatic int busy_tids();
@@ -468,13 +516,18 @@ module contexts16_tb;
 
   // Reset the engine and expect every tid below CONTEXTS returned once before the ports open
   task automatic reset_engine();
-    int waited;
     armed = 0;
     rst_n = 0;
     trst_n = 0;
     repeat (10) @(posedge clk);
     trst_n = 1;
     @(negedge clk);
+    open_ports();
+  endtask
+
+  // Clear what the bench expects, release rst_n and expect every tid returned once before the ports open
+  task automatic open_ports();
+    int waited;
     for (int t = 0; t < CONTEXTS; t++) begin
       reset_returns[t] = 0;
       tid_busy[t] = 0;
@@ -632,6 +685,270 @@ module contexts16_tb;
     end_case();
   endtask
 
+  // Scan shift: chain length, shift period, core reset hold and the connections of the traffic around it
+  localparam int CHAIN_CELLS = 1410;
+  localparam real SHIFT_NS = 10.0;
+  localparam int RESET_HOLD = 10;
+  localparam int TRAFFIC_CONN = 300;
+
+  longint unsigned random_state;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  // Drive every stream, TAP and scan input from the generator. A shaped draw holds the readies at 1 in 15 cycles of
+  // 16, makes 7 beats in 8 whole, 3 in 4 first beats and every length shorter than 256 bytes, because beats must
+  // pass and responses end for the segmenter's end checks to see them.
+  function automatic void drive_random_inputs(input bit shaped);
+    logic [159:0] user;
+    logic [31:0] bits;
+    logic [31:0] shape;
+    for (int w = 0; w < 4; w++)
+      hdr_data[32*w +: 32] = next_random();
+    for (int w = 0; w < 8; w++)
+      pay_tdata[32*w +: 32] = next_random();
+    for (int w = 0; w < 5; w++)
+      user[32*w +: 32] = next_random();
+    pay_tkeep = next_random();
+    bits = next_random();
+    hdr_valid = bits[0];
+    pay_tvalid = bits[1];
+    pay_tlast = bits[2];
+    ack_ready = bits[3];
+    seg_tready = bits[4];
+    tms = bits[5];
+    tdi = bits[6];
+    pay_tid = bits[10:7];
+    scan_in = bits[31:16];
+    if (shaped) begin
+      shape = next_random();
+      ack_ready = ack_ready || shape[2:0] != 3'd0;
+      seg_tready = seg_tready || shape[5:3] != 3'd0;
+      if (shape[8:6] != 3'd0)
+        pay_tkeep = '1;
+      user[PU_LENGTH_HI:PU_LENGTH_LO] = {24'd0, user[PU_LENGTH_LO +: 8]};
+      user[PU_FIRST] = user[PU_FIRST] || shape[9];
+      user[PU_NULL] = user[PU_NULL] && shape[11:10] == 2'd0;
+    end
+    pay_tuser = user[PAY_TUSER_W-1:0];
+  endfunction
+
+  function automatic void drive_idle_inputs();
+    hdr_valid = 0;
+    hdr_data = '0;
+    pay_tvalid = 0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+    pay_tlast = 0;
+    pay_tid = '0;
+    pay_tuser = '0;
+    ack_ready = 1;
+    seg_tready = 1;
+    tms = 1;
+    tdi = 0;
+    scan_in = '0;
+  endfunction
+
+  // Shift one cycle: inputs change at 1 ns, clk and tck rise together at 5 ns
+  task automatic shift_cycle(input bit shaped);
+    #1.0;
+    drive_random_inputs(shaped);
+    #4.0;
+    clk = 1;
+    tck = 1;
+    #(SHIFT_NS - 5.0);
+    clk = 0;
+    tck = 0;
+  endtask
+
+  // Launch and capture at the mission period, each pulse high for its first half, between the slow cycles of scan_en
+  task automatic capture_cycles();
+    #1.0;
+    scan_en = 0;
+    #(SHIFT_NS - 1.0);
+    repeat (2) begin
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+      #(period_ns / 2.0);
+    end
+    #1.0;
+    scan_en = 1;
+    #(SHIFT_NS - 1.0);
+  endtask
+
+  // Check the registers and a word of every bank that no record has written since the reset
+  task automatic read_cleared_state(input string step);
+    config_read(REG_ID, CFG_GLOBAL, {50'd0, 16'h70E1, 8'h02, 8'(CONTEXTS)}, $sformatf("%s: ID register read", step));
+    config_read(REG_SCRATCH, CFG_GLOBAL, '0, $sformatf("%s: SCRATCH read", step));
+    for (int bank = 0; bank < 8; bank++)
+      config_read(10'(900 + bank), CFG_RECEIVE, '0,
+                  $sformatf("%s: receive state read of unwritten connection %0d", step, 900 + bank));
+    for (int bank = 0; bank < 4; bank++)
+      config_read(10'(900 + bank), CFG_TRANSMIT, '0,
+                  $sformatf("%s: transmit state read of unwritten connection %0d", step, 900 + bank));
+    wait_drained(WAIT_LIMIT, $sformatf("%s: registers and unwritten words read", step));
+  endtask
+
+  // Write a connection for every tid, spread over the banks, and send one response of 1 to 200 bytes on each tid. A
+  // round left in flight has responses of 97 to 200 bytes, sent interleaved beat by beat without their last beats.
+  task automatic send_round(input string step, input int round, input bit in_flight);
+    byte_queue_t payloads [CONTEXTS];
+    logic [31:0] stags [CONTEXTS];
+    logic [63:0] offsets [CONTEXTS];
+    string labels [CONTEXTS];
+    bit taken;
+
+    for (int t = 0; t < CONTEXTS; t++)
+      transmit_write(10'(TRAFFIC_CONN + 7 * t), 32'h7000_0000 + 32'(round) * 32'h0100_0000 + 32'(t) * 32'h0001_0000);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+
+    // Frame every response
+    for (int t = 0; t < CONTEXTS; t++) begin
+      int length;
+      length = in_flight ? 97 + (37 * t + 11 * round) % 104 : 1 + (37 * t + 11 * round) % 200;
+      response_count++;
+      for (int i = 0; i < length; i++)
+        payloads[t].push_back(payload_byte(response_count, i));
+      stags[t] = 32'h7300_0000 + 32'(round) * 32'h100 + 32'(t);
+      offsets[t] = 64'h0000_00C0_0000_0000 + 64'(round) * 64'h10_0000 + 64'(t) * 64'h1000;
+      labels[t] = $sformatf("%s: response on tid %0d (connection %0d, %0d bytes)", step, t, TRAFFIC_CONN + 7 * t,
+                            length);
+      expect_response(t, 10'(TRAFFIC_CONN + 7 * t), payloads[t], stags[t], offsets[t], labels[t]);
+    end
+
+    // Send them back to back, or interleaved and short of their last beats
+    if (!in_flight) begin
+      for (int t = 0; t < CONTEXTS; t++)
+        send_response(t, 10'(TRAFFIC_CONN + 7 * t), payloads[t], stags[t], offsets[t], labels[t]);
+      return;
+    end
+    for (int b = 0; b < 6; b++)
+      for (int t = 0; t < CONTEXTS; t++)
+        if (b < (payloads[t].size() + 31) / 32 - 1)
+          send_beat(t, 10'(TRAFFIC_CONN + 7 * t), payloads[t], b, stags[t], offsets[t], labels[t], taken);
+  endtask
+
+  // A round of responses drained and checked, then reads of the transmit states and counters
+  task automatic traffic(input string step, input int round);
+    read_cleared_state(step);
+    send_round(step, round, 0);
+    wait_drained(DRAIN_LIMIT, $sformatf("%s: responses sent and drained", step));
+    for (int t = 0; t < CONTEXTS; t++)
+      if (tid_returns[t] != 1) begin
+        fail($sformatf("%s: tid %0d returned %0d times, expected once", step, t, tid_returns[t]));
+        tid_busy[t] = 0;
+        expect_beats[t].delete();
+      end
+    for (int t = 0; t < CONTEXTS; t++)
+      config_read(10'(TRAFFIC_CONN + 7 * t), CFG_TRANSMIT, transmit_read_data(10'(TRAFFIC_CONN + 7 * t)),
+                  $sformatf("%s: transmit state read of connection %0d", step, TRAFFIC_CONN + 7 * t));
+    config_read(REG_VIOLATIONS, CFG_GLOBAL, '0, $sformatf("%s: VIOLATIONS read", step));
+    config_read(REG_SHORT, CFG_GLOBAL, '0, $sformatf("%s: SHORT read", step));
+    wait_drained(WAIT_LIMIT, $sformatf("%s: transmit states and counters read", step));
+  endtask
+
+  // Traffic, a scan shift with captures between its loads, the power-up sequence and traffic again
+  task automatic scan_session(input int seed, input int loads, input int cycles, input bit in_flight,
+                              input bit shaped);
+    int checks;
+    string loads_text;
+    string entry_text;
+
+    loads_text = (loads == 1) ? string'("1 load") : $sformatf("%0d loads", loads);
+    entry_text = in_flight ? string'("entered with responses in flight") : string'("entered idle");
+    begin_case($sformatf("scan_shift_%0d", seed),
+               $sformatf("seed %0d, %s of %0d shift cycles, %s, %s inputs", seed, loads_text, cycles, entry_text,
+                         shaped ? string'("shaped") : string'("uniform")));
+    random_state = {32'h9E37_79B9, 32'(seed)} | 64'd1;
+    reset_engine();
+    traffic("before scan", 3 * seed);
+
+    // Leave a round of responses in flight
+    if (in_flight) begin
+      send_round("in flight", 3 * seed + 1, 1);
+      $display("bench: %0d tids busy as the scan starts", busy_tids());
+    end
+    checks = new_design_checks();
+    if (checks > 0)
+      fail($sformatf("%0d checks of the design failed in the traffic before the scan", checks));
+
+    // Enter test mode in a slow cycle without a clock edge
+    stop_clock();
+    armed = 0;
+    #1.0;
+    test_mode = 1;
+    scan_en = 1;
+    trst_n = 0;
+    #(SHIFT_NS - 1.0);
+
+    // Shift every load, with a capture ahead of each load after the first
+    for (int load = 0; load < loads; load++) begin
+      if (load > 0)
+        capture_cycles();
+      repeat (cycles) shift_cycle(shaped);
+    end
+    checks = new_design_checks();
+    $display("bench: %0d shift cycles and %0d captures at seed %0d, %0d checks of the design failed", loads * cycles,
+             loads - 1, seed, checks);
+    if (checks > 0)
+      fail($sformatf("%0d checks of the design failed in test mode", checks));
+
+    // Start the power-up with rst_n and trst_n low and test_mode and scan_en at 0, in a slow cycle
+    #1.0;
+    rst_n = 0;
+    drive_idle_inputs();
+    #1.2;
+    if (hdr_ready !== 1'b0 || pay_tready !== 1'b0)
+      fail($sformatf("hdr_ready %b and pay_tready %b 1.2 ns after rst_n fell", hdr_ready, pay_tready));
+    test_mode = 0;
+    scan_en = 0;
+    #(SHIFT_NS - 2.2);
+    clock_free = 1;
+
+    // Hold rst_n low, then expect every valid 0 and every tid returned once before the ports open
+    repeat (RESET_HOLD) @(posedge clk);
+    @(negedge clk);
+    if ({seg_tvalid, ack_valid, pay_done_valid, hdr_ready, pay_tready} !== '0)
+      fail($sformatf("%0d edges into the reset: seg_tvalid %b ack_valid %b pay_done_valid %b hdr_ready %b pay_tready %b",
+                     RESET_HOLD, seg_tvalid, ack_valid, pay_done_valid, hdr_ready, pay_tready));
+    open_ports();
+    trst_n = 1;
+    checks = new_design_checks();
+    if (checks > 0)
+      fail($sformatf("%0d checks of the design failed in the power-up after test mode", checks));
+
+    traffic("after scan", 3 * seed + 2);
+    repeat (QUIET_CYCLES) @(negedge clk);
+    $display("bench: case %s: %0d configuration responses checked, %0d stray descriptors", case_name,
+             configs_checked, stray_descriptors);
+    end_case();
+  endtask
+
+  // The sessions of the test, or one session given by plusargs
+  task automatic scan_shift();
+    int seed;
+    int loads;
+    int cycles;
+    if ($value$plusargs("scan_seed=%d", seed)) begin
+      loads = 1;
+      cycles = CHAIN_CELLS;
+      void'($value$plusargs("scan_loads=%d", loads));
+      void'($value$plusargs("scan_cycles=%d", cycles));
+      scan_session(seed, loads, cycles, $test$plusargs("scan_in_flight"), !$test$plusargs("scan_uniform"));
+      return;
+    end
+    scan_session(1, 1, CHAIN_CELLS, 0, 1);
+    scan_session(6, 1, CHAIN_CELLS, 1, 1);
+    scan_session(3, 3, CHAIN_CELLS, 0, 1);
+    scan_session(4, 1, 4 * CHAIN_CELLS + 7, 0, 1);
+    scan_session(5, 1, 4 * CHAIN_CELLS + 7, 1, 0);
+  endtask
+
   // Watchdog
   initial begin
     int limit_us;
@@ -650,7 +967,9 @@ module contexts16_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("corrupt_tid=%d", corrupt_tid));
     $display("bench: test %s, period %.4f ns, NUM_CONTEXTS %0d", test_name, period_ns, CONTEXTS);
-    if (test_name != "contexts16" && test_name != "one_response" && test_name != "bank_ends") begin
+    count_design_checks();
+    if (test_name != "contexts16" && test_name != "one_response" && test_name != "bank_ends" &&
+        test_name != "scan_shift") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -660,6 +979,8 @@ module contexts16_tb;
       one_response();
     if (test_name == "contexts16" || test_name == "bank_ends")
       bank_ends();
+    if (test_name == "contexts16" || test_name == "scan_shift")
+      scan_shift();
 
     // Summary
     foreach (results[i])
