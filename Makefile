@@ -178,7 +178,7 @@ DIRECTED_BENCHES = tests/directed/run_scale_cap_tb.sh tests/directed/run_latency
 	tests/directed/run_tap_states_tb.sh tests/directed/run_long_response_tb.sh tests/directed/run_ordered_kinds_tb.sh \
 	tests/directed/run_mss_contention_tb.sh
 # Directed benches of NUM_CONTEXTS 16, the segment outputs after a cut, close payload ends, the ordered-operation
-# bound and the segment rate at small MSS
+# bound and the segment rate at small MSS. The scan shift test of the contexts bench runs once more with 8 contexts.
 DIRECTED_NAMED = contexts16 output_clear payload_ends ordered_bound small_mss
 .PHONY: directed directed-netlist directed-damaged directed-sweep
 directed:
@@ -187,6 +187,7 @@ directed:
 	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
 	tests/directed/run_bench.sh mss_contention --test write_latency --out build/directed/write_latency
 	tests/directed/run_bench.sh small_mss --test sweep --out build/directed/small_mss_sweep
+	tests/directed/run_bench.sh contexts16 --test scan_shift --param CONTEXTS=8 --out build/directed/scan_shift_8
 
 # The small-MSS bench's streams of 105 to 1000-byte responses at every fourth MSS from 128 to 256 alone
 directed-sweep:
