@@ -56,6 +56,7 @@ module toe_seg_input
   input  logic         extra,
   input  logic         busy_next,
   input  logic         port_open,
+  input  logic         port_drained,
   input  logic         seg_tready,
   input  logic         level_low,
 
@@ -510,7 +511,7 @@ module toe_seg_input
   // and the transmit state's grant of a port start come last.
   logic ready_early;
 
-  assign ready_early = port_open && (accept ? port_count == 2'd0 : hold <= 3'd1) && !pend_valid
+  assign ready_early = port_open && (accept ? port_count == 2'd0 : hold <= 3'd1 && !port_drained) && !pend_valid
                     && !(resync && !front_empty) && !(retry && !retry_ready)
                     && !(stalled && !(stall_age == 2'd2 && level_low)) && !pad_start && !pad_active && !head.pad;
 

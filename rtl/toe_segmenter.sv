@@ -96,6 +96,7 @@ module toe_segmenter
   logic        returning;
   logic [3:0]  return_tid;
   logic        port_open;
+  logic        port_drained;
   logic        engine_empty;
   logic        end_hold;
 
@@ -118,7 +119,10 @@ module toe_segmenter
     end
   end
 
-  assign port_open = opened && (ports_open || bist_quiesce) && !(bist_quiesce && engine_empty) && !end_hold;
+  // Close the port in BIST entry once the engine is empty. The input stage leaves it open in a cycle in which it
+  // takes a beat, which the emptiness test can't see yet.
+  assign port_open = opened && (ports_open || bist_quiesce) && !end_hold;
+  assign port_drained = bist_quiesce && engine_empty;
 
   // Input stages
   front_t       head;
@@ -203,6 +207,7 @@ module toe_segmenter
     .extra         (extra),
     .busy_next     (busy_next),
     .port_open     (port_open),
+    .port_drained  (port_drained),
     .seg_tready    (seg_tready),
     .level_low     (level_low_west),
     .pad_start     (pad_start),
@@ -744,6 +749,7 @@ module toe_segmenter
     end
   end
 
-  assign idle = engine_empty;
+  // Report idle only without a beat taken in this cycle, so that March C- can't start under it
+  assign idle = engine_empty && !(pay_tvalid && pay_tready);
 
 endmodule
