@@ -190,6 +190,19 @@ module output_clear_tb;
   int tid_returns [CONTEXTS];
   string tid_label [CONTEXTS];
 
+  // Port events of a BIST entry point, by edge
+  localparam int CLOSURE_MIN = 1000;
+  bit entry_watch = 0;
+  bit entry_ready_prev = 0;
+  longint entry_falls [$];
+  longint entry_rises [$];
+  longint entry_reopen = -1;
+  longint entry_hdr_fall = -1;
+  longint entry_return_edges [$];
+  int entry_return_tids [$];
+  longint entry_error_edges [$];
+  logic [95:0] entry_errors [$];
+
   // Tids returned by a core reset or a BIST exit, before the ports open
   bit count_bulk_returns = 0;
   int bulk_returns [16];
@@ -207,6 +220,7 @@ module output_clear_tb;
   int stray_returns = 0;
   int clear_errors = 0;
   bit allow_no_first = 0;
+  bit quiet_steps = 0;
   int no_first_seen = 0;
 
   function automatic string describe(input logic [95:0] data);
@@ -301,6 +315,12 @@ module output_clear_tb;
         first_bulk_return = edges;
       return;
     end
+    if (entry_watch) begin
+      entry_return_edges.push_back(edges);
+      entry_return_tids.push_back(t);
+      if ((t >= CONTEXTS || !tid_busy[t]) && entry_reopen < 0)
+        return;
+    end
     if (t >= CONTEXTS || !tid_busy[t]) begin
       fail_quiet(stray_returns, $sformatf("tid %0d returned with no response on it", t));
       return;
@@ -316,6 +336,11 @@ module output_clear_tb;
     expect_t e;
     logic [1:0] target;
     target = data[CRSP_TARGET_HI:CRSP_TARGET_LO];
+    if (entry_watch && data[DESC_KIND_HI:DESC_KIND_LO] == DESC_ERROR) begin
+      entry_error_edges.push_back(edges);
+      entry_errors.push_back(data);
+      return;
+    end
     if (allow_no_first && data[DESC_KIND_HI:DESC_KIND_LO] == DESC_ERROR &&
         data[ERR_CODE_HI:ERR_CODE_LO] == ERR_NO_FIRST && data[DESC_CONN_HI:DESC_CONN_LO] == 10'd0 &&
         data[ERR_TID_HI:ERR_TID_LO] == 4'd0 && data[75:0] == '0) begin
@@ -386,6 +411,8 @@ module output_clear_tb;
         hdr_taken = edges;
       if (pay_tvalid && pay_tready === 1'b1)
         pay_taken = edges;
+      if (entry_watch)
+        watch_entry();
     end
   end
 
@@ -647,7 +674,8 @@ module output_clear_tb;
         config_expect[t].delete();
       end
     end
-    $display("bench: %s after %0d cycles, %0d errors so far", step, waited, errors);
+    if (!quiet_steps)
+      $display("bench: %s after %0d cycles, %0d errors so far", step, waited, errors);
   endtask
 
   // Forget the cut response and the expected state, and count the tids that the engine returns until both ports
@@ -713,7 +741,8 @@ module output_clear_tb;
     armed = 1;
     rst_n = 1;
     wait_ports_open("the first reset", waited);
-    $display("bench: ports open %0d cycles after reset", waited);
+    if (!quiet_steps)
+      $display("bench: ports open %0d cycles after reset", waited);
     repeat (4) @(negedge clk);
   endtask
 
@@ -877,10 +906,448 @@ module output_clear_tb;
     end_case();
   endtask
 
+  // BIST entry with a first beat on a free tid
+  localparam logic [9:0] ENTRY_STREAM_CONN = 10'd35;
+  localparam logic [9:0] ENTRY_BEAT_CONN = 10'd37;
+  localparam logic [9:0] ENTRY_CHECK_CONN = 10'd38;
+  localparam int ENTRY_STREAM_LENGTH = 2000;
+  localparam int ENTRY_BEAT_TID = 1;
+  localparam int ENTRY_CHECK_TID = 2;
+  localparam int ENTRY_OFFSET_FIRST = -4;
+  localparam int ENTRY_OFFSET_LAST = 20;
+  localparam int ENTRY_LEAD = 6;
+  localparam int ENTRY_HOLD_LIMIT = 8000;
+  localparam int QUIESCE_CYCLES = 16;
+  localparam int MARCH_CYCLES = 2568;
+  localparam int ENTRY_BEAT_LENGTH [3] = '{50, 90, 120};
+
+  function automatic void watch_entry();
+    if (pay_tready === 1'b0 && entry_ready_prev)
+      entry_falls.push_back(edges);
+    if (pay_tready === 1'b1 && !entry_ready_prev) begin
+      entry_rises.push_back(edges);
+      if (entry_reopen < 0 && entry_falls.size() > 0 && edges - entry_falls[$] > CLOSURE_MIN)
+        entry_reopen = edges;
+    end
+    entry_ready_prev = (pay_tready === 1'b1);
+    if (hdr_ready === 1'b0 && entry_hdr_fall < 0)
+      entry_hdr_fall = edges;
+  endfunction
+
+  function automatic void clear_entry_events();
+    entry_falls.delete();
+    entry_rises.delete();
+    entry_reopen = -1;
+    entry_hdr_fall = -1;
+    entry_return_edges.delete();
+    entry_return_tids.delete();
+    entry_error_edges.delete();
+    entry_errors.delete();
+    entry_ready_prev = (pay_tready === 1'b1);
+  endfunction
+
+  // The first beat's response
+  byte_queue_t beat_payload;
+  logic [31:0] beat_stag;
+  logic [63:0] beat_offset;
+  int beat_beats = 0;
+
+  function automatic void make_entry_beat(input int length, input int seed);
+    beat_payload.delete();
+    for (int i = 0; i < length; i++)
+      beat_payload.push_back(payload_byte(seed, i));
+    beat_stag = 32'h7D00_0000 + 32'(seed);
+    beat_offset = 64'h0000_00D0_0000_0000 + 64'(seed) * 64'h10_0000;
+    beat_beats = (length + 31) / 32;
+  endfunction
+
+  function automatic void offer_entry_beat(input int b);
+    int count;
+    count = (b == beat_beats - 1) ? beat_payload.size() - 32 * b : 32;
+    pay_tvalid = 1;
+    pay_tid = 4'(ENTRY_BEAT_TID);
+    pay_tlast = (b == beat_beats - 1);
+    pay_tuser = (b == 0) ? pay_descriptor(ENTRY_BEAT_CONN, beat_stag, beat_offset, 32'(beat_payload.size()), 0) : '0;
+    pay_tdata = '0;
+    pay_tkeep = '0;
+    for (int i = 0; i < count; i++) begin
+      pay_tdata[8*i +: 8] = beat_payload[32 * b + i];
+      pay_tkeep[i] = 1'b1;
+    end
+  endfunction
+
+  // A response taken after the exit reads the swept transmit word: MSS 0, used as 128, markers and CRC off
+  function automatic void expect_entry_beat_response();
+    logic [31:0] end_seq;
+    int segments;
+    expect_beats[ENTRY_BEAT_TID].delete();
+    frame_response(32'd0, 9'd0, 128, 0, 0, beat_stag, beat_offset, beat_payload, 0, ENTRY_BEAT_CONN,
+                   expect_beats[ENTRY_BEAT_TID], end_seq, segments);
+    tid_busy[ENTRY_BEAT_TID] = 1;
+    tid_total[ENTRY_BEAT_TID] = expect_beats[ENTRY_BEAT_TID].size();
+    tid_out[ENTRY_BEAT_TID] = 0;
+    tid_differ[ENTRY_BEAT_TID] = 0;
+    tid_label[ENTRY_BEAT_TID] = $sformatf("first beat's response on tid %0d after the exit (connection %0d, %0d bytes)",
+                                          ENTRY_BEAT_TID, ENTRY_BEAT_CONN, beat_payload.size());
+  endfunction
+
+  // Drive the stream's last beat at a planned edge and the first beat's response from an offset to it, one beat on
+  // the port at a time and each held until taken. The stream's last beat goes first when both are due.
+  task automatic drive_entry_end(input int offset, input bit with_beat, output longint stream_last,
+                                 output longint beat_first, output longint beat_last);
+    longint last_plan;
+    longint beat_plan;
+    int offered;
+    int beat_next;
+    int waited;
+    bit stream_done;
+    last_plan = edges + ENTRY_LEAD;
+    beat_plan = last_plan + offset;
+    stream_done = 0;
+    beat_next = with_beat ? 0 : beat_beats;
+    offered = 0;
+    stream_last = -1;
+    beat_first = -1;
+    beat_last = -1;
+    waited = 0;
+    while (!(stream_done && beat_next >= beat_beats) && waited < ENTRY_HOLD_LIMIT) begin
+      if (offered == 0) begin
+        if (!stream_done && edges + 1 >= last_plan) begin
+          offer_beat(0, ENTRY_STREAM_CONN, payload_beats - 1);
+          offered = 1;
+        end else if (beat_next < beat_beats && (beat_next > 0 || edges + 1 >= beat_plan)) begin
+          offer_entry_beat(beat_next);
+          offered = 2;
+        end
+      end
+      @(negedge clk);
+      waited++;
+      if (offered != 0 && pay_taken == edges) begin
+        if (offered == 1) begin
+          stream_done = 1;
+          stream_last = edges;
+          beats_sent++;
+        end else begin
+          if (beat_next == 0) begin
+            beat_first = edges;
+            if (entry_reopen >= 0 && edges >= entry_reopen)
+              expect_entry_beat_response();
+          end
+          if (beat_next == beat_beats - 1)
+            beat_last = edges;
+          beat_next++;
+        end
+        offered = 0;
+        idle_payload();
+      end
+    end
+    idle_payload();
+    if (!(stream_done && beat_next >= beat_beats))
+      fail($sformatf("payload beats still not taken %0d cycles after the stream's last beat was due",
+                     ENTRY_HOLD_LIMIT));
+  endtask
+
+  // Port state at an edge, from the recorded falls and rises
+  function automatic bit ready_at(input longint edge_number, input bit start_state);
+    bit state;
+    longint changed;
+    state = start_state;
+    changed = -1;
+    foreach (entry_falls[i])
+      if (entry_falls[i] <= edge_number && entry_falls[i] > changed) begin
+        changed = entry_falls[i];
+        state = 0;
+      end
+    foreach (entry_rises[i])
+      if (entry_rises[i] <= edge_number && entry_rises[i] > changed) begin
+        changed = entry_rises[i];
+        state = 1;
+      end
+    return state;
+  endfunction
+
+  function automatic string at_edge(input longint edge_number, input longint base);
+    return (edge_number >= base) ? $sformatf("L+%0d", edge_number - base) : $sformatf("L-%0d", base - edge_number);
+  endfunction
+
+  // Results of the reference point
+  longint closure_ref = -1;
+  longint empty_ref = 0;
+  int empty_hits [3];
+  string entry_failed [$];
+  string entry_seen;
+
+  // Judge one point from its port events. L is the edge that takes the stream's last beat. The reference point
+  // sends no first beat and gives the closure, from the fall of pay_tready to the ports reopening, which is fixed
+  // once March C- starts. In every other point March C- is taken to start that long before the reopening.
+  function automatic void judge_entry_point(input string label, input bit reference, input int length_index,
+                                            input longint stream_last, input longint beat_first,
+                                            input longint beat_last, input bit ready_before);
+    longint base;
+    longint reopen;
+    longint last_fall;
+    longint march;
+    longint exit_first;
+    longint stream_return;
+    longint beat_return;
+    int exit_from;
+    int exit_seen [16];
+    int beat_errors;
+    bit beat_dropped;
+    string text;
+    base = stream_last;
+    reopen = entry_reopen;
+    if (reopen < 0) begin
+      fail($sformatf("%s: pay_tready never closed for more than %0d cycles, so the run did not show", label,
+                     CLOSURE_MIN));
+      return;
+    end
+    last_fall = -1;
+    foreach (entry_falls[i])
+      if (entry_falls[i] < reopen)
+        last_fall = entry_falls[i];
+
+    // Stimulus: the entry must have waited past its quiesce cycles for the stream
+    if (entry_hdr_fall < 0 || stream_last - entry_hdr_fall <= QUIESCE_CYCLES)
+      fail($sformatf("%s: stimulus: stream's last beat taken %0d edges after hdr_ready fell, not more than %0d",
+                     label, stream_last - entry_hdr_fall, QUIESCE_CYCLES));
+
+    if (reference) begin
+      closure_ref = reopen - last_fall;
+      empty_ref = last_fall - 1 - base;
+      march = last_fall;
+      if (closure_ref < MARCH_CYCLES + SWEEP_CYCLES)
+        fail($sformatf("%s: ports reopened %0d edges after pay_tready fell, shorter than March C- and the sweep",
+                       label, closure_ref));
+    end else begin
+      march = reopen - closure_ref;
+    end
+
+    // The exit's returns are the last ones before the ports reopen
+    exit_from = 0;
+    foreach (entry_return_edges[i])
+      if (entry_return_edges[i] < reopen)
+        exit_from = i + 1;
+    exit_from = exit_from - CONTEXTS;
+
+    // Note what the point saw
+    if (reference)
+      entry_seen = "no first beat";
+    else if (beat_first < 0)
+      entry_seen = "first beat not taken";
+    else
+      entry_seen = $sformatf("first beat taken %s to %s", at_edge(beat_first, base), at_edge(beat_last, base));
+    text = "";
+    foreach (entry_falls[i])
+      if (entry_falls[i] < reopen)
+        text = {text, " ", at_edge(entry_falls[i], base)};
+    entry_seen = {entry_seen, ", pay_tready falls", text};
+    text = "";
+    foreach (entry_rises[i])
+      if (entry_rises[i] < reopen)
+        text = {text, " ", at_edge(entry_rises[i], base)};
+    entry_seen = {entry_seen, ", rises", (text == "") ? " none" : text};
+    text = "";
+    for (int i = 0; i < exit_from; i++)
+      text = {text, $sformatf(" %0d@%s", entry_return_tids[i], at_edge(entry_return_edges[i], base))};
+    entry_seen = {entry_seen, $sformatf(", returns%s, March C- from %s, reopen %s", text, at_edge(march, base),
+                                        at_edge(reopen, base))};
+
+    // The cycle in which the engine first reads empty
+    if (!reference && beat_first == base + empty_ref)
+      empty_hits[length_index]++;
+
+    // Closed from the start of March C- to the reopening
+    if (ready_at(march, ready_before))
+      fail($sformatf("%s: pay_tready open at %s, where March C- starts %0d edges before the ports reopen", label,
+                     at_edge(march, base), closure_ref));
+    if (last_fall != march)
+      fail($sformatf("%s: pay_tready fell for the last time at %s, %0d edges before the ports reopened, %0d in the reference point",
+                     label, at_edge(last_fall, base), reopen - last_fall, closure_ref));
+    foreach (entry_rises[i])
+      if (entry_rises[i] > march && entry_rises[i] < reopen)
+        fail($sformatf("%s: pay_tready rose at %s after falling for March C- at %s", label,
+                       at_edge(entry_rises[i], base), at_edge(march, base)));
+
+    // Returns: the stream's and the dropped beat's before March C-, then the exit's of every tid
+    exit_first = -1;
+    for (int t = 0; t < 16; t++)
+      exit_seen[t] = 0;
+    if (exit_from < 0) begin
+      fail($sformatf("%s: fewer than %0d tid returns before the ports reopened", label, CONTEXTS));
+      exit_from = 0;
+    end else begin
+      exit_first = entry_return_edges[exit_from];
+      for (int i = exit_from; i < exit_from + CONTEXTS; i++)
+        exit_seen[entry_return_tids[i]]++;
+      for (int t = 0; t < CONTEXTS; t++)
+        if (exit_seen[t] != 1)
+          fail($sformatf("%s: tid %0d returned %0d times in the exit's last %0d returns", label, t, exit_seen[t],
+                         CONTEXTS));
+      if (exit_first < march)
+        fail($sformatf("%s: exit's returns begin at %s, before March C- at %s", label, at_edge(exit_first, base),
+                       at_edge(march, base)));
+    end
+    beat_dropped = beat_first >= 0 && beat_first < reopen;
+    stream_return = -1;
+    beat_return = -1;
+    for (int i = 0; i < exit_from; i++) begin
+      longint e;
+      int t;
+      e = entry_return_edges[i];
+      t = entry_return_tids[i];
+      if (e >= march) begin
+        fail($sformatf("%s: tid %0d returned at %s, after March C- began at %s", label, t, at_edge(e, base),
+                       at_edge(march, base)));
+      end else if (t == 0 && stream_return < 0) begin
+        stream_return = e;
+      end else if (t == ENTRY_BEAT_TID && beat_dropped && beat_return < 0 && e > beat_first) begin
+        beat_return = e;
+      end else begin
+        fail($sformatf("%s: tid %0d returned at %s with no response on it", label, t, at_edge(e, base)));
+      end
+    end
+    if (stream_return < 0)
+      fail($sformatf("%s: stream's tid 0 not returned before March C- at %s", label, at_edge(march, base)));
+
+    // The dropped first beat: code 7 and its return, both before March C-, and no beat of it taken after the start
+    beat_errors = 0;
+    foreach (entry_errors[i]) begin
+      logic [95:0] expected;
+      expected = '0;
+      expected[DESC_KIND_HI:DESC_KIND_LO] = DESC_ERROR;
+      expected[DESC_CONN_HI:DESC_CONN_LO] = ENTRY_BEAT_CONN;
+      expected[ERR_CODE_HI:ERR_CODE_LO] = ERR_BIST_DROP;
+      expected[ERR_TID_HI:ERR_TID_LO] = 4'(ENTRY_BEAT_TID);
+      if (beat_dropped && beat_errors == 0 && entry_errors[i] === expected && entry_error_edges[i] > beat_first) begin
+        beat_errors++;
+        entry_seen = {entry_seen, $sformatf(", code 7 at %s", at_edge(entry_error_edges[i], base))};
+        if (entry_error_edges[i] >= march)
+          fail($sformatf("%s: code 7 of the dropped first beat at %s, after March C- began at %s", label,
+                         at_edge(entry_error_edges[i], base), at_edge(march, base)));
+      end else begin
+        fail($sformatf("%s: %s at %s not expected", label, describe(entry_errors[i]),
+                       at_edge(entry_error_edges[i], base)));
+      end
+    end
+    if (beat_dropped) begin
+      if (beat_errors == 0)
+        fail($sformatf("%s: no code 7 for the first beat taken at %s", label, at_edge(beat_first, base)));
+      if (beat_return < 0)
+        fail($sformatf("%s: tid %0d of the dropped first beat not returned before March C- at %s", label,
+                       ENTRY_BEAT_TID, at_edge(march, base)));
+      if (beat_last >= march)
+        fail($sformatf("%s: dropped response's last beat taken at %s, after March C- began at %s", label,
+                       at_edge(beat_last, base), at_edge(march, base)));
+    end
+  endfunction
+
+  // One point: a run requested with a 2,000-byte response in progress, the stream's last beat, and the first beat
+  // offset from it. An offset at or past the reference's last open edge tests the cycle in which the engine reads
+  // empty, and one that reaches the closure waits through the run.
+  task automatic entry_point(input int offset, input int length_index, input bit reference, input int seed);
+    logic [31:0] shifted;
+    longint stream_last;
+    longint beat_first;
+    longint beat_last;
+    int errors_before;
+    int waited;
+    bit ready_before;
+    string label;
+    if (reference)
+      label = "reference";
+    else
+      label = $sformatf("offset %0d, %0d beats", offset, (ENTRY_BEAT_LENGTH[length_index] + 31) / 32);
+    errors_before = errors;
+    reset_engine();
+    tap_move(0);
+    load_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
+    transmit_write(ENTRY_STREAM_CONN, 32'h3579_0000 + 32'(seed), STREAM_MSS);
+    repeat (TRANSMIT_SETTLE) @(negedge clk);
+    expect_response(0, ENTRY_STREAM_CONN, ENTRY_STREAM_LENGTH, seed,
+                    $sformatf("%s: response on tid 0 (connection %0d, %0d bytes)", label, ENTRY_STREAM_CONN,
+                              ENTRY_STREAM_LENGTH));
+    make_entry_beat(reference ? 0 : ENTRY_BEAT_LENGTH[length_index], seed + 1000);
+    send_beats(0, ENTRY_STREAM_CONN, ENTRY_FIRST_BEATS);
+
+    // Request a run of all macros with the response in progress, then finish the stream
+    clear_entry_events();
+    ready_before = entry_ready_prev;
+    entry_watch = 1;
+    tap_data(15, {17'd0, 14'd0, 1'b1}, shifted);
+    send_beats(0, ENTRY_STREAM_CONN, payload_beats - 1);
+    drive_entry_end(offset, !reference, stream_last, beat_first, beat_last);
+
+    // Wait for the run, then read its status
+    waited = 0;
+    while (entry_reopen < 0 && waited < ENTRY_HOLD_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (4) @(negedge clk);
+    wait_drained(DRAIN_LIMIT, $sformatf("%s: run over", label));
+    load_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
+    tap_data(16, 32'd0, shifted);
+    if (shifted[15:0] !== 16'h0003)
+      fail($sformatf("%s: MBIST_STATUS %b, expected done 1, pass 1 and no failing macro", label, shifted[15:0]));
+    config_read(REG_VIOLATIONS, CFG_GLOBAL, (beat_first >= 0 && beat_first < entry_reopen) ? 82'd1 : 82'd0,
+                $sformatf("%s: VIOLATIONS read", label));
+    wait_drained(WAIT_LIMIT, $sformatf("%s: VIOLATIONS read", label));
+    entry_watch = 0;
+    judge_entry_point(label, reference, length_index, stream_last, beat_first, beat_last, ready_before);
+
+    // The engine must work after the exit
+    check_after_cut(ENTRY_CHECK_CONN, ENTRY_CHECK_TID, seed + 2000);
+    if (errors == errors_before) begin
+      $display("bench: %s PASS: %s", label, entry_seen);
+    end else begin
+      $display("bench: %s FAIL, %0d errors: %s", label, errors - errors_before, entry_seen);
+      entry_failed.push_back(label);
+    end
+  endtask
+
+  task automatic bist_entry_beat();
+    int first;
+    int last;
+    int lengths;
+    int seed;
+    begin_case("bist_entry_beat", "a first beat on a free tid around the cycle in which BIST entry finds the engine empty");
+    first = ENTRY_OFFSET_FIRST;
+    last = ENTRY_OFFSET_LAST;
+    if ($value$plusargs("entry_offset=%d", first))
+      last = first;
+    for (int k = 0; k < 3; k++)
+      empty_hits[k] = 0;
+    entry_failed.delete();
+    quiet_steps = 1;
+    entry_point(0, 0, 1, 1);
+    $display("bench: reference: the engine first reads empty in the cycle that ends at L+%0d, the closure is %0d edges",
+             empty_ref, closure_ref);
+    seed = 2;
+    for (int k = 0; k < 3; k++) begin
+      for (int offset = first; offset <= last; offset++) begin
+        entry_point(offset, k, 0, seed);
+        seed++;
+      end
+      $display("bench: %0d-beat first beats: %0d of %0d points taken at L+%0d, %0d failing points so far", 
+               (ENTRY_BEAT_LENGTH[k] + 31) / 32, empty_hits[k], last - first + 1, empty_ref, entry_failed.size());
+      if (empty_hits[k] == 0 && first != last)
+        fail($sformatf("stimulus: no %0d-beat first beat was taken at L+%0d, where the engine first reads empty",
+                       (ENTRY_BEAT_LENGTH[k] + 31) / 32, empty_ref));
+    end
+    quiet_steps = 0;
+    $display("bench: case bist_entry_beat: %0d of %0d points failed", entry_failed.size(), 3 * (last - first + 1));
+    foreach (entry_failed[i])
+      $display("bench:   %s", entry_failed[i]);
+    end_case();
+  endtask
+
   // Watchdog
   initial begin
     int limit_us;
     limit_us = 400;
+    if ($test$plusargs("test=bist_entry_beat"))
+      limit_us = 2000;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0d us", limit_us);
@@ -895,7 +1362,8 @@ module output_clear_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("corrupt_beat=%d", corrupt_beat));
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
-    if (test_name != "output_clear" && test_name != "core_reset" && test_name != "bist_exit") begin
+    if (test_name != "output_clear" && test_name != "core_reset" && test_name != "bist_exit" &&
+        test_name != "bist_entry_beat") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -905,6 +1373,8 @@ module output_clear_tb;
       core_reset();
     if (test_name == "output_clear" || test_name == "bist_exit")
       bist_exit();
+    if (test_name == "bist_entry_beat")
+      bist_entry_beat();
 
     // Summary
     foreach (results[i])
