@@ -187,6 +187,7 @@ directed:
 	tests/directed/run_bench.sh ordered_kinds --test release_burst --out build/directed/release_burst
 	tests/directed/run_bench.sh mss_contention --test write_latency --out build/directed/write_latency
 	tests/directed/run_bench.sh small_mss --test sweep --out build/directed/small_mss_sweep
+	tests/directed/run_bench.sh output_clear --test bist_entry_beat --out build/directed/bist_entry_beat
 
 # The small-MSS bench's streams of 105 to 1000-byte responses at every fourth MSS from 128 to 256 alone
 directed-sweep:
