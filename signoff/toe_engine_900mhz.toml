@@ -95,7 +95,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "output_clear_tb"
 files = ["tb/toe_tb_pkg.sv", "tests/directed/output_clear_tb.sv"]
-plusargs = ["+test=output_clear"]
+plusargs = ["+test=output_clear", "+test=bist_entry_beat"]
 timescale = "1ns/1ps"
 
 # Directed bench of close short ends, busy-tid first beats and a done tid used again
