@@ -237,6 +237,23 @@ their tests, so keep to the same limits with it. With an earlier release, keep t
   The releases were built at 8 contexts, where the overflow needs a run of bad-tid first beats behind eight ends on a
   busy bank.
 
+Release 2.0.3 repairs the defects below, which release 2.0.2 carries. Releases 2.0.1 and 1.3.2 carry the third as
+well (the output-clear bench's ``bist_entry_beat`` test fails on both). Their runs of the other three tests show
+none of those defects, and fail only on the 40-cycle bound and the input queue's intake listed above and on the ID
+register's version field. Release 2.0 was not run against them. With an earlier release, keep to the limit given for
+each.
+
+* A stream of ordered operations at one per four cycles or faster holds back every release of held operations, every
+  head check that a completion owes and, once four of those wait, every completion and tid return, until the stream
+  stops. Keep ordered operations below one per four cycles on average, so that the input queue empties between them.
+* After a first beat on a busy tid that cuts a response short, a beat of another response taken at the third edge
+  can leave 7 or 8 cycles after it instead of 6. Send no first beat on a tid before its ``pay_done_valid``.
+* A first beat taken in the cycle in which BIST entry finds the engine empty lets March C- start while that beat's
+  tid is still dropped, with ``pay_tready`` open during the run and the tid returned in it. Keep the payload stream
+  idle from the BIST start until the run ends.
+* In a simulation of the RTL in scan shift, the functional checks read shifted state and can stop the simulation.
+  The netlist has no such checks.
+
 Power
 -----
 
