@@ -54,4 +54,9 @@ repair_01, sequencer       placement       +44.1   0        --       --        -
 signoff_09, d75513c        sign-off, fail  +28.9   0        +7.2     --        0     91,283     15,229.5    signoff_09.rst
 signoff_09, 55a6852        sign-off, fail  +30.7   0        +12.9    --        0     92,395     15,328.2    signoff_09.rst
 signoff_09, release 2.0.2  sign-off        +22.9   0        +12.8    --        0     92,743     15,338.2    signoff_09.rst
+repair_02, after 2.0.2     directed bench  --      --       --       --        --    --         --          repair_02.rst
+repair_02, sequencer       placement       +27.0   0        --       --        --    --         24,416      repair_02.rst
+repair_02, padding         placement       +54.5   0        --       --        --    --         24,262      repair_02.rst
+repair_02, BIST entry      placement       +64.1   0        --       --        --    --         24,264      repair_02.rst
+signoff_10, release 2.0.3  sign-off        +27.9   0        +12.8    --        0     92,268     15,301.9    signoff_10.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============
