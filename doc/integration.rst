@@ -10,13 +10,14 @@ it, feed it, time it and test it.
 
 Release 2.0 is release 1.3.1's function with ``clk`` at 900 MHz (1.1111 ns). It was built again from its RTL in
 the outline, pins and M9 straps of releases 1.2 to 1.3.2, so its netlists, layout and views are new. Release 2.0.1 is
-release 2.0 with one fix in the ACK builder, and release 2.0.2 is release 2.0.1 with the repair of ten defects against
-the Hedonic-TOE interface (section Known limits), each built again the same way. The timing, power and test figures
-in these notes come from release 2.0.2, from its sign-off run on a clean clone of commit ``95f1fba`` (the run record
-Sign-off 09, release 2.0.2), and the view figures from the views that ``make handoff`` wrote from its routed layout, unless a figure names another release. The 830.08 MHz
-part stays release 1.3.2, whose figures are in the run record Release 1.3.2. Against release 2.0.1, the sign-off of
-release 2.0.2 gives the same 88.9 mW, a static drop of 1.43% on the worst rail, setup at +22.9 ps instead of +35.5 ps
-and hold at +12.8 ps instead of +12.7 ps.
+release 2.0 with one fix in the ACK builder, release 2.0.2 is release 2.0.1 with the repair of ten defects against
+the Hedonic-TOE interface, and release 2.0.3 is release 2.0.2 with the repair of four more (section Known limits),
+each built again the same way. The timing, power and test figures in these notes come from release 2.0.3, from its
+sign-off run on a clean clone of commit ``9ee2f7a`` (the run record Sign-off 10, release 2.0.3), and the view
+figures from the views that ``make handoff`` wrote from its routed layout, unless a figure names another release.
+The 830.08 MHz part stays release 1.3.2, whose figures are in the run record Release 1.3.2. Against release 2.0.2,
+the sign-off of release 2.0.3 gives 88.2 mW instead of 88.9 mW, the same static drop of 1.43% on the worst rail,
+setup at +27.9 ps instead of +22.9 ps and hold at +12.8 ps at FF, as before.
 
 Hand-off views
 --------------
@@ -121,9 +122,8 @@ include the block's derate on the paths inside (5% on cells and nets, 10% on the
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
 and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0.2's views read
-the slack of each port lower by up to 18.8 ps at SS and 9.6 ps at FF, and never higher by more than 0.2 ps, so they
-are safe and slightly pessimistic. The largest gaps are in hold on ``pay_tuser[139]`` and in setup on
-``pay_tuser[70]``.
+the slack of each port lower by up to 18.4 ps at SS and 9.3 ps at FF, and never higher by more than 0.2 ps, so they
+are safe and slightly pessimistic. The largest gaps are in hold and setup on ``pay_tdata[22]``.
 
 Constraints for capture and shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,12 +279,12 @@ If your bump pitch or pad size differs, the block's IR result does not hold.
 ============================================ ==================== ===============================================
 Figure                                       Value                Source
 ============================================ ==================== ===============================================
-power on the workload                        88.9 mW              the sign-off of release 2.0.2
-current per rail at the workload             127 mA               88.9 mW at 0.7 V
+power on the workload                        88.2 mW              the sign-off of release 2.0.3
+current per rail at the workload             126 mA               88.2 mW at 0.7 V
 current per rail at 1.25 x the workload      158 mA               the IR limit's reference load
-static drop at the workload                  1.30% VDD, 1.43% VSS the sign-off of release 2.0.2
-static drop at 1.25 x the workload           1.62% VDD, 1.79% VSS drop scales with current
-share of the 3% IR budget                    54% VDD, 60% VSS     the rest is yours, from package to bumps
+static drop at the workload                  1.28% VDD, 1.43% VSS the sign-off of release 2.0.3
+static drop at 1.25 x the workload           1.60% VDD, 1.79% VSS drop scales with current
+share of the 3% IR budget                    53% VDD, 60% VSS     the rest is yours, from package to bumps
 ============================================ ==================== ===============================================
 
 The workload is back-to-back 4 KB read responses with an ACK every cycle. The power counts each SRAM at no less than
@@ -447,7 +447,7 @@ From release 1.3 the block carries 90 groups of spare cells in its base layers, 
 can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
 ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. An unused spare's inputs are tied to the group's tie cells and its
-output is open. Release 1.3.1 uses seven of them. Releases 2.0 to 2.0.2 carry the same 90 groups and use none,
+output is open. Release 1.3.1 uses seven of them. Releases 2.0 to 2.0.3 carry the same 90 groups and use none,
 because release 1.3.1's change is in their RTL. 64 groups stand on a lattice over both logic bands and 26 more at the
 registers of the header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the
 TAP and BIST controller (3). No logic cell is more than 39 um (Manhattan, between cell origins) from the nearest
@@ -469,7 +469,7 @@ Releases and version fields
 Software reads the engine's version from the ID register (address 0x000, bits 15:8), and a tester from the TAP's
 IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only. Release 2.0 is
 release 1.3.1's function built again from its RTL for 900 MHz, in the same outline and pins, so it keeps both
-version fields. Releases 2.0.1 and 2.0.2 keep them too, because the testbench that the releases share checks them, so
+version fields. Releases 2.0.1 to 2.0.3 keep them too, because the testbench that the releases share checks them, so
 software cannot tell them from release 2.0 by them: take the limits in section Known limits unless you know the part.
 
 ========= =========== ============== =========== ====================================================
@@ -481,23 +481,26 @@ Release   Commit      ID register    IDCODE      Change
 2.0       ``0754f51`` 0x70E1_0208    0x20E70001  ``clk`` at 900 MHz (1.1111 ns), release 1.3.1's function
 2.0.1     ``fea2040`` 0x70E1_0208    0x20E70001  side descriptors enter the ACK queue only while it is open
 2.0.2     ``95f1fba`` 0x70E1_0208    0x20E70001  ten defects against the interface repaired
+2.0.3     ``9ee2f7a`` 0x70E1_0208    0x20E70001  four defects of release 2.0.2 repaired
 ========= =========== ============== =========== ====================================================
 
 What is signed off, and what is not
 -----------------------------------
 
-Release 2.0.2 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz
-grade (the run record Sign-off 09, release 2.0.2), and the project's own checks on its final netlist and layout
+Release 2.0.3 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz
+grade (the run record Sign-off 10, release 2.0.3), and the project's own checks on its final netlist and layout
 passed, 9 of 9, among them the pins and outline against release 1.3's pin table. ``signoff/pending`` lists what stays
-open, with its figure: the cell count, 92,743 placed in release 2.0.2 with 1,440 spare cells against the
-specification's 48,000, and the synthesized cell area, 12,278.4 um2 against the 12,261.1 um2 from which the outline
-was derived, neither of which changes the views. Setup at SS is +22.9 ps against the grade's 22.2 ps. Releases 2.0.1,
-2.0 and 1.3.2 stay signed off, with the defects in section Known limits.
+open, with its figure: the cell count, 92,268 placed in release 2.0.3 with 1,440 spare cells against the
+specification's 48,000, and the synthesized cell area, 12,278.2 um2 against the 12,261.1 um2 from which the outline
+was derived, neither of which changes the views. Setup at SS is +27.9 ps against the grade's 22.2 ps. Releases 2.0.2,
+2.0.1, 2.0 and 1.3.2 stay signed off, with the defects in section Known limits.
 
-The read-back of release 2.0.2's views passes all 8 of its sections (``make check-views``), and each of its nine damaged copies fails for its own reason (``make check-views-damaged``). In it, each
-constraint file read alone in OpenSTA with the hand-off SPEF gives setup at +19.7 ps at SS in func, capture and
-mbist, against the sign-off's +22.9 ps, and so below the grade's 22.2 ps: keep the 3.2 ps in mind where the chip's
-timing uses the hand-off SPEF.
+The read-back of release 2.0.3's views passes 7 of its 8 sections (``make check-views``), and each of its nine
+damaged copies fails for its own reason (``make check-views-damaged``). Its constraints section fails on one
+comparison: in shift at FF the hand-off files read the worst setup 6.8 ps above the sign-off's (+2,287.0 against
++2,280.2 ps), where the check allows 4 ps, so for shift at FF take the sign-off's figure. In func each constraint
+file read alone in OpenSTA with the hand-off SPEF gives setup at +22.4 ps at SS, against the sign-off's +27.9 ps and
+0.2 ps above the grade's 22.2 ps: keep the 5.5 ps in mind where the chip's timing uses the hand-off SPEF.
 The hand-off SPEF comes from the flow's extraction and holds no coupling capacitance, which the sign-off's own
 extraction does. On release 2.0 that makes the hand-off SPEF read hold in shift from ``scan_in[0]`` into its ``tck``
 register 7.4 ps better than the sign-off's parasitics do, and recovery from ``trst_n`` at FF 3.9 ps worse, both on
