@@ -699,8 +699,12 @@ module ordered_bound_tb;
   bit ack_stalls = 0;
   int ack_stretch = 0;
   int ack_stalled = 0;
+  longint ack_hold_from = -1;
+  longint ack_hold_to = -1;
   always @(negedge clk) begin
-    if (!ack_stalls) begin
+    if (edges + 1 >= ack_hold_from && edges + 1 < ack_hold_to) begin
+      ack_ready = 0;
+    end else if (!ack_stalls) begin
       ack_ready = 1;
       ack_stretch = 0;
     end else begin
@@ -733,7 +737,8 @@ module ordered_bound_tb;
     paced_left--;
   endfunction
 
-  // Offer records at the falling edge, each held until taken
+  // Offer records at the falling edge, each held until taken, and none before edge offer_from
+  longint offer_from = 0;
   always @(negedge clk) begin
     if (hdr_offered && hdr_taken == edges) begin
       hdr_offered = 0;
@@ -747,7 +752,7 @@ module ordered_bound_tb;
         next_paced_send();
         paced_next = edges + paced_rate;
       end
-      if (records.size() > 0) begin
+      if (records.size() > 0 && edges + 1 >= offer_from) begin
         hdr_data = records.pop_front();
         hdr_valid = 1;
         hdr_offered = 1;
@@ -786,6 +791,42 @@ module ordered_bound_tb;
     return 1;
   endfunction
 
+  // One-beat responses of six connections of one transmit bank on tids 1 to 6, one started every 4 cycles while
+  // pulse_on is set. None is offered in the 6 cycles ahead of a probe's due edge, so that its first beat is taken
+  // on time.
+  localparam int PULSE_CONNS = 6;
+  localparam int PULSE_BYTES = 24;
+  localparam int PULSE_GAP = 4;
+  localparam int PULSE_CLEAR = 6;
+  logic [9:0] pulse_conns [PULSE_CONNS];
+  bit pulse_on = 0;
+  longint pulse_next = 0;
+  int pulse_turn = 0;
+  int pulses_sent = 0;
+
+  function automatic bit probe_near();
+    return probe_beats.size() > 0 && probe_due <= edges + 1 + PULSE_CLEAR;
+  endfunction
+
+  function automatic bit pulse_beat(output pay_beat_t beat);
+    pay_beat_t beats [$];
+    int turn;
+    turn = -1;
+    for (int k = 0, i = pulse_turn; k < PULSE_CONNS && turn < 0; k++, i = (i + 1) % PULSE_CONNS)
+      if (!tid_busy[1 + i])
+        turn = i;
+    if (turn < 0)
+      return 0;
+    make_response(1 + turn, pulse_conns[turn], PULSE_BYTES,
+                  $sformatf("pulse response %0d, tid %0d, conn %0d", response_count + 1, 1 + turn,
+                            pulse_conns[turn]), beats);
+    beat = beats[0];
+    pulse_turn = (turn + 1) % PULSE_CONNS;
+    pulse_next = edges + 1 + PULSE_GAP;
+    pulses_sent++;
+    return 1;
+  endfunction
+
   always @(negedge clk) begin
     pay_beat_t beat;
     bit chosen;
@@ -805,6 +846,8 @@ module ordered_bound_tb;
         chosen = 1;
       end else if (filler_on) begin
         chosen = filler_beat(beat);
+      end else if (pulse_on && edges + 1 >= pulse_next && !probe_near()) begin
+        chosen = pulse_beat(beat);
       end
       if (chosen) begin
         pay_tvalid = 1;
@@ -1440,19 +1483,20 @@ module ordered_bound_tb;
   endfunction
 
   // Release of lone unfenced sends, the least time from a record to its release
-  task automatic lone_sends();
+  task automatic lone_sends(input logic [9:0] conn);
     logic [15:0] handle;
     int index;
     longint taken;
     int latency;
     string line;
     line = "";
+    release_limit = -1;
     for (int i = 0; i < LONE_SENDS; i++) begin
-      index = ordered_now(STREAM_CONN, OP_SEND, 16'd1, handle);
+      index = ordered_now(conn, OP_SEND, 16'd1, handle);
       wait_drained($sformatf("lone send %0d", i));
       taken = taken_edges[index];
       if (!release_edge_of.exists(int'(handle))) begin
-        fail($sformatf("lone send %0d of conn %0d not released", handle, STREAM_CONN));
+        fail($sformatf("lone send %0d of conn %0d not released", handle, conn));
         continue;
       end
       latency = int'(release_edge_of[int'(handle)] - taken);
@@ -1461,13 +1505,13 @@ module ordered_bound_tb;
         release_limit = latency + BOUND - HEADER_PIPELINE;
       repeat (SETTLE + i) @(negedge clk);
     end
-    $display("bench: stream_release lone sends released%s cycles after they were taken", line);
+    $display("bench: %s lone sends of conn %0d released%s cycles after they were taken", case_name, conn, line);
 
     // The header pipeline takes 5 of the least latency, and the 40 cycles replace it
     if (release_limit < 0)
       fail("no lone send released, so no release limit");
     else
-      $display("bench: stream_release a send of the stream must be released within %0d cycles of being taken",
+      $display("bench: %s a send of the stream must be released within %0d cycles of being taken", case_name,
                release_limit);
   endtask
 
@@ -1652,7 +1696,7 @@ module ordered_bound_tb;
       void'(transmit_write(STREAM_CONN + 10'(c), 32'h4000_0000 + 32'(c) * 32'h0100_0000));
     wait_drained("stream_release connections");
     repeat (SETTLE) @(negedge clk);
-    lone_sends();
+    lone_sends(STREAM_CONN);
 
     stream_phase(0);
     for (int rate = 1; rate <= SERVE_CYCLES; rate++)
@@ -1667,6 +1711,363 @@ module ordered_bound_tb;
     global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
     global_read(REG_SHORT, 32'd0, "SHORT");
     wait_drained("stream_release read-backs");
+  endtask
+
+  // write_stall: six unfenced sends of connection 520 queued while the ACK port is stalled for 200 cycles, then a
+  // transmit-state write of connection 521, whose 40-byte response has its first beat `offset` cycles after the
+  // write. The stall holds the sends in the input queue, but the write's 40 cycles run on.
+  localparam logic [9:0] STALL_SENDS_CONN = 10'd520;
+  localparam logic [9:0] STALL_WRITE_CONN = 10'd521;
+  localparam logic [31:0] STALL_OLD_SEQ = 32'd2000;
+  localparam logic [31:0] STALL_NEW_SEQ = 32'd100354;
+  localparam int STALL_SENDS = 6;
+  localparam int ACK_HOLD = 200;
+
+  logic [9:0] stall_read_conns [3] = '{10'd520, 10'd522, 10'd523};
+  int stall_points [3] = '{0, 0, 0};
+  int stall_old [3] = '{0, 0, 0};
+  int stall_worst_read [3] = '{-1, -1, -1};
+
+  task automatic stall_point(input int reads, input int offset);
+    logic [15:0] handle;
+    longint start;
+    longint write_edge;
+    int write_index;
+    int configs_before;
+    int read_latency;
+    string label;
+
+    // Old word of connection 521
+    void'(transmit_write(STALL_WRITE_CONN, STALL_OLD_SEQ));
+    wait_drained("write_stall set-up");
+    repeat (SETTLE) @(negedge clk);
+
+    // ACK port at 0 from T, the records from T+1 on, one a cycle
+    start = edges + 2;
+    ack_hold_from = start;
+    ack_hold_to = start + ACK_HOLD;
+    offer_from = start + 1;
+    configs_before = config_edges.size();
+    for (int r = 0; r < reads; r++)
+      transmit_read(stall_read_conns[r], $sformatf("transmit state of conn %0d ahead of the sends",
+                                                   stall_read_conns[r]));
+    for (int i = 0; i < STALL_SENDS; i++)
+      void'(ordered_now(STALL_SENDS_CONN, OP_SEND, 16'(i == STALL_SENDS - 1 ? 30 : 1 + 6 * i), handle));
+    write_index = transmit_write(STALL_WRITE_CONN, STALL_NEW_SEQ);
+    wait_taken(write_index, "transmit-state write behind the stalled sends", write_edge);
+    if (write_edge < 0)
+      return;
+
+    // Response of connection 521 after the write's 40 cycles
+    label = $sformatf("%0d reads ahead, first beat at W+%0d", reads, offset);
+    send_response(PROBE_TID, STALL_WRITE_CONN, PROBE_BYTES, write_edge + offset, label);
+    tid_has_old[PROBE_TID] = 1;
+    tid_old_start[PROBE_TID] = STALL_OLD_SEQ;
+    wait_tid_free(PROBE_TID, label);
+    if (tid_first_edge[PROBE_TID] != write_edge + offset)
+      fail($sformatf("%s: first beat taken at W+%0d", label, tid_first_edge[PROBE_TID] - write_edge));
+    wait_drained($sformatf("write_stall %s", label));
+    ack_hold_from = -1;
+    ack_hold_to = -1;
+
+    // The reads are answered only after the stall, so their latency is shown, not judged
+    read_latency = -1;
+    if (reads > 0 && config_edges.size() > configs_before)
+      read_latency = int'(config_edges[config_edges.size() - 1] - start);
+    stall_points[reads > 1 ? 2 : reads]++;
+    if (tid_read_old[PROBE_TID])
+      stall_old[reads > 1 ? 2 : reads]++;
+    $display("bench: write_stall %0d reads ahead, write taken at T+%0d (W), first beat at W+%0d reads %0d%s", reads,
+             write_edge - start, tid_first_edge[PROBE_TID] - write_edge,
+             tid_read_old[PROBE_TID] ? STALL_OLD_SEQ : STALL_NEW_SEQ,
+             either(read_latency >= 0, $sformatf(", last read answered at T+%0d", read_latency), ""));
+  endtask
+
+  task automatic write_stall();
+    int offsets [] = '{41, 44, 50, 56, 60, 66, 73, 80};
+    void'(transmit_write(STALL_SENDS_CONN, 32'h5200_0000));
+    void'(transmit_write(stall_read_conns[1], 32'h5220_0000));
+    void'(transmit_write(stall_read_conns[2], 32'h5230_0000));
+    wait_drained("write_stall connections");
+
+    foreach (offsets[o])
+      stall_point(0, offsets[o]);
+    foreach (offsets[o])
+      stall_point(1, offsets[o]);
+    foreach (offsets[o])
+      stall_point(3, offsets[o]);
+    $display("bench: write_stall no read ahead: %0d of %0d points read the old word", stall_old[0], stall_points[0]);
+    $display("bench: write_stall a read of conn 520 ahead: %0d of %0d points read the old word", stall_old[1],
+             stall_points[1]);
+    $display("bench: write_stall reads of conns 520, 522 and 523 ahead: %0d of %0d points read the old word",
+             stall_old[2], stall_points[2]);
+    transmit_read(STALL_SENDS_CONN, "transmit state of conn 520");
+    if (seq_known[STALL_WRITE_CONN])
+      transmit_read(STALL_WRITE_CONN, "transmit state of conn 521");
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    global_read(REG_SHORT, 32'd0, "SHORT");
+    wait_drained("write_stall read-backs");
+  endtask
+
+  // write_walk and queue_service: a stream of unfenced sends of eight connections of transmit bank 0 that keeps the
+  // input queue full, started right after the one-beat response of connection 600 (or 601, in bank 1) whose end
+  // releases its held fenced sends one by one, with the pulse responses of bank 0 running, and with a probe record
+  // of connection 680 in the stream
+  localparam logic [9:0] FULL_HELD_CONN = 10'd600;
+  localparam logic [9:0] FULL_OTHER_BANK_CONN = 10'd601;
+  localparam logic [9:0] FULL_STREAM_CONN = 10'd604;
+  localparam logic [9:0] FULL_PULSE_CONN = 10'd640;
+  localparam logic [9:0] FULL_PROBE_CONN = 10'd680;
+  localparam int FULL_STREAM_CONNS = 8;
+  localparam int WALK_STREAM = 90;
+  localparam int SERVICE_SENDS = 64;
+  localparam int SERVICE_SKIP = 8;
+  localparam int SERVICE_LIMIT = SERVE_CYCLES * (SERVICE_SENDS - 1 - SERVICE_SKIP) + 2;
+  localparam int COMPLETION_BYTES = 16;
+
+  typedef enum int {NO_PROBE, PROBE_WRITE, PROBE_SEND} full_probe_t;
+
+  typedef struct {
+    int services;
+    int worst_release;
+    int late_sends;
+    longint probe_taken;
+    int probe_release;
+    bit read_old;
+    int pulses;
+  } full_result_t;
+
+  int full_points = 0;
+
+  task automatic full_stream(input int held, input logic [9:0] walk_conn, input bit pulses, input int count,
+                             input full_probe_t kind, input int position, input int offset, input string where,
+                             output full_result_t result);
+    logic [15:0] handle;
+    logic [15:0] probe_handle;
+    logic [15:0] probe_length;
+    logic [31:0] old_seq;
+    logic [31:0] walk_end;
+    int first_index;
+    int probe_index;
+    int waited;
+    int latency;
+    longint last;
+    int stream_records [$];
+    logic [15:0] stream_handles [$];
+    string label;
+
+    result.services = -1;
+    result.worst_release = -1;
+    result.late_sends = 0;
+    result.probe_taken = -1;
+    result.probe_release = -1;
+    result.read_old = 0;
+    result.pulses = pulses_sent;
+    full_points++;
+
+    // Old word of the probe connection, and the held sends of the walk
+    if (kind == PROBE_WRITE)
+      void'(transmit_write(FULL_PROBE_CONN, 32'h6800_0000 + 32'(full_points) * 32'h0001_0000));
+    if (held > 0) begin
+      read_request(walk_conn);
+      wait_drained($sformatf("read request, %s", where));
+      for (int i = 0; i < held; i++)
+        void'(ordered_held(walk_conn, 16'(8 + 4 * (i % 16))));
+    end
+    wait_drained($sformatf("set-up, %s", where));
+    repeat (SETTLE + SERVE_CYCLES * INPUT_QUEUE) @(negedge clk);
+
+    // The response whose end starts the walk
+    walk_end = send_seq[walk_conn];
+    if (held > 0) begin
+      send_response(0, walk_conn, COMPLETION_BYTES, edges + 4, $sformatf("completion of conn %0d, %s", walk_conn,
+                                                                          where));
+      send_seq[walk_conn] = tid_end[0];
+      release_held(walk_conn);
+      walk_end = send_seq[walk_conn];
+      waited = 0;
+      while (tid_first_edge[0] < 0 && waited < TAKE_LIMIT) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+
+    // Stream, with the probe record at its position
+    first_index = records_pushed;
+    probe_index = -1;
+    old_seq = send_seq[FULL_PROBE_CONN];
+    probe_length = 16'(100 + full_points % 64);
+    for (int i = 0; i < count; i++) begin
+      if (kind == PROBE_WRITE && i == position) begin
+        probe_index = transmit_write(FULL_PROBE_CONN, old_seq + 32'h0000_8000);
+      end else if (kind == PROBE_SEND && i == position) begin
+        probe_index = ordered_now(FULL_PROBE_CONN, OP_SEND, probe_length, probe_handle);
+      end else begin
+        stream_records.push_back(ordered_now(FULL_STREAM_CONN + 10'(4 * (i % FULL_STREAM_CONNS)), OP_SEND,
+                                             16'(1 + i % 30), handle));
+        stream_handles.push_back(handle);
+      end
+    end
+    pulse_on = pulses;
+    pulse_next = edges + 1;
+
+    // Probe response of connection 680, `offset` cycles after the probe record
+    if (kind != NO_PROBE) begin
+      wait_taken(probe_index, $sformatf("probe record, %s", where), result.probe_taken);
+      if (result.probe_taken >= 0) begin
+        label = $sformatf("%s: response of conn %0d at +%0d", where, FULL_PROBE_CONN, offset);
+        send_response(PROBE_TID, FULL_PROBE_CONN, PROBE_BYTES, result.probe_taken + offset, label);
+        tid_has_old[PROBE_TID] = 1;
+        tid_old_start[PROBE_TID] = old_seq;
+        if (kind == PROBE_SEND) begin
+          tid_release_handle[PROBE_TID] = int'(probe_handle);
+          tid_op_length[PROBE_TID] = probe_length;
+        end
+        wait_tid_free(PROBE_TID, label);
+        if (tid_first_edge[PROBE_TID] != result.probe_taken + offset)
+          fail($sformatf("%s: first beat taken at +%0d", label, tid_first_edge[PROBE_TID] - result.probe_taken));
+        result.read_old = tid_read_old[PROBE_TID];
+      end
+    end
+
+    wait_taken(first_index + count - 1, $sformatf("last record of the stream, %s", where), last);
+    pulse_on = 0;
+    result.pulses = pulses_sent - result.pulses;
+    wait_drained($sformatf("stream, %s", where));
+    send_seq[walk_conn] = walk_end;
+
+    // Figures: the services from the 9th send taken to the 64th, and each send's release
+    if (count >= SERVICE_SENDS && taken_edges.size() >= first_index + SERVICE_SENDS)
+      result.services = int'(taken_edges[first_index + SERVICE_SENDS - 1] - taken_edges[first_index + SERVICE_SKIP]);
+    foreach (stream_handles[i]) begin
+      if (!release_edge_of.exists(int'(stream_handles[i])) || taken_edges.size() <= stream_records[i])
+        continue;
+      latency = int'(release_edge_of[int'(stream_handles[i])] - taken_edges[stream_records[i]]);
+      result.worst_release = latency > result.worst_release ? latency : result.worst_release;
+      if (release_limit >= 0 && latency > release_limit)
+        result.late_sends++;
+    end
+    if (kind == PROBE_SEND && release_edge_of.exists(int'(probe_handle)) && result.probe_taken >= 0)
+      result.probe_release = int'(release_edge_of[int'(probe_handle)] - result.probe_taken);
+  endtask
+
+  task automatic full_connections();
+    for (int i = 0; i < PULSE_CONNS; i++)
+      pulse_conns[i] = FULL_PULSE_CONN + 10'(4 * i);
+    for (int i = 0; i < PULSE_CONNS; i++)
+      void'(transmit_write(pulse_conns[i], 32'h6400_0000 + 32'(i) * 32'h0100_0000));
+    for (int c = 0; c < FULL_STREAM_CONNS; c++)
+      void'(transmit_write(FULL_STREAM_CONN + 10'(4 * c), 32'h6000_0000 + 32'(c) * 32'h0100_0000));
+    void'(transmit_write(FULL_HELD_CONN, 32'h6600_0000));
+    balanced_receive_write(FULL_HELD_CONN, 32'h0600_0000);
+    void'(transmit_write(FULL_OTHER_BANK_CONN, 32'h6610_0000));
+    balanced_receive_write(FULL_OTHER_BANK_CONN, 32'h0601_0000);
+    void'(transmit_write(FULL_PROBE_CONN, 32'h6800_0000));
+    wait_drained($sformatf("%s connections", case_name));
+    repeat (SETTLE) @(negedge clk);
+  endtask
+
+  task automatic full_read_backs();
+    for (int i = 0; i < PULSE_CONNS; i++)
+      transmit_read(pulse_conns[i], $sformatf("transmit state of conn %0d", pulse_conns[i]));
+    for (int c = 0; c < FULL_STREAM_CONNS; c++)
+      transmit_read(FULL_STREAM_CONN + 10'(4 * c), $sformatf("transmit state of conn %0d",
+                                                              FULL_STREAM_CONN + 10'(4 * c)));
+    transmit_read(FULL_HELD_CONN, "transmit state of conn 600");
+    transmit_read(FULL_OTHER_BANK_CONN, "transmit state of conn 601");
+    if (seq_known[FULL_PROBE_CONN])
+      transmit_read(FULL_PROBE_CONN, "transmit state of conn 680");
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    global_read(REG_SHORT, 32'd0, "SHORT");
+    wait_drained($sformatf("%s read-backs", case_name));
+  endtask
+
+  // write_walk: a transmit-state write of connection 680 in the middle of the stream, with the walk and the pulse
+  // responses running, and the probe response's first beat 41 to 44 cycles after the write
+  task automatic write_walk();
+    int helds [] = '{40, 60, 80};
+    int positions [] = '{31, 34, 37, 40, 43, 46, 49, 52, 55};
+    full_result_t result;
+    int old_points;
+    string where;
+    full_connections();
+    old_points = 0;
+    foreach (helds[h])
+      foreach (positions[p])
+        for (int offset = BOUND + 1; offset <= BOUND + 4; offset++) begin
+          where = $sformatf("%0d held, write at record %0d, first beat at W+%0d", helds[h], positions[p], offset);
+          full_stream(helds[h], FULL_HELD_CONN, 1, WALK_STREAM, PROBE_WRITE, positions[p], offset, where, result);
+          old_points += int'(result.read_old);
+          if (result.read_old || offset == BOUND + 1)
+            $display("bench: write_walk %s: write taken at edge %0d, reads the %s word", where, result.probe_taken,
+                     either(result.read_old, "old", "new"));
+        end
+    $display("bench: write_walk %0d points, %0d read the old word", helds.size() * positions.size() * 4, old_points);
+    full_read_backs();
+  endtask
+
+  // queue_service: 64 sends of the stream, timed from the 9th taken to the 64th, alone, with the walk, with the
+  // pulse responses and with both, then a send of connection 680 in the full queue with both running
+  int service_worst = -1;
+
+  task automatic service_phase(input string phase, input int held, input logic [9:0] walk_conn, input bit pulses);
+    full_result_t result;
+    full_stream(held, walk_conn, pulses, SERVICE_SENDS, NO_PROBE, -1, 0, phase, result);
+    if (result.services < 0) begin
+      fail($sformatf("%s: the stream was not taken", phase));
+      return;
+    end
+    service_worst = result.services > service_worst ? result.services : service_worst;
+    if (result.services > SERVICE_LIMIT)
+      fail($sformatf("%s: %0d services took %0d cycles, at most %0d at one per four", phase,
+                     SERVICE_SENDS - 1 - SERVICE_SKIP, result.services, SERVICE_LIMIT));
+    if (result.late_sends > 0)
+      fail($sformatf("%s: %0d sends released past %0d cycles, the latest after %0d", phase, result.late_sends,
+                     release_limit, result.worst_release));
+    $display("bench: queue_service %s: %0d services in %0d cycles (%.2f each), sends released within %0d cycles, %0d pulse responses",
+             phase, SERVICE_SENDS - 1 - SERVICE_SKIP, result.services,
+             real'(result.services) / real'(SERVICE_SENDS - 1 - SERVICE_SKIP), result.worst_release, result.pulses);
+  endtask
+
+  task automatic queue_service();
+    int helds [] = '{60, 80};
+    int positions [] = '{9, 12, 15, 18, 21, 24, 27};
+    full_result_t result;
+    int old_points;
+    int probe_points;
+    int worst_probe;
+    string where;
+    full_connections();
+    lone_sends(FULL_STREAM_CONN);
+
+    service_phase("alone", 0, FULL_HELD_CONN, 0);
+    service_phase("walk of 60 held sends in bank 0", 60, FULL_HELD_CONN, 0);
+    service_phase("walk of 80 held sends in bank 0", 80, FULL_HELD_CONN, 0);
+    service_phase("walk of 80 held sends in bank 1", 80, FULL_OTHER_BANK_CONN, 0);
+    service_phase("pulse responses", 0, FULL_HELD_CONN, 1);
+    service_phase("walk of 60 and pulse responses", 60, FULL_HELD_CONN, 1);
+    service_phase("walk of 80 and pulse responses", 80, FULL_HELD_CONN, 1);
+    $display("bench: queue_service largest figure %0d cycles, limit %0d", service_worst, SERVICE_LIMIT);
+
+    // A send of connection 680 taken into the full queue, and its response 41 to 44 cycles later
+    old_points = 0;
+    probe_points = 0;
+    worst_probe = -1;
+    foreach (helds[h])
+      foreach (positions[p])
+        for (int offset = BOUND + 1; offset <= BOUND + 4; offset++) begin
+          where = $sformatf("%0d held, send at record %0d, first beat at +%0d", helds[h], positions[p], offset);
+          full_stream(helds[h], FULL_HELD_CONN, 1, SERVICE_SENDS, PROBE_SEND, positions[p], offset, where, result);
+          probe_points++;
+          old_points += int'(result.read_old);
+          worst_probe = result.probe_release > worst_probe ? result.probe_release : worst_probe;
+          if (result.read_old || offset == BOUND + 1)
+            $display("bench: queue_service %s: send taken at edge %0d, released %0d cycles later, the response starts %s it",
+                     where, result.probe_taken, result.probe_release, either(result.read_old, "ahead of", "after"));
+        end
+    $display("bench: queue_service %0d probe points, %0d responses started ahead of the send, the send released within %0d cycles",
+             probe_points, old_points, worst_probe);
+    full_read_backs();
   endtask
 
   // Watchdog
@@ -1693,7 +2094,8 @@ module ordered_bound_tb;
     $display("bench: test %s, period %.4f ns", test_name, period_ns);
     every = test_name == "ordered_bound";
     if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept" &&
-        test_name != "release_walk" && test_name != "release_stall" && test_name != "stream_release") begin
+        test_name != "release_walk" && test_name != "release_stall" && test_name != "stream_release" &&
+        test_name != "write_stall" && test_name != "write_walk" && test_name != "queue_service") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1753,6 +2155,24 @@ module ordered_bound_tb;
     if (every || test_name == "stream_release") begin
       begin_case("stream_release", "a stream of unfenced sends around responses that release held fenced sends");
       stream_release();
+      end_case();
+    end
+
+    if (every || test_name == "write_stall") begin
+      begin_case("write_stall", "a transmit-state write of conn 521 behind sends of conn 520 with the ACK port stalled");
+      write_stall();
+      end_case();
+    end
+
+    if (every || test_name == "write_walk") begin
+      begin_case("write_walk", "a transmit-state write of conn 680 in a full input queue beside a release walk");
+      write_walk();
+      end_case();
+    end
+
+    if (every || test_name == "queue_service") begin
+      begin_case("queue_service", "the service rate of a full input queue beside a release walk and responses");
+      queue_service();
       end_case();
     end
 
