@@ -1742,7 +1742,7 @@ module ordered_bound_tb;
     wait_drained("write_stall set-up");
     repeat (SETTLE) @(negedge clk);
 
-    // ACK port at 0 from T, the records from T+1 on, one a cycle
+    // Stall from T, records from T+1
     start = edges + 2;
     ack_hold_from = start;
     ack_hold_to = start + ACK_HOLD;
@@ -1758,7 +1758,7 @@ module ordered_bound_tb;
     if (write_edge < 0)
       return;
 
-    // Response of connection 521 after the write's 40 cycles
+    // Response after the window
     label = $sformatf("%0d reads ahead, first beat at W+%0d", reads, offset);
     send_response(PROBE_TID, STALL_WRITE_CONN, PROBE_BYTES, write_edge + offset, label);
     tid_has_old[PROBE_TID] = 1;
@@ -1865,7 +1865,7 @@ module ordered_bound_tb;
     result.pulses = pulses_sent;
     full_points++;
 
-    // Old word of the probe connection, and the held sends of the walk
+    // Probe's old word and held sends
     if (kind == PROBE_WRITE)
       void'(transmit_write(FULL_PROBE_CONN, 32'h6800_0000 + 32'(full_points) * 32'h0001_0000));
     if (held > 0) begin
@@ -1877,7 +1877,7 @@ module ordered_bound_tb;
     wait_drained($sformatf("set-up, %s", where));
     repeat (SETTLE + SERVE_CYCLES * INPUT_QUEUE) @(negedge clk);
 
-    // The response whose end starts the walk
+    // Completion that starts the walk
     walk_end = send_seq[walk_conn];
     if (held > 0) begin
       send_response(0, walk_conn, COMPLETION_BYTES, edges + 4, $sformatf("completion of conn %0d, %s", walk_conn,
@@ -1892,7 +1892,7 @@ module ordered_bound_tb;
       end
     end
 
-    // Stream, with the probe record at its position
+    // Stream with the probe record
     first_index = records_pushed;
     probe_index = -1;
     old_seq = send_seq[FULL_PROBE_CONN];
@@ -1911,7 +1911,7 @@ module ordered_bound_tb;
     pulse_on = pulses;
     pulse_next = edges + 1;
 
-    // Probe response of connection 680, `offset` cycles after the probe record
+    // Probe response
     if (kind != NO_PROBE) begin
       wait_taken(probe_index, $sformatf("probe record, %s", where), result.probe_taken);
       if (result.probe_taken >= 0) begin
@@ -1936,7 +1936,7 @@ module ordered_bound_tb;
     wait_drained($sformatf("stream, %s", where));
     send_seq[walk_conn] = walk_end;
 
-    // Figures: the services from the 9th send taken to the 64th, and each send's release
+    // Service time and release latencies
     if (count >= SERVICE_SENDS && taken_edges.size() >= first_index + SERVICE_SENDS)
       result.services = int'(taken_edges[first_index + SERVICE_SENDS - 1] - taken_edges[first_index + SERVICE_SKIP]);
     foreach (stream_handles[i]) begin
@@ -2049,7 +2049,7 @@ module ordered_bound_tb;
     service_phase("walk of 80 and pulse responses", 80, FULL_HELD_CONN, 1);
     $display("bench: queue_service largest figure %0d cycles, limit %0d", service_worst, SERVICE_LIMIT);
 
-    // A send of connection 680 taken into the full queue, and its response 41 to 44 cycles later
+    // Probe sends in the full queue
     old_points = 0;
     probe_points = 0;
     worst_probe = -1;
