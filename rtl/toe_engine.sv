@@ -90,7 +90,6 @@ module toe_engine
   logic [15:0] op_handle;
   logic [15:0] op_length;
   logic [7:0]  op_count;
-  logic        op_empty;
   logic [3:0]  op_fill;
 
   logic        cfg_valid;
@@ -224,7 +223,6 @@ module toe_engine
     .op_handle      (op_handle),
     .op_length      (op_length),
     .op_count       (op_count),
-    .op_empty       (op_empty),
     .op_fill        (op_fill),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
@@ -332,7 +330,6 @@ module toe_engine
     .op_handle      (op_handle),
     .op_length      (op_length),
     .op_count       (op_count),
-    .op_empty       (op_empty),
     .op_fill        (op_fill),
     .cfg_tx_valid   (cfg_tx_valid),
     .cfg_tx_ready   (cfg_tx_ready),

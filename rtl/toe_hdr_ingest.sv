@@ -43,7 +43,6 @@ module toe_hdr_ingest
   output logic [15:0]  op_handle,
   output logic [15:0]  op_length,
   output logic [7:0]   op_count,
-  input  logic         op_empty,
   input  logic [3:0]   op_fill = 4'd0,
 
   // Global registers
@@ -446,8 +445,9 @@ module toe_hdr_ingest
   end
 
   // Side queue
-  // Ordered operations and transmit-state configuration leave in stream order, so that a
-  // configuration record never overtakes or falls behind an ordered operation.
+  // Ordered operations and transmit-state configuration records leave in stream order, except for reads that wait for
+  // a response slot. No record waits for the ordered operations ahead of it to be checked, because the order between
+  // a configuration access and a queued operation is free.
   logic [SIDE_DEPTH-1:0][SIDE_W-1:0] side_entry_q;
   logic [1:0]        side_head_q;
   logic [1:0]        side_tail_q;
@@ -458,7 +458,6 @@ module toe_hdr_ingest
   logic              side_pop;
   logic              head_tx;
   logic              head_read;
-  logic              head_ready;
 
   always_comb begin
     side_push_entry = '0;
@@ -480,14 +479,36 @@ module toe_hdr_ingest
   assign head_tx = side_head[68];
   assign head_read = side_head[57];
 
-  // Hold a transmit-state read while its response could find the ACK builder's queue full
-  logic [CREDIT_W-1:0] txcfg_outstanding_q;
+  // Waiting transmit-state reads
+  // A read that finds no response slot, or reads waiting ahead of it, leaves the side queue for this queue, so that
+  // no later write or ordered operation waits behind it. A write waits only for waiting reads of its own connection.
+  // The queue counts against the side queue's room, so a read at the head always finds space here.
+  logic [CREDIT_W-1:0]   txcfg_outstanding_q;
+  logic [9:0]            wait_conn_q [SIDE_DEPTH];
+  logic [1:0]            wait_head_q;
+  logic [1:0]            wait_tail_q;
+  logic [2:0]            wait_count_q;
+  logic                  wait_push;
+  logic                  wait_pop;
+  logic                  wait_issue;
+  logic                  credit;
+  logic                  head_issue;
+  logic                  head_conflict;
+  logic [SIDE_DEPTH-1:0] conflict_q;
 
-  assign head_ready = ~head_read | (txcfg_outstanding_q < CREDIT_W'(TXCFG_CREDITS));
+  assign credit = txcfg_outstanding_q < CREDIT_W'(TXCFG_CREDITS);
+  assign wait_issue = (wait_count_q != '0) & credit;
+  assign wait_push = (side_count_q != '0) & head_tx & head_read & ((wait_count_q != '0) | ~credit);
+  assign head_conflict = conflict_q[side_head_q];
+
+  // Issue the oldest waiting read first, then the head of the side queue
+  assign head_issue = (side_count_q != '0) & head_tx & ~wait_issue
+                    & (head_read ? (wait_count_q == '0) & credit : ~head_conflict);
 
   assign op_valid = (side_count_q != '0) & ~head_tx;
-  assign cfg_tx_valid = (side_count_q != '0) & head_tx & op_empty & head_ready;
-  assign side_pop = (op_valid & op_room) | (cfg_tx_valid & cfg_tx_ready);
+  assign cfg_tx_valid = wait_issue | head_issue;
+  assign wait_pop = wait_issue & cfg_tx_ready;
+  assign side_pop = (op_valid & op_room) | (head_issue & cfg_tx_ready) | wait_push;
 
   assign op_conn = op_valid ? side_head[67:58] : '0;
   assign op_kind = op_valid ? side_head[41:40] : '0;
@@ -495,9 +516,62 @@ module toe_hdr_ingest
   assign op_length = op_valid ? side_head[23:8] : '0;
   assign op_count = op_valid ? side_head[7:0] : '0;
 
-  assign cfg_tx_read = cfg_tx_valid & head_read;
-  assign cfg_tx_conn = cfg_tx_valid ? side_head[67:58] : '0;
-  assign cfg_tx_data = cfg_tx_valid ? side_head[56:0] : '0;
+  assign cfg_tx_read = wait_issue | (head_issue & head_read);
+  assign cfg_tx_conn = wait_issue ? wait_conn_q[wait_head_q] : head_issue ? side_head[67:58] : '0;
+  assign cfg_tx_data = head_issue ? side_head[56:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (wait_push) begin
+      wait_conn_q[wait_tail_q] <= side_head[67:58];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_head_q <= '0;
+      wait_tail_q <= '0;
+      wait_count_q <= '0;
+    end else begin
+      wait_head_q <= wait_head_q + {1'b0, wait_pop};
+      wait_tail_q <= wait_tail_q + {1'b0, wait_push};
+      wait_count_q <= wait_count_q + {2'd0, wait_push} - {2'd0, wait_pop};
+    end
+  end
+
+  // Mark each side entry that has a waiting read of its connection
+  // The marks are computed for the next cycle's entries. A read issued in this cycle still counts for one more cycle,
+  // which keeps the transmit state's grant out of this path.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      logic [9:0] entry_conn;
+      logic       hit;
+      entry_conn = (side_push && side_tail_q == 2'(i)) ? rd_conn_q : side_entry_q[i][67:58];
+      hit = wait_push && side_head[67:58] == entry_conn;
+      for (int j = 0; j < SIDE_DEPTH; j++) begin
+        if (3'(2'(j) - wait_head_q) < wait_count_q && wait_conn_q[j] == entry_conn) begin
+          hit = 1'b1;
+        end
+      end
+      conflict_q[i] <= hit;
+    end
+  end
+
+  // Check that an operation waits for room in the ordering unit's input queue only with nothing behind it, so that
+  // no transmit-state record waits for a check
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && op_valid === 1'b1 && op_room === 1'b0) begin
+      assert (side_count_q == 3'd1 && wait_count_q == 3'd0 && !rd_side_q && !in_side)
+        else $error("record waits behind an ordered operation");
+    end
+  end
+
+  // Check that a read at the head finds room among the waiting reads
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && wait_push === 1'b1) begin
+      assert (wait_count_q < 3'(SIDE_DEPTH))
+        else $error("transmit-state read found no room among the waiting reads");
+    end
+  end
 
   // Write each entry behind its own gate, which saves a hold multiplexer on each of its bits
   for (genvar i = 0; i < SIDE_DEPTH; i++) begin : g_side
@@ -530,7 +604,7 @@ module toe_hdr_ingest
   // Count transmit-state reads until their response leaves the ACK builder
   logic txcfg_issue;
 
-  assign txcfg_issue = cfg_tx_valid & cfg_tx_ready & head_read;
+  assign txcfg_issue = cfg_tx_valid & cfg_tx_ready & cfg_tx_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -547,14 +621,14 @@ module toe_hdr_ingest
   // bounds the wait of a record behind those ahead of it.
   localparam int INPUT_DEPTH = 8;
 
-  logic [2:0] side_committed;
+  logic [3:0] side_committed;
   logic [4:0] input_committed;
   logic       side_room;
 
-  assign side_committed = side_count_q + {2'd0, rd_side_q} + {2'd0, in_side};
-  assign input_committed = {1'b0, op_fill} + {2'd0, side_committed};
-  assign side_room = ((side_committed <= 3'(SIDE_DEPTH - 2))
-                      || (side_committed == 3'(SIDE_DEPTH - 1) && op_valid && op_room))
+  assign side_committed = {1'b0, side_count_q} + {1'b0, wait_count_q} + {3'd0, rd_side_q} + {3'd0, in_side};
+  assign input_committed = {1'b0, op_fill} + {1'b0, side_committed};
+  assign side_room = ((side_committed <= 4'(SIDE_DEPTH - 2))
+                      || (side_committed == 4'(SIDE_DEPTH - 1) && op_valid && op_room))
                      && (input_committed < 5'(INPUT_DEPTH));
 
   // Close the input as soon as rst_n falls, ahead of the synchronized reset
@@ -572,6 +646,6 @@ module toe_hdr_ingest
 
   // Idle when nothing is in flight
   assign idle = ~in_valid_q & ~rd_valid_q & ~result_valid_q & ~desc_valid_q & (wb_write_bank_q == '0)
-              & (side_count_q == '0) & (txcfg_outstanding_q == '0);
+              & (side_count_q == '0) & (wait_count_q == '0) & (txcfg_outstanding_q == '0);
 
 endmodule

@@ -25,7 +25,6 @@ module toe_order
   input  logic [15:0]  op_handle,
   input  logic [15:0]  op_length,
   input  logic [7:0]   op_count,
-  output logic         op_empty,
   output logic [3:0]   op_fill,
 
   // Requests to the transmit-state pipeline
@@ -75,7 +74,7 @@ module toe_order
   localparam int QUEUE_DEPTH = 8;
   localparam int ENTRIES = 512;
   localparam int GROUPS = 16;
-  localparam int REL_DEPTH = 2;
+  localparam int REL_DEPTH = 4;
 
   // Input queue
   logic [9:0]  queue_conn [QUEUE_DEPTH];
@@ -159,7 +158,8 @@ module toe_order
   logic        result_walk;
   logic        walk_read;
   logic        read_blocked;
-  logic        rel_room;
+  logic        check_room;
+  logic        walk_room;
 
   assign ord_grant = ord_valid && ord_ready;
   assign result_check = res_valid && !flight_walk_q[2];
@@ -281,7 +281,7 @@ module toe_order
 
   // Request fields
   always_comb begin
-    ord_valid = (check_q == C_CHECK || walk_q == W_RELEASE) && rel_room;
+    ord_valid = (check_q == C_CHECK && check_room) || (walk_q == W_RELEASE && walk_room);
     ord_release = check_q != C_CHECK;
     ord_first = spare_q[0];
     ord_second = spare_q[1];
@@ -506,20 +506,24 @@ module toe_order
   logic [15:0] rel_handle_q [REL_DEPTH];
   logic [31:0] rel_seq_q [REL_DEPTH];
   logic [1:0]  rel_kind_q [REL_DEPTH];
-  logic [1:0]  rel_fill_q;
+  logic [2:0]  rel_fill_q;
   logic        rel_push;
   logic        rel_pop;
   logic [9:0]  push_conn;
   logic [15:0] push_handle;
   logic [1:0]  push_kind;
-  logic [1:0]  push_slot;
+  logic [2:0]  push_slot;
+  logic [2:0]  rel_committed;
 
   // Keep a slot for every request in flight, since each may push a release
-  assign rel_room = 3'(rel_fill_q) + 3'(flight_q[0]) + 3'(flight_q[1]) + 3'(flight_q[2]) < 3'(REL_DEPTH);
+  // The walker leaves the last slot to the checker, so that a walk request in flight never holds a check back.
+  assign rel_committed = rel_fill_q + 3'(flight_q[0]) + 3'(flight_q[1]) + 3'(flight_q[2]);
+  assign check_room = rel_committed < 3'(REL_DEPTH);
+  assign walk_room = rel_committed < 3'(REL_DEPTH - 1);
   assign rel_push = res_valid && res_release;
   assign rel_pop = rel_valid && rel_ready;
-  assign rel_valid = rel_fill_q != 2'd0;
-  assign push_slot = rel_fill_q - 2'(rel_pop);
+  assign rel_valid = rel_fill_q != 3'd0;
+  assign push_slot = rel_fill_q - 3'(rel_pop);
 
   assign push_conn = result_check ? queue_conn[queue_head_q] : job_conn_q;
   assign push_handle = result_check ? queue_handle[queue_head_q] : job_data_q[FQ_HANDLE_HI:FQ_HANDLE_LO];
@@ -529,22 +533,24 @@ module toe_order
     if (rst) begin
       rel_fill_q <= '0;
     end else begin
-      rel_fill_q <= rel_fill_q + 2'(rel_push) - 2'(rel_pop);
+      rel_fill_q <= rel_fill_q + 3'(rel_push) - 3'(rel_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rel_pop) begin
-      rel_conn_q[0] <= rel_conn_q[1];
-      rel_handle_q[0] <= rel_handle_q[1];
-      rel_seq_q[0] <= rel_seq_q[1];
-      rel_kind_q[0] <= rel_kind_q[1];
+      for (int i = 0; i < REL_DEPTH - 1; i++) begin
+        rel_conn_q[i] <= rel_conn_q[i + 1];
+        rel_handle_q[i] <= rel_handle_q[i + 1];
+        rel_seq_q[i] <= rel_seq_q[i + 1];
+        rel_kind_q[i] <= rel_kind_q[i + 1];
+      end
     end
     if (rel_push) begin
-      rel_conn_q[push_slot[0]] <= push_conn;
-      rel_handle_q[push_slot[0]] <= push_handle;
-      rel_seq_q[push_slot[0]] <= res_seq;
-      rel_kind_q[push_slot[0]] <= push_kind;
+      rel_conn_q[push_slot[1:0]] <= push_conn;
+      rel_handle_q[push_slot[1:0]] <= push_handle;
+      rel_seq_q[push_slot[1:0]] <= res_seq;
+      rel_kind_q[push_slot[1:0]] <= push_kind;
     end
   end
 
@@ -559,21 +565,8 @@ module toe_order
     end
   end
 
-  // No operation waits in the queue or in a check
-  logic check_busy_d;
-
-  assign check_busy_d = check_d != C_IDLE;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      op_empty <= 1'b1;
-    end else begin
-      op_empty <= queue_fill_d == 4'd0 && !check_busy_d;
-    end
-  end
-
   // Held operations may stay in the lists, and a quiesce leaves the input queue to the clear at the exit
-  assign order_idle = check_q == C_IDLE && walk_q == W_IDLE && !job_valid_q && rel_fill_q == 2'd0
+  assign order_idle = check_q == C_IDLE && walk_q == W_IDLE && !job_valid_q && rel_fill_q == 3'd0
                       && (queue_fill_q == 4'd0 || bist_quiesce);
 
 endmodule

@@ -23,7 +23,6 @@ module toe_tx_order (
   input  logic [15:0]  op_handle,
   input  logic [15:0]  op_length,
   input  logic [7:0]   op_count,
-  output logic         op_empty,
   output logic [3:0]   op_fill,
 
   // Configuration
@@ -186,7 +185,6 @@ module toe_tx_order (
     .op_handle      (op_handle),
     .op_length      (op_length),
     .op_count       (op_count),
-    .op_empty       (op_empty),
     .op_fill        (op_fill),
     .ord_valid      (ord_valid),
     .ord_ready      (ord_ready),

@@ -90,7 +90,7 @@ module toe_tx_state
 
   localparam int BANKS = 4;
   localparam int WORD_W = 85;
-  localparam int CACHE_DEPTH = 3;
+  localparam int CACHE_DEPTH = 4;
   localparam int EVENT_DEPTH = 4;
 
   // Request kinds, one-hot in the stage registers
@@ -200,7 +200,11 @@ module toe_tx_state
 
   // Room per bank
   // Every request in flight may leave one word to write back, and a write needs a cycle without a read.
-  // A start may take the last free slot of the write-back store, other requests leave it to starts.
+  // The last free slot of the write-back store is kept for a start asked again, so that a first beat whose read lost
+  // its port cycle is read in the next one. Every other request leaves that slot free, so the store has room for the
+  // start asked again after any grant. The slot before it serves checks, port starts and a configuration access or end
+  // that has waited for its turn, and the rest serve every request.
+  logic [BANKS-1:0] room_retry;
   logic [BANKS-1:0] room_start;
   logic [BANKS-1:0] room_other;
   logic [BANKS-1:0] bank_valid_b;
@@ -214,21 +218,30 @@ module toe_tx_state
       for (int j = 0; j < CACHE_DEPTH; j++) begin
         pending = pending + int'(bank_cache_valid[b][j]);
       end
-      room_start[b] = pending <= CACHE_DEPTH - 1;
-      room_other[b] = pending <= CACHE_DEPTH - 2;
+      room_retry[b] = pending <= CACHE_DEPTH - 1;
+      room_start[b] = pending <= CACHE_DEPTH - 2;
+      room_other[b] = pending <= CACHE_DEPTH - 3;
     end
   end
 
-  // Arbitrate each bank: a start asked again from the segmenter's input register, configuration, end, ordering,
-  // and last a start read in its first beat's port cycle. The other writers' requests come from registers, so none
-  // of them waits on a port signal.
-  // A configuration access or an ordered operation that was not granted takes the bank's turn from the next cycle.
-  // The turn puts it ahead of ends and port starts and lets it take the last free slot of the write-back store as a
-  // start may, and ends wait until it is granted. A start asked again still goes first.
+  // Arbitrate each bank
+  // A start asked again from the segmenter's input register goes first. Then comes the check of a queued ordered
+  // operation, so that the input queue is served at one operation per four cycles, except that a configuration
+  // access or an end of the checked connection goes ahead of it, so that the operation sees them. Then come
+  // configuration and ends, the release walk, and last a start read in its first beat's port cycle. The other
+  // writers' requests come from registers, so none of them waits on a port signal.
+  // A configuration access or end that was not granted takes a turn from the next cycle, which lets it take the slot
+  // kept for starts and holds port starts back until it is granted. Configuration and ends take turns in the order
+  // between them, so that neither a stream of configuration records nor a stream of ends starves the other.
   logic       event_room;
+  logic       cfg_own;
+  logic       end_own;
   logic [BANKS-1:0] turn_q;
   logic [BANKS-1:0] turn_d;
-  logic [BANKS-1:0] side_want;
+  logic [BANKS-1:0] end_turn_q;
+  logic [BANKS-1:0] end_turn_d;
+  logic [BANKS-1:0] end_first_q;
+  logic [BANKS-1:0] end_first_d;
   logic [BANKS-1:0] start_offer;
   logic [BANKS-1:0] grant_start;
   logic [BANKS-1:0] grant_retry;
@@ -237,42 +250,78 @@ module toe_tx_state
   logic [BANKS-1:0] grant_ord;
 
   assign event_room = (ev_count_q + 3'(end_b_valid_q) + 3'(end_c_valid_q)) < 3'(EVENT_DEPTH);
+  assign cfg_own = cfg_tx_conn == ord_conn;
+  assign end_own = end_conn == ord_conn;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic asked_cfg;
-      logic asked_ord;
-      logic room_side;
+      logic asked_check;
+      logic asked_walk;
+      logic asked_end;
+      logic room_cfg;
+      logic room_end;
       logic want_retry;
       logic want_cfg;
+      logic want_check;
       logic want_end;
-      logic want_ord;
+      logic want_walk;
       asked_cfg = cfg_tx_valid && cfg_tx_conn[1:0] == 2'(b);
-      asked_ord = ord_valid && ord_conn[1:0] == 2'(b);
-      room_side = turn_q[b] ? room_start[b] : room_other[b];
-      side_want[b] = asked_cfg || asked_ord;
-      want_retry = retry_valid && retry_conn[1:0] == 2'(b) && !retry_blocked && room_start[b];
-      want_cfg = asked_cfg && room_side;
-      want_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room && room_other[b] && !turn_q[b];
-      want_ord = asked_ord && room_side;
-      grant_retry[b] = want_retry;
-      grant_cfg[b] = want_cfg && !want_retry;
-      grant_end[b] = want_end && !want_retry && !want_cfg;
-      grant_ord[b] = want_ord && !want_retry && !want_cfg && !want_end;
+      asked_check = ord_valid && !ord_release && ord_conn[1:0] == 2'(b);
+      asked_walk = ord_valid && ord_release && ord_conn[1:0] == 2'(b);
+      asked_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room;
+      room_cfg = turn_q[b] ? room_start[b] : room_other[b];
+      room_end = end_turn_q[b] ? room_start[b] : room_other[b];
+      want_retry = retry_valid && retry_conn[1:0] == 2'(b) && !retry_blocked && room_retry[b];
+      want_check = asked_check && room_start[b];
+      want_cfg = asked_cfg && room_cfg;
+      want_end = asked_end && room_end;
+      want_walk = asked_walk && room_other[b];
+
+      grant_cfg[b] = 1'b0;
+      grant_end[b] = 1'b0;
+      grant_ord[b] = 1'b0;
+      grant_retry[b] = 1'b0;
+      if (want_retry) begin
+        grant_retry[b] = 1'b1;
+      end else if (want_check && want_cfg && cfg_own) begin
+        grant_cfg[b] = 1'b1;
+      end else if (want_check && want_end && end_own) begin
+        grant_end[b] = 1'b1;
+      end else if (want_check) begin
+        grant_ord[b] = 1'b1;
+      end else if (want_end && end_first_q[b]) begin
+        grant_end[b] = 1'b1;
+      end else if (want_cfg) begin
+        grant_cfg[b] = 1'b1;
+      end else if (want_end) begin
+        grant_end[b] = 1'b1;
+      end else if (want_walk) begin
+        grant_ord[b] = 1'b1;
+      end
+
       start_offer[b] = start_valid && start_conn[1:0] == 2'(b) && room_start[b] && !retry_valid
-                       && !(want_cfg || want_end || want_ord);
+                       && !(want_check || want_cfg || want_end || want_walk)
+                       && !(asked_cfg && turn_q[b]) && !(asked_end && end_turn_q[b]);
       grant_start[b] = start_offer[b] && !start_blocked[b];
-      turn_d[b] = side_want[b] && !(grant_cfg[b] || grant_ord[b]);
+      turn_d[b] = asked_cfg && !grant_cfg[b];
+      end_turn_d[b] = asked_end && !grant_end[b];
+      end_first_d[b] = grant_end[b] ? 1'b0 : grant_cfg[b] ? 1'b1 : end_first_q[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       turn_q <= '0;
+      end_turn_q <= '0;
+      end_first_q <= '0;
     end else begin
       turn_q <= turn_d;
+      end_turn_q <= end_turn_d;
+      end_first_q <= end_first_d;
     end
   end
+
 
   assign start_ready = |grant_start;
   assign retry_ready = |grant_retry;
