@@ -52,12 +52,12 @@ module hdr_tb;
 
   logic         op_valid;
   logic         op_room = 1'b1;
+  logic [3:0]   op_fill = 4'd0;
   logic [9:0]   op_conn;
   logic [1:0]   op_kind;
   logic [15:0]  op_handle;
   logic [15:0]  op_length;
   logic [7:0]   op_count;
-  logic         op_empty = 1'b1;
 
   logic         cfg_valid;
   logic         cfg_write;
@@ -115,12 +115,12 @@ module hdr_tb;
     .txcfg_sent     (txcfg_sent),
     .op_valid       (op_valid),
     .op_room        (op_room),
+    .op_fill        (op_fill),
     .op_conn        (op_conn),
     .op_kind        (op_kind),
     .op_handle      (op_handle),
     .op_length      (op_length),
     .op_count       (op_count),
-    .op_empty       (op_empty),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -275,6 +275,26 @@ module hdr_tb;
   logic [95:0]  exp_desc_q [$];
   int unsigned  exp_accept_q [$];
   side_t        exp_side_q [$];
+
+  // Find the expected record that may leave next on a port
+  // Operations leave in order among themselves. A transmit-state read leaves after every earlier transmit-state
+  // record. A write may pass earlier reads of other connections, which wait for a response slot, and nothing else.
+  function automatic int next_side(input bit tx, input bit read, input logic [9:0] conn);
+    for (int i = 0; i < exp_side_q.size(); i++) begin
+      if (!tx && !exp_side_q[i].tx) begin
+        return i;
+      end
+      if (tx && exp_side_q[i].tx) begin
+        if (read || !exp_side_q[i].read) begin
+          return i;
+        end
+        if (exp_side_q[i].conn == conn) begin
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
   int unsigned  accepted = 0;
   int unsigned  first_accept = 0;
   int unsigned  last_accept = 0;
@@ -461,7 +481,9 @@ module hdr_tb;
   end
 
   // Ordering tracker stand-in
+  // Its input queue holds 8 operations, and op_room_percent is the share of cycles in which it serves one.
   int     op_room_percent = 100;
+  int     queue_model = 0;
   side_t  order_q [$];
   logic [95:0] rel_pending_q [$];
   logic [95:0] exp_release_q [$];
@@ -470,20 +492,24 @@ module hdr_tb;
 
   always @(posedge clk) begin
     side_t s;
+    int index;
     logic [95:0] d;
     if (rst) begin
       order_q.delete();
       rel_pending_q.delete();
-      op_empty <= 1'b1;
       rel_valid <= 1'b0;
       rel_data <= '0;
       op_room <= 1'b1;
+      op_fill <= 4'd0;
+      queue_model = 0;
     end else begin
       if (op_valid && op_room) begin
-        if (exp_side_q.size() == 0) begin
+        index = next_side(1'b0, 1'b0, op_conn);
+        if (index < 0) begin
           fail("ordered operation with none expected");
         end else begin
-          s = exp_side_q.pop_front();
+          s = exp_side_q[index];
+          exp_side_q.delete(index);
           if (s.tx || s.conn != op_conn || s.kind != op_kind || s.handle != op_handle
               || s.length != op_length || s.count != op_count) begin
             fail($sformatf("ordered operation conn %0d kind %0d handle %h length %0d count %0d, expected tx %0d conn %0d count %0d",
@@ -512,10 +538,14 @@ module hdr_tb;
         rel_pending_q.push_back(d);
         order_timer = 3;
       end
-      op_empty <= (order_q.size() == 0);
       rel_valid <= (rel_pending_q.size() > 0);
       rel_data <= (rel_pending_q.size() > 0) ? rel_pending_q[0] : '0;
-      op_room <= ((draw(ORDER) % 100) < op_room_percent);
+      if (op_valid && op_room)
+        queue_model++;
+      if (queue_model > 0 && (draw(ORDER) % 100) < op_room_percent)
+        queue_model--;
+      op_room <= queue_model < 8;
+      op_fill <= 4'(queue_model);
     end
   end
 
@@ -529,6 +559,7 @@ module hdr_tb;
 
   always @(posedge clk) begin
     side_t s;
+    int index;
     logic [95:0] d;
     if (rst) begin
       tx_rsp_q.delete();
@@ -539,13 +570,12 @@ module hdr_tb;
     end else begin
       if (cfg_tx_valid && cfg_tx_ready) begin
         tx_requests++;
-        if (!op_empty) begin
-          fail("transmit-state configuration issued while ordered operations are pending");
-        end
-        if (exp_side_q.size() == 0) begin
+        index = next_side(1'b1, cfg_tx_read, cfg_tx_conn);
+        if (index < 0) begin
           fail("transmit-state configuration with none expected");
         end else begin
-          s = exp_side_q.pop_front();
+          s = exp_side_q[index];
+          exp_side_q.delete(index);
           if (!s.tx || s.conn != cfg_tx_conn || s.read != cfg_tx_read || (!s.read && s.data != cfg_tx_data)) begin
             fail($sformatf("transmit-state configuration conn %0d read %0d, expected tx %0d conn %0d read %0d",
                            cfg_tx_conn, cfg_tx_read, s.tx, s.conn, s.read));

@@ -24,8 +24,8 @@ module tx_order_tb;
   logic [15:0]  op_handle = '0;
   logic [15:0]  op_length = '0;
   logic [7:0]   op_count = '0;
-  logic         op_empty;
   logic [3:0]   op_fill;
+  logic         op_empty;
 
   logic         cfg_tx_valid = 1'b0;
   logic         cfg_tx_ready;
@@ -65,6 +65,9 @@ module tx_order_tb;
   logic         settle_busy;
 
   toe_tx_order dut (.*);
+
+  // Take the queue as empty once every queued operation has been checked
+  assign op_empty = op_fill == 4'd0;
 
   always #5 clk = ~clk;
 
