@@ -191,6 +191,12 @@ directed:
 	tests/directed/run_bench.sh contexts16 --test scan_shift --param CONTEXTS=8 --out build/directed/scan_shift_8
 	tests/directed/run_bench.sh output_clear --test bist_entry_beat --out build/directed/bist_entry_beat
 
+# The ordered-operation bound bench's input-queue service beside one-beat responses of the queue's transmit bank,
+# judged against one operation per four cycles: a listed miss (signoff/pending, row service-responses)
+.PHONY: service-responses
+service-responses:
+	tests/directed/run_bench.sh ordered_bound --test queue_service_responses --out build/directed/queue_service_responses
+
 # The small-MSS bench's streams of 105 to 1000-byte responses at every fourth MSS from 128 to 256 alone
 directed-sweep:
 	tests/directed/run_bench.sh small_mss --test sweep --out build/directed/small_mss_sweep
@@ -351,7 +357,8 @@ chain-sim-damaged: $(BIST_PROCEDURE)
 
 # Everything that CI runs, in order. A project check that fails stops CI unless signoff/pending lists it.
 CI_STEPS = model-test unit sta-icg-case signoff-function place report-place spare-report spare-report-damaged equiv-placed signoff-early \
-	check-floorplan check-floorplan-case check-pins check-pins-case outline-case directed directed-damaged
+	check-floorplan check-floorplan-case check-pins check-pins-case outline-case directed directed-damaged \
+	service-responses
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if scripts/ci_step.sh $$step $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
