@@ -7,7 +7,7 @@ const
   COUNT_MOD: 4;
   HALF: 2;
   SEQ_MOD: 4;
-  STORE_DEPTH: 3;
+  STORE_DEPTH: 4;
   EVENT_DEPTH: 2;
   QUEUE_DEPTH: 1;
   OPS: 1;
@@ -143,6 +143,7 @@ var
   config_valid: boolean;
   end_req: request_t;
   end_valid: boolean;
+  end_first: boolean;
 
   -- ordering tracker
   queue: array[0..QUEUE_DEPTH-1] of op_t;
@@ -414,6 +415,7 @@ begin
   undefine config_req;
   config_valid := false;
   undefine end_req;
+  end_first := false;
   end_valid := false;
   undefine queue;
   queue_len := 0;
@@ -544,6 +546,7 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     & (configure > 0 -> (!config_valid & configs_left > 0))
   ==>
   var pending: 0..STORE_DEPTH+2;
+  var room_retry: boolean;
   var room_start: boolean;
   var room_other: boolean;
   var event_room: boolean;
@@ -557,6 +560,7 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
   var want_retry: boolean;
   var want_config: boolean;
   var want_end: boolean;
+  var want_check: boolean;
   var want_ord: boolean;
   var want_port: boolean;
   var returning: array[conn_t] of boolean;
@@ -628,21 +632,33 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
       port.confirm := segment = 1;
     end;
 
-    -- Grant: start asked again, configuration, end, ordering, then the port start
+    -- Grant: a start asked again, the check of a queued operation after a configuration access or end of its own
+    -- connection, configuration and ends in turn, the release walk, then the port start. The last slot of the
+    -- write-back store is kept for a start asked again.
     pending := store_used() + (stage_b.valid ? 1 : 0) + (stage_c.valid ? 1 : 0);
-    room_start := pending <= STORE_DEPTH - 1;
-    room_other := pending <= STORE_DEPTH - 2;
+    room_retry := pending <= STORE_DEPTH - 1;
+    room_start := pending <= STORE_DEPTH - 2;
+    room_other := pending <= STORE_DEPTH - 3;
     event_room := event_len + (end_b ? 1 : 0) + (end_c ? 1 : 0) < EVENT_DEPTH;
-    want_retry := retry_valid & room_start & !conn_blocked(retry_req.conn);
+    want_retry := retry_valid & room_retry & !conn_blocked(retry_req.conn);
     want_config := config_valid & room_other;
     want_end := end_valid & room_other & event_room & !conn_blocked(end_req.conn);
-    want_ord := ord_valid & room_other;
+    want_check := ord_valid & !ord.release & room_start;
+    want_ord := ord_valid & ord.release & room_other;
     want_port := port_valid & room_start & !conn_blocked(segment_conn);
     granted := true;
     from_retry := false;
     if want_retry then
       grant := S_START;
       from_retry := true;
+    elsif want_check & want_config & config_req.conn = ord.conn then
+      grant := S_CONFIG;
+    elsif want_check & want_end & end_req.conn = ord.conn then
+      grant := S_END;
+    elsif want_check then
+      grant := S_ORDER;
+    elsif want_end & end_first then
+      grant := S_END;
     elsif want_config then
       grant := S_CONFIG;
     elsif want_end then
@@ -653,6 +669,13 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
       grant := S_START;
     else
       granted := false;
+    end;
+    -- A start asked again always finds its slot
+    assert !retry_valid | conn_blocked(retry_req.conn) | room_retry "start asked again finds the write-back store full";
+    if granted & grant = S_END then
+      end_first := false;
+    elsif granted & grant = S_CONFIG then
+      end_first := true;
     end;
 
     -- Merge stage
