@@ -230,9 +230,10 @@ module toe_tx_state
   // access or an end of the checked connection goes ahead of it, so that the operation sees them. Then come
   // configuration and ends, the release walk, and last a start read in its first beat's port cycle. The other
   // writers' requests come from registers, so none of them waits on a port signal.
-  // A configuration access or end that was not granted takes a turn from the next cycle, which lets it take the slot
-  // kept for starts and holds port starts back until it is granted. Configuration and ends take turns in the order
-  // between them, so that neither a stream of configuration records nor a stream of ends starves the other.
+  // A configuration access, end or release step that was not granted takes a turn from the next cycle, which lets it
+  // take the slot kept for starts and holds port starts back until it is granted. A release step with its turn goes
+  // right after the check, and the walker asks at most once per four cycles. Configuration and ends take turns in the
+  // order between them, so that neither a stream of configuration records nor a stream of ends starves the other.
   logic       event_room;
   logic       cfg_own;
   logic       end_own;
@@ -242,6 +243,8 @@ module toe_tx_state
   logic [BANKS-1:0] end_turn_d;
   logic [BANKS-1:0] end_first_q;
   logic [BANKS-1:0] end_first_d;
+  logic [BANKS-1:0] walk_turn_q;
+  logic [BANKS-1:0] walk_turn_d;
   logic [BANKS-1:0] start_offer;
   logic [BANKS-1:0] grant_start;
   logic [BANKS-1:0] grant_retry;
@@ -261,6 +264,7 @@ module toe_tx_state
       logic asked_end;
       logic room_cfg;
       logic room_end;
+      logic room_walk;
       logic want_retry;
       logic want_cfg;
       logic want_check;
@@ -272,11 +276,12 @@ module toe_tx_state
       asked_end = end_valid && end_conn[1:0] == 2'(b) && !end_blocked && event_room;
       room_cfg = turn_q[b] ? room_start[b] : room_other[b];
       room_end = end_turn_q[b] ? room_start[b] : room_other[b];
+      room_walk = walk_turn_q[b] ? room_start[b] : room_other[b];
       want_retry = retry_valid && retry_conn[1:0] == 2'(b) && !retry_blocked && room_retry[b];
       want_check = asked_check && room_start[b];
       want_cfg = asked_cfg && room_cfg;
       want_end = asked_end && room_end;
-      want_walk = asked_walk && room_other[b];
+      want_walk = asked_walk && room_walk;
 
       grant_cfg[b] = 1'b0;
       grant_end[b] = 1'b0;
@@ -288,7 +293,7 @@ module toe_tx_state
         grant_cfg[b] = 1'b1;
       end else if (want_check && want_end && end_own) begin
         grant_end[b] = 1'b1;
-      end else if (want_check) begin
+      end else if (want_check || (want_walk && walk_turn_q[b])) begin
         grant_ord[b] = 1'b1;
       end else if (want_end && end_first_q[b]) begin
         grant_end[b] = 1'b1;
@@ -302,10 +307,12 @@ module toe_tx_state
 
       start_offer[b] = start_valid && start_conn[1:0] == 2'(b) && room_start[b] && !retry_valid
                        && !(want_check || want_cfg || want_end || want_walk)
-                       && !(asked_cfg && turn_q[b]) && !(asked_end && end_turn_q[b]);
+                       && !(asked_cfg && turn_q[b]) && !(asked_end && end_turn_q[b])
+                       && !(asked_walk && walk_turn_q[b]);
       grant_start[b] = start_offer[b] && !start_blocked[b];
       turn_d[b] = asked_cfg && !grant_cfg[b];
       end_turn_d[b] = asked_end && !grant_end[b];
+      walk_turn_d[b] = asked_walk && !grant_ord[b];
       end_first_d[b] = grant_end[b] ? 1'b0 : grant_cfg[b] ? 1'b1 : end_first_q[b];
     end
   end
@@ -315,10 +322,12 @@ module toe_tx_state
       turn_q <= '0;
       end_turn_q <= '0;
       end_first_q <= '0;
+      walk_turn_q <= '0;
     end else begin
       turn_q <= turn_d;
       end_turn_q <= end_turn_d;
       end_first_q <= end_first_d;
+      walk_turn_q <= walk_turn_d;
     end
   end
 
