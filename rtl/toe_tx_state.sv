@@ -226,17 +226,15 @@ module toe_tx_state
 
   // Arbitrate each bank
   // A start asked again from the segmenter's input register goes first. Then comes the check of a queued ordered
-  // operation, so that the input queue is served at one operation per four cycles, except that a configuration
-  // access or an end of the checked connection goes ahead of it, so that the operation sees them. Then come
-  // configuration and ends, the release walk, and last a start read in its first beat's port cycle. The other
-  // writers' requests come from registers, so none of them waits on a port signal.
+  // operation, so that the input queue is served at one operation per four cycles. Then come configuration and ends,
+  // the release walk, and last a start read in its first beat's port cycle. The other writers' requests come from
+  // registers, so none of them waits on a port signal. The read address is selected from the requests' own wants in
+  // the order of the grants, the start asked again last, so that no grant lies on the address path.
   // A configuration access, end or release step that was not granted takes a turn from the next cycle, which lets it
   // take the slot kept for starts and holds port starts back until it is granted. A release step with its turn goes
   // right after the check, and the walker asks at most once per four cycles. Configuration and ends take turns in the
   // order between them, so that neither a stream of configuration records nor a stream of ends starves the other.
   logic       event_room;
-  logic       cfg_own;
-  logic       end_own;
   logic [BANKS-1:0] turn_q;
   logic [BANKS-1:0] turn_d;
   logic [BANKS-1:0] end_turn_q;
@@ -251,10 +249,13 @@ module toe_tx_state
   logic [BANKS-1:0] grant_cfg;
   logic [BANKS-1:0] grant_end;
   logic [BANKS-1:0] grant_ord;
+  logic [BANKS-1:0] sel_retry;
+  logic [BANKS-1:0] sel_ord_first;
+  logic [BANKS-1:0] sel_end;
+  logic [BANKS-1:0] sel_cfg;
+  logic [BANKS-1:0] any_want;
 
   assign event_room = (ev_count_q + 3'(end_b_valid_q) + 3'(end_c_valid_q)) < 3'(EVENT_DEPTH);
-  assign cfg_own = cfg_tx_conn == ord_conn;
-  assign end_own = end_conn == ord_conn;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -283,27 +284,17 @@ module toe_tx_state
       want_end = asked_end && room_end;
       want_walk = asked_walk && room_walk;
 
-      grant_cfg[b] = 1'b0;
-      grant_end[b] = 1'b0;
-      grant_ord[b] = 1'b0;
-      grant_retry[b] = 1'b0;
-      if (want_retry) begin
-        grant_retry[b] = 1'b1;
-      end else if (want_check && want_cfg && cfg_own) begin
-        grant_cfg[b] = 1'b1;
-      end else if (want_check && want_end && end_own) begin
-        grant_end[b] = 1'b1;
-      end else if (want_check || (want_walk && walk_turn_q[b])) begin
-        grant_ord[b] = 1'b1;
-      end else if (want_end && end_first_q[b]) begin
-        grant_end[b] = 1'b1;
-      end else if (want_cfg) begin
-        grant_cfg[b] = 1'b1;
-      end else if (want_end) begin
-        grant_end[b] = 1'b1;
-      end else if (want_walk) begin
-        grant_ord[b] = 1'b1;
-      end
+      // Grant order: start asked again, check or a release step with its turn, an end whose turn it is,
+      // configuration, end, release step
+      sel_retry[b] = want_retry;
+      sel_ord_first[b] = want_check || (want_walk && walk_turn_q[b]);
+      sel_end[b] = want_end && (end_first_q[b] || !want_cfg);
+      sel_cfg[b] = want_cfg;
+      any_want[b] = want_retry || want_check || want_cfg || want_end || want_walk;
+      grant_retry[b] = want_retry;
+      grant_ord[b] = !want_retry && (sel_ord_first[b] || (want_walk && !want_end && !want_cfg));
+      grant_end[b] = !want_retry && !sel_ord_first[b] && sel_end[b];
+      grant_cfg[b] = !want_retry && !sel_ord_first[b] && want_cfg && !(want_end && end_first_q[b]);
 
       start_offer[b] = start_valid && start_conn[1:0] == 2'(b) && room_start[b] && !retry_valid
                        && !(want_check || want_cfg || want_end || want_walk)
@@ -466,17 +457,22 @@ module toe_tx_state
     logic       other_read;
     logic [7:0] other_addr;
 
-    assign other_read = grant_retry[b] | grant_cfg[b] | grant_end[b] | grant_ord[b];
+    assign other_read = any_want[b];
     assign read = grant_start[b] | other_read;
 
     always_comb begin
       other_addr = ord_conn[9:2];
-      if (grant_retry[b]) begin
-        other_addr = retry_conn[9:2];
-      end else if (grant_cfg[b]) begin
+      if (sel_cfg[b]) begin
         other_addr = cfg_tx_conn[9:2];
-      end else if (grant_end[b]) begin
+      end
+      if (sel_end[b]) begin
         other_addr = end_conn[9:2];
+      end
+      if (sel_ord_first[b]) begin
+        other_addr = ord_conn[9:2];
+      end
+      if (sel_retry[b]) begin
+        other_addr = retry_conn[9:2];
       end
     end
 

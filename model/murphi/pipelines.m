@@ -632,9 +632,8 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
       port.confirm := segment = 1;
     end;
 
-    -- Grant: a start asked again, the check of a queued operation after a configuration access or end of its own
-    -- connection, configuration and ends in turn, the release walk, then the port start. The last slot of the
-    -- write-back store is kept for a start asked again.
+    -- Grant: a start asked again, the check of a queued operation, configuration and ends in turn, the release walk,
+    -- then the port start. The last slot of the write-back store is kept for a start asked again.
     pending := store_used() + (stage_b.valid ? 1 : 0) + (stage_c.valid ? 1 : 0);
     room_retry := pending <= STORE_DEPTH - 1;
     room_start := pending <= STORE_DEPTH - 2;
@@ -651,10 +650,6 @@ ruleset header: 0..3; header_conn: conn_t; segment: 0..3; segment_conn: conn_t; 
     if want_retry then
       grant := S_START;
       from_retry := true;
-    elsif want_check & want_config & config_req.conn = ord.conn then
-      grant := S_CONFIG;
-    elsif want_check & want_end & end_req.conn = ord.conn then
-      grant := S_END;
     elsif want_check then
       grant := S_ORDER;
     elsif want_end & end_first then
