@@ -132,7 +132,11 @@ of arrival, each exactly once. At most 127 read requests may be outstanding on a
 compare modulo 256.
 
 Up to 8 ordered operations wait in an input queue, which takes one per cycle and is served at one per four cycles
-while the ACK port takes descriptors. Only a full input queue closes ``hdr_ready``. With the fence queue full, held operations wait in the input queue.
+while the ACK port takes descriptors, a release walk running or not. Response starts and ends in the transmit bank
+(``conn[1:0]``) of the operation at the head of the queue share that bank with it and slow the queue down: with
+one-beat responses of that bank starting every four cycles it was served at 5.5 cycles an operation (55 operations in
+301 cycles, each released within 51 cycles of its acceptance; directed bench ``ordered_bound``, test
+``queue_service_responses``, run record Repair 03). Only a full input queue closes ``hdr_ready``. With the fence queue full, held operations wait in the input queue.
 Kind 3 is reserved and is handled as a fenced send, and its release gives kind 0. The order between a configuration access and an ordered
 operation that is still in the input queue is free: a read of FENCE_FREE or of the transmit state may or may not see
 it.
@@ -155,7 +159,8 @@ except that a window scale above 14 is stored as 14, as the TCP extensions for h
 transmit-state and global-register write, are stored as written.
 A transmit-state write replaces only the configurable fields (data bits 56:0). A global-register write uses bits
 31:0. A read returns a configuration response descriptor. Configuration records take effect in stream order: every
-earlier record of the stream sees the old state, every later one the new. An operation held in the fence queue takes
+earlier record of the stream sees the old state, every later one the new, except that the order against an ordered
+operation still in the input queue is free (Ordered operation). An operation held in the fence queue takes
 the send sequence when it is released, so a transmit-state write accepted while it is held is seen by its release.
 Configuration responses of one target
 leave in the order of their records, and the order between targets is free, because transmit-state reads take a
@@ -483,17 +488,22 @@ a configuration write to the transmit state of a     the response keeps the valu
 connection with a response in progress               its end sets the send sequence, overwriting a written one
 an ordered operation and its connection's response   the operation leaves exactly once, after the response's end,
 end in the same cycle                                with the send sequence that the end left
-several transmit-state updates in one cycle          all take effect, one a cycle, in the order configuration,
-                                                     response end, ordering, and the start of a response whose
-                                                     first beat is offered in that cycle, each seeing the
-                                                     earlier ones
+several transmit-state updates in one cycle          all take effect, one a cycle, each seeing the earlier ones:
+                                                     an ordered operation's check, configuration accesses and
+                                                     response ends in turns (so a write and an end of one
+                                                     connection in one cycle take effect in either order), the
+                                                     release of held operations, and last the start of a response
+                                                     whose first beat is offered in that cycle
 a first beat on a busy tid                           see Checks on the payload stream
 a tid used again after ``pay_done_valid``            accepted from the next cycle on as a new response
 an ordered operation and a response start of one     the operation is ordered against starts when it reaches the
 connection                                           transmit-state pipeline, at most 40 cycles after it is accepted
                                                      (5 in the header pipeline, then up to 8 queued operations at 4
                                                      cycles each), not counting the cycles from a stall of the ACK
-                                                     port until ``hdr_ready`` opens again. A first beat accepted
+                                                     port until ``hdr_ready`` opens again, while no responses of its
+                                                     transmit bank compete; beside one-beat responses of that bank
+                                                     the queue is served more slowly (Ordered operation), and the
+                                                     operation may come later. A first beat accepted
                                                      within that window may start before or after it; the release
                                                      and the segments' sequence numbers show which. An operation
                                                      that reached the pipeline first and qualified leaves before the

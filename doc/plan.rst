@@ -39,7 +39,7 @@ Unit                    Module                Place          Job
 Header ingest           ``toe_hdr_ingest``    west, north    input register, record decode, receive-state
                                                              read-modify-write with forwarding, read-request count,
                                                              side queue for ordered operations and transmit-state
-                                                             configuration
+                                                             configuration, waiting transmit-state reads
 Configuration decoder   ``toe_cfg``           west, north    global registers, saturating error counters
 Read-response segmenter ``toe_segmenter``     west to east,  payload checks, context table, transmit-state requests,
                                               south          segment sizing, realigner, header and marker insertion,
@@ -249,20 +249,36 @@ configuration write is seen by the next record.
 The transmit-state macros have no write mask, and a write replaces all 128 bits. Every writer (response start,
 configuration, response end, ordering) therefore submits a field update to the read-merge-write pipeline of the
 bank. The pipeline compares each update's connection with the updates in flight and merges into the newest word, so
-no field written by one writer is lost by another's whole-word write. Updates arriving in one cycle take effect one a
-cycle in the order configuration, response end, ordering, and then a response start read in its port cycle. A start
-requested again from the input register goes ahead of all of them. A configuration access or ordered operation that
-loses the bank takes the bank's turn in the next cycle: ends to that bank wait and port starts come after it, so a
-queued operation or transmit-state write reaches the bank at most two cycles after losing it unless a start asked
-again from the input register is waiting. Such starts still go first, so on a bank flooded with first beats the wait
-is bounded only by the contexts free to start, and the 40-cycle bound of the interface rests there on the directed
-benches' measurements (at most 6 cycles seen), not on a proof. The ordering tracker has two
-sequencers on one request port, each with one request in flight. The checker serves the input queue's head and goes
-first on the port, so the queue is served at one per four cycles. The walker makes the release job's requests and
-takes the owed head checks in the cycles between the checks, so a completion that releases a long list holds no
-queued operation back and a stream of ordered operations holds no release job back. Results come back in grant
-order three cycles after the grant. Each update uses one read and one write cycle of
-the bank's single port. A response start or end of a connection waits while that connection's head check is
+no field written by one writer is lost by another's whole-word write. Each update uses one read and one write cycle
+of the bank's single port, and every update in flight may leave a word in the bank's write-back store of four
+entries. Updates arriving in one cycle take effect one a cycle in this order: a start requested again from the input
+register; the check of a queued ordered operation, or a release step that has waited; configuration and response ends, which take turns between them; a
+release step; and last a response start read in its port cycle. A start asked again may take the store's last free entry and no other update may, so it
+finds room after any grant, and a first beat that lost its port cycle is read in the next one. Checks, port starts
+and a configuration access, end or release step that has waited take the entry before it, and the other updates need
+two free. A configuration access, end or release step that loses the bank takes a turn in the next cycle, which holds
+port starts to the bank back until it is granted, so a transmit-state write reaches the bank within a few cycles unless starts asked again
+keep coming; on a bank flooded with first beats that wait is bounded only by the contexts free to start, and the
+40-cycle bound of the interface rests there on the directed benches' measurements, not on a proof.
+
+The header ingest's side queue passes ordered operations to the ordering tracker and transmit-state configuration
+records to the bank in stream order, and no record waits for operations queued ahead of it to be checked, since the
+interface leaves that order free. A transmit-state read that finds no response slot in the ACK builder, or reads
+already waiting, moves to a queue of waiting reads, so that no later record waits behind it; a write waits only for
+waiting reads of its own connection.
+
+The ordering tracker has two sequencers on one request port, each with one request in flight. The checker serves the
+input queue's head and goes first on the port. The walker makes the release job's requests and takes the owed head
+checks in the cycles between the checks. Every request in flight keeps a slot in the release queue of four
+descriptors, and the walker leaves the last slot to the checker, so a walk request in flight never holds a check
+back. With the ACK port taking descriptors the queue is served at one operation per four cycles, beside a release
+walk too, so a completion that releases a long list holds no queued operation back and a stream of ordered
+operations holds no release job back. Starts and ends of responses of the checked operation's bank compete with the
+checks for the bank's port: with one-beat responses of that bank starting every four cycles the bank's reads and
+write-backs leave the checks less than one slot in four, and the queue is served at about 5.5 cycles an operation
+(interface, Ordered operation). Results come back in grant order three cycles after the grant.
+
+A response start or end of a connection waits while that connection's head check is
 queued or running, or while an earlier end of it is still in the read or merge stage, so that no response overtakes
 the check that would release a held operation. An end for a dropped or null response counts the completion and leaves
 the in-progress flag and the send sequence alone, because the connection's live response still owns them.
