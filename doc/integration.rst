@@ -254,6 +254,30 @@ each.
 * In a simulation of the RTL in scan shift, the functional checks read shifted state and can stop the simulation.
   The netlist has no such checks.
 
+Release 2.0.4 repairs the defects below, which release 2.0.3 carries; release 2.0.2 carries the first as well. With
+an earlier release, keep to the limit given for each.
+
+* A transmit-state write waits until every ordered operation ahead of it in the header stream has been checked, so
+  behind operations queued during an ACK-port stall, or served slowly as in the next item, it reaches the transmit
+  state after its 40 cycles, and a response started after those 40 cycles reads the old word. Read the word back and
+  start the response only once that read's configuration response has arrived, as above.
+* The input queue of ordered operations is served at about one operation per 4.7 cycles while a release walk runs
+  and at about one per 5.5 to 5.9 beside one-beat responses of the queue head's transmit bank, so an operation can
+  reach the transmit state more than 40 cycles after it is taken, and a response of its connection that starts after
+  those 40 cycles then starts ahead of it. No byte is wrong: the operation then waits for that response's end.
+
+Release 2.0.4 keeps these limits:
+
+* A transmit-state write no longer waits for the ordered operations ahead of it, as the interface leaves that order
+  free, so a send still in the input queue when a write of its own connection reaches the transmit state takes the
+  written send sequence. Write a connection's transmit state before its ordered operations in the stream, or after
+  their releases.
+* Beside one-beat responses of the queue head's transmit bank starting every four cycles, the queue is served at
+  about 5.5 cycles an operation, and an operation was released up to 51 cycles after it was taken (directed bench
+  ``ordered_bound``, test ``queue_service_responses``). Each start and end of such a response takes a read and a
+  write-back cycle of that bank, which leaves the checks less than one cycle in four. A response of the operation's
+  connection that starts within that time can start ahead of it, and the operation then waits for its end.
+
 Power
 -----
 
