@@ -91,6 +91,8 @@ module toe_engine
   logic [15:0] op_length;
   logic [7:0]  op_count;
   logic [3:0]  op_fill;
+  logic [7:0]  op_queued;
+  logic [79:0] op_queued_conn;
 
   logic        cfg_valid;
   logic        cfg_write;
@@ -224,6 +226,8 @@ module toe_engine
     .op_length      (op_length),
     .op_count       (op_count),
     .op_fill        (op_fill),
+    .op_queued      (op_queued),
+    .op_queued_conn (op_queued_conn),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -331,6 +335,8 @@ module toe_engine
     .op_length      (op_length),
     .op_count       (op_count),
     .op_fill        (op_fill),
+    .op_queued      (op_queued),
+    .op_queued_conn (op_queued_conn),
     .cfg_tx_valid   (cfg_tx_valid),
     .cfg_tx_ready   (cfg_tx_ready),
     .cfg_tx_read    (cfg_tx_read),

@@ -44,6 +44,8 @@ module toe_hdr_ingest
   output logic [15:0]  op_length,
   output logic [7:0]   op_count,
   input  logic [3:0]   op_fill = 4'd0,
+  input  logic [7:0]   op_queued = 8'd0,
+  input  logic [79:0]  op_queued_conn = 80'd0,
 
   // Global registers
   output logic         cfg_valid,
@@ -446,8 +448,9 @@ module toe_hdr_ingest
 
   // Side queue
   // Ordered operations and transmit-state configuration records leave in stream order, except for reads that wait for
-  // a response slot. No record waits for the ordered operations ahead of it to be checked, because the order between
-  // a configuration access and a queued operation is free.
+  // a response slot. A transmit-state write waits for the queued ordered operations of its own connection, which keeps
+  // the stream order within a connection; no other record waits for the operations ahead of it to be checked, because
+  // the order between a configuration access and a queued operation of another connection is free.
   logic [SIDE_DEPTH-1:0][SIDE_W-1:0] side_entry_q;
   logic [1:0]        side_head_q;
   logic [1:0]        side_tail_q;
@@ -495,6 +498,7 @@ module toe_hdr_ingest
   logic                  head_issue;
   logic                  head_conflict;
   logic [SIDE_DEPTH-1:0] conflict_q;
+  logic [SIDE_DEPTH-1:0] queued_q;
 
   assign credit = txcfg_outstanding_q < CREDIT_W'(TXCFG_CREDITS);
   assign wait_issue = (wait_count_q != '0) & credit;
@@ -503,7 +507,7 @@ module toe_hdr_ingest
 
   // Issue the oldest waiting read first, then the head of the side queue
   assign head_issue = (side_count_q != '0) & head_tx & ~wait_issue
-                    & (head_read ? (wait_count_q == '0) & credit : ~head_conflict);
+                    & (head_read ? (wait_count_q == '0) & credit : ~head_conflict & ~queued_q[side_head_q]);
 
   assign op_valid = (side_count_q != '0) & ~head_tx;
   assign cfg_tx_valid = wait_issue | head_issue;
@@ -553,6 +557,24 @@ module toe_hdr_ingest
         end
       end
       conflict_q[i] <= hit;
+    end
+  end
+
+  // Mark each side entry whose connection has an ordered operation in the ordering unit's input queue, or one
+  // entering it in this cycle. A transmit-state write waits for those, so that the operations of its connection ahead
+  // of it in the stream see the old word. A mark may last one cycle after the operation has left the queue.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      logic [9:0] entry_conn;
+      logic       hit;
+      entry_conn = (side_push && side_tail_q == 2'(i)) ? rd_conn_q : side_entry_q[i][67:58];
+      hit = op_valid && op_room && op_conn == entry_conn;
+      for (int j = 0; j < 8; j++) begin
+        if (op_queued[j] && op_queued_conn[10*j +: 10] == entry_conn) begin
+          hit = 1'b1;
+        end
+      end
+      queued_q[i] <= hit;
     end
   end
 

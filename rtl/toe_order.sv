@@ -26,6 +26,8 @@ module toe_order
   input  logic [15:0]  op_length,
   input  logic [7:0]   op_count,
   output logic [3:0]   op_fill,
+  output logic [7:0]   op_queued,
+  output logic [79:0]  op_queued_conn,
 
   // Requests to the transmit-state pipeline
   output logic         ord_valid,
@@ -92,6 +94,14 @@ module toe_order
 
   assign op_room = queue_fill_q != 4'(QUEUE_DEPTH);
   assign op_fill = queue_fill_q;
+
+  // The connections of the queued operations, for the header ingest's transmit-state writes
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      op_queued[i] = 4'(3'(i) - queue_head_q) < queue_fill_q;
+      op_queued_conn[10*i +: 10] = queue_conn[i];
+    end
+  end
   assign queue_push = op_valid && op_room;
   assign queue_fill_d = queue_fill_q + 4'(queue_push) - 4'(queue_pop);
 

@@ -24,6 +24,8 @@ module toe_tx_order (
   input  logic [15:0]  op_length,
   input  logic [7:0]   op_count,
   output logic [3:0]   op_fill,
+  output logic [7:0]   op_queued,
+  output logic [79:0]  op_queued_conn,
 
   // Configuration
   input  logic         cfg_tx_valid,
@@ -186,6 +188,8 @@ module toe_tx_order (
     .op_length      (op_length),
     .op_count       (op_count),
     .op_fill        (op_fill),
+    .op_queued      (op_queued),
+    .op_queued_conn (op_queued_conn),
     .ord_valid      (ord_valid),
     .ord_ready      (ord_ready),
     .ord_release    (ord_release),
