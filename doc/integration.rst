@@ -268,10 +268,9 @@ an earlier release, keep to the limit given for each.
 
 Release 2.0.4 keeps these limits:
 
-* A transmit-state write no longer waits for the ordered operations ahead of it, as the interface leaves that order
-  free, so a send still in the input queue when a write of its own connection reaches the transmit state takes the
-  written send sequence. Write a connection's transmit state before its ordered operations in the stream, or after
-  their releases.
+* A transmit-state write waits only for the ordered operations of its own connection still in the input queue, so
+  that those see the old word. Behind such an operation during an ACK-port stall it reaches the transmit state after
+  its 40 cycles; read the word back as above where a response must see it.
 * Beside one-beat responses of the queue head's transmit bank starting every four cycles, the queue is served at
   about 5.5 cycles an operation, and an operation was released up to 51 cycles after it was taken (directed bench
   ``ordered_bound``, test ``queue_service_responses``). Each start and end of such a response takes a read and a

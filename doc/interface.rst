@@ -159,8 +159,7 @@ except that a window scale above 14 is stored as 14, as the TCP extensions for h
 transmit-state and global-register write, are stored as written.
 A transmit-state write replaces only the configurable fields (data bits 56:0). A global-register write uses bits
 31:0. A read returns a configuration response descriptor. Configuration records take effect in stream order: every
-earlier record of the stream sees the old state, every later one the new, except that the order against an ordered
-operation still in the input queue is free (Ordered operation). An operation held in the fence queue takes
+earlier record of the stream sees the old state, every later one the new. An operation held in the fence queue takes
 the send sequence when it is released, so a transmit-state write accepted while it is held is seen by its release.
 Configuration responses of one target
 leave in the order of their records, and the order between targets is free, because transmit-state reads take a
@@ -483,7 +482,10 @@ a credit and a receive header of one connection      as if handled one after the
 a configuration write and a header of one connection stream order: earlier records see the old word, later the new
 a transmit-state configuration write and a response  the write reaches the transmit state at most 40 cycles after
 start of one connection                              its record is accepted; a first beat accepted within that
-                                                     window may read the old or the new word
+                                                     window may read the old or the new word. A write behind an
+                                                     ordered operation of its own connection still in the input
+                                                     queue waits until that operation is checked, which an ACK-port
+                                                     stall delays
 a configuration write to the transmit state of a     the response keeps the values that it read at its start, and
 connection with a response in progress               its end sets the send sequence, overwriting a written one
 an ordered operation and its connection's response   the operation leaves exactly once, after the response's end,

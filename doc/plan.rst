@@ -262,10 +262,11 @@ keep coming; on a bank flooded with first beats that wait is bounded only by the
 40-cycle bound of the interface rests there on the directed benches' measurements, not on a proof.
 
 The header ingest's side queue passes ordered operations to the ordering tracker and transmit-state configuration
-records to the bank in stream order, and no record waits for operations queued ahead of it to be checked, since the
-interface leaves that order free. A transmit-state read that finds no response slot in the ACK builder, or reads
-already waiting, moves to a queue of waiting reads, so that no later record waits behind it; a write waits only for
-waiting reads of its own connection.
+records to the bank in stream order. A transmit-state write waits for the ordered operations of its own connection
+in the ordering tracker's input queue, whose connections the tracker exports, and no other record waits for
+operations queued ahead of it to be checked, since the interface leaves that order free. A transmit-state read that
+finds no response slot in the ACK builder, or reads already waiting, moves to a queue of waiting reads, so that no
+later record waits behind it; a write also waits for waiting reads of its own connection.
 
 The ordering tracker has two sequencers on one request port, each with one request in flight. The checker serves the
 input queue's head and goes first on the port. The walker makes the release job's requests and takes the owed head
