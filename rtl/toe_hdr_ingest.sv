@@ -552,7 +552,9 @@ module toe_hdr_ingest
       entry_conn = (side_push && side_tail_q == 2'(i)) ? rd_conn_q : side_entry_q[i][67:58];
       hit = wait_push && side_head[67:58] == entry_conn;
       for (int j = 0; j < SIDE_DEPTH; j++) begin
-        if (3'(2'(j) - wait_head_q) < wait_count_q && wait_conn_q[j] == entry_conn) begin
+        logic [1:0] offset;
+        offset = 2'(j) - wait_head_q;
+        if ({1'b0, offset} < wait_count_q && wait_conn_q[j] == entry_conn) begin
           hit = 1'b1;
         end
       end

@@ -98,7 +98,9 @@ module toe_order
   // The connections of the queued operations, for the header ingest's transmit-state writes
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      op_queued[i] = 4'(3'(i) - queue_head_q) < queue_fill_q;
+      logic [2:0] offset;
+      offset = 3'(i) - queue_head_q;
+      op_queued[i] = {1'b0, offset} < queue_fill_q;
       op_queued_conn[10*i +: 10] = queue_conn[i];
     end
   end
