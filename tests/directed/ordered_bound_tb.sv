@@ -1824,6 +1824,43 @@ module ordered_bound_tb;
     wait_drained("write_stall read-backs");
   endtask
 
+  // write_own: with the ACK port stalled, 0 to 6 unfenced sends of connection 520, one of connection 524, and then a
+  // transmit-state write of connection 524. The write must wait for its connection's send still in the input queue,
+  // which is released at the old sequence once the stall ends, and the read-back gives the written word. Two sweeps
+  // move the queue's head through every slot.
+  localparam logic [9:0] OWN_CONN = 10'd524;
+  int own_rounds = 0;
+
+  task automatic write_own();
+    logic [15:0] handle;
+    longint start;
+    void'(transmit_write(STALL_SENDS_CONN, 32'h5300_0000));
+    void'(transmit_write(OWN_CONN, 32'h5400_0000));
+    wait_drained("write_own connections");
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int ahead = 0; ahead <= 6; ahead++) begin
+        repeat (SETTLE) @(negedge clk);
+        start = edges + 2;
+        ack_hold_from = start;
+        ack_hold_to = start + 60;
+        offer_from = start + 1;
+        for (int i = 0; i < ahead; i++)
+          void'(ordered_now(STALL_SENDS_CONN, OP_SEND, 16'(1 + i), handle));
+        void'(ordered_now(OWN_CONN, OP_SEND, 16'(7 + ahead), handle));
+        void'(transmit_write(OWN_CONN, 32'h5400_0000 + 32'(sweep * 16 + ahead) * 32'h0001_0000));
+        wait_drained($sformatf("write_own, %0d sends ahead", ahead));
+        ack_hold_from = -1;
+        ack_hold_to = -1;
+        transmit_read(OWN_CONN, $sformatf("transmit state of conn %0d after %0d sends ahead", OWN_CONN, ahead));
+        wait_drained($sformatf("write_own read-back, %0d sends ahead", ahead));
+        own_rounds++;
+      end
+    $display("bench: write_own %0d rounds, each send of conn %0d released at the word ahead of the write", own_rounds,
+             OWN_CONN);
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    wait_drained("write_own read-backs");
+  endtask
+
   // write_walk and queue_service: a stream of unfenced sends of eight connections of transmit bank 0 that keeps the
   // input queue full, started right after the one-beat response of connection 600 (or 601, in bank 1) whose end
   // releases its held fenced sends one by one, with the pulse responses of bank 0 running, and with a probe record
@@ -2025,7 +2062,9 @@ module ordered_bound_tb;
   // pulse responses and with both, then a send of connection 680 in the full queue with both running
   int service_worst = -1;
 
-  task automatic service_phase(input string phase, input int held, input logic [9:0] walk_conn, input bit pulses);
+  // judge_rate 0 judges the first output beats alone
+  task automatic service_phase(input string phase, input int held, input logic [9:0] walk_conn, input bit pulses,
+                               input bit judge_rate = 1);
     full_result_t result;
     first_out_worst = -1;
     first_out_late = 0;
@@ -2038,6 +2077,11 @@ module ordered_bound_tb;
              phase, first_out_count, first_out_worst);
     if (result.services < 0) begin
       fail($sformatf("%s: the stream was not taken", phase));
+      return;
+    end
+    if (!judge_rate) begin
+      $display("bench: queue_service %s: %0d services in %0d cycles, sends released within %0d cycles, not judged here",
+               phase, SERVICE_SENDS - 1 - SERVICE_SKIP, result.services, result.worst_release);
       return;
     end
     service_worst = result.services > service_worst ? result.services : service_worst;
@@ -2072,6 +2116,9 @@ module ordered_bound_tb;
       service_phase("walk of 80 held sends in bank 0", 80, FULL_HELD_CONN, 0);
       service_phase("walk of 80 held sends in bank 1", 80, FULL_OTHER_BANK_CONN, 0);
       $display("bench: queue_service largest figure %0d cycles, limit %0d", service_worst, SERVICE_LIMIT);
+      // First beats that meet the checks: their rate is queue_service_responses' to judge
+      service_phase("pulse responses, first output beats", 0, FULL_HELD_CONN, 1, 0);
+      service_phase("walk of 60 and pulse responses, first output beats", 60, FULL_HELD_CONN, 1, 0);
       full_read_backs();
       return;
     end
@@ -2127,7 +2174,7 @@ module ordered_bound_tb;
     if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept" &&
         test_name != "release_walk" && test_name != "release_stall" && test_name != "stream_release" &&
         test_name != "write_stall" && test_name != "write_walk" && test_name != "queue_service" &&
-        test_name != "queue_service_responses") begin
+        test_name != "queue_service_responses" && test_name != "write_own") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -2199,6 +2246,12 @@ module ordered_bound_tb;
     if (every || test_name == "write_walk") begin
       begin_case("write_walk", "a transmit-state write of conn 680 in a full input queue beside a release walk");
       write_walk();
+      end_case();
+    end
+
+    if (every || test_name == "write_own") begin
+      begin_case("write_own", "a transmit-state write behind a queued send of its own connection");
+      write_own();
       end_case();
     end
 
