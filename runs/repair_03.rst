@@ -13,7 +13,7 @@ Results
 -------
 
 Each test was run with ``tests/directed/run_bench.sh ordered_bound --test TEST``, once with ``--design-root`` of a
-worktree of ``9ee2f7a`` (release 2.0.3) and once on this tree at commit ``5974649``. The column gives the verdict and
+worktree of ``9ee2f7a`` (release 2.0.3) and once on this tree at commit ``a2cbff9``. The column gives the verdict and
 the number of ``ERROR`` lines.
 
 ==== ================================================= ============================= =============== ========= ===================
@@ -23,6 +23,9 @@ Item Rule broken                                       Test                     
                                                                                                                ``5974649``
      state within 40 cycles of its acceptance, ACK-    ``write_walk``                fails, 30       passes
      port stalls counted
+1a   a write keeps the stream order of its own         ``write_own``                 passes          passes    ``5974649``,
+     connection's queued operations (configuration                                                             ``6236c56``
+     records take effect in stream order)
 2    the input queue is served at one operation per    ``queue_service``             fails, 3        passes    ``0eca7b3``,
      four cycles with the ACK port ready, alone and                                                            ``621dd9b``,
      beside a release walk, and a first beat that                                                              ``079c9bb``
@@ -44,6 +47,17 @@ beat. queue_service_responses takes 301 cycles beside the responses (5.47 a serv
 229 beside the responses and a walk (sends within 40), first output beats leave within 7 edges, and at all 56 probe
 points the send is released ahead of the response. On this tree the unit benches, the 14 runs of the top-level
 bench (``make bench``), ``make directed`` and ``make model`` pass; ``make service-responses`` fails as listed.
+
+write_own is new in this repair, for the one wait that a write keeps. Its first run failed with 14 errors: the
+header ingest's marks of queued operations took each queue offset one bit wider than the pointer, so a size cast of
+a difference came out wrong for slots below the head and a write overtook its connection's send in some positions.
+The same pattern sat in the marks of waiting reads. Both were mended in ``6236c56``.
+
+CI's mutant check on ``5974649`` caught 24 of 30, below its 85%, with two new survivors beside the four of release
+2.0.3: mutant 24 (the start asked again held to the starts' room) and mutant 31 (the queue head's top bit inverted
+in those marks). write_own fails on a hand-made copy of mutant 31 (15 errors), and the two new queue_service phases
+beside the responses, which judge first output beats alone, fail on a hand-made copy of mutant 24 (37 of 56 first
+output beats at 8 edges).
 
 queue_service's check of first output beats is new in this repair. It found the first arbitration tried here, which
 put the check ahead of a start asked again: first output beats then left 8 and 9 edges after their first beats beside
