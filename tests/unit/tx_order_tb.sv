@@ -25,6 +25,8 @@ module tx_order_tb;
   logic [15:0]  op_length = '0;
   logic [7:0]   op_count = '0;
   logic [3:0]   op_fill;
+  logic [7:0]   op_queued;
+  logic [79:0]  op_queued_conn;
   logic         op_empty;
 
   logic         cfg_tx_valid = 1'b0;
