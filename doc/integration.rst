@@ -11,10 +11,14 @@ it, feed it, time it and test it.
 Release 2.0 is release 1.3.1's function with ``clk`` at 900 MHz (1.1111 ns). It was built again from its RTL in
 the outline, pins and M9 straps of releases 1.2 to 1.3.2, so its netlists, layout and views are new. Release 2.0.1 is
 release 2.0 with one fix in the ACK builder, release 2.0.2 is release 2.0.1 with the repair of ten defects against
-the Hedonic-TOE interface, and release 2.0.3 is release 2.0.2 with the repair of four more (section Known limits),
-each built again the same way. The timing, power and test figures in these notes come from release 2.0.3, from its
-sign-off run on a clean clone of commit ``9ee2f7a`` (the run record Sign-off 10, release 2.0.3), and the view
-figures from the views that ``make handoff`` wrote from its routed layout, unless a figure names another release.
+the Hedonic-TOE interface, release 2.0.3 is release 2.0.2 with the repair of four more, and release 2.0.4 is release
+2.0.3 with the repair of two more (section Known limits), each built again the same way. The timing, power and test
+figures in these notes come from release 2.0.3, from its sign-off run on a clean clone of commit ``9ee2f7a`` (the run
+record Sign-off 10, release 2.0.3), and the view figures from the views that ``make handoff`` wrote from its routed
+layout, unless a figure names another release. Release 2.0.4's sign-off (run record Sign-off 11, commit ``a2cbff9``,
+whose RTL and layout scripts ``533f660`` keeps) gives setup at +33.3 ps at SS, hold at +12.4 ps at FF, 88.9 mW and
+1.44% of static drop on the worst rail, and fails its clock check on the port registers' spread at SS (56.9 ps
+against 55.6 ps); its views were not written, so it is not a hand-off yet.
 The 830.08 MHz part stays release 1.3.2, whose figures are in the run record Release 1.3.2. Against release 2.0.2,
 the sign-off of release 2.0.3 gives 88.2 mW instead of 88.9 mW, the same static drop of 1.43% on the worst rail,
 setup at +27.9 ps instead of +22.9 ps and hold at +12.8 ps at FF, as before.
@@ -470,7 +474,7 @@ From release 1.3 the block carries 90 groups of spare cells in its base layers, 
 can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
 ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. An unused spare's inputs are tied to the group's tie cells and its
-output is open. Release 1.3.1 uses seven of them. Releases 2.0 to 2.0.3 carry the same 90 groups and use none,
+output is open. Release 1.3.1 uses seven of them. Releases 2.0 to 2.0.4 carry the same 90 groups and use none,
 because release 1.3.1's change is in their RTL. 64 groups stand on a lattice over both logic bands and 26 more at the
 registers of the header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the
 TAP and BIST controller (3). No logic cell is more than 39 um (Manhattan, between cell origins) from the nearest
@@ -492,7 +496,7 @@ Releases and version fields
 Software reads the engine's version from the ID register (address 0x000, bits 15:8), and a tester from the TAP's
 IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only. Release 2.0 is
 release 1.3.1's function built again from its RTL for 900 MHz, in the same outline and pins, so it keeps both
-version fields. Releases 2.0.1 to 2.0.3 keep them too, because the testbench that the releases share checks them, so
+version fields. Releases 2.0.1 to 2.0.4 keep them too, because the testbench that the releases share checks them, so
 software cannot tell them from release 2.0 by them: take the limits in section Known limits unless you know the part.
 
 ========= =========== ============== =========== ====================================================
@@ -505,6 +509,7 @@ Release   Commit      ID register    IDCODE      Change
 2.0.1     ``fea2040`` 0x70E1_0208    0x20E70001  side descriptors enter the ACK queue only while it is open
 2.0.2     ``95f1fba`` 0x70E1_0208    0x20E70001  ten defects against the interface repaired
 2.0.3     ``9ee2f7a`` 0x70E1_0208    0x20E70001  four defects of release 2.0.2 repaired
+2.0.4     ``533f660`` 0x70E1_0208    0x20E70001  two defects of release 2.0.3 repaired; not signed off
 ========= =========== ============== =========== ====================================================
 
 What is signed off, and what is not
@@ -516,7 +521,10 @@ passed, 9 of 9, among them the pins and outline against release 1.3's pin table.
 open, with its figure: the cell count, 92,268 placed in release 2.0.3 with 1,440 spare cells against the
 specification's 48,000, and the synthesized cell area, 12,278.2 um2 against the 12,261.1 um2 from which the outline
 was derived, neither of which changes the views. Setup at SS is +27.9 ps against the grade's 22.2 ps. Releases 2.0.2,
-2.0.1, 2.0 and 1.3.2 stay signed off, with the defects in section Known limits.
+2.0.1, 2.0 and 1.3.2 stay signed off, with the defects in section Known limits. Release 2.0.4 is not signed off: its
+sign-off fails the clock check on 13 port registers of ``clk`` 1.3 ps past the spread allowed at SS, and
+``signoff/pending`` lists that and the input queue's service beside responses of its bank (run records Sign-off 11
+and Repair 03).
 
 The read-back of release 2.0.3's views passes 7 of its 8 sections (``make check-views``), and each of its nine
 damaged copies fails for its own reason (``make check-views-damaged``). Its constraints section fails on one

@@ -59,4 +59,7 @@ repair_02, sequencer       placement       +27.0   0        --       --        -
 repair_02, padding         placement       +54.5   0        --       --        --    --         24,262      repair_02.rst
 repair_02, BIST entry      placement       +64.1   0        --       --        --    --         24,264      repair_02.rst
 signoff_10, release 2.0.3  sign-off        +27.9   0        +12.8    --        0     92,268     15,301.9    signoff_10.rst
+repair_03, after 2.0.3     directed bench  --      --       --       --        --    --         --          repair_03.rst
+repair_03, grant selects   clock tree      -20.2   -2.14    --       --        --    --         --          repair_03.rst
+signoff_11, release 2.0.4  sign-off, fail  +33.3   0        +12.4    --        0     94,482     15,742.3    signoff_11.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============

@@ -102,9 +102,9 @@ macros' address pins and the scan bypass registers that observe them, against +1
 multiplexer took its selects from the final grants. It now selects from each request's own want in grant order, the
 start asked again outermost, and the rule that put a configuration access or end of the checked connection ahead of
 its check was dropped, since that order is free and a check that meets its connection's end holds the operation for
-the end's head check (``079c9bb``). That layout was stopped at the clock tree and not kept. The next one reached +0.3
-ps after the clock tree, +8.4 ps after detailed routing and +26.1 ps after the flow's ECO stage, by the router's own
-timing (run record Sign-off 11).
+the end's head check (``079c9bb``). The layout of ``a2cbff9`` reached +9.9 ps after the clock tree, +36.3 ps after
+detailed routing and after the flow's ECO stage, and +33.3 ps in the sign-off, whose clock check fails on the port
+registers' spread at SS, 1.3 ps over (run record Sign-off 11).
 
 Weaknesses
 ----------
