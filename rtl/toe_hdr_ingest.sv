@@ -447,20 +447,27 @@ module toe_hdr_ingest
   end
 
   // Side queue
-  // Ordered operations and transmit-state configuration records leave in stream order, except for reads that wait for
-  // a response slot. A transmit-state write waits for the queued ordered operations of its own connection, which keeps
-  // the stream order within a connection; no other record waits for the operations ahead of it to be checked, because
-  // the order between a configuration access and a queued operation of another connection is free.
+  // Ordered operations and transmit-state configuration records leave in stream order within each connection, except
+  // for reads that wait for a response slot. A transmit-state write waits for the queued ordered operations and the
+  // waiting reads of its own connection, and the later records of that connection wait behind it. Records of other
+  // connections pass it, because the order between records of different connections is free. Each entry keeps its
+  // slot, and an age matrix picks the oldest entry that may leave.
   logic [SIDE_DEPTH-1:0][SIDE_W-1:0] side_entry_q;
-  logic [1:0]        side_head_q;
-  logic [1:0]        side_tail_q;
-  logic [2:0]        side_count_q;
-  logic [SIDE_W-1:0] side_push_entry;
-  logic [SIDE_W-1:0] side_head;
-  logic              side_push;
-  logic              side_pop;
-  logic              head_tx;
-  logic              head_read;
+  logic [SIDE_DEPTH-1:0] side_valid_q;
+  logic [SIDE_DEPTH-1:0][SIDE_DEPTH-1:0] side_older_q;
+  logic [SIDE_DEPTH-1:0][SIDE_DEPTH-1:0] side_ahead_q;
+  logic [2:0]            side_count_q;
+  logic [SIDE_W-1:0]     side_push_entry;
+  logic [SIDE_W-1:0]     side_head;
+  logic [SIDE_DEPTH-1:0] side_held;
+  logic [SIDE_DEPTH-1:0] side_ready;
+  logic [SIDE_DEPTH-1:0] side_select;
+  logic [SIDE_DEPTH-1:0] push_slot;
+  logic                  side_any;
+  logic                  side_push;
+  logic                  side_pop;
+  logic                  head_tx;
+  logic                  head_read;
 
   always_comb begin
     side_push_entry = '0;
@@ -478,7 +485,51 @@ module toe_hdr_ingest
   end
 
   assign side_push = rd_side_q;
-  assign side_head = side_entry_q[side_head_q];
+
+  // Take the lowest free slot
+  always_comb begin
+    push_slot = '0;
+    for (int i = SIDE_DEPTH - 1; i >= 0; i--) begin
+      if (!side_valid_q[i]) begin
+        push_slot = '0;
+        push_slot[i] = 1'b1;
+      end
+    end
+  end
+
+  // Pick the oldest entry not held for its own connection
+  // An entry is held when it is a write that waits for its connection, or when an older entry of its connection is
+  // held.
+  always_comb begin
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      side_held[i] = side_entry_q[i][68] & ~side_entry_q[i][57] & (conflict_q[i] | queued_q[i]);
+    end
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      side_ready[i] = side_valid_q[i] & ~side_held[i];
+      for (int j = 0; j < SIDE_DEPTH; j++) begin
+        if (j != i && side_valid_q[j] && side_ahead_q[j][i] && side_held[j]) begin
+          side_ready[i] = 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      side_select[i] = side_ready[i];
+      for (int j = 0; j < SIDE_DEPTH; j++) begin
+        if (j != i && side_ready[j] && side_older_q[j][i]) begin
+          side_select[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    side_head = '0;
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      side_head = side_head | (side_entry_q[i] & {SIDE_W{side_select[i]}});
+    end
+  end
+
+  assign side_any = side_ready != '0;
   assign head_tx = side_head[68];
   assign head_read = side_head[57];
 
@@ -496,20 +547,17 @@ module toe_hdr_ingest
   logic                  wait_issue;
   logic                  credit;
   logic                  head_issue;
-  logic                  head_conflict;
   logic [SIDE_DEPTH-1:0] conflict_q;
   logic [SIDE_DEPTH-1:0] queued_q;
 
   assign credit = txcfg_outstanding_q < CREDIT_W'(TXCFG_CREDITS);
   assign wait_issue = (wait_count_q != '0) & credit;
-  assign wait_push = (side_count_q != '0) & head_tx & head_read & ((wait_count_q != '0) | ~credit);
-  assign head_conflict = conflict_q[side_head_q];
+  assign wait_push = side_any & head_tx & head_read & ((wait_count_q != '0) | ~credit);
 
-  // Issue the oldest waiting read first, then the head of the side queue
-  assign head_issue = (side_count_q != '0) & head_tx & ~wait_issue
-                    & (head_read ? (wait_count_q == '0) & credit : ~head_conflict & ~queued_q[side_head_q]);
+  // Issue the oldest waiting read first, then the selected side entry
+  assign head_issue = side_any & head_tx & ~wait_issue & (~head_read | ((wait_count_q == '0) & credit));
 
-  assign op_valid = (side_count_q != '0) & ~head_tx;
+  assign op_valid = side_any & ~head_tx;
   assign cfg_tx_valid = wait_issue | head_issue;
   assign wait_pop = wait_issue & cfg_tx_ready;
   assign side_pop = (op_valid & op_room) | (head_issue & cfg_tx_ready) | wait_push;
@@ -549,7 +597,7 @@ module toe_hdr_ingest
     for (int i = 0; i < SIDE_DEPTH; i++) begin
       logic [9:0] entry_conn;
       logic       hit;
-      entry_conn = (side_push && side_tail_q == 2'(i)) ? rd_conn_q : side_entry_q[i][67:58];
+      entry_conn = (side_push && push_slot[i]) ? rd_conn_q : side_entry_q[i][67:58];
       hit = wait_push && side_head[67:58] == entry_conn;
       for (int j = 0; j < SIDE_DEPTH; j++) begin
         logic [1:0] offset;
@@ -569,7 +617,7 @@ module toe_hdr_ingest
     for (int i = 0; i < SIDE_DEPTH; i++) begin
       logic [9:0] entry_conn;
       logic       hit;
-      entry_conn = (side_push && side_tail_q == 2'(i)) ? rd_conn_q : side_entry_q[i][67:58];
+      entry_conn = (side_push && push_slot[i]) ? rd_conn_q : side_entry_q[i][67:58];
       hit = op_valid && op_room && op_conn == entry_conn;
       for (int j = 0; j < 8; j++) begin
         if (op_queued[j] && op_queued_conn[10*j +: 10] == entry_conn) begin
@@ -603,7 +651,7 @@ module toe_hdr_ingest
 
     toe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (side_push && side_tail_q == 2'(i)),
+      .enable    (side_push && push_slot[i]),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
@@ -615,15 +663,38 @@ module toe_hdr_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      side_head_q <= '0;
-      side_tail_q <= '0;
+      side_valid_q <= '0;
       side_count_q <= '0;
     end else begin
-      side_head_q <= side_head_q + {1'b0, side_pop};
-      side_tail_q <= side_tail_q + {1'b0, side_push};
+      side_valid_q <= (side_valid_q & ~(side_select & {SIDE_DEPTH{side_pop}})) | (push_slot & {SIDE_DEPTH{side_push}});
       side_count_q <= side_count_q + {2'd0, side_push} - {2'd0, side_pop};
     end
   end
+
+  // Order a new entry behind every other, and mark the entries of its connection ahead of it
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      if (side_push && push_slot[i]) begin
+        for (int j = 0; j < SIDE_DEPTH; j++) begin
+          if (j != i) begin
+            side_older_q[i][j] <= 1'b0;
+            side_older_q[j][i] <= 1'b1;
+            side_ahead_q[i][j] <= 1'b0;
+            side_ahead_q[j][i] <= side_entry_q[j][67:58] == rd_conn_q;
+          end
+        end
+      end
+    end
+  end
+
+  // Check that a record always finds a free slot
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && test_mode === 1'b0 && side_push === 1'b1) begin
+      assert (side_valid_q != '1)
+        else $error("record found no free slot in the side queue");
+    end
+  end
+
 
   // Count transmit-state reads until their response leaves the ACK builder
   logic txcfg_issue;
