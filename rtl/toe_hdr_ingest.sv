@@ -463,6 +463,8 @@ module toe_hdr_ingest
   logic [SIDE_DEPTH-1:0] side_ready;
   logic [SIDE_DEPTH-1:0] side_select;
   logic [SIDE_DEPTH-1:0] push_slot;
+  logic [SIDE_DEPTH-1:0] conflict_q;
+  logic [SIDE_DEPTH-1:0] queued_q;
   logic                  side_any;
   logic                  side_push;
   logic                  side_pop;
@@ -547,8 +549,6 @@ module toe_hdr_ingest
   logic                  wait_issue;
   logic                  credit;
   logic                  head_issue;
-  logic [SIDE_DEPTH-1:0] conflict_q;
-  logic [SIDE_DEPTH-1:0] queued_q;
 
   assign credit = txcfg_outstanding_q < CREDIT_W'(TXCFG_CREDITS);
   assign wait_issue = (wait_count_q != '0) & credit;
