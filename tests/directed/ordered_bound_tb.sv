@@ -1861,6 +1861,135 @@ module ordered_bound_tb;
     wait_drained("write_own read-backs");
   endtask
 
+  // write_other: with the ACK port stalled from edge T, unfenced sends of connection 700 taken one a cycle from T, a
+  // transmit-state write of 700, and a write of connection 701 (bank 1) or 704 (bank 0) on the next cycle. The write
+  // of 700 must wait for its sends in the input queue, but the other write must not wait with it, so a 40-byte
+  // response of the other connection whose first beat comes `offset` cycles after its write reads the new word.
+  localparam logic [9:0] QUEUED_CONN = 10'd700;
+  localparam logic [9:0] PASSING_CONN = 10'd701;
+  localparam logic [9:0] PASSING_SAME_BANK_CONN = 10'd704;
+  localparam logic [31:0] QUEUED_OLD_SEQ = 32'd1000;
+  localparam logic [31:0] QUEUED_NEW_SEQ = 32'd7000000;
+  localparam logic [31:0] PASSING_OLD_SEQ = 32'd2000;
+  localparam logic [31:0] PASSING_NEW_SEQ = 32'd100175;
+
+  int other_points [5] = '{0, 0, 0, 0, 0};
+  int other_old [5] = '{0, 0, 0, 0, 0};
+
+  task automatic other_point(input int group, input int sends, input bit own_write, input bit own_read,
+                             input logic [9:0] conn, input int offset);
+    logic [15:0] handle;
+    logic [15:0] first_handle;
+    longint start;
+    longint write_edge;
+    int first_index;
+    int write_index;
+    int last_index;
+    int released;
+    bit read_old;
+    string where;
+    string label;
+
+    where = $sformatf("%0d sends%s of conn %0d, write of conn %0d%s", sends, either(own_write, " and a write", ""),
+                      QUEUED_CONN, conn, either(own_read, $sformatf(", read of conn %0d", QUEUED_CONN), ""));
+
+    // Old words
+    void'(transmit_write(QUEUED_CONN, QUEUED_OLD_SEQ));
+    void'(transmit_write(conn, PASSING_OLD_SEQ));
+    wait_drained($sformatf("write_other set-up, %s", where));
+    repeat (SETTLE) @(negedge clk);
+
+    // Stall and records from edge T
+    start = edges + 2;
+    ack_hold_from = start;
+    ack_hold_to = start + ACK_HOLD;
+    offer_from = start;
+    first_index = records_pushed;
+    for (int i = 0; i < sends; i++) begin
+      void'(ordered_now(QUEUED_CONN, OP_SEND, 16'(i == sends - 1 ? 30 : 1 + 4 * i), handle));
+      if (i == 0)
+        first_handle = handle;
+    end
+    if (own_write)
+      void'(transmit_write(QUEUED_CONN, QUEUED_NEW_SEQ));
+    write_index = transmit_write(conn, PASSING_NEW_SEQ);
+
+    // A read of 700 must stay behind the write of 700 that waits
+    if (own_read)
+      transmit_read(QUEUED_CONN, $sformatf("transmit state of conn %0d behind its write, %s, first beat at W+%0d",
+                                           QUEUED_CONN, where, offset));
+    last_index = records_pushed - 1;
+    wait_taken(write_index, $sformatf("write of conn %0d, %s", conn, where), write_edge);
+
+    // Response of the other connection after the window
+    label = $sformatf("%s, first beat at W+%0d", where, offset);
+    read_old = 0;
+    if (write_edge >= 0) begin
+      send_response(PROBE_TID, conn, PROBE_BYTES, write_edge + offset, label);
+      tid_has_old[PROBE_TID] = 1;
+      tid_old_start[PROBE_TID] = PASSING_OLD_SEQ;
+      wait_tid_free(PROBE_TID, label);
+      if (tid_first_edge[PROBE_TID] != write_edge + offset)
+        fail($sformatf("%s: first beat taken at W+%0d", label, tid_first_edge[PROBE_TID] - write_edge));
+      read_old = tid_read_old[PROBE_TID];
+    end
+    wait_drained($sformatf("write_other %s", label));
+    ack_hold_from = -1;
+    ack_hold_to = -1;
+    if (write_edge < 0)
+      return;
+
+    // Read back both words once the sends have left
+    transmit_read(QUEUED_CONN, $sformatf("transmit state of conn %0d, %s", QUEUED_CONN, label));
+    if (seq_known[conn])
+      transmit_read(conn, $sformatf("transmit state of conn %0d, %s", conn, label));
+    wait_drained($sformatf("write_other read-backs, %s", label));
+
+    other_points[group]++;
+    other_old[group] += int'(read_old);
+    released = release_edge_of.exists(int'(first_handle)) ? int'(release_edge_of[int'(first_handle)] - start) : -1;
+    $display("bench: write_other %s: records taken at cycles%s from T, write at T+%0d (W), first beat at W+%0d reads %0d, first send released at T+%0d",
+             where, offsets(start, first_index, last_index - first_index + 1), write_edge - start,
+             tid_first_edge[PROBE_TID] - write_edge, read_old ? PASSING_OLD_SEQ : PASSING_NEW_SEQ, released);
+  endtask
+
+  task automatic write_other();
+    int offsets [] = '{41, 45, 50, 61, 80, 100};
+    int few [] = '{41, 61, 100};
+
+    // Eight sends and the write of 700 ahead, the other write in bank 1, then in bank 0
+    foreach (offsets[o])
+      other_point(0, 8, 1, 0, PASSING_CONN, offsets[o]);
+    foreach (few[o])
+      other_point(1, 8, 1, 0, PASSING_SAME_BANK_CONN, few[o]);
+
+    // Six or seven sends ahead, or eight without the write of 700
+    foreach (few[o]) begin
+      other_point(2, 6, 1, 0, PASSING_CONN, few[o]);
+      other_point(2, 7, 1, 0, PASSING_CONN, few[o]);
+    end
+    foreach (few[o])
+      other_point(3, 8, 0, 0, PASSING_CONN, few[o]);
+
+    // A read of 700 behind the other write
+    foreach (few[o])
+      other_point(4, 8, 1, 1, PASSING_CONN, few[o]);
+
+    $display("bench: write_other 8 sends and a write of conn 700, write of conn 701 in bank 1: %0d of %0d points read the old word",
+             other_old[0], other_points[0]);
+    $display("bench: write_other 8 sends and a write of conn 700, write of conn 704 in bank 0: %0d of %0d points read the old word",
+             other_old[1], other_points[1]);
+    $display("bench: write_other 6 or 7 sends and a write of conn 700, write of conn 701: %0d of %0d points read the old word",
+             other_old[2], other_points[2]);
+    $display("bench: write_other 8 sends of conn 700 without its write, write of conn 701: %0d of %0d points read the old word",
+             other_old[3], other_points[3]);
+    $display("bench: write_other 8 sends and a write of conn 700, write of conn 701, read of conn 700: %0d of %0d points read the old word",
+             other_old[4], other_points[4]);
+    global_read(REG_VIOLATIONS, 32'd0, "VIOLATIONS");
+    global_read(REG_SHORT, 32'd0, "SHORT");
+    wait_drained("write_other read-backs");
+  endtask
+
   // write_walk and queue_service: a stream of unfenced sends of eight connections of transmit bank 0 that keeps the
   // input queue full, started right after the one-beat response of connection 600 (or 601, in bank 1) whose end
   // releases its held fenced sends one by one, with the pulse responses of bank 0 running, and with a probe record
@@ -2174,7 +2303,7 @@ module ordered_bound_tb;
     if (!every && test_name != "held_write" && test_name != "busy_bank" && test_name != "queue_accept" &&
         test_name != "release_walk" && test_name != "release_stall" && test_name != "stream_release" &&
         test_name != "write_stall" && test_name != "write_walk" && test_name != "queue_service" &&
-        test_name != "queue_service_responses" && test_name != "write_own") begin
+        test_name != "queue_service_responses" && test_name != "write_own" && test_name != "write_other") begin
       $display("bench: no test named %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -2252,6 +2381,12 @@ module ordered_bound_tb;
     if (every || test_name == "write_own") begin
       begin_case("write_own", "a transmit-state write behind a queued send of its own connection");
       write_own();
+      end_case();
+    end
+
+    if (every || test_name == "write_other") begin
+      begin_case("write_other", "a transmit-state write of conn 701 or 704 behind a write of conn 700 that waits for its sends");
+      write_other();
       end_case();
     end
 

@@ -53,6 +53,8 @@ module hdr_tb;
   logic         op_valid;
   logic         op_room = 1'b1;
   logic [3:0]   op_fill = 4'd0;
+  logic [7:0]   op_queued = '0;
+  logic [79:0]  op_queued_conn = '0;
   logic [9:0]   op_conn;
   logic [1:0]   op_kind;
   logic [15:0]  op_handle;
@@ -116,6 +118,8 @@ module hdr_tb;
     .op_valid       (op_valid),
     .op_room        (op_room),
     .op_fill        (op_fill),
+    .op_queued      (op_queued),
+    .op_queued_conn (op_queued_conn),
     .op_conn        (op_conn),
     .op_kind        (op_kind),
     .op_handle      (op_handle),
@@ -183,8 +187,9 @@ module hdr_tb;
   localparam int ORDER = 2;
   localparam int TX = 3;
   localparam int ERRORS = 4;
+  localparam int PASS = 5;
 
-  int unsigned stream_state [5];
+  int unsigned stream_state [6];
 
   function automatic int unsigned draw(input int stream);
     int unsigned x;
@@ -270,11 +275,14 @@ module hdr_tb;
     logic [15:0] handle;
     logic [15:0] length;
     logic [7:0]  count;
+    logic [31:0] at;
+    logic [31:0] serial;
   } side_t;
 
   logic [95:0]  exp_desc_q [$];
   int unsigned  exp_accept_q [$];
   side_t        exp_side_q [$];
+  int unsigned  side_serial = 0;
 
   // Find the expected record that may leave next on a port
   // Operations leave in order among themselves. A transmit-state read leaves after every earlier transmit-state
@@ -295,6 +303,26 @@ module hdr_tb;
     end
     return -1;
   endfunction
+
+  // Find the expected record by the order within its own connection
+  // Records of one connection leave in stream order, except that an operation may pass earlier reads of its
+  // connection, which may wait for a response slot. Records of different connections keep no order.
+  bit side_by_connection = 1'b0;
+  int unsigned side_left_at [int unsigned];
+
+  function automatic int next_own(input bit tx, input logic [9:0] conn);
+    for (int i = 0; i < exp_side_q.size(); i++) begin
+      if (exp_side_q[i].conn == conn && (tx || !exp_side_q[i].tx || !exp_side_q[i].read)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int match_side(input bit tx, input bit read, input logic [9:0] conn);
+    return side_by_connection ? next_own(tx, conn) : next_side(tx, read, conn);
+  endfunction
+
   int unsigned  accepted = 0;
   int unsigned  first_accept = 0;
   int unsigned  last_accept = 0;
@@ -356,6 +384,8 @@ module hdr_tb;
     conn = r[REC_CONN_HI:REC_CONN_LO];
     w = rx_state[conn];
     s = '0;
+    s.at = at;
+    s.serial = side_serial;
     case (r[REC_TYPE_HI:REC_TYPE_LO])
       REC_RECEIVE: begin
         seq = r[RX_SEQ_HI:RX_SEQ_LO];
@@ -389,6 +419,7 @@ module hdr_tb;
         s.length = r[OP_LEN_HI:OP_LEN_LO];
         s.count = w[RS_COUNT_HI:RS_COUNT_LO];
         exp_side_q.push_back(s);
+        side_serial++;
       end
       default: begin
         case (r[CF_TARGET_HI:CF_TARGET_LO])
@@ -424,6 +455,7 @@ module hdr_tb;
             s.read = r[CF_READ];
             s.data = r[56:0];
             exp_side_q.push_back(s);
+            side_serial++;
           end
           default: begin
           end
@@ -481,9 +513,15 @@ module hdr_tb;
   end
 
   // Ordering tracker stand-in
-  // Its input queue holds 8 operations, and op_room_percent is the share of cycles in which it serves one.
+  // Its input queue holds 8 operations, and op_room_percent is the share of cycles in which it serves one. With
+  // order_hold set it serves none, as with its ACK port stalled. The queued connections reach the header ingest only
+  // with queued_export set, because the stream-order check of the other tests assumes that no write waits for them.
   int     op_room_percent = 100;
   int     queue_model = 0;
+  logic [9:0] queue_conn [8];
+  int     queue_head = 0;
+  bit     order_hold = 1'b0;
+  bit     queued_export = 1'b0;
   side_t  order_q [$];
   logic [95:0] rel_pending_q [$];
   logic [95:0] exp_release_q [$];
@@ -501,10 +539,12 @@ module hdr_tb;
       rel_data <= '0;
       op_room <= 1'b1;
       op_fill <= 4'd0;
+      op_queued <= '0;
       queue_model = 0;
+      queue_head = 0;
     end else begin
       if (op_valid && op_room) begin
-        index = next_side(1'b0, 1'b0, op_conn);
+        index = match_side(1'b0, 1'b0, op_conn);
         if (index < 0) begin
           fail("ordered operation with none expected");
         end else begin
@@ -516,6 +556,7 @@ module hdr_tb;
                            op_conn, op_kind, op_handle, op_length, op_count, s.tx, s.conn, s.count));
           end
           ops_taken++;
+          side_left_at[s.serial] = cycle;
           order_q.push_back(s);
         end
       end
@@ -540,14 +581,37 @@ module hdr_tb;
       end
       rel_valid <= (rel_pending_q.size() > 0);
       rel_data <= (rel_pending_q.size() > 0) ? rel_pending_q[0] : '0;
-      if (op_valid && op_room)
+      if (op_valid && op_room) begin
+        queue_conn[(queue_head + queue_model) % 8] = op_conn;
         queue_model++;
-      if (queue_model > 0 && (draw(ORDER) % 100) < op_room_percent)
+      end
+      if (queue_model > 0 && !order_hold && (draw(ORDER) % 100) < op_room_percent) begin
         queue_model--;
+        queue_head = (queue_head + 1) % 8;
+      end
       op_room <= queue_model < 8;
       op_fill <= 4'(queue_model);
+
+      // Export the ring as the ordering unit does, stale connections included
+      for (int i = 0; i < 8; i++) begin
+        op_queued[i] <= queued_export && ((i - queue_head + 8) % 8) < queue_model;
+        op_queued_conn[10*i +: 10] <= queue_conn[i];
+      end
     end
   end
+
+  // Tell whether an operation of the connection is queued or entering the queue
+  function automatic bit own_queued(input logic [9:0] conn);
+    if (op_valid && op_room && op_conn == conn) begin
+      return 1'b1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (op_queued[i] && op_queued_conn[10*i +: 10] == conn) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Transmit-state stand-in
   int     tx_ready_percent = 100;
@@ -570,7 +634,7 @@ module hdr_tb;
     end else begin
       if (cfg_tx_valid && cfg_tx_ready) begin
         tx_requests++;
-        index = next_side(1'b1, cfg_tx_read, cfg_tx_conn);
+        index = match_side(1'b1, cfg_tx_read, cfg_tx_conn);
         if (index < 0) begin
           fail("transmit-state configuration with none expected");
         end else begin
@@ -579,6 +643,11 @@ module hdr_tb;
           if (!s.tx || s.conn != cfg_tx_conn || s.read != cfg_tx_read || (!s.read && s.data != cfg_tx_data)) begin
             fail($sformatf("transmit-state configuration conn %0d read %0d, expected tx %0d conn %0d read %0d",
                            cfg_tx_conn, cfg_tx_read, s.tx, s.conn, s.read));
+          end
+          side_left_at[s.serial] = cycle;
+          if (!cfg_tx_read && queued_export && own_queued(cfg_tx_conn)) begin
+            fail($sformatf("transmit-state write of conn %0d issued with an operation of its connection queued",
+                           cfg_tx_conn));
           end
           if (cfg_tx_read) begin
             d = config_desc(cfg_tx_conn, CFG_TRANSMIT, {8'd0, tx_table[cfg_tx_conn]});
@@ -1216,6 +1285,334 @@ module hdr_tb;
     drain("quiesce");
   endtask
 
+  // Side records free to leave
+  // A record is free from the third edge after its acceptance, once every earlier record of its connection has left.
+  // A write is free only two cycles after an operation of its connection was last queued and a transmit-state record
+  // of it last left, because the side queue's marks lag by a cycle. Reads are left out, as they also wait for credit.
+  // With the ports ready the side queue passes an entry or issues a waiting read in every cycle. Its four entries and
+  // the waiting reads together allow three older entries and three waiting reads ahead, so 7 such cycles are enough.
+  localparam int FREE_WAIT_LIMIT = 7;
+
+  int unsigned free_wait [int unsigned];
+  int unsigned free_wait_max = 0;
+  int unsigned last_out [1024];
+  int unsigned last_queued [1024];
+  int unsigned side_path_peak = 0;
+  int unsigned side_path_peak_cycle = 0;
+
+  always @(negedge clk) begin
+    int unsigned edge_cycle;
+    bit          earlier [int unsigned];
+    side_t       s;
+    bit          free;
+    string       kind;
+    if (!rst && side_by_connection) begin
+      edge_cycle = cycle + 1;
+      earlier.delete();
+
+      // Count the cycles in which each free record could leave
+      for (int i = 0; i < exp_side_q.size(); i++) begin
+        s = exp_side_q[i];
+        free = !earlier.exists(s.conn) && !(s.tx && s.read) && edge_cycle >= s.at + 3;
+        if (s.tx) begin
+          free = free && edge_cycle >= last_out[s.conn] + 2 && edge_cycle >= last_queued[s.conn] + 2 && cfg_tx_ready;
+        end else begin
+          free = free && cfg_tx_ready && op_room;
+        end
+        if (free) begin
+          free_wait[s.serial] = free_wait.exists(s.serial) ? free_wait[s.serial] + 1 : 1;
+          if (free_wait[s.serial] > free_wait_max) begin
+            free_wait_max = free_wait[s.serial];
+          end
+          if (free_wait[s.serial] == FREE_WAIT_LIMIT + 1) begin
+            kind = "ordered operation";
+            if (s.tx) begin
+              kind = "transmit-state write";
+            end
+            fail($sformatf("%s of conn %0d accepted in cycle %0d free for %0d cycles and still waiting",
+                           kind, s.conn, s.at, FREE_WAIT_LIMIT + 1));
+          end
+        end
+        earlier[s.conn] = 1'b1;
+      end
+
+      // Note what leaves or is queued at the coming edge
+      if (cfg_tx_valid && cfg_tx_ready) begin
+        last_out[cfg_tx_conn] = edge_cycle;
+      end
+      if (op_valid && op_room) begin
+        last_queued[op_conn] = edge_cycle;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (op_queued[i]) begin
+          last_queued[op_queued_conn[10*i +: 10]] = edge_cycle;
+        end
+      end
+
+      // Check that an operation waits for room only alone
+      if (op_valid && !op_room && exp_side_q.size() != 1) begin
+        fail($sformatf("ordered operation waits for room with %0d records in the side path", exp_side_q.size()));
+      end
+      if (op_fill + exp_side_q.size() > side_path_peak) begin
+        side_path_peak = op_fill + exp_side_q.size();
+        side_path_peak_cycle = edge_cycle;
+      end
+    end
+  end
+
+  // Side queue passing
+  // Operations of connection A stay queued in the ordering stand-in while A's write waits for them. Records of the
+  // other connections must pass it, and A's later records must follow it. A passing record reaches its port 3 edges
+  // after acceptance, plus a cycle for each of at most three older entries and one for a waiting read issued first.
+  localparam int PASS_LATENCY = 7;
+
+  logic [9:0] pass_pool [8] = '{10'd3, 10'd11, 10'd4, 10'd700, 10'd1023, 10'd0, 10'd8, 10'd520};
+  int         pass_order [6];
+  int unsigned pass_latency_max = 0;
+  int unsigned pass_write_wait_max = 0;
+  bit         mix_done = 1'b0;
+
+  task automatic random_gap(input int most);
+    int n;
+    n = draw(PASS) % (most + 1);
+    if (n > 0) begin
+      idle_input(n);
+    end
+  endtask
+
+  function automatic logic [127:0] pass_write(input logic [9:0] conn);
+    return rec_config(conn, CFG_TRANSMIT, 1'b0, {39'd0, 57'({draw(PASS), draw(PASS)})});
+  endfunction
+
+  function automatic logic [127:0] pass_op(input logic [9:0] conn);
+    return rec_ordered(conn, 2'(draw(PASS) % 3), 16'(draw(PASS)), 16'(draw(PASS)));
+  endfunction
+
+  // Draw an order of B's write, C's operation, D's read and A's operation, read and write
+  // Keep at most one later record of A ahead of the last record of B, C and D. A's held records stay in the side
+  // queue, and with two of them and the write the input closes until A's operations leave.
+  function automatic void draw_pass_order();
+    int ahead;
+    int swap;
+    int last_other;
+    do begin
+      for (int i = 0; i < 6; i++) begin
+        pass_order[i] = i;
+      end
+      for (int i = 5; i > 0; i--) begin
+        swap = draw(PASS) % (i + 1);
+        {pass_order[i], pass_order[swap]} = {pass_order[swap], pass_order[i]};
+      end
+      last_other = 0;
+      for (int i = 0; i < 6; i++) begin
+        if (pass_order[i] < 3) begin
+          last_other = i;
+        end
+      end
+      ahead = 0;
+      for (int i = 0; i < last_other; i++) begin
+        if (pass_order[i] >= 3) begin
+          ahead++;
+        end
+      end
+    end while (ahead > 1);
+  endfunction
+
+  task automatic pass_round(input int round);
+    string       names [6] = '{"B write", "C operation", "D read", "A operation", "A read", "A write"};
+    logic [9:0]  conn [4];
+    logic [9:0]  pick;
+    bit          taken;
+    int          held;
+    int          waited;
+    int unsigned serial [6];
+    int unsigned at [6];
+    int unsigned write_serial;
+    int unsigned write_at;
+    int unsigned write_left;
+    int unsigned release_at;
+    int unsigned latency;
+    int unsigned round_latency;
+    string       arrival;
+
+    // Draw four different connections A, B, C and D
+    for (int i = 0; i < 4; i++) begin
+      do begin
+        pick = pass_pool[draw(PASS) % 8];
+        taken = 1'b0;
+        for (int j = 0; j < i; j++) begin
+          taken = taken || conn[j] == pick;
+        end
+      end while (taken);
+      conn[i] = pick;
+    end
+    draw_pass_order();
+
+    // Queue operations of A and hold them
+    order_hold = 1'b1;
+    held = 1 + draw(PASS) % 3;
+    for (int k = 0; k < held; k++) begin
+      send(pass_op(conn[0]));
+      random_gap(2);
+    end
+    idle_input(1);
+    while (exp_side_q.size() > 0) begin
+      @(posedge clk);
+    end
+
+    // Offer A's write, then the others
+    // The last of A's later records may find the input closed until A's operations leave, so the hold is lifted
+    // beside the sender once B, C and D have left.
+    write_serial = side_serial;
+    send(pass_write(conn[0]));
+    write_at = last_accept;
+    arrival = "";
+    for (int k = 0; k < 6; k++) begin
+      serial[k] = '1;
+    end
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          random_gap(3);
+          serial[pass_order[k]] = side_serial;
+          case (pass_order[k])
+            0: send(pass_write(conn[1]));
+            1: send(pass_op(conn[2]));
+            2: send(rec_config(conn[3], CFG_TRANSMIT, 1'b1, '0));
+            3: send(pass_op(conn[0]));
+            4: send(rec_config(conn[0], CFG_TRANSMIT, 1'b1, '0));
+            default: send(pass_write(conn[0]));
+          endcase
+          at[pass_order[k]] = last_accept;
+          arrival = {arrival, (k == 0) ? "" : ", ", names[pass_order[k]]};
+        end
+        idle_input(1);
+      end
+      begin
+        waited = 0;
+        while (!(side_left_at.exists(serial[0]) && side_left_at.exists(serial[1])
+                 && side_left_at.exists(serial[2])) && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        repeat (8 + draw(PASS) % 32) @(posedge clk);
+        @(negedge clk);
+        release_at = cycle;
+        order_hold = 1'b0;
+      end
+    join
+    drain($sformatf("side_pass round %0d", round));
+
+    // Check that B, C and D passed A's write in time
+    write_left = side_left_at.exists(write_serial) ? side_left_at[write_serial] : 0;
+    round_latency = 0;
+    for (int k = 0; k < 3; k++) begin
+      if (!side_left_at.exists(serial[k])) begin
+        continue;
+      end
+      latency = side_left_at[serial[k]] - at[k];
+      if (latency > round_latency) begin
+        round_latency = latency;
+      end
+      if (latency > PASS_LATENCY) begin
+        fail($sformatf("%s of conn %0d accepted in cycle %0d left %0d cycles later, behind A's write",
+                       names[k], conn[k + 1], at[k], latency));
+      end
+      if (side_left_at[serial[k]] > write_left) begin
+        fail($sformatf("%s of conn %0d left after A's write", names[k], conn[k + 1]));
+      end
+    end
+    if (round_latency > pass_latency_max) begin
+      pass_latency_max = round_latency;
+    end
+
+    // Check that A's write waited for its operations and its later records for the write
+    if (write_left <= release_at) begin
+      fail($sformatf("A's write of conn %0d left in cycle %0d, before the release in cycle %0d",
+                     conn[0], write_left, release_at));
+    end
+    if (write_left - write_at > pass_write_wait_max) begin
+      pass_write_wait_max = write_left - write_at;
+    end
+    for (int k = 3; k < 6; k++) begin
+      if (side_left_at.exists(serial[k]) && side_left_at[serial[k]] <= write_left) begin
+        fail($sformatf("%s of conn %0d left before A's write", names[k], conn[0]));
+      end
+    end
+    $display("side_pass round %0d: conns %0d %0d %0d %0d, %0d held, %s: others within %0d cycles, A's write after %0d",
+             round, conn[0], conn[1], conn[2], conn[3], held, arrival, round_latency, write_left - write_at);
+  endtask
+
+  // Random side traffic on three connections with held operations and transmit-state stalls
+  task automatic pass_mix(input int count);
+    logic [9:0] conn [3];
+    int         pick;
+    conn[0] = pass_pool[draw(PASS) % 8];
+    do begin
+      conn[1] = pass_pool[draw(PASS) % 8];
+    end while (conn[1] == conn[0]);
+    do begin
+      conn[2] = pass_pool[draw(PASS) % 8];
+    end while (conn[2] == conn[0] || conn[2] == conn[1]);
+    $display("side_pass: random traffic on conns %0d %0d %0d", conn[0], conn[1], conn[2]);
+    op_room_percent = 50;
+    tx_ready_percent = 70;
+    mix_done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          pick = draw(PASS) % 100;
+          if (pick < 40) begin
+            send(pass_op(conn[draw(PASS) % 3]));
+          end else if (pick < 65) begin
+            send(pass_write(conn[draw(PASS) % 3]));
+          end else if (pick < 85) begin
+            send(rec_config(conn[draw(PASS) % 3], CFG_TRANSMIT, 1'b1, '0));
+          end else begin
+            send(rec_credit(conn[draw(PASS) % 3], 20'(draw(PASS) % 4000)));
+          end
+          if (draw(PASS) % 3 == 0) begin
+            random_gap(4);
+          end
+        end
+        idle_input(1);
+        mix_done = 1'b1;
+      end
+      begin
+        while (!mix_done) begin
+          order_hold = 1'b1;
+          repeat (5 + draw(PASS) % 50) @(posedge clk);
+          order_hold = 1'b0;
+          repeat (3 + draw(PASS) % 30) @(posedge clk);
+        end
+      end
+    join
+    order_hold = 1'b0;
+    op_room_percent = 100;
+    tx_ready_percent = 100;
+    drain("side_pass random");
+  endtask
+
+  task automatic side_pass_run();
+    side_by_connection = 1'b1;
+    queued_export = 1'b1;
+    for (int i = 0; i < 1024; i++) begin
+      last_out[i] = 0;
+      last_queued[i] = 0;
+    end
+    for (int round = 0; round < 16; round++) begin
+      pass_round(round);
+    end
+    $display("FIGURE side_pass_latency_max %0d", pass_latency_max);
+    $display("FIGURE side_pass_write_wait_max %0d", pass_write_wait_max);
+    pass_mix(3000);
+    $display("FIGURE side_free_wait_max %0d", free_wait_max);
+    $display("FIGURE side_path_peak %0d", side_path_peak);
+    $display("side_pass: side path peak first reached in cycle %0d", side_path_peak_cycle);
+    side_by_connection = 1'b0;
+    queued_export = 1'b0;
+  endtask
+
   // Test sequence
   string test_name = "all";
 
@@ -1224,7 +1621,7 @@ module hdr_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       stream_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h6A09_E667 * (i + 1);
     end
     for (int i = 0; i < 1024; i++) begin
@@ -1247,6 +1644,9 @@ module hdr_tb;
       side_run(4000);
       gap_run(2000);
       error_burst_run();
+    end
+    if (test_name == "all" || test_name == "side_pass") begin
+      side_pass_run();
     end
     if (test_name == "all" || test_name == "quiesce") begin
       quiesce_run();

@@ -11,7 +11,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repo/build/unit/hdr}
 cell_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 file_list=$repo/tests/unit/hdr_tb.f
-tests="directed rate stalls side quiesce reset"
+tests="directed rate stalls side side_pass quiesce reset"
 seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$build"
 
