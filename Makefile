@@ -388,6 +388,14 @@ report-cts: $(FLOW_BUILD)/4_cts.odb flow/report.tcl
 		REPORT_MODE=$$mode REPORT_STAGE=4_cts $(PNR) -exit flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/report_cts_$$mode.log | grep -E "^(flow|tns|wns|worst)"; \
 	done
 
+# Clock arrival of the port registers at a stage against the sign-off's bound, 5% of the 1.1111 ns period
+PORT_SPREAD_STAGE ?= 4_cts
+PORT_SPREAD_LIMIT ?= 55.6
+.PHONY: port-spread
+port-spread:
+	REPORT_STAGE=$(PORT_SPREAD_STAGE) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) $(PNR) -exit flow/port_spread.tcl 2>&1 \
+		| tee $(FLOW_BUILD)/port_spread_$(PORT_SPREAD_STAGE).log | grep -E "^flow"
+
 # Global route, judged before the detailed route, then fill
 ROUTE_SCRIPTS = flow/route.tcl tools/route_repair.tcl
 .PHONY: route report-route
