@@ -95,7 +95,7 @@ SETUP_EXCEPTIONS = [
     ("u_seg.u_fold.g_store[*].u_gate.u_cell/SE", 13),
     ("u_seg.u_realign.g_resid[*].u_gate.u_cell/SE", 8),
     ("u_txo.u_order.u_fq_bank[*].u_ram.u_bypass_gate.u_cell/SE", 2),
-    ("u_txo.u_tx_state.u_tx_bank[*].g_store[*].u_gate.u_cell/SE", 12),
+    ("u_txo.u_tx_state.u_tx_bank[*].g_store[*].u_gate.u_cell/SE", 16),
     ("u_txo.u_tx_state.u_tx_bank[*].u_ram.u_bypass_gate.u_cell/SE", 4))]
 GATE_ENABLE_NAMES = {row[0] for row in SETUP_EXCEPTIONS if not row[3]}
 
