@@ -484,8 +484,10 @@ a transmit-state configuration write and a response  the write reaches the trans
 start of one connection                              its record is accepted; a first beat accepted within that
                                                      window may read the old or the new word. A write behind an
                                                      ordered operation of its own connection still in the input
-                                                     queue waits until that operation is checked, which an ACK-port
-                                                     stall delays
+                                                     queue waits until that operation is checked, and a write
+                                                     behind a transmit-state read of its own connection waits until
+                                                     that read has a response slot. An ACK-port stall delays both.
+                                                     Records of other connections do not wait for such a write
 a configuration write to the transmit state of a     the response keeps the values that it read at its start, and
 connection with a response in progress               its end sets the send sequence, overwriting a written one
 an ordered operation and its connection's response   the operation leaves exactly once, after the response's end,

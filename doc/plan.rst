@@ -262,11 +262,15 @@ keep coming; on a bank flooded with first beats that wait is bounded only by the
 40-cycle bound of the interface rests there on the directed benches' measurements, not on a proof.
 
 The header ingest's side queue passes ordered operations to the ordering tracker and transmit-state configuration
-records to the bank in stream order. A transmit-state write waits for the ordered operations of its own connection
-in the ordering tracker's input queue, whose connections the tracker exports, and no other record waits for
-operations queued ahead of it to be checked, since the interface leaves that order free. A transmit-state read that
-finds no response slot in the ACK builder, or reads already waiting, moves to a queue of waiting reads, so that no
-later record waits behind it; a write also waits for waiting reads of its own connection.
+records to the bank in stream order within each connection. A transmit-state write waits for the ordered operations
+of its own connection in the ordering tracker's input queue, whose connections the tracker exports, and for waiting
+reads of its own connection. The later records of that connection wait behind it, and records of other connections
+pass it, since the interface leaves the order between connections free. No other record waits for operations queued
+ahead of it to be checked, and no record waits for a waiting record of another connection. Each of the four entries
+keeps its slot until it leaves. An age matrix, and a mark on each entry for every older entry of its connection,
+pick the oldest entry that is neither a waiting write nor behind one. A transmit-state read that finds no response
+slot in the ACK builder, or reads already waiting, moves to a queue of waiting reads, so that no later record waits
+behind it.
 
 The ordering tracker has two sequencers on one request port, each with one request in flight. The checker serves the
 input queue's head and goes first on the port. The walker makes the release job's requests and takes the owed head
@@ -449,13 +453,13 @@ CRC state of context i                ``NUM_CONTEXTS``   a beat of context i wit
 first-byte send sequence and CRC      ``NUM_CONTEXTS``   the transmit-state start response of context i
 enable of context i (``word_seq``,
 ``word_cen``)
-write-back store entry i, address     3 a bank           a write in the merge stage that hits entry i, or
+write-back store entry i, address     4 a bank           a write in the merge stage that hits entry i, or
 and word (``cache_addr_q``,                              takes it as the lowest free one
 ``cache_word_q``)
 segment queue head (``head_bits``),   8                  the head's load term of release 1.3.1 for group i,
 release 2.0                                              which takes ``seg_tready``
-header ingest side queue entry i,     4                  the side queue's write of entry i
-release 2.0
+header ingest side queue entry i,     4                  a record entering the side queue with entry i its
+release 2.0                                              lowest free slot
 ===================================== ================== ===================================================
 
 Each enable is the write condition of the entry in release 1.1, so every entry loads on exactly the edges on which it
