@@ -11,14 +11,14 @@ it, feed it, time it and test it.
 Release 2.0 is release 1.3.1's function with ``clk`` at 900 MHz (1.1111 ns). It was built again from its RTL in
 the outline, pins and M9 straps of releases 1.2 to 1.3.2, so its netlists, layout and views are new. Release 2.0.1 is
 release 2.0 with one fix in the ACK builder, release 2.0.2 is release 2.0.1 with the repair of ten defects against
-the Hedonic-TOE interface, release 2.0.3 is release 2.0.2 with the repair of four more, and release 2.0.4 is release
-2.0.3 with the repair of two more (section Known limits), each built again the same way. The timing, power and test
-figures in these notes come from release 2.0.3, from its sign-off run on a clean clone of commit ``9ee2f7a`` (the run
-record Sign-off 10, release 2.0.3), and the view figures from the views that ``make handoff`` wrote from its routed
-layout, unless a figure names another release. Release 2.0.4's sign-off (run record Sign-off 11, commit ``a2cbff9``,
-whose RTL and layout scripts ``533f660`` keeps) gives setup at +33.3 ps at SS, hold at +12.4 ps at FF, 88.9 mW and
-1.44% of static drop on the worst rail, and fails its clock check on the port registers' spread at SS (56.9 ps
-against 55.6 ps); its views were not written, so it is not a hand-off yet.
+the Hedonic-TOE interface, release 2.0.3 is release 2.0.2 with the repair of four more, release 2.0.4 is release
+2.0.3 with the repair of two more, and release 2.0.5 is release 2.0.4 with the repair of one more (section Known
+limits), each built again the same way. The timing, power and test figures in these notes come from release 2.0.5,
+from its sign-off run (the run record Sign-off 12, commit ``27b1821``), and the view figures from the views that
+``make handoff`` wrote from its routed layout, unless a figure names another release. Release 2.0.5's sign-off gives setup at +29.7 ps at SS, hold at +13.7 ps at FF, 89.2 mW,
+1.43% of static drop on the worst rail and the port registers within 40.6 ps of the mean clock arrival. Release
+2.0.4's sign-off (run record Sign-off 11) failed its clock check on the port registers' spread at SS (56.9 ps against
+55.6 ps), and its views were not written, so it was never a hand-off.
 The 830.08 MHz part stays release 1.3.2, whose figures are in the run record Release 1.3.2. Against release 2.0.2,
 the sign-off of release 2.0.3 gives 88.2 mW instead of 88.9 mW, the same static drop of 1.43% on the worst rail,
 setup at +27.9 ps instead of +22.9 ps and hold at +12.8 ps at FF, as before.
@@ -113,10 +113,10 @@ must be as strong, and your loads no larger, for the budgets to hold.
 =================================== ============================================================================
 Item                                Value in the timing views
 =================================== ============================================================================
-input pin capacitance               0.01 to 18.6 fF at SS (``test_mode``), ``clk`` 2.6 fF
-input slew limit                    270 to 320 ps
+input pin capacitance               0.01 to 15.5 fF at SS (``test_mode``), ``clk`` 3.8 fF
+input slew limit                    280 to 320 ps
 largest output load                 92 fF, for the output buffer's own limit, not the budget
-clock insertion delay               about 330 ps on ``clk`` at SS, inside every arc
+clock insertion delay               about 360 ps on ``clk`` at SS, inside every arc
 =================================== ============================================================================
 
 The constraint files carry the port budgets against a register clock pin (``-reference_pin``) near the mean clock
@@ -125,9 +125,9 @@ netlist with its SPEF flat into the chip's timing run. The setup and hold arcs o
 include the block's derate on the paths inside (5% on cells and nets, 10% on the SRAMs), because a chip's derate
 cannot reach into a view. The clock-to-output arcs carry none and take the chip's derate as any cell's arcs do.
 Neither carries clock uncertainty. Apply the chip's own derate, at least the block's 5%, and at least 36 ps of setup
-and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0.2's views read
-the slack of each port lower by up to 18.4 ps at SS and 9.3 ps at FF, and never higher by more than 0.2 ps, so they
-are safe and slightly pessimistic. The largest gaps are in hold and setup on ``pay_tdata[22]``.
+and 8 ps of hold uncertainty. Against the flat netlist with its SPEF and the same derates, release 2.0.5's views read
+the slack of each port lower by up to 26.5 ps at SS and 13.3 ps at FF, and never higher by more than 0.2 ps, so they
+are safe and slightly pessimistic. The largest gaps are in hold on ``tms`` and in setup on ``pay_tkeep``.
 
 Constraints for capture and shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,11 +270,32 @@ an earlier release, keep to the limit given for each.
   reach the transmit state more than 40 cycles after it is taken, and a response of its connection that starts after
   those 40 cycles then starts ahead of it. No byte is wrong: the operation then waits for that response's end.
 
-Release 2.0.4 keeps these limits:
+Release 2.0.5 repairs the defect below, which release 2.0.4 carries. Releases 2.0.3 and earlier carry it within
+the first defect of the list above, since there a write waits for every operation ahead of it. With release 2.0.4,
+keep to the limit given.
 
-* A transmit-state write waits only for the ordered operations of its own connection still in the input queue, so
-  that those see the old word. Behind such an operation during an ACK-port stall it reaches the transmit state after
-  its 40 cycles; read the word back as above where a response must see it.
+* A transmit-state write that waits for an ordered operation of its own connection still in the input queue holds
+  back every ordered operation and transmit-state record behind it in the header stream, those of other connections
+  included. During an ACK-port stall the sends stay in the input queue, so a write of another connection reaches the
+  transmit state after its 40 cycles. A response of that connection started after those 40 cycles reads the old
+  word, and its end then sets the send sequence, so the written word is lost. Read the word back and start the
+  response only once that read's configuration response has arrived, as above.
+
+Release 2.0.5 keeps these limits:
+
+* A transmit-state write waits for the ordered operations of its own connection still in the input queue, so that
+  those see the old word, and for a transmit-state read of its own connection ahead of it that waits for a response
+  slot. Either wait lasts as long as an ACK-port stall, and the write then reaches the transmit state after its 40
+  cycles. Read the word back as above where a response must see it. Records of other connections are not held back
+  by such a write.
+* The header ingest holds four ordered operations and transmit-state records between the header port and their
+  consumers, and about eight together with the input queue. A write that waits, the later records of its
+  connection and the operations queued during an ACK-port stall count against that room, and ``hdr_ready`` stays
+  low once it is full. With eight sends of a connection queued in a stall and its write waiting, one more record of
+  that connection kept the header port closed until the stall ended, in a probe run of the directed bench
+  ``ordered_bound`` that is not one of its tests. The 40 cycles of a record count from its acceptance, so no bound
+  is broken, but records of other connections wait at the port meanwhile. Where they must get through during a
+  stall, send no further record of a connection behind its waiting write.
 * Beside one-beat responses of the queue head's transmit bank starting every four cycles, the queue is served at
   about 5.5 cycles an operation, and an operation was released up to 51 cycles after it was taken (directed bench
   ``ordered_bound``, test ``queue_service_responses``). Each start and end of such a response takes a read and a
@@ -474,7 +495,7 @@ From release 1.3 the block carries 90 groups of spare cells in its base layers, 
 can be made through metal and vias alone. Each group holds 16 LVT cells: ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x1``,
 ``XNOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``. An unused spare's inputs are tied to the group's tie cells and its
-output is open. Release 1.3.1 uses seven of them. Releases 2.0 to 2.0.4 carry the same 90 groups and use none,
+output is open. Release 1.3.1 uses seven of them. Releases 2.0 to 2.0.5 carry the same 90 groups and use none,
 because release 1.3.1's change is in their RTL. 64 groups stand on a lattice over both logic bands and 26 more at the
 registers of the header ingest (8), the ACK builder (6), the ordering tracker (6), the configuration decoder (3) and the
 TAP and BIST controller (3). No logic cell is more than 39 um (Manhattan, between cell origins) from the nearest
@@ -496,7 +517,7 @@ Releases and version fields
 Software reads the engine's version from the ID register (address 0x000, bits 15:8), and a tester from the TAP's
 IDCODE (bits 31:28). Release 1.3.1 differs from release 1.3 in its metal and via layers only. Release 2.0 is
 release 1.3.1's function built again from its RTL for 900 MHz, in the same outline and pins, so it keeps both
-version fields. Releases 2.0.1 to 2.0.4 keep them too, because the testbench that the releases share checks them, so
+version fields. Releases 2.0.1 to 2.0.5 keep them too, because the testbench that the releases share checks them, so
 software cannot tell them from release 2.0 by them: take the limits in section Known limits unless you know the part.
 
 ========= =========== ============== =========== ====================================================
@@ -510,28 +531,28 @@ Release   Commit      ID register    IDCODE      Change
 2.0.2     ``95f1fba`` 0x70E1_0208    0x20E70001  ten defects against the interface repaired
 2.0.3     ``9ee2f7a`` 0x70E1_0208    0x20E70001  four defects of release 2.0.2 repaired
 2.0.4     ``533f660`` 0x70E1_0208    0x20E70001  two defects of release 2.0.3 repaired; not signed off
+2.0.5     ``27b1821`` 0x70E1_0208    0x20E70001  one defect of release 2.0.4 repaired
 ========= =========== ============== =========== ====================================================
 
 What is signed off, and what is not
 -----------------------------------
 
-Release 2.0.3 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz
-grade (the run record Sign-off 10, release 2.0.3), and the project's own checks on its final netlist and layout
+Release 2.0.5 is signed off: the sign-off command gave SIGNOFF PASS on it with the configuration of the 900 MHz
+grade (the run record Sign-off 12, release 2.0.5), and the project's own checks on its final netlist and layout
 passed, 9 of 9, among them the pins and outline against release 1.3's pin table. ``signoff/pending`` lists what stays
-open, with its figure: the cell count, 92,268 placed in release 2.0.3 with 1,440 spare cells against the
-specification's 48,000, and the synthesized cell area, 12,278.2 um2 against the 12,261.1 um2 from which the outline
-was derived, neither of which changes the views. Setup at SS is +27.9 ps against the grade's 22.2 ps. Releases 2.0.2,
-2.0.1, 2.0 and 1.3.2 stay signed off, with the defects in section Known limits. Release 2.0.4 is not signed off: its
-sign-off fails the clock check on 13 port registers of ``clk`` 1.3 ps past the spread allowed at SS, and
-``signoff/pending`` lists that and the input queue's service beside responses of its bank (run records Sign-off 11
-and Repair 03).
+open, with its figure: the cell count, 96,502 placed in release 2.0.5 with 1,440 spare cells against the
+specification's 48,000, the synthesized cell area, 12,658.1 um2 against the 12,261.1 um2 from which the outline was
+derived, neither of which changes the views, and the input queue's service beside responses of its bank (run record
+Repair 03). Setup at SS is +29.7 ps against the grade's 22.2 ps. Releases 2.0.3, 2.0.2, 2.0.1, 2.0 and 1.3.2 stay
+signed off, with the defects in section Known limits. Release 2.0.4 is not signed off: its sign-off failed the clock
+check on 13 port registers of ``clk`` 1.3 ps past the spread allowed at SS (run record Sign-off 11).
 
-The read-back of release 2.0.3's views passes 7 of its 8 sections (``make check-views``), and each of its nine
-damaged copies fails for its own reason (``make check-views-damaged``). Its constraints section fails on one
-comparison: in shift at FF the hand-off files read the worst setup 6.8 ps above the sign-off's (+2,287.0 against
-+2,280.2 ps), where the check allows 4 ps, so for shift at FF take the sign-off's figure. In func each constraint
-file read alone in OpenSTA with the hand-off SPEF gives setup at +22.4 ps at SS, against the sign-off's +27.9 ps and
-0.2 ps above the grade's 22.2 ps: keep the 5.5 ps in mind where the chip's timing uses the hand-off SPEF.
+The read-back of release 2.0.5's views passes all 8 of its sections (``make check-views``), and each of its nine
+damaged copies fails for its own reason (``make check-views-damaged``). In func each constraint file read alone in
+OpenSTA with the hand-off SPEF gives setup at +27.9 ps at SS, against the sign-off's +29.7 ps and 5.7 ps above the
+grade's 22.2 ps, and hold at +14.3 ps at FF against the sign-off's +13.7 ps. In shift at FF the hand-off files read
+0.9 ps more setup slack than the sign-off, within the check's 4 ps. Release 2.0.3's views failed that comparison by
+6.8 ps. Keep the 1.8 ps of setup at SS in mind where the chip's timing uses the hand-off SPEF.
 The hand-off SPEF comes from the flow's extraction and holds no coupling capacitance, which the sign-off's own
 extraction does. On release 2.0 that makes the hand-off SPEF read hold in shift from ``scan_in[0]`` into its ``tck``
 register 7.4 ps better than the sign-off's parasitics do, and recovery from ``trst_n`` at FF 3.9 ps worse, both on

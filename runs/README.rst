@@ -62,4 +62,7 @@ signoff_10, release 2.0.3  sign-off        +27.9   0        +12.8    --        0
 repair_03, after 2.0.3     directed bench  --      --       --       --        --    --         --          repair_03.rst
 repair_03, grant selects   clock tree      -20.2   -2.14    --       --        --    --         --          repair_03.rst
 signoff_11, release 2.0.4  sign-off, fail  +33.3   0        +12.4    --        0     94,482     15,742.3    signoff_11.rst
+repair_04, after 2.0.4     directed bench  --      --       --       --        --    --         --          repair_04.rst
+signoff_12, b850d2c        clocks check    --      --       --       --        --    --         --          signoff_12.rst
+signoff_12, release 2.0.5  sign-off        +29.7   0        +13.7    --        0     96,502     15,851.9    signoff_12.rst
 ========================== =============== ======= ======== ======== ========= ===== ========== =========== ============

@@ -62,13 +62,17 @@ On this tree the unit benches, the 14 runs of the top-level bench (``make bench`
 Weaknesses
 ----------
 
-* The side queue holds four records, and at most eight with the input queue. During a stall, a waiting write, the
+* The side queue holds four records, and about eight with the input queue. During a stall, a waiting write, the
   later records of its connection and the queued operations fill that room, and the header port then closes for
   every connection until the stall ends. A probe of write_other with one more record of A behind A's write took B's
   write only at T+202. The 40 cycles of a record count from its acceptance, so no bound is broken, and the
   integration notes, Known limits, state the case.
 * A write behind a transmit-state read of its own connection waits until that read has a response slot, which an
   ACK-port stall delays; the interface now states that wait beside the wait for queued operations.
+* The header ingest's comment on ``hdr_ready`` says that the side queue, its two stages and the input queue hold at
+  most 8 records. The unit bench saw 9 (6 in the input queue and 3 in the side path), with the ninth an operation
+  that then waits for room with nothing behind it, as the RTL assertion allows. The comment was left as it is, so
+  that the layout's RTL stays that of ``9c31238``.
 * write_other runs at 8 contexts only, the configuration of the release build.
 * The pipelines model does not model the side queue; its order rules are checked by the two benches above and by the
   RTL assertions.

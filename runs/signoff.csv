@@ -61,16 +61,16 @@ toe_engine_900mhz,bench_padding_segment_beats,912
 toe_engine_900mhz,bench_reset_transfers,0
 toe_engine_900mhz,bench_segment_rate,0.9983
 toe_engine_900mhz,bench_serial_segment_rate,1
-toe_engine_900mhz,cell_area_um2,15742.3
+toe_engine_900mhz,cell_area_um2,15851.9
 toe_engine_900mhz,core_area_um2,39892.6
 toe_engine_900mhz,die_area_um2,42034.1
 toe_engine_900mhz,excepted_endpoints,282
 toe_engine_900mhz,exceptions,17
-toe_engine_900mhz,hold_slack_ns,0.012386
+toe_engine_900mhz,hold_slack_ns,0.013711
 toe_engine_900mhz,max_delays_ns,1.1
 toe_engine_900mhz,period_ns,1.1111
-toe_engine_900mhz,power_mw,88.9348
-toe_engine_900mhz,setup_slack_ns,0.033262
-toe_engine_900mhz,synth_cells,78399
-toe_engine_900mhz,timed_endpoints,191627
-toe_engine_900mhz,wire_length_um,954794
+toe_engine_900mhz,power_mw,89.165
+toe_engine_900mhz,setup_slack_ns,0.029655
+toe_engine_900mhz,synth_cells,78321
+toe_engine_900mhz,timed_endpoints,191819
+toe_engine_900mhz,wire_length_um,957463
